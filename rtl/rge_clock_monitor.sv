@@ -77,7 +77,21 @@ module rge_clock_monitor (
     end
   end
 
-  assign running_c = row == 5'(ROW_EDGES);
+  // Keep the running flag in a register of its own, equal to row == 16,
+  // because it also leaves for the ring domain's synchronizer, which must
+  // not see the glitches of a decode.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      running_c <= 1'b0;
+    end else if (!change && gap >= 4'(ROW_BREAK)) begin
+      running_c <= 1'b0;
+    end else if (change && row == 5'(ROW_EDGES - 1)) begin
+      running_c <= 1'b1;
+    end
+  end
+
+  running_matches_row: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    running_c == (row == 5'(ROW_EDGES)));
 
   // declare a loss on the sixteenth cycle without a change
   always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -472,10 +472,13 @@ module rge_sample_dispatch
     end
 
     // keep the channel clock for a while after a disable
+    // The gate is held open during reset, so the channel flops also see
+    // clock edges while rst_n is low. Without them, a two-state simulation
+    // that powers rst_n up low never clears the channel's pipeline flags.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         hold <= '0;
-        chan_clock_en_c[k] <= 1'b0;
+        chan_clock_en_c[k] <= 1'b1;
       end else begin
         if (enable_c[k]) begin
           hold <= CLOCK_HOLD;
