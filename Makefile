@@ -34,7 +34,8 @@ PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/tie_padding.tcl flow
 CTS_INPUTS := $(KEYS)/place flow/cts.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS := $(KEYS)/cts flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS := $(KEYS)/grt
-FINAL_INPUTS := $(KEYS)/route flow/gds_pins.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+ECO_INPUTS := $(KEYS)/route flow/eco.tcl flow/clock_balance.tcl
+FINAL_INPUTS := $(KEYS)/eco flow/gds_pins.py $(RGE_BUILD)/klayout/sky130hd_fill.lyt
 
 PLACED_DB := $(RESULTS)/3_place.odb
 FINAL_DB := $(RESULTS)/6_final.odb
@@ -57,7 +58,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: ci all synth synth-report floorplan place cts grt route final ci-flow check-floorplan check-floorplan-fault \
+.PHONY: ci all synth synth-report floorplan place cts grt route eco final ci-flow check-floorplan check-floorplan-fault \
   check-placed utilization macro-views klayout-tech model bench clean-flow layout-images clock-tree-report \
   clock-tree-report-fault utilization-fault signoff
 
@@ -96,13 +97,22 @@ grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),do-grt,$(RESULTS)/5_1_grt.odb)
 
 route: grt
-	$(call run_stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
+	$(call run_stage,route,$(ROUTE_INPUTS),do-5_2_route,$(RESULTS)/5_2_route.odb)
+
+# Repair on the extracted routed layout (flow/eco.tcl, before the filler
+# cells), then fill
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
 
 # Run-time copy of the platform's layer properties with the metals' fill
-# shapes mapped to their fill datatype, which the stock copy leaves out
+# shapes mapped to the kit's fill layers (met1 36/28, met2 41/28, met3
+# 34/28, met4 51/28, met5 59/28), which the stock copy leaves out
+FILL_LAYERS := 1:68:36 2:69:41 3:70:34 4:71:51 5:72:59
+
 klayout-tech:
 	@mkdir -p $(RGE_BUILD)/klayout
-	sed -e "s/'met\([1-5]\)\.pin : \(7[0-2]\|6[89]\)\/16'/'met\1.FILL : \2\/28';&/g" \
+	sed $(foreach entry,$(FILL_LAYERS),$(eval parts := $(subst :, ,$(entry))) \
+	  -e "s/'met$(word 1,$(parts))\.pin : $(word 2,$(parts))\/16'/'met$(word 1,$(parts)).FILL : $(word 3,$(parts))\/28';&/") \
 	  $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(RGE_BUILD)/klayout/sky130hd_fill.lyt.new
 	@test $$(grep -o "met[1-5]\.FILL : [0-9]*/28" $(RGE_BUILD)/klayout/sky130hd_fill.lyt.new | wc -l) -eq 5
 	cmp -s $(RGE_BUILD)/klayout/sky130hd_fill.lyt.new $(RGE_BUILD)/klayout/sky130hd_fill.lyt \
@@ -110,7 +120,7 @@ klayout-tech:
 	rm -f $(RGE_BUILD)/klayout/sky130hd_fill.lyt.new
 
 # Fill, final report, GDS, and the ports' pin shapes copied to drawing
-final: route klayout-tech
+final: eco klayout-tech
 	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds,$(FINAL_GDS))
 	@if [ $(FINAL_GDS) -nt $(RESULTS)/6_final_pins.done ]; then \
 	  $(PYTHON_EXE) flow/gds_pins.py $(FINAL_GDS) && touch $(RESULTS)/6_final_pins.done; \

@@ -330,13 +330,15 @@ and every figure that rests on them is an estimate.
 Floorplan
 ---------
 
-The trial core is 2745 x 1830 um (die 2785 x 1870 um, 3:2). The six SRAMs
-take 1.43 mm2 (three 683.1 x 416.54 um and three 479.78 x 397.5 um). About
-0.69 mm2 of standard cells at synthesis, and about 0.83 mm2 after scan, taps,
-clock tree and repair, gives (1.43 + 0.83) / 5.02 = 45% utilization, counted
-as standard cells (taps included, fill and decap left out) plus macros over
-the core area. The outline is fixed at RTL freeze from the first routed
-layout.
+The core is 2718.6 x 1811.52 um (die 2759 x 1854 um, 5.115 mm2, 3:2),
+fixed at RTL freeze from the first routed layout (run route-ch3-2). That
+layout used 2.217 mm2 of the trial core of 2744.36 x 1827.84 um: 1.426 mm2
+of SRAM (three 683.1 x 416.54 um and three 479.78 x 397.5 um macros) and
+0.791 mm2 of standard cells after scan, taps, antenna diodes,
+clock tree and repair. The core was sized so that 2.217 / 0.45 = 4.926 mm2,
+at 3:2, rounded down to whole sites (0.46 um) and rows (2.72 um).
+Utilization is counted as standard cells (taps included, fill and decap left
+out) plus macros over the core area.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +347,8 @@ layout.
      - Order from west, x in um
      - Orientation
    * - north, 20 um below the core top
-     - ch0 512x32 at 20, ch0 256x32 at 763.1, opening 1242.9 to 1502.1, ch1
-       256x32 at 1502.1, ch1 512x32 at 2041.9
+     - ch0 512x32 at 20, ch0 256x32 at 763.1, opening 1242.9 to 1475.7, ch1
+       256x32 at 1475.7, ch1 512x32 at 2015.5
      - west pair MY, east pair R0
    * - south, 20 um above the core bottom
      - ch2 512x32 at 20, ch2 256x32 at 763.1, then the south opening to the
@@ -356,7 +358,7 @@ layout.
 The orientations turn each macro's port-0 pins towards the band between the
 rows and the die's centre line. Macros in a row are 60 um apart, with a 10 um
 halo and a soft placement blockage in each channel between them. The band
-between the rows, about 957 um tall, holds the channel logic under its own
+between the rows, about 923 um tall, holds the channel logic under its own
 SRAMs, the dispatcher, tracking loop and record builder in the middle, and
 the packet logic at the west end. The free east half of the south row takes
 the ring logic and the clock roots.

@@ -9,24 +9,34 @@ proc output_net_of {inst} {
   return NULL
 }
 
+# Antenna diodes on a routed layout are no loads here.
 proc loads_of_net {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
       lappend loads $iterm
     }
   }
   return $loads
 }
 
+# The test mux behind a clock pin, past the trunk buffers
+proc test_mux {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  while 1 {
+    set driver [[lindex [loads_of_net $net] 0] getInst]
+    if {[string match *mux2* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [output_net_of $driver]
+  }
+}
+
 # Walk from a net through clock buffers and gates to the final sinks, and
 # return each sink with its drivers, the nearest first.
 proc clock_sinks {net drivers} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
+  foreach iterm [loads_of_net $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match *clkbuf* $master] || ([string match *sdlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
@@ -39,6 +49,17 @@ proc clock_sinks {net drivers} {
     }
   }
   return $found
+}
+
+# On the routed layout the extracted wires are read again each round,
+# since a resized cell's nets lose their annotation; after the tree the
+# placement gives the estimate.
+proc balance_parasitics {} {
+  if {[info exists ::clock_balance_spef]} {
+    read_spef $::clock_balance_spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 proc sink_arrival {iterm} {
@@ -55,13 +76,10 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-  estimate_parasitics -placement
+  balance_parasitics
   set resized 0
   foreach clock {clk_core clk_pkt clk_ts clk_ring} {
-    set net [[[ord::get_db_block] findBTerm $clock] getNet]
-    while {[set driver [[lindex [loads_of_net $net] 0] getInst]] ne "" && ![string match *mux2* [[$driver getMaster] getName]]} {
-      set net [output_net_of $driver]
-    }
+    set driver [test_mux $clock]
     set below {}
     set branches {}
     set latest 0.0
@@ -91,5 +109,6 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     break
   }
 }
+
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]

@@ -38,9 +38,15 @@ proc move_to {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Synthesis names many gates by a number alone, and a Verilog name must
+# not begin with a digit, so those get a prefix.
 proc short_name {inst} {
   regsub -all {[^A-Za-z0-9]+} [$inst getName] _ name
-  return [string trim $name _]
+  set name [string trim $name _]
+  if {[string is digit [string index $name 0]]} {
+    set name "gate_$name"
+  }
+  return $name
 }
 
 proc is_gate {iterm} {
@@ -127,16 +133,16 @@ foreach {domain clock} $domains {
   }
 }
 
-# The core mux stands at the south pins, with the core's root drivers beside
-# it, and their trunk buffers carry the clock in one hop to the root at the
-# centre. Every other mux stands at its root, and a buffer at each of its
-# two clock pins carries that clock there in one hop.
+# The core mux stands at the south pins, and its trunk buffer carries the
+# clock in one hop to the root at the centre. Every other mux stands at its
+# root, and a buffer at each of its two clock pins carries that clock there
+# in one hop.
 set root_nets {}
 lassign [inside [pin_position clk_core]] x y
 set mux [dict get $muxes core]
 move_to $mux $x $y
-dict set root_nets core [output_net $mux]
-lappend ::clock_trunk_nets [output_net $mux]
+set trunk [add_trunk_buffer [output_net $mux] clk_trunk_core [expr {$x + 8.0}] $y]
+dict set root_nets core [output_net $trunk]
 set scan_net [[$block findBTerm scan_clk] getNet]
 lappend ::clock_trunk_nets $scan_net
 lassign [inside [pin_position scan_clk]] scan_x scan_y
@@ -156,24 +162,23 @@ foreach {domain clock} $domains {
   utl::info FLW 933 "$clock: test mux [[dict get $muxes $domain] getName] at ([format %.1f [microns $x]], [format %.1f [microns $y]])."
 }
 
-# Root drivers beside each mux: the channel gates, and a root buffer for the
-# rest of the domain.
+# Roots: the core trunk drives the channel gates at the centre and a root
+# buffer beside them for the rest of the core, each other mux a root buffer
+# for its domain.
 set row_height 2.72
 foreach {domain clock} $domains {
   set net [dict get $root_nets $domain]
-  lassign [[dict get $muxes $domain] getLocation] x y
-  set x [microns $x]
-  set y [microns $y]
+  lassign [dict get $roots $domain] x y
   set rest {}
   foreach iterm [loads_of $net] {
     if {[regexp {^u_clock_reset\.g_chan\\?\[(\d+)\\?\]\.u_gate\.u_gate$} [[$iterm getInst] getName] -> channel]} {
-      move_to [$iterm getInst] [expr {$x + 12.0 * ($channel + 1)}] [expr {$y + $row_height}]
+      move_to [$iterm getInst] [expr {$x + 10.0}] [expr {$y + ($channel - 1) * 2 * $row_height}]
       dict lappend root_drivers $domain [$iterm getInst]
     } else {
       lappend rest $iterm
     }
   }
-  dict lappend root_drivers $domain [add_buffer $net clk_root_$domain [expr {$x - 12.0}] [expr {$y + $row_height}] $rest]
+  dict lappend root_drivers $domain [add_buffer $net clk_root_$domain [expr {$x - 10.0}] $y $rest]
 }
 
 # SRAM gates just outside the keep-out, level with the macros' clock pins
@@ -227,19 +232,23 @@ proc centroid {items} {
   return [list $x $y]
 }
 
-# Split items into compact groups, each within a load and a count, by
-# halving the longer side of their box.
-proc bisect {items load size {from {}}} {
-  if {[llength $items] <= 1 || ([llength $items] <= $size && [group_load $items $from] <= $load)} {
+# Split items into compact groups, each within a load, a count and a span
+# (width plus height of its box), by halving the longer side of their box.
+proc bisect {items load size {from {}} {span {}}} {
+  if {[llength $items] <= 1} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && [group_load $items $from] <= $load && ($span eq "" || $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
   set cut [expr {[llength $items] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $load $size $from] \
-    [bisect [lrange $sorted $cut end] $load $size $from]]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $load $size $from $span] \
+    [bisect [lrange $sorted $cut end] $load $size $from $span]]
 }
 
 proc item {iterm} {
@@ -290,7 +299,7 @@ proc build_gate {gate} {
     return [list $gate]
   }
   set name [short_name $gate]
-  set leaves [build_level $net $name 0 $sinks $::env(CLOCK_LEAF_LOAD) $::env(CLOCK_LEAF_SIZE)]
+  set leaves [build_level $net $name 0 $sinks $::env(CLOCK_LEAF_LOAD) $::env(CLOCK_LEAF_SIZE) {} $::env(CLOCK_LEAF_SPAN)]
   set gates {}
   set index 0
   foreach group [bisect $leaves $::env(CLOCK_GATE_LOAD) $::env(CLOCK_BRANCH_SIZE)] {
@@ -309,10 +318,10 @@ proc build_gate {gate} {
 # One level of buffers in front of groups of a net's loads; returns the
 # buffers as items. With a root point, the buffers stand there and carry
 # the wire out to their groups.
-proc build_level {net name level items load size {root {}}} {
+proc build_level {net name level items load size {root {}} {span {}}} {
   set built {}
   set index 0
-  foreach group [bisect $items $load $size $root] {
+  foreach group [bisect $items $load $size $root $span] {
     if {![llength $group]} {
       continue
     }
@@ -346,7 +355,7 @@ proc build_branch {driver root} {
       lappend sinks [item $iterm]
     }
   }
-  set leaves [build_level $net $name 0 $sinks $::env(CLOCK_LEAF_LOAD) $::env(CLOCK_LEAF_SIZE)]
+  set leaves [build_level $net $name 0 $sinks $::env(CLOCK_LEAF_LOAD) $::env(CLOCK_LEAF_SIZE) {} $::env(CLOCK_LEAF_SPAN)]
   set branches [build_level $net $name 1 $leaves $::env(CLOCK_BRANCH_LOAD) $::env(CLOCK_BRANCH_SIZE)]
   set trunks [build_level $net $name 2 [concat $gates $branches] $::env(CLOCK_TRUNK_LOAD) $::env(CLOCK_BRANCH_SIZE) $root]
   lappend trunks {*}[build_level $net $name 2s $srams $::env(CLOCK_TRUNK_LOAD) 1 $root]
@@ -367,23 +376,22 @@ set buffers_before [llength [[ord::get_db_block] getInsts]]
 foreach {domain clock} $domains {
   lassign [dict get $roots $domain] x y
   foreach driver [dict get $root_drivers $domain] {
+    lassign [position [$driver findITerm [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]]] x y
     build_branch $driver [list [expr {$x - 12.0}] $y]
   }
 }
-
-# At the core, each root driver reaches its root buffers at the centre over
-# trunk buffers beside it at the pins, each carrying its own wire.
-foreach driver [dict get $root_drivers core] {
-  set loads [loads_of [output_net $driver]]
-  set share [expr {([llength $loads] + $::env(CLOCK_TRUNK_FANOUT) - 1) / $::env(CLOCK_TRUNK_FANOUT)}]
-  lassign [$driver getLocation] x y
-  for {set index 0} {$index < $share} {incr index} {
-    set group [lrange $loads [expr {$index * [llength $loads] / $share}] [expr {($index + 1) * [llength $loads] / $share - 1}]]
-    add_trunk_buffer [output_net $driver] "clk_trunk_[short_name $driver]_$index" \
-      [microns $x] [expr {[microns $y] + 2 * $row_height * ($index + 1)}] $group
-  }
-  utl::info FLW 940 "[$driver getName]: [llength $loads] root buffers under $share trunk buffers."
+# The core trunk gets twins beside it at the pins, each carrying its own
+# wire to a share of the root drivers.
+set loads [loads_of [output_net $trunk]]
+set share [expr {([llength $loads] + $::env(CLOCK_TRUNK_FANOUT) - 1) / $::env(CLOCK_TRUNK_FANOUT)}]
+lassign [position [$trunk findITerm A]] x y
+for {set index 1} {$index < $share} {incr index} {
+  set group [lrange $loads [expr {$index * [llength $loads] / $share}] [expr {($index + 1) * [llength $loads] / $share - 1}]]
+  set twin [clone_driver $trunk "clk_trunk_core_$index" $group]
+  move_to $twin [expr {$x + 8.0 * $index}] $y
+  lappend ::clock_trunk_nets [output_net $twin]
 }
+utl::info FLW 940 "clk_core: [llength $loads] root drivers under $share trunk buffers."
 
 utl::info FLW 939 "Added [expr {[llength [[ord::get_db_block] getInsts]] - $buffers_before - $::gate_clones}] clock buffers and $::gate_clones gate clones."
 
@@ -394,9 +402,9 @@ foreach net $::clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Every clock net is built now. The flow's tree builder is pointed at one
-# of them and skips it, since it already has a clock buffer.
-set ::env(CTS_ARGS) "-clk_nets [[output_net [lindex [dict get $root_drivers core] end]] getName]"
+# Every clock net is built now. The flow's tree builder is pointed at the
+# clk_core pin's net, which has the mux as its only sink, and skips it.
+set ::env(CTS_ARGS) "-clk_nets [[[$block findBTerm clk_core] getNet] getName]"
 
 # Keep one site free on each side of conb_1, which breaks npc.2 beside some cells.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -42,9 +42,10 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
   sky130_fd_sc_hd__sedfxbp_1 sky130_fd_sc_hd__sedfxbp_2 \
   sky130_fd_sc_hd__dlclkp_1 sky130_fd_sc_hd__dlclkp_2 sky130_fd_sc_hd__dlclkp_4
 
-# Floorplan: core 2745 x 1830 um with 20 um to the die edge
-export DIE_AREA = 0 0 2785 1870
-export CORE_AREA = 20 20 2765 1850
+# Floorplan: core 2719 x 1814 um (whole sites and rows: 2718.6 x 1811.52)
+# with 20 um to the die edge, sized from the first routed layout to 45%
+export DIE_AREA = 0 0 2759 1854
+export CORE_AREA = 20 20 2739 1834
 export FOOTPRINT_TCL = $(RGE_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RGE_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACE_HALO = 10 10

@@ -1,8 +1,36 @@
 # Tsavorite-RGE antenna repair after global routing
 
+# The maze router has stopped on a clock trunk with its non-default rule
+# while rerouting for the repair (GRT-0183, heap underflow), so the trunks
+# lose their rule for the repair and get it back for detailed routing.
+set ruled {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ruled [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+  }
+}
+
 # The SRAM inputs carry a gate area in their run-time LEF, so nets into
 # them are repaired like any other.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+# Repair slew and capacitance once more. The antenna jumpers lengthen
+# their nets after the flow's last repair, and the second routed layout
+# kept 161 pins over the slew limit, the worst at 3.06 ns on such nets.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_repaired.log
+
+foreach pair $ruled {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
+utl::info FLW 961 "Restored the non-default rule on [llength $ruled] clock trunk nets."
 global_connect

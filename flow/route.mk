@@ -9,3 +9,6 @@ export SKIP_ANTENNA_REPAIR = 1
 # properties that maps the fill shapes to the metals' fill datatype
 export USE_FILL = 1
 export KLAYOUT_TECH_FILE = $(RGE_BUILD)/klayout/sky130hd_fill.lyt
+
+# Repair on the routed layout with extracted wires, before the filler cells
+export PRE_FILLCELL_TCL = $(RGE_ROOT)/flow/eco.tcl

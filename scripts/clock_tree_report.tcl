@@ -59,6 +59,8 @@ if {$::env(RGE_SPEF) eq "estimate"} {
   read_spef $::env(RGE_SPEF)
 }
 
+# Time the design once, which also builds the timing graph
+report_worst_slack -max -digits 3
 set block [ord::get_db_block]
 
 proc output_net {inst} {
@@ -75,7 +77,7 @@ proc pin_of {iterm} {
 }
 
 # Walk from a net through buffers, inverters and gates to the sinks. Gates'
-# clock pins are returned too, marked as such.
+# clock pins are returned too, marked as such. Antenna diodes are no sinks.
 proc tree_pins {net} {
   lappend ::tree_nets $net
   set found {}
@@ -97,7 +99,7 @@ proc tree_pins {net} {
       if {$output ne "NULL"} {
         lappend found {*}[tree_pins $output]
       }
-    } elseif {![string match *mux2* $master]} {
+    } elseif {![regexp {mux2|__diode_} $master]} {
       lappend found [list sink $iterm]
     }
   }

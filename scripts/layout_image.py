@@ -63,8 +63,11 @@ height = int(width * box.height() / box.width())
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.set_config("cell-box-text-transform", "false")
-view.set_config("cell-box-color", "#606060")
+view.set_config("inst-color", "#606060")
+# A routed layout shows its wiring alone: the frames of half a million
+# cells, fill included, would hide it.
+if not lefs:
+    view.set_config("inst-visible", "false")
 view.save_image(target, width, height)
 size = os.path.getsize(target) // 1024
 print(f"layout_image: wrote {target}, {width} x {height} pixels, {size} KB")
