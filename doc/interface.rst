@@ -450,10 +450,21 @@ The commanded-reset registers follow the reference document
 Reset), with the ring in place of AXI4-Lite. ``RST_LENGTH`` is clamped when it
 is written: a value below the minimum of the domain is stored as that minimum.
 
-Configuration registers of a channel (``CAR_RATE`` to ``STREAM_ID``) are read
-by the channel when it starts. Write them only while the channel is disabled.
+Configuration registers of a channel (``CAR_RATE`` to ``STREAM_ID``) are used
+while the channel runs. Write them only while the channel is disabled.
 ``SAMPLE_PERIOD``, ``LOOP_CFG`` and ``DUMP_CFG`` are shared: write them only
 while every channel is disabled.
+
+The packet domain compares every header with ``STREAM_ID`` of every channel,
+enabled or not, without a handshake. A packet whose header arrives within two
+``clk_pkt`` cycles of a ``STREAM_ID`` write may therefore be counted in
+``DROP_UNKNOWN`` instead of ``DROP_DISABLED``, or the reverse. Which channel
+takes a packet is never affected, because only enabled channels take packets.
+
+The ``DROP_*`` counters reach the ring side as Gray codes, one step at a time.
+A reset of the packet domain clears them at once, so a read within two
+``clk_ring`` cycles of that reset may return a value that is neither the old
+count nor 0. The next read is correct.
 
 Channel processing
 ------------------
