@@ -88,7 +88,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=disable_midtraffic +seed=1",
-      "+test=malformed +seed=1"
+      "+test=malformed +seed=1",
+      "+test=link_cases +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

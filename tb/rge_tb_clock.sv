@@ -5,7 +5,8 @@ module rge_tb_clock (
   output logic early
 );
 
-  // early rises this long before every rising edge of clk
+  // early rises this long before every rising edge of clk; a gap between
+  // rising edges of LOSS_NS or more counts as a loss
   localparam real LEAD_NS = 0.1;
   localparam real LOSS_NS = 300.0;
 
@@ -49,7 +50,7 @@ module rge_tb_clock (
       if (stop_low_ns > 0.0) begin
         low_ns = stop_low_ns;
         stopped = 1;
-        if (low_ns >= LOSS_NS)
+        if (high_ns + low_ns >= LOSS_NS)
           losses++;
         else
           pauses++;

@@ -38,6 +38,7 @@ module rge_tb_source (
   int unsigned gap_percent = 0;
   bit hold_new = 0;
   bit release_hold = 0;
+  int stream_hold_beat = -1;
   int unsigned seen_losses = 0;
   int unsigned packets_sent [MAX_CHANNELS];
   int unsigned specials_sent = 0;
@@ -56,7 +57,8 @@ module rge_tb_source (
     end
   end
 
-  // queue a packet of free form; hold stalls before that beat until release_hold
+  // queue a packet of free form; hold stalls before that beat until release_hold,
+  // as stream_hold_beat does for the next stream packet
   function automatic void inject(logic [31:0] words [$], int keep_beat = -1,
                                  logic [7:0] keep_value = 8'hFF, int hold = -1);
     foreach (words[i])
@@ -111,7 +113,8 @@ module rge_tb_source (
         packet_samples = build_packet(turn, words, count_field[turn]);
         count_field[turn] = (count_field[turn] + 1) % 16;
         load_words(words, -1, 8'hFF);
-        hold_beat = -1;
+        hold_beat = stream_hold_beat;
+        stream_hold_beat = -1;
         is_stream = 1;
         turn_count++;
         return;

@@ -400,9 +400,81 @@ module tsavorite_rge_tb;
     holds_done = 1;
   endtask
 
+  // idle workload: the same configuration and streams with every channel
+  // disabled, for the idle power figure
+
+  function automatic bit streams_pending();
+    for (int k = 0; k < int'(channels); k++)
+      if (stream_on[k] && next_sample[k] < sample_limit[k])
+        return 1;
+    return 0;
+  endfunction
+
+  // Start one stream packet per slot. The slot matches the rate at which
+  // enabled channels take samples (one per channel every five core cycles),
+  // because the ingress drops packets of disabled channels at line rate.
+  task automatic pace_streams();
+    realtime slot_ns = real'(packet_size[0]) * 5.0 * core_period_ns / real'(channels);
+    realtime start_at = $realtime;
+    int unsigned slot = 0;
+    while (streams_pending()) begin
+      u_source.hold_new = 0;
+      wait (u_source.loaded);
+      u_source.hold_new = 1;
+      slot++;
+      if (start_at + slot * slot_ns > $realtime)
+        #(start_at + slot * slot_ns - $realtime);
+    end
+  endtask
+
+  task automatic run_idle_workload();
+    real end_ns = 0.0;
+    logic [31:0] cycles;
+    logic [31:0] issued;
+    int unsigned packets = 0;
+    realtime deadline;
+    void'($value$plusargs("end_ns=%f", end_ns));
+    note($sformatf("idle workload: %0d channels disabled, streams at the full rate", channels));
+    u_source.hold_new = 1;
+    enable_and_start(all_channels(), 32'h0);
+    pace_streams();
+
+    // wait for the last beat of every stream
+    deadline = $realtime + 20000.0;
+    while (samples_least() < sample_count && $realtime < deadline)
+      #500.0;
+    if (samples_least() < sample_count)
+      fail($sformatf("idle: %0d of %0d samples sent", samples_least(), sample_count));
+
+    // every packet is dropped and no channel runs
+    perf_snapshot(cycles, issued, 1);
+    if (issued != 0)
+      fail($sformatf("PERF_SAMPLES %0d with every channel disabled", issued));
+    foreach (u_source.packets_sent[k])
+      packets += u_source.packets_sent[k];
+    expect_counters(0, 0, packets);
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+    for (int k = 0; k < int'(channels); k++)
+      u_ring.read_expect(reg_hist_wptr(k), 0, 32'hFFFF_FFFF, "HIST_WPTR");
+    if (u_sink.frames != 0)
+      fail($sformatf("%0d record frames with every channel disabled", u_sink.frames));
+    note($sformatf("idle: %0d packets dropped", packets));
+
+    // end with the plain workload when its length is given (+end_ns)
+    if (end_ns > 0.0 && $realtime > end_ns)
+      fail($sformatf("idle run already at %.3f ns, past +end_ns=%.3f", $realtime, end_ns));
+    else if (end_ns > 0.0)
+      #(end_ns - $realtime);
+    else
+      #20000.0;
+    finish_run();
+  endtask
+
   task automatic run_workload();
     real msps;
     int unsigned order;
+    int unsigned idle = 0;
+    void'($value$plusargs("idle=%d", idle));
     order = 1;
     void'($value$plusargs("burst=%d", order));
     burst = order;
@@ -413,6 +485,10 @@ module tsavorite_rge_tb;
     load_cases();
     bring_up();
     configure();
+    if (idle != 0) begin
+      run_idle_workload();
+      return;
+    end
     check_age_bound = 1;
     note($sformatf("workload: %0d channels, %0d packet(s) per stream per turn", channels, burst));
     enable_and_start(all_channels(), all_channels());
@@ -832,13 +908,19 @@ module tsavorite_rge_tb;
     wait (u_clk_scan.stopped);
     #100.0;
     scan_mode = 1;
+    #100.0;
     scan_en = 1;
     #300.0;
     rst_n = 0;
     #400.0;
     rst_n = 1;
     #300.0;
+
+    // Drop scan_en well before scan_mode. The test muxes can pass one more
+    // edge of a running clock as they switch back, and with scan_en still
+    // high that edge would shift every chain and open every clock gate.
     scan_en = 0;
+    #100.0;
     scan_mode = 0;
     note("rst_n pulsed in shift mode");
     wait (!u_clk_scan.stopped);
@@ -1579,6 +1661,524 @@ module tsavorite_rge_tb;
     finish_run();
   endtask
 
+  // link_cases: directed cases of the stop and restart findings
+
+  realtime ready_fell_at;
+  realtime valid_fell_at;
+  real reset_after_ns;
+  real reset_after_least = 1.0e9;
+  real reset_after_most = 0.0;
+  int case_errors;
+
+  // note when a packet port last fell
+  always @(negedge pkt_in_tready)
+    ready_fell_at = $realtime;
+
+  always @(negedge pkt_out_tvalid)
+    valid_fell_at = $realtime;
+
+  function automatic void case_start(int number, int finding, string text);
+    case_errors = errors;
+    note($sformatf("case %0d, finding %0d: %s", number, finding, text));
+  endfunction
+
+  function automatic void case_end(int number, int finding);
+    if (errors == case_errors)
+      note($sformatf("case %0d, finding %0d: pass", number, finding));
+    else
+      note($sformatf("case %0d, finding %0d: ERROR, %0d errors", number, finding,
+                     errors - case_errors));
+  endfunction
+
+  // phase of a time within the clk_core period
+  function automatic real core_phase(realtime at);
+    real offset = at - u_clk_core.last_rise_at;
+    return offset - u_clk_core.period_ns * $floor(offset / u_clk_core.period_ns);
+  endfunction
+
+  // A loss must reset the packet domain after 16 core cycles without an
+  // edge and no later than 273 ns after the last edge, inside the front
+  // end's 300 ns.
+  function automatic void check_reset_time(string port, real after_ns);
+    reset_after_ns = after_ns;
+    if (after_ns < reset_after_least)
+      reset_after_least = after_ns;
+    if (after_ns > reset_after_most)
+      reset_after_most = after_ns;
+    if (after_ns <= 16.0 * core_period_ns || after_ns > 273.0)
+      fail($sformatf("%s fell %.1f ns after the last clk_pkt edge, outside %.1f to 273 ns",
+                     port, after_ns, 16.0 * core_period_ns));
+  endfunction
+
+  // Stop clk_pkt after the coming edge so that the next rising edge follows
+  // it by gap_ns, and return at the early sample of that edge. Only a reset
+  // moves a port of the stopped domain, so a pause must leave both packet
+  // ports as they were and a loss must have reset them.
+  task automatic stop_link(real gap_ns);
+    realtime last_edge;
+    bit loss = gap_ns >= 300.0;
+    bit ready_was;
+    bit valid_was;
+    fork
+      u_clk_pkt.stop(gap_ns - u_clk_pkt.period_ns / 2.0);
+    join_none
+    @(negedge clk_pkt);
+    last_edge = u_clk_pkt.last_rise_at;
+    ready_was = pkt_in_tready;
+    valid_was = pkt_out_tvalid;
+    @(posedge early_pkt);
+    if (!loss) begin
+      if (pkt_in_tready != ready_was || pkt_out_tvalid != valid_was)
+        fail($sformatf("%.1f ns pause: pkt_in_tready %b to %b, pkt_out_tvalid %b to %b", gap_ns,
+                       ready_was, pkt_in_tready, valid_was, pkt_out_tvalid));
+      return;
+    end
+    if (pkt_in_tready || pkt_out_tvalid)
+      fail($sformatf("%.1f ns loss: pkt_in_tready %b, pkt_out_tvalid %b when clk_pkt returns",
+                     gap_ns, pkt_in_tready, pkt_out_tvalid));
+    if (ready_was && !pkt_in_tready)
+      check_reset_time("pkt_in_tready", ready_fell_at - last_edge);
+    if (valid_was && !pkt_out_tvalid)
+      check_reset_time("pkt_out_tvalid", valid_fell_at - last_edge);
+  endtask
+
+  // Count the edges from the return of clk_pkt until pkt_in_tready rises.
+  // A restart needs 16 edges in a row, so neither port may open earlier.
+  task automatic await_restart(output int edges);
+    realtime deadline = $realtime + 30000.0;
+    edges = 1;
+    while (!pkt_in_tready && $realtime < deadline) begin
+      if (pkt_out_tvalid && edges <= 16)
+        fail($sformatf("pkt_out_tvalid high at edge %0d after clk_pkt returned", edges));
+      @(posedge early_pkt);
+      edges++;
+    end
+    if (!pkt_in_tready)
+      fail("pkt_in_tready still low 30 us after clk_pkt returned");
+    else if (edges <= 16)
+      fail($sformatf("pkt_in_tready high at edge %0d after clk_pkt returned", edges));
+    else
+      note($sformatf("restart at edge %0d after clk_pkt returned", edges));
+  endtask
+
+  // Stall the next stream packet before one of its beats. Returns at an
+  // early sample with the packet open and pkt_in_tready high, which stays
+  // high after the coming edge because no beat is offered.
+  task automatic stall_ingress(int beat);
+    realtime deadline = $realtime + 20000.0;
+    u_source.stream_hold_beat = beat;
+    do
+      @(posedge early_pkt);
+    while (!(u_source.loaded && u_source.is_stream && u_source.hold_beat == beat &&
+             u_source.beat_index == beat && !pkt_in_tvalid && pkt_in_tready) &&
+           $realtime < deadline);
+    if ($realtime >= deadline)
+      fail($sformatf("no stream packet stalled before beat %0d with pkt_in_tready high", beat));
+  endtask
+
+  // stall the record receiver before one word of a frame, with that word offered
+  task automatic stall_egress(int word);
+    realtime deadline = $realtime + 20000.0;
+    u_sink.stall_at_word = word;
+    do
+      @(posedge early_pkt);
+    while (!(u_sink.stalling && pkt_out_tvalid) && $realtime < deadline);
+    if ($realtime >= deadline)
+      fail($sformatf("no record frame stalled before word %0d", word));
+  endtask
+
+  // Wait for an early sample at which the ingress takes the last beat of a
+  // stream packet. With full set, the storage must first have refused a
+  // beat, so that committed packets are waiting in it.
+  task automatic await_commit(bit full);
+    realtime deadline = $realtime + 20000.0;
+    bit refused = 0;
+    forever begin
+      @(posedge early_pkt);
+      if (pkt_in_tvalid && !pkt_in_tready)
+        refused = 1;
+      if (pkt_in_tvalid && pkt_in_tready && pkt_in_tlast && u_source.is_stream &&
+          (refused || !full))
+        break;
+      if ($realtime > deadline) begin
+        fail("no packet committed into full ingress storage");
+        break;
+      end
+    end
+  endtask
+
+  // wait for an early sample at which the receiver takes the last word of a record
+  task automatic await_record_end();
+    realtime deadline = $realtime + 20000.0;
+    do
+      @(posedge early_pkt);
+    while (!(pkt_out_tvalid && pkt_out_tready && pkt_out_tlast) && $realtime < deadline);
+    if ($realtime >= deadline)
+      fail("no record taken");
+  endtask
+
+  task automatic await_source_idle();
+    realtime deadline = $realtime + 20000.0;
+    u_source.hold_new = 1;
+    while (u_source.loaded && $realtime < deadline)
+      @(posedge early_pkt);
+    if (u_source.loaded)
+      fail("source did not finish its packet");
+  endtask
+
+  // wait until every sample committed so far has its records
+  task automatic settle(realtime timeout_ns);
+    int unsigned mark [MAX_CHANNELS];
+    realtime deadline = $realtime + timeout_ns;
+    for (int k = 0; k < int'(channels); k++)
+      mark[k] = committed[k];
+    for (int k = 0; k < int'(channels); k++)
+      while (record_next[k] < records_below(k, mark[k])) begin
+        if ($realtime > deadline) begin
+          fail($sformatf("channel %0d: %0d records of %0d after %0d samples", k, record_next[k],
+                         records_below(k, mark[k]), mark[k]));
+          break;
+        end
+        #200.0;
+      end
+  endtask
+
+  // With the source idle, PERF_SAMPLES must reach the committed samples
+  // and never pass them.
+  task automatic check_issued(realtime timeout_ns);
+    logic [31:0] cycles;
+    logic [31:0] issued;
+    logic [31:0] sent = 0;
+    realtime deadline = $realtime + timeout_ns;
+    for (int k = 0; k < int'(channels); k++)
+      sent += committed[k];
+    do begin
+      perf_snapshot(cycles, issued, 1);
+      if (issued < sent)
+        #1000.0;
+    end while (issued < sent && $realtime < deadline);
+    if (issued != sent)
+      fail($sformatf("PERF_SAMPLES %0d for %0d committed samples", issued, sent));
+  endtask
+
+  task automatic case_commit_loss();
+    int edges;
+    case_start(1, 1, "clk_pkt lost at the edge that commits a packet into full storage, back after 300 ns");
+    await_commit(1);
+    stop_link(300.0);
+    await_restart(edges);
+    settle(40000.0);
+    case_end(1, 1);
+  endtask
+
+  task automatic case_resend();
+    int edges;
+    case_start(2, 2, "clk_pkt lost inside a packet and a record frame, both sent again after 300 ns");
+    stall_egress(3);
+    stall_ingress(4);
+    stop_link(300.0);
+    u_source.release_hold = 1;
+    u_sink.release_stall = 1;
+    await_restart(edges);
+    settle(40000.0);
+    u_ring.read_expect(REG_DROP_MALFORMED, 0, 32'hFFFF, "DROP_MALFORMED after the resend");
+    case_end(2, 2);
+  endtask
+
+  task automatic case_pause_after_loss();
+    int edges;
+    case_start(3, 3, "150 ns pauses at edge 8 of a restart and after the first record acknowledged");
+    stall_egress(5);
+    stop_link(300.0);
+    u_sink.release_stall = 1;
+    repeat (7)
+      @(posedge early_pkt);
+    stop_link(150.0);
+    await_restart(edges);
+    await_record_end();
+    stop_link(150.0);
+    settle(40000.0);
+    case_end(3, 3);
+  endtask
+
+  task automatic case_record_end_loss();
+    int edges;
+    case_start(4, 4, "clk_pkt lost at the edge that takes the last word of a record");
+    stall_egress(7);
+    u_sink.release_stall = 1;
+    await_record_end();
+    stop_link(300.0);
+    await_restart(edges);
+    settle(40000.0);
+    case_end(4, 4);
+  endtask
+
+  // The quiesce closes the idle ingress first. The stalled record frame
+  // then finishes at once, so its acknowledge count crosses just before
+  // the packet side reports quiesced.
+  task automatic case_record_end_quiesce();
+    logic [31:0] previous;
+    realtime deadline;
+    case_start(5, 4, "pkt reset command, the last word of a record taken as the quiesce closes the ingress");
+    stall_egress(7);
+    await_source_idle();
+    deadline = $realtime + 20000.0;
+    while (!pkt_in_tready && $realtime < deadline)
+      @(posedge early_pkt);
+    reset_status(DOM_PKT, previous);
+    fork
+      u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
+      begin
+        deadline = $realtime + 20000.0;
+        do
+          @(posedge early_pkt);
+        while (pkt_in_tready && $realtime < deadline);
+        u_sink.release_stall = 1;
+        await_record_end();
+      end
+    join
+    wait_not_busy(DOM_PKT, 40000.0);
+    check_count(DOM_PKT, previous, 1);
+    u_source.hold_new = 0;
+    settle(40000.0);
+    case_end(5, 4);
+  endtask
+
+  task automatic case_drain_release();
+    int edges;
+    case_start(6, 5, "clk_pkt lost one edge after a commit into full storage, then every committed sample counted once");
+    await_commit(1);
+    @(posedge early_pkt);
+    stop_link(300.0);
+    await_restart(edges);
+    await_source_idle();
+    check_issued(20000.0);
+    u_source.hold_new = 0;
+    settle(40000.0);
+    case_end(6, 5);
+  endtask
+
+  // The second restart follows a loss with nothing committed, so it sets
+  // the reference edge count. Each later loss comes one edge earlier than
+  // the previous one, through the release step.
+  task automatic case_release_loss();
+    int reference;
+    int edges;
+    case_start(7, 6, "clk_pkt lost again at each of the 12 edges before a restart completes");
+    stall_egress(2);
+    await_source_idle();
+    stop_link(300.0);
+    u_sink.release_stall = 1;
+    await_restart(edges);
+    stop_link(300.0);
+    await_restart(reference);
+    stop_link(300.0);
+    for (int k = 1; k <= 12; k++) begin
+      for (int edge_count = 1; edge_count < reference - k; edge_count++) begin
+        if ((pkt_in_tready || pkt_out_tvalid) && edge_count <= 16)
+          fail($sformatf("packet port open at edge %0d after clk_pkt returned", edge_count));
+        @(posedge early_pkt);
+      end
+      stop_link(300.0);
+    end
+    await_restart(edges);
+    u_source.hold_new = 0;
+    settle(40000.0);
+    case_end(7, 6);
+  endtask
+
+  // The write response of a pkt reset command is held on the ring by a
+  // clk_ring stop after its first word. The stop ends RELEASE_AIM_NS after
+  // clk_pkt returns from a loss, so that the command reaches the core in
+  // the release step of the restart; each try comes one core cycle later.
+  localparam real RELEASE_AIM_NS = 170.0;
+
+  task automatic case_release_command();
+    logic [31:0] previous;
+    realtime ring_fall;
+    realtime resume_at;
+    realtime deadline;
+    case_start(8, 6, "pkt reset commands reaching the core at eight times in the release step after a loss");
+    await_source_idle();
+    for (int i = 0; i < 8; i++) begin
+      reset_status(DOM_PKT, previous);
+      fork
+        u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
+        begin
+          deadline = $realtime + 20000.0;
+          do
+            @(posedge early_ring);
+          while (!(ring_out_valid && ring_out_sof && ring_out_data[15:12] == 4'h9) &&
+                 $realtime < deadline);
+          ring_fall = $realtime + 0.1 + u_clk_ring.period_ns / 2.0;
+          @(posedge early_pkt);
+          resume_at = $realtime + 0.1 + 300.0 + RELEASE_AIM_NS + i * u_clk_core.period_ns;
+          fork
+            u_clk_ring.stop(resume_at - ring_fall);
+          join_none
+          stop_link(300.0);
+        end
+      join
+      wait_not_busy(DOM_PKT, 40000.0);
+      check_count(DOM_PKT, previous, 1);
+    end
+    u_source.hold_new = 0;
+    settle(40000.0);
+    case_end(8, 6);
+  endtask
+
+  task automatic case_commit_quiesce();
+    logic [31:0] previous;
+    int edges = 0;
+    realtime deadline;
+    case_start(9, 7, "pkt reset command, the last beat of a packet taken at the first edge the quiesce leaves open");
+    stall_ingress((PKT_SAMPLES + 5) / 2 - 1);
+    reset_status(DOM_PKT, previous);
+    fork
+      u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
+      begin
+        deadline = $realtime + 20000.0;
+        do
+          @(posedge early_pkt);
+        while (pkt_in_tready && $realtime < deadline);
+        u_source.release_hold = 1;
+        do begin
+          @(posedge early_pkt);
+          edges++;
+        end while (!(pkt_in_tvalid && pkt_in_tready && pkt_in_tlast) && $realtime < deadline);
+        note($sformatf("last beat taken at edge %0d after the quiesce closed the ingress", edges));
+      end
+    join
+    wait_not_busy(DOM_PKT, 40000.0);
+    check_count(DOM_PKT, previous, 1);
+    settle(40000.0);
+    case_end(9, 7);
+  endtask
+
+  task automatic case_pause();
+    case_start(10, 8, "150 ns pause inside a packet and a record frame");
+    stall_egress(5);
+    stall_ingress(4);
+    stop_link(150.0);
+    u_source.release_hold = 1;
+    u_sink.release_stall = 1;
+    settle(40000.0);
+    u_ring.read_expect(REG_DROP_MALFORMED, 0, 32'hFFFF, "DROP_MALFORMED after the pause");
+    case_end(10, 8);
+  endtask
+
+  task automatic case_loss_phases();
+    int edges;
+    real quarter = u_clk_core.period_ns / 4.0;
+    real phase;
+    realtime deadline;
+    case_start(11, 8, "300 ns losses with the last edge in each quarter of the clk_core period");
+    for (int i = 0; i < 4; i++) begin
+      stall_ingress(3 + i);
+      deadline = $realtime + 2000.0;
+      phase = core_phase($realtime + 0.1);
+      while ((phase < i * quarter || phase >= (i + 1) * quarter) && $realtime < deadline) begin
+        @(posedge early_pkt);
+        phase = core_phase($realtime + 0.1);
+      end
+      reset_after_ns = 0.0;
+      stop_link(300.0);
+      u_source.release_hold = 1;
+      note($sformatf("last edge %.2f ns into the clk_core period, ports reset after %.1f ns",
+                     phase, reset_after_ns));
+      await_restart(edges);
+    end
+    settle(40000.0);
+    case_end(11, 8);
+  endtask
+
+  task automatic case_pause_phases();
+    real period = u_clk_core.period_ns;
+    real offset;
+    real gap;
+    case_start(12, 9, "150 ns pauses returning at eight phases of the clk_core period");
+    stall_ingress(5);
+    for (int i = 0; i < 8; i++) begin
+      offset = $realtime + 0.1 + 150.0 - u_clk_core.last_rise_at - i * period / 8.0;
+      gap = 150.0 - (offset - period * $floor(offset / period));
+      stop_link(gap);
+      repeat (24)
+        @(posedge early_pkt);
+    end
+    u_source.release_hold = 1;
+    settle(40000.0);
+    case_end(12, 9);
+  endtask
+
+  // A loss while the quiesce of a pkt reset command waits for a packet
+  // stalled before its last beat. The link-loss rules then apply, so the
+  // packet is sent again from its header and committed once.
+  task automatic case_command_loss();
+    logic [31:0] previous;
+    realtime deadline;
+    int edges;
+    case_start(13, 1, "clk_pkt lost while a pkt reset command waits for the last beat of a packet");
+    stall_ingress((PKT_SAMPLES + 5) / 2 - 1);
+    reset_status(DOM_PKT, previous);
+    fork
+      u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
+      begin
+        deadline = $realtime + 20000.0;
+        do
+          @(posedge early_pkt);
+        while (pkt_in_tready && $realtime < deadline);
+        stop_link(300.0);
+        u_source.release_hold = 1;
+        await_restart(edges);
+      end
+    join
+    wait_not_busy(DOM_PKT, 40000.0);
+    check_count(DOM_PKT, previous, 1);
+    settle(40000.0);
+    u_ring.read_expect(REG_DROP_MALFORMED, 0, 32'hFFFF, "DROP_MALFORMED after the loss");
+    case_end(13, 1);
+  endtask
+
+  // Two packets per stream and turn leave a second packet of one channel
+  // waiting in the ingress storage, so a drain can outlast a 300 ns loss.
+  task automatic run_link_cases();
+    burst = 2;
+    load_cases();
+    bring_up();
+    configure();
+    enable_and_start(all_channels(), all_channels());
+    for (int k = 0; k < int'(channels); k++)
+      while (record_next[k] < 2)
+        #500.0;
+    case_commit_loss();
+    case_resend();
+    case_pause_after_loss();
+    case_record_end_loss();
+    case_record_end_quiesce();
+    case_drain_release();
+    case_release_loss();
+    case_release_command();
+    case_commit_quiesce();
+    case_pause();
+    case_loss_phases();
+    case_pause_phases();
+    case_command_loss();
+    note($sformatf("losses: ports reset %.1f to %.1f ns after the last clk_pkt edge",
+                   reset_after_least, reset_after_most));
+
+    // end every stream at its next packet and count every sample once
+    for (int k = 0; k < int'(channels); k++)
+      sample_limit[k] = next_sample[k];
+    wait_streams(60000.0, "link_cases");
+    #5000.0;
+    for (int k = 0; k < int'(channels); k++)
+      close_session(k);
+    expect_counters(0, 0, 0);
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+    check_issued(20000.0);
+    finish_run();
+  endtask
+
   // run selection
 
   initial begin
@@ -1601,6 +2201,7 @@ module tsavorite_rge_tb;
       "resets": run_resets();
       "disable_midtraffic": run_disable_midtraffic();
       "malformed": run_malformed();
+      "link_cases": run_link_cases();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
