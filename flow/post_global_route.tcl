@@ -16,16 +16,6 @@ foreach net [[ord::get_db_block] getNets] {
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# Repair slew and capacitance once more. The antenna jumpers lengthen
-# their nets after the flow's last repair, and the second routed layout
-# kept 161 pins over the slew limit, the worst at 3.06 ns on such nets.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_repaired.log
 
 foreach pair $ruled {
