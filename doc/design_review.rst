@@ -87,7 +87,7 @@ Limits, errors and mode changes
      - high
      - These commands are requests to the restart sequencer, with BUSY until
        the last step.
-     - ``resets``, Murphi model
+     - ``resets``, Murphi model, ``link_cases`` (cases 5, 8 and 13)
    * - L3
      - clk_pkt returns during the drain and the pkt side commits a new
        packet and acknowledges a record tail after the receiver dropped its
@@ -95,7 +95,7 @@ Limits, errors and mode changes
      - high
      - A quiesce handshake comes first and the final pointers are taken after
        it (see R4).
-     - Murphi model, ``stop_restart``
+     - Murphi model, ``stop_restart``, ``link_cases``
    * - L4
      - A 150 ns stop is not seen, the front end restarts at a packet
        boundary, and a packet with a header inside it is committed.
@@ -103,7 +103,8 @@ Limits, errors and mode changes
      - Gaps of 150 ns or less are pauses and 300 ns or more are losses on
        both sides of the link; the ingress drops a packet whose size field
        disagrees with its beats.
-     - ``stop_restart`` (gaps on both sides), ``malformed``
+     - ``stop_restart`` (gaps on both sides), ``malformed``, ``link_cases``
+       (cases 3, 10 and 12)
    * - L5
      - The clock monitor's toggle had no reset and stays X in four-state
        simulation.
@@ -213,7 +214,7 @@ Second reading
      - high
      - Pointers and storage stay unreset until the hold; an edge seen before
        the hold sends the sequencer back to the running-clock quiesce.
-     - Murphi model, ``stop_restart``
+     - Murphi model, ``stop_restart``, ``link_cases``
    * - R5
      - A fixed sample offset long enough for four dumps in adjacent slots
        made every load miss 12 cycles.
