@@ -34,7 +34,7 @@ PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/tie_padding.tcl flow
 CTS_INPUTS := $(KEYS)/place flow/cts.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS := $(KEYS)/cts flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS := $(KEYS)/grt
-ECO_INPUTS := $(KEYS)/route flow/eco.tcl flow/clock_balance.tcl
+ECO_INPUTS := $(KEYS)/route flow/eco_extract.tcl flow/eco.tcl flow/clock_balance.tcl
 FINAL_INPUTS := $(KEYS)/eco flow/gds_pins.py $(RGE_BUILD)/klayout/sky130hd_fill.lyt
 
 PLACED_DB := $(RESULTS)/3_place.odb
@@ -42,7 +42,8 @@ FINAL_DB := $(RESULTS)/6_final.odb
 FINAL_GDS := $(RESULTS)/6_final.gds
 
 # Run a stage when the key of its inputs differs from the stored one.
-# $(1) stage, $(2) inputs, $(3) ORFS targets, $(4) result
+# $(1) stage, $(2) inputs, $(3) ORFS targets, $(4) result, $(5) a command
+# to run first (optional)
 define run_stage
 	@mkdir -p $(KEYS)
 	@key=$$(cat $(2) | sha256sum | cut -c1-16); \
@@ -52,6 +53,7 @@ define run_stage
 	  echo "$(1): running (key $$key)"; \
 	  rm -f $(KEYS)/$(1); \
 	  start=$$(date +%s); \
+	  $(5) \
 	  $(ORFS) $(3); \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	  echo $$key > $(KEYS)/$(1); \
@@ -101,8 +103,13 @@ route: grt
 
 # Repair on the extracted routed layout (flow/eco.tcl, before the filler
 # cells), then fill
+# The repair's parasitics, extracted in a session of their own
+ECO_EXTRACT := RGE_RESULTS=$(RESULTS) RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+  openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(RGE_ROOT)/flow/eco_extract.tcl \
+  > $(RGE_BUILD)/logs/sky130hd/tsavorite_rge/base/5_2_eco_extract.log 2>&1;
+
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
+	$(call run_stage,eco,$(ECO_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb,$(ECO_EXTRACT))
 
 # Run-time copy of the platform's layer properties with the metals' fill
 # shapes mapped to the kit's fill layers (met1 36/28, met2 41/28, met3
@@ -124,6 +131,26 @@ final: eco klayout-tech
 	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds,$(FINAL_GDS))
 	@if [ $(FINAL_GDS) -nt $(RESULTS)/6_final_pins.done ]; then \
 	  $(PYTHON_EXE) flow/gds_pins.py $(FINAL_GDS) && touch $(RESULTS)/6_final_pins.done; \
+	fi
+
+.PHONY: idle-power idle-power-fault
+
+# Standard-cell power with every channel idle against the workload.
+# IDLE_POWER_ARGS can name another database and its parasitics (--db, --spef).
+idle-power: final
+	python3 scripts/idle_power.py $(IDLE_POWER_ARGS)
+
+# Give the check the workload's own run as its idle run: it must reject the
+# ratio, and not merely fail to run.
+idle-power-fault: final
+	@mkdir -p $(RGE_ROOT)/build/checks/idle_power
+	@if python3 scripts/idle_power.py $(IDLE_POWER_ARGS) --idle-plusargs "+test=workload +seed=1" \
+	    | tee $(RGE_ROOT)/build/checks/idle_power/fault.log; then \
+	  echo "idle-power-fault: the check passed the workload as its idle run"; exit 1; \
+	elif grep -qx "IDLE POWER FAIL" $(RGE_ROOT)/build/checks/idle_power/fault.log; then \
+	  echo "idle-power-fault: the check failed on the workload as its idle run, as it must"; \
+	else \
+	  echo "idle-power-fault: the check could not run"; exit 1; \
 	fi
 
 # Checks of the placed database: each sign-off mode, then the layout
@@ -219,6 +246,7 @@ signoff: final
 	signoff run signoff/tsavorite_rge.toml || status=1; \
 	python3 scripts/fourstate.py || status=1; \
 	python3 scripts/scan_shift.py || status=1; \
+	python3 scripts/idle_power.py || status=1; \
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
 	$(MAKE) --no-print-directory utilization || status=1; \
 	exit $$status

@@ -30,6 +30,13 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# The SRAMs' Liberty limits the slew on the address and write-mask pins to
+# 0.04 ns, which no kit cell can drive at any corner. Those pins are held to
+# the SDC's 1.0 ns instead, as every other pin.
+[[timing.macro_pin]]
+name = ["u_chan*u_sram/addr0*", "u_chan*u_sram/addr1*", "u_chan*u_sram/wmask0*"]
+reason = "The OpenRAM view gives addr0, addr1 and wmask0 a 0.04 ns max_transition, below the output slew of every sky130_fd_sc_hd cell at its smallest load. Its setup and hold tables also end at 0.04 ns, so the timer extrapolates them at the real slews; the macros' arcs carry a 10% derate for their typical-only view, and the SRAM paths keep several ns of setup slack."
+
 # Scan stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

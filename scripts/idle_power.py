@@ -1,0 +1,481 @@
+#!/usr/bin/env python3
+# Tsavorite-RGE idle power check
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import threading
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build", "checks", "idle_power")
+MODELS = os.path.join(ROOT, "tb", "models")
+MACRO_VIEWS = os.path.join(ROOT, "build", "flow", "macros")
+SDC = os.path.join(ROOT, "constraints", "tsavorite_rge_func.sdc")
+DEFAULT_DB = os.path.join(ROOT, "build", "flow", "results", "sky130hd", "tsavorite_rge", "base", "6_final.odb")
+
+WORKLOAD = "+test=workload +seed=1"
+IDLE = "+test=workload +seed=1 +idle=1"
+CORNER = "tt_025C_1v80"
+WRAPPER = "idle_power_top"
+SCOPE = f"{WRAPPER}/bench/dut"
+
+# The specification's limit, and what a figure needs to be trusted
+LIMIT_PERCENT = 15.0
+ANNOTATED_MIN = 0.90
+PARASITICS_MISSING_MAX = 0.01
+
+THREADS = 4
+BUILD_SECONDS = 1800
+RUN_SECONDS = 1800
+STA_SECONDS = 900
+
+CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(s?)dlclkp_(\d+)$")
+EMPTY_CELL = re.compile(r"^\s*sky130_fd_sc_hd__\w+\s+\S+\s*\(\s*\)\s*;\s*$", re.M)
+FAILED_LINE = re.compile(r"BENCH FAIL|%Error|\$error|Assertion failed|\bERROR\b")
+
+
+class CheckError(Exception):
+    pass
+
+
+def log(message):
+    print(f"idle_power: {message}", flush=True)
+
+
+def run(command, log_path, timeout, cwd=ROOT, echo=None):
+    """Run a tool in its own process group, keep its output in a log, and fail on a bad exit."""
+    start = time.time()
+    lines = []
+    with open(log_path, "w") as log_file:
+        try:
+            process = subprocess.Popen(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                       text=True, start_new_session=True)
+        except OSError as error:
+            raise CheckError(f"cannot start {command[0]}: {error}")
+
+        # Read the output beside the wait, so that a silent hang still times out
+        def copy_output():
+            for line in process.stdout:
+                log_file.write(line)
+                lines.append(line.rstrip("\n"))
+                if echo and echo.search(line):
+                    print(f"idle_power:   {line.rstrip()}", flush=True)
+
+        reader = threading.Thread(target=copy_output)
+        reader.start()
+        try:
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            reader.join()
+            raise CheckError(f"{os.path.basename(command[0])} ran past {timeout} s, see {log_path}")
+        reader.join()
+    if process.returncode != 0:
+        tail = "\n".join(lines[-15:])
+        raise CheckError(f"{os.path.basename(command[0])} exited with {process.returncode}, see {log_path}\n{tail}")
+    log(f"{os.path.basename(command[0])} done in {time.time() - start:.0f} s")
+    return lines
+
+
+def need_file(path, what):
+    if not os.path.isfile(path):
+        raise CheckError(f"{what} not found: {path}")
+    return path
+
+
+# Netlist
+
+def write_netlist(db):
+    """Write the routed database as Verilog, without its physical-only cells."""
+    log(f"writing the netlist of {db}")
+    written = os.path.join(BUILD, "final_written.v")
+    script = os.path.join(BUILD, "write_netlist.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"read_db {db}\n")
+        handle.write(f"write_verilog {written}\n")
+    run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(BUILD, "write_netlist.log"), 600)
+    text = open(need_file(written, "written netlist")).read()
+
+    # OpenROAD writes such names bare, and no Verilog reader accepts them
+    bad = re.findall(r"(?m)^\s*wire\s+(?:\[[^\]]*\]\s*)?(\d\w*)\s*;", text)
+    bad += re.findall(r"(?m)^\s*\w+\s+(\d\S*)\s*\(", text)
+    if bad:
+        raise CheckError(f"the database has {len(bad)} net or instance names that begin with a digit "
+                         f"(for example {bad[0]}), so its netlist is not legal Verilog")
+
+    cells = len(re.findall(r"(?m)^\s*sky130_\w+\s+\S+\s*\(", text))
+    physical = len(EMPTY_CELL.findall(text))
+    netlist = os.path.join(BUILD, "final.v")
+    with open(netlist, "w") as handle:
+        handle.write(EMPTY_CELL.sub("", text))
+    log(f"{cells - physical} cells and macros simulated, {physical} physical-only cells left out")
+    return netlist
+
+
+# Cell models
+
+def clock_gate_model(name, scan):
+    """A latch-based gate: the latch is open while CLK is low, and GCLK is CLK and the latch."""
+    ports = "CLK, GATE, SCE, GCLK" if scan else "CLK, GATE, GCLK"
+    enable = "GATE | SCE" if scan else "GATE"
+    lines = [f"module {name}({ports});", "  input CLK;", "  input GATE;"]
+    lines += ["  input SCE;"] if scan else []
+    lines += ["  output GCLK;", "  /*verilator tracing_off*/", "  reg enable;",
+              "  always_latch", f"    if (!CLK) enable <= {enable};",
+              "  assign GCLK = CLK & enable;", "  /*verilator tracing_on*/", "endmodule"]
+    return lines
+
+
+def cell_models(liberty):
+    """Write zero-delay models of every kit cell from its Liberty functions."""
+    raw = os.path.join(BUILD, "cells_liberty.v")
+    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; opt_clean -purge; "
+         f"write_verilog -noattr {raw}"], os.path.join(BUILD, "cells.log"), 300)
+    text = open(need_file(raw, "cell models")).read()
+    modules = re.findall(r"^module (\S+)\((.*?)\);\n(.*?)^endmodule\n", text, re.S | re.M)
+    if len(modules) < 300:
+        raise CheckError(f"yosys wrote {len(modules)} cell models from {liberty}")
+
+    lines = ["`timescale 1ns/1ps"]
+    gates = set()
+    for name, port_list, body in modules:
+        if CLOCK_GATE.match(name):
+            continue
+        ports = [port.strip() for port in port_list.split(",")]
+        declarations = []
+        logic = []
+        latch = False
+        for line in body.splitlines():
+            found = re.match(r"\s*(input|output|wire|reg) (\S+);$", line)
+            if found and found.group(2) in ports:
+                if found.group(1) != "wire":
+                    declarations.append(line)
+                continue
+            # A latch updates like a flop, so that a flop clocked by the edge
+            # that opens the latch still takes the latch's old value.
+            if line.strip() == "always @*":
+                latch = True
+                logic.append("  always_latch")
+                continue
+            if latch and re.match(r"\s+(if|else)\b", line):
+                line = re.sub(r"\) (\S+) = ", r") \1 <= ", line)
+            else:
+                latch = False
+            logic.append(line)
+
+        # Trace the pins only, which are what the power analysis annotates
+        lines.append(f"module {name}({', '.join(ports)});")
+        lines += declarations
+        lines.append("  /*verilator tracing_off*/")
+        lines += logic
+        lines += ["  /*verilator tracing_on*/", "endmodule"]
+
+    # Liberty gives the clock gates a state table only
+    for scan in (False, True):
+        for size in (1, 2, 4):
+            name = f"sky130_fd_sc_hd__{'s' if scan else ''}dlclkp_{size}"
+            lines += clock_gate_model(name, scan)
+            gates.add(name)
+    path = os.path.join(BUILD, "cells.v")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path, {name for name, _, _ in modules} | gates
+
+
+def check_cells(netlist, models, macros):
+    used = set(re.findall(r"(?m)^\s*(sky130_\w+)\s+\S+\s*\(", open(netlist).read()))
+    missing = sorted(used - models - set(macros))
+    if missing:
+        raise CheckError(f"no model for {len(missing)} cells of the netlist: {', '.join(missing[:6])}")
+
+
+# Simulation
+
+def simulator(design, netlist, cells):
+    """Build the bench around the netlist with Verilator, or reuse the build of the same sources."""
+    bench = design["bench"]
+    wrapper = os.path.join(BUILD, f"{WRAPPER}.sv")
+    with open(wrapper, "w") as handle:
+        handle.write("\n".join([
+            "// Idle power bench wrapper",
+            f"`timescale {bench.get('timescale') or '1ns/1ps'}",
+            f"module {WRAPPER};",
+            "",
+            f"  {bench['top']} bench ();",
+            "",
+            "  string path;",
+            "",
+            "  // dump every pin of the design for the whole run",
+            "  initial begin",
+            "    if ($value$plusargs(\"activity=%s\", path)) begin",
+            "      $dumpfile(path);",
+            "      $dumpvars(0, bench.dut);",
+            "    end",
+            "  end",
+            "",
+            "endmodule",
+            ""]))
+
+    models = [need_file(os.path.join(MODELS, f"{macro}.v"), f"model of {macro}") for macro in design.get("macros") or []]
+    sources = [cells] + models + [netlist]
+    sources += [need_file(os.path.join(ROOT, path), "bench file") for path in bench["files"]]
+    sources.append(wrapper)
+    defines = (design.get("defines") or []) + (bench.get("defines") or [])
+    includes = (design.get("inc") or []) + (bench.get("inc") or [])
+    options = ["--binary", "--timing", "-j", str(THREADS), "-Wno-fatal",
+               "--timescale", bench.get("timescale") or "1ns/1ps", "--trace-saif", "--trace-underscore"]
+    options += [f"-D{define}" for define in defines] + [f"-I{os.path.join(ROOT, inc)}" for inc in includes]
+    options += ["--top-module", WRAPPER]
+
+    key = hashlib.sha256()
+    key.update(subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout.encode())
+    key.update(" ".join(options).encode())
+    for path in sources:
+        key.update(path.encode())
+        key.update(open(path, "rb").read())
+    key = key.hexdigest()[:16]
+
+    folder = os.path.join(BUILD, "sim")
+    binary = os.path.join(folder, "bench")
+    key_file = os.path.join(folder, "key")
+    if os.path.isfile(binary) and os.path.isfile(key_file) and open(key_file).read().strip() == key:
+        log(f"simulator up to date (key {key})")
+        return binary
+    log(f"building the netlist bench with Verilator (key {key}), about 10 minutes")
+    shutil.rmtree(folder, ignore_errors=True)
+    run(["verilator"] + options + ["-Mdir", folder, "-o", "bench"] + sources,
+        os.path.join(BUILD, "verilator.log"), BUILD_SECONDS)
+    need_file(binary, "simulator")
+    with open(key_file, "w") as handle:
+        handle.write(key + "\n")
+    return binary
+
+
+def simulate(binary, name, plusargs, period_ns):
+    """Run the bench; it must pass. Returns the activity file."""
+    activity = os.path.join(BUILD, f"{name}_all.saif")
+    if os.path.exists(activity):
+        os.remove(activity)
+    log(f"{name} run: {' '.join(plusargs)}")
+    lines = run([binary] + plusargs + [f"+period_ns={period_ns}", f"+activity={activity}"],
+                os.path.join(BUILD, f"{name}.log"), RUN_SECONDS, echo=re.compile(r"^FIGURE|ERROR"))
+    printed = [line for line in lines if line.strip() and not line.startswith("- ")]
+    failed = [line for line in lines if FAILED_LINE.search(line)]
+    if not printed or printed[-1] != "BENCH PASS" or failed:
+        last = printed[-1] if printed else "nothing"
+        raise CheckError(f"the {name} run does not pass on the netlist (last line: {last}), "
+                         f"see {os.path.join(BUILD, name + '.log')}")
+    return need_file(activity, f"{name} activity")
+
+
+def saif_scope(source, target):
+    """Keep the design's subtree of a SAIF file, and return its duration in ps."""
+    wanted = SCOPE.split("/")
+    path = []
+    duration = None
+    timescale = None
+    with open(source) as handle, open(target, "w") as out:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            found = re.match(r"\((DURATION|TIMESCALE) (\S+)\)$", text)
+            if found and not path:
+                if found.group(1) == "DURATION":
+                    duration = int(found.group(2))
+                else:
+                    timescale = found.group(2)
+            names = [item for item in path if item is not None]
+            inside = names[:len(wanted)] == wanted
+            if text.startswith("(INSTANCE "):
+                path.append(text.split()[1])
+                names.append(path[-1])
+                if names[:len(wanted)] == wanted or wanted[:len(names)] == names:
+                    out.write(line)
+            elif text == "(NET":
+                path.append(None)
+                if inside:
+                    out.write(line)
+            elif text == ")":
+                if not path:
+                    out.write(line)
+                    continue
+                closed = path.pop()
+                if inside or (closed is not None and wanted[:len(names)] == names):
+                    out.write(line)
+            elif text.startswith("(") and text.endswith(")") and path:
+                if inside:
+                    out.write(line)
+            elif not path:
+                out.write(line)
+            else:
+                raise CheckError(f"{source} line {number} is not a SAIF entry that this check reads")
+    if path:
+        raise CheckError(f"{source} ends inside {'/'.join(name for name in path if name)}")
+    if duration is None or timescale != "1ps":
+        raise CheckError(f"{source} has no duration in ps (timescale {timescale})")
+    return duration
+
+
+# Power
+
+def power(name, db, spef, saif, liberties):
+    """Standard-cell power of one activity file, in W, with the annotation it rests on."""
+    script = os.path.join(BUILD, f"power_{name}.tcl")
+    with open(script, "w") as handle:
+        for liberty in liberties:
+            handle.write(f"read_liberty {liberty}\n")
+        handle.write(f"read_db {db}\n")
+        handle.write(f"read_sdc {SDC}\n")
+        handle.write(f"read_spef {spef}\n")
+        handle.write("set_propagated_clock [all_clocks]\n")
+        handle.write("report_parasitic_annotation\n")
+        handle.write("puts \"idle_power_nets [llength [get_nets *]]\"\n")
+        handle.write(f"read_saif -scope {SCOPE} {saif}\n")
+        handle.write("report_activity_annotation\n")
+        handle.write("report_power -digits 6\n")
+        handle.write("set macros [get_cells -filter {ref_name =~ sky130_sram_*}]\n")
+        handle.write("puts \"idle_power_macros [llength $macros]\"\n")
+        handle.write("report_power -instances $macros -digits 6\n")
+    lines = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(THREADS), script],
+                os.path.join(BUILD, f"power_{name}.log"), STA_SECONDS)
+    text = "\n".join(lines)
+    errors = [line for line in lines if re.match(r"\[ERROR|Error", line)]
+    if errors:
+        raise CheckError(f"OpenROAD reports for the {name} run: {errors[0]}")
+
+    def number(pattern, what):
+        found = re.search(pattern, text, re.M)
+        if not found:
+            raise CheckError(f"no {what} in {os.path.join(BUILD, f'power_{name}.log')}")
+        return found.group(1)
+
+    # Parasitics: a few nets may lack them, and the count is shown
+    nets = int(number(r"^idle_power_nets (\d+)$", "net count"))
+    missing = int(number(r"Found (\d+) unannotated drivers", "parasitic annotation"))
+    partial = int(number(r"Found (\d+) partially unannotated drivers", "parasitic annotation"))
+
+    # Activity: every source that the report counts, one line each
+    counts = {kind: int(count) for kind, count in re.findall(r"^([a-z]+)\s+(\d+)$", text, re.M)}
+    if "saif" not in counts or sum(counts.values()) == 0:
+        raise CheckError(f"no activity annotation in the {name} power report")
+    annotated = counts["saif"] / sum(counts.values())
+
+    # Groups of report_power, in W
+    groups = {}
+    for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+        found = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s", text, re.M)
+        if not found:
+            raise CheckError(f"no {group} row in the {name} power report")
+        try:
+            groups[group] = float(found.group(4))
+        except ValueError:
+            raise CheckError(f"the {group} row of the {name} power report reads {found.group(4)}")
+    cells = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
+    if abs(cells + groups["Macro"] + groups["Pad"] - groups["Total"]) > 1e-4 * max(groups["Total"], 1e-9):
+        raise CheckError(f"the {name} power report's groups do not add up to its total")
+
+    # The macro group must be exactly the SRAM instances
+    count = int(number(r"^idle_power_macros (\d+)$", "SRAM count"))
+    listed = text[text.index("idle_power_macros"):]
+    rows = re.findall(r"^\s*\S+\s+\S+\s+\S+\s+([-+.e\d]+)\s+\S+$", listed, re.M)
+    sram = sum(float(row) for row in rows)
+    if count == 0 or len(rows) != count or abs(sram - groups["Macro"]) > 1e-3 * max(groups["Macro"], 1e-9):
+        raise CheckError(f"the Macro group ({groups['Macro']:.4g} W) is not the {count} SRAM instances "
+                         f"({len(rows)} rows, {sram:.4g} W)")
+    return {"cells": cells, "macro": groups["Macro"], "srams": count, "annotated": annotated,
+            "pins": sum(counts.values()), "nets": nets, "missing": missing, "partial": partial}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Standard-cell power with every channel idle against the "
+                                     "workload, on the routed netlist (Verilator, OpenROAD).")
+    parser.add_argument("--db", default=DEFAULT_DB, help="routed database (default: the flow's 6_final.odb)")
+    parser.add_argument("--spef", help="parasitics of the database (default: the .spef beside it)")
+    parser.add_argument("--idle-plusargs", default=IDLE,
+                        help=f"plusargs of the idle run (default: {IDLE}); the fault target gives the "
+                             "workload's own, which the check must reject")
+    args = parser.parse_args()
+
+    started = time.time()
+    try:
+        for tool in ("openroad", "yosys", "verilator"):
+            if shutil.which(tool) is None:
+                raise CheckError(f"{tool} is not installed")
+        os.makedirs(BUILD, exist_ok=True)
+        with open(os.path.join(ROOT, "design.json")) as handle:
+            design = json.load(handle)
+        db = need_file(os.path.abspath(args.db), "routed database")
+        spef = need_file(os.path.abspath(args.spef or os.path.splitext(db)[0] + ".spef"), "parasitics")
+        pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+        liberty = need_file(os.path.join(pdk, "sky130_fd_sc_hd", "lib", f"sky130_fd_sc_hd__{CORNER}.lib"),
+                            "cell Liberty")
+        macros = design.get("macros") or []
+        liberties = [liberty] + [need_file(os.path.join(MACRO_VIEWS, f"{macro}_TT_1p8V_25C.lib"),
+                                           f"Liberty of {macro} (make macro-views)") for macro in macros]
+        need_file(SDC, "functional constraints")
+        period_ns = design["clocks"][0]["period_ns"]
+
+        # Netlist, cell models and the simulator
+        netlist = write_netlist(db)
+        cells, models = cell_models(liberty)
+        check_cells(netlist, models, macros)
+        binary = simulator(design, netlist, cells)
+
+        # Full load, then idle over the same window
+        raw = simulate(binary, "workload", WORKLOAD.split(), period_ns)
+        workload_saif = os.path.join(BUILD, "workload.saif")
+        length = saif_scope(raw, workload_saif)
+        log(f"workload run ends at {length / 1000:.3f} ns")
+        idle_plusargs = args.idle_plusargs.split() + [f"+end_ns={length / 1000:.3f}"]
+        raw = simulate(binary, "idle", idle_plusargs, period_ns)
+        idle_saif = os.path.join(BUILD, "idle.saif")
+        idle_length = saif_scope(raw, idle_saif)
+        if idle_length != length:
+            raise CheckError(f"the idle run ends at {idle_length / 1000:.3f} ns, not with the workload "
+                             f"at {length / 1000:.3f} ns")
+
+        # Power of each at tt_025C_1v80
+        figures = {}
+        for name, saif in (("workload", workload_saif), ("idle", idle_saif)):
+            log(f"power of the {name} run at {CORNER}")
+            figures[name] = power(name, db, spef, saif, liberties)
+        for name, figure in figures.items():
+            if figure["missing"] > PARASITICS_MISSING_MAX * figure["nets"]:
+                raise CheckError(f"{figure['missing']} of {figure['nets']} nets have no parasitics "
+                                 f"(and {figure['partial']} lack some), over {100 * PARASITICS_MISSING_MAX:.0f}%")
+            if figure["annotated"] < ANNOTATED_MIN:
+                raise CheckError(f"activity of the {name} run annotates {100 * figure['annotated']:.1f}% "
+                                 f"of {figure['pins']} pins, below {100 * ANNOTATED_MIN:.0f}%")
+    except CheckError as error:
+        print(f"idle_power: error: {error}", flush=True)
+        print("IDLE POWER FAIL (the check could not run)", flush=True)
+        return 1
+
+    # Judge the ratio
+    full = figures["workload"]
+    idle = figures["idle"]
+    if full["missing"] + full["partial"]:
+        log(f"note: {full['missing']} of {full['nets']} nets have no parasitics and {full['partial']} "
+            f"lack some")
+    for name, figure in figures.items():
+        log(f"{name}: activity on {100 * figure['annotated']:.2f}% of {figure['pins']} pins, "
+            f"{figure['srams']} SRAMs left out ({1000 * figure['macro']:.3f} mW)")
+    ratio = 100.0 * idle["cells"] / full["cells"]
+    log(f"standard-cell power, full load: {1000 * full['cells']:.3f} mW")
+    log(f"standard-cell power, all channels idle: {1000 * idle['cells']:.3f} mW")
+    log(f"idle against full load: {ratio:.2f}% (limit {LIMIT_PERCENT:.0f}%)")
+    log(f"finished in {time.time() - started:.0f} s")
+    good = ratio <= LIMIT_PERCENT
+    print("IDLE POWER PASS" if good else "IDLE POWER FAIL", flush=True)
+    return 0 if good else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
