@@ -6,7 +6,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 PYTHON_EXE ?= python3
 
@@ -22,7 +22,7 @@ export VERILOG_FILES
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RGE_ROOT)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
-PDK_ROOT ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
