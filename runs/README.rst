@@ -44,3 +44,13 @@ stage. Each run has its record beside this table.
      - 0 router violations; 4 antenna nets
      - not measured
      - `route-ch3-1 <route-ch3-1.rst>`_
+   * - route-ch3-2
+     - GDS and a whole sign-off run
+     - +2.165 (func, extracted)
+     - 0
+     - +0.038 (ff)
+     - 0
+     - 0 router violations, 0 DRC deck markers; 1 antenna net; fill
+       missing from the GDS
+     - 2,216,655 (cells and macros), 44.19%
+     - `route-ch3-2 <route-ch3-2.rst>`_
