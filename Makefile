@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 
 export RGE_ROOT := $(CURDIR)
@@ -239,16 +239,22 @@ layout-images: final
 	klayout -zz -r scripts/layout_image.py -rd input=$(FINAL_GDS) -rd layers="met2 met3 met4" \
 	  -rd output=$(RGE_BUILD)/images/tsavorite_rge_routed.png
 
-# Every stage to GDS, then sign-off and the project's own checks. Each step
-# runs, and any failure fails the target.
+# Every stage to GDS, then sign-off and the project's own checks. The
+# sign-off run goes in the background while the checks run, its log in
+# build/signoff.log. Each step runs, and any failure fails the target.
+# SIGNOFF_ARGS may add --record, to write runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final
 	@status=0; \
-	signoff run signoff/tsavorite_rge.toml || status=1; \
+	signoff run signoff/tsavorite_rge.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff.log 2>&1 & run=$$!; \
 	python3 scripts/fourstate.py || status=1; \
 	python3 scripts/scan_shift.py || status=1; \
 	python3 scripts/idle_power.py || status=1; \
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
 	$(MAKE) --no-print-directory utilization || status=1; \
+	wait $$run || status=1; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff.log || status=1; \
 	exit $$status
 
 ci-flow: synth-report check-placed check-floorplan check-floorplan-fault

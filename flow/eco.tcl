@@ -4,6 +4,10 @@
 read_spef $::env(RESULTS_DIR)/5_2_route.spef
 set_propagated_clock [all_clocks]
 
+# Restrict the cells as the flow's repair stages do. This session starts
+# without it, and the repair then chose probec_p_8, whose pins lie on met5.
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc count_violations {} {
   return "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations,\
     worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
@@ -27,14 +31,14 @@ foreach net [$block getNets] {
   }
 }
 
+# Load the global routes, so that the router follows the repair's changes,
+# then repair slew and capacitance on placement estimates with a wide
+# margin. The resizer ignores the SPEF and falls back to wire-load models,
+# which left the worst net of route-ch3-2 at 2.4 ns.
 global_route -start_incremental
-
-# Repair slew and capacitance on the global routes. The resizer ignores
-# the SPEF and falls back to wire-load models, which left the worst net of
-# route-ch3-2 at 2.4 ns; the global routes gave it 1.9 ns, and the repair
-# then mended it.
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 10
+global_route -end_incremental
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 20
 
 # Mend any setup or hold miss that the repair left
 repair_timing -setup_margin 0.0 -hold_margin 0.01
@@ -68,6 +72,7 @@ close $source
 utl::info FLW 971 "Put $buffered buffers beside SRAM inputs with antenna violations."
 
 # Legalize the new and resized cells
+global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
