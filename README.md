@@ -16,35 +16,41 @@ The picture is the placed design of run place-ch3.
 
 ## Status
 
-The RTL, the reference model, the testbench, the constraints by mode and the
-flow through global placement are in place, and a first pass has reached
-detailed route (run route-ch3-1). The design is not signed off: no GDS has
-been signed off yet, and `signoff` has been run only with `--only
-lock,design,bench,coverage,mutants` (all pass: lines 98.3% and branches
-98.3% covered; ten mutants survive and get better tests) and with `--early` on the placed database (lock, constrained, sdc,
-exceptions and placement pass). Open items, each with its figure and reason,
-are in `signoff/pending`. `CHANNELS` is 3, set by the plan's sizing rule
-from the first synthesis (runs/synth-ch4.rst), so the throughput goal of
-60 MS/s, which assumes four channels, stays open.
+The design is not signed off. The RTL, the reference model, the testbench,
+the constraints by mode and the flow to GDS are in place, and the first
+layout to GDS (run route-ch3-2, on the trial outline) has had a whole
+sign-off run: every slack check passed, and the failures are listed in its
+record and in `signoff/pending`. The flow's fixes from that run (netlist
+names, fill layers, slew repair on the routed layout, leaf spans of the
+clock tree) are in the second layout, run route-ch3-3, on the fixed outline.
+
+RTL freeze: the RTL is frozen at commit 59b3c4c. From there on, an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit. The idle power check already gives one (below).
+
+The outline is fixed from the first routed layout: core 2718.6 x 1811.52 um,
+die 2759 x 1854 um (5,115,186 um2), 3:2, sized to 45% utilization.
+
+`CHANNELS` is 3, set by the plan's sizing rule from the first synthesis
+(runs/synth-ch4.rst), so the throughput goal of 60 MS/s, which assumes four
+channels, stays open.
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| clk_core 75 MHz, placed setup slack within 5% of the period at ss_100C_1v60 | +3.653 ns (ideal clocks) | place-ch3 |
-| clk_pkt 62.5 MHz, likewise | +2.731 ns | place-ch3 |
-| clk_ts 40 MHz, likewise | +11.059 ns | place-ch3 |
-| clk_ring 25 MHz, likewise | +17.906 ns | place-ch3 |
-| scan_clk 20 MHz (shift) | +20.9 ns | place-ch3 |
-| Recovery and removal slack >= 0 at ss and ff | +7.466 ns recovery at ss (ideal clocks); removal and ff not run | place-ch3 |
-| Utilization 45% | 42.67% (placed) | place-ch3 |
-| Sustained rate 60 MS/s (four channels) | 45.0 MS/s at three channels, the most three channels can take; pending | bench workload |
-| Cell count near the planned 38,000 (CHANNELS 3 to 5) | 71,038 cells at CHANNELS = 3 (83,594 at 4) | synth-ch4, place-ch3 |
-| Setup uncertainty 3%, hold 50 ps | in the SDC of both modes | constraints |
-| Port budgets (pkt 8.0/7.2 of 16 ns, ts 11.25 of 25 ns, ring 16 of 40 ns) | in the SDC; met at placement | place-ch3 |
-| Skew 0.6 ns per domain; insertion 3.5 ns (clk_core) and 3.0 ns (others), 3.0 ns from scan_clk in shift | on placement parasitics at ss: skew 0.60 to 0.65 ns on clk_core, 0.58 or less elsewhere; insertion 3.13 ns (clk_core), 2.80 (clk_pkt), 2.32 (clk_ts), 2.44 (clk_ring); shift 3.27 ns, over by 0.27 ns (open) | route-ch3-1 |
-| Hold at ss and ff | +0.057 ns after global route in the flow's own timing; not signed off | route-ch3-1 |
-| Idle power 15% of full load or less | not measured yet | - |
-| Static IR drop 3% per rail | not measured yet | - |
-| DRC, LVS, antennas | detailed route reached 0 router violations with 4 antenna nets left; no GDS yet, DRC and LVS not run | route-ch3-1 |
+| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.165 ns (func, ss, extracted), every slack check passes in both modes at every corner | route-ch3-2 |
+| Hold at ss and ff | +0.038 ns worst (ff) | route-ch3-2 |
+| Recovery and removal | pass in both modes at every corner | route-ch3-2 |
+| Utilization 45% | 44.19% on the trial core; the outline is now sized to 45% | route-ch3-2 |
+| Sustained rate 60 MS/s (four channels) | 45.0 MS/s at three channels, the most three can take; pending | bench workload |
+| Cell count near the planned 38,000 (CHANNELS 3 to 5) | 68,849 logic cells at CHANNELS = 3 (83,594 at 4) | route-ch3-2, synth-ch4 |
+| Skew 0.6 ns per domain | clk_core 0.778 ns (over); clk_pkt 0.536, clk_ts 0.430, clk_ring 0.270 | route-ch3-2 |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: 3.334, 2.787, 2.305, 2.348 ns; shift: core 3.447 and pkt 3.101 ns (over) | route-ch3-2 |
+| Clock-pin slew 150 ps at tt (sign-off) | 446 ps at 7 pins behind one wide leaf (over; leaf spans now limited) | route-ch3-2 |
+| Port budgets and port skew | in the SDC of both modes; port skew passes (0.563 of 1.5 ns in shift) | route-ch3-2 |
+| Idle power 15% of full load or less | 40.9% (17.85 of 43.69 mW, standard cells at tt); over | route-ch3-2 (names fixed) |
+| Static IR drop 3% per rail | not measured by sign-off yet (its netlist did not parse); the flow's own analysis read 0.02% | route-ch3-2 |
+| DRC, LVS, antennas | 0 router violations and 0 DRC deck markers; LVS compared every instance and net, and failed only on the missing fill; 1 antenna net | route-ch3-2 |
+| Coverage 90% of lines and branches, mutants | lines 98.45%, branches 98.43%; mutants 93.3% and 85% caught | CI sign-off run |
 
 ## Using it
 
@@ -58,8 +64,23 @@ as signed off.
 | `make ci` | the test command: everything CI runs (below) |
 | `make model` | the Murphi models of the stop and restart protocol (needs `rumur`, outside CI) |
 | `make bench` | builds the testbench with Verilator and runs every run of `design.json` |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs' content changes |
+| `make synth` ... `make route`, `make eco`, `make final` | the flow stages to GDS, each redone only when its inputs' content changes; `eco` repairs the extracted routed layout (flow/eco.tcl) |
 | `make ci-flow` | the flow through placement with the placement, floorplan and scan checks |
+| `make signoff` | every stage to GDS, then `signoff run signoff/tsavorite_rge.toml` (both modes, every corner) beside the project's own checks below; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make clock-tree-report` | skew and insertion of each tree at every clock sink of the routed layout, each mode at each corner; ss_100C_1v60 is judged |
+| `make utilization` | standard cells with taps, and macros, over the core of the routed layout |
+| `make idle-power` | standard-cell power with every channel disabled against the workload, from gate-level runs of the final netlist (about 16 minutes) |
+| `make layout-images` | the placed and routed pictures |
+
+The project's own checks are the four-state Icarus run (`scripts/fourstate.py`),
+the scan shift simulation through all eight chains (`scripts/scan_shift.py`),
+the floorplan and scan check, the clock tree report, utilization and idle
+power. Each has been seen to fail on a bad input (`--inject-x`,
+`--break-chain`, `make check-floorplan-fault`, `make clock-tree-report-fault`,
+`make utilization-fault`, `make idle-power-fault`). The constraints set no
+slew limit on clock paths (`set_max_transition -clock_path`), so the clock
+tree report holds no clock-path slew to one; sign-off's own clock-pin slew
+limit applies.
 
 `make ci` runs the model's self-tests, the four-state Icarus run and its
 fault, `signoff run signoff/tsavorite_rge.toml --only lock,design,bench,coverage,mutants`,
