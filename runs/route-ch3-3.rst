@@ -67,3 +67,25 @@ and the stage was fixed and run again from the routed database:
 The extracted routed layout read, before the repair::
 
    Routed layout: 64 slew and 0 capacitance violations, worst setup slack 2.004 ns, hold -0.033 ns.
+
+The repair then found 20 slew and 1 capacitance violations on placement
+estimates (resized 14 cells, 19 buffers), no setup or hold violation, and no
+antenna violation into an SRAM before rerouting. It rerouted 188 nets (1,411
+violations at first, 0 after six passes) and repaired antennas in three
+rounds (5, 3 and 1 nets), which left one net into an SRAM input::
+
+   Net: net14529
+     Pin:   u_chan\[2\].u_hist_tone.u_sram/din0[24] (sky130_sram_1kbyte_1rw1r_32x256_8)
+         Required ratio: 10089.80 (Side area) (VIOLATED)
+
+The stage took 1,476 s. The buffer beside an SRAM input is placed only for
+violations found before the reroute, so this one, which the reroute made,
+kept its long met4 wire.
+
+Final
+-----
+
+The final layout holds 479,703 instances with fill. Standard cells with
+taps and macros take 2,248,691 um2, 45.66% of the core: the tree and the
+repairs added 32,036 um2 over route-ch3-2, from which the outline had been
+sized to 45%. The flow's own drop analysis read 0.02% on each rail.

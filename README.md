@@ -10,9 +10,11 @@ eight-word turnaround-delay record per epoch. It is one flat block in sky130hd
 (sky130_fd_sc_hd with six sky130_sram_macros), with a 75 MHz core and four
 asynchronous clock domains plus scan.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/tsavorite_rge_routed.png)
 
-The picture is the placed design of run place-ch3.
+The picture is the routed layout of run route-ch3-3 (met2 red, met3 green,
+met4 yellow; the six SRAMs are the empty rectangles along the north and
+south edges).
 
 ## Status
 
