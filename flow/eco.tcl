@@ -31,12 +31,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Load the global routes, so that the router follows the repair's changes,
-# then repair slew and capacitance on placement estimates with a wide
-# margin. The resizer ignores the SPEF and falls back to wire-load models,
-# which left the worst net of route-ch3-2 at 2.4 ns.
+# Repair slew and capacitance on placement estimates with a wide margin,
+# inside incremental routing so that the router routes every new net. The
+# resizer ignores the SPEF and falls back to wire-load models, which left
+# the worst net of route-ch3-2 at 2.4 ns. Repaired outside incremental
+# routing (run route-ch3-3), the new nets got no global route and stayed
+# open.
 global_route -start_incremental
-global_route -end_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 40 -cap_margin 20
 
@@ -72,7 +73,6 @@ close $source
 utl::info FLW 971 "Put $buffered buffers beside SRAM inputs with antenna violations."
 
 # Legalize the new and resized cells
-global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -105,3 +105,8 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route {*}$drt_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
+
+# Stop on any net the router left open
+if {![design_is_routed]} {
+  utl::error FLW 975 "The repaired layout has unrouted nets."
+}

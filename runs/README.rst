@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slack figures are at ss_100C_1v60
 unless the record says otherwise; a dash means the run did not reach that
-stage. Each run has its record beside this table.
+stage. Each run has its record beside this table. ``signoff.csv`` holds the
+sign-off figures of run route-ch3-3, written by the sign-off command
+(``make signoff SIGNOFF_ARGS=--record``); later runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +56,13 @@ stage. Each run has its record beside this table.
        missing from the GDS
      - 2,216,655 (cells and macros), 44.19%
      - `route-ch3-2 <route-ch3-2.rst>`_
+   * - route-ch3-3
+     - GDS and a whole sign-off run, fixed outline
+     - +1.882 (func, extracted)
+     - 0
+     - -0.111 (tt)
+     - 0
+     - 8 router and 8 deck markers (minimum area on clock trunks); 12
+       open nets; 1 antenna net; fill missing from the GDS
+     - 2,248,691 (cells and macros), 45.66%
+     - `route-ch3-3 <route-ch3-3.rst>`_

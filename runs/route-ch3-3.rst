@@ -89,3 +89,72 @@ The final layout holds 479,703 instances with fill. Standard cells with
 taps and macros take 2,248,691 um2, 45.66% of the core: the tree and the
 repairs added 32,036 um2 over route-ch3-2, from which the outline had been
 sized to 45%. The flow's own drop analysis read 0.02% on each rail.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS="--record -j 10"`` ran the whole configuration
+on this layout beside the project's own checks (the figures in
+runs/signoff.csv come from this run)::
+
+   PASS  structure, equiv, rtl, gatesim (24 of 24, both netlists), coverage, bench, mutants
+   PASS  placement, grid, macros, corners, clocks (16 of 16), constrained, sdc, exceptions, power, ir
+   FAIL  crossings    reset/rst_n: stage 1 of 2 (u_clock_reset.u_pkt_monitor.u_watch_rst.meta) ... feeds scan_lockup_0_0
+   FAIL  routing      opens: 12 of 78578 signal nets open: scan_clk ... net15121 ...; Min_Area on met3 (2) and met4 (6)
+   FAIL  lvs, drc     gds/wires: met1 fill ... met5 fill missing; drc also m3.6 (2), m4.4a (6)
+   FAIL  antenna      net14529 on met4 at u_chan[2].u_hist_tone.u_sram/din0[24] (ratio 11158.53, at most 10089.80)
+   FAIL  parasitics   12 of 78578 loaded nets have no or partial parasitics
+   FAIL  slack        hold/func/ff_n40C_1v95: -0.094637 ns ... 81 of 25960 endpoints miss
+   FAIL  electrical   slew/func/ss_100C_1v60: 74 pins over; worst _066280_/B 1.378 ns (at most 1)
+   SIGNOFF FAIL tsavorite_rge (not signed off): 20 passed
+
+.. list-table:: Figures against route-ch3-2
+   :header-rows: 1
+
+   * - Figure
+     - route-ch3-2
+     - route-ch3-3
+   * - setup slack, func ss (ns)
+     - +2.165
+     - +1.882
+   * - hold slack, worst corner (ns)
+     - +0.038
+     - -0.111
+   * - pins over the slew limit at ss
+     - 161
+     - 74
+   * - clock-pin slew at tt (ps, limit 150)
+     - 446
+     - 112
+   * - clk_core, ss (ns)
+     - 2.556 to 3.334
+     - 2.287 to 3.312
+   * - core tree from scan_clk, ss (ns)
+     - 3.447
+     - 3.424
+   * - pkt tree from scan_clk, ss (ns)
+     - 3.101
+     - 2.716
+   * - power at the workload (mW) and static drop
+     - not run
+     - 78.40, 0.040% (0.73 mV)
+   * - idle against full load, standard cells at tt
+     - 40.9%
+     - 44.1% (21.57 of 48.93 mW)
+   * - utilization
+     - 44.19%
+     - 45.66%
+
+The project's own checks gave: scan shift PASS through all eight chains
+(1,573 or 1,574 flops each, three lockup latches), four-state run PASS, utilization 45.66%, clock tree
+report FAIL (clk_core skew 1.025 ns and clk_pkt 0.660 ns against 0.6 ns,
+core insertion from scan_clk 3.424 ns against 3.0 ns), idle power FAIL
+(44.08%).
+
+Most of the new failures come from the repair stage: it ran outside
+incremental global routing, so its 19 new nets got no global route and
+stayed open, and its reroute also left clock trunks with their double-width
+rule open or below minimum area. flow/eco.tcl now repairs inside
+incremental routing and stops on an unrouted net; that version has not been
+run yet. The chain segment ending on a synchronizer's first stage and the
+fill map are flow faults of their own, listed in signoff/pending.

@@ -19,12 +19,14 @@ south edges).
 ## Status
 
 The design is not signed off. The RTL, the reference model, the testbench,
-the constraints by mode and the flow to GDS are in place, and the first
-layout to GDS (run route-ch3-2, on the trial outline) has had a whole
-sign-off run: every slack check passed, and the failures are listed in its
-record and in `signoff/pending`. The flow's fixes from that run (netlist
-names, fill layers, slew repair on the routed layout, leaf spans of the
-clock tree) are in the second layout, run route-ch3-3, on the fixed outline.
+the constraints by mode and the flow to GDS are in place, and two layouts
+have had a whole sign-off run. The first (run route-ch3-2, trial outline)
+passed every slack check. The second (run route-ch3-3, fixed outline) passes
+20 checks, clocks, power, IR drop, equivalence and the gate-level bench
+among them, and fails 8: its repair stage on the routed layout left 12 nets
+open and some hold misses, and the GDS still lacks the metal fill. Every
+failure stands in `signoff/pending` with its figure and cause, and the runs'
+records give the details.
 
 RTL freeze: the RTL is frozen at commit 59b3c4c. From there on, an RTL
 change needs a reason from a report, a review or a failing test, written in
@@ -39,20 +41,19 @@ channels, stays open.
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.165 ns (func, ss, extracted), every slack check passes in both modes at every corner | route-ch3-2 |
-| Hold at ss and ff | +0.038 ns worst (ff) | route-ch3-2 |
-| Recovery and removal | pass in both modes at every corner | route-ch3-2 |
-| Utilization 45% | 44.19% on the trial core; the outline is now sized to 45% | route-ch3-2 |
+| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +1.882 ns (func, ss, extracted); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-3 |
+| Hold at ss and ff | -0.111 ns (81 endpoints at ff, 46 at tt, 6 at ss, all in the dispatcher), over; +0.038 ns on route-ch3-2 | route-ch3-3, route-ch3-2 |
+| Utilization 45% | 45.66% on the fixed outline (44.19% on the trial core, from which it was sized) | route-ch3-3 |
 | Sustained rate 60 MS/s (four channels) | 45.0 MS/s at three channels, the most three can take; pending | bench workload |
-| Cell count near the planned 38,000 (CHANNELS 3 to 5) | 68,849 logic cells at CHANNELS = 3 (83,594 at 4) | route-ch3-2, synth-ch4 |
-| Skew 0.6 ns per domain | clk_core 0.778 ns (over); clk_pkt 0.536, clk_ts 0.430, clk_ring 0.270 | route-ch3-2 |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: 3.334, 2.787, 2.305, 2.348 ns; shift: core 3.447 and pkt 3.101 ns (over) | route-ch3-2 |
-| Clock-pin slew 150 ps at tt (sign-off) | 446 ps at 7 pins behind one wide leaf (over; leaf spans now limited) | route-ch3-2 |
-| Port budgets and port skew | in the SDC of both modes; port skew passes (0.563 of 1.5 ns in shift) | route-ch3-2 |
-| Idle power 15% of full load or less | 40.9% (17.85 of 43.69 mW, standard cells at tt); over | route-ch3-2 (names fixed) |
-| Static IR drop 3% per rail | not measured by sign-off yet (its netlist did not parse); the flow's own analysis read 0.02% | route-ch3-2 |
-| DRC, LVS, antennas | 0 router violations and 0 DRC deck markers; LVS compared every instance and net, and failed only on the missing fill; 1 antenna net | route-ch3-2 |
-| Coverage 90% of lines and branches, mutants | lines 98.45%, branches 98.43%; mutants 93.3% and 85% caught | CI sign-off run |
+| Cell count near the planned 38,000 (CHANNELS 3 to 5) | 68,866 logic cells at CHANNELS = 3 (83,594 at 4) | route-ch3-3, synth-ch4 |
+| Skew 0.6 ns per domain | clk_core 1.025 ns and clk_pkt 0.660 ns, over; clk_ts 0.312, clk_ring 0.379 | route-ch3-3 |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func 3.312, 2.732, 2.278, 2.497 ns; shift: core 3.424 ns, over; pkt 2.716 ns | route-ch3-3 |
+| Clock-pin slew 150 ps at tt (sign-off) | 112 ps; the clocks check passes | route-ch3-3 |
+| Port budgets and port skew | in the SDC of both modes; port skew passes | route-ch3-3 |
+| Idle power 15% of full load or less | 44.1% (21.57 of 48.93 mW, standard cells at tt), over | route-ch3-3 |
+| Static IR drop 3% per rail | 0.040% (0.73 mV) at 78.4 mW of workload power | route-ch3-3 |
+| DRC, LVS, antennas | route-ch3-2: 0 router violations, 0 deck markers, LVS clean but for the missing fill, 1 antenna net. route-ch3-3: 12 open nets and 8 minimum-area markers from the repair stage, fill missing, 1 antenna net | route-ch3-2, route-ch3-3 |
+| Coverage 90% of lines and branches, mutants | lines 98.45%, branches 98.43%; mutants 93.3% and 85% caught | route-ch3-3 sign-off run |
 
 ## Using it
 
