@@ -66,3 +66,13 @@ sign-off figures of run route-ch3-3, written by the sign-off command
        open nets; 1 antenna net; fill missing from the GDS
      - 2,248,691 (cells and macros), 45.66%
      - `route-ch3-3 <route-ch3-3.rst>`_
+   * - route-ch3-4
+     - the repair stage again on route-ch3-3's routes, whole sign-off run
+     - +1.886 (func, extracted)
+     - 0
+     - -0.112 (tt)
+     - 0
+     - 12 router and 12 deck markers (minimum area on clock trunks); 7
+       open clock trunk nets; 0 antenna nets; fill missing from the GDS
+     - 2,248,691 (cells and macros), 45.66%
+     - `route-ch3-4 <route-ch3-4.rst>`_

@@ -21,10 +21,11 @@ south edges).
 The design is not signed off. The RTL, the reference model, the testbench,
 the constraints by mode and the flow to GDS are in place, and two layouts
 have had a whole sign-off run. The first (run route-ch3-2, trial outline)
-passed every slack check. The second (run route-ch3-3, fixed outline) passes
-20 checks, clocks, power, IR drop, equivalence and the gate-level bench
-among them, and fails 8: its repair stage on the routed layout left 12 nets
-open and some hold misses, and the GDS still lacks the metal fill. Every
+passed every slack check. The second (runs route-ch3-3 and route-ch3-4, fixed outline) passes
+21 checks, clocks, power, IR drop, antennas, equivalence and the gate-level
+bench among them; the rest is pending: its repair stage on the routed
+layout left 7 clock trunk nets open and some hold misses, and the GDS still
+lacks the metal fill. Every
 failure stands in `signoff/pending` with its figure and cause, and the runs'
 records give the details.
 
@@ -52,7 +53,7 @@ channels, stays open.
 | Port budgets and port skew | in the SDC of both modes; port skew passes | route-ch3-3 |
 | Idle power 15% of full load or less | 44.1% (21.57 of 48.93 mW, standard cells at tt), over | route-ch3-3 |
 | Static IR drop 3% per rail | 0.040% (0.73 mV) at 78.4 mW of workload power | route-ch3-3 |
-| DRC, LVS, antennas | route-ch3-2: 0 router violations, 0 deck markers, LVS clean but for the missing fill, 1 antenna net. route-ch3-3: 12 open nets and 8 minimum-area markers from the repair stage, fill missing, 1 antenna net | route-ch3-2, route-ch3-3 |
+| DRC, LVS, antennas | route-ch3-2: 0 router violations, 0 deck markers, LVS clean but for the missing fill, 1 antenna net. route-ch3-4: 0 antenna nets, but 7 open clock trunk nets and 12 minimum-area markers after the repair stage's reroute, fill missing | route-ch3-2, route-ch3-4 |
 | Coverage 90% of lines and branches, mutants | lines 98.45%, branches 98.43%; mutants 93.3% and 85% caught | route-ch3-3 sign-off run |
 
 ## Using it
