@@ -34,7 +34,7 @@ PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/tie_padding.tcl flow
 CTS_INPUTS := $(KEYS)/place flow/cts.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS := $(KEYS)/cts flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS := $(KEYS)/grt
-ECO_INPUTS := $(KEYS)/route flow/eco_extract.tcl flow/eco.tcl flow/clock_balance.tcl
+ECO_INPUTS := $(KEYS)/route flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl
 FINAL_INPUTS := $(KEYS)/eco flow/gds_pins.py $(RGE_BUILD)/klayout/sky130hd_fill.lyt
 
 PLACED_DB := $(RESULTS)/3_place.odb
@@ -60,7 +60,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: ci all synth synth-report floorplan place cts grt route eco final ci-flow check-floorplan check-floorplan-fault \
+.PHONY: ci all synth synth-report floorplan place cts grt route balance-trial eco final ci-flow check-floorplan check-floorplan-fault \
   check-placed utilization macro-views klayout-tech model bench clean-flow layout-images clock-tree-report \
   clock-tree-report-fault utilization-fault signoff
 
@@ -101,19 +101,30 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),do-5_2_route,$(RESULTS)/5_2_route.odb)
 
+# Extraction of a routed database in a session of its own, for the repair
+# and the clock balance trial
+extract = RGE_RESULTS=$(RESULTS) RGE_STAGE=$(1) RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+  openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(RGE_ROOT)/flow/eco_extract.tcl \
+  > $(RGE_BUILD)/logs/sky130hd/tsavorite_rge/base/$(1)_extract.log 2>&1;
+
+# Trial, not part of the flow: the clock balance on the extracted routed
+# layout (flow/clock_balance_routed.tcl), which writes 5_2_balance.odb
+# beside the router's database. On route-ch3-3's routes it narrowed clk_pkt
+# but widened clk_core (runs/balance-ch3-3).
+balance-trial: route
+	$(call extract,5_2_route)
+	$(ORFS) run RUN_SCRIPT=$(RGE_ROOT)/flow/clock_balance_routed.tcl RUN_LOG_NAME_STEM=5_2_balance
+
 # Repair on the extracted routed layout (flow/eco.tcl, before the filler
 # cells), then fill
-# The repair's parasitics, extracted in a session of their own
-ECO_EXTRACT := RGE_RESULTS=$(RESULTS) RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-  openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(RGE_ROOT)/flow/eco_extract.tcl \
-  > $(RGE_BUILD)/logs/sky130hd/tsavorite_rge/base/5_2_eco_extract.log 2>&1;
-
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb,$(ECO_EXTRACT))
+	$(call run_stage,eco,$(ECO_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb,$(call extract,5_2_route))
 
 # Run-time copy of the platform's layer properties with the metals' fill
 # shapes mapped to the kit's fill layers (met1 36/28, met2 41/28, met3
-# 34/28, met4 51/28, met5 59/28), which the stock copy leaves out
+# 34/28, met4 51/28, met5 59/28), which the stock copy leaves out. The
+# platform's configuration sets KLAYOUT_TECH_FILE after the design's, so
+# the final stage names this copy on the flow's command line.
 FILL_LAYERS := 1:68:36 2:69:41 3:70:34 4:71:51 5:72:59
 
 klayout-tech:
@@ -128,7 +139,7 @@ klayout-tech:
 
 # Fill, final report, GDS, and the ports' pin shapes copied to drawing
 final: eco klayout-tech
-	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds,$(FINAL_GDS))
+	$(call run_stage,final,$(FINAL_INPUTS),KLAYOUT_TECH_FILE=$(RGE_BUILD)/klayout/sky130hd_fill.lyt do-finish do-gds,$(FINAL_GDS))
 	@if [ $(FINAL_GDS) -nt $(RESULTS)/6_final_pins.done ]; then \
 	  $(PYTHON_EXE) flow/gds_pins.py $(FINAL_GDS) && touch $(RESULTS)/6_final_pins.done; \
 	fi

@@ -8,41 +8,138 @@ set_propagated_clock [all_clocks]
 # without it, and the repair then chose probec_p_8, whose pins lie on met5.
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc count_violations {} {
-  return "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations,\
-    worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
-}
+source $::env(RGE_ROOT)/flow/eco_common.tcl
+set block [ord::get_db_block]
 utl::info FLW 970 "Routed layout: [count_violations]."
 
-# Record each net's pins, places and masters, to find the nets that the
-# repair touches
-proc net_signature {net} {
+# Pins over the slew limit, read from a report on the extracted wires
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end
+  set text [sta::redirect_string_end]
   set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
   }
-  return [lsort $pins]
-}
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set before([$net getName]) [net_signature $net]
-  }
+  return $pins
 }
 
-# Repair slew and capacitance on placement estimates with a wide margin,
-# inside incremental routing so that the router routes every new net. The
-# resizer ignores the SPEF and falls back to wire-load models, which left
-# the worst net of route-ch3-2 at 2.4 ns. Repaired outside incremental
-# routing (run route-ch3-3), the new nets got no global route and stayed
-# open.
-global_route -start_incremental
-estimate_parasitics -placement
-repair_design -slew_margin 40 -cap_margin 20
+# The next stronger cell of the same function that the flow may use
+proc stronger_master {master} {
+  if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach candidate [[ord::get_db] getLibs] {
+    foreach other [$candidate getMasters] {
+      set name [$other getName]
+      if {[regexp "^${family}_(\\d+)\$" $name -> other_drive] && $other_drive > $drive
+          && [lsearch -exact $::env(DONT_USE_CELLS) $name] < 0
+          && ($best eq "" || $other_drive < $best_drive)} {
+        set best $name
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
 
-# Mend any setup or hold miss that the repair left
-repair_timing -setup_margin 0.0 -hold_margin 0.01
+# Repair slew on the extracted wires first, by giving each driver of a
+# violating net the next stronger cell of its function. A resized cell keeps
+# its net's extracted parasitics, so the timer judges the result on the real
+# wires. The resizer's repair_design sees no extracted wires (EST-0027: it
+# falls back to wire-load models) and mended only 30 of 64 violations on
+# route-ch3-4's routed layout, so it only follows for what sizing leaves.
+eco_begin
+for {set round 1} {$round <= 6} {incr round} {
+  set drivers {}
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [sta::sta_to_db_inst $cell] $cell
+    }
+  }
+  set resized 0
+  dict for {inst cell} $drivers {
+    set stronger [stronger_master [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+      replace_cell $cell $stronger
+      incr resized
+    }
+  }
+  utl::info FLW 973 "Slew round $round: [dict size $drivers] drivers of violating nets, $resized resized;\
+    [sta::max_slew_violation_count] violations left."
+  if {$resized == 0 || [sta::max_slew_violation_count] == 0} {
+    break
+  }
+}
+# A net that stays over the limit with its driver at the strongest size
+# is limited by its own wire (route-ch3-5: a buf_4 driving 400 um to one
+# nand2 input at 1.80 ns). A buf_8 halfway between the driver and its
+# loads takes the loads over, so that each half carries half the wire.
+set split 0
+set split_nets {}
+foreach pin_name [slew_violators] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set split_nets [get_full_name $net] $net
+  }
+}
+# Each net once, from the list taken before any buffer goes in
+dict for {net_name net} $split_nets {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    if {[string match *__diode_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend loads $load
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
+  set y [expr {($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
+  insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+    -buffer_name "slew_split_$split" -net_name "slew_split_${split}_net"
+  incr split
+}
+utl::info FLW 979 "Put $split buffers halfway along nets that stayed over the slew limit."
+
+repair_design -slew_margin 20 -cap_margin 10
+utl::info FLW 974 "After the resizer's repair: [count_violations]."
+
+# Mend hold on the extracted wires. The flow's margin of 0.1 ns at the
+# tree and global routing did not reach the routed layout: route-ch3-4
+# missed hold by up to 0.112 ns in the dispatcher at sign-off.
+repair_timing -hold -hold_margin 0.08
+utl::info FLW 976 "After hold repair: [count_violations]."
 
 # A long wire into an SRAM input that the diodes could not mend gets a
 # buffer beside the pin, which leaves a short wire on the macro's gate.
@@ -72,41 +169,5 @@ foreach line [split [read $source] "\n"] {
 close $source
 utl::info FLW 971 "Put $buffered buffers beside SRAM inputs with antenna violations."
 
-# Legalize the new and resized cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement -verbose
-
-# Take the wires off every net whose pins changed, and route those again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![info exists before($name)] || $before($name) ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-utl::info FLW 972 "Routing $rerouted changed nets again."
-global_route -end_incremental
-global_connect
-
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$drt_args
-
-# Repair antennas on the rerouted nets, as the flow's router stage does
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$drt_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
-
-# Stop on any net the router left open
-if {![design_is_routed]} {
-  utl::error FLW 975 "The repaired layout has unrouted nets."
-}
+# Legalize the new and resized cells, and route what they touch
+eco_finish $::env(REPORTS_DIR)/5_eco_drc.rpt

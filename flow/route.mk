@@ -5,10 +5,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(RGE_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RGE_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
-# Metal fill, streamed through a run-time copy of the platform's layer
-# properties that maps the fill shapes to the metals' fill datatype
+# Metal fill. The GDS is streamed through a run-time copy of the
+# platform's layer properties that maps the fill shapes to the metals' fill
+# datatype; the Makefile's final stage names it.
 export USE_FILL = 1
-export KLAYOUT_TECH_FILE = $(RGE_BUILD)/klayout/sky130hd_fill.lyt
 
 # Repair on the routed layout with extracted wires, before the filler cells
 export PRE_FILLCELL_TCL = $(RGE_ROOT)/flow/eco.tcl

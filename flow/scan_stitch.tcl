@@ -111,30 +111,43 @@ dict for {key insts} $order {
   }
 }
 
-# Cut the sequence into chains of nearly equal length, and move a safe flop
-# of the same domain to the end of a chain that would end on a first stage.
+# Cut the sequence into chains of nearly equal length. No segment of a
+# chain, the run of flops of one domain before a lockup latch or the scan
+# output, may end on a first stage: a safe flop of the segment is moved to
+# its end instead.
+proc fix_segment_ends {members domain chain} {
+  set end 0
+  while {$end < [llength $members]} {
+    set start $end
+    set key [dict get $domain [lindex $members $start]]
+    while {$end + 1 < [llength $members] && [dict get $domain [lindex $members [expr {$end + 1}]]] eq $key} {
+      incr end
+    }
+    if {[first_stage [lindex $members $end] $domain]} {
+      set found 0
+      for {set index [expr {$end - 1}]} {$index >= $start} {incr index -1} {
+        set other [lindex $members $index]
+        if {![first_stage $other $domain]} {
+          set members [linsert [lreplace $members $index $index] $end $other]
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        utl::error FLW 925 "Chain $chain has a segment of $key that can only end on a synchronizer's first stage."
+      }
+    }
+    incr end
+  }
+  return $members
+}
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {($flops - $start) / ($chain_count - $chain)}]
   set members [lrange $sequence $start [expr {$start + $length - 1}]]
   set start [expr {$start + $length}]
-  set last [lindex $members end]
-  if {[first_stage $last $domain]} {
-    set found 0
-    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-      set other [lindex $members $index]
-      if {[dict get $domain $other] eq [dict get $domain $last] && ![first_stage $other $domain]} {
-        set members [concat [lreplace $members $index $index] [list $other]]
-        set found 1
-        break
-      }
-    }
-    if {!$found} {
-      utl::error FLW 925 "Chain $chain can only end on a synchronizer's first stage."
-    }
-  }
-  lappend chains $members
+  lappend chains [fix_segment_ends $members $domain $chain]
 }
 
 # Stitch: scan_in to the first SCD, Q to the next SCD, with a lockup latch

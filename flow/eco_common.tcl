@@ -1,0 +1,115 @@
+# Tsavorite-RGE changes to the routed layout: the steps that the clock
+# balance and the repair share. eco_begin records the layout and opens
+# incremental global routing; the caller then adds or resizes cells;
+# eco_finish legalizes them and routes every net that they touch.
+
+proc count_violations {} {
+  return "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations,\
+    worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+}
+
+# Each net's pins, places and masters, to find the nets that a change touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+
+proc eco_begin {} {
+  set block [ord::get_db_block]
+  array unset ::eco_nets_before
+  array unset ::eco_masters_before
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      set ::eco_nets_before([$net getName]) [net_signature $net]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set ::eco_masters_before([$inst getName]) [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+}
+
+# The router, run again on the routed layout, cut every clock trunk that
+# carries the double-width rule off its driver or a load: 7 nets open and
+# 12 minimum-area markers on route-ch3-4, the same with the unchanged cells
+# locked, and 2 open with the rule taken off while it ran (runs/eco-ch3-4).
+# It routed them whole from nothing in the route stage, so their wires are
+# taken off before each run of the router, and it routes them again with
+# their rule and the guides of the route stage.
+proc eco_detailed_route {args} {
+  set trunks 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr trunks
+    }
+  }
+  utl::info FLW 978 "Routing the $trunks clock trunk nets with the double-width rule from nothing."
+  detailed_route {*}$args
+}
+
+proc eco_finish {drc_report} {
+  set block [ord::get_db_block]
+
+  # Legalize only the new and resized cells: every unchanged cell is
+  # locked, and placed again after. Tie cells stay free, since a locked tie
+  # cannot keep its padding from a new neighbour (DPL-0011).
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::eco_masters_before($name)] && $::eco_masters_before($name) eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"
+        && ![string match sky130_fd_sc_hd__conb_* $::eco_masters_before($name)]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  utl::info FLW 977 "Legalized with [llength $locked] unchanged cells locked."
+
+  # Take the wires off every net whose pins changed, and route those again
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists ::eco_nets_before($name)] || $::eco_nets_before($name) ne [net_signature $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  utl::info FLW 972 "Routing $rerouted changed nets again."
+  global_route -end_incremental
+  global_connect
+
+  set drt_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+  eco_detailed_route {*}$drt_args
+
+  # Repair antennas on the rerouted nets, as the flow's router stage does
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    eco_detailed_route {*}$drt_args
+  }
+  check_antennas -report_file [file rootname $drc_report]_antennas.log
+
+  # Stop on any net the router left open
+  if {![design_is_routed]} {
+    utl::error FLW 975 "The changed layout has unrouted nets."
+  }
+}
