@@ -301,8 +301,9 @@ In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1. Every domain runs on
 asynchronous reset is held inactive, at each synchronizer's assertion input as
 well as its output. Eight chains are stitched by location after global
 placement. A chain stays within one clock tree or passes a
-``sky130_fd_sc_hd__dlxtn`` lockup latch, and no chain ends on the first stage
-of a synchronizer. In ``func`` mode both are 0 and each scan output is held
+``sky130_fd_sc_hd__dlxtn`` lockup latch, and no chain, nor any run of one
+domain's flops within a chain before its lockup latch, ends on the first
+stage of a synchronizer. In ``func`` mode both are 0 and each scan output is held
 at 0.
 
 Memories

@@ -4,8 +4,10 @@ Runs
 One row per run that decided something. Slack figures are at ss_100C_1v60
 unless the record says otherwise; a dash means the run did not reach that
 stage. Each run has its record beside this table. ``signoff.csv`` holds the
-sign-off figures of run route-ch3-3, written by the sign-off command
+sign-off figures of run route-ch3-6, written by the sign-off command
 (``make signoff SIGNOFF_ARGS=--record``); later runs are compared with it.
+Trials on a copy of a routed database (eco-ch3-4, balance-ch3-3) have their
+records too.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +78,43 @@ sign-off figures of run route-ch3-3, written by the sign-off command
        open clock trunk nets; 0 antenna nets; fill missing from the GDS
      - 2,248,691 (cells and macros), 45.66%
      - `route-ch3-4 <route-ch3-4.rst>`_
+   * - eco-ch3-4
+     - trials of the repair stage on route-ch3-3's routes
+     - +2.004 (extracted, before repair)
+     - 0
+     - -0.033 before, +0.080 after (repair's own reading)
+     - 0
+     - 7 open trunk nets with the cells locked, 2 with the rule taken
+       off, 0 with the trunks routed again from nothing
+     - not measured
+     - `eco-ch3-4 <eco-ch3-4.rst>`_
+   * - balance-ch3-3
+     - trial of a clock balance on the extracted routed layout
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations after 37 passes
+     - not measured; clk_core skew 1.138 ns (from 0.896), clk_pkt 0.383
+     - `balance-ch3-3 <balance-ch3-3.rst>`_
+   * - route-ch3-5
+     - placement to GDS, whole sign-off run (own checks not run)
+     - +1.906 (func, extracted)
+     - 0
+     - +0.066
+     - 0
+     - 0 router violations, 0 deck markers, 0 open nets, 0 antenna nets;
+       3 pins over the slew limit
+     - 7.667e+05 um2 of standard cells (sign-off's figure)
+     - `route-ch3-5 <route-ch3-5.rst>`_
+   * - route-ch3-6
+     - the repair stage again on route-ch3-5's routes, whole sign-off
+       run and own checks
+     - +1.906 (func, extracted)
+     - 0
+     - +0.066
+     - 0
+     - 0 router violations, 0 deck markers, 0 open nets, 0 antenna nets,
+       0 slew violations
+     - 2,248,756 (cells and macros), 45.66%
+     - `route-ch3-6 <route-ch3-6.rst>`_

@@ -12,22 +12,25 @@ asynchronous clock domains plus scan.
 
 ![Routed layout](runs/tsavorite_rge_routed.png)
 
-The picture is the routed layout of run route-ch3-3 (met2 red, met3 green,
+The picture is the routed layout of run route-ch3-6 (met2 red, met3 green,
 met4 yellow; the six SRAMs are the empty rectangles along the north and
 south edges).
 
 ## Status
 
 The design is not signed off. The RTL, the reference model, the testbench,
-the constraints by mode and the flow to GDS are in place, and two layouts
-have had a whole sign-off run. The first (run route-ch3-2, trial outline)
-passed every slack check. The second (runs route-ch3-3 and route-ch3-4, fixed outline) passes
-21 checks, clocks, power, IR drop, antennas, equivalence and the gate-level
-bench among them; the rest is pending: its repair stage on the routed
-layout left 7 clock trunk nets open and some hold misses, and the GDS still
-lacks the metal fill. Every
-failure stands in `signoff/pending` with its figure and cause, and the runs'
-records give the details.
+the constraints by mode and the flow to GDS are in place, and four layouts
+have had a whole sign-off run. On the latest (run route-ch3-6, fixed
+outline) every check of the sign-off command passes but one: its run
+(`make signoff`, both modes, every corner) passed 27 checks and failed
+electrical only on a pending row that no longer applied, which is removed,
+and the locked throughput goal stays open, since it assumes four channels
+where this build has three (below). The project's own clock tree report
+and idle power check fail: clk_core and clk_pkt spread 0.827 and 0.663 ns
+against 0.6 ns, the core and pkt trees reach 3.502 and 3.115 ns from
+scan_clk in shift against 3.0 ns, and idle power is 44.53% of full load
+against 15%. Every open item stands in `signoff/pending` with its figure
+and cause, and the runs' records give the details.
 
 RTL freeze: the RTL is frozen at commit 59b3c4c. From there on, an RTL
 change needs a reason from a report, a review or a failing test, written in
@@ -42,19 +45,19 @@ channels, stays open.
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +1.882 ns (func, ss, extracted); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-3 |
-| Hold at ss and ff | -0.111 ns (81 endpoints at ff, 46 at tt, 6 at ss, all in the dispatcher), over; +0.038 ns on route-ch3-2 | route-ch3-3, route-ch3-2 |
-| Utilization 45% | 45.66% on the fixed outline (44.19% on the trial core, from which it was sized) | route-ch3-3 |
+| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +1.906 ns (func, ss, extracted); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-6 |
+| Hold at ss and ff | +0.066 ns worst (shift, ff), +0.082 ns in func at ff; the slack check passes | route-ch3-6 |
+| Utilization 45% | 45.66% on the fixed outline (44.19% on the trial core, from which it was sized) | route-ch3-6 |
 | Sustained rate 60 MS/s (four channels) | 45.0 MS/s at three channels, the most three can take; pending | bench workload |
-| Cell count near the planned 38,000 (CHANNELS 3 to 5) | 68,866 logic cells at CHANNELS = 3 (83,594 at 4) | route-ch3-3, synth-ch4 |
-| Skew 0.6 ns per domain | clk_core 1.025 ns and clk_pkt 0.660 ns, over; clk_ts 0.312, clk_ring 0.379 | route-ch3-3 |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func 3.312, 2.732, 2.278, 2.497 ns; shift: core 3.424 ns, over; pkt 2.716 ns | route-ch3-3 |
-| Clock-pin slew 150 ps at tt (sign-off) | 112 ps; the clocks check passes | route-ch3-3 |
-| Port budgets and port skew | in the SDC of both modes; port skew passes | route-ch3-3 |
-| Idle power 15% of full load or less | 44.1% (21.57 of 48.93 mW, standard cells at tt), over | route-ch3-3 |
-| Static IR drop 3% per rail | 0.040% (0.73 mV) at 78.4 mW of workload power | route-ch3-3 |
-| DRC, LVS, antennas | route-ch3-2: 0 router violations, 0 deck markers, LVS clean but for the missing fill, 1 antenna net. route-ch3-4: 0 antenna nets, but 7 open clock trunk nets and 12 minimum-area markers after the repair stage's reroute, fill missing | route-ch3-2, route-ch3-4 |
-| Coverage 90% of lines and branches, mutants | lines 98.45%, branches 98.43%; mutants 93.3% and 85% caught | route-ch3-3 sign-off run |
+| Cell count near the planned 38,000 (CHANNELS 3 to 5) | 68,866 logic cells at CHANNELS = 3 (83,594 at 4) | route-ch3-6, synth-ch4 |
+| Skew 0.6 ns per domain | clk_core 0.827 ns and clk_pkt 0.663 ns, over; clk_ts 0.342, clk_ring 0.392 | route-ch3-6 |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func 3.362, 2.714, 2.282, 2.505 ns; shift: core 3.502 ns and pkt 3.115 ns, over; ts 2.776, ring 2.585 ns | route-ch3-6 |
+| Clock-pin slew 150 ps at tt (sign-off) | 105 ps; the clocks check passes | route-ch3-6 |
+| Port budgets and port skew | in the SDC of both modes; port skew passes | route-ch3-6 |
+| Idle power 15% of full load or less | 44.53% (22.08 of 49.58 mW, standard cells at tt), over | route-ch3-6 |
+| Static IR drop 3% per rail | 0.044% (0.78 mV) at 79.0 mW of workload power | route-ch3-6 |
+| DRC, LVS, antennas | 0 router violations, 0 deck markers with the metal fill in the GDS, LVS clean, 0 antenna nets, 0 open nets; the drc, lvs, routing and antenna checks pass | route-ch3-6 |
+| Coverage 90% of lines and branches, mutants | lines 98.45%, branches 98.43%; mutants 93.3% and 85% caught | route-ch3-6 sign-off run |
 
 ## Using it
 
@@ -68,7 +71,8 @@ as signed off.
 | `make ci` | the test command: everything CI runs (below) |
 | `make model` | the Murphi models of the stop and restart protocol (needs `rumur`, outside CI) |
 | `make bench` | builds the testbench with Verilator and runs every run of `design.json` |
-| `make synth` ... `make route`, `make eco`, `make final` | the flow stages to GDS, each redone only when its inputs' content changes; `eco` repairs the extracted routed layout (flow/eco.tcl) |
+| `make synth` ... `make route`, `make eco`, `make final` | the flow stages to GDS, each redone only when its inputs' content changes; `eco` repairs slew and hold on the extracted routed layout (flow/eco.tcl), `final` fills and writes the GDS with the metal fill on the kit's fill layers |
+| `make balance-trial` | a trial outside the flow: delay cells in front of early clock branches on the extracted routed layout (flow/clock_balance_routed.tcl), written beside the router's database |
 | `make ci-flow` | the flow through placement with the placement, floorplan and scan checks |
 | `make signoff` | every stage to GDS, then `signoff run signoff/tsavorite_rge.toml` (both modes, every corner) beside the project's own checks below; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make clock-tree-report` | skew and insertion of each tree at every clock sink of the routed layout, each mode at each corner; ss_100C_1v60 is judged |
