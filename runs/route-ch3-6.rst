@@ -39,8 +39,24 @@ runs/signoff.csv from this run::
    figures: bench_msps=45.001 synth_cells=70860 die_area_um2=5.1152e+06 core_area_um2=4.9248e+06 cell_area_um2=7.6673e+05 wire_length_um=3.8646e+06 power_mw=79.025 period_ns=13.333 setup_slack_ns=1.9055 hold_slack_ns=0.065662 timed_endpoints=56530 exceptions=26 excepted_endpoints=4312 max_delays_ns=84.333
 
 No pin is over the slew limit any more; electrical fails only on its
-pending row, which is removed. The only open item is the locked throughput
-goal, which assumes four channels (signoff/pending).
+pending row, which is removed. With that row gone, the sign-off command ran
+once more on the same results (``signoff run signoff/tsavorite_rge.toml``,
+12 cores, compared with the record just written)::
+
+   PASS  crossings    27 of 27 items passed, 542 s
+   PASS  lvs          11 of 11 items passed, 946 s
+   PASS  electrical   19 of 19 items passed, 1137 s
+   PASS  slack        48 of 48 items passed, 1138 s
+   PASS  gatesim      24 of 24 items passed, 1255 s
+   PASS  clocks       16 of 16 items passed, 1339 s
+   PASS  routing      6 of 6 items passed, 1418 s
+   PASS  drc          3 of 3 items passed, 1484 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN tsavorite_rge (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+The only open item is the locked throughput goal, which assumes four
+channels (signoff/pending).
 
 The project's own checks on the same layout::
 

@@ -21,11 +21,10 @@ south edges).
 The design is not signed off. The RTL, the reference model, the testbench,
 the constraints by mode and the flow to GDS are in place, and four layouts
 have had a whole sign-off run. On the latest (run route-ch3-6, fixed
-outline) every check of the sign-off command passes but one: its run
-(`make signoff`, both modes, every corner) passed 27 checks and failed
-electrical only on a pending row that no longer applied, which is removed,
-and the locked throughput goal stays open, since it assumes four channels
-where this build has three (below). The project's own clock tree report
+outline) every check of the sign-off command passes but one: `signoff run`
+(both modes, every corner) ends `SIGNOFF OPEN tsavorite_rge (not signed
+off): 29 passed; open: goals`. The open goal is the locked throughput of
+60 MS/s, which assumes four channels where this build has three (below). The project's own clock tree report
 and idle power check fail: clk_core and clk_pkt spread 0.827 and 0.663 ns
 against 0.6 ns, the core and pkt trees reach 3.502 and 3.115 ns from
 scan_clk in shift against 3.0 ns, and idle power is 44.53% of full load
