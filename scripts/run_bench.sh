@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${RGE_BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
 
 design=${1:-design.json}
@@ -60,7 +60,7 @@ done
 # Build
 echo "run_bench: building $bench_top"
 rm -rf "$out/obj"
-if ! verilator --binary --timing -j 4 -Wno-fatal --timescale "$timescale" \
+if ! verilator --binary --timing -j 3 -Wno-fatal --timescale "$timescale" \
     -DFUNCTIONAL -DUNIT_DELAY=#0 "${options[@]}" \
     --top-module "$bench_top" -Mdir "$out/obj" -o bench \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${models[@]}" \

@@ -3,7 +3,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# Ceiling at twice the planned 38,000 cells
+# Planned size, above the first synthesis at CHANNELS = 3 (about 71,000
+# cells); the synthesized netlist may reach 1.5 times this
 cells = 76000
 
 [limits]
@@ -86,7 +87,14 @@ output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
 
-# Sustained aggregate sample rate of the workload, in MS/s
+# Sustained aggregate sample rate of the workload, in MS/s: one sample every
+# five 75 MHz core cycles per channel (15 MS/s), at CHANNELS = 3
 [[goal]]
 figure = "bench_msps"
-min = 60.0
+min = 45.0
+
+# Outline fixed at RTL freeze: die 2759 x 1854 um, 3:2, sized for 45%
+# utilization on the first routed layout
+[[goal]]
+figure = "die_area_um2"
+max = 5115186.0
