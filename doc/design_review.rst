@@ -228,4 +228,162 @@ Second reading
      - medium
      - The front end sends the active streams in a fixed repeating order
        with the same number of packets from each per turn.
-     - ``workload`` (FIGURE msps at 60 MS/s or more)
+     - ``workload`` (FIGURE msps at 15 MS/s per channel or more)
+
+Stop and restart models
+-----------------------
+
+The Murphi models of the stop and restart protocol (``make model``) found the
+faults below in earlier forms of the protocol. Each counterexample is a
+directed case of the ``link_cases`` run, which prints the case number, the
+finding and ``pass`` or ``ERROR``. The testbench document (Tsavorite-RGE
+testbench, section Coverage of the model findings) gives each case's checks
+and the four findings that the ports can only approach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - clk_pkt returns during the drain of a loss and a whole resent packet
+       is committed before the core sees the edge. The hold then erases it.
+     - high
+     - On a loss decision the core asserts the hold and the freeze in one
+       cycle and drains afterwards. The FIFO words keep their values through
+       the pkt reset.
+     - ``link_cases`` cases 1 and 13
+   * - M2
+     - The frame reset, held until 16 edges, makes the ingress take the last
+       beat of a resent packet as a one-beat packet and drop it.
+     - high
+     - The link-loss frame reset is asserted only while the packet domain is
+       held, and released with the hold.
+     - ``link_cases`` case 2
+   * - M3
+     - A pause just after a restart meets a stale loss status, and the
+       sequencer freezes with an old acknowledge count, so a record is sent
+       twice.
+     - high
+     - Only a fresh no-edge decision of the monitor starts a hold.
+     - ``link_cases`` case 3
+   * - M4
+     - The freeze masks the acknowledge count of its own cycle, so a record
+       acknowledged just before a loss is sent again.
+     - high
+     - The core takes the synchronized count in the cycle the freeze rises.
+     - ``link_cases`` cases 4 and 5
+   * - M5
+     - The committed count captured at the freeze outlives the hold, and the
+       dispatcher sees packets that no longer exist.
+     - high
+     - The captured count is cleared with the read pointer while the core
+       side is held.
+     - ``link_cases`` case 6
+   * - M6
+     - A loss during the release step returns to the hold with the core's
+       alive flag still set, and the core resumes before the egress has
+       loaded its acknowledge count.
+     - high
+     - Every entry to the held state clears the core side of the crossings.
+     - ``link_cases`` cases 7 and 8
+   * - M7
+     - ``quiesced_p`` rises at the edge of the last commit, the two
+       synchronizers resolve differently, and the freeze misses that packet.
+     - high
+     - ``quiesced_p`` rises at an edge with no commit.
+     - ``link_cases`` case 9
+   * - M8
+     - A hold asserted later than 273 ns after the last edge lets a clock
+       that returns at 300 ns meet a domain that is not yet reset.
+     - medium
+     - The threshold stays at 16 cycles with no register between the
+       synchronized toggle and the hold.
+     - ``link_cases`` cases 10 and 11
+   * - M9
+     - With late-resolving first stages, two toggle changes are missed and a
+       150 ns pause grows to a loss.
+     - medium
+     - The divide-by-two toggle stays, since each of its levels outlasts a
+       core period.
+     - ``link_cases`` case 12
+
+Root clock gates
+----------------
+
+The root gates for the shared engines (the dispatcher with each queue gated
+with its channel, the tracking loop, the range resolver and the record
+builder) changed the clock architecture after the first layouts, so the plan
+for them was reviewed in the same way before its RTL. The cases below were
+worked through the plan's wake terms, busy flags, idle count and reset rules
+step by step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Every channel is disabled and every record sent, so the engine gate
+       is closed. clk_pkt then stops for 10 ms (link loss in standby). The
+       loss decision raises ``pkt_freeze_c``, a wake term, and the
+       sequencer keeps it high through the drain, the whole hold and the
+       release. The engine clock therefore runs for the full 10 ms, with
+       its trunk and about 7,200 flops, although nothing in the engine has
+       work once the drain is done. The same holds for a long loss of
+       clk_ts. Standby power during a link loss is then about what it was
+       before the root gates.
+     - medium
+     - A freeze wakes the engine only while its domain is not held, that is
+       for the drain and the release. Nothing in the engine changes while
+       the domain is held, because the crossing registers stay cleared
+       without a clock and the egress loads a static acknowledge count. The
+       interface document now says that ``LINK_STATUS[5]`` reads 0 from
+       1 us after the hold began when the block is idle.
+     - ``stop_restart``: a pause and a 3 us loss of clk_pkt and of clk_ts
+       while idle, with ``LINK_STATUS[5]`` read 1.6 us into the loss and
+       3 us after the restart
+
+No other fault was found. These cases were worked without one:
+
+* clk_pkt and clk_ts stopped and restarted while idle, as a pause and as a
+  loss. The freeze opens the engine before the drain report is needed, the
+  drain reports were 0 when the gate closed, and the acknowledge count held
+  in the engine is current, because the record builder stays busy until the
+  last record is acknowledged.
+* ``rst_n``, the commanded core reset, and commanded pkt and ts resets
+  issued while every gate is closed, each followed by a ring access in the
+  first cycle after it. The asynchronous set of every enable opens the
+  gates without a glitch (the sdlclkp latch is closed while the clock is
+  high), and every core reset leaves the sequencers frozen, so the engine
+  runs through the restart. A commanded pkt reset quiesces with the engine
+  closed and wakes it at the freeze.
+* Scan shift with every root gate open through ``scan_en``, with the enable
+  registers shifting and their asynchronous set held inactive.
+* Recovery and removal through the gated branches. The core synchronizer
+  stays a balanced sink of the free root, so a gated branch adds no cycle to
+  the reset path. The figures are layout figures, left to the sign-off
+  timing check at both corners.
+* A channel disabled and enabled in mid-traffic while the engine gate
+  closes and opens. Both gates are registered from ``chan_enable_c`` at one
+  edge, so both pass the same first edge, and the front end sends no packet
+  of that stream for 2 us. Two ring writes are at least 12 ring cycles
+  apart, so a re-enable always finds the 31-cycle channel hold over.
+* The last channel disabled with a sample just issued, a dump in the
+  tracking loop and range resolver, and a record on the link. The channel
+  gate stays open for 31 cycles against the 17 cycles to the step load, the
+  resolver and record builder are busy before the channel gate closes, so
+  the wake terms overlap without a gap, and the tone write is qualified by
+  the registered engine enable.
+* Ungated consumers of gated pulses (FIFO pop, issued samples counted in
+  ``PERF_SAMPLES``, history writes). Each pulse is 0 for at least 16 cycles
+  before its gate closes, and the history wrappers qualify the write request
+  with the writer's registered gate enable.
