@@ -345,7 +345,8 @@ Write-only registers (``RST_CTRL``, ``PERF_SNAP``) read as 0 with status 0.
      - RO
      - 0
      - [0] core in reset, [1] clk_pkt running, [2] clk_ts running,
-       [3] packet domain held, [4] time domain held
+       [3] packet domain held, [4] time domain held, [5] engine clock
+       enabled (see Idle)
    * - 0x008
      - DROP_MALFORMED
      - RO
@@ -670,7 +671,8 @@ by a reset of the time domain.
 Under the sustained workload the age stays below 400 ticks (10 us).
 
 Records of one channel leave in sequence order. The order between channels is
-free. A record that cannot enter the four-record store is lost and counted in
+free. The record store holds four records at three channels and eight at
+four or five. A record that cannot enter the store is lost and counted in
 ``RECORD_DROPS``; its sequence number is used all the same.
 
 Requests that meet
@@ -694,6 +696,54 @@ Requests that meet
      - in the order they were completed; the order between channels is free
    * - a packet of a stream that matches two channels
      - the lowest enabled channel takes it
+
+Idle
+----
+
+The block is idle when every bit of ``CH_ENABLE`` is 0 and every record has
+been sent. All four clocks (clk_core, clk_pkt, clk_ts and clk_ring) keep
+running. The front end may keep sending packets while the block is idle. The
+ingress drops them whole and counts them in ``DROP_DISABLED``, as for any
+disabled stream. The time domain keeps taking transmit epochs, and the ring
+stays fully usable, history readback included.
+
+While idle, the block stops the clock of the shared engines (the dispatcher,
+tracking loop, range resolver and record builder) at its root, as it stops
+each disabled channel. Standard-cell power while idle must be 15% of the
+power under the sustained workload or less. It is measured twice, with the
+front end sending packets of disabled streams and with no packets, and the
+larger figure is held to the limit.
+
+``LINK_STATUS[5]`` shows whether the engine clock is enabled. It reads 1
+while the core is in reset and while a restart of the packet or time domain
+drains or releases that domain. While that domain is held
+(``LINK_STATUS[3]`` or ``[4]`` is 1) with every channel disabled and every
+record sent, it reads 0 in every read whose request frame starts 1 us or
+more after the hold began.
+Otherwise it follows these rules, which a test can check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``LINK_STATUS[5]``
+   * - a ``CH_ENABLE`` write that sets a bit
+     - reads 1 in every read whose request frame starts 200 ns or more after
+       the write response
+   * - every channel disabled and every record sent
+     - reads 0 in every read whose request frame starts 3 us or more after
+       both the write response that cleared the last ``CH_ENABLE`` bit and
+       the acceptance of the last record's ``tlast``, as long as no packet is
+       committed, no restart runs and no core reset comes in that time
+   * - a packet of a disabled stream committed before the packet domain saw
+       the disable
+     - may read 1 for a while, because the packet wakes the engine, which
+       drops it
+
+The gate never changes what is seen at the ports otherwise. A channel that is
+enabled while the engine clock is stopped starts with its first packet as
+usual, and no sample, dump, record or history write is lost or delayed by the
+gate.
 
 Resets and clock stop
 ---------------------

@@ -43,7 +43,7 @@ sends it on the west edge.
      - 16 x 64-bit storage; a Gray count of committed packets crosses
      - 2,000
    * - ``rge_sample_dispatch``
-     - core
+     - core, engine gate (queues on channel gates)
      - 32-sample queue and timestamp ring per channel, slot issue
      - 5,000
    * - ``rge_channel`` (per channel)
@@ -51,11 +51,11 @@ sends it on the west edge.
      - carrier NCO, mixer, PN code, tone NCOs, correlators, dumps
      - 5,500
    * - ``rge_track_loop``
-     - core
+     - core, engine gate
      - carrier PLL and carrier-aided code DLL for all channels
      - 3,000
    * - ``rge_range_resolve``
-     - core
+     - core, engine gate
      - CORDIC for tone phases, ambiguity resolution over the ladder
      - 1,200
    * - ``rge_epoch_time``
@@ -63,8 +63,8 @@ sends it on the west edge.
      - time latch, transmit-epoch history, pairing
      - 1,500
    * - ``rge_record_build``
-     - core to pkt
-     - record assembly and the four-record store
+     - core (engine gate) to pkt
+     - record assembly and the record store
      - 2,200
    * - ``rge_pkt_egress``
      - pkt
@@ -120,6 +120,22 @@ never waits. At a lower rate the dispatcher holds the fourth sample until the
 steps are in, so the result never depends on the rate. The NCO update is one
 32-bit add with the load mux, timed as a single-cycle path.
 
+Record store
+~~~~~~~~~~~~
+
+A record takes a slot in the store at its dump and frees it when the egress
+acknowledges its last word. The resolver serves one dump in 32 cycles, round
+robin, and the time request and the eight-word frame each take under 20
+cycles per record in turn, so under the workload a record leaves within about
+250 core cycles of its dump even at five channels. That is less than the 320
+cycles between two epochs of one channel, so the store holds at most one
+record per channel, plus the next dump of a channel whose previous record is
+still on the link after a pause. The store therefore has ``CHANNELS + 1``
+slots, rounded up to a power of two so that the record counts stay Gray
+codes: four slots at three channels and eight at four and five. Each count
+has one bit more than the slot number. With four slots, five channels whose
+epochs meet lose a record, which the bench built with five channels showed.
+
 Clocks
 ------
 
@@ -170,18 +186,142 @@ test mux at its root, which selects ``scan_clk`` in scan mode. Skew stays at
 Because ``scan_clk`` reaches every core sink through the core tree, the core
 tree is built to 3.0 ns from the south pins at the slow corner. The stage
 budget is 0.45 ns for the mux, 0.45 ns for about 1 mm of met4 trunk to the
-centre, 0.35 ns for the root buffer, 0.45 ns for the channel gate, 0.6 ns for
+centre, 0.35 ns for the root buffer, 0.45 ns for the root gate, 0.6 ns for
 about 1.3 mm of branch and 0.45 ns for the leaf buffer, 2.75 ns in all before
 the 5% derate (2.89 ns after it). Core registers therefore lie within about
 2.3 mm of the clock pins. The pkt, ts and ring trees are each the scan_clk
 leg plus the mux plus their own tree, so the pkt tree below its mux has about
 1.5 ns.
 
-The core root carries one ``sky130_fd_sc_hd__sdlclkp_4`` gate per channel,
-placed beside the root buffer, and each SRAM has its own gate on the ungated
-root, open only for access cycles. The shared engines use enable-based gates
-inserted by synthesis and mapped to sdlclkp cells, whose SCE pins a script
-joins to ``scan_en``.
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+The core root (the output of the core test mux) feeds the free core clock and
+``CHANNELS + 1`` root gates. Each root gate is an ``rge_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp_4``) in ``rge_clock_reset``, driven straight from
+the core root and placed beside the root buffer. Everything that has no work
+while every channel is disabled sits behind a root gate, so that the trunk,
+root and level-two buffers of those sinks stop as well as the sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Gate instance (after flattening)
+     - Enable
+     - Units
+   * - ``clk_core_root``
+     - none
+     - always running
+     - ``rge_core_regs`` with the performance counters, the clock monitors,
+       the restart sequencers, the reset synchronizers, the gate enables, the
+       core side of the ingress FIFO, and the history memory wrappers with
+       their SRAM gates
+   * - ``clk_engine``
+     - ``u_clock_reset.u_engine_gate.u_gate``
+     - ``engine_clock_en_c``
+     - ``rge_sample_dispatch`` (FIFO read, beat routing, slot counter, sample
+       times), ``rge_track_loop``, ``rge_range_resolve``, ``rge_record_build``
+   * - ``clk_chan[k]``
+     - ``u_clock_reset.g_chan[k].u_gate.u_gate``
+     - ``chan_clock_en_c[k]``
+     - ``rge_channel`` k, and channel k's queue, timestamp ring and issue
+       logic inside the dispatcher
+
+The free root keeps what must run while the engines sleep. The register side
+answers the ring, the monitors and sequencers handle a link loss, the FIFO's
+core side sees a committed packet (which wakes the engine), and the memory
+wrappers serve history readback of disabled channels. ``PERF_CYCLES`` counts
+every core cycle, so its counters move from the dispatcher to
+``rge_core_regs``. In the synthesis at three channels the engine units hold
+5,818 of the 12,679 flops: the dispatcher 3,919 (most of them in the queues,
+which follow their channels), the tracking loop 634, the record builder 1,074
+and the range resolver 191. The channels hold 3,276 more. The free core root
+keeps about 950 flops (the memory wrappers 573, ``rge_core_regs`` 190 and
+``rge_clock_reset`` 164), most of them behind enables.
+
+Gate enables
+~~~~~~~~~~~~
+
+Every enable is a register with asynchronous reset on the free root in
+``rge_clock_reset``, so it can change while its gate is closed and the gate
+latch sees a clean level. ``CH_ENABLE`` is synchronized into the core there
+by two flops (``chan_enable_c``), which also feed the dispatcher.
+
+A channel gate stays open while its channel is enabled and for 31 cycles
+after the synchronized disable, so that the last sample's dump (11 cycles
+later) and history write leave the channel and its queue is flushed.
+
+The engine gate opens in the cycle after any of these wake terms is seen,
+and closes after 16 cycles in a row without one:
+
+* a synchronized channel enable (``chan_enable_c``),
+* an open channel gate (``chan_clock_en_c``),
+* a committed packet in the ingress FIFO (``fifo_pkt_avail_c``),
+* ``engine_busy_c``, the OR of each engine unit's own busy flag,
+* a restart of the pkt or ts domain outside its held state: the freeze
+  (``pkt_freeze_c``, ``ts_freeze_c``) while the domain is not held
+  (``pkt_held_c``, ``ts_held_c``), which covers the drain and the release.
+
+.. list-table:: Busy flags
+   :header-rows: 1
+
+   * - Unit
+     - Busy while
+   * - dispatcher
+     - a packet is being read from the FIFO or a beat is held
+   * - tracking loop
+     - a dump is in the pipeline, a step is pending, or the step load for
+       the record builder is still out
+   * - range resolver
+     - a dump waits or a CORDIC run is active, up to its range report and
+       tone write
+   * - record builder
+     - a dump waits for a slot, a record is being built, a time request is
+       outstanding, or a record has not been acknowledged by the egress
+
+Closing therefore needs every channel disabled and drained first: no sample
+can be issued (no channel enabled), no dump can appear (every channel gate
+closed), no packet waits, the loop has loaded its last step, the resolver
+has written its last range and tone word, and every record has been
+acknowledged, so the acknowledge count held in the engine is current. The
+idle count of 16 cycles covers the registers that follow a busy flag by one
+cycle (step load, range report, record count, the drain reports) with
+margin, and keeps the gate from switching on short gaps.
+
+Opening comes early enough for the first sample. The engine enable and the
+channel enable are both registered from ``chan_enable_c`` at the same edge,
+so both gates pass the same first edge, before the dispatcher can take a
+packet of the new channel. A packet of a just-disabled stream that the packet
+domain committed before it saw the disable wakes the engine through
+``fifo_pkt_avail_c``, and the dispatcher drops it as before.
+
+During the drain of a pkt or ts restart the engine runs, because the
+dispatcher reports ``pkt_drained_c`` and the record builder reports
+``ts_drained_c`` and gives up an outstanding time request. These reports are
+registered in the engine and were 0 when the gate closed, because a freeze
+opens the gate and the gate closes only 16 cycles after the freeze ends.
+While the domain is held, nothing in the engine has work: the core side of
+the crossings is cleared on the free root and the egress loads a static
+acknowledge count. The engine therefore stops 16 cycles after the held
+state begins, once the record builder has cleared its time request on the
+ts hold, and runs again from the release step. A link lost for a long time
+in standby then costs no engine clock.
+
+A core reset sets every enable to 1 asynchronously and loads the idle count,
+so every gated flop sees clock edges during reset. The engine then stays open
+through the restart that follows every core reset and closes 16 cycles after
+it if no channel is enabled. In shift mode every root gate is open through
+its test enable (``scan_en``). In capture the gates follow their enables.
+
+The engine enable is reported in ``LINK_STATUS[5]`` through a two-flop
+synchronizer in clk_ring, which gives the testbench the gate's state at the
+ports. The reference model gives the same enable, cycle by cycle, from the
+wake terms (``EngineGate`` in ``model/rge_model.py``).
+
+The synthesis clock gates (sdlclkp cells, whose SCE pins a script joins to
+``scan_en``) stay inside each gated tree for registers with load enables. Each
+SRAM has its own gate on the free root, open only for access cycles.
 
 Crossings
 ---------
@@ -196,7 +336,7 @@ Crossings
        two-flop synchronizers; storage read as held data
    * - records, core to pkt
      - Gray count of complete records and of acknowledged records; the
-       four-record store read as held data
+       record store read as held data
    * - epoch requests, core to ts and back
      - toggle request and toggle answer with held data
    * - configuration, ring to pkt and core
@@ -323,7 +463,13 @@ Memories
      - tone phases (pm, pl), circular
 
 Port 0 serves the channel's writes and the ring's readback, writes first.
-Port 1 is tied off. Read data appears after the falling edge of ``clk0``, so
+Port 1 is tied off. The wrappers run on the free root, so a disabled
+channel's history stays readable. A write request comes from a gated
+register (the channel for the prompt memory, the range resolver on
+``clk_engine`` for the tone memory) and holds its value while that gate is
+closed, so the wrapper accepts it only in a cycle whose edge the writer's
+gate passed. It keeps a registered copy of the writer's gate enable for
+this. Read data appears after the falling edge of ``clk0``, so
 the capture flop sits at the ``dout0`` pins and has half a cycle (6.67 ns).
 The macros have a typical timing view only, so their arcs carry a 10% derate
 and every figure that rests on them is an estimate.

@@ -42,11 +42,20 @@ Clocks and resets (rge_clock_reset)
 -----------------------------------
 
 Outputs: ``clk_core_root`` (after the test mux), ``clk_chan[CH]`` (after each
-channel's root gate), ``clk_pkt_root``, ``clk_ts_root``, ``clk_ring_root``;
+channel's root gate), ``clk_engine`` (after the engine's root gate),
+``clk_pkt_root``, ``clk_ts_root``, ``clk_ring_root``;
 ``rst_core_n``, ``rst_pkt_n``, ``rst_pkt_frame_n``, ``rst_ts_n``,
 ``rst_ring_n``. ``rst_pkt_frame_n`` is asserted by ``rst_n`` and by the
 link-loss hold only, and resets the two frame flags of the packet domain.
-Inputs for the root gates: ``chan_clock_en_c[CH]`` from the dispatcher.
+
+Root gates. Inputs: ``chan_enable_r[CH]`` (``CH_ENABLE``), ``fifo_pkt_avail_c``
+from the FIFO and ``engine_busy_c``, the OR of the ``unit_busy`` outputs of
+the dispatcher, tracking loop, range resolver and record builder. Outputs,
+all registers on ``clk_core_root``: ``chan_enable_c[CH]`` (``CH_ENABLE``
+through two flops), ``chan_clock_en_c[CH]`` and ``engine_clock_en_c``, the
+enables of the channel and engine gates, which the history memories and
+``rge_regs`` also read. Each ``unit_busy`` is combinational from its unit's
+own registers.
 
 Commanded resets (from ``rge_reset_cmd`` in the ring domain):
 ``cmd_core_rst_r`` (the pulse), ``cmd_pkt_req_r`` and ``cmd_ts_req_r`` (level,
@@ -109,10 +118,12 @@ five-cycle slot counter. Outputs per channel: ``smp_valid[k]`` (one core
 cycle, in slot k), ``smp_data[k]`` (32 bits, Q in [31:16], I in [15:0]),
 ``smp_time[k]`` (24 bits, receive time of this sample), ``chan_start[k]``
 (one cycle before the first sample after the channel starts: the channel
-loads its configuration). ``chan_clock_en_c[k]`` is the synchronized enable.
-The dispatcher does not issue sample n+4 of channel k (n its epoch sample)
-while ``step_pending[k]`` from the tracking loop is high; this never happens
-at the full rate. ``perf_samples`` counts issued samples.
+loads its configuration). The enables come in synchronized
+(``chan_enable_c``). The shared part runs on ``clk_engine``, and channel k's
+queue, timestamp ring and issue logic run on ``clk_chan[k]``. The dispatcher
+does not issue sample n+4 of channel k (n its epoch sample) while
+``step_pending[k]`` from the tracking loop is high; this never happens at the
+full rate. ``rge_core_regs`` counts issued samples from ``smp_valid``.
 
 Channel (rge_channel, clocked by clk_chan[k])
 ---------------------------------------------
@@ -148,8 +159,9 @@ Record builder and store (rge_record_build)
 -------------------------------------------
 
 Collects, per dump, the header fields, PI and PQ, ``car_step``, R and ``pl``;
-asks the time domain for the receive time and pairing; writes the record to a
-four-record store. Time request to ``rge_epoch_time``: ``ts_req_c`` (toggle),
+asks the time domain for the receive time and pairing; writes the record to
+the record store of ``STORE_DEPTH`` slots (``CHANNELS + 1`` rounded up to a
+power of two: 4, 8 and 8 for 3, 4 and 5 channels). Time request to ``rge_epoch_time``: ``ts_req_c`` (toggle),
 ``ts_req_time24`` (held until acknowledged); answer ``ts_ack_t`` (toggle),
 ``ts_rx_time`` (64), ``ts_delay`` (32), ``ts_age`` (16), ``ts_no_pair``. While
 ``ts_freeze_c`` or ``ts_held_c`` is high, records get TS_INVALID without a
@@ -157,11 +169,12 @@ request. Record crossing to the egress: Gray count of complete records and the
 storage words (``rec_word[4][8]``), read by the packet side as held data;
 Gray count of acknowledged records back.
 
-Record crossing signals: ``rec_count_gray_c[2:0]`` (Gray count, modulo 8, of
-complete records), ``rec_store_c[4][8]`` (32-bit words; record number modulo 4
-selects the slot), ``rec_ack_gray_p[2:0]`` (Gray count of acknowledged
-records, from the egress) and ``rec_ack_bin_c[2:0]`` (the core's acknowledged
-count in binary). While ``pkt_freeze_c`` is high the core ignores the
+Record crossing signals, with ``N = log2(STORE_DEPTH) + 1`` count bits:
+``rec_count_gray_c[N-1:0]`` (Gray count, modulo ``2 * STORE_DEPTH``, of
+complete records), ``rec_store_c[STORE_DEPTH][8]`` (32-bit words; record
+number modulo ``STORE_DEPTH`` selects the slot), ``rec_ack_gray_p[N-1:0]``
+(Gray count of acknowledged records, from the egress) and
+``rec_ack_bin_c[N-1:0]`` (the core's acknowledged count in binary). While ``pkt_freeze_c`` is high the core ignores the
 synchronized acknowledge count and keeps every record. After its reset the
 egress loads its acknowledge count from ``rec_ack_bin_c``, which is static
 while the core is frozen, and the packet domain raises its out-of-reset report
@@ -207,7 +220,8 @@ Each wrapper holds its macro, its own clock gate on ``clk_core_root``, the
 write pointer, and the port-0 arbiter (writes first, then readback). A write
 request from a channel is accepted only in a cycle in which that channel's
 root gate passed an edge (``chan_clock_en_q[k]``, a registered copy of the
-gate enable). Readback: ``rd_req``, ``rd_addr``, then ``rd_valid`` with
+gate enable). The tone memories take their writes from the range resolver on
+``clk_engine`` and qualify them with ``engine_clock_en_c`` in the same way. Readback: ``rd_req``, ``rd_addr``, then ``rd_valid`` with
 ``rd_data`` captured from ``dout0`` at the next rising edge.
 
 Wrappers of cells

@@ -550,6 +550,60 @@ def run_packets(beats, shared, channels, enables):
     return records, counts
 
 
+# Root clock gates and record store
+
+def record_store_depth(channels):
+    """Slots of the record store: CHANNELS + 1, rounded up to a power of two."""
+    depth = 1
+    while depth < channels + 1:
+        depth *= 2
+    return depth
+
+
+def gray(value):
+    return value ^ (value >> 1)
+
+
+class EngineGate:
+    """Enables of the channel gates and the engine gate, one core cycle per
+    step, as registered on the free core root."""
+
+    CHANNEL_HOLD = 31
+    ENGINE_HOLD = 16
+
+    def __init__(self, channels):
+        self.channels = channels
+        self.reset()
+
+    def reset(self):
+        self.hold = [0] * self.channels
+        self.chan_clock_en = [True] * self.channels
+        self.engine_idle = self.ENGINE_HOLD
+        self.engine_clock_en = True
+
+    def wake(self, chan_enable, fifo_packet=False, busy=False, pkt_freeze=False,
+             pkt_held=False, ts_freeze=False, ts_held=False):
+        return (any(chan_enable) or any(self.chan_clock_en) or fifo_packet or busy
+                or (pkt_freeze and not pkt_held) or (ts_freeze and not ts_held))
+
+    def step(self, chan_enable, **terms):
+        """Advance one core edge with the synchronized channel enables and the
+        other wake terms of the cycle before it; return the engine enable."""
+        wake = self.wake(chan_enable, **terms)
+        for k in range(self.channels):
+            self.chan_clock_en[k] = bool(chan_enable[k]) or self.hold[k] != 0
+            if chan_enable[k]:
+                self.hold[k] = self.CHANNEL_HOLD
+            elif self.hold[k]:
+                self.hold[k] -= 1
+        self.engine_clock_en = wake or self.engine_idle != 0
+        if wake:
+            self.engine_idle = self.ENGINE_HOLD
+        elif self.engine_idle:
+            self.engine_idle -= 1
+        return self.engine_clock_en
+
+
 def read_hex_words(path):
     words = []
     with open(path) as handle:

@@ -266,6 +266,80 @@ class Records(unittest.TestCase):
         self.assertEqual(len(model.compare_records(records, records[:-1])), 1)
 
 
+class ClockGates(unittest.TestCase):
+    def run_until_closed(self, gate, enables, limit=200, **terms):
+        for cycle in range(1, limit + 1):
+            if not gate.step(enables, **terms):
+                return cycle
+        return None
+
+    def test_open_in_reset_then_closed(self):
+        gate = model.EngineGate(3)
+        self.assertTrue(gate.engine_clock_en)
+        self.assertEqual(gate.chan_clock_en, [True, True, True])
+        # The channel enables fall at the first edge, then 16 idle cycles pass
+        self.assertEqual(self.run_until_closed(gate, [0, 0, 0]), 18)
+        self.assertEqual(gate.chan_clock_en, [False, False, False])
+
+    def test_enable_opens_both_gates_at_one_edge(self):
+        gate = model.EngineGate(4)
+        self.run_until_closed(gate, [0] * 4)
+        gate.step([0, 0, 1, 0])
+        self.assertTrue(gate.engine_clock_en)
+        self.assertTrue(gate.chan_clock_en[2])
+
+    def test_disable_drains_first(self):
+        gate = model.EngineGate(3)
+        for _ in range(50):
+            gate.step([1, 0, 0])
+        cycles = 0
+        while gate.chan_clock_en[0]:
+            gate.step([0, 0, 0])
+            cycles += 1
+        self.assertEqual(cycles, 32)
+        self.assertTrue(gate.engine_clock_en)
+        self.assertEqual(self.run_until_closed(gate, [0, 0, 0]), 17)
+
+    def test_busy_and_packets_hold_it_open(self):
+        gate = model.EngineGate(5)
+        self.run_until_closed(gate, [0] * 5)
+        for terms in ({"busy": True}, {"fifo_packet": True}, {"pkt_freeze": True},
+                      {"ts_freeze": True}):
+            with self.subTest(**terms):
+                self.assertTrue(gate.step([0] * 5, **terms))
+                for _ in range(100):
+                    self.assertTrue(gate.step([0] * 5, **terms))
+                self.assertEqual(self.run_until_closed(gate, [0] * 5), 17)
+
+    def test_held_domain_lets_it_close(self):
+        gate = model.EngineGate(3)
+        self.run_until_closed(gate, [0] * 3)
+        self.assertTrue(gate.step([0] * 3, pkt_freeze=True))
+        closed = self.run_until_closed(gate, [0] * 3, pkt_freeze=True, pkt_held=True)
+        self.assertEqual(closed, 17)
+        self.assertTrue(gate.step([0] * 3, ts_freeze=True, pkt_freeze=True, pkt_held=True))
+
+    def test_bad_rule_is_caught(self):
+        # A gate that ignores the busy flag closes while a record is unfinished
+        class Careless(model.EngineGate):
+            def wake(self, chan_enable, busy=False, **terms):
+                return super().wake(chan_enable, **terms)
+        gate = Careless(3)
+        closed = self.run_until_closed(gate, [0] * 3, busy=True)
+        self.assertIsNotNone(closed)
+        self.assertIsNone(self.run_until_closed(model.EngineGate(3), [0] * 3, busy=True))
+
+    def test_record_store_depth(self):
+        self.assertEqual([model.record_store_depth(c) for c in (3, 4, 5)], [4, 8, 8])
+        for channels in (3, 4, 5):
+            depth = model.record_store_depth(channels)
+            self.assertGreaterEqual(depth, channels + 1)
+            modulus = 2 * depth
+            for count in range(modulus):
+                change = model.gray(count) ^ model.gray((count + 1) % modulus)
+                self.assertEqual(bin(change).count("1"), 1, f"{channels} channels, {count}")
+
+
 class Cases(unittest.TestCase):
     def test_generation_is_deterministic(self):
         with scratch_directory() as first, scratch_directory() as second:

@@ -11,9 +11,15 @@ module rge_clock_reset #(
   input  logic                scan_en,
   input  logic                rst_n,
 
-  input  logic [CHANNELS-1:0] chan_clock_en_c,
+  input  logic [CHANNELS-1:0] chan_enable_r,
+  input  logic                fifo_pkt_avail_c,
+  input  logic                engine_busy_c,
+  output logic [CHANNELS-1:0] chan_enable_c,
+  output logic [CHANNELS-1:0] chan_clock_en_c,
+  output logic                engine_clock_en_c,
   output logic                clk_core_root,
   output logic [CHANNELS-1:0] clk_chan,
+  output logic                clk_engine,
   output logic                clk_pkt_root,
   output logic                clk_ts_root,
   output logic                clk_ring_root,
@@ -71,6 +77,15 @@ module rge_clock_reset #(
   logic ts_core_ready_c;
   logic pkt_busy_c;
   logic ts_busy_c;
+  logic engine_wake;
+  logic [4:0] engine_idle;
+
+  // Cycles a channel clock keeps running after its disable, so that the last
+  // dump and history write leave the channel and its queue is flushed
+  localparam logic [4:0] CHANNEL_HOLD = 5'd31;
+
+  // Cycles without a wake term before the engine clock stops
+  localparam logic [4:0] ENGINE_HOLD = 5'd16;
 
   // test muxes at the domain roots
   rge_clock_mux u_core_mux (
@@ -101,8 +116,36 @@ module rge_clock_reset #(
     .clk_out(clk_ring_root)
   );
 
-  // channel root gates
+  // synchronize the channel enables
+  rge_sync #(.WIDTH(CHANNELS)) u_enable_sync (
+    .clk(clk_core_root),
+    .rst_n(rst_core_n),
+    .d(chan_enable_r),
+    .q(chan_enable_c)
+  );
+
+  // Every gate enable is a register on the free root and is 1 during reset,
+  // so that every gated flop also sees clock edges while rst_n is low. A
+  // two-state simulation that powers rst_n up low would otherwise never clear
+  // the pipeline flags behind the gates.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_chan
+    logic [4:0] hold;
+
+    // keep the channel clock for a while after a disable
+    always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        hold <= '0;
+        chan_clock_en_c[k] <= 1'b1;
+      end else begin
+        if (chan_enable_c[k]) begin
+          hold <= CHANNEL_HOLD;
+        end else if (hold != 5'd0) begin
+          hold <= hold - 5'd1;
+        end
+        chan_clock_en_c[k] <= chan_enable_c[k] || (hold != 5'd0);
+      end
+    end
+
     rge_clock_gate u_gate (
       .clk(clk_core_root),
       .en(chan_clock_en_c[k]),
@@ -110,6 +153,38 @@ module rge_clock_reset #(
       .gclk(clk_chan[k])
     );
   end
+
+  // Wake the shared engines. A restart needs them for its drain and its
+  // release but not while its domain is held, which may last as long as a
+  // link is lost.
+  assign engine_wake = (|chan_enable_c)
+                     || (|chan_clock_en_c)
+                     || fifo_pkt_avail_c
+                     || engine_busy_c
+                     || (pkt_freeze_c && !pkt_held_c)
+                     || (ts_freeze_c && !ts_held_c);
+
+  // stop the engine clock after a run of idle cycles
+  always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      engine_idle <= ENGINE_HOLD;
+      engine_clock_en_c <= 1'b1;
+    end else begin
+      if (engine_wake) begin
+        engine_idle <= ENGINE_HOLD;
+      end else if (engine_idle != 5'd0) begin
+        engine_idle <= engine_idle - 5'd1;
+      end
+      engine_clock_en_c <= engine_wake || (engine_idle != 5'd0);
+    end
+  end
+
+  rge_clock_gate u_engine_gate (
+    .clk(clk_core_root),
+    .en(engine_clock_en_c),
+    .test_en(scan_en),
+    .gclk(clk_engine)
+  );
 
   // reset sources
   assign core_arst_n = rst_n & ~cmd_core_rst_r;

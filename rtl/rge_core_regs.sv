@@ -14,9 +14,7 @@ module rge_core_regs #(
   output logic [31:0]               core_rdata,
   output logic                      core_unmapped_c,
 
-  output logic                      perf_snap,
-  input  logic [31:0]               perf_cycles,
-  input  logic [31:0]               perf_samples,
+  input  logic                      sample_issued,
   input  logic [15:0]               record_drops,
   input  logic [CHANNELS-1:0][8:0]  prompt_wptr,
   input  logic [CHANNELS-1:0][7:0]  tone_wptr,
@@ -39,6 +37,11 @@ module rge_core_regs #(
 
   logic        req_sync;
   logic        access;
+  logic        perf_snap;
+  logic [31:0] cycle_count;
+  logic [31:0] sample_count;
+  logic [31:0] perf_cycles;
+  logic [31:0] perf_samples;
   logic        hist_busy;
   logic        hist_start;
   logic [CHANNELS-1:0] prompt_wait;
@@ -68,8 +71,26 @@ module rge_core_regs #(
   // Take a new request only after the previous one has been released
   assign access = req_sync && !core_ack_c && !hist_busy;
 
-  // Snapshot the dispatcher's counters on any write to PERF_SNAP
+  // Snapshot the counters on any write to PERF_SNAP
   assign perf_snap = access && core_we && (core_addr == ADDR_PERF_SNAP);
+
+  // Count cycles and issued samples here on the free root, because the
+  // dispatcher's clock stops while every channel is disabled.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      sample_count <= '0;
+      perf_cycles <= '0;
+      perf_samples <= '0;
+    end else begin
+      cycle_count <= cycle_count + 32'd1;
+      sample_count <= sample_count + 32'(sample_issued);
+      if (perf_snap) begin
+        perf_cycles <= cycle_count;
+        perf_samples <= sample_count;
+      end
+    end
+  end
 
   // Write the history address byte by byte
   always_ff @(posedge clk or negedge rst_n) begin

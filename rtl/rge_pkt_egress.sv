@@ -1,5 +1,9 @@
 // Record egress
-module rge_pkt_egress (
+module rge_pkt_egress #(
+  parameter int STORE_DEPTH = 8,
+  localparam int SLOT_BITS = $clog2(STORE_DEPTH),
+  localparam int COUNT_BITS = SLOT_BITS + 1
+) (
   input  logic        clk_pkt,
   input  logic        rst_pkt_n,
   input  logic        rst_pkt_frame_n,
@@ -11,10 +15,10 @@ module rge_pkt_egress (
   input  logic        pkt_out_tready,
 
   // record crossing
-  input  logic [2:0]  rec_count_gray_c,
-  input  logic [31:0] rec_store_c [4][8],
-  input  logic [2:0]  rec_ack_bin_c,
-  output logic [2:0]  rec_ack_gray_p,
+  input  logic [COUNT_BITS-1:0] rec_count_gray_c,
+  input  logic [31:0] rec_store_c [STORE_DEPTH][8],
+  input  logic [COUNT_BITS-1:0] rec_ack_bin_c,
+  output logic [COUNT_BITS-1:0] rec_ack_gray_p,
 
   // restart handshake
   input  logic        quiesce_p,
@@ -29,13 +33,13 @@ module rge_pkt_egress (
   localparam logic [3:0] PAD_LAST = 4'd8;
 
   // record count from the core
-  logic [2:0] count_gray_sync;
-  logic [2:0] count_seen;
+  logic [COUNT_BITS-1:0] count_gray_sync;
+  logic [COUNT_BITS-1:0] count_seen;
 
   // acknowledge count
   logic       ack_loaded;
-  logic [2:0] ack_count;
-  logic [2:0] ack_next;
+  logic [COUNT_BITS-1:0] ack_count;
+  logic [COUNT_BITS-1:0] ack_next;
 
   // frame flags, cleared only by rst_n and a link loss
   logic       in_frame;
@@ -58,13 +62,18 @@ module rge_pkt_egress (
   logic       load;
   logic       egress_idle;
 
-  function automatic logic [2:0] gray3_to_binary(input logic [2:0] gray);
-    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  function automatic logic [COUNT_BITS-1:0] gray_to_binary(input logic [COUNT_BITS-1:0] gray);
+    logic [COUNT_BITS-1:0] binary;
+    binary[COUNT_BITS-1] = gray[COUNT_BITS-1];
+    for (int i = COUNT_BITS - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
   endfunction
 
   // Synchronize the record count
   rge_sync #(
-    .WIDTH(3)
+    .WIDTH(COUNT_BITS)
   ) u_sync_count (
     .clk(clk_pkt),
     .rst_n(rst_pkt_n),
@@ -76,7 +85,7 @@ module rge_pkt_egress (
     if (!rst_pkt_n) begin
       count_seen <= '0;
     end else begin
-      count_seen <= gray3_to_binary(count_gray_sync);
+      count_seen <= gray_to_binary(count_gray_sync);
     end
   end
 
@@ -86,7 +95,7 @@ module rge_pkt_egress (
   // Load the acknowledge count once after reset. rec_ack_bin_c is static
   // while the core is frozen, and pkt_alive_p follows a cycle later so that
   // the Gray count has already left when the core sees the report.
-  assign ack_next = ack_count + {2'b00, accept & pkt_out_tlast & ~padding};
+  assign ack_next = ack_count + COUNT_BITS'({accept & pkt_out_tlast & ~padding});
 
   always_ff @(posedge clk_pkt or negedge rst_pkt_n) begin
     if (!rst_pkt_n) begin
@@ -153,7 +162,7 @@ module rge_pkt_egress (
     end else if (load) begin
       pkt_out_tvalid <= 1'b1;
       pkt_out_tlast <= word_index == frame_last;
-      pkt_out_tdata <= padding ? 32'd0 : rec_store_c[ack_count[1:0]][word_index[2:0]];
+      pkt_out_tdata <= padding ? 32'd0 : rec_store_c[ack_count[SLOT_BITS-1:0]][word_index[2:0]];
     end else if (accept | quiesce_cut_p) begin
       pkt_out_tvalid <= 1'b0;
     end

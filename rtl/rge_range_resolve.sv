@@ -16,7 +16,8 @@ module rge_range_resolve #(
   output logic [15:0]                       range_pm,
   output logic [15:0]                       range_pl,
   output logic [CHANNELS-1:0]               tone_wr_req,
-  output logic [31:0]                       tone_wr_data
+  output logic [31:0]                       tone_wr_data,
+  output logic                              unit_busy
 );
 
   localparam int LAST_STEP = 13;
@@ -284,6 +285,9 @@ module rge_range_resolve #(
       range_pl <= z;
     end
   end
+
+  // report a job in flight to the engine clock gate
+  assign unit_busy = (|pending) || busy || range_valid || (|tone_wr_req);
 
   assign range_pm = range_r[15:0];
   assign tone_wr_data = {range_pm, range_pl};

@@ -2,7 +2,10 @@
 module rge_record_build
   import rge_pkg::*;
 #(
-  parameter int CHANNELS = 4
+  parameter int CHANNELS = 4,
+  parameter int STORE_DEPTH = 8,
+  localparam int SLOT_BITS = $clog2(STORE_DEPTH),
+  localparam int COUNT_BITS = SLOT_BITS + 1
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -40,33 +43,34 @@ module rge_record_build
   input  logic                            pkt_freeze_c,
 
   // record crossing
-  output logic [2:0]                      rec_count_gray_c,
-  output logic [3:0][7:0][31:0]           rec_store_c,
-  input  logic [2:0]                      rec_ack_gray_p,
-  output logic [2:0]                      rec_ack_bin_c,
+  output logic [COUNT_BITS-1:0]           rec_count_gray_c,
+  output logic [STORE_DEPTH-1:0][7:0][31:0] rec_store_c,
+  input  logic [COUNT_BITS-1:0]           rec_ack_gray_p,
+  output logic [COUNT_BITS-1:0]           rec_ack_bin_c,
 
   // status
-  output logic [15:0]                     record_drops
+  output logic [15:0]                     record_drops,
+  output logic                            unit_busy
 );
 
   // per channel progress
   logic [CHANNELS-1:0]       waiting;
   logic [CHANNELS-1:0]       owns;
-  logic [CHANNELS-1:0][1:0]  slot_of;
+  logic [CHANNELS-1:0][SLOT_BITS-1:0] slot_of;
   logic [CHANNELS-1:0]       need_car;
   logic [CHANNELS-1:0]       need_range;
   logic [CHANNELS-1:0]       need_time;
   logic [CHANNELS-1:0]       complete;
   logic [7:0]                car_open;
   logic [7:0]                range_open;
-  logic [7:0][1:0]           slot_any;
+  logic [7:0][SLOT_BITS-1:0] slot_any;
 
   // store pointers
-  logic [2:0]                alloc_ptr;
-  logic [2:0]                pub_ptr;
-  logic [2:0]                pub_ptr_next;
-  logic [2:0]                ack_ptr;
-  logic [3:0]                done;
+  logic [COUNT_BITS-1:0]     alloc_ptr;
+  logic [COUNT_BITS-1:0]     pub_ptr;
+  logic [COUNT_BITS-1:0]     pub_ptr_next;
+  logic [COUNT_BITS-1:0]     ack_ptr;
+  logic [STORE_DEPTH-1:0]    done;
   logic                      store_full;
   logic                      publish;
 
@@ -98,15 +102,15 @@ module rge_record_build
   logic                      time_write;
   logic                      time_answer;
   logic [2:0]                time_write_chan;
-  logic [1:0]                time_slot;
+  logic [SLOT_BITS-1:0]      time_slot;
 
   // synchronized acknowledge count
-  logic [2:0]                ack_gray_sync;
-  logic [2:0]                ack_bin_sync;
+  logic [COUNT_BITS-1:0]     ack_gray_sync;
+  logic [COUNT_BITS-1:0]     ack_bin_sync;
 
   assign car_open = 8'(owns & need_car);
   assign range_open = 8'(owns & need_range);
-  assign slot_any = 16'(slot_of);
+  assign slot_any = (8 * SLOT_BITS)'(slot_of);
 
   // pick the lowest channel with a new dump
   assign alloc_cands = (waiting | dump_valid) & ~owns;
@@ -130,7 +134,7 @@ module rge_record_build
 
   // A record takes its slot at the dump, so the store counts records that are
   // still being built as well as those waiting for the egress.
-  assign store_full = ((alloc_ptr - ack_ptr) == 3'd4);
+  assign store_full = ((alloc_ptr - ack_ptr) == COUNT_BITS'(STORE_DEPTH));
   assign alloc = alloc_hit && !store_full;
 
   // match returning fields to their records
@@ -240,7 +244,7 @@ module rge_record_build
 
         if (alloc && (alloc_chan == 3'(k))) begin
           owns[k] <= 1'b1;
-          slot_of[k] <= alloc_ptr[1:0];
+          slot_of[k] <= alloc_ptr[SLOT_BITS-1:0];
           need_car[k] <= 1'b1;
           need_range[k] <= 1'b1;
           need_time[k] <= 1'b1;
@@ -263,8 +267,8 @@ module rge_record_build
   end
 
   // publish complete records in slot order
-  assign publish = done[pub_ptr[1:0]];
-  assign pub_ptr_next = pub_ptr + 3'(publish);
+  assign publish = done[pub_ptr[SLOT_BITS-1:0]];
+  assign pub_ptr_next = pub_ptr + COUNT_BITS'(publish);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,14 +279,14 @@ module rge_record_build
       record_drops <= '0;
     end else begin
       if (alloc) begin
-        alloc_ptr <= alloc_ptr + 3'd1;
+        alloc_ptr <= alloc_ptr + COUNT_BITS'(1);
       end
       if (alloc_hit && store_full && (record_drops != 16'hFFFF)) begin
         record_drops <= record_drops + 16'd1;
       end
 
-      for (int s = 0; s < 4; s++) begin
-        if (publish && (pub_ptr[1:0] == 2'(s))) begin
+      for (int s = 0; s < STORE_DEPTH; s++) begin
+        if (publish && (pub_ptr[SLOT_BITS-1:0] == SLOT_BITS'(s))) begin
           done[s] <= 1'b0;
         end
       end
@@ -299,7 +303,7 @@ module rge_record_build
 
   // take the acknowledge count unless the packet side is frozen
   rge_sync #(
-    .WIDTH (3)
+    .WIDTH (COUNT_BITS)
   ) u_rec_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -307,9 +311,12 @@ module rge_record_build
     .q     (ack_gray_sync)
   );
 
-  assign ack_bin_sync[2] = ack_gray_sync[2];
-  assign ack_bin_sync[1] = ack_gray_sync[2] ^ ack_gray_sync[1];
-  assign ack_bin_sync[0] = ack_gray_sync[2] ^ ack_gray_sync[1] ^ ack_gray_sync[0];
+  always_comb begin
+    ack_bin_sync[COUNT_BITS-1] = ack_gray_sync[COUNT_BITS-1];
+    for (int i = COUNT_BITS - 2; i >= 0; i--) begin
+      ack_bin_sync[i] = ack_bin_sync[i+1] ^ ack_gray_sync[i];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,8 +328,15 @@ module rge_record_build
 
   assign rec_ack_bin_c = ack_ptr;
 
+  // report unfinished work to the engine clock gate
+  assign unit_busy = (|waiting)
+              || (|owns)
+              || (|done)
+              || outstanding
+              || (alloc_ptr != ack_ptr);
+
   // write the record fields into their slots
-  for (genvar s = 0; s < 4; s++) begin : g_slot
+  for (genvar s = 0; s < STORE_DEPTH; s++) begin : g_slot
     logic [2:0]  st_chan;
     logic [1:0]  st_ladder;
     logic [15:0] st_seq;
@@ -337,20 +351,20 @@ module rge_record_build
     logic [15:0] st_pl;
 
     always_ff @(posedge clk) begin
-      if (alloc && (alloc_ptr[1:0] == 2'(s))) begin
+      if (alloc && (alloc_ptr[SLOT_BITS-1:0] == SLOT_BITS'(s))) begin
         st_chan <= alloc_chan;
         st_ladder <= alloc_ladder;
         st_seq <= alloc_seq;
         st_prompt <= alloc_prompt;
       end
-      if (car_hit && (slot_any[car_step_chan] == 2'(s))) begin
+      if (car_hit && (slot_any[car_step_chan] == SLOT_BITS'(s))) begin
         st_car_step <= car_step_out;
       end
-      if (range_hit && (slot_any[range_chan] == 2'(s))) begin
+      if (range_hit && (slot_any[range_chan] == SLOT_BITS'(s))) begin
         st_range <= range_r;
         st_pl <= range_pl;
       end
-      if (time_write && (time_slot == 2'(s))) begin
+      if (time_write && (time_slot == SLOT_BITS'(s))) begin
         st_invalid <= !time_answer;
         st_no_pair <= !time_answer || ts_no_pair;
         st_rx_time <= time_answer ? ts_rx_time : 64'd0;

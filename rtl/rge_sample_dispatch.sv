@@ -5,6 +5,7 @@ module rge_sample_dispatch
   parameter int CHANNELS = 4
 ) (
   input  logic                            clk,
+  input  logic [CHANNELS-1:0]             clk_chan,
   input  logic                            rst_n,
 
   // ingress FIFO, core side
@@ -14,7 +15,7 @@ module rge_sample_dispatch
   output logic                            fifo_pkt_done_c,
 
   // configuration
-  input  logic [CHANNELS-1:0]             chan_enable,
+  input  logic [CHANNELS-1:0]             chan_enable_c,
   input  logic [23:0]                     sample_period,
 
   // channels
@@ -22,7 +23,6 @@ module rge_sample_dispatch
   output logic [CHANNELS-1:0][31:0]       smp_data,
   output logic [CHANNELS-1:0][23:0]       smp_time,
   output logic [CHANNELS-1:0]             chan_start,
-  output logic [CHANNELS-1:0]             chan_clock_en_c,
 
   // loop load interlock
   input  logic [CHANNELS-1:0]             step_pending,
@@ -31,19 +31,11 @@ module rge_sample_dispatch
   input  rge_dump_t [CHANNELS-1:0]        dump,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // restart sequencer
+  // restart sequencer and engine clock
   input  logic                            pkt_freeze_c,
   output logic                            pkt_drained_c,
-
-  // performance counters
-  input  logic                            perf_snap,
-  output logic [31:0]                     perf_cycles,
-  output logic [31:0]                     perf_samples
+  output logic                            unit_busy
 );
-
-  // Cycles the channel clock keeps running after a disable, so that the
-  // last dump and history write leave the channel.
-  localparam logic [4:0] CLOCK_HOLD = 5'd31;
 
   typedef enum logic [1:0] {
     BEAT_DESC,
@@ -98,18 +90,7 @@ module rge_sample_dispatch
   logic [3:0]          index_next;
   logic [27:0]         offset_next;
 
-  logic [31:0]         cycle_count;
-  logic [31:0]         sample_count;
-
-  // synchronize the channel enables
-  rge_sync #(
-    .WIDTH (CHANNELS)
-  ) u_enable_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (chan_enable),
-    .q     (enable_c)
-  );
+  assign enable_c = chan_enable_c;
 
   // rotate the slot
   always_ff @(posedge clk or negedge rst_n) begin
@@ -303,7 +284,11 @@ module rge_sample_dispatch
     logic [1:0]  since_epoch;
     logic [1:0]  since_base;
     logic        armed;
-    logic [4:0]  hold;
+
+    logic        valid_out;
+    logic        start_out;
+    logic [23:0] time_out;
+    logic [31:0] data_out;
 
     assign ring_room[k] = (ring_used != 2'd3);
     assign queue_room[k] = !(&entry_valid);
@@ -320,7 +305,7 @@ module rge_sample_dispatch
       assign ready[i] = ready[i-1] || !entry_valid[i];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_chan[k] or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid <= '0;
       end else if (!enable_c[k]) begin
@@ -334,7 +319,7 @@ module rge_sample_dispatch
     end
 
     for (genvar i = 0; i < 15; i++) begin : g_move
-      always_ff @(posedge clk) begin
+      always_ff @(posedge clk_chan[k]) begin
         if (entry_valid[i+1] && ready[i]) begin
           entry[i] <= entry[i+1];
           entry_two[i] <= entry_two[i+1];
@@ -342,7 +327,7 @@ module rge_sample_dispatch
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_chan[k]) begin
       if (queue_write[k]) begin
         entry[15] <= beat;
         entry_two[15] <= write_two;
@@ -350,7 +335,7 @@ module rge_sample_dispatch
     end
 
     // write the timestamp ring
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_chan[k]) begin
       if (ring_push[k]) begin
         ring_time[ring_wr] <= beat[55:32];
         ring_count[ring_wr] <= pkt_left;
@@ -373,7 +358,7 @@ module rge_sample_dispatch
     assign start = slot[AHEAD_SLOT] && enable_c[k] && !running && (ring_used != 2'd0)
                    && entry_valid[0] && (fill >= {1'b0, head_count});
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_chan[k] or negedge rst_n) begin
       if (!rst_n) begin
         upper <= 1'b0;
         fill <= '0;
@@ -416,27 +401,32 @@ module rge_sample_dispatch
     end
 
     // register the channel outputs
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_chan[k] or negedge rst_n) begin
       if (!rst_n) begin
-        smp_valid[k] <= 1'b0;
-        chan_start[k] <= 1'b0;
-        smp_time[k] <= '0;
+        valid_out <= 1'b0;
+        start_out <= 1'b0;
+        time_out <= '0;
         prev_time <= '0;
       end else begin
-        smp_valid[k] <= issue;
-        chan_start[k] <= start;
+        valid_out <= issue;
+        start_out <= start;
         if (issue) begin
-          smp_time[k] <= issue_time;
-          prev_time <= smp_time[k][7:0];
+          time_out <= issue_time;
+          prev_time <= time_out[7:0];
         end
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_chan[k]) begin
       if (issue) begin
-        smp_data[k] <= upper ? entry[0][63:32] : entry[0][31:0];
+        data_out <= upper ? entry[0][63:32] : entry[0][31:0];
       end
     end
+
+    assign smp_valid[k] = valid_out;
+    assign chan_start[k] = start_out;
+    assign smp_time[k] = time_out;
+    assign smp_data[k] = data_out;
 
     // Find the epoch sample among the last two issued. Samples of a stream
     // are at least one tick apart, so the low 8 bits of their times differ.
@@ -451,7 +441,7 @@ module rge_sample_dispatch
     end
 
     // count samples issued since the epoch sample
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_chan[k] or negedge rst_n) begin
       if (!rst_n) begin
         since_epoch <= 2'd3;
         armed <= 1'b0;
@@ -470,24 +460,6 @@ module rge_sample_dispatch
         end
       end
     end
-
-    // keep the channel clock for a while after a disable
-    // The gate is held open during reset, so the channel flops also see
-    // clock edges while rst_n is low. Without them, a two-state simulation
-    // that powers rst_n up low never clears the channel's pipeline flags.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        hold <= '0;
-        chan_clock_en_c[k] <= 1'b1;
-      end else begin
-        if (enable_c[k]) begin
-          hold <= CLOCK_HOLD;
-        end else if (hold != 5'd0) begin
-          hold <= hold - 5'd1;
-        end
-        chan_clock_en_c[k] <= enable_c[k] || (hold != 5'd0);
-      end
-    end
   end
 
   // report the drain to the restart sequencer
@@ -499,21 +471,7 @@ module rge_sample_dispatch
     end
   end
 
-  // count cycles and issued samples
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cycle_count <= '0;
-      sample_count <= '0;
-      perf_cycles <= '0;
-      perf_samples <= '0;
-    end else begin
-      cycle_count <= cycle_count + 32'd1;
-      sample_count <= sample_count + 32'(|smp_valid);
-      if (perf_snap) begin
-        perf_cycles <= cycle_count;
-        perf_samples <= sample_count;
-      end
-    end
-  end
+  // report a packet in progress to the engine clock gate
+  assign unit_busy = pop_busy || beat_valid;
 
 endmodule

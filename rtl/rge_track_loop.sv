@@ -19,7 +19,8 @@ module rge_track_loop #(
   output logic [CHANNELS-1:0]                step_pending,
   output logic                               car_step_valid,
   output logic [2:0]                         car_step_chan,
-  output logic [31:0]                        car_step_out
+  output logic [31:0]                        car_step_out,
+  output logic                               unit_busy
 );
 
   // Cycles from dump_valid to step_load; the specification allows up to 12
@@ -263,6 +264,9 @@ module rge_track_loop #(
       end
     end
   end
+
+  // report a dump in flight to the engine clock gate
+  assign unit_busy = (|valid) || (|step_pending) || (|step_load) || car_step_valid;
 
   // Check the loop latency and the dump spacing. The checks sample rst_n
   // only to switch themselves off.

@@ -41,9 +41,15 @@ module tsavorite_rge
   output logic [7:0]  scan_out
 );
 
+  // Record store, CHANNELS + 1 slots rounded up to a power of two so that
+  // the record counts stay Gray codes
+  localparam int STORE_DEPTH = 2 ** $clog2(CHANNELS + 1);
+  localparam int COUNT_BITS = $clog2(STORE_DEPTH) + 1;
+
   // Clocks and resets
   logic                clk_core_root;
   logic [CHANNELS-1:0] clk_chan;
+  logic                clk_engine;
   logic                clk_pkt_root;
   logic                clk_ts_root;
   logic                clk_ring_root;
@@ -111,9 +117,6 @@ module tsavorite_rge
   logic        core_ack_c;
   logic [31:0] core_rdata;
   logic        core_unmapped_c;
-  logic        perf_snap;
-  logic [31:0] perf_cycles;
-  logic [31:0] perf_samples;
   logic [15:0] record_drops;
 
   // Ingress storage
@@ -135,7 +138,15 @@ module tsavorite_rge
   logic [CHANNELS-1:0][31:0] smp_data;
   logic [CHANNELS-1:0][23:0] smp_time;
   logic [CHANNELS-1:0]       chan_start;
+  logic [CHANNELS-1:0]       chan_enable_c;
   logic [CHANNELS-1:0]       chan_clock_en_c;
+  logic                      engine_clock_en_c;
+  logic                      dispatch_busy;
+  logic                      loop_busy;
+  logic                      resolve_busy;
+  logic                      record_busy;
+  logic                      engine_busy_c;
+  logic                      sample_issued;
   logic [CHANNELS-1:0]       dump_valid;
   rge_dump_t [CHANNELS-1:0]  dump;
   logic [CHANNELS-1:0]       step_load;
@@ -171,11 +182,11 @@ module tsavorite_rge
   logic [31:0]               ts_delay;
   logic [15:0]               ts_age;
   logic                      ts_no_pair;
-  logic [2:0]                rec_count_gray_c;
-  logic [3:0][7:0][31:0]     rec_store_c;
-  logic [31:0]               rec_store_words [4][8];
-  logic [2:0]                rec_ack_gray_p;
-  logic [2:0]                rec_ack_bin_c;
+  logic [COUNT_BITS-1:0]     rec_count_gray_c;
+  logic [STORE_DEPTH-1:0][7:0][31:0] rec_store_c;
+  logic [31:0]               rec_store_words [STORE_DEPTH][8];
+  logic [COUNT_BITS-1:0]     rec_ack_gray_p;
+  logic [COUNT_BITS-1:0]     rec_ack_bin_c;
 
   // Tie the scan outputs low until the chains are stitched
   assign scan_out = 8'b0;
@@ -192,9 +203,15 @@ module tsavorite_rge
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .rst_n(rst_n),
+    .chan_enable_r(chan_enable_r),
+    .fifo_pkt_avail_c(fifo_pkt_avail_c),
+    .engine_busy_c(engine_busy_c),
+    .chan_enable_c(chan_enable_c),
     .chan_clock_en_c(chan_clock_en_c),
+    .engine_clock_en_c(engine_clock_en_c),
     .clk_core_root(clk_core_root),
     .clk_chan(clk_chan),
+    .clk_engine(clk_engine),
     .clk_pkt_root(clk_pkt_root),
     .clk_ts_root(clk_ts_root),
     .clk_ring_root(clk_ring_root),
@@ -231,6 +248,9 @@ module tsavorite_rge
     .core_ready_t()
     /* verilator lint_on PINCONNECTEMPTY */
   );
+
+  // Collect the engine units' work for the engine clock gate
+  assign engine_busy_c = dispatch_busy || loop_busy || resolve_busy || record_busy;
 
   // Register ring
   rge_ring_node u_ring_node (
@@ -284,6 +304,7 @@ module tsavorite_rge
     .ts_running_c(ts_running_c),
     .pkt_held_c(pkt_held_c),
     .ts_held_c(ts_held_c),
+    .engine_clock_en_c(engine_clock_en_c),
     .cmd_core_rst_r(cmd_core_rst_r),
     .cmd_pkt_req_r(cmd_pkt_req_r),
     .cmd_ts_req_r(cmd_ts_req_r),
@@ -299,6 +320,9 @@ module tsavorite_rge
     .core_unmapped_c(core_unmapped_c)
   );
 
+  // Count issued samples on the free root
+  assign sample_issued = |smp_valid;
+
   rge_core_regs #(
     .CHANNELS(CHANNELS)
   ) u_core_regs (
@@ -312,9 +336,7 @@ module tsavorite_rge
     .core_ack_c(core_ack_c),
     .core_rdata(core_rdata),
     .core_unmapped_c(core_unmapped_c),
-    .perf_snap(perf_snap),
-    .perf_cycles(perf_cycles),
-    .perf_samples(perf_samples),
+    .sample_issued(sample_issued),
     .record_drops(record_drops),
     .prompt_wptr(prompt_wptr),
     .tone_wptr(tone_wptr),
@@ -396,27 +418,25 @@ module tsavorite_rge
   rge_sample_dispatch #(
     .CHANNELS(CHANNELS)
   ) u_dispatch (
-    .clk(clk_core_root),
+    .clk(clk_engine),
+    .clk_chan(clk_chan),
     .rst_n(rst_core_n),
     .fifo_pkt_avail_c(fifo_pkt_avail_c),
     .fifo_rdata_c(fifo_rdata_c),
     .fifo_pop_c(fifo_pop_c),
     .fifo_pkt_done_c(fifo_pkt_done_c),
-    .chan_enable(chan_enable_r),
+    .chan_enable_c(chan_enable_c),
     .sample_period(sample_period),
     .smp_valid(smp_valid),
     .smp_data(smp_data),
     .smp_time(smp_time),
     .chan_start(chan_start),
-    .chan_clock_en_c(chan_clock_en_c),
     .step_pending(step_pending),
     .dump_valid(dump_valid),
     .dump(dump),
     .pkt_freeze_c(pkt_freeze_c),
     .pkt_drained_c(pkt_drained_c),
-    .perf_snap(perf_snap),
-    .perf_cycles(perf_cycles),
-    .perf_samples(perf_samples)
+    .unit_busy(dispatch_busy)
   );
 
   // Channels with their history memories
@@ -459,13 +479,12 @@ module tsavorite_rge
       .wptr(prompt_wptr[k])
     );
 
-    // Tone writes come from the ungated range resolver, so they need no
-    // qualification by the channel gate.
+    // Tone writes come from the range resolver behind the engine gate
     rge_sram_hist256 u_hist_tone (
       .clk_core_root(clk_core_root),
       .rst_core_n(rst_core_n),
       .scan_en(scan_en),
-      .chan_clock_en(1'b1),
+      .chan_clock_en(engine_clock_en_c),
       .wr_req(tone_wr_req[k]),
       .wr_data(tone_wr_data),
       .rd_req(tone_rd_req[k]),
@@ -480,7 +499,7 @@ module tsavorite_rge
   rge_track_loop #(
     .CHANNELS(CHANNELS)
   ) u_track_loop (
-    .clk(clk_core_root),
+    .clk(clk_engine),
     .rst_n(rst_core_n),
     .dump_valid(dump_valid),
     .dump(dump),
@@ -494,14 +513,15 @@ module tsavorite_rge
     .step_pending(step_pending),
     .car_step_valid(car_step_valid),
     .car_step_chan(car_step_chan),
-    .car_step_out(car_step_out)
+    .car_step_out(car_step_out),
+    .unit_busy(loop_busy)
   );
 
   // Range resolution
   rge_range_resolve #(
     .CHANNELS(CHANNELS)
   ) u_range_resolve (
-    .clk(clk_core_root),
+    .clk(clk_engine),
     .rst_n(rst_core_n),
     .dump_valid(dump_valid),
     .dump(dump),
@@ -515,14 +535,16 @@ module tsavorite_rge
     /* verilator lint_on PINCONNECTEMPTY */
     .range_pl(range_pl),
     .tone_wr_req(tone_wr_req),
-    .tone_wr_data(tone_wr_data)
+    .tone_wr_data(tone_wr_data),
+    .unit_busy(resolve_busy)
   );
 
   // Records
   rge_record_build #(
-    .CHANNELS(CHANNELS)
+    .CHANNELS(CHANNELS),
+    .STORE_DEPTH(STORE_DEPTH)
   ) u_record_build (
-    .clk(clk_core_root),
+    .clk(clk_engine),
     .rst_n(rst_core_n),
     .dump_valid(dump_valid),
     .dump(dump),
@@ -548,7 +570,8 @@ module tsavorite_rge
     .rec_store_c(rec_store_c),
     .rec_ack_gray_p(rec_ack_gray_p),
     .rec_ack_bin_c(rec_ack_bin_c),
-    .record_drops(record_drops)
+    .record_drops(record_drops),
+    .unit_busy(record_busy)
   );
 
   // Station time
@@ -569,13 +592,15 @@ module tsavorite_rge
   );
 
   // Packet egress
-  for (genvar slot = 0; slot < 4; slot++) begin : g_rec_slot
+  for (genvar slot = 0; slot < STORE_DEPTH; slot++) begin : g_rec_slot
     for (genvar word = 0; word < 8; word++) begin : g_rec_word
       assign rec_store_words[slot][word] = rec_store_c[slot][word];
     end
   end
 
-  rge_pkt_egress u_pkt_egress (
+  rge_pkt_egress #(
+    .STORE_DEPTH(STORE_DEPTH)
+  ) u_pkt_egress (
     .clk_pkt(clk_pkt_root),
     .rst_pkt_n(rst_pkt_n),
     .rst_pkt_frame_n(rst_pkt_frame_n),
