@@ -21,7 +21,7 @@ SDC = os.path.join(ROOT, "constraints", "tsavorite_rge_func.sdc")
 DEFAULT_DB = os.path.join(ROOT, "build", "flow", "results", "sky130hd", "tsavorite_rge", "base", "6_final.odb")
 
 WORKLOAD = "+test=workload +seed=1"
-IDLE = "+test=workload +seed=1 +idle=1"
+IDLE_RUNS = {"idle": "+test=workload +seed=1 +idle=1", "idle_quiet": "+test=workload +seed=1 +idle=2"}
 CORNER = "tt_025C_1v80"
 WRAPPER = "idle_power_top"
 SCOPE = f"{WRAPPER}/bench/dut"
@@ -31,14 +31,27 @@ LIMIT_PERCENT = 15.0
 ANNOTATED_MIN = 0.90
 PARASITICS_MISSING_MAX = 0.01
 
-THREADS = 4
-BUILD_SECONDS = 1800
+THREADS = 3
+BUILD_SECONDS = 3600
 RUN_SECONDS = 1800
 STA_SECONDS = 900
 
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(s?)dlclkp_(\d+)$")
 EMPTY_CELL = re.compile(r"^\s*sky130_fd_sc_hd__\w+\s+\S+\s*\(\s*\)\s*;\s*$", re.M)
 FAILED_LINE = re.compile(r"BENCH FAIL|%Error|\$error|Assertion failed|\bERROR\b")
+
+# Clock ports, and the root gates that split the core clock
+CLOCK_PORTS = ("clk_core", "clk_pkt", "clk_ts", "clk_ring")
+# The clock tree script adds twins of a root gate, named after it with _ for . and []
+ROOT_GATES = ((re.compile(r"^u_clock_reset[._]u_engine_gate[._]u_gate(_twin_\d+)?$"), "engine"),
+              (re.compile(r"^u_clock_reset[._]g_chan(?:\[|_)(\d+)(?:\]\.|_)u_gate[._]u_gate(_twin_\d+)?$"), "channel {}"))
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)?\s*\)")
+TREE_CELL = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|bufbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|"
+                       r"clkinv|clkinvlp|inv|bufinv)_\d+$")
+MUX_CELL = re.compile(r"sky130_fd_sc_hd__mux2i?_\d+$")
+REGISTER_CELL = re.compile(r"sky130_fd_sc_hd__(s?e?df\w*|dlx\w*|dlrtp\w*|dlrbp\w*)_\d+$")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
 
 
 class CheckError(Exception):
@@ -230,7 +243,10 @@ def simulator(design, netlist, cells):
     sources.append(wrapper)
     defines = (design.get("defines") or []) + (bench.get("defines") or [])
     includes = (design.get("inc") or []) + (bench.get("inc") or [])
+    # Compile the netlist model at -O1, because a build at the default -O2 ran
+    # past the time limit on a loaded machine
     options = ["--binary", "--timing", "-j", str(THREADS), "-Wno-fatal",
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                "--timescale", bench.get("timescale") or "1ns/1ps", "--trace-saif", "--trace-underscore"]
     options += [f"-D{define}" for define in defines] + [f"-I{os.path.join(ROOT, inc)}" for inc in includes]
     options += ["--top-module", WRAPPER]
@@ -323,17 +339,147 @@ def saif_scope(source, target):
     return duration
 
 
+# Clock network
+
+def clean_name(name):
+    return name.replace("\\", "").strip()
+
+
+def clock_network(netlist):
+    """Trace each functional clock from its port through buffers, test muxes and
+    clock gates, and give every tree cell and register its domain and core branch."""
+    cells = {}
+    loads = {}
+    for cell, name, body in INSTANCE.findall(open(netlist).read()):
+        name = clean_name(name)
+        pins = {pin: clean_name(net) for pin, net in CONNECTION.findall(body) if net}
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS and not pin.startswith("dout"):
+                loads.setdefault(net, []).append((name, pin))
+
+    tree = {}
+    registers = {}
+    for port in CLOCK_PORTS:
+        queue = [(port, "free" if port == "clk_core" else "")]
+        while queue:
+            net, branch = queue.pop()
+            for name, pin in loads.get(net, []):
+                if name in tree or name in registers:
+                    continue
+                cell, pins = cells[name]
+                output = pins.get("GCLK") or pins.get("X") or pins.get("Y")
+                if CLOCK_GATE.match(cell) and pin == "CLK":
+                    label = branch
+                    for pattern, text in ROOT_GATES:
+                        found = pattern.match(name)
+                        if found:
+                            label = text.format(found.group(1))
+                    tree[name] = (port, label)
+                    queue.append((output, label))
+                elif (TREE_CELL.match(cell) and pin == "A") or (MUX_CELL.match(cell) and pin in ("A0", "A1")):
+                    tree[name] = (port, branch)
+                    queue.append((output, branch))
+                elif REGISTER_CELL.match(cell) and pin in ("CLK", "GATE", "GATE_N"):
+                    registers[name] = (port, branch)
+    # Give each other cell the register that it feeds, nearest first, by a
+    # walk back from every register's data pins through the logic
+    drivers = {}
+    for name, (cell, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+    owner = {name: name for name in registers}
+    queue = list(registers)
+    for name in queue:
+        cell, pins = cells[name]
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS or pin in ("CLK", "GATE", "GATE_N"):
+                continue
+            source = drivers.get(net)
+            if source and source not in owner and source not in tree and source not in registers:
+                owner[source] = owner[name]
+                queue.append(source)
+
+    branches = sorted({branch for port, branch in tree.values() if port == "clk_core"})
+    log(f"clock network: {len(tree)} tree cells and {len(registers)} registers, core branches "
+        f"{', '.join(branches)}")
+    if "engine" not in branches:
+        log("note: no engine root gate in this netlist, so its core branch is not split")
+    return tree, registers, owner, {name: cell for name, (cell, pins) in cells.items()}
+
+
+def domain_label(key):
+    port, branch = key
+    return f"{port} {branch}".strip()
+
+
+def unit_of(name):
+    return name.split(".")[0] if "." in name else "top level"
+
+
+def breakdown(instance_power, tree, registers, owner, kinds):
+    """Standard-cell power by clock domain and kind, and by unit, in W. A
+    combinational cell counts with the register that it feeds."""
+    by_domain = {}
+    units = {}
+    for name, watts in instance_power.items():
+        if not kinds.get(name, "").startswith("sky130_fd_sc_hd__"):
+            continue
+        if name in tree:
+            key, kind, unit = tree[name], "clock network", "clock tree"
+        elif name in registers:
+            key, kind, unit = registers[name], "sequential", unit_of(name)
+        elif name in owner:
+            key, kind, unit = registers[owner[name]], "combinational", unit_of(owner[name])
+        else:
+            key, kind, unit = ("ports and ties", ""), "combinational", "ports and ties"
+        units[unit] = units.get(unit, 0.0) + watts
+        by_domain[(domain_label(key), kind)] = by_domain.get((domain_label(key), kind), 0.0) + watts
+    return by_domain, units
+
+
+def print_breakdown(figures):
+    names = list(figures)
+    header = "".join(f"{name:>12s}" for name in names)
+    rows = sorted({row for figure in figures.values() for row in figure["domains"]})
+    log(f"breakdown by clock domain and kind, mW at {CORNER}")
+    log(f"  {'domain':22s} {'kind':15s}{header}")
+    for domain, kind in rows:
+        values = "".join(f"{1000 * figures[name]['domains'].get((domain, kind), 0.0):12.3f}" for name in names)
+        log(f"  {domain:22s} {kind:15s}{values}")
+    for kind in ("clock network", "sequential", "combinational"):
+        values = "".join(f"{1000 * sum(watts for (domain, group), watts in figures[name]['domains'].items() if group == kind):12.3f}"
+                         for name in names)
+        log(f"  {'all domains':22s} {kind:15s}{values}")
+    values = "".join(f"{1000 * figures[name]['groups']['Clock']:12.3f}" for name in names)
+    log(f"  {'report_power Clock':38s}{values}")
+    first = figures[names[0]]["units"]
+    largest = sorted(first, key=first.get, reverse=True)[:10]
+    log(f"largest units at full load, mW at {CORNER}")
+    log(f"  {'unit':38s}{header}")
+    for unit in largest:
+        values = "".join(f"{1000 * figures[name]['units'].get(unit, 0.0):12.3f}" for name in names)
+        log(f"  {unit:38s}{values}")
+
+
 # Power
 
 def power(name, db, spef, saif, liberties):
-    """Standard-cell power of one activity file, in W, with the annotation it rests on."""
+    """Standard-cell power of one activity file, in W, with the annotation it rests on.
+    Without a SPEF file the parasitics are estimated from the placement."""
     script = os.path.join(BUILD, f"power_{name}.tcl")
+    instances = os.path.join(BUILD, f"power_{name}_instances.txt")
     with open(script, "w") as handle:
         for liberty in liberties:
             handle.write(f"read_liberty {liberty}\n")
         handle.write(f"read_db {db}\n")
         handle.write(f"read_sdc {SDC}\n")
-        handle.write(f"read_spef {spef}\n")
+        if spef:
+            handle.write(f"read_spef {spef}\n")
+        else:
+            handle.write(f"source {os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'sky130hd', 'setRC.tcl')}\n")
+            handle.write("estimate_parasitics -placement\n")
         handle.write("set_propagated_clock [all_clocks]\n")
         handle.write("report_parasitic_annotation\n")
         handle.write("puts \"idle_power_nets [llength [get_nets *]]\"\n")
@@ -343,6 +489,9 @@ def power(name, db, spef, saif, liberties):
         handle.write("set macros [get_cells -filter {ref_name =~ sky130_sram_*}]\n")
         handle.write("puts \"idle_power_macros [llength $macros]\"\n")
         handle.write("report_power -instances $macros -digits 6\n")
+        handle.write(f"sta::redirect_file_begin {instances}\n")
+        handle.write("report_power -instances [get_cells *] -digits 9\n")
+        handle.write("sta::redirect_file_end\n")
     lines = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(THREADS), script],
                 os.path.join(BUILD, f"power_{name}.log"), STA_SECONDS)
     text = "\n".join(lines)
@@ -358,8 +507,11 @@ def power(name, db, spef, saif, liberties):
 
     # Parasitics: a few nets may lack them, and the count is shown
     nets = int(number(r"^idle_power_nets (\d+)$", "net count"))
-    missing = int(number(r"Found (\d+) unannotated drivers", "parasitic annotation"))
-    partial = int(number(r"Found (\d+) partially unannotated drivers", "parasitic annotation"))
+    if spef:
+        missing = int(number(r"Found (\d+) unannotated drivers", "parasitic annotation"))
+        partial = int(number(r"Found (\d+) partially unannotated drivers", "parasitic annotation"))
+    else:
+        missing = partial = 0
 
     # Activity: every source that the report counts, one line each
     counts = {kind: int(count) for kind, count in re.findall(r"^([a-z]+)\s+(\d+)$", text, re.M)}
@@ -389,19 +541,45 @@ def power(name, db, spef, saif, liberties):
     if count == 0 or len(rows) != count or abs(sram - groups["Macro"]) > 1e-3 * max(groups["Macro"], 1e-9):
         raise CheckError(f"the Macro group ({groups['Macro']:.4g} W) is not the {count} SRAM instances "
                          f"({len(rows)} rows, {sram:.4g} W)")
+
+    # Power of every instance, for the breakdown
+    instance_power = {}
+    for line in open(need_file(instances, "instance power report")):
+        found = re.match(r"^\s*\S+\s+\S+\s+\S+\s+([-+.e\d]+)\s+(\S+)$", line)
+        if found:
+            instance_power[clean_name(found.group(2))] = float(found.group(1))
+    if abs(sum(instance_power.values()) - cells - groups["Macro"]) > 0.01 * groups["Total"]:
+        raise CheckError(f"the instance powers of the {name} run add up to {sum(instance_power.values()):.4g} W, "
+                         f"not to the report's {cells + groups['Macro']:.4g} W")
     return {"cells": cells, "macro": groups["Macro"], "srams": count, "annotated": annotated,
-            "pins": sum(counts.values()), "nets": nets, "missing": missing, "partial": partial}
+            "pins": sum(counts.values()), "nets": nets, "missing": missing, "partial": partial,
+            "groups": groups, "instances": instance_power}
 
 
 def main():
+    global BUILD, MACRO_VIEWS
     parser = argparse.ArgumentParser(description="Standard-cell power with every channel idle against the "
                                      "workload, on the routed netlist (Verilator, OpenROAD).")
     parser.add_argument("--db", default=DEFAULT_DB, help="routed database (default: the flow's 6_final.odb)")
     parser.add_argument("--spef", help="parasitics of the database (default: the .spef beside it)")
-    parser.add_argument("--idle-plusargs", default=IDLE,
-                        help=f"plusargs of the idle run (default: {IDLE}); the fault target gives the "
+    parser.add_argument("--out", default=BUILD, help=f"work folder (default: {BUILD})")
+    parser.add_argument("--macro-views", default=MACRO_VIEWS,
+                        help=f"folder of the SRAM Liberty views (default: {MACRO_VIEWS})")
+    parser.add_argument("--estimate", action="store_true",
+                        help="estimate the parasitics from the placement instead of reading a SPEF file, "
+                             "for a database before routing; the figures are then estimates")
+    parser.add_argument("--idle-plusargs", action="append",
+                        help="plusargs of an idle run, repeated for several (default: "
+                             + " and ".join(IDLE_RUNS.values()) + "); the fault target gives the "
                              "workload's own, which the check must reject")
     args = parser.parse_args()
+    BUILD = os.path.abspath(args.out)
+    MACRO_VIEWS = os.path.abspath(args.macro_views)
+    if args.idle_plusargs:
+        idle_runs = {("idle" if number == 0 else f"idle_{number + 1}"): plusargs
+                     for number, plusargs in enumerate(args.idle_plusargs)}
+    else:
+        idle_runs = dict(IDLE_RUNS)
 
     started = time.time()
     try:
@@ -412,7 +590,11 @@ def main():
         with open(os.path.join(ROOT, "design.json")) as handle:
             design = json.load(handle)
         db = need_file(os.path.abspath(args.db), "routed database")
-        spef = need_file(os.path.abspath(args.spef or os.path.splitext(db)[0] + ".spef"), "parasitics")
+        if args.estimate:
+            spef = None
+            log("note: parasitics estimated from the placement, so every figure is an estimate")
+        else:
+            spef = need_file(os.path.abspath(args.spef or os.path.splitext(db)[0] + ".spef"), "parasitics")
         pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
         liberty = need_file(os.path.join(pdk, "sky130_fd_sc_hd", "lib", f"sky130_fd_sc_hd__{CORNER}.lib"),
                             "cell Liberty")
@@ -426,26 +608,29 @@ def main():
         netlist = write_netlist(db)
         cells, models = cell_models(liberty)
         check_cells(netlist, models, macros)
+        tree, registers, owner, kinds = clock_network(netlist)
         binary = simulator(design, netlist, cells)
 
-        # Full load, then idle over the same window
+        # Full load, then each idle run over the same window
         raw = simulate(binary, "workload", WORKLOAD.split(), period_ns)
-        workload_saif = os.path.join(BUILD, "workload.saif")
-        length = saif_scope(raw, workload_saif)
+        saifs = {"workload": os.path.join(BUILD, "workload.saif")}
+        length = saif_scope(raw, saifs["workload"])
         log(f"workload run ends at {length / 1000:.3f} ns")
-        idle_plusargs = args.idle_plusargs.split() + [f"+end_ns={length / 1000:.3f}"]
-        raw = simulate(binary, "idle", idle_plusargs, period_ns)
-        idle_saif = os.path.join(BUILD, "idle.saif")
-        idle_length = saif_scope(raw, idle_saif)
-        if idle_length != length:
-            raise CheckError(f"the idle run ends at {idle_length / 1000:.3f} ns, not with the workload "
-                             f"at {length / 1000:.3f} ns")
+        for name, plusargs in idle_runs.items():
+            raw = simulate(binary, name, plusargs.split() + [f"+end_ns={length / 1000:.3f}"], period_ns)
+            saifs[name] = os.path.join(BUILD, f"{name}.saif")
+            idle_length = saif_scope(raw, saifs[name])
+            if idle_length != length:
+                raise CheckError(f"the {name} run ends at {idle_length / 1000:.3f} ns, not with the workload "
+                                 f"at {length / 1000:.3f} ns")
 
         # Power of each at tt_025C_1v80
         figures = {}
-        for name, saif in (("workload", workload_saif), ("idle", idle_saif)):
+        for name, saif in saifs.items():
             log(f"power of the {name} run at {CORNER}")
             figures[name] = power(name, db, spef, saif, liberties)
+            figures[name]["domains"], figures[name]["units"] = breakdown(figures[name]["instances"], tree,
+                                                                         registers, owner, kinds)
         for name, figure in figures.items():
             if figure["missing"] > PARASITICS_MISSING_MAX * figure["nets"]:
                 raise CheckError(f"{figure['missing']} of {figure['nets']} nets have no parasitics "
@@ -458,19 +643,26 @@ def main():
         print("IDLE POWER FAIL (the check could not run)", flush=True)
         return 1
 
-    # Judge the ratio
+    # Judge the larger idle figure
     full = figures["workload"]
-    idle = figures["idle"]
     if full["missing"] + full["partial"]:
         log(f"note: {full['missing']} of {full['nets']} nets have no parasitics and {full['partial']} "
             f"lack some")
     for name, figure in figures.items():
         log(f"{name}: activity on {100 * figure['annotated']:.2f}% of {figure['pins']} pins, "
             f"{figure['srams']} SRAMs left out ({1000 * figure['macro']:.3f} mW)")
-    ratio = 100.0 * idle["cells"] / full["cells"]
+    print_breakdown(figures)
     log(f"standard-cell power, full load: {1000 * full['cells']:.3f} mW")
-    log(f"standard-cell power, all channels idle: {1000 * idle['cells']:.3f} mW")
-    log(f"idle against full load: {ratio:.2f}% (limit {LIMIT_PERCENT:.0f}%)")
+    ratios = {}
+    for name, plusargs in idle_runs.items():
+        ratios[name] = 100.0 * figures[name]["cells"] / full["cells"]
+        log(f"standard-cell power, {name} ({plusargs}): {1000 * figures[name]['cells']:.3f} mW, "
+            f"{ratios[name]:.2f}% of full load")
+    worst = max(ratios, key=ratios.get)
+    ratio = ratios[worst]
+    log(f"idle against full load: {ratio:.2f}% ({worst}, the larger; limit {LIMIT_PERCENT:.0f}%)")
+    if spef is None:
+        log("note: estimated parasitics, not a sign-off figure")
     log(f"finished in {time.time() - started:.0f} s")
     good = ratio <= LIMIT_PERCENT
     print("IDLE POWER PASS" if good else "IDLE POWER FAIL", flush=True)

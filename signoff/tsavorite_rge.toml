@@ -92,8 +92,8 @@ reason = "Commanded pkt and ts reset requests, clk_ring levels held for the prog
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.u_pkt_seq.busy_c", "u_clock_reset.u_ts_seq.busy_c", "u_clock_reset.u_core_rst.u_release", "u_clock_reset.u_pkt_seq.held_c", "u_clock_reset.u_ts_seq.held_c", "u_clock_reset.u_pkt_monitor.running_c", "u_clock_reset.u_ts_monitor.running_c"]
-reason = "Status levels from clk_core to clk_ring, each through a two-flop synchronizer: the pkt and ts BUSY bits, the core-in-reset flag taken from the core reset synchronizer's output, and the running and held bits of LINK_STATUS."
+from = ["u_clock_reset.u_pkt_seq.busy_c", "u_clock_reset.u_ts_seq.busy_c", "u_clock_reset.u_core_rst.u_release", "u_clock_reset.u_pkt_seq.held_c", "u_clock_reset.u_ts_seq.held_c", "u_clock_reset.u_pkt_monitor.running_c", "u_clock_reset.u_ts_monitor.running_c", "u_clock_reset.engine_clock_en_c"]
+reason = "Status levels from clk_core to clk_ring, each through a two-flop synchronizer: the pkt and ts BUSY bits, the core-in-reset flag taken from the core reset synchronizer's output, and the running, held and engine clock bits of LINK_STATUS."
 
 # Ingress FIFO pointers
 [[crossing]]
@@ -129,7 +129,7 @@ reason = "Saturating drop counters of the packet domain, registered as Gray code
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.chan_enable_r"]
-reason = "CH_ENABLE bits, one per channel and independent of each other, synchronized into clk_core for the dispatcher and into clk_pkt for the ingress."
+reason = "CH_ENABLE bits, one per channel and independent of each other, synchronized into clk_core (u_clock_reset.u_enable_sync) for the root gate enables and the dispatcher, and into clk_pkt for the ingress."
 
 # Ingress FIFO words
 [[crossing]]
@@ -141,7 +141,7 @@ reason = "FIFO words of committed packets. The core reads a word only inside the
 [[crossing]]
 scheme = "qualified"
 from = ["u_record_build.rec_store_c", "u_record_build.g_slot[*].st_invalid", "u_record_build.g_slot[*].st_no_pair"]
-reason = "Words of the four-record store. A slot is published by the Gray record count only when complete and is not written again until its record is acknowledged, and the egress reads it only while the synchronized count is ahead of its acknowledge count."
+reason = "Words of the record store (four slots at three channels, eight at four and five). A slot is published by the Gray record count only when complete and is not written again until its record is acknowledged, and the egress reads it only while the synchronized count is ahead of its acknowledge count."
 
 [[crossing]]
 scheme = "qualified"
