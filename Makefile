@@ -276,6 +276,97 @@ model:
 bench:
 	bash scripts/run_bench.sh
 
+# Bench runs outside design.json, each on its own build of the bench: COUNT
+# up to its saturation, the long ladder case, and builds with four and five
+# channels. Each fault target gives its run a wrong expectation, which must
+# fail it.
+CHECKS := $(RGE_ROOT)/build/checks
+SATURATION_RUN := +test=ring +seed=1 +saturate=65535 +watchdog_ns=40000000
+LADDER_RUN := +test=ladder +seed=1 +watchdog_ns=60000000
+
+.PHONY: saturation saturation-fault ladder ladder-fault bench-channels
+
+saturation:
+	RGE_BENCH_OUT=$(CHECKS)/saturation RGE_BENCH_RUNS="$(SATURATION_RUN)" bash scripts/run_bench.sh
+
+saturation-fault: saturation
+	@if RGE_BENCH_OUT=$(CHECKS)/saturation RGE_BENCH_BUILD=0 \
+	    RGE_BENCH_RUNS="$(SATURATION_RUN) +saturate_ceiling=65534" bash scripts/run_bench.sh; then \
+	  echo "saturation-fault: the run passed a ceiling of 0xFFFE"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(CHECKS)/saturation/logs/*saturate_ceiling*.log; then \
+	  echo "saturation-fault: the run failed on a ceiling of 0xFFFE, as it must"; \
+	else \
+	  echo "saturation-fault: the run could not run"; exit 1; \
+	fi
+
+ladder:
+	RGE_BENCH_OUT=$(CHECKS)/ladder RGE_BENCH_RUNS="$(LADDER_RUN) +cases=tests/cases/ladder" bash scripts/run_bench.sh
+
+# Flip bit 28 of the range in the expected record of ladder step 4
+ladder-fault: ladder
+	@rm -rf $(CHECKS)/ladder/bad && cp -r tests/cases/ladder $(CHECKS)/ladder/bad
+	python3 -c "import sys; path = sys.argv[1]; lines = open(path).read().splitlines(); \
+	  lines[32] = '%08x' % (int(lines[32], 16) ^ 0x10000000); open(path, 'w').write('\n'.join(lines) + '\n')" \
+	  $(CHECKS)/ladder/bad/expect_0.hex
+	@if RGE_BENCH_OUT=$(CHECKS)/ladder RGE_BENCH_BUILD=0 \
+	    RGE_BENCH_RUNS="$(LADDER_RUN) +cases=$(CHECKS)/ladder/bad" bash scripts/run_bench.sh; then \
+	  echo "ladder-fault: the run passed a wrong range"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(CHECKS)/ladder/logs/*bad*.log; then \
+	  echo "ladder-fault: the run failed on a wrong range, as it must"; \
+	else \
+	  echo "ladder-fault: the run could not run"; exit 1; \
+	fi
+
+bench-channels:
+	@status=0; \
+	for channels in 4 5; do \
+	  RGE_BENCH_OUT=$(CHECKS)/channels$$channels RGE_BENCH_CHANNELS=$$channels bash scripts/run_bench.sh || status=1; \
+	done; \
+	exit $$status
+
+# Stop and restart runs on the RTL and on the final netlist, summed in
+# build/stop_restart. STOP_RESTART_ARGS can name another database or netlist
+# (--db, --netlist), keep the designs of an earlier summary (--merge) and
+# write the tables of doc/stop_restart.rst (--update-doc).
+STOP_RESTART := $(RGE_ROOT)/build/stop_restart
+STOP_RESTART_ARGS ?=
+STOP_RESTART_FAULT := $(STOP_RESTART)/fault
+STOP_RESTART_SHORT := --designs rtl --stop-seeds 1 --reset-seeds 1 --random-start-seeds ""
+
+.PHONY: stop-restart-report stop-restart-report-fault
+
+stop-restart-report:
+	python3 scripts/stop_restart_report.py --out $(STOP_RESTART) $(STOP_RESTART_ARGS)
+
+# Feed the report logs of one good RTL run with a record lost, with clk_ring
+# stopped 9 times and with a STAT line reworded. It must fail each for its
+# own reason, and not merely fail to run. The good run reuses the report's
+# RTL bench when one is built.
+stop-restart-report-fault:
+	rm -rf $(STOP_RESTART_FAULT)
+	RGE_BENCH_BUILD=0 python3 scripts/stop_restart_report.py $(STOP_RESTART_SHORT) --bench-out $(STOP_RESTART)/rtl/bench \
+	  --out $(STOP_RESTART_FAULT)/good
+	@status=0; \
+	for fault in lost:'s/lost 0, duplicated 0$$/lost 1, duplicated 0/':'records lost 1, duplicated 0' \
+	    stops:'s/clk_ring [0-9]* lost [0-9]* paused$$/clk_ring 5 lost 4 paused/':'clk_ring stopped 9 times during the workload' \
+	    stat:'s/^STAT records matched/STAT records compared/':'STAT line(s) not understood'; do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; edit=$${rest%%:*}; reason=$${rest#*:}; \
+	  mkdir -p $(STOP_RESTART_FAULT)/$$name/logs; \
+	  cp $(STOP_RESTART)/rtl/bench/logs/test_*.log $(STOP_RESTART_FAULT)/$$name/logs/; \
+	  sed -i -e "$$edit" $(STOP_RESTART_FAULT)/$$name/logs/test_stop_restart_seed_1.log; \
+	  if python3 scripts/stop_restart_report.py $(STOP_RESTART_SHORT) --logs $(STOP_RESTART_FAULT)/$$name/logs \
+	      --out $(STOP_RESTART_FAULT)/$$name > $(STOP_RESTART_FAULT)/$$name/report.log 2>&1; then \
+	    echo "stop-restart-report-fault: $$name: the report passed"; status=1; \
+	  elif grep -q "^STOP RESTART REPORT FAIL$$" $(STOP_RESTART_FAULT)/$$name/report.log && \
+	      grep -q "FAIL .*$$reason" $(STOP_RESTART_FAULT)/$$name/summary.txt; then \
+	    echo "stop-restart-report-fault: $$name: the report failed with '$$reason', as it must"; \
+	  else \
+	    echo "stop-restart-report-fault: $$name: the report failed for another reason"; \
+	    tail -5 $(STOP_RESTART_FAULT)/$$name/report.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(RGE_BUILD)/results $(RGE_BUILD)/logs $(RGE_BUILD)/reports $(RGE_BUILD)/objects $(KEYS)
 

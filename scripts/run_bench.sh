@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
 # Build the top-level testbench with Verilator and run every bench run of design.json
 # Usage: scripts/run_bench.sh [design.json]
+# RGE_BENCH_OUT names the build folder, RGE_BENCH_RUNS replaces the runs
+# (plusargs, one run per ';'), RGE_BENCH_CHANNELS builds the top with another
+# CHANNELS, and RGE_BENCH_BUILD=0 runs the bench already built there.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -36,6 +39,29 @@ print("timescale=" + shlex.quote(b.get("timescale") or "1ns/1ps"))
 EOF
 )"
 
+if [ -n "${RGE_BENCH_RUNS:-}" ]; then
+  IFS=';' read -r -a runs <<< "$RGE_BENCH_RUNS"
+fi
+
+# Copy the top with another CHANNELS, since the bench may not override it
+if [ -n "${RGE_BENCH_CHANNELS:-}" ]; then
+  mkdir -p "$out/src"
+  for i in "${!rtl_files[@]}"; do
+    case "${rtl_files[$i]}" in
+      */tsavorite_rge.sv)
+        sed -E "s/^(  parameter int CHANNELS = )[0-9]+/\1$RGE_BENCH_CHANNELS/" "${rtl_files[$i]}" \
+          > "$out/src/tsavorite_rge.sv"
+        if ! grep -q "parameter int CHANNELS = $RGE_BENCH_CHANNELS\$" "$out/src/tsavorite_rge.sv"; then
+          echo "run_bench: no CHANNELS parameter to set in ${rtl_files[$i]}"
+          exit 2
+        fi
+        rtl_files[$i]="$out/src/tsavorite_rge.sv"
+        echo "run_bench: CHANNELS = $RGE_BENCH_CHANNELS"
+        ;;
+    esac
+  done
+fi
+
 if [ ${#runs[@]} -eq 0 ]; then
   echo "run_bench: $design lists no bench runs"
   exit 2
@@ -58,16 +84,20 @@ for define in "${defines[@]}"; do
 done
 
 # Build
-echo "run_bench: building $bench_top"
-rm -rf "$out/obj"
-if ! verilator --binary --timing -j 3 -Wno-fatal --timescale "$timescale" \
-    -DFUNCTIONAL -DUNIT_DELAY=#0 "${options[@]}" \
-    --top-module "$bench_top" -Mdir "$out/obj" -o bench \
-    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${models[@]}" \
-    "${rtl_files[@]}" "${bench_files[@]}" > "$out/logs/build.log" 2>&1; then
-  tail -30 "$out/logs/build.log"
-  echo "run_bench: build failed"
-  exit 1
+if [ "${RGE_BENCH_BUILD:-1}" = 0 ] && [ -x "$out/obj/bench" ]; then
+  echo "run_bench: using the bench built in $out"
+else
+  echo "run_bench: building $bench_top"
+  rm -rf "$out/obj"
+  if ! verilator --binary --timing -j 3 -Wno-fatal --timescale "$timescale" \
+      -DFUNCTIONAL -DUNIT_DELAY=#0 "${options[@]}" \
+      --top-module "$bench_top" -Mdir "$out/obj" -o bench \
+      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${models[@]}" \
+      "${rtl_files[@]}" "${bench_files[@]}" > "$out/logs/build.log" 2>&1; then
+    tail -30 "$out/logs/build.log"
+    echo "run_bench: build failed"
+    exit 1
+  fi
 fi
 
 # Run each entry from the project root
@@ -75,7 +105,7 @@ passed=0
 failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-  log="$out/logs/$(echo "$name" | tr ',=' '__').log"
+  log="$out/logs/$(echo "$name" | tr ',=/' '___').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   "$out/obj/bench" $run "+period_ns=$period" > "$log" 2>&1

@@ -20,6 +20,12 @@ module rge_tb_clock (
   bit stopped = 0;
   realtime last_fall_at = 0.0;
   realtime last_rise_at = 0.0;
+  realtime stop_from_at = 0.0;
+  real last_gap_ns = 0.0;
+  real pause_least_ns = 1.0e9;
+  real pause_most_ns = 0.0;
+  real loss_least_ns = 1.0e9;
+  real loss_most_ns = 0.0;
 
   // request one stop: clk stays low for low_ns after its next falling edge
   task automatic stop(real low_ns);
@@ -43,12 +49,23 @@ module rge_tb_clock (
       #(LEAD_NS);
       clk = 1;
       edges++;
+      if (stopped) begin
+        last_gap_ns = $realtime - stop_from_at;
+        if (last_gap_ns >= LOSS_NS) begin
+          loss_least_ns = last_gap_ns < loss_least_ns ? last_gap_ns : loss_least_ns;
+          loss_most_ns = last_gap_ns > loss_most_ns ? last_gap_ns : loss_most_ns;
+        end else begin
+          pause_least_ns = last_gap_ns < pause_least_ns ? last_gap_ns : pause_least_ns;
+          pause_most_ns = last_gap_ns > pause_most_ns ? last_gap_ns : pause_most_ns;
+        end
+      end
       last_rise_at = $realtime;
       stopped = 0;
       #(high_ns - LEAD_NS);
       early = 0;
       if (stop_low_ns > 0.0) begin
         low_ns = stop_low_ns;
+        stop_from_at = last_rise_at;
         stopped = 1;
         if (high_ns + low_ns >= LOSS_NS)
           losses++;

@@ -3,7 +3,7 @@
 package rge_tb_pkg;
 
   localparam int MAX_CHANNELS = 5;
-  localparam int MAX_SAMPLES = 8192;
+  localparam int MAX_SAMPLES = 1 << 20;
   localparam int MAX_RECORDS = 1024;
   localparam int PKT_SAMPLES = 16;
 
@@ -162,6 +162,14 @@ package rge_tb_pkg;
   int unsigned records_no_pair;
   int unsigned records_paired;
 
+  // record statistics for the stop and restart report
+  int unsigned records_matched;
+  int unsigned records_lost;
+  int unsigned records_duplicated;
+  int unsigned records_after_restart;
+  int unsigned link_losses;
+  int unsigned losses_at_record [MAX_CHANNELS];
+
   // latest records of each channel, for history readback and aiming
   logic [31:0] recent_prompt [MAX_CHANNELS][8];
   logic [31:0] recent_tone [MAX_CHANNELS][8];
@@ -208,6 +216,8 @@ package rge_tb_pkg;
   function automatic void close_session(int channel);
     int unsigned want;
     want = records_below(channel, committed[channel]);
+    if (!session_truncated[channel] && record_next[channel] < want)
+      records_lost += want - record_next[channel];
     if (!session_truncated[channel] && record_next[channel] != want)
       fail($sformatf("channel %0d session %0d: %0d records received, %0d expected from %0d samples",
                      channel, session[channel], record_next[channel], want, committed[channel]));
@@ -393,6 +403,11 @@ package rge_tb_pkg;
     end
     index = record_next[channel];
     records_seen[channel]++;
+    if (word[0][15:0] < 16'(index))
+      records_duplicated++;
+    if (losses_at_record[channel] != link_losses)
+      records_after_restart++;
+    losses_at_record[channel] = link_losses;
     if (index >= record_count[channel]) begin
       fail($sformatf("channel %0d: extra record seq %0d", channel, word[0][15:0]));
       return;
@@ -411,6 +426,8 @@ package rge_tb_pkg;
         bad = 1;
     if (word[7][15:0] != expected[channel][9 * index + 7][15:0])
       bad = 1;
+    if (!bad)
+      records_matched++;
     if (bad) begin
       fail($sformatf("channel %0d record %0d: got %h %h %h %h %h, expected %h %h %h %h %h",
                      channel, index, word[0], word[4], word[5], word[6], word[7][15:0],

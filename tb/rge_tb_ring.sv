@@ -32,6 +32,7 @@ module rge_tb_ring (
   bit keep_foreign = 0;
   int unsigned accesses = 0;
   longint unsigned response_cycle = 0;
+  int sending_word = 0;
 
   logic [3:0][15:0] assembling;
   int assembled = -1;
@@ -84,6 +85,7 @@ module rge_tb_ring (
       if (i > 0)
         @(negedge clk_ring);
       ring_in_data = data[i];
+      sending_word = i;
       ring_in_valid = 1;
       ring_in_sof = first_is_sof && i == 0;
     end

@@ -141,8 +141,10 @@ module tsavorite_rge_tb;
     #1.0;
   endtask
 
+  // case words are read into a static array, since the ladder case is long
+  logic [31:0] case_words [MAX_SAMPLES];
+
   task automatic load_cases();
-    logic [31:0] words [MAX_SAMPLES];
     logic [31:0] counts [6];
     counts = '{default: 32'h0};
     $readmemh({case_dir, "/config.hex"}, config_word);
@@ -154,10 +156,11 @@ module tsavorite_rge_tb;
     end
     for (int k = 0; k < MAX_CHANNELS; k++) begin
       record_count[k] = counts[k + 1];
-      words = '{default: 32'h0};
-      $readmemh($sformatf("%s/samples_%0d.hex", case_dir, k), words);
-      for (int i = 0; i < MAX_SAMPLES; i++)
-        samples[k][i] = words[i];
+      for (int i = 0; i < int'(sample_count); i++)
+        case_words[i] = 32'h0;
+      $readmemh($sformatf("%s/samples_%0d.hex", case_dir, k), case_words);
+      for (int i = 0; i < int'(sample_count); i++)
+        samples[k][i] = case_words[i];
       $readmemh($sformatf("%s/expect_%0d.hex", case_dir, k), expected[k]);
     end
     note($sformatf("case %s: %0d samples per stream", case_dir, sample_count));
@@ -427,13 +430,36 @@ module tsavorite_rge_tb;
     end
   endtask
 
-  task automatic run_idle_workload();
+  // With quiet set, no packet is sent, for as long as the paced streams take.
+  task automatic run_idle_workload(bit quiet);
     real end_ns = 0.0;
     logic [31:0] cycles;
     logic [31:0] issued;
     int unsigned packets = 0;
     realtime deadline;
     void'($value$plusargs("end_ns=%f", end_ns));
+    if (quiet) begin
+      note($sformatf("idle workload: %0d channels disabled, no packets", channels));
+      u_ring.write_ok(REG_CH_ENABLE, 32'h0);
+      #2000.0;
+      #(real'((sample_count + packet_size[0] - 1) / packet_size[0]) * real'(packet_size[0]) * 5.0 *
+        core_period_ns);
+      perf_snapshot(cycles, issued, 1);
+      if (issued != 0)
+        fail($sformatf("PERF_SAMPLES %0d with every channel disabled", issued));
+      expect_counters(0, 0, 0);
+      if (u_source.beats != 0 || u_sink.frames != 0)
+        fail($sformatf("%0d beats and %0d record frames in the quiet idle run", u_source.beats,
+                       u_sink.frames));
+      if (end_ns > 0.0 && $realtime > end_ns)
+        fail($sformatf("idle run already at %.3f ns, past +end_ns=%.3f", $realtime, end_ns));
+      else if (end_ns > 0.0)
+        #(end_ns - $realtime);
+      else
+        #20000.0;
+      finish_run();
+      return;
+    end
     note($sformatf("idle workload: %0d channels disabled, streams at the full rate", channels));
     u_source.hold_new = 1;
     enable_and_start(all_channels(), 32'h0);
@@ -472,6 +498,8 @@ module tsavorite_rge_tb;
 
   task automatic run_workload();
     real msps;
+    int unsigned active;
+    logic [31:0] mask;
     int unsigned order;
     int unsigned idle = 0;
     void'($value$plusargs("idle=%d", idle));
@@ -486,35 +514,64 @@ module tsavorite_rge_tb;
     bring_up();
     configure();
     if (idle != 0) begin
-      run_idle_workload();
+      run_idle_workload(idle == 2);
       return;
     end
     check_age_bound = 1;
-    note($sformatf("workload: %0d channels, %0d packet(s) per stream per turn", channels, burst));
-    enable_and_start(all_channels(), all_channels());
+
+    // Short packets carry fewer samples per beat, so run only as many
+    // channels as the 62.5 Mbeat/s link can feed at 15 MS/s each.
+    active = int'($floor(62.5 * real'(order) / real'((order + 5) / 2) / 15.0));
+    if (active > channels)
+      active = channels;
+    mask = (32'h1 << active) - 1;
+    note($sformatf("workload: %0d of %0d channels, %0d packet(s) per stream per turn", active,
+                   channels, burst));
+    enable_and_start(mask, mask);
     fork
       hold_sequence(8);
     join_none
-    measure_rate(channels, msps);
+    measure_rate(active, msps);
     $display("FIGURE msps %.4f", msps);
-    if (msps < 15.0 * channels)
-      fail($sformatf("sustained rate %.4f MS/s below %0d MS/s", msps, 15 * channels));
+    if (msps < 15.0 * active)
+      fail($sformatf("sustained rate %.4f MS/s below %0d MS/s", msps, 15 * active));
     wait_streams(150000.0, "workload");
     wait (holds_done);
     #20000.0;
-    for (int k = 0; k < int'(channels); k++)
+    for (int k = 0; k < int'(active); k++)
       if (record_next[k] != record_count[k])
         fail($sformatf("channel %0d: %0d records of %0d", k, record_next[k], record_count[k]));
     expect_counters(0, 0, 0);
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
     for (int k = 0; k < int'(channels); k++) begin
-      u_ring.read_expect(reg_hist_wptr(k), {8'h0, 8'(record_count[k]), 7'h0, 9'(record_count[k])},
+      int unsigned written = k < int'(active) ? record_count[k] : 0;
+      u_ring.read_expect(reg_hist_wptr(k), {8'h0, 8'(written), 7'h0, 9'(written)},
                          32'hFFFF_FFFF, "HIST_WPTR");
-      check_history(k, 0);
+      if (k < int'(active))
+        check_history(k, 0);
     end
     if (records_paired == 0 || records_no_pair == 0)
       fail($sformatf("pairing not exercised: %0d paired, %0d without pair", records_paired,
                      records_no_pair));
+    finish_run();
+  endtask
+
+  // ladder: channel 0 alone through the long ladder case (+cases=tests/cases/ladder)
+  task automatic run_ladder();
+    realtime span_ns;
+    load_cases();
+    bring_up();
+    configure();
+    span_ns = real'(sample_count) * 5.0 * core_period_ns * 1.2;
+    note($sformatf("ladder: %0d samples of channel 0, %0d records", sample_count, record_count[0]));
+    enable_and_start(32'h1, 32'h1);
+    wait_streams(span_ns, "ladder");
+    #5000.0;
+    if (record_next[0] != record_count[0])
+      fail($sformatf("channel 0: %0d records of %0d", record_next[0], record_count[0]));
+    for (int k = 0; k < int'(record_next[0]); k++)
+      note($sformatf("STAT ladder record %0d range %h", k, expected[0][9 * k + 4]));
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
     finish_run();
   endtask
 
@@ -840,14 +897,19 @@ module tsavorite_rge_tb;
     logic [31:0] status_word;
     logic [31:0] previous;
     int unsigned want;
+    int unsigned ceiling = 16'hFFFF;
+    void'($value$plusargs("saturate_ceiling=%d", ceiling));
     reset_status(DOM_TS, previous);
-    for (int unsigned i = 0; i < commands; i++)
+    for (int unsigned i = 0; i < commands; i++) begin
       u_ring.write_ok(reg_reset(DOM_TS, 1), RESET_KEY);
+      if (i % 8192 == 8191)
+        note($sformatf("%0d commands sent", i + 1));
+    end
     wait_not_busy(DOM_TS, 20000.0);
     reset_status(DOM_TS, status_word);
     want = previous[31:16] + commands;
-    if (want > 16'hFFFF)
-      want = 16'hFFFF;
+    if (want > ceiling)
+      want = ceiling;
     if (status_word[31:16] != want)
       fail($sformatf("COUNT %0d after %0d commands from %0d", status_word[31:16], commands,
                      previous[31:16]));
@@ -990,11 +1052,17 @@ module tsavorite_rge_tb;
 
   logic [31:0] enable_shadow = 0;
 
+  int unsigned gated_off [MAX_CHANNELS];
+  int unsigned gated_on [MAX_CHANNELS];
+
   task automatic set_enable(int k, bit on);
-    if (on)
+    if (on) begin
       enable_shadow = enable_shadow | (32'h1 << k);
-    else
+      gated_on[k]++;
+    end else begin
       enable_shadow = enable_shadow & ~(32'h1 << k);
+      gated_off[k]++;
+    end
     u_ring.write_ok(REG_CH_ENABLE, enable_shadow);
   endtask
 
@@ -1062,6 +1130,215 @@ module tsavorite_rge_tb;
     end while (data[4:0] != 5'b00110);
   endtask
 
+  // engine gate status
+
+  realtime record_end_at;
+  bit engine_seen = 1;
+  int unsigned engine_closes;
+  int unsigned engine_opens;
+  int unsigned engine_reads;
+
+  always @(posedge early_pkt)
+    if (pkt_out_tvalid && pkt_out_tready && pkt_out_tlast)
+      record_end_at = $realtime + 0.1;
+
+  // read LINK_STATUS[5] and count the changes seen
+  task automatic read_engine(output bit open);
+    logic [31:0] data;
+    u_ring.read_ok(REG_LINK_STATUS, data);
+    open = data[5];
+    engine_reads++;
+    if (engine_seen && !open)
+      engine_closes++;
+    if (!engine_seen && open)
+      engine_opens++;
+    engine_seen = open;
+  endtask
+
+  task automatic expect_engine(bit want, string what);
+    bit open;
+    read_engine(open);
+    if (open != want)
+      fail($sformatf("LINK_STATUS[5] reads %0d %s", open, what));
+  endtask
+
+  // The engine gate must read closed in reads that start 3 us after both the
+  // disable of the last channel and the last record. Records still in
+  // flight move the second time, so wait until none has come for 4 us.
+  task automatic await_engine_closed(realtime disabled_at, string what);
+    realtime quiet_from;
+    realtime deadline = $realtime + 60000.0;
+    do begin
+      quiet_from = record_end_at > disabled_at ? record_end_at : disabled_at;
+      if ($realtime < quiet_from + 4000.0)
+        #(quiet_from + 4000.0 - $realtime);
+    end while ((record_end_at > disabled_at ? record_end_at : disabled_at) != quiet_from &&
+               $realtime < deadline);
+    expect_engine(0, what);
+  endtask
+
+  // enable channels and check the gate reads open 200 ns after the response
+  task automatic enable_engine(logic [31:0] mask, string what);
+    bit open;
+    for (int k = 0; k < int'(channels); k++)
+      if (mask[k] && !enable_shadow[k])
+        gated_on[k]++;
+    enable_shadow = mask;
+    u_ring.write_ok(REG_CH_ENABLE, mask);
+    u_ring.send_not_before = u_ring.response_cycle + 6;
+    read_engine(open);
+    u_ring.send_not_before = 0;
+    if (!open)
+      fail($sformatf("LINK_STATUS[5] reads 0 200 ns after %s", what));
+  endtask
+
+  // disable every channel and return the time of the write response
+  task automatic disable_all(output realtime disabled_at);
+    for (int k = 0; k < int'(channels); k++)
+      if (enable_shadow[k])
+        gated_off[k]++;
+    enable_shadow = 0;
+    u_ring.write_ok(REG_CH_ENABLE, 32'h0);
+    disabled_at = $realtime;
+  endtask
+
+  // stop every stream at its next packet boundary and wait for the source
+  task automatic quiet_streams();
+    realtime deadline = $realtime + 20000.0;
+    for (int k = 0; k < int'(channels); k++)
+      sample_limit[k] = next_sample[k];
+    while (!u_source.idle() && $realtime < deadline)
+      @(negedge clk_pkt);
+  endtask
+
+  // stop and restart statistics
+
+  int unsigned stop_quarter [3][4];
+  int unsigned pkt_stop_beat [12];
+  int unsigned pkt_stop_word [10];
+  int unsigned pkt_stop_idle;
+  int unsigned ring_stop_request [4];
+  int unsigned ring_stop_response [4];
+  int unsigned ring_stop_idle;
+  int unsigned ring_out_words;
+  real pkt_release_least_ns = 1.0e9;
+  real pkt_release_most_ns = 0.0;
+  int unsigned pkt_releases;
+  real ts_release_least_ns = 1.0e9;
+  real ts_release_most_ns = 0.0;
+  int unsigned ts_releases;
+
+  always @(u_clk_pkt.losses)
+    link_losses = u_clk_pkt.losses;
+
+  function automatic int quarter_of(realtime at);
+    return int'($floor(core_phase(at) * 4.0 / u_clk_core.period_ns)) % 4;
+  endfunction
+
+  // count the words of the ring frame on ring_out
+  always @(posedge early_ring)
+    ring_out_words = ring_out_valid ? (ring_out_sof ? 1 : ring_out_words + 1) : 0;
+
+  // the phase of each stop in the clk_core period and in the transfers
+  always @(posedge u_clk_pkt.stopped) begin
+    stop_quarter[0][quarter_of(u_clk_pkt.stop_from_at)]++;
+    if (u_source.loaded && u_source.beat_index > 0)
+      pkt_stop_beat[u_source.beat_index < 11 ? u_source.beat_index : 11]++;
+    if (u_sink.frame.size() > 0)
+      pkt_stop_word[u_sink.frame.size() < 9 ? u_sink.frame.size() : 9]++;
+    if (!(u_source.loaded && u_source.beat_index > 0) && u_sink.frame.size() == 0)
+      pkt_stop_idle++;
+  end
+
+  always @(posedge u_clk_ts.stopped)
+    stop_quarter[1][quarter_of(u_clk_ts.stop_from_at)]++;
+
+  always @(posedge u_clk_ring.stopped) begin
+    stop_quarter[2][quarter_of(u_clk_ring.stop_from_at)]++;
+    if (ring_in_valid)
+      ring_stop_request[u_ring.sending_word % 4]++;
+    else if (ring_out_valid)
+      ring_stop_response[(ring_out_words + 3) % 4]++;
+    else
+      ring_stop_idle++;
+  end
+
+  // time from the return of clk_pkt after a loss to pkt_in_tready
+  always @(u_clk_pkt.losses) begin
+    realtime returned_at;
+    real after_ns;
+    wait (!u_clk_pkt.stopped);
+    returned_at = u_clk_pkt.last_rise_at;
+    fork
+      wait (pkt_in_tready);
+      #(20000.0);
+    join_any
+    disable fork;
+    if (pkt_in_tready) begin
+      after_ns = $realtime - returned_at;
+      pkt_releases++;
+      pkt_release_least_ns = after_ns < pkt_release_least_ns ? after_ns : pkt_release_least_ns;
+      pkt_release_most_ns = after_ns > pkt_release_most_ns ? after_ns : pkt_release_most_ns;
+    end
+  end
+
+  function automatic string counts_text(int unsigned counts [], int first);
+    string text = "";
+    foreach (counts[i])
+      text = {text, $sformatf(" %0d:%0d", first + i, counts[i])};
+    return text;
+  endfunction
+
+  task automatic report_stops();
+    string names [3] = '{"clk_pkt", "clk_ts", "clk_ring"};
+    int unsigned stops [3];
+    int unsigned losses [3];
+    real least [3][2];
+    real most [3][2];
+    int unsigned quarters [];
+    stops = '{u_clk_pkt.losses + u_clk_pkt.pauses, u_clk_ts.losses + u_clk_ts.pauses,
+              u_clk_ring.losses + u_clk_ring.pauses};
+    losses = '{u_clk_pkt.losses, u_clk_ts.losses, u_clk_ring.losses};
+    least = '{'{u_clk_pkt.pause_least_ns, u_clk_pkt.loss_least_ns},
+              '{u_clk_ts.pause_least_ns, u_clk_ts.loss_least_ns},
+              '{u_clk_ring.pause_least_ns, u_clk_ring.loss_least_ns}};
+    most = '{'{u_clk_pkt.pause_most_ns, u_clk_pkt.loss_most_ns},
+             '{u_clk_ts.pause_most_ns, u_clk_ts.loss_most_ns},
+             '{u_clk_ring.pause_most_ns, u_clk_ring.loss_most_ns}};
+    for (int c = 0; c < 3; c++) begin
+      $display("STAT %s stops %0d", names[c], stops[c]);
+      $display("STAT %s pauses %0d, gaps %.1f to %.1f ns, below the 213 ns threshold", names[c],
+               stops[c] - losses[c], least[c][0], most[c][0]);
+      $display("STAT %s losses %0d, gaps %.1f to %.1f ns, above the 213 ns threshold", names[c],
+               losses[c], least[c][1], most[c][1]);
+      quarters = new[4];
+      foreach (quarters[q])
+        quarters[q] = stop_quarter[c][q];
+      $display("STAT %s last edge by quarter of the clk_core period:%s", names[c],
+               counts_text(quarters, 1));
+    end
+    $display("STAT clk_pkt stops inside an ingress packet, by beats taken:%s",
+             counts_text(pkt_stop_beat, 0));
+    $display("STAT clk_pkt stops inside a record frame, by words taken:%s",
+             counts_text(pkt_stop_word, 0));
+    $display("STAT clk_pkt stops between transfers %0d", pkt_stop_idle);
+    $display("STAT clk_ring stops inside a request frame, by word sent:%s",
+             counts_text(ring_stop_request, 0));
+    $display("STAT clk_ring stops inside a response frame, by word received:%s",
+             counts_text(ring_stop_response, 0));
+    $display("STAT clk_ring stops between frames %0d", ring_stop_idle);
+    $display("STAT clk_pkt restarts %0d, pkt_in_tready back %.1f to %.1f ns after clk_pkt returned",
+             pkt_releases, pkt_release_least_ns, pkt_release_most_ns);
+    $display("STAT clk_ts restarts %0d, LINK_STATUS shows the time domain released %.1f to %.1f ns after clk_ts returned",
+             ts_releases, ts_release_least_ns, ts_release_most_ns);
+    $display("STAT records matched %0d, after a clk_pkt loss %0d, lost %0d, duplicated %0d",
+             records_matched, records_after_restart, records_lost, records_duplicated);
+    for (int k = 0; k < int'(channels); k++)
+      $display("STAT channel %0d gated off %0d times, on %0d times", k, gated_off[k], gated_on[k]);
+    $display("STAT engine gate closes %0d, opens %0d, in %0d reads of LINK_STATUS[5]",
+             engine_closes, engine_opens, engine_reads);
+  endtask
+
   // stop_restart: clocks stop and return while channels are gated
 
   // one stop of clk_pkt (0), clk_ts (1) or clk_ring (2)
@@ -1076,11 +1353,26 @@ module tsavorite_rge_tb;
     case (which)
       0: u_clk_pkt.stop(low_ns);
       1: begin
+        realtime returned_at;
+        logic [31:0] data;
         if (loss)
           time_window_open();
         u_clk_ts.stop(low_ns);
+        returned_at = u_clk_ts.last_rise_at;
         if (loss) begin
-          #4000.0;
+          // poll the release of the time domain
+          do
+            u_ring.read_ok(REG_LINK_STATUS, data);
+          while ((data[4] || !data[2]) && $realtime < returned_at + 4000.0);
+          if (!data[4] && data[2]) begin
+            ts_releases++;
+            if ($realtime - returned_at < ts_release_least_ns)
+              ts_release_least_ns = $realtime - returned_at;
+            if ($realtime - returned_at > ts_release_most_ns)
+              ts_release_most_ns = $realtime - returned_at;
+          end
+          if ($realtime < returned_at + 4000.0)
+            #(returned_at + 4000.0 - $realtime);
           time_window_close();
         end
       end
@@ -1105,13 +1397,38 @@ module tsavorite_rge_tb;
     u_source.hold_new = 0;
   endtask
 
+  // Wait for the clk_pkt edge after which an ingress packet has taken a
+  // number of beats (aim 1 to 9) or a record frame a number of words (aim 11
+  // to 17), so that the stop that follows falls in that cycle of the
+  // transfer.
+  task automatic aim_pkt_stop(int aim);
+    realtime deadline = $realtime + 20000.0;
+    forever begin
+      @(posedge early_pkt);
+      #0.01;
+      if ($realtime > deadline) begin
+        note($sformatf("clk_pkt stop aimed at %0d not reached", aim));
+        break;
+      end
+      if (aim < 10 && u_source.loaded && u_source.beat_index == aim && pkt_in_tvalid &&
+          pkt_in_tready && !pkt_in_tlast)
+        break;
+      if (aim > 10 && u_sink.frame.size() == aim - 10 && pkt_out_tvalid && pkt_out_tready &&
+          !pkt_out_tlast)
+        break;
+    end
+  endtask
+
   task automatic stop_sequence(int which, int count, realtime span_ns);
     for (int i = 0; i < count; i++) begin
       #(random_real(0.4, 1.0) * span_ns / count);
-      if (which == 0 && i == 6)
+      if (which == 0 && i == 6) begin
         pause_at_boundary();
-      else
+      end else begin
+        if (which == 0 && i < 17)
+          aim_pkt_stop(i < 6 ? i + 1 : i < 10 ? i : i + 1);
         stop_clock(which, i % 2 == 1, i % 6 == 3);
+      end
     end
   endtask
 
@@ -1152,6 +1469,123 @@ module tsavorite_rge_tb;
     #5000.0;
     close_session(k);
     check_history(k, 1);
+  endtask
+
+  // history write window
+
+  // The cycle of a history write is not visible at the ports, so the bench
+  // brackets it. The stream ends with the epoch sample of one record, so the
+  // channel starves after it and its dump and prompt write follow the issue
+  // of that sample by a fixed number of cycles. Whether the record comes
+  // shows whether the disable reached the core after the issue. A search
+  // over the advance of the last beat's commit on the disable request finds
+  // the boundary, and the final disables are aimed 3, 5 and 7 core cycles
+  // past it, inside the 11 cycles from the epoch sample to its dump.
+  localparam int WINDOW_RECORD = 2;
+  realtime window_sof_at;
+  int unsigned window_takes;
+  int unsigned window_tries;
+
+  always @(posedge ring_in_sof)
+    window_sof_at = $realtime;
+
+  // one try: returns the measured advance in ns and whether the record came
+  task automatic window_try(int k, real lead_ns, output real lead_seen, output bit taken);
+    int unsigned n = expected[k][9 * WINDOW_RECORD + 8];
+    int unsigned last_first = (n / PKT_SAMPLES) * PKT_SAMPLES;
+    int last_beat = (4 + int'(n - last_first + 1) + 1) / 2 - 1;
+    int unsigned pointers;
+    logic [31:0] data;
+    realtime deadline;
+    realtime commit_at;
+    realtime start_at;
+    set_enable(k, 1);
+    #2000.0;
+
+    // send the stream up to the epoch sample and hold its last beat
+    u_source.hold_new = 0;
+    start_session(k, n + 1);
+    session_truncated[k] = 1;
+    deadline = $realtime + 60000.0;
+    wait (next_sample[k] >= last_first);
+    u_source.hold_new = 1;
+    while (u_source.loaded && $realtime < deadline)
+      @(negedge clk_pkt);
+    u_source.stream_hold_beat = last_beat;
+    u_source.hold_new = 0;
+    while (!(u_source.loaded && u_source.beat_index == last_beat && !u_source.pending) &&
+           $realtime < deadline)
+      @(negedge clk_pkt);
+    u_source.hold_new = 1;
+    wait_session(k, 20000.0);
+    #2000.0;
+    u_ring.read_ok(reg_hist_wptr(k), pointers);
+
+    // disable at a fixed time and release the beat lead_ns ahead of its request
+    @(negedge clk_ring);
+    start_at = $realtime;
+    fork
+      begin
+        #(1200.0);
+        set_enable(k, 0);
+      end
+      begin
+        #(1200.0 + 20.0 - lead_ns);
+        u_source.release_hold = 1;
+        while (u_source.loaded)
+          @(posedge early_pkt);
+        commit_at = $realtime + 0.1;
+      end
+    join
+    lead_seen = window_sof_at - commit_at;
+    stream_on[k] = 0;
+    #6000.0;
+    taken = record_next[k] > WINDOW_RECORD;
+    u_ring.read_ok(reg_hist_wptr(k), data);
+    if (data[8:0] != 9'(pointers[8:0] + 32'(taken)))
+      fail($sformatf("channel %0d: HIST_WPTR %h after %0d record(s), was %h", k, data,
+                     32'(taken), pointers));
+    close_session(k);
+    check_history(k, 0);
+    window_tries++;
+    u_source.hold_new = 0;
+  endtask
+
+  // Advances are bracketed as measured, since the release waits for a clk_pkt
+  // edge and the request for a clk_ring edge. Each request is corrected by
+  // the last difference between the advance asked for and the one seen.
+  task automatic window_search(int k);
+    real early_ns = 1200.0;
+    real late_ns = -800.0;
+    real correction = 0.0;
+    real middle;
+    real seen;
+    bit taken;
+    note($sformatf("channel %0d: search for the write window of record %0d", k, WINDOW_RECORD));
+    enable_shadow = 0;
+    for (int i = 0; i < 12 && early_ns - late_ns > 16.0; i++) begin
+      middle = (early_ns + late_ns) / 2.0;
+      window_try(k, middle + correction, seen, taken);
+      correction += middle - seen;
+      note($sformatf("STAT window try lead %.1f ns record %0d", seen, taken));
+      if (taken && seen < early_ns)
+        early_ns = seen;
+      if (!taken && seen > late_ns)
+        late_ns = seen;
+    end
+    note($sformatf("STAT window boundary between leads %.1f and %.1f ns", late_ns, early_ns));
+    for (int i = 0; i < 3; i++) begin
+      middle = early_ns + (3 + 2 * i) * core_period_ns;
+      window_try(k, middle + correction, seen, taken);
+      correction += middle - seen;
+      note($sformatf("STAT window final lead %.1f ns, %.1f core cycles past the boundary, record %0d",
+                     seen, (seen - early_ns) / core_period_ns, taken));
+      window_takes += taken;
+    end
+    if (window_takes == 0)
+      fail("no disable of the write window came after the epoch sample");
+    note($sformatf("STAT window disables %0d of 3 after the epoch sample, %0d tries in all",
+                   window_takes, window_tries));
   endtask
 
   // disable a channel once its stream is idle and its records are in
@@ -1211,11 +1645,51 @@ module tsavorite_rge_tb;
     end
   endtask
 
+  // clk_pkt and clk_ts stopped while every channel is idle. A pause leaves
+  // the engine gate closed, and a loss opens it for the drain and the
+  // release only, so it reads closed 1 us into the hold.
+  task automatic idle_stops();
+    realtime quiet_at;
+    logic [31:0] data;
+    string name;
+    disable_all(quiet_at);
+    await_engine_closed(quiet_at, "before the idle stops");
+    for (int which = 0; which < 2; which++) begin
+      name = which == 0 ? "clk_pkt" : "clk_ts";
+      if (which == 0)
+        u_clk_pkt.stop(100.0 - 8.0);
+      else
+        u_clk_ts.stop(100.0 - 12.5);
+      expect_engine(0, {"after a 100 ns pause of ", name, " while idle"});
+      if (which == 1)
+        time_window_open();
+      fork
+        if (which == 0)
+          u_clk_pkt.stop(3000.0);
+        else
+          u_clk_ts.stop(3000.0);
+        begin
+          #1600.0;
+          u_ring.read_ok(REG_LINK_STATUS, data);
+          if (!data[3 + which] || data[5])
+            fail($sformatf("LINK_STATUS %h 1.6 us into a loss of %s while idle", data, name));
+        end
+      join
+      wait_links(20000.0);
+      if (which == 1)
+        time_window_close();
+      note($sformatf("%s stopped for 3 us while idle", name));
+      quiet_at = $realtime;
+      await_engine_closed(quiet_at, {"after a restart of ", name, " while idle"});
+    end
+  endtask
+
   task automatic run_stop_restart();
     load_cases();
     bring_up();
     configure();
     u_sink.ready_percent = 90;
+    window_search(2);
     enable_shadow = all_channels();
     enable_and_start(all_channels(), all_channels());
     fork
@@ -1239,6 +1713,8 @@ module tsavorite_rge_tb;
     #10000.0;
     for (int k = 0; k < int'(channels); k++)
       close_session(k);
+    idle_stops();
+    report_stops();
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
     if (u_clk_pkt.losses + u_clk_pkt.pauses < 20 || u_clk_ts.losses + u_clk_ts.pauses < 20 ||
         u_clk_ring.losses + u_clk_ring.pauses < 20)
@@ -1327,6 +1803,9 @@ module tsavorite_rge_tb;
     if (cut_packet)
       u_source.release_hold = 1;
     check_count(DOM_PKT, previous, 1);
+    note($sformatf("STAT reset pkt alone, %0d ring cycles, mid-traffic%s%s", RESET_MIN_CYCLES,
+                   when_text(cut_frame, ", record frame cut"),
+                   when_text(cut_packet, ", ingress packet cut")));
     #3000.0;
     pad_allowed_until = $realtime + 2000.0;
     if (cut_frame && padded_frames != pads + 1)
@@ -1344,6 +1823,7 @@ module tsavorite_rge_tb;
     u_ring.write_ok(reg_reset(DOM_TS, 1), RESET_KEY);
     wait_not_busy(DOM_TS, 40000.0);
     check_count(DOM_TS, previous, 1);
+    note($sformatf("STAT reset ts alone, %0d ring cycles, mid-traffic", RESET_MIN_CYCLES));
     #1000.0;
     time_window_close();
   endtask
@@ -1411,6 +1891,8 @@ module tsavorite_rge_tb;
       if (!((status == ST_OK && data == 0) || (status == ST_CORE_RESET && data == 0)))
         fail($sformatf("core-side read right after the pulse: status %0d data %h", status,
                        data));
+      note($sformatf("STAT reset core%s, %0d ring cycles, read in the first cycle after: status %0d",
+                     when_text(together, " with pkt and ts"), length, status));
     end
     if (cut_frame) begin
       #(random_real(500.0, 1500.0));
@@ -1452,6 +1934,83 @@ module tsavorite_rge_tb;
       start_session(c, 1024 + random_range(0, 15));
   endtask
 
+  // Each reset while every gate is closed. A packet of a disabled stream
+  // waits at the ingress through the pkt reset and must be taken at the first
+  // edge after it. A core-side read follows the core pulse in the first ring
+  // cycle after it.
+  task automatic resets_gates_closed();
+    realtime quiet_at;
+    logic [31:0] previous;
+    logic [31:0] dropped;
+    logic [31:0] data;
+    logic [31:0] words [$];
+    longint unsigned response_at;
+    int status;
+    realtime deadline;
+    disable_all(quiet_at);
+    await_engine_closed(quiet_at, "before the resets with the gates closed");
+
+    // pkt reset, then a packet in the first cycle after it
+    u_ring.read_ok(REG_DROP_DISABLED, dropped);
+    reset_status(DOM_PKT, previous);
+    u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
+    deadline = $realtime + 20000.0;
+    while (pkt_in_tready && $realtime < deadline)
+      @(posedge early_pkt);
+    words = '{32'h1030_0006, {16'h0, stream_id(0)}, 32'h0, 32'h0, 32'h0001_0001, 32'h0002_0002};
+    u_source.inject(words);
+    while (!pkt_in_tready && $realtime < deadline)
+      @(posedge early_pkt);
+    if (!pkt_in_tvalid)
+      fail("no beat offered in the first cycle after the pkt reset");
+    wait_not_busy(DOM_PKT, 40000.0);
+    check_count(DOM_PKT, previous, 1);
+    #2000.0;
+    u_ring.read_expect(REG_DROP_DISABLED, dropped + 1, 32'hFFFF, "DROP_DISABLED after the pkt reset");
+    note("STAT reset pkt with the gates closed, packet taken in the first cycle after");
+    await_engine_closed($realtime, "after a pkt reset with the gates closed");
+
+    // ts reset
+    time_window_open();
+    reset_status(DOM_TS, previous);
+    u_ring.write_ok(reg_reset(DOM_TS, 1), RESET_KEY);
+    wait_not_busy(DOM_TS, 40000.0);
+    check_count(DOM_TS, previous, 1);
+    time_window_close();
+    note("STAT reset ts with the gates closed");
+    await_engine_closed($realtime, "after a ts reset with the gates closed");
+
+    // core reset at its minimum length, a core-side read right after it
+    reset_status(DOM_CORE, previous);
+    u_ring.write_ok(reg_reset(DOM_CORE, 1), RESET_KEY);
+    response_at = u_ring.response_cycle;
+    u_ring.send_not_before = response_at + RESET_MIN_CYCLES + 1;
+    u_ring.read(REG_PERF_CYCLES, data, status);
+    u_ring.send_not_before = 0;
+    if (!((status == ST_OK || status == ST_CORE_RESET) && data == 0))
+      fail($sformatf("core-side read right after the core reset: status %0d data %h", status,
+                     data));
+    wait_not_busy(DOM_CORE, 40000.0);
+    wait_links(40000.0);
+    check_count(DOM_CORE, previous, 1);
+    note($sformatf("STAT reset core with the gates closed, read in the first cycle after: status %0d",
+                   status));
+    await_engine_closed($realtime, "after a core reset with the gates closed");
+
+    // rst_n at its minimum length
+    rst_n = 0;
+    #160.0;
+    rst_n = 1;
+    repeat (4)
+      @(posedge clk_ring);
+    u_ring.read_expect(REG_ID, BLOCK_ID_VALUE, 32'hFFFF_FFFF, "ID after rst_n");
+    wait_links(40000.0);
+    enable_shadow = 0;
+    await_engine_closed($realtime, "after rst_n with the gates closed");
+    u_ring.read_expect(REG_LINK_STATUS, 6, 32'hFFFF_FFFF, "LINK_STATUS after rst_n");
+    note("STAT reset rst_n for 160 ns with the gates closed");
+  endtask
+
   task automatic traffic_gap();
     u_sink.ready_percent = random_range(60, 100);
     u_source.gap_percent = random_range(0, 10);
@@ -1486,6 +2045,7 @@ module tsavorite_rge_tb;
     for (int c = 0; c < int'(channels); c++)
       close_session(c);
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+    resets_gates_closed();
     finish_run();
   endtask
 
@@ -1561,8 +2121,51 @@ module tsavorite_rge_tb;
     start_session(c, 1024 + random_range(0, 15));
     wait_streams_of(c, 120000.0);
     u_ring.read_expect(REG_DROP_DISABLED, dropped, 32'hFFFF_FFFF, "DROP_DISABLED after enable");
+    engine_cycles();
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
     finish_run();
+  endtask
+
+  // Every channel is disabled in mid-traffic and enabled again, so the
+  // engine gate closes and opens. The first disable comes as the last
+  // packets are committed, so samples may still be queued and their records
+  // may be lost. The second comes once every sample has been issued, with
+  // dumps and records still in flight, so no record may be lost.
+  task automatic engine_cycles();
+    realtime disabled_at;
+    disable_all(disabled_at);
+    await_engine_closed(disabled_at, "with every channel disabled and idle");
+    for (int round = 0; round < 3; round++) begin
+      enable_engine(all_channels(), "an enable of every channel");
+      #2000.0;
+      for (int k = 0; k < int'(channels); k++)
+        start_session(k, round < 2 ? 4096 : 640 + random_range(0, 15));
+      note("every channel enabled, streams from sample 0");
+      if (round == 2)
+        break;
+      #(random_real(8000.0, 16000.0));
+      quiet_streams();
+      if (round == 1)
+        #3000.0;
+      for (int k = 0; k < int'(channels); k++) begin
+        session_truncated[k] = round == 0;
+        stream_on[k] = 0;
+      end
+      disable_all(disabled_at);
+      note($sformatf("every channel disabled, %s", round == 0 ? "samples queued" :
+                     "records in flight"));
+      await_engine_closed(disabled_at, "with every channel disabled and every record sent");
+      for (int k = 0; k < int'(channels); k++) begin
+        close_session(k);
+        check_history(k, round == 0);
+      end
+    end
+    wait_streams(120000.0, "engine gate");
+    #5000.0;
+    for (int k = 0; k < int'(channels); k++)
+      close_session(k);
+    note($sformatf("STAT engine gate closes %0d, opens %0d, in %0d reads of LINK_STATUS[5]",
+                   engine_closes, engine_opens, engine_reads));
   endtask
 
   // malformed: drops of each kind between good packets
@@ -2202,6 +2805,7 @@ module tsavorite_rge_tb;
       "disable_midtraffic": run_disable_midtraffic();
       "malformed": run_malformed();
       "link_cases": run_link_cases();
+      "ladder": run_ladder();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
