@@ -39,7 +39,7 @@ proc clock_sinks {net drivers} {
   foreach iterm [loads_of_net $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match *clkbuf* $master] || ([string match *sdlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+    if {[regexp {clkbuf|clkdlybuf} $master] || ([string match *sdlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
       set output [output_net_of $inst]
       if {$output ne "NULL"} {
         lappend found {*}[clock_sinks $output [linsert $drivers 0 $inst]]
@@ -51,63 +51,111 @@ proc clock_sinks {net drivers} {
   return $found
 }
 
-# On the routed layout the extracted wires are read again each round,
-# since a resized cell's nets lose their annotation; after the tree the
-# placement gives the estimate.
-proc balance_parasitics {} {
-  if {[info exists ::clock_balance_spef]} {
-    read_spef $::clock_balance_spef
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
 proc sink_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# Delay the early parts of each domain: where every flop under a branch
-# buffer arrives more than the window ahead of the domain's latest flop,
-# the branch buffer is made one size smaller. The leaf buffers
-# below keep the slew at the flops.
-set smaller {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+# Delay the early parts of each domain. Where every sink under a driver
+# arrives more than the window ahead of the domain's latest sink, a delay
+# cell goes in front of the driver when the gap is wide, and otherwise the
+# driver is made one size smaller, as long as its sinks stay ahead of that
+# mark and its output slew stays within the limit. Branch buffers are
+# balanced first, then the leaf buffers and gates.
+set ::smaller {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+
+# Delay cells, longest first, with their delay in ns at ss_100C_1v60 into
+# one clkbuf_16 input from the Liberty tables
+set ::delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.93
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.63
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.50
+  sky130_fd_sc_hd__clkbuf_2 0.31
+  sky130_fd_sc_hd__clkbuf_16 0.27
+}
+set ::delayed 0
+set ::pending_delays {}
+
+proc delay_cell_for {gap} {
+  foreach {cell delay} $::delay_cells {
+    if {$delay <= $gap - 0.05} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+# Delay cell or smaller size for one driver whose sinks all arrive ahead
+# of the target; returns 1 if the driver was slowed. A leaf buffer keeps
+# its strength within the leaf slew, so the slew at the flops stays low.
+# Delay cells go in after the round's resizing and a fresh estimate,
+# since an insertion right after a resize stops with EST-0104.
+proc slow_down {inst sinks target level} {
+  set master [[$inst getMaster] getName]
+  set gap [expr {$target - [tcl::mathfunc::max {*}[lmap iterm $sinks {sink_arrival $iterm}]]}]
+  if {$gap <= 0} {
+    return 0
+  }
+  set cell [delay_cell_for $gap]
+  if {$cell ne ""} {
+    lappend ::pending_delays $inst $cell
+    return 1
+  }
+  if {![dict exists $::smaller $master]} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] [dict get $::smaller $master]
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+  set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+  set limit [expr {$level == 0 ? $::env(CLOCK_BALANCE_LEAF_SLEW) : $::env(CLOCK_BALANCE_SLEW)}]
+  if {$slew > $limit || [tcl::mathfunc::max {*}[lmap iterm $sinks {sink_arrival $iterm}]] > $target} {
+    replace_cell [get_cells [$inst getName]] $master
+    return 0
+  }
+  return 1
+}
+
+# Work down each domain's tree: branch buffers first, then the leaf
+# buffers and gates at the flops, each against the latest sink of its
+# domain.
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-  balance_parasitics
-  set resized 0
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS) + $::env(CLOCK_BALANCE_LEAF_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set slowed 0
   foreach clock {clk_core clk_pkt clk_ts clk_ring} {
     set driver [test_mux $clock]
-    set below {}
     set branches {}
+    set leaves {}
     set latest 0.0
     foreach pair [clock_sinks [output_net_of $driver] {}] {
       lassign $pair iterm drivers
-      set arrival [sink_arrival $iterm]
-      set latest [expr {max($latest, $arrival)}]
-      foreach inst $drivers {
-        dict lappend below $inst $arrival
-      }
+      set latest [expr {max($latest, [sink_arrival $iterm])}]
+      dict lappend leaves [lindex $drivers 0] $iterm
       if {[llength $drivers] > 1} {
-        dict set branches [lindex $drivers 1] 1
+        dict lappend branches [lindex $drivers 1] $iterm
       }
     }
     set target [expr {$latest - $::env(CLOCK_BALANCE_WINDOW)}]
-    foreach branch [dict keys $branches] {
-      set master [[$branch getMaster] getName]
-      if {[tcl::mathfunc::max {*}[dict get $below $branch]] < $target && [dict exists $smaller $master]} {
-        replace_cell [get_cells [$branch getName]] [dict get $smaller $master]
-        incr resized
-      }
+    set level [expr {$round > $::env(CLOCK_BALANCE_ROUNDS) ? 0 : 1}]
+    set group [expr {$level ? $branches : $leaves}]
+    foreach inst [dict keys $group] {
+      incr slowed [slow_down $inst [dict get $group $inst] $target $level]
     }
-    utl::info FLW 951 "Round $round, $clock: latest flop at [format %.3f $latest] ns, [dict size $branches] branches."
+    utl::info FLW 951 "Round $round, $clock: latest sink at [format %.3f $latest] ns, [dict size $group] drivers."
   }
-  utl::info FLW 952 "Round $round: made $resized early branch buffers smaller."
-  if {!$resized} {
-    break
+  if {[llength $::pending_delays]} {
+    estimate_parasitics -placement
   }
+  foreach {inst cell} $::pending_delays {
+    set location [list [expr {[[$inst getBBox] xMin] / 1000.0}] [expr {[[$inst getBBox] yMin] / 1000.0}]]
+    set name "clk_delay_[incr ::delayed]"
+    insert_buffer -buffer_cell $cell -location $location -buffer_name $name -net_name "${name}_net" \
+      -load_pins [get_pins "[$inst getName]/[expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]"]
+  }
+  set ::pending_delays {}
+  utl::info FLW 952 "Round $round: slowed $slowed early drivers ($::delayed delay cells so far)."
 }
 
 unset_case_analysis [get_ports scan_mode]

@@ -162,23 +162,31 @@ foreach {domain clock} $domains {
   utl::info FLW 933 "$clock: test mux [[dict get $muxes $domain] getName] at ([format %.1f [microns $x]], [format %.1f [microns $y]])."
 }
 
-# Roots: the core trunk drives the channel gates at the centre and a root
-# buffer beside them for the rest of the core, each other mux a root buffer
-# for its domain.
+# Roots. Every root gate (a gate of the clock wrapper inside the clock and
+# reset unit, on the core mux's output, whose own loads are no SRAM) stands
+# at the core root beside a root buffer, which takes the rest of the core.
+# Each other mux drives a root buffer for its domain.
 set row_height 2.72
 foreach {domain clock} $domains {
   set net [dict get $root_nets $domain]
   lassign [dict get $roots $domain] x y
   set rest {}
+  set index 0
   foreach iterm [loads_of $net] {
-    if {[regexp {^u_clock_reset\.g_chan\\?\[(\d+)\\?\]\.u_gate\.u_gate$} [[$iterm getInst] getName] -> channel]} {
-      move_to [$iterm getInst] [expr {$x + 10.0}] [expr {$y + ($channel - 1) * 2 * $row_height}]
-      dict lappend root_drivers $domain [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[is_gate $iterm] && [string match u_clock_reset.* [$inst getName]]
+        && ![[[lindex [loads_of [output_net $inst]] 0] getInst] isBlock]} {
+      move_to $inst [expr {$x + 10.0}] [expr {$y + ($index - 3) * 2 * $row_height}]
+      dict lappend root_drivers $domain $inst
+      incr index
     } else {
       lappend rest $iterm
     }
   }
   dict lappend root_drivers $domain [add_buffer $net clk_root_$domain [expr {$x - 10.0}] $y $rest]
+  if {$domain eq "core"} {
+    utl::info FLW 934 "clk_core: $index root gates found on [$net getName]."
+  }
 }
 
 # SRAM gates just outside the keep-out, level with the macros' clock pins
@@ -245,8 +253,15 @@ proc bisect {items load size {from {}} {span {}}} {
   if {[llength $items] <= $size && [group_load $items $from] <= $load && ($span eq "" || $width + $height <= $span)} {
     return [list $items]
   }
+  # Cut at a whole number of full groups, so that a split by count alone
+  # leaves no small remainders.
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
-  set cut [expr {[llength $items] / 2}]
+  set count [llength $items]
+  set cut [expr {$count / 2}]
+  if {$count > $size} {
+    set parts [expr {($count + $size - 1) / $size}]
+    set cut [expr {min($count - 1, $size * (($parts + 1) / 2))}]
+  }
   return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $load $size $from $span] \
     [bisect [lrange $sorted $cut end] $load $size $from $span]]
 }
@@ -283,9 +298,10 @@ proc clone_driver {driver name loads} {
   return $clone
 }
 
-# A gate drives leaf buffers, like a branch buffer. One whose leaves are
-# too many or too far apart for it is cloned, one clone for each compact
-# group, and each clone stands among its leaves. Returns the gates.
+# A gate drives its flops directly, with no leaf buffer below it. A gate
+# with more flops than one drive can take is cloned, one clone for each
+# compact group, and each clone stands at the centre of its flops. Returns
+# the gates.
 proc build_gate {gate} {
   set net [output_net $gate]
   set sinks {}
@@ -299,10 +315,9 @@ proc build_gate {gate} {
     return [list $gate]
   }
   set name [short_name $gate]
-  set leaves [build_level $net $name 0 $sinks $::env(CLOCK_LEAF_LOAD) $::env(CLOCK_LEAF_SIZE) {} $::env(CLOCK_LEAF_SPAN)]
   set gates {}
   set index 0
-  foreach group [bisect $leaves $::env(CLOCK_GATE_LOAD) $::env(CLOCK_BRANCH_SIZE)] {
+  foreach group [bisect $sinks $::env(CLOCK_GATE_LOAD) $::env(CLOCK_GATE_SIZE) {} $::env(CLOCK_LEAF_SPAN)] {
     set clone $gate
     if {$index > 0} {
       set clone [clone_driver $gate "${name}_clone_$index" [lmap item $group {lindex $item 0}]]
@@ -315,17 +330,37 @@ proc build_gate {gate} {
   return $gates
 }
 
+# Point at a given distance from a start point towards an end point, along
+# the vertical leg first and then the horizontal one
+proc towards {from to distance} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dy [expr {abs($y1 - $y0)}]
+  if {$distance <= $dy} {
+    return [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+  }
+  set rest [expr {min($distance - $dy, abs($x1 - $x0))}]
+  return [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+}
+
 # One level of buffers in front of groups of a net's loads; returns the
-# buffers as items. With a root point, the buffers stand there and carry
-# the wire out to their groups.
-proc build_level {net name level items load size {root {}} {span {}}} {
+# buffers as items. Each buffer stands at its group's centre, or with a
+# root point, as near the root as its load allows: a group whose wire from
+# the root would take the buffer over the load gets its buffer out along
+# the way, so that the root driver carries the rest of that wire.
+proc build_level {net name level items load size {root {}} {span {}} {reach {}}} {
   set built {}
   set index 0
-  foreach group [bisect $items $load $size $root $span] {
+  foreach group [bisect $items $load $size {} $span] {
     if {![llength $group]} {
       continue
     }
-    set at [expr {[llength $root] ? $root : [centroid $group]}]
+    set at [centroid $group]
+    if {[llength $root]} {
+      set distance [expr {abs([lindex $at 0] - [lindex $root 0]) + abs([lindex $at 1] - [lindex $root 1])}]
+      set free [expr {max(0.0, ($reach - [group_load $group]) / $::env(CLOCK_WIRE_CAP))}]
+      set at [towards $root $at [expr {max(0.0, $distance - $free)}]]
+    }
     set buffer [add_buffer $net "clk_${name}_l${level}_$index" {*}$at [lmap item $group {lindex $item 0}]]
     lappend built [item [$buffer findITerm A]]
     incr index
@@ -333,14 +368,18 @@ proc build_level {net name level items load size {root {}} {span {}}} {
   return $built
 }
 
-# Every flop below a root driver passes three levels of buffers: root
-# buffers beside the root driver that carry the clock out, then branch
-# buffers or gates, then leaf buffers. An SRAM's gate has a root buffer of
-# its own, which the balance later slows to the flops' arrival. A root driver
-# with more root buffers than its fanout gets twins on the same input.
+# Every flop below a root driver passes two levels: a leaf buffer or a
+# gate at the centre of its flops, and a branch buffer that carries the
+# clock out from the root to a compact group of them. Gates and leaf
+# buffers get branch buffers of their own, because a gate is about 0.2 ns
+# slower than a leaf buffer and the balance works on whole branches. An SRAM's gate has a
+# branch buffer of its own, which the balance later slows to the flops'
+# arrival. The root driver gets twins on the same inputs, one for each
+# compact group of branch buffers within its load and fanout.
 proc build_branch {driver root} {
   set net [output_net $driver]
   set name [short_name $driver]
+  set is_root_gate [string match *sdlclkp* [[$driver getMaster] getName]]
   set sinks {}
   set gates {}
   set srams {}
@@ -356,19 +395,31 @@ proc build_branch {driver root} {
     }
   }
   set leaves [build_level $net $name 0 $sinks $::env(CLOCK_LEAF_LOAD) $::env(CLOCK_LEAF_SIZE) {} $::env(CLOCK_LEAF_SPAN)]
-  set branches [build_level $net $name 1 $leaves $::env(CLOCK_BRANCH_LOAD) $::env(CLOCK_BRANCH_SIZE)]
-  set trunks [build_level $net $name 2 [concat $gates $branches] $::env(CLOCK_TRUNK_LOAD) $::env(CLOCK_BRANCH_SIZE) $root]
-  lappend trunks {*}[build_level $net $name 2s $srams $::env(CLOCK_TRUNK_LOAD) 1 $root]
 
-  set fanout [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? $::env(CLOCK_GATE_FANOUT) : $::env(CLOCK_ROOT_FANOUT)}]
-  set share [expr {([llength $trunks] + $fanout - 1) / $fanout}]
-  for {set index 1} {$index < $share} {incr index} {
-    set loads [lmap item [lrange $trunks [expr {$index * [llength $trunks] / $share}] \
-      [expr {($index + 1) * [llength $trunks] / $share - 1}]] {lindex $item 0}]
-    move_to [clone_driver $driver "${name}_twin_$index" $loads] {*}$root
+  # A root gate drives no long wire, so its branch buffers stay at the root.
+  set reach [expr {$is_root_gate ? 1e9 : $::env(CLOCK_BRANCH_LOAD)}]
+  set branches [build_level $net $name 1 $gates $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) \
+    $root $::env(CLOCK_GROUP_SPAN) $reach]
+  lappend branches {*}[build_level $net $name 1b $leaves $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) \
+    $root $::env(CLOCK_GROUP_SPAN) $reach]
+  foreach sram $srams {
+    lappend branches {*}[build_level $net $name 1s_[llength $branches] [list $sram] 1.0 1 $root {} $reach]
   }
-  utl::info FLW 936 "[$driver getName]: [llength $gates] gates, [llength $leaves] leaf, [llength $branches] branch\
-    and [llength $trunks] root buffers under $share root drivers."
+
+  if {$is_root_gate} {
+    set groups [bisect $branches $::env(CLOCK_ROOT_GATE_LOAD) $::env(CLOCK_GATE_FANOUT) $root]
+  } else {
+    set groups [bisect $branches $::env(CLOCK_ROOT_LOAD) $::env(CLOCK_ROOT_FANOUT) $root]
+  }
+  set index 0
+  foreach group $groups {
+    if {$index > 0} {
+      move_to [clone_driver $driver "${name}_twin_$index" [lmap item $group {lindex $item 0}]] {*}$root
+    }
+    incr index
+  }
+  utl::info FLW 936 "[$driver getName]: [llength $gates] gates, [llength $leaves] leaf and [llength $branches]\
+    branch buffers under [llength $groups] root drivers."
 }
 
 set ::gate_clones 0

@@ -1,30 +1,44 @@
 # Tsavorite-RGE clock tree settings
 
-# Own tree: muxes, trunks, root gates and levels of clkbuf_16 (clock_tree.tcl)
+# Own tree: muxes, trunks, root gates, branch buffers, and leaf buffers or
+# gates at the flops (clock_tree.tcl)
 export PRE_CTS_TCL = $(RGE_ROOT)/flow/clock_tree.tcl
 export CLOCK_CELL = sky130_fd_sc_hd__clkbuf_16
 
 # Loads in pF that each level may drive, wire at 0.215 fF/um (met3)
 export CLOCK_WIRE_CAP = 0.000215
+
+# Leaf buffers and gates at the flops. A gate (sdlclkp_4) slows by about
+# 3 ns/pF at ss, three times a clkbuf_16, so it drives only a small group.
 export CLOCK_LEAF_LOAD = 0.08
 export CLOCK_LEAF_SIZE = 24
+export CLOCK_GATE_LOAD = 0.035
+export CLOCK_GATE_SIZE = 16
 # Width plus height of a leaf group in um: the routed leaves ran up to four
 # times their estimate where a group spread wide
 export CLOCK_LEAF_SPAN = 160
-export CLOCK_GATE_LOAD = 0.055
-export CLOCK_BRANCH_LOAD = 0.12
-export CLOCK_BRANCH_SIZE = 12
-export CLOCK_TRUNK_LOAD = 0.25
 
-# Fanout of the root drivers at the centre of each domain, and of the core's
-# trunk buffers at the pins
+# Branch buffers: a compact group of leaves and gates, and at most this
+# load with the wire out from the root
+export CLOCK_GROUP_LOAD = 0.1
+export CLOCK_GROUP_SPAN = 500
+export CLOCK_BRANCH_SIZE = 12
+export CLOCK_BRANCH_LOAD = 0.2
+
+# Root drivers at the centre of each domain, and the core's trunk buffers
+# at the pins
+export CLOCK_ROOT_LOAD = 0.2
 export CLOCK_ROOT_FANOUT = 16
-export CLOCK_GATE_FANOUT = 6
-export CLOCK_TRUNK_FANOUT = 4
+export CLOCK_ROOT_GATE_LOAD = 0.045
+export CLOCK_GATE_FANOUT = 4
+export CLOCK_TRUNK_FANOUT = 12
 
 # Balance: branches more than the window ahead of the latest flop are slowed.
-export CLOCK_BALANCE_WINDOW = 0.4
+export CLOCK_BALANCE_WINDOW = 0.3
 export CLOCK_BALANCE_ROUNDS = 3
+export CLOCK_BALANCE_LEAF_ROUNDS = 3
+export CLOCK_BALANCE_SLEW = 0.6
+export CLOCK_BALANCE_LEAF_SLEW = 0.25
 
 # Repair after the tree, at both corners, with the port budgets of the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
