@@ -85,10 +85,14 @@ set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_ring]
 set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk_ts] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ts] -to [get_clocks clk_ring]
 
-# The reset pin is asynchronous and reaches only the assertion inputs of the
-# reset synchronizers. Bound its wire, and leave release to the synchronizers.
+# The reset pin is asynchronous to every clock and reaches only the
+# assertion inputs of the reset synchronizers, whose second stage takes the
+# release in the domain's own clock. Its recovery and removal checks are
+# therefore bounded by the delay of its wire, with no clock latency, and not
+# against any one clock edge: at most 10 ns, and at least 0 ns, which keeps
+# the removal check timed without a false path.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_min_delay 0.0 -ignore_clock_latency -from [get_ports rst_n]
 
 # scan_in is read only while scan_en is 1, so it has no clock in this mode.
 # Bound its wire like an asynchronous input.
