@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS := $(KEYS)/synth flow/floorplan.tcl flow/scan_replace.tcl flow/
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/tie_padding.tcl flow/global_connect.tcl
 
 CTS_INPUTS := $(KEYS)/place flow/cts.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl
-GRT_INPUTS := $(KEYS)/cts flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
+GRT_INPUTS := $(KEYS)/cts flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/routing_layers.tcl
 ROUTE_INPUTS := $(KEYS)/grt
 ECO_INPUTS := $(KEYS)/route flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl
 FINAL_INPUTS := $(KEYS)/eco flow/gds_pins.py $(RGE_BUILD)/klayout/sky130hd_fill.lyt
@@ -62,7 +62,7 @@ endef
 
 .PHONY: ci all synth synth-report floorplan place cts grt route balance-trial eco final ci-flow check-floorplan check-floorplan-fault \
   check-placed utilization macro-views klayout-tech model bench clean-flow layout-images clock-tree-report \
-  clock-tree-report-fault utilization-fault signoff
+  clock-tree-report-fault utilization-fault signoff reset-report reset-report-fault clock-tree-image
 
 all: ci-flow
 
@@ -237,6 +237,38 @@ clock-tree-report-fault: place
 	  echo "clock-tree-report-fault: the report failed on a layout without a clock tree, as it must"; \
 	fi
 
+# Recovery and removal at every asynchronous reset pin, per domain, at the
+# slow and the fast corner of the routed layout
+RESET_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+reset-report: final
+	@status=0; \
+	for corner in $(RESET_CORNERS); do \
+	  env $(CLOCK_ENV) RGE_DB=$(FINAL_DB) RGE_SPEF=$(RESULTS)/6_final.spef RGE_CORNER=$$corner \
+	    RGE_REPORT=$(REPORTS)/reset_$$corner.txt \
+	    openroad -no_init -no_splash -exit -threads 2 $(RGE_ROOT)/scripts/reset_report.tcl \
+	    > $(REPORTS)/reset_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|reset):|Error" $(REPORTS)/reset_$$corner.log || true; \
+	done; \
+	exit $$status
+
+# Time the tree stage's database against a 1.0 ns core clock, which no
+# reset tree meets: the report must fail on recovery.
+reset-report-fault: cts
+	@mkdir -p $(RGE_BUILD)/fault
+	sed -e 's/^create_clock -name clk_core -period 13.333/create_clock -name clk_core -period 1.0/' \
+	  constraints/tsavorite_rge_func.sdc > $(RGE_BUILD)/fault/reset_func.sdc
+	@if env $(CLOCK_ENV) RGE_DB=$(RESULTS)/4_cts.odb RGE_SPEF=estimate RGE_CORNER=ss_100C_1v60 \
+	    RGE_SDC=$(RGE_BUILD)/fault/reset_func.sdc RGE_REPORT=$(RGE_BUILD)/fault/reset.txt \
+	    openroad -no_init -no_splash -exit -threads 2 $(RGE_ROOT)/scripts/reset_report.tcl \
+	    > $(RGE_BUILD)/fault/reset.log 2>&1; then \
+	  echo "reset-report-fault: the report passed a 1.0 ns core clock"; exit 1; \
+	elif grep -q "^FAIL: ss_100C_1v60 clk_core: recovery slack" $(RGE_BUILD)/fault/reset.log; then \
+	  echo "reset-report-fault: the report failed on core recovery at a 1.0 ns clock, as it must"; \
+	else \
+	  echo "reset-report-fault: the report could not run"; cat $(RGE_BUILD)/fault/reset.log; exit 1; \
+	fi
+
 # Pictures of the placed and the routed layout
 LEF_FILES := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(RGE_BUILD)/macros/$(sram).lef)
@@ -249,6 +281,11 @@ layout-images: final
 	  -rd layers=met4 -rd output=$(RGE_BUILD)/images/tsavorite_rge_placed.png
 	klayout -zz -r scripts/layout_image.py -rd input=$(FINAL_GDS) -rd layers="met2 met3 met4" \
 	  -rd output=$(RGE_BUILD)/images/tsavorite_rge_routed.png
+
+# Clock trees of the routed layout, one colour per domain
+clock-tree-image: final
+	@mkdir -p $(RGE_BUILD)/images
+	python3 scripts/clock_tree_png.py $(FINAL_DB) $(RGE_BUILD)/images/tsavorite_rge_clock_trees.png
 
 # Every stage to GDS, then sign-off and the project's own checks. The
 # sign-off run goes in the background while the checks run, its log in

@@ -2,7 +2,9 @@
 #
 # Run with openroad -exit, one mode and one corner a session:
 #   RGE_DB       routed database
-#   RGE_SPEF     its parasitics, or "estimate" for placement estimates
+#   RGE_SPEF     its parasitics, or "estimate" for placement estimates, or
+#                "global_route" for estimates on the global routes, or
+#                "trial_route" to route a tree stage's database first
 #   RGE_MODE     func or shift
 #   RGE_CORNER   ss_100C_1v60 (judged), tt_025C_1v80 or ff_n40C_1v95 (recorded)
 #   RGE_MACRO_LIBS, RGE_REPORT, PLATFORM_DIR
@@ -51,6 +53,18 @@ set_propagated_clock [all_clocks]
 if {$::env(RGE_SPEF) eq "estimate"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+} elseif {$::env(RGE_SPEF) eq "trial_route"} {
+  source $::env(RGE_ROOT)/flow/routing_layers.tcl
+  global_route -congestion_iterations 30
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+} elseif {$::env(RGE_SPEF) eq "global_route"} {
+  if {![grt::have_routes]} {
+    puts "FAIL: $::env(RGE_DB) has no global routes"
+    exit 1
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
 } else {
   if {![file readable $::env(RGE_SPEF)]} {
     puts "FAIL: cannot read $::env(RGE_SPEF)"
