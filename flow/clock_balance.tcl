@@ -75,10 +75,12 @@ set ::delay_cells {
 }
 set ::delayed 0
 set ::pending_delays {}
+set ::balance_targets {}
 
+# Slow inputs lengthen a delay cell by up to a quarter of its table delay.
 proc delay_cell_for {gap} {
   foreach {cell delay} $::delay_cells {
-    if {$delay <= $gap - 0.05} {
+    if {1.25 * $delay <= $gap - 0.05} {
       return $cell
     }
   }
@@ -137,7 +139,12 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS) + $::env(CLOCK_BALANCE
         dict lappend branches [lindex $drivers 1] $iterm
       }
     }
-    set target [expr {$latest - $::env(CLOCK_BALANCE_WINDOW)}]
+    # Keep the first round's mark, so that a delay cell that overshoots
+    # cannot raise the mark for the rounds after it.
+    if {![dict exists $::balance_targets $clock]} {
+      dict set ::balance_targets $clock [expr {$latest - $::env(CLOCK_BALANCE_WINDOW)}]
+    }
+    set target [dict get $::balance_targets $clock]
     set level [expr {$round > $::env(CLOCK_BALANCE_ROUNDS) ? 0 : 1}]
     set group [expr {$level ? $branches : $leaves}]
     foreach inst [dict keys $group] {
