@@ -31,7 +31,7 @@ export CLOCK_ROOT_LOAD = 0.2
 export CLOCK_ROOT_FANOUT = 16
 export CLOCK_ROOT_GATE_LOAD = 0.045
 export CLOCK_GATE_FANOUT = 4
-export CLOCK_TRUNK_FANOUT = 12
+export CLOCK_TRUNK_FANOUT = 16
 
 # Balance: branches more than the window ahead of the latest flop are slowed.
 export CLOCK_BALANCE_WINDOW = 0.3
