@@ -184,14 +184,49 @@ test mux at its root, which selects ``scan_clk`` in scan mode. Skew stays at
 0.6 ns or less within each domain, SRAM clock pins included.
 
 Because ``scan_clk`` reaches every core sink through the core tree, the core
-tree is built to 3.0 ns from the south pins at the slow corner. The stage
-budget is 0.45 ns for the mux, 0.45 ns for about 1 mm of met4 trunk to the
-centre, 0.35 ns for the root buffer, 0.45 ns for the root gate, 0.6 ns for
-about 1.3 mm of branch and 0.45 ns for the leaf buffer, 2.75 ns in all before
-the 5% derate (2.89 ns after it). Core registers therefore lie within about
-2.3 mm of the clock pins. The pkt, ts and ring trees are each the scan_clk
-leg plus the mux plus their own tree, so the pkt tree below its mux has about
-1.5 ns.
+tree is built to 3.0 ns from the south pins at the slow corner. Every tree
+has the same shape below its test mux, so that every flop of a domain passes
+the same number of stages:
+
+.. list-table:: Tree levels
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Placed
+   * - trunk
+     - ``clkbuf_16`` twins, double width and spacing
+     - at the clock pins; the core's trunks carry the clock about 0.95 mm to
+       the centre of the band
+   * - root driver
+     - a root buffer or a root gate, each with twins
+     - at the domain's root (the core's at the centre of the band, each
+       other one at the centre of its registers, beside its test mux)
+   * - branch
+     - ``clkbuf_16``, one for a compact group of gates or of leaf buffers
+     - under a root buffer as near the root as a load of 0.2 pF allows, so
+       that the root twin carries the rest of a long wire; under a root gate
+       at the root
+   * - leaf
+     - a ``clkbuf_16`` for at most 24 free flops, or a synthesis gate clone
+       for at most 16 gated flops and 0.035 pF
+     - at the centre of its flops
+
+A gate (``sdlclkp_4``) slows by about 3.2 ns/pF at ss against 1.05 ns/pF for
+a ``clkbuf_16``, so it drives only its own flops and never a long wire. On
+global routes at ss (run tree-ch3-1) the stages from ``scan_clk`` to the
+core's latest sink take about 0.13 ns to the mux, 0.5 ns in the mux, 0.65 ns
+in the trunk and its wire, 0.5 to 0.65 ns in the root driver, 0.5 to 0.6 ns
+in the branch and its wire and 0.5 ns in the gate, 3.2 ns in all, which is
+over the 3.0 ns limit and stands as an open item. The pkt, ts and ring trees are each
+the scan_clk leg plus the mux plus their own tree.
+
+After the tree is built the balance slows each domain's early parts against
+its latest sink: a branch, and then a leaf buffer or gate, whose sinks all
+arrive more than 0.3 ns early gets a delay cell in front of it when the gap
+is wide, and otherwise a smaller size. The clock nets of global routes ran
+17% over their placement estimate per net (median), so the spread grows by
+about 0.15 ns from the tree stage to global route.
 
 Root clock gates
 ~~~~~~~~~~~~~~~~
@@ -432,6 +467,79 @@ ts it covers the two-flop release of the domain's synchronizer (two cycles,
 request's crossing into the core (three core cycles), with margin for the
 ring cycle in which the request is written. The sequencer's own steps then
 add their handshakes on top.
+
+Reset trees
+~~~~~~~~~~~
+
+Each synchronizer's output flop (``u_release``, a ``dfbbp_1``) drives its
+domain's reset pins through a tree of buffers that the placement stage's
+repair builds. It works to the constraints' 1.0 ns slew limit and the kit's
+capacitance limits with no fanout limit, and the later repairs resize it.
+Only flops with an asynchronous reset are on a tree. Most datapath flops
+have none.
+
+.. list-table:: Reset trees after the tree stage (RTL with the engine gate, slow corner, placement estimates)
+   :header-rows: 1
+
+   * - Domain
+     - Synchronizer
+     - Reset pins
+     - Buffer levels
+     - Fanout per net
+     - Worst recovery, removal (ns)
+   * - core
+     - ``u_clock_reset.u_core_rst``
+     - 933
+     - 6 (``buf_2``, ``buf_4``)
+     - 1 to 31
+     - +6.435, +0.704
+   * - pkt
+     - ``u_clock_reset.u_pkt_rst``
+     - 232
+     - 7
+     - 1 to 27
+     - +11.182, +0.409
+   * - pkt frame flags
+     - ``u_clock_reset.u_pkt_frame_rst``
+     - 6
+     - 3
+     - 1 to 6
+     - with pkt
+   * - ts
+     - ``u_clock_reset.u_ts_rst``
+     - 17
+     - 2
+     - 8 to 10
+     - +22.063, +0.470
+   * - ring
+     - ``u_clock_reset.u_ring_rst``
+     - 905
+     - 7
+     - 13 to 31
+     - +31.052, +0.502
+
+The core synchronizer must meet recovery at every core reset pin in one
+13.333 ns cycle. Its release leaves ``u_release`` at its own clock edge on
+the free core root, passes at most six buffers, and must settle before the
+next edge at the farthest flop, which leaves 6.4 ns at the slow corner.
+The assertion side is timed from ``rst_n``, which the constraints bound to
+between 0 and 10 ns with no clock latency, so the synchronizers' own reset
+pins show recovery against that bound rather than against a clock edge.
+
+Release through the root gates is timed like any other. Every root gate's
+enable register resets to 1, so the channel and engine gates are open while
+the reset is asserted and at the edge that follows its release. The timer
+follows the clock through each gate (``sdlclkp_4``, CLK to GCLK), so the
+recovery and removal checks at a gated flop are taken against that flop's
+own gated arrival, which the tree balances against the free root. A
+synthesis gate that is closed at the release passes no edge until it opens,
+and by then the reset has been released for at least one cycle.
+
+``make reset-report`` gives the recovery and removal of every domain at
+ss_100C_1v60 and ff_n40C_1v95 on the routed layout with extracted
+parasitics: the worst pin of all, the worst pin driven from its
+synchronizer, and the number of cells between them. Shift mode holds every
+asynchronous reset inactive, so it has no such checks.
 
 Test modes
 ----------

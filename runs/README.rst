@@ -118,3 +118,23 @@ records too.
        0 slew violations
      - 2,248,756 (cells and macros), 45.66%
      - `route-ch3-6 <route-ch3-6.rst>`_
+   * - tree-ch3-1
+     - tree and global route on route-ch3-6's placement (new tree)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured; clk_core skew 0.641 ns (from 0.786), scan_clk to
+       the core tree 3.225 ns (from 3.552) at global route
+     - `tree-ch3-1 <tree-ch3-1.rst>`_
+   * - tree-ch3-2
+     - tree stage on the RTL with the engine gate
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not measured; clk_core skew 0.603 ns, scan_clk to the core tree
+       3.348 ns at the tree stage
+     - `tree-ch3-2 <tree-ch3-2.rst>`_
