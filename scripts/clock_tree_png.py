@@ -65,7 +65,10 @@ def wire_segments(net):
                       odb.dbWireDecoder.VWIRE):
             last = None
         elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint()
+            if opcode == odb.dbWireDecoder.POINT_EXT and hasattr(decoder, "getPoint_ext"):
+                point = decoder.getPoint_ext()
+            else:
+                point = decoder.getPoint()
             point = (point[0] / scale, point[1] / scale)
             if last is not None and point != last:
                 segments.append((last, point))
