@@ -1,0 +1,450 @@
+Tsavorite-RGE stop and restart report
+=====================================
+
+Tsavorite-RGE keeps running when clk_pkt, clk_ts or clk_ring stops. A gap of
+less than 16 core cycles (213 ns) on clk_pkt or clk_ts is a pause, during
+which both sides of each crossing simply wait. A longer gap is a link loss.
+The core then drains what the lost domain had committed, holds that domain
+in reset, and releases it in a fixed order once 16 edges in a row have been
+seen again. Records that the packet side had not acknowledged are sent again
+whole, from the first one that was not acknowledged. clk_ring has no monitor
+and no restart sequence, because the ring node and every ring-side register
+simply wait for the next edge. clk_core never stops. Disabled channels stop
+at their root clock gates, and the shared engines stop at theirs once every
+channel is disabled and every record has been sent.
+
+The behaviour is specified in the Tsavorite-RGE interface (sections Idle and
+Resets and clock stop) and laid out in the Tsavorite-RGE design plan
+(sections Root clock gates and Resets and clock stop). This report gives the
+results of the testbench's stop and restart runs and of its reset runs on
+the RTL and on netlists, as printed by the runs themselves.
+
+Runs
+----
+
+Every figure below comes from these runs of the top-level testbench
+(Tsavorite-RGE testbench, sections Runs and Stop and restart report). A run
+passes only when its last line is ``BENCH PASS`` and it printed no error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``+test=stop_restart`` with ``+seed=1``, ``2`` and ``3``
+     - First brackets the prompt-history write of one epoch with disables of
+       channel 2. Then every channel streams at full rate while clk_pkt,
+       clk_ts and clk_ring each stop 22 times, alternately a pause (50 to
+       150 ns, and one 200 ns pause of clk_pkt with both packet ports at a
+       boundary) and a loss (300 ns to 3 us, some of 300 to 450 ns). Sixteen
+       clk_pkt stops are aimed, one after each of beats 1 to 9 of an
+       ingress packet and one after each of words 1 to 7 of a record frame.
+       Ring writes and reads of ``SCRATCH`` run
+       through the stops, and every channel is gated off and on twice, with
+       a history readback after each. Last, clk_pkt and clk_ts each pause for
+       100 ns and stop for 3 us while every channel is idle, and the engine
+       gate is read.
+   * - ``+test=resets`` with ``+seed=1`` and ``2``
+     - Commanded pkt, ts and core resets at their minimum length of 8
+       clk_ring cycles (320 ns), alone and the core reset together with pkt
+       and ts, mid-traffic with random backpressure, with stalled record
+       frames and stalled ingress packets. A core-side read is sent in the
+       first clk_ring cycle after each core pulse. Then every channel is
+       disabled, and a pkt, a ts and a core reset and a 160 ns ``rst_n``
+       pulse are applied with the root gates closed. A packet is offered in
+       the first clk_pkt cycle after the pkt reset.
+   * - ``+test=resets`` with ``+seed=11`` and ``12``, each with
+       ``+verilator+rand+reset+2 +verilator+seed+N`` of the same number
+       (RTL only)
+     - The same run from a random start state. Verilator sets every variable
+       without an initial value, in the design and in the testbench, to a
+       random value at time zero, before ``rst_n`` is first asserted.
+
+On a netlist every run also carries ``+verilator+rand+reset+1``, which
+starts every variable without an initial value at 1, so that ``rst_n``
+falls at time zero. The cell models take an asynchronous set or reset on
+its edge only, and a flop behind a synthesis clock gate sees no clock edge
+during reset. Without the falling edge, such flops with a reset value of 1
+keep 0 (``RST_LENGTH`` reads 0 instead of 8), and every commanded reset then
+runs for 65,536 clk_ring cycles. The resets runs on the synthesized netlist
+failed this way without the option (``BUSY stays 1`` on the first pkt
+reset), and passed with it. The ring run (``+test=ring +seed=1``) on the
+same netlist read 0 for ten reset values with bits at 1 and passed with the
+option.
+
+The stops counted as "during the workload" are those of the 22-stop
+sequences, which the run prints in its ``stops:`` line before the idle
+stops. The gap ranges and the phases below include the two idle stops of
+clk_pkt and of clk_ts in each run. The phase of a stop is the quarter of the
+clk_core period in which the last edge before the stop fell.
+
+Restart sequence
+----------------
+
+A loss of clk_pkt or a commanded pkt reset runs the sequencer steps below.
+The time domain follows the same steps without the replay of records. The runs
+time the last step only, because step 4 cannot be seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Seen at the ports as
+   * - 1
+     - Quiesce request (commanded reset), or hold and freeze in the cycle of
+       the loss decision (link loss)
+     - ``pkt_in_tready`` low; a record frame cut by the loss
+   * - 2
+     - Final pointers taken, committed packets processed
+     - records of the committed packets, matched bit for bit
+   * - 3
+     - Packet domain held in reset, core side of the crossings cleared
+     - ``LINK_STATUS[3]`` (``[4]`` for ts)
+   * - 4
+     - 16 edges in a row, then the hold released, the pkt synchronizer
+       released in clk_pkt, the alive report synchronized into the core, and
+       the core side released
+     - not visible
+   * - 5
+     - Core ready synchronized into clk_pkt, ``pkt_in_tready`` raised,
+       records resumed from the first one not acknowledged
+     - time from the first clk_pkt edge after the stop to ``pkt_in_tready``
+       (for clk_ts, the read of ``LINK_STATUS`` that shows the time domain
+       released)
+
+Results
+-------
+
+The tables below are written by ``scripts/stop_restart_report.py`` from the
+runs above. A column heading names the design that ran: the RTL, the
+synthesized netlist of the current RTL (``1_2_yosys.v``, without scan
+chains, clock tree or physical cells), or the final netlist written from
+the routed database (``6_final.odb``). Netlists are simulated with
+zero-delay cell models, built from the Liberty functions at tt_025C_1v80 as
+for the idle power check.
+
+.. results start
+
+Stops
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - synthesized netlist
+   * - clk_pkt stops during the workload (pauses, losses)
+     - 66 (33, 33)
+     - 66 (33, 33)
+   * - clk_pkt pause gaps, below 213 ns
+     - 57.0 to 200.0 ns
+     - 55.6 to 200.0 ns
+   * - clk_pkt loss gaps, above 213 ns
+     - 327.3 to 3008.0 ns
+     - 323.2 to 3008.0 ns
+   * - clk_pkt stops by quarter of the clk_core period (1 to 4)
+     - 13 / 21 / 22 / 16
+     - 12 / 23 / 21 / 16
+   * - clk_ts stops during the workload (pauses, losses)
+     - 66 (33, 33)
+     - 66 (33, 33)
+   * - clk_ts pause gaps, below 213 ns
+     - 51.2 to 146.0 ns
+     - 50.8 to 149.6 ns
+   * - clk_ts loss gaps, above 213 ns
+     - 315.2 to 3012.5 ns
+     - 325.0 to 3012.5 ns
+   * - clk_ts stops by quarter of the clk_core period (1 to 4)
+     - 14 / 15 / 17 / 26
+     - 21 / 19 / 12 / 20
+   * - clk_ring stops during the workload (pauses, losses)
+     - 66 (33, 33)
+     - 66 (33, 33)
+   * - clk_ring pause gaps, below 213 ns
+     - 52.9 to 146.1 ns
+     - 58.0 to 143.8 ns
+   * - clk_ring loss gaps, above 213 ns
+     - 335.4 to 2794.5 ns
+     - 323.8 to 2986.8 ns
+   * - clk_ring stops by quarter of the clk_core period (1 to 4)
+     - 23 / 9 / 12 / 22
+     - 20 / 17 / 16 / 13
+
+Transfers cut by a stop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - synthesized netlist
+   * - clk_pkt inside an ingress packet, by beats taken
+     - 0:0 1:6 2:10 3:5 4:10 5:7 6:9 7:4 8:5 9:4 10:0 11:0
+     - 0:0 1:6 2:14 3:6 4:10 5:4 6:7 7:4 8:4 9:6 10:0 11:0
+   * - clk_pkt inside a record frame, by words taken
+     - 0:0 1:3 2:3 3:3 4:3 5:3 6:3 7:3 8:0 9:0
+     - 0:0 1:3 2:3 3:3 4:3 5:3 6:3 7:3 8:0 9:0
+   * - clk_pkt between transfers
+     - 10
+     - 10
+   * - clk_ring inside a request frame, by word sent
+     - 0:2 1:1 2:2 3:4
+     - 0:0 1:3 2:4 3:2
+   * - clk_ring inside a response frame, by word received
+     - 0:1 1:2 2:4 3:1
+     - 0:3 1:2 2:3 3:4
+   * - clk_ring between frames
+     - 49
+     - 45
+
+Restarts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - synthesized netlist
+   * - clk_pkt losses, idle ones included, each followed by ``pkt_in_tready``
+     - 36
+     - 36
+   * - clk_pkt return to ``pkt_in_tready``
+     - 400.0 to 464.0 ns
+     - 416.0 to 1424.0 ns
+   * - clk_ts losses with the release seen in ``LINK_STATUS``
+     - 33
+     - 33
+   * - clk_ts return to the read that shows the release
+     - 827.4 to 7941.2 ns
+     - 861.3 to 7114.4 ns
+
+Records and gates
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - synthesized netlist
+   * - records matched bit for bit
+     - 256
+     - 273
+   * - of them after a clk_pkt loss
+     - 87
+     - 85
+   * - records lost, duplicated
+     - 0, 0
+     - 0, 0
+   * - channel 0 gated off, on
+     - 9, 6
+     - 9, 6
+   * - channel 1 gated off, on
+     - 9, 6
+     - 9, 6
+   * - channel 2 gated off, on
+     - 39, 36
+     - 45, 42
+   * - engine gate closes, opens (reads of ``LINK_STATUS[5]``)
+     - 3, 0 (15)
+     - 3, 0 (15)
+
+History write window
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - synthesized netlist
+   * - ``+test=stop_restart +seed=1``
+     - boundary between leads 589.5 and 605.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads 565.5 and 581.5 ns, disables 3 of 3 after the epoch sample, 11 tries in all
+   * - ``+test=stop_restart +seed=2``
+     - boundary between leads 581.9 and 589.9 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads 565.9 and 573.9 ns, disables 3 of 3 after the epoch sample, 13 tries in all
+   * - ``+test=stop_restart +seed=3``
+     - boundary between leads 548.7 and 564.7 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads 572.7 and 580.7 ns, disables 3 of 3 after the epoch sample, 12 tries in all
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset, as printed
+     - RTL
+     - synthesized netlist
+   * - pkt alone, 8 ring cycles, mid-traffic
+     - 4
+     - 2
+   * - ts alone, 8 ring cycles, mid-traffic
+     - 4
+     - 2
+   * - pkt alone, 8 ring cycles, mid-traffic, record frame cut
+     - 4
+     - 2
+   * - pkt alone, 8 ring cycles, mid-traffic, ingress packet cut
+     - 4
+     - 2
+   * - core, 8 ring cycles, read in the first cycle after: status 0
+     - 4
+     - 2
+   * - pkt alone, 8 ring cycles, mid-traffic, record frame cut, ingress packet cut
+     - 4
+     - 2
+   * - core with pkt and ts, 8 ring cycles, read in the first cycle after: status 0
+     - 4
+     - 2
+   * - pkt with the gates closed, packet taken in the first cycle after
+     - 4
+     - 2
+   * - ts with the gates closed
+     - 4
+     - 2
+   * - core with the gates closed, read in the first cycle after: status 0
+     - 4
+     - 2
+   * - rst_n for 160 ns with the gates closed
+     - 4
+     - 2
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Run
+     - Stops during the workload (clk_pkt, clk_ts, clk_ring)
+     - Last line
+   * - RTL
+     - ``+test=stop_restart +seed=1``
+     - 22, 22, 22
+     - BENCH PASS
+   * - RTL
+     - ``+test=stop_restart +seed=2``
+     - 22, 22, 22
+     - BENCH PASS
+   * - RTL
+     - ``+test=stop_restart +seed=3``
+     - 22, 22, 22
+     - BENCH PASS
+   * - RTL
+     - ``+test=resets +seed=1``
+     - none
+     - BENCH PASS
+   * - RTL
+     - ``+test=resets +seed=2``
+     - none
+     - BENCH PASS
+   * - RTL
+     - ``+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11``
+     - none
+     - BENCH PASS
+   * - RTL
+     - ``+test=resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12``
+     - none
+     - BENCH PASS
+   * - synthesized netlist
+     - ``+test=stop_restart +seed=1 +verilator+rand+reset+1``
+     - 22, 22, 22
+     - BENCH PASS
+   * - synthesized netlist
+     - ``+test=stop_restart +seed=2 +verilator+rand+reset+1``
+     - 22, 22, 22
+     - BENCH PASS
+   * - synthesized netlist
+     - ``+test=stop_restart +seed=3 +verilator+rand+reset+1``
+     - 22, 22, 22
+     - BENCH PASS
+   * - synthesized netlist
+     - ``+test=resets +seed=1 +verilator+rand+reset+1``
+     - none
+     - BENCH PASS
+   * - synthesized netlist
+     - ``+test=resets +seed=2 +verilator+rand+reset+1``
+     - none
+     - BENCH PASS
+
+Verdict of the report: RTL passes, synthesized netlist passes.
+
+The final netlist has not been run, so its column is missing. See Reproducing the report.
+
+.. results end
+
+The netlist is not cycle for cycle the same as the RTL in these runs. The
+same seeds found the history write window at other leads, after more tries,
+so channel 2 was gated more often and more records were sent, and the
+longest return of ``pkt_in_tready`` after a clk_pkt loss grew. The cause
+has not been examined. Channel 2 counts the disables of the history write
+window as well as its two gate cycles in the workload.
+
+Not covered
+-----------
+
+The runs leave the following open:
+
+* The intermediate steps of the sequencer (the hold release, the
+  synchronizer release, the alive report and the core release) are not
+  visible at the ports, so only the time from a clock's return to the last
+  release is measured.
+* The release of the time domain is seen through ``LINK_STATUS`` reads that
+  take about 0.5 us each, while clk_ring itself stops at random, so the
+  figure is an upper bound and not a latency.
+* clk_ring stops are not followed by a measured restart, because the ring
+  has none. Ring accesses during the stops must answer correctly, and every
+  run checks them.
+* The engine gate is read in the idle part of each stop_restart run only,
+  where it is seen to close but never to open, because no ``CH_ENABLE``
+  write follows there. Its opens are checked by the ``disable_midtraffic``
+  run, which is not part of this report.
+* The resets are applied at random times in traffic, with a record frame
+  stalled at a random word and an ingress packet stalled at its fourth beat,
+  and not in each cycle of a transfer between clocks. Only the clock stops
+  are aimed at each beat and word.
+* ``rst_n`` is pulsed at its minimum length (160 ns) only with every gate
+  closed. In the runs from a random start state, the first ``rst_n`` lasts
+  200 to 300 ns.
+* Netlists are simulated without delays, so recovery, removal and
+  synchronizer timing are left to static timing, and metastability is not
+  modelled.
+* The runs from a random start state are run on the RTL only, because a
+  netlist needs ``rst_n`` to fall at time zero (see Runs).
+
+Reproducing the report
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make stop-restart-report``
+     - builds the bench on the RTL with ``scripts/run_bench.sh`` and around
+       the final netlist, runs every run above on both, and writes
+       ``build/stop_restart/summary.txt`` and ``summary.json``. It fails
+       when a run fails, a ``STAT`` line is not understood, a clock stopped
+       fewer than 20 times during the workload, a channel was not gated off
+       and on, or a record was lost or duplicated.
+   * - ``make stop-restart-report STOP_RESTART_ARGS="--netlist FILE --designs netlist"``
+     - the same on another netlist, such as the synthesized one
+   * - ``make stop-restart-report-fault``
+     - feeds the report the logs of one good RTL run with a record lost,
+       with clk_ring stopped 9 times, and with a ``STAT`` line reworded. It
+       passes only when the report fails each for that reason.
+
+``--update-doc`` rewrites the tables of this document from the summary, and
+``--merge FILE`` keeps the designs of an earlier ``summary.json``. To add
+the final netlist's column while keeping the synthesized netlist's, you run
+``make stop-restart-report STOP_RESTART_ARGS="--merge FILE --update-doc"``
+with the summary of the synthesized netlist as FILE. The target does not
+build the final netlist itself, and it fails when ``6_final.odb`` is
+missing, so run ``make final`` first.
