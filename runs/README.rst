@@ -138,3 +138,14 @@ records too.
      - not measured; clk_core skew 0.603 ns, scan_clk to the core tree
        3.348 ns at the tree stage
      - `tree-ch3-2 <tree-ch3-2.rst>`_
+   * - route-ch3-7
+     - global route on the RTL with the engine gate, stopped (not
+       converging)
+     - not measured
+     - not measured
+     - not measured
+     - not finished after about 115 extra iterations; non-default rule
+       taken off 3 of 5 core trunks
+     - not run
+     - 70,883 cells after synthesis
+     - `route-ch3-7 <route-ch3-7.rst>`_
