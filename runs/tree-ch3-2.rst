@@ -87,6 +87,38 @@ ff_n40C_1v95, six buffers from the synchronizer. Its fault case (a 1.0 ns
 core clock on the previous tree stage) failed with recovery -5.271 ns, as it
 must.
 
+Congestion at the core root
+---------------------------
+
+The final flow's global route of the five-trunk tree ran the router's
+overflow rounds for over half an hour. Its congestion reports put about 95%
+of the overflow within 250 um of the core root, among the 253 branch wires
+of the four root gates, which all leave the root because a root gate must
+drive no long wire (``congestion-5.rpt``: 391 boxes, overflow 533, 488 of it
+near the root). Two trials, judged and not kept:
+
+.. list-table:: Trials against the root congestion, ss_100C_1v60 (ns)
+   :header-rows: 1
+
+   * - Trial
+     - clk_core, tree stage
+     - clk_core, trial route
+     - Route
+   * - branch buffers kept 150 um off the root
+     - 3.025 to 3.679 (0.655)
+     - not run
+     - not run
+   * - branch groups of 0.16 pF and 20 (167 root-gate branches)
+     - 2.525 to 3.213 (0.688)
+     - 2.514 to 3.692 (1.178)
+     - 275 s, no overflow rounds
+
+The first makes every gated path slower, since a gate drives the clearance.
+The second routes, but its far branches to channel 2's queues run 0.48 ns
+later on the routes than estimated. The fix that remains is to place root
+gate twins out towards their far groups and let the trunks carry the
+distance. It has not been built.
+
 Not done: the tree with five trunks was not judged at global route before
 this record (its trial route was still in the router's overflow rounds), and
 the targets of 0.6 ns skew and 3.0 ns from scan_clk are missed at the tree
