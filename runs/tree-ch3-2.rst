@@ -72,6 +72,17 @@ to a trunk gives five trunks, and the lighter mux is faster too.
      - 0.491, 2.313
      - 0.491, 2.313
 
+At the tree stage of the five-trunk tree the other corners read, func and
+from scan_clk: clk_core 1.444 to 1.818 ns (skew 0.373) and 1.901 ns at
+tt_025C_1v80, 0.968 to 1.251 ns (0.283) and 1.307 ns at ff_n40C_1v95;
+clk_pkt, clk_ts and clk_ring spread 0.213, 0.150 and 0.280 ns at tt and
+0.153, 0.100 and 0.199 ns at ff.
+
+``tsavorite_rge_clock_trees_cts.png`` draws this tree stage (``scripts/clock_tree_png.py``,
+a line from each driver to each load, since nothing is routed yet; core red,
+pkt blue, ts green, ring orange, scan_clk purple). ``make clock-tree-image``
+draws the routed wires of the final layout in the same colours.
+
 The latest core sinks are now channel 2's dispatcher queues, which the new
 RTL put behind channel 2's gate. They lie about 1,000 um west of the root,
 and the branch buffer of a root gate stays at the root::
