@@ -300,7 +300,11 @@ signoff: final
 	python3 scripts/scan_shift.py || status=1; \
 	python3 scripts/idle_power.py || status=1; \
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
+	$(MAKE) --no-print-directory reset-report || status=1; \
 	$(MAKE) --no-print-directory utilization || status=1; \
+	$(MAKE) --no-print-directory saturation || status=1; \
+	$(MAKE) --no-print-directory ladder || status=1; \
+	$(MAKE) --no-print-directory stop-restart-report || status=1; \
 	wait $$run || status=1; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff.log || status=1; \
 	exit $$status

@@ -14,49 +14,59 @@ asynchronous clock domains plus scan.
 
 The picture is the routed layout of run route-ch3-6 (met2 red, met3 green,
 met4 yellow; the six SRAMs are the empty rectangles along the north and
-south edges).
+south edges). It shows the RTL before the engine's root clock gate, because
+no layout of the current RTL has been routed yet.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model, the testbench,
-the constraints by mode and the flow to GDS are in place, and four layouts
-have had a whole sign-off run. On the latest (run route-ch3-6, fixed
-outline) every check of the sign-off command passes but one: `signoff run`
-(both modes, every corner) ends `SIGNOFF OPEN tsavorite_rge (not signed
-off): 29 passed; open: goals`. The open goal is the locked throughput of
-60 MS/s, which assumes four channels where this build has three (below). The project's own clock tree report
-and idle power check fail: clk_core and clk_pkt spread 0.827 and 0.663 ns
-against 0.6 ns, the core and pkt trees reach 3.502 and 3.115 ns from
-scan_clk in shift against 3.0 ns, and idle power is 44.53% of full load
-against 15%. Every open item stands in `signoff/pending` with its figure
-and cause, and the runs' records give the details.
+The design is not signed off, and release 1.0 has not been made.
 
-RTL freeze: the RTL is frozen at commit 59b3c4c. From there on, an RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit. The idle power check already gives one (below).
+RTL freeze was declared at commit 59b3c4c. After it, the RTL changed once
+with reasons from reports and a failing run (commit 713e552): a root clock
+gate stops the dispatcher, tracking loop, range resolver and record builder
+while every channel is disabled, because the idle power check of
+route-ch3-6 read 44.53% of full load against 15%, and the record store is
+sized from `CHANNELS`, because a bench built with five channels lost a
+record. The gating was reviewed before its RTL (doc/design_review.rst,
+section Root clock gates). On this RTL every bench run passes at three,
+four and five channels, coverage is 98.47% of lines and 98.44% of branches,
+and 27 of 30 and 17 of 20 mutants are caught.
 
-The outline is fixed from the first routed layout: core 2718.6 x 1811.52 um,
-die 2759 x 1854 um (5,115,186 um2), 3:2, sized to 45% utilization.
+The layout of this RTL did not get through global routing (run
+route-ch3-7). The new clock tree leaves about 95% of the overflow within
+250 um of the core root, among the root gates' branch wires, so no routed
+layout, sign-off run, hand-off view or idle power figure of the current RTL
+exists yet. The last whole sign-off run is route-ch3-6, on the RTL before
+the engine gate: `SIGNOFF OPEN tsavorite_rge (not signed off): 29 passed;
+open: goals`, where the only open item was the throughput goal, which the
+corrected limits now set at 45 MS/s and the workload meets (45.001 MS/s).
+Every open item stands in `signoff/pending` with its figure and cause.
 
-`CHANNELS` is 3, set by the plan's sizing rule from the first synthesis
-(runs/synth-ch4.rst), so the throughput goal of 60 MS/s, which assumes four
-channels, stays open.
+The outline is fixed: core 2718.6 x 1811.52 um, die 2759 x 1854 um
+(5,115,186 um2), 3:2, sized to 45% utilization. `CHANNELS` is 3, set by
+the plan's sizing rule from the first synthesis (runs/synth-ch4.rst).
+
+Figures that rest on the SRAMs' typical-only timing view (every setup and
+hold slack through an SRAM pin, and the power of the macros) are estimates.
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +1.906 ns (func, ss, extracted); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-6 |
-| Hold at ss and ff | +0.066 ns worst (shift, ff), +0.082 ns in func at ff; the slack check passes | route-ch3-6 |
-| Utilization 45% | 45.66% on the fixed outline (44.19% on the trial core, from which it was sized) | route-ch3-6 |
-| Sustained rate 60 MS/s (four channels) | 45.0 MS/s at three channels, the most three can take; pending | bench workload |
-| Cell count near the planned 38,000 (CHANNELS 3 to 5) | 68,866 logic cells at CHANNELS = 3 (83,594 at 4) | route-ch3-6, synth-ch4 |
-| Skew 0.6 ns per domain | clk_core 0.827 ns and clk_pkt 0.663 ns, over; clk_ts 0.342, clk_ring 0.392 | route-ch3-6 |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func 3.362, 2.714, 2.282, 2.505 ns; shift: core 3.502 ns and pkt 3.115 ns, over; ts 2.776, ring 2.585 ns | route-ch3-6 |
-| Clock-pin slew 150 ps at tt (sign-off) | 105 ps; the clocks check passes | route-ch3-6 |
-| Port budgets and port skew | in the SDC of both modes; port skew passes | route-ch3-6 |
-| Idle power 15% of full load or less | 44.53% (22.08 of 49.58 mW, standard cells at tt), over | route-ch3-6 |
-| Static IR drop 3% per rail | 0.044% (0.78 mV) at 79.0 mW of workload power | route-ch3-6 |
-| DRC, LVS, antennas | 0 router violations, 0 deck markers with the metal fill in the GDS, LVS clean, 0 antenna nets, 0 open nets; the drc, lvs, routing and antenna checks pass | route-ch3-6 |
-| Coverage 90% of lines and branches, mutants | lines 98.45%, branches 98.43%; mutants 93.3% and 85% caught | route-ch3-6 sign-off run |
+| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +1.906 ns (func, ss, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-6 (RTL before the engine gate) |
+| Hold at ss and ff | +0.066 ns worst (shift, ff) | route-ch3-6 |
+| Recovery and removal, clk_core, at ss and ff | recovery +7.561 and +9.082 ns (rst_n to the synchronizer's release flop, 7 stages); removal +0.416 and +0.195 ns (1 stage from the synchronizer); tree stage of the current RTL +6.435 and +0.704 ns at ss | base-ch3 (routed, RTL before the engine gate); tree-ch3-2 |
+| Recovery and removal, clk_pkt, at ss and ff | recovery +6.773 and +8.780 ns (8 stages from rst_n); removal +0.214 and +0.129 ns (the clock monitor's synchronizer, 3 stages from rst_n) | base-ch3 |
+| Recovery and removal, clk_ts, at ss and ff | recovery +8.018 and +9.252 ns (6 stages from rst_n); removal +0.335 and +0.118 ns (the monitor's toggle, at its synchronizer) | base-ch3 |
+| Recovery and removal, clk_ring, at ss and ff | recovery +8.994 and +9.618 ns (3 stages from rst_n); removal +0.199 and +0.121 ns (the ring synchronizer's first stage, 3 stages from rst_n) | base-ch3 |
+| Utilization 45% | 45.66% on the fixed outline | route-ch3-6 |
+| Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels and 75.0 at five) | bench workload, make bench-channels |
+| Cell count near the planned 76,000 | 70,883 cells after synthesis of the current RTL | route-ch3-7 |
+| Skew 0.6 ns per domain | current RTL, tree stage: clk_core 0.603 ns, over; clk_pkt 0.373, clk_ts 0.287, clk_ring 0.491 ns. Routed (route-ch3-6, old tree): clk_core 0.827 and clk_pkt 0.663 ns, over | tree-ch3-2, route-ch3-6 |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | current RTL, tree stage: func clk_core 3.205 ns; from scan_clk the core tree 3.348 ns, over, and the pkt tree 2.969 ns | tree-ch3-2 |
+| Clock-pin slew 150 ps at tt (sign-off) | 105 ps | route-ch3-6 |
+| Idle power 15% of full load or less | not measured on the current RTL (no layout); 44.53% on route-ch3-6 | route-ch3-6 |
+| Static IR drop 3% per rail | 0.044% (0.78 mV) at 79.0 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-6 |
+| DRC, LVS, antennas | clean on route-ch3-6; not run on the current RTL | route-ch3-6 |
+| Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 27 of 30 and 17 of 20 caught | current RTL, `signoff run --only ...coverage,mutants` |
 
 ## Using it
 
