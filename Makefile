@@ -237,6 +237,31 @@ clock-tree-report-fault: place
 	  echo "clock-tree-report-fault: the report failed on a layout without a clock tree, as it must"; \
 	fi
 
+# Hand-off views for chip integration, from the routed layout into
+# build/handoff, each checked against the flat design (scripts/handoff.py).
+# HANDOFF_JOBS sessions run at a time, each on HANDOFF_THREADS threads.
+.PHONY: handoff handoff-fault views
+HANDOFF_JOBS ?= 2
+HANDOFF_THREADS ?= 1
+HANDOFF := $(PYTHON_EXE) scripts/handoff.py --db $(FINAL_DB) --gds $(FINAL_GDS) \
+  --jobs $(HANDOFF_JOBS) --threads $(HANDOFF_THREADS)
+
+handoff: final
+	$(HANDOFF)
+
+# Feed each comparison a bad input from the last make handoff: the abstract
+# with clk_ts moved to the south edge, the constraints with a misspelled
+# port, and the slow view in place of the fast one. Each must fail for that
+# reason.
+handoff-fault:
+	$(HANDOFF) --fault
+
+# Copy the built LEF and Liberty views to views/, where sign-off compares
+# them with each rebuild
+views: handoff
+	mkdir -p views
+	cp build/handoff/tsavorite_rge.lef build/handoff/tsavorite_rge_*.lib views/
+
 # Pictures of the placed and the routed layout
 LEF_FILES := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(RGE_BUILD)/macros/$(sram).lef)
@@ -250,14 +275,17 @@ layout-images: final
 	klayout -zz -r scripts/layout_image.py -rd input=$(FINAL_GDS) -rd layers="met2 met3 met4" \
 	  -rd output=$(RGE_BUILD)/images/tsavorite_rge_routed.png
 
-# Every stage to GDS, then sign-off and the project's own checks. The
-# sign-off run goes in the background while the checks run, its log in
-# build/signoff.log. Each step runs, and any failure fails the target.
+# Every stage to GDS and the hand-off views, then sign-off and the project's
+# own checks. The views come first, since sign-off compares them with the
+# committed ones. The sign-off run goes in the background while the checks
+# run, its log in build/signoff.log. Each step runs, and any failure fails
+# the target.
 # SIGNOFF_ARGS may add --record, to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/tsavorite_rge.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff.log 2>&1 & run=$$!; \
 	python3 scripts/fourstate.py || status=1; \
 	python3 scripts/scan_shift.py || status=1; \

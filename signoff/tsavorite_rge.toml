@@ -37,6 +37,15 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["u_chan*u_sram/addr0*", "u_chan*u_sram/addr1*", "u_chan*u_sram/wmask0*"]
 reason = "The OpenRAM view gives addr0, addr1 and wmask0 a 0.04 ns max_transition, below the output slew of every sky130_fd_sc_hd cell at its smallest load. Its setup and hold tables also end at 0.04 ns, so the timer extrapolates them at the real slews; the macros' arcs carry a 10% derate for their typical-only view, and the SRAM paths keep several ns of setup slack."
 
+# Hand-off views, committed in views/ from the final layout (make views)
+[[rebuilt]]
+committed = "views/tsavorite_rge.lef"
+built = "build/handoff/tsavorite_rge.lef"
+
+[[rebuilt]]
+committed = "views/tsavorite_rge_*.lib"
+built = "build/handoff/tsavorite_rge_*.lib"
+
 # Scan stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,28 @@
+# Tsavorite-RGE timing view of one mode at one corner
+
+source $::env(RGE_ROOT)/flow/handoff_common.tcl
+require {RGE_MODE RGE_CORNER RGE_HANDOFF RGE_SDC RGE_LIBERTY RGE_MACRO_LIBS RGE_MACRO_LEFS PDK_ROOT FLOW_HOME} \
+  [list $::env(RGE_SDC)]
+set mode $::env(RGE_MODE)
+set corner $::env(RGE_CORNER)
+
+# Load one corner alone. With several loaded, the fast view would take the
+# slow corner's clock-to-output and hide hold misses at the chip.
+read_corners [list $corner]
+read_netlist
+
+# Leave out every port's driving cell. The chip times its own driver into
+# the view's pin capacitance, and a driver counted in the view as well would
+# count twice: about 30 ps later data at an input, which hides hold misses.
+rename set_driving_cell set_driving_cell_ignored
+proc set_driving_cell {args} {
+  puts "liberty: driving cell left out of the view"
+}
+read_sdc $::env(RGE_SDC)
+read_parasitics [list $corner]
+set_propagated_clock [all_clocks]
+
+# Time the block once, then write its view
+puts "liberty: $mode $corner, worst setup slack [format %.3f [sta::worst_slack -max]] ns"
+write_timing_model -library_name tsavorite_rge_${mode}_$corner -cell_name tsavorite_rge $::env(RGE_LIBERTY)
+puts "liberty: wrote [file tail $::env(RGE_LIBERTY)]"
