@@ -1,0 +1,374 @@
+Tsavorite-RGE integration notes
+===============================
+
+Tsavorite-RGE is delivered as one hard block, ``tsavorite_rge``, for sky130
+(sky130_fd_sc_hd cells and six sky130_sram_macros). It holds four clock
+domains (``clk_core``, ``clk_pkt``, ``clk_ts``, ``clk_ring``) and a scan shift
+mode on ``scan_clk``, each with its own clock tree behind a test mux at its
+root. The behaviour at the ports is specified in the interface document
+(Tsavorite-RGE interface), and the implementation in the design plan
+(Tsavorite-RGE design plan). These notes give what you need to place, power,
+clock and time the block in the chip.
+
+The block is not signed off yet. The figures below are marked with the layout
+that they come from. Figures that are still to be taken from the final layout
+are marked *final layout*.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2759 x 1854 um with its origin at its lower left
+corner. Its core lies 20 um inside each edge. Every signal pin is a
+0.3 x 1.6 um shape that touches its edge: met3 on the west and east edges,
+met2 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``pkt_in_*``, ``pkt_out_*``, ``clk_pkt``
+   * - north
+     - ``ts_time``, ``ts_tx_epoch``, ``clk_ts``
+   * - south
+     - ``ring_in_*``, ``ring_out_*``, ``clk_ring``, and nearest the middle
+       ``clk_core``, ``scan_clk`` and ``rst_n``
+   * - east
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The abstract obstructs met1 to met4 over the whole block, and met5 wherever
+it is not a supply pin, since the block's metal fill lies between the straps.
+Route nothing over the block. The abstract has no ``SITE``, because the
+block's size is not a whole number of ``unithd`` sites. Place it on the
+manufacturing grid (5 nm).
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V, for its cells
+and its SRAMs. Its pins are the horizontal met5 straps of its grid (1.6 um
+wide, 27.2 um pitch), which run from the west edge to the east edge. Join
+your trunks to the strap ends on both the west and the east edge. The block's
+own drop was computed with the supply fed there alone.
+
+The static drop limit of 3% of 1.8 V (54 mV) on each rail holds for the chip
+and the block together, since their drops add. The block takes its own drop
+from the strap ends to its cells, which leaves the rest of the 54 mV to your
+grid, measured up to the strap ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Layout
+   * - block power, workload, with 5 mW per SRAM
+     - 79.0 mW
+     - route-ch3-6
+   * - block static drop, worst rail
+     - 0.78 mV (0.044%)
+     - route-ch3-6
+   * - drop left to the chip, each rail
+     - 53.2 mV
+     - route-ch3-6
+   * - block static drop on the final layout
+     - *final layout*
+     -
+
+Clocks
+------
+
+Each clock enters on the edge of its interface and passes a test mux at its
+root. In functional mode (``scan_mode`` 0) each domain runs on its own clock.
+In shift mode (``scan_mode`` 1) every tree runs on ``scan_clk``, which enters
+on the south edge, and the four functional clock pins are not used. The five
+clocks are asynchronous to each other, and the block bounds every crossing
+itself, so you need no timing relation between them.
+
+Insertion delay is the mean clock arrival at the block's registers, from the
+clock pin, without derates. It is what the integration constraints give as
+the clock latency (below), and what you balance your tree against. The
+Liberty views also carry the earliest and the latest register of each tree
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Mode
+     - Insertion at ss_100C_1v60
+     - Insertion at ff_n40C_1v95
+   * - ``clk_core``
+     - south
+     - 13.333 ns
+     - func
+     - *final layout*
+     - *final layout*
+   * - ``clk_pkt``
+     - west
+     - 16 ns
+     - func
+     - *final layout*
+     - *final layout*
+   * - ``clk_ts``
+     - north
+     - 25 ns
+     - func
+     - *final layout*
+     - *final layout*
+   * - ``clk_ring``
+     - south
+     - 40 ns
+     - func
+     - *final layout*
+     - *final layout*
+   * - ``scan_clk``
+     - south
+     - 50 ns
+     - shift
+     - *final layout*
+     - *final layout*
+
+Drive each clock pin with a clean edge. The block's own trees start at the
+pin, and the views and the integration constraints assume no driving cell
+there.
+
+Clock stop and restart
+----------------------
+
+``clk_pkt`` and ``clk_ts`` may stop and return at any time. A gap in
+``clk_pkt`` or ``clk_ts`` of 150 ns or less is a pause, during which both
+sides of each crossing simply wait. A gap of 300 ns or more is a loss. Gaps
+between the two must not occur. After 16 edges in a row the clock counts as
+running again.
+
+When ``clk_pkt`` is lost, the block freezes the core side of its packet
+crossings, processes the packets whose ``tlast`` was accepted, and resets the
+packet domain. While it is held, ``pkt_in_tready`` and ``pkt_out_tvalid`` are
+0 as soon as ``clk_pkt`` runs. Once the clock runs again, the block raises
+``pkt_in_tready`` and resends, whole and from its first word, every record
+that was not acknowledged. The front end must discard a record frame that it
+did not receive whole, and send again, from its header, the packet whose
+``tlast`` was not accepted. No record is lost or duplicated, and each record
+carries its channel's sequence number.
+
+When ``clk_ts`` is lost, the block resets its time domain and clears the
+history of transmit epochs. Records made meanwhile carry ``TS_INVALID``. There
+is no replay on the time side.
+
+``LINK_STATUS`` shows whether each clock runs and whether its domain is held.
+``clk_ring`` may stop at any time. The ring and its registers simply wait.
+
+Resets
+------
+
+``rst_n`` is asynchronous and active low. It resets every domain and every
+register and leaves every channel disabled. Each domain releases its reset
+through a synchronizer in its own clock, so every clock that runs must see
+the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Minimum length
+   * - ``rst_n``
+     - pin
+     - 4 cycles of the slowest running clock (160 ns)
+   * - core
+     - ``rst_n``, ``RST_CTRL`` of domain 0
+     - 8 ``clk_ring`` cycles (320 ns)
+   * - pkt
+     - ``rst_n``, core reset, ``RST_CTRL`` of domain 1, loss of ``clk_pkt``
+     - 8 ``clk_ring`` cycles (320 ns)
+   * - ts
+     - ``rst_n``, core reset, ``RST_CTRL`` of domain 2, loss of ``clk_ts``
+     - 8 ``clk_ring`` cycles (320 ns)
+
+A commanded reset is a full-word write of the key 0x50495045 to ``RST_CTRL``.
+``RST_LENGTH`` sets its length in ``clk_ring`` cycles and is clamped to the
+minimum above. ``RST_STATUS`` reports BUSY and a command count. A core reset
+discards the records that were not acknowledged.
+
+Scan
+----
+
+In shift mode ``scan_mode`` and ``scan_en`` are both 1. Every domain then
+runs on ``scan_clk``, every clock gate is open and every asynchronous reset is
+held inactive. Hold ``scan_mode`` at 0 in the chip's functional mode. In
+functional mode every ``scan_out`` is held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Layout
+   * - chains (``scan_in[k]`` to ``scan_out[k]``)
+     - 8
+     - baseline
+   * - flops per chain
+     - 1573 (chains 0 to 3), 1574 (chains 4 to 7), 12,588 in all
+     - baseline
+   * - lockup latches (``sky130_fd_sc_hd__dlxtn``)
+     - 3, where a chain passes from one clock tree to another
+     - baseline
+
+Shift on the rising edge of ``scan_clk`` at 20 MHz or slower. The chains are
+stitched by placement after synthesis, so their order and lengths change with
+each layout. Take them from the final layout's flow log before you write
+patterns.
+
+Idle state and power
+--------------------
+
+After ``rst_n`` every channel is disabled. With every channel disabled, the
+channel root gates and the SRAM gates are closed, and the block waits for
+packets and ring accesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State (standard cells at tt_025C_1v80)
+     - Power
+     - Layout
+   * - full load, sustained workload
+     - 49.58 mW
+     - route-ch3-6
+   * - idle, every channel disabled
+     - 22.08 mW (44.53% of full load)
+     - route-ch3-6
+   * - both, on the final layout
+     - *final layout*
+     -
+
+The specification's idle limit is 15% of full load, which the block misses
+(below).
+
+Views
+-----
+
+``make handoff`` writes the views from the final routed database into
+``build/handoff`` and compares each with the flat design. ``make views``
+copies the LEF and Liberty views into ``views/``, where sign-off compares
+them with every rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``tsavorite_rge.gds``
+     - layout with the metal fill, the one that sign-off judges
+     - a copy of the flow's GDS
+   * - ``tsavorite_rge.lef``
+     - outline, signal pins, met5 supply pins, obstructions
+     - OpenROAD ``write_abstract_lef``, obstructions redrawn
+   * - ``tsavorite_rge_MODE_CORNER.lib``
+     - timing model of one mode at one corner
+     - OpenROAD ``write_timing_model``, one corner a session
+   * - ``tsavorite_rge.v``, ``tsavorite_rge_pwr.v``
+     - netlist, without and with supply pins
+     - OpenROAD ``write_verilog``
+   * - ``tsavorite_rge_CORNER.spef``
+     - parasitics
+     - OpenRCX with the kit's rules
+   * - ``tsavorite_rge_MODE.sdc``
+     - constraints of one mode, standing alone
+     - ``scripts/handoff.py`` from the block's own constraints
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Extraction rules
+     - Use
+   * - ss_100C_1v60
+     - ``rules.openrcx.sky130A.max.calibre``
+     - setup
+   * - ff_n40C_1v95
+     - ``rules.openrcx.sky130A.min.calibre``
+     - hold
+   * - tt_025C_1v80
+     - ``rules.openrcx.sky130A.nom.calibre``
+     - power
+
+Each Liberty view is written from the routed netlist with its corner's
+parasitics, with propagated clocks and with no driving cell on any port.
+Your timer adds your own drivers and the chip's derates. The SRAMs have a
+typical view only, so every figure that rests on their arcs is an estimate.
+
+The constraints of each mode give the clocks, the setup and hold uncertainty,
+the case values of ``scan_mode`` and ``scan_en``, the bounds of the crossings
+and of ``rst_n`` and ``scan_in`` with their reasons, and each clock's
+insertion as ``set_clock_latency``. The port delays are written against the
+clock pin. Each is the budget of the interface plus the mean insertion,
+at ss_100C_1v60 for ``-max`` and at ff_n40C_1v95 for ``-min``, so that it
+still counts from the mean arrival at the registers as in the block's
+sign-off. They use ``-network_latency_included``, so they hold with ideal
+clocks and with propagated ones alike.
+
+``make handoff`` checks the views as follows. A check that cannot run fails.
+
+* The abstract is read back in OpenROAD and compared with the routed
+  database: outline, class, and each pin's name, direction, layers, edge and
+  shapes, and the edges that the plan gives. The supply pins must lie on met5
+  alone and reach both the west and the east edge.
+* Each mode's constraints are read back on the routed netlist. No warning is
+  allowed, and every port must have a clock, a case value, a port delay or a
+  bound, or be held constant or cut off by the case values.
+* Each Liberty view is timed under a wrapper with the integration
+  constraints and compared with the flat netlist and its parasitics, timed
+  the same way without derates. The sample is the lowest, the middle and the
+  highest bit of every bus and every single port that has a port delay, at
+  every corner: setup and hold at inputs, clock-to-output at outputs, and the
+  earliest and the latest register of each tree. A view may differ from the
+  flat design by 10 ps at most, a fifth of the 50 ps hold uncertainty.
+
+``make handoff-fault`` feeds each check a bad input (the abstract with
+``clk_ts`` moved to the south edge, the constraints with a misspelled port,
+and the slow view in place of the fast one) and passes only when each check
+fails for that reason.
+
+Timing with the views
+~~~~~~~~~~~~~~~~~~~~~
+
+A view's clock-to-output arc is the latest arrival at the port. The earliest
+arrival can be earlier, so leave that much hold margin at the chip on paths
+from the block's outputs. On the baseline layout the views' clock-to-output
+lies up to *final layout* after the earliest arrival at ff_n40C_1v95.
+
+Known misses
+------------
+
+These stand in ``signoff/pending`` with their figures and causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Figure
+     - Layout
+   * - sustained rate, 60 MS/s locked for four channels
+     - 45.0 MS/s at three channels
+     - bench workload
+   * - idle power, 15% of full load
+     - 44.53%
+     - route-ch3-6
+   * - clock skew, 0.6 ns per domain at ss_100C_1v60
+     - ``clk_core`` 0.827 ns, ``clk_pkt`` 0.663 ns
+     - route-ch3-6
+   * - insertion from ``scan_clk`` in shift mode, 3.0 ns
+     - core tree 3.502 ns, pkt tree 3.115 ns
+     - route-ch3-6
+
+The skew and shift insertion misses lie inside the block. Its setup and hold
+still pass in both modes at every corner, so they do not reach your timing.
+The verification caveats (ladder tones 3 and 4, the disable during a history
+write, the count saturation and the record store at five channels) do not
+change the ports.

@@ -78,6 +78,7 @@ as signed off.
 | `make utilization` | standard cells with taps, and macros, over the core of the routed layout |
 | `make idle-power` | standard-cell power with every channel disabled against the workload, from gate-level runs of the final netlist (about 16 minutes) |
 | `make layout-images` | the placed and routed pictures |
+| `make handoff` | the views for chip integration in build/handoff (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode), each checked against the flat design; `make handoff-fault` shows that each check fails on a bad view, and `make views` copies the LEF and Liberty into views/ |
 
 The project's own checks are the four-state Icarus run (`scripts/fourstate.py`),
 the scan shift simulation through all eight chains (`scripts/scan_shift.py`),
@@ -103,5 +104,7 @@ fault. It ends with a line `N passed, N failed`.
   floorplan and power grid.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that
   cover them.
+- `doc/integration.rst`: outline, pins, supply, clocks, resets, scan and the
+  hand-off views, for chip integration.
 - `doc/units.rst`: the signals between the units.
 - `runs/`: the run table and a record of each run that decided something.
