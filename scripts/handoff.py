@@ -210,8 +210,8 @@ def write_sdc(mode, source, latency_path, target):
         words = command.split()
         head = words[0] if words else ""
 
-        # Insertion delay after the clocks
-        if clocks_seen and head != "create_clock":
+        # Insertion delay at the end of the clocks' group
+        if clocks_seen and not command.strip():
             lines.append("")
             lines.append("# Insertion delay of each tree, the mean arrival at its registers on the")
             lines.append(f"# routed layout at {SLOW} (-max) and {FAST} (-min). A timer that")
@@ -220,9 +220,6 @@ def write_sdc(mode, source, latency_path, target):
                 lines.append(f"set_clock_latency -max {latency[(clock, SLOW)]:.3f} [get_clocks {clock}]")
                 lines.append(f"set_clock_latency -min {latency[(clock, FAST)]:.3f} [get_clocks {clock}]")
             clocks_seen = False
-            if not command.strip():
-                lines.append(command)
-                continue
         if head == "create_clock":
             clocks_seen = True
 
@@ -261,6 +258,8 @@ def write_sdc(mode, source, latency_path, target):
 
     if arrival and not budget_note:
         raise Failure(f"{os.path.basename(source)}: no port delay was read")
+    if clocks_seen or not any(line.startswith("set_clock_latency") for line in lines):
+        raise Failure(f"{os.path.basename(source)}: the clocks' group does not end before the other constraints")
     text = "\n".join(lines).rstrip() + "\n"
     text = re.sub(r"\n{3,}", "\n\n", text)
     with open(target, "w") as stream:
