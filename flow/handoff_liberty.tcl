@@ -18,6 +18,15 @@ rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {
   puts "liberty: driving cell left out of the view"
 }
+
+# Leave out the outputs' load as well. Each clock-to-output arc is a table
+# over the load at the pin, and the parasitics are reduced with the load set
+# when they are read, which write_timing_model does not undo: the view would
+# then count the chip's load twice (about 100 ps at ss).
+rename set_load set_load_ignored
+proc set_load {args} {
+  puts "liberty: port load left out of the view"
+}
 read_sdc $::env(RGE_SDC)
 read_parasitics [list $corner]
 set_propagated_clock [all_clocks]
