@@ -16,7 +16,7 @@ proc require {names {files {}}} {
   }
 }
 
-# Liberty of one corner: the kit's cells and the SRAMs' typical views
+# List the Liberty of one corner: the kit's cells and the SRAMs' typical views
 proc corner_libs {corner} {
   set libs [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
   return [concat $libs $::env(RGE_MACRO_LIBS)]
@@ -42,7 +42,8 @@ proc read_corners {corners} {
   }
 }
 
-# Read the routed netlist and each corner's parasitics, after the constraints
+# Read each corner's parasitics. Call it after the constraints, since the
+# parasitics are reduced with the ports' loads that are set when they are read.
 proc read_parasitics {corners} {
   foreach corner $corners {
     set spef $::env(RGE_HANDOFF)/tsavorite_rge_$corner.spef

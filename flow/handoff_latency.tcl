@@ -32,7 +32,7 @@ read_sdc $::env(RGE_SDC)
 puts "latency: $mode parasitics"
 read_parasitics $corners
 
-# Mean arrival of each clock at its registers, at each corner
+# Measure the mean arrival of each clock at its registers, at each corner
 set file [open $::env(RGE_LATENCY) w]
 foreach clock [all_clocks] {
   set name [get_property $clock name]
@@ -46,7 +46,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# Ports and their directions
+# List the ports and their directions
 foreach port [get_ports *] {
   puts $file "port [get_full_name $port] [get_property $port direction]"
 }

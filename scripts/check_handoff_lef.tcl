@@ -27,7 +27,7 @@ if {$master eq "NULL"} {
   exit 1
 }
 
-# Outline and class
+# Compare the outline and the class
 set width [expr {[$die xMax] - [$die xMin]}]
 set height [expr {[$die yMax] - [$die yMin]}]
 if {[$master getWidth] != $width || [$master getHeight] != $height} {
@@ -40,7 +40,7 @@ if {[$master getType] ne "BLOCK"} {
   fail "class [$master getType], not BLOCK"
 }
 
-# Edge that a shape touches, in a rectangle of the given size
+# Name the edge that a shape touches, in a rectangle of the given size
 proc edge {box width height} {
   lassign $box xmin ymin xmax ymax
   set edges {}
@@ -51,7 +51,7 @@ proc edge {box width height} {
   return [expr {[llength $edges] ? [join $edges +] : "inside"}]
 }
 
-# Edge of each port in the plan
+# Give each port's edge in the plan
 proc planned_edge {name} {
   switch -glob -- $name {
     clk_pkt - pkt_* { return west }
@@ -62,7 +62,7 @@ proc planned_edge {name} {
   return ""
 }
 
-# Shapes of a pin as {layer xmin ymin xmax ymax}, sorted
+# List a pin's shapes as {layer xmin ymin xmax ymax}, sorted
 proc layout_shapes {bterm} {
   set shapes {}
   foreach bpin [$bterm getBPins] {
@@ -82,7 +82,7 @@ proc abstract_shapes {mterm} {
   return [lsort $shapes]
 }
 
-# Signal pins: names, directions, layers, edges and shapes
+# Compare the signal pins: names, directions, layers, edges and shapes
 set signals 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -123,8 +123,8 @@ foreach mterm [$master getMTerms] {
   }
 }
 
-# Supply pins: met5 alone, reaching the west and the east edge, and holding
-# the layout's own pin shapes
+# Check that the supply pins lie on met5 alone, reach the west and the east
+# edge, and hold the layout's own pin shapes
 set supply_shapes {}
 foreach {net use} {VDD POWER VSS GROUND} {
   set mterm [$master findMTerm $net]
@@ -156,7 +156,8 @@ foreach {net use} {VDD POWER VSS GROUND} {
   puts "lef: $net on met5 with [llength $shapes] shapes"
 }
 
-# Obstructions: met1 to met4 over the whole block, met5 clear of the supply pins
+# Check that met1 to met4 are obstructed over the whole block and met5 clear
+# of the supply pins
 set covered {}
 set met5 {}
 foreach box [$master getObstructions] {

@@ -46,11 +46,11 @@ if {$role eq "flat"} {
   read_sdc $::env(RGE_SDC)
 }
 
-# The views are written with propagated clocks and without derates
+# Time as the views were written, with propagated clocks and no derates
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
-# Sampled ports, each with zero delay on its own clock
+# Read the sample and give each port zero delay on its own clock
 set sample {}
 set source [open $::env(RGE_SAMPLE)]
 foreach line [split [read $source] "\n"] {
@@ -66,8 +66,8 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 
-# Setup and hold at an input, as the worst over its registers of the data
-# delay against the clock's latency there; recovery and removal count too
+# Find setup and hold at an input, the worst over its registers of the data
+# delay against the clock's latency there, recovery and removal included
 proc input_checks {port clock corner} {
   set found {}
   foreach rf {rise fall} {
@@ -91,7 +91,7 @@ proc input_checks {port clock corner} {
   return $found
 }
 
-# Clock-to-output at an output, the latest and the earliest arrival
+# Find the latest and the earliest clock-to-output at an output
 proc output_delays {port clock corner} {
   set found {}
   foreach rf {rise fall} {
@@ -110,8 +110,8 @@ proc output_delays {port clock corner} {
   return $found
 }
 
-# Insertion of each clock, the earliest and the latest register, as the
-# flat design's latency report gives it or as the view's clock tree arcs
+# Find each clock's insertion at its earliest and latest register, from the
+# flat design's latency report or from the view's clock tree arcs
 proc flat_insertion {clock corner} {
   sta::redirect_string_begin
   report_clock_latency -clock $clock -scenes $corner -digits 5
@@ -169,7 +169,7 @@ foreach corner $corners {
   }
 }
 
-# The flat design's figures go to a file for the views' session
+# Write the flat design's figures for the views' session
 if {$role eq "flat"} {
   set file [open $::env(RGE_FLAT) w]
   dict for {key value} $measured {

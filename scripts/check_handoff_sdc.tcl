@@ -47,7 +47,7 @@ foreach line [split $commands "\n"] {
   }
 }
 
-# Whether every path from an input stops short of the registers and outputs
+# Tell whether every path from an input stops short of the registers and outputs
 set registers {}
 foreach cell [all_registers] {
   dict set registers [get_full_name $cell] 1
@@ -62,9 +62,9 @@ proc reaches_nothing {port} {
   return 1
 }
 
-# Every port: a clock, a case value, a port delay or an input bound, an
-# output that the case values hold constant, or an input from which the case
-# values cut every path
+# Require of every port a clock, a case value, a port delay or an input
+# bound, or else an output that the case values hold constant or an input
+# from which they cut every path
 set counts {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
