@@ -299,8 +299,11 @@ them with every rebuild.
      - power
 
 Each Liberty view is written from the routed netlist with its corner's
-parasitics, with propagated clocks and with no driving cell on any port.
-Your timer adds your own drivers and the chip's derates. The SRAMs have a
+parasitics and propagated clocks, in a session with that corner alone. It
+leaves out every port's driving cell and load, since your timer adds your
+own drivers and loads, but each input keeps the slew that the constraints'
+driving cell (``sky130_fd_sc_hd__buf_4``) gives it. The views carry no
+derates, so apply the chip's own. The SRAMs have a
 typical view only, so every figure that rests on their arcs is an estimate.
 
 The constraints of each mode give the clocks, the setup and hold uncertainty,

@@ -1,10 +1,11 @@
-# Tsavorite-RGE clock insertion for the integration constraints
+# Tsavorite-RGE clock insertion and port slews for the hand-off
 
 source $::env(RGE_ROOT)/flow/handoff_common.tcl
-require {RGE_MODE RGE_HANDOFF RGE_SDC RGE_LATENCY RGE_MACRO_LIBS PDK_ROOT} [list $::env(RGE_SDC)]
+require {RGE_MODE RGE_CORNER RGE_HANDOFF RGE_SDC RGE_LATENCY RGE_MACRO_LIBS RGE_MACRO_LEFS PDK_ROOT FLOW_HOME} \
+  [list $::env(RGE_SDC)]
 set mode $::env(RGE_MODE)
-set corners {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}
-read_corners $corners
+set corner $::env(RGE_CORNER)
+read_corners [list $corner]
 read_netlist
 
 # Read the mode's constraints with no driving cell on the clock ports, as
@@ -27,28 +28,30 @@ proc set_driving_cell {args} {
   set_driving_cell_all {*}[lrange $args 0 end-1] $kept
 }
 set ::clock_tree_built 1
-puts "latency: $mode constraints"
+puts "latency: $mode $corner constraints"
 read_sdc $::env(RGE_SDC)
-puts "latency: $mode parasitics"
-read_parasitics $corners
+puts "latency: $mode $corner parasitics"
+read_parasitics [list $corner]
 
-# Measure the mean arrival of each clock at its registers, at each corner
+# Measure the mean arrival of each clock at its registers
 set file [open $::env(RGE_LATENCY) w]
 foreach clock [all_clocks] {
   set name [get_property $clock name]
   foreach source [get_property $clock sources] {
     puts $file "clock $name [get_full_name $source]"
   }
-  foreach corner $corners {
-    set mean [mean_clock_arrival $name $corner]
-    puts $file "latency $name $corner [format %.4f $mean]"
-    puts "latency: $mode $name $corner [format %.3f $mean] ns"
-  }
+  set mean [mean_clock_arrival $name]
+  puts $file "latency $name $corner [format %.4f $mean]"
+  puts "latency: $mode $corner $name [format %.3f $mean] ns"
 }
 
-# List the ports and their directions
+# List the ports, and the slew that each input's driving cell gives it
 foreach port [get_ports *] {
-  puts $file "port [get_full_name $port] [get_property $port direction]"
+  set direction [get_property $port direction]
+  puts $file "port [get_full_name $port] $direction"
+  if {$direction eq "input"} {
+    puts $file "slew [get_full_name $port] [get_property $port slew_max_rise] [get_property $port slew_max_fall]"
+  }
 }
 close $file
-puts "latency: $mode done"
+puts "latency: $mode $corner done"

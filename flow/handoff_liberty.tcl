@@ -1,8 +1,8 @@
 # Tsavorite-RGE timing view of one mode at one corner
 
 source $::env(RGE_ROOT)/flow/handoff_common.tcl
-require {RGE_MODE RGE_CORNER RGE_HANDOFF RGE_SDC RGE_LIBERTY RGE_MACRO_LIBS RGE_MACRO_LEFS PDK_ROOT FLOW_HOME} \
-  [list $::env(RGE_SDC)]
+require {RGE_MODE RGE_CORNER RGE_HANDOFF RGE_SDC RGE_LATENCY RGE_LIBERTY RGE_MACRO_LIBS RGE_MACRO_LEFS PDK_ROOT \
+  FLOW_HOME} [list $::env(RGE_SDC) $::env(RGE_LATENCY)]
 set mode $::env(RGE_MODE)
 set corner $::env(RGE_CORNER)
 
@@ -14,6 +14,7 @@ read_netlist
 # Leave out every port's driving cell. The chip times its own driver into
 # the view's pin capacitance, and a driver counted in the view as well would
 # count twice: about 30 ps later data at an input, which hides hold misses.
+# Each input keeps the slew that its driving cell gave it instead.
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {
   puts "liberty: driving cell left out of the view"
@@ -28,6 +29,18 @@ proc set_load {args} {
   puts "liberty: port load left out of the view"
 }
 read_sdc $::env(RGE_SDC)
+set source [open $::env(RGE_LATENCY)]
+set slews 0
+foreach line [split [read $source] "\n"] {
+  if {[lindex $line 0] eq "slew"} {
+    lassign $line - port rise fall
+    set_input_transition -rise $rise [get_ports $port]
+    set_input_transition -fall $fall [get_ports $port]
+    incr slews
+  }
+}
+close $source
+puts "liberty: input slews of $slews ports"
 read_parasitics [list $corner]
 set_propagated_clock [all_clocks]
 

@@ -163,19 +163,20 @@ def tcl_commands(text):
     return commands
 
 
-def read_latency(path):
+def read_latency(paths):
     clocks, latency, ports = {}, {}, {}
-    with open(path) as stream:
-        for line in stream:
-            fields = line.split()
-            if fields[0] == "clock":
-                clocks[fields[1]] = fields[2]
-            elif fields[0] == "latency":
-                latency[(fields[1], fields[2])] = float(fields[3])
-            elif fields[0] == "port":
-                ports[fields[1]] = fields[2]
-            else:
-                raise Failure(f"{path}: cannot read {line.strip()}")
+    for path in paths:
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if fields[0] == "clock":
+                    clocks[fields[1]] = fields[2]
+                elif fields[0] == "latency":
+                    latency[(fields[1], fields[2])] = float(fields[3])
+                elif fields[0] == "port":
+                    ports[fields[1]] = fields[2]
+                elif fields[0] != "slew":
+                    raise Failure(f"{path}: cannot read {line.strip()}")
     return clocks, latency, ports
 
 
@@ -189,8 +190,8 @@ def port_patterns(names):
     return " ".join(patterns)
 
 
-def write_sdc(mode, source, latency_path, target):
-    clocks, latency, ports = read_latency(latency_path)
+def write_sdc(mode, source, latency_paths, target):
+    clocks, latency, ports = read_latency(latency_paths)
     for clock in clocks:
         for corner in (SLOW, FAST):
             if (clock, corner) not in latency:
@@ -428,25 +429,28 @@ def handoff_steps(db, gds, threads):
             openroad("flow/handoff_extract.tcl", f"extract_{corner}.log", threads, RGE_DB=db, RGE_RULES=rule_file,
                      RGE_CORNER=corner, RGE_SPEF=os.path.join(OUT, f"{DESIGN}_{corner}.spef"))
         steps.append(Step(f"extract {corner}", extract))
-    extracted = [f"extract {corner}" for corner in CORNERS]
 
     for mode in MODES:
         sdc = os.path.join(OUT, f"{DESIGN}_{mode}.sdc")
-        latency = os.path.join(OUT, "check", f"latency_{mode}.txt")
-
-        def constraints(mode=mode, sdc=sdc, latency=latency):
-            source = os.path.join(ROOT, "constraints", f"{DESIGN}_{mode}.sdc")
-            openroad("flow/handoff_latency.tcl", f"latency_{mode}.log", threads, RGE_MODE=mode,
-                     RGE_SDC=source, RGE_LATENCY=latency)
-            write_sdc(mode, source, latency, sdc)
-            write_sample(sdc, netlist_ports(netlist), os.path.join(OUT, "check", f"sample_{mode}.txt"))
-        steps.append(Step(f"sdc {mode}", constraints, ["views"] + extracted))
+        source = os.path.join(ROOT, "constraints", f"{DESIGN}_{mode}.sdc")
+        latency = {corner: os.path.join(OUT, "check", f"latency_{mode}_{corner}.txt") for corner in CORNERS}
 
         for corner in CORNERS:
-            def liberty(mode=mode, corner=corner, sdc=sdc):
+            def measure(mode=mode, corner=corner, source=source, latency=latency):
+                openroad("flow/handoff_latency.tcl", f"latency_{mode}_{corner}.log", threads, RGE_MODE=mode,
+                         RGE_CORNER=corner, RGE_SDC=source, RGE_LATENCY=latency[corner])
+            steps.append(Step(f"latency {mode} {corner}", measure, ["views", f"extract {corner}"]))
+
+        def constraints(mode=mode, sdc=sdc, source=source, latency=latency):
+            write_sdc(mode, source, list(latency.values()), sdc)
+            write_sample(sdc, netlist_ports(netlist), os.path.join(OUT, "check", f"sample_{mode}.txt"))
+        steps.append(Step(f"sdc {mode}", constraints, [f"latency {mode} {corner}" for corner in CORNERS]))
+
+        for corner in CORNERS:
+            def liberty(mode=mode, corner=corner, sdc=sdc, latency=latency):
                 path = os.path.join(OUT, f"{DESIGN}_{mode}_{corner}.lib")
                 openroad("flow/handoff_liberty.tcl", f"liberty_{mode}_{corner}.log", threads, RGE_MODE=mode,
-                         RGE_CORNER=corner, RGE_SDC=sdc, RGE_LIBERTY=path)
+                         RGE_CORNER=corner, RGE_SDC=sdc, RGE_LATENCY=latency[corner], RGE_LIBERTY=path)
                 finish_liberty(path, mode, corner)
             steps.append(Step(f"liberty {mode} {corner}", liberty, [f"sdc {mode}"]))
 
