@@ -579,8 +579,13 @@ def main():
     parser.add_argument("--fault", action="store_true", help="feed each comparison a bad input instead")
     arguments = parser.parse_args()
 
+    # Start a full run from an empty folder, so that no view of an earlier
+    # layout survives a failed step
+    if not arguments.fault and os.path.isdir(OUT):
+        shutil.rmtree(OUT)
     for folder in ("logs", "check"):
         os.makedirs(os.path.join(OUT, folder), exist_ok=True)
+    log(f"{'faults on the views in' if arguments.fault else 'views of ' + arguments.db + ' into'} {OUT}")
     start = time.time()
     if arguments.fault:
         status = run_faults(arguments.db, arguments.threads, arguments.jobs)
