@@ -18,9 +18,9 @@ Outline and pins
 ----------------
 
 The block is a rectangle of 2759 x 1854 um with its origin at its lower left
-corner. Its core lies 20 um inside each edge. Every signal pin is a
-0.3 x 1.6 um shape that touches its edge: met3 on the west and east edges,
-met2 on the north and south edges.
+corner. Its core lies 20 um inside each edge. Every signal pin is 0.3 um
+wide and reaches 1.6 um into the block from its edge, on met3 at the west and
+east edges and on met2 at the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +47,9 @@ Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V, for its cells
-and its SRAMs. Its pins are the horizontal met5 straps of its grid (1.6 um
-wide, 27.2 um pitch), which run from the west edge to the east edge. Join
+and its SRAMs. Its pins are the horizontal met5 straps of its grid, 1.6 um
+wide, with ``VDD`` and ``VSS`` alternating and each repeating every 27.2 um.
+They run from the west edge to the east edge. Join
 your trunks to the strap ends on both the west and the east edge. The block's
 own drop was computed with the supply fed there alone.
 
