@@ -324,12 +324,17 @@ def write_sample(sdc_path, ports, path):
         if match:
             variables[match.group(1)] = match.group(2).split()
             continue
-        match = re.match(r"(set_input_delay|set_output_delay) -clock (\w+) .*-max \S+ \$(\w+)$",
+        match = re.match(r"(set_input_delay|set_output_delay) -clock (\w+) .*-max \S+ (\$\w+|\[all_outputs\])$",
                          " ".join(command.split()))
         if not match:
             continue
-        kind, clock, variable = match.groups()
-        for pattern in variables[variable]:
+        kind, clock, objects = match.groups()
+        if objects == "[all_outputs]":
+            patterns = [name + ("[*]" if high is not None else "") for direction, name, high, _ in ports
+                        if direction == "output"]
+        else:
+            patterns = variables[objects[1:]]
+        for pattern in patterns:
             name = pattern.replace("[*]", "")
             if name not in widths:
                 raise Failure(f"{sdc_path}: {pattern} is no port of the netlist")
