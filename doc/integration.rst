@@ -279,8 +279,8 @@ them with every rebuild.
    * - ``tsavorite_rge_CORNER.spef``
      - parasitics
      - OpenRCX with the kit's rules
-   * - ``tsavorite_rge_MODE.sdc``
-     - constraints of one mode, standing alone
+   * - ``tsavorite_rge_MODE_CORNER.sdc``
+     - constraints of one mode at one corner, standing alone
      - ``scripts/handoff.py`` from the block's own constraints
 
 .. list-table:: Corners
@@ -311,11 +311,13 @@ The constraints of each mode give the clocks, the setup and hold uncertainty,
 the case values of ``scan_mode`` and ``scan_en``, the bounds of the crossings
 and of ``rst_n`` and ``scan_in`` with their reasons, and each clock's
 insertion as ``set_clock_latency``. The port delays are written against the
-clock pin. Each is the budget of the interface plus the mean insertion,
-at ss_100C_1v60 for ``-max`` and at ff_n40C_1v95 for ``-min``, so that it
-still counts from the mean arrival at the registers as in the block's
-sign-off. They use ``-network_latency_included``, so they hold with ideal
-clocks and with propagated ones alike.
+clock pin. Each is the budget of the interface plus the mean insertion at the
+file's corner, so that it still counts from the mean arrival at the
+registers as in the block's sign-off. Because the insertion differs by
+corner (1.5 ns between ss_100C_1v60 and ff_n40C_1v95 on ``clk_pkt``), each
+corner has its own file: time each corner with its own. The port delays use
+``-network_latency_included``, so they hold with ideal clocks and with
+propagated ones alike.
 
 ``make handoff`` checks the views as follows. A check that cannot run fails.
 
@@ -323,8 +325,8 @@ clocks and with propagated ones alike.
   database: outline, class, and each pin's name, direction, layers, edge and
   shapes, and the edges that the plan gives. The supply pins must lie on met5
   alone and reach both the west and the east edge.
-* Each mode's constraints are read back on the routed netlist. No warning is
-  allowed, and every port must have a clock, a case value, a port delay or a
+* Each mode's constraints at each corner are read back on the routed
+  netlist. No warning is allowed, and every port must have a clock, a case value, a port delay or a
   bound, or be held constant or cut off by the case values.
 * Each Liberty view is timed under a wrapper with the integration
   constraints and compared with the flat netlist and its parasitics, timed

@@ -27,7 +27,7 @@ foreach line [split $messages "\n"] {
 }
 
 # Collect each port's constraints as the timer holds them
-set written $::env(RGE_HANDOFF)/check/constraints_${mode}_read.sdc
+set written $::env(RGE_HANDOFF)/check/[file rootname [file tail $::env(RGE_SDC)]]_read.sdc
 write_sdc $written
 set source [open $written]
 set commands [string map [list "\\\n" " "] [read $source]]
