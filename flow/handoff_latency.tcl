@@ -33,7 +33,10 @@ read_sdc $::env(RGE_SDC)
 puts "latency: $mode $corner parasitics"
 read_parasitics [list $corner]
 
-# Measure the mean arrival of each clock at its registers
+# Measure the mean arrival of each clock at its registers, and the early
+# and late arrival at the register that the port budgets count from. With
+# the derates those two lie about a tenth of the insertion apart, and the port
+# delays must take them as the block's sign-off does.
 set file [open $::env(RGE_LATENCY) w]
 foreach clock [all_clocks] {
   set name [get_property $clock name]
@@ -41,8 +44,12 @@ foreach clock [all_clocks] {
     puts $file "clock $name [get_full_name $source]"
   }
   set mean [mean_clock_arrival $name]
-  puts $file "latency $name $corner [format %.4f $mean]"
-  puts "latency: $mode $corner $name [format %.3f $mean] ns"
+  set reference [lindex [at_mean_arrival $name] end]
+  set early [get_property $reference arrival_min_rise]
+  set late [get_property $reference arrival_max_rise]
+  puts $file "latency $name $corner [format %.4f $mean] [format %.4f $early] [format %.4f $late]"
+  puts "latency: $mode $corner $name [format %.3f $mean] ns, [get_full_name $reference] from\
+    [format %.3f $early] to [format %.3f $late] ns"
 }
 
 # List the ports, and the slew that each input's driving cell gives it

@@ -172,7 +172,7 @@ def read_latency(paths):
                 if fields[0] == "clock":
                     clocks[fields[1]] = fields[2]
                 elif fields[0] == "latency":
-                    latency[(fields[1], fields[2])] = float(fields[3])
+                    latency[(fields[1], fields[2])] = tuple(float(value) for value in fields[3:6])
                 elif fields[0] == "port":
                     ports[fields[1]] = fields[2]
                 elif fields[0] != "slew":
@@ -217,7 +217,7 @@ def write_sdc(mode, corner, source, latency_paths, target):
             lines.append(f"# routed layout at {corner}. A timer that propagates the clocks through")
             lines.append("# the netlist takes the tree instead.")
             for clock in clocks:
-                lines.append(f"set_clock_latency {latency[(clock, corner)]:.3f} [get_clocks {clock}]")
+                lines.append(f"set_clock_latency {latency[(clock, corner)][0]:.3f} [get_clocks {clock}]")
             clocks_seen = False
         if head == "create_clock":
             clocks_seen = True
@@ -237,12 +237,17 @@ def write_sdc(mode, corner, source, latency_paths, target):
             if variable not in arrival:
                 raise Failure(f"{os.path.basename(source)}: {variable} is not a clock arrival")
             clock = arrival[variable]
-            insertion = latency[(clock, corner)]
-            value = float(budget) + insertion if kind == "set_input_delay" else float(budget) - insertion
+            # An input launches late for setup and early for hold, an output
+            # is captured early for setup and late for hold
+            mean, early, late = latency[(clock, corner)]
+            if kind == "set_input_delay":
+                value = float(budget) + (late if bound == "max" else early)
+            else:
+                value = float(budget) - (early if bound == "max" else late)
             if not budget_note:
                 lines.append("# Port delays count from the clock pin: each is the budget moved by the")
-                lines.append("# tree's mean insertion above, so that it still counts from the mean arrival")
-                lines.append(f"# at the registers, as in the block's sign-off. They hold at {corner} alone.")
+                lines.append("# derated arrival at the register nearest the mean, late or early as the")
+                lines.append(f"# check takes it, as in the block's sign-off. They hold at {corner} alone.")
                 budget_note = True
             lines.append(f"{kind} -clock {clock} -network_latency_included -{bound} {value:.3f} {objects}")
             continue
@@ -263,7 +268,8 @@ def write_sdc(mode, corner, source, latency_paths, target):
     text = re.sub(r"\n{3,}", "\n\n", text)
     with open(target, "w") as stream:
         stream.write(text)
-    log(f"sdc: {mode} {corner}: insertion " + ", ".join(f"{clock} {latency[(clock, corner)]:.3f} ns" for clock in clocks))
+    insertion = ", ".join(f"{clock} {latency[(clock, corner)][0]:.3f} ns" for clock in clocks)
+    log(f"sdc: {mode} {corner}: insertion {insertion}")
 
 
 # Liberty headers
