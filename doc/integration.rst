@@ -367,9 +367,9 @@ ff_n40C_1v95.
 On the baseline layout the views' clock-to-output arcs lie within 6 ps of
 the flat design and the insertion arcs agree exactly. The ring inputs and
 ``pkt_out_tready`` have long wires from their pins to their first buffers
-(up to 71 fF on ``ring_in_data[0]``), so their views' setup lies up to 34 ps
-later and their hold up to 34 ps earlier than the flat design's. Keep that
-margin on paths into these pins.
+(up to 71 fF on ``ring_in_data[0]``), so their views ask up to 34 ps more
+setup and up to 34 ps less hold than the flat design. Keep that margin on
+paths into these pins.
 
 Known misses
 ------------

@@ -7,7 +7,7 @@ stage. Each run has its record beside this table. ``signoff.csv`` holds the
 sign-off figures of run route-ch3-6, written by the sign-off command
 (``make signoff SIGNOFF_ARGS=--record``); later runs are compared with it.
 Trials on a copy of a routed database (eco-ch3-4, balance-ch3-3) have their
-records too.
+records too, and so has the first run of the hand-off views (handoff-base).
 
 .. list-table::
    :header-rows: 1
