@@ -307,17 +307,16 @@ parasitics and propagated clocks, in a session with that corner alone. It
 leaves out every port's driving cell and load, since your timer adds your
 own drivers and loads, but each input keeps the slew that the constraints'
 driving cell (``sky130_fd_sc_hd__buf_4``) gives it. The views carry no
-derates, so apply the chip's own. The SRAMs have a
-typical view only, so every figure that rests on their arcs is an estimate.
+derates, so apply the chip's own. The SRAMs have a typical view only, so
+every figure that rests on their arcs is an estimate.
 
 The constraints of each mode give the clocks, the setup and hold uncertainty,
 the case values of ``scan_mode`` and ``scan_en``, the bounds of the crossings
 and of ``rst_n`` and ``scan_in`` with their reasons, and each clock's
 insertion as ``set_clock_latency``. The port delays are written against the
-clock pin. Each is the budget of the interface plus the mean insertion at the
-file's corner, so that it still counts from the mean arrival at the
-registers as in the block's sign-off. That arrival is the derated early or
-late arrival at the register nearest the mean, as the check takes it.
+clock pin. Each is the interface's budget plus the arrival, at the file's
+corner, at the register nearest the tree's mean, derated early or late as
+the check takes it. That is how the block's sign-off counts its budgets.
 Because the insertion differs by corner (1.5 ns between ss_100C_1v60 and
 ff_n40C_1v95 on ``clk_pkt``), each corner has its own file: time each corner
 with its own. The port delays use ``-network_latency_included``, so they hold
