@@ -149,3 +149,23 @@ records too, and so has the first run of the hand-off views (handoff-base).
      - not run
      - 70,883 cells after synthesis
      - `route-ch3-7 <route-ch3-7.rst>`_
+   * - base-ch3
+     - the RTL before the engine gate rebuilt to GDS (4 threads), reset
+       report and hand-off views; no sign-off run
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations after antenna rounds
+     - not measured; recovery and removal pass in every domain at ss and
+       ff (worst removal +0.121 ns)
+     - `base-ch3 <base-ch3.rst>`_
+   * - handoff-base
+     - make handoff and make handoff-fault on base-ch3's final layout
+     - not measured
+     - not measured
+     - not measured
+     - not applicable
+     - not applicable
+     - views within 34 ps (inputs) and 6 ps (outputs) of the flat design
+     - `handoff-base <handoff-base.rst>`_

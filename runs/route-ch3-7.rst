@@ -50,3 +50,42 @@ allowed on met2.
 
 Not run: detailed routing, repair, GDS, sign-off and every own check of the
 layout on this RTL.
+
+Idle power at the tree stage
+----------------------------
+
+The idle power check was run on this run's tree-stage database with
+estimated wires (``scripts/idle_power.py --estimate``), and on the old
+RTL's tree stage the same way, so the two figures compare the RTL change
+alone. Neither is a sign-off figure.
+
+.. list-table:: Standard-cell power at tt_025C_1v80, estimated wires (mW)
+   :header-rows: 1
+
+   * - Figure
+     - old RTL (base-ch3, tree stage)
+     - RTL with the engine gate (route-ch3-7, tree stage)
+   * - full load
+     - 35.750
+     - 39.098
+   * - idle with front-end traffic
+     - 12.995 (36.35%)
+     - 6.668 (17.05%)
+   * - idle without traffic
+     - 12.524 (35.03%)
+     - 6.241 (15.96%)
+
+::
+
+   idle_power:   clk_core free          clock network         1.948       1.943       1.943
+   idle_power:   clk_core engine        clock network         2.632       0.038       0.038
+   idle_power:   clk_pkt                clock network         1.742       1.741       1.689
+   idle_power: idle against full load: 17.05% (idle, the larger; limit 15%)
+
+The engine gate removed the dispatcher's and tracking loop's idle power
+(now 0.011 and 0.004 mW) and most of the core tree's. What is left is the
+free core tree (1.94 mW), the pkt tree (1.74 mW, which runs whether or not
+packets come), the free core flops (0.87 mW) and the ring and ts trees
+(0.33 and 0.30 mW). The limit of 15% is still missed by 2.05 points. The
+full-load figure rose by 3.35 mW because the new tree has more clock
+buffers and gate clones.

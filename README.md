@@ -35,8 +35,8 @@ and 27 of 30 and 17 of 20 mutants are caught.
 The layout of this RTL did not get through global routing (run
 route-ch3-7). The new clock tree leaves about 95% of the overflow within
 250 um of the core root, among the root gates' branch wires, so no routed
-layout, sign-off run, hand-off view or idle power figure of the current RTL
-exists yet. The last whole sign-off run is route-ch3-6, on the RTL before
+layout, sign-off run or hand-off view of the current RTL exists yet, and
+its idle power (17.05% of full load at the tree stage) is an estimate. The last whole sign-off run is route-ch3-6, on the RTL before
 the engine gate: `SIGNOFF OPEN tsavorite_rge (not signed off): 29 passed;
 open: goals`, where the only open item was the throughput goal, which the
 corrected limits now set at 45 MS/s and the workload meets (45.001 MS/s).
@@ -63,7 +63,7 @@ hold slack through an SRAM pin, and the power of the macros) are estimates.
 | Skew 0.6 ns per domain | current RTL, tree stage: clk_core 0.603 ns, over; clk_pkt 0.373, clk_ts 0.287, clk_ring 0.491 ns. Routed (route-ch3-6, old tree): clk_core 0.827 and clk_pkt 0.663 ns, over | tree-ch3-2, route-ch3-6 |
 | Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | current RTL, tree stage: func clk_core 3.205 ns; from scan_clk the core tree 3.348 ns, over, and the pkt tree 2.969 ns | tree-ch3-2 |
 | Clock-pin slew 150 ps at tt (sign-off) | 105 ps | route-ch3-6 |
-| Idle power 15% of full load or less | not measured on the current RTL (no layout); 44.53% on route-ch3-6 | route-ch3-6 |
+| Idle power 15% of full load or less | current RTL, tree stage with estimated wires: 17.05% with front-end traffic and 15.96% without, over (36.35% on the old RTL the same way); routed: 44.53% before the engine gate | route-ch3-7, route-ch3-6 |
 | Static IR drop 3% per rail | 0.044% (0.78 mV) at 79.0 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-6 |
 | DRC, LVS, antennas | clean on route-ch3-6; not run on the current RTL | route-ch3-6 |
 | Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 27 of 30 and 17 of 20 caught | current RTL, `signoff run --only ...coverage,mutants` |
@@ -88,17 +88,26 @@ as signed off.
 | `make utilization` | standard cells with taps, and macros, over the core of the routed layout |
 | `make idle-power` | standard-cell power with every channel disabled against the workload, from gate-level runs of the final netlist (about 16 minutes) |
 | `make layout-images` | the placed and routed pictures |
+| `make reset-report` | recovery and removal at every asynchronous reset pin, per domain, at ss_100C_1v60 and ff_n40C_1v95 of the routed layout; `make reset-report-fault` times the tree stage against a 1.0 ns core clock, which must fail |
+| `make clock-tree-image` | a picture of the routed clock trees, one colour per domain |
+| `make saturation`, `make ladder` | the ring run that takes COUNT to 0xFFFF, and the long ladder case against the reference model, each with a `-fault` target that must fail |
+| `make bench-channels` | the twelve bench runs built with four and with five channels (outside CI) |
+| `make stop-restart-report` | the stop and restart runs on the RTL and the final netlist, summed for doc/stop_restart.rst; `make stop-restart-report-fault` must fail |
 | `make handoff` | the views for chip integration in build/handoff (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode), each checked against the flat design; `make handoff-fault` shows that each check fails on a bad view, and `make views` copies the LEF and Liberty into views/ |
 
 The project's own checks are the four-state Icarus run (`scripts/fourstate.py`),
 the scan shift simulation through all eight chains (`scripts/scan_shift.py`),
-the floorplan and scan check, the clock tree report, utilization and idle
-power. Each has been seen to fail on a bad input (`--inject-x`,
-`--break-chain`, `make check-floorplan-fault`, `make clock-tree-report-fault`,
-`make utilization-fault`, `make idle-power-fault`). The constraints set no
-slew limit on clock paths (`set_max_transition -clock_path`), so the clock
-tree report holds no clock-path slew to one; sign-off's own clock-pin slew
-limit applies.
+the floorplan and scan check, the clock tree report, the reset report,
+utilization, idle power, the saturation and ladder runs, the stop and
+restart report and the checks of the hand-off views. `make signoff` builds
+the views and runs every one of them beside the sign-off command. Each has
+been seen to fail on a bad input (`--inject-x`, `--break-chain`, and the
+targets `check-floorplan-fault`, `clock-tree-report-fault`,
+`reset-report-fault`, `utilization-fault`, `idle-power-fault`,
+`saturation-fault`, `ladder-fault`, `stop-restart-report-fault` and
+`handoff-fault`). The constraints set no slew limit on clock paths
+(`set_max_transition -clock_path`), so the clock tree report holds no
+clock-path slew to one; sign-off's own clock-pin slew limit applies.
 
 `make ci` runs the model's self-tests, the four-state Icarus run and its
 fault, `signoff run signoff/tsavorite_rge.toml --only lock,design,bench,coverage,mutants`,
@@ -114,6 +123,8 @@ fault. It ends with a line `N passed, N failed`.
   floorplan and power grid.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that
   cover them.
+- `doc/stop_restart.rst`: the stop and restart report, from named runs on
+  the RTL and on a netlist.
 - `doc/integration.rst`: outline, pins, supply, clocks, resets, scan and the
   hand-off views, for chip integration.
 - `doc/units.rst`: the signals between the units.
