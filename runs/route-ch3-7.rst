@@ -20,14 +20,15 @@ not converging.
 The seven-trunk run had 52 extra iterations after 9 minutes and had
 disabled the rule on a trunk. The five-trunk run was stopped after 26
 minutes and about 115 extra iterations, with the rule taken off three of
-the five trunks. The router wrote no overflow table before it was stopped,
-so the congested region was not read.
+the five trunks. Its intermediate congestion reports (read in tree-ch3-2)
+put about 95% of the overflow within 250 um of the core root, among the 253
+branch wires of the four root gates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - route-ch3-6 (old RTL and tree)
+     - base-ch3 (old RTL and tree, as route-ch3-6)
      - route-ch3-7 (five trunks)
    * - clock nets at global route
      - 2,473
@@ -39,14 +40,15 @@ so the congested region was not read.
      - 0
      - 3 of 5
 
-The likely cause, not yet shown, is the tree's larger number of clock nets,
-which ``MIN_CLK_ROUTING_LAYER = met3`` keeps on met3 and met4, around the
-root cluster in the south opening. The old RTL with the new tree routed its
-trial global route in about three minutes (tree-ch3-1), so the engine
-gate's extra branch and the channel queues behind their own gates are the
-other suspect. The next run should read the congestion map of one global
-route that is allowed to finish, and try the new tree with the clock nets
-allowed on met2.
+The cause is the tree's shape at the root. A root gate must drive no long
+wire, so every branch buffer under a root gate stands at the root, and all
+253 of their wires leave the same few hundred microns. With the old RTL the
+three channel gates carried fewer branches, and its trial global route
+finished in about three minutes (tree-ch3-1). Larger branch groups routed in
+275 s but widened the core skew to 1.178 ns (tree-ch3-2). The fix to try
+next is root-gate twins placed out towards their far branch groups, with
+the trunks carrying the distance, so that the branch wires start where
+their flops are.
 
 Not run: detailed routing, repair, GDS, sign-off and every own check of the
 layout on this RTL.
