@@ -230,9 +230,10 @@ patterns.
 Idle state and power
 --------------------
 
-After ``rst_n`` every channel is disabled. With every channel disabled, the
-channel root gates and the SRAM gates are closed, and the block waits for
-packets and ring accesses.
+After ``rst_n`` every channel is disabled. With every channel disabled and every
+record sent, the channel root gates, the engine gate and the SRAM gates are
+closed, and the block waits for packets and ring accesses (the interface
+document, section Idle, gives the rules and ``LINK_STATUS[5]``).
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +247,15 @@ packets and ring accesses.
    * - idle, every channel disabled
      - 22.08 mW (44.53% of full load)
      - route-ch3-6
+   * - full load, RTL with the engine gate, tree stage, estimated wires
+     - 39.10 mW
+     - route-ch3-7
+   * - idle with front-end traffic, same database
+     - 6.67 mW (17.05% of full load)
+     - route-ch3-7
+   * - idle without traffic, same database
+     - 6.24 mW (15.96% of full load)
+     - route-ch3-7
    * - both, on the final layout
      - *final layout*
      -
