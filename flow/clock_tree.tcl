@@ -395,6 +395,10 @@ proc build_branch {driver root} {
     }
   }
   set leaves [build_level $net $name 0 $sinks $::env(CLOCK_LEAF_LOAD) $::env(CLOCK_LEAF_SIZE) {} $::env(CLOCK_LEAF_SPAN)]
+  if {$is_root_gate && $::env(CLOCK_ROOT_GATE_TWINS) eq "out"} {
+    build_gate_twins $driver $gates $leaves $srams
+    return
+  }
 
   # A root gate drives no long wire, so its branch buffers stay at the root.
   set reach [expr {$is_root_gate ? 1e9 : $::env(CLOCK_BRANCH_LOAD)}]
@@ -422,6 +426,63 @@ proc build_branch {driver root} {
     branch buffers under [llength $groups] root drivers."
 }
 
+# Root gate twins out at their branches. Compact branch groups are found
+# first, then clusters of up to CLOCK_GATE_FANOUT groups within
+# CLOCK_TWIN_SPAN. Each twin stands at its cluster's centre and each branch
+# buffer as near its twin as its load allows, so no gate drives a long
+# wire and the branch wires start near their flops.
+proc build_gate_twins {driver gates leaves srams} {
+  set net [output_net $driver]
+  set name [short_name $driver]
+  set groups {}
+  foreach {tag items load size span} [list 1 $gates $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) $::env(CLOCK_GROUP_SPAN) \
+      1b $leaves $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) $::env(CLOCK_GROUP_SPAN)] {
+    foreach group [bisect $items $load $size {} $span] {
+      if {[llength $group]} {
+        lappend groups $tag $group
+      }
+    }
+  }
+  foreach sram $srams {
+    lappend groups 1s [list $sram]
+  }
+  set points {}
+  foreach {tag group} $groups {
+    lappend points [list [llength $points] {*}[centroid $group] 0.0]
+  }
+  # Count and span only: the twin's load is the branch buffers beside it.
+  set clusters [bisect $points 1e9 $::env(CLOCK_GATE_FANOUT) {} $::env(CLOCK_TWIN_SPAN)]
+  set counts [dict create 1 0 1b 0 1s 0]
+  set index 0
+  foreach cluster $clusters {
+    set at [centroid $cluster]
+    set twin $driver
+    if {$index > 0} {
+      set twin [clone_driver $driver "${name}_twin_$index" {}]
+    }
+    move_to $twin {*}$at
+    set twin_net [output_net $twin]
+    foreach point $cluster {
+      lassign $point number x y
+      set tag [lindex $groups [expr {2 * $number}]]
+      set group [lindex $groups [expr {2 * $number + 1}]]
+      set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+      set free [expr {max(0.0, ($::env(CLOCK_BRANCH_LOAD) - [group_load $group]) / $::env(CLOCK_WIRE_CAP))}]
+      set buffer [add_buffer $net "clk_${name}_l${tag}_[dict get $counts $tag]" \
+        {*}[towards $at [list $x $y] [expr {max(0.0, $distance - $free)}]] [lmap item $group {lindex $item 0}]]
+      dict incr counts $tag
+      if {$twin ne $driver} {
+        set pin [$buffer findITerm A]
+        $pin disconnect
+        $pin connect $twin_net
+      }
+    }
+    incr index
+  }
+  utl::info FLW 941 "[$driver getName]: [llength $gates] gates, [llength $leaves] leaf and [expr {[llength $groups] / 2}]\
+    branch buffers under [llength $clusters] twins out at their branches."
+}
+
 set ::gate_clones 0
 set buffers_before [llength [[ord::get_db_block] getInsts]]
 foreach {domain clock} $domains {
@@ -431,13 +492,44 @@ foreach {domain clock} $domains {
     build_branch $driver [list [expr {$x - 12.0}] $y]
   }
 }
+# Twins out at their branches get root feeders: buffers at the core root,
+# each in front of a compact group of twins within the root load, so the
+# trunks end at the root and no trunk drives the spread of the twins.
+if {$::env(CLOCK_ROOT_GATE_TWINS) eq "out"} {
+  set root_net [output_net $trunk]
+  set twins {}
+  foreach iterm [loads_of $root_net] {
+    if {[is_gate $iterm]} {
+      lappend twins [item $iterm]
+    }
+  }
+  set root [dict get $roots core]
+  set index 0
+  foreach group [bisect $twins $::env(CLOCK_ROOT_LOAD) $::env(CLOCK_ROOT_FANOUT) $root] {
+    add_buffer $root_net clk_root_core_feed_$index {*}$root [lmap item $group {lindex $item 0}]
+    incr index
+  }
+  utl::info FLW 942 "clk_core: [llength $twins] root gate twins under $index root feeders."
+}
+
 # The core trunk gets twins beside it at the pins, each carrying its own
 # wire to a share of the root drivers.
 set loads [loads_of [output_net $trunk]]
 set share [expr {([llength $loads] + $::env(CLOCK_TRUNK_FANOUT) - 1) / $::env(CLOCK_TRUNK_FANOUT)}]
 lassign [position [$trunk findITerm A]] x y
+if {$::env(CLOCK_ROOT_GATE_TWINS) eq "out"} {
+  # Twins spread out: each trunk takes a compact group of root drivers.
+  set shares [bisect [lmap iterm $loads {item $iterm}] 1e9 $::env(CLOCK_TRUNK_FANOUT)]
+  set share [llength $shares]
+} else {
+  set shares {}
+  for {set index 0} {$index < $share} {incr index} {
+    lappend shares [lmap iterm [lrange $loads [expr {$index * [llength $loads] / $share}] \
+      [expr {($index + 1) * [llength $loads] / $share - 1}]] {list $iterm}]
+  }
+}
 for {set index 1} {$index < $share} {incr index} {
-  set group [lrange $loads [expr {$index * [llength $loads] / $share}] [expr {($index + 1) * [llength $loads] / $share - 1}]]
+  set group [lmap item [lindex $shares $index] {lindex $item 0}]
   set twin [clone_driver $trunk "clk_trunk_core_$index" $group]
   move_to $twin [expr {$x + 8.0 * $index}] $y
   lappend ::clock_trunk_nets [output_net $twin]

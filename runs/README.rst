@@ -138,6 +138,17 @@ records too, and so has the first run of the hand-off views (handoff-base).
      - not measured; clk_core skew 0.603 ns, scan_clk to the core tree
        3.348 ns at the tree stage
      - `tree-ch3-2 <tree-ch3-2.rst>`_
+   * - tree-ch3-3
+     - tree stage and trial global route, root gate twins out at their
+       branches
+     - not measured
+     - not measured
+     - not measured
+     - 0 at the trial route (19 extra iterations)
+     - not run
+     - not measured; clk_core skew 0.905 ns, scan_clk to the core tree
+       3.430 ns on the trial route
+     - `tree-ch3-3 <tree-ch3-3.rst>`_
    * - route-ch3-7
      - global route on the RTL with the engine gate, stopped (not
        converging)
