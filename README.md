@@ -36,7 +36,10 @@ The layout of this RTL did not get through global routing (run
 route-ch3-7). The new clock tree leaves about 95% of the overflow within
 250 um of the core root, among the root gates' branch wires, so no routed
 layout, sign-off run or hand-off view of the current RTL exists yet, and
-its idle power (17.05% of full load at the tree stage) is an estimate. The last whole sign-off run is route-ch3-6, on the RTL before
+its idle power (17.05% of full load at the tree stage) is an estimate. A
+tree with the root gates' twins placed out among their branches
+(tree-ch3-3) now passes a trial global route with no overflow, and is the
+start of the next layout run. The last whole sign-off run is route-ch3-6, on the RTL before
 the engine gate: `SIGNOFF OPEN tsavorite_rge (not signed off): 29 passed;
 open: goals`, where the only open item was the throughput goal, which the
 corrected limits now set at 45 MS/s and the workload meets (45.001 MS/s).
@@ -60,8 +63,8 @@ hold slack through an SRAM pin, and the power of the macros) are estimates.
 | Utilization 45% | 45.66% on the fixed outline | route-ch3-6 |
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels and 75.0 at five) | bench workload, make bench-channels |
 | Cell count near the planned 76,000 | 70,883 cells after synthesis of the current RTL | route-ch3-7 |
-| Skew 0.6 ns per domain | current RTL, tree stage: clk_core 0.603 ns, over; clk_pkt 0.373, clk_ts 0.287, clk_ring 0.491 ns. Routed (route-ch3-6, old tree): clk_core 0.827 and clk_pkt 0.663 ns, over | tree-ch3-2, route-ch3-6 |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | current RTL, tree stage: func clk_core 3.205 ns; from scan_clk the core tree 3.348 ns, over, and the pkt tree 2.969 ns | tree-ch3-2 |
+| Skew 0.6 ns per domain | current RTL, trial global route of the routable tree: clk_core 0.905 ns, over; clk_pkt 0.452, clk_ts 0.319, clk_ring 0.546 ns. Routed (route-ch3-6, old tree): clk_core 0.827 and clk_pkt 0.663 ns, over | tree-ch3-3, route-ch3-6 |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | current RTL, trial global route: func clk_core 3.386 ns; from scan_clk the core tree 3.430 ns, over, and the pkt tree 2.990 ns | tree-ch3-3 |
 | Clock-pin slew 150 ps at tt (sign-off) | 105 ps | route-ch3-6 |
 | Idle power 15% of full load or less | current RTL, tree stage with estimated wires: 17.05% with front-end traffic and 15.96% without, over (36.35% on the old RTL the same way); routed: 44.53% before the engine gate | route-ch3-7, route-ch3-6 |
 | Static IR drop 3% per rail | 0.044% (0.78 mV) at 79.0 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-6 |
