@@ -314,25 +314,34 @@ clock-tree-image: final
 
 # Every stage to GDS and the hand-off views, then sign-off and the project's
 # own checks. The views come first, since sign-off compares them with the
-# committed ones. The sign-off run goes in the background while the checks
-# run, its log in build/signoff.log. Each step runs, and any failure fails
-# the target.
+# committed ones. The sign-off run goes in the background, its log in
+# build/signoff.log, and the own checks run beside it in three lanes, each
+# lane's log in build/checks/lane_*.log. Each step runs, and any failure
+# fails the target.
 # SIGNOFF_ARGS may add --record, to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
+LANES := $(RGE_ROOT)/build/checks
 
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	mkdir -p $(LANES); \
 	signoff run signoff/tsavorite_rge.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff.log 2>&1 & run=$$!; \
-	python3 scripts/fourstate.py || status=1; \
-	python3 scripts/scan_shift.py || status=1; \
-	python3 scripts/idle_power.py || status=1; \
-	$(MAKE) --no-print-directory clock-tree-report || status=1; \
-	$(MAKE) --no-print-directory reset-report || status=1; \
-	$(MAKE) --no-print-directory utilization || status=1; \
-	$(MAKE) --no-print-directory saturation || status=1; \
-	$(MAKE) --no-print-directory ladder || status=1; \
-	$(MAKE) --no-print-directory stop-restart-report || status=1; \
+	( python3 scripts/idle_power.py ) > $(LANES)/lane_power.log 2>&1 & power=$$!; \
+	( $(MAKE) --no-print-directory stop-restart-report ) > $(LANES)/lane_restart.log 2>&1 & restart=$$!; \
+	( lane=0; \
+	  python3 scripts/fourstate.py || lane=1; \
+	  python3 scripts/scan_shift.py || lane=1; \
+	  $(MAKE) --no-print-directory clock-tree-report || lane=1; \
+	  $(MAKE) --no-print-directory reset-report || lane=1; \
+	  $(MAKE) --no-print-directory utilization || lane=1; \
+	  $(MAKE) --no-print-directory saturation || lane=1; \
+	  $(MAKE) --no-print-directory ladder || lane=1; \
+	  exit $$lane ) > $(LANES)/lane_checks.log 2>&1 & checks=$$!; \
+	for job in power restart checks; do \
+	  pid=$${!job}; \
+	  if wait $$pid; then echo "signoff: $$job lane passed"; else echo "signoff: $$job lane FAILED (build/checks/lane_$$job.log)"; status=1; fi; \
+	done; \
 	wait $$run || status=1; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff.log || status=1; \
 	exit $$status
