@@ -112,10 +112,51 @@ proc balance_mux {clock} {
   utl::error FLW 985 "No test mux found behind $clock."
 }
 
+# Clock buffers of a domain's tree, below its test mux
+proc balance_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [balance_kind $iterm] eq "node"} {
+      set inst [$iterm getInst]
+      if {[regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+        lappend found $inst
+      }
+      set below [balance_output $inst]
+      if {$below ne "NULL"} {
+        lappend found {*}[balance_buffers $below]
+      }
+    }
+  }
+  return $found
+}
+
 # Time the functional clock paths through the test muxes
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# Give a clkbuf_16 to every clock buffer whose output is slower than the
+# tree's slew target on the extracted wires. The tree stage's balance cuts
+# early free branches down on placement estimates, and on route-ch3-8's
+# global routes one such clkbuf_8 drove 0.371 pF at a 0.96 ns slew and
+# held the latest core sink from scan_clk at 3.417 ns.
+set balance_slew 0.45
+set resized 0
+foreach clock {clk_core clk_pkt clk_ts clk_ring} {
+  foreach inst [balance_buffers [balance_output [balance_mux $clock]]] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sky130_fd_sc_hd__clkbuf_16"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/X"]
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {$slew > $balance_slew} {
+      replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__clkbuf_16
+      incr resized
+    }
+  }
+}
+utl::info FLW 987 "Gave clkbuf_16 to $resized clock buffers slower than $balance_slew ns."
 set balance_count 0
 foreach clock {clk_core clk_pkt clk_ts clk_ring} {
   set ::balance_leaves {}
