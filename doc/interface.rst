@@ -719,7 +719,8 @@ while the core is in reset and while a restart of the packet or time domain
 drains or releases that domain. While that domain is held
 (``LINK_STATUS[3]`` or ``[4]`` is 1) with every channel disabled and every
 record sent, it reads 0 in every read whose request frame starts 1 us or
-more after the hold began.
+more after both the hold began and the write response that cleared the last
+``CH_ENABLE`` bit.
 Otherwise it follows these rules, which a test can check:
 
 .. list-table::
@@ -730,6 +731,10 @@ Otherwise it follows these rules, which a test can check:
    * - a ``CH_ENABLE`` write that sets a bit
      - reads 1 in every read whose request frame starts 200 ns or more after
        the write response
+   * - a ``CH_ENABLE`` write that clears the last bit that was set
+     - still reads 1 in every read whose request frame starts 320 ns or less
+       after the write response, because the engine clock runs on after the
+       channel clocks stop
    * - every channel disabled and every record sent
      - reads 0 in every read whose request frame starts 3 us or more after
        both the write response that cleared the last ``CH_ENABLE`` bit and

@@ -354,6 +354,21 @@ synchronizer in clk_ring, which gives the testbench the gate's state at the
 ports. The reference model gives the same enable, cycle by cycle, from the
 wake terms (``EngineGate`` in ``model/rge_model.py``).
 
+The same schedule gives the least time for which ``LINK_STATUS[5]`` still
+reads 1 after the write that clears the last ``CH_ENABLE`` bit. The ring
+register changes at the clk_ring edge after the request's last word, 6 ring
+cycles before the edge that takes the last word of the write response. The
+enable synchronizer passes the change at the second core edge after it, the
+channel gate's enable falls 32 edges later and the engine's 17 edges after
+that, so the engine enable falls at the 51st core edge after the change,
+more than 50 core cycles (667 ns) after it. A ``LINK_STATUS`` read samples
+the synchronized enable two ring cycles after its first word. A read whose
+frame starts 8 ring cycles (320 ns) after the response therefore samples it
+16 ring cycles (640 ns) after the change, which is the bound that the
+interface gives. Without the engine's own 16 idle cycles the enable would
+fall at the 35th core edge (467 ns), so a read that starts 240 ns after the
+response tells the two apart with about 100 ns to spare on either side.
+
 The synthesis clock gates (sdlclkp cells, whose SCE pins a script joins to
 ``scan_en``) stay inside each gated tree for registers with load enables. Each
 SRAM has its own gate on the free root, open only for access cycles.

@@ -32,6 +32,7 @@ module rge_tb_ring (
   bit keep_foreign = 0;
   int unsigned accesses = 0;
   longint unsigned response_cycle = 0;
+  longint unsigned request_cycle = 0;
   int sending_word = 0;
 
   logic [3:0][15:0] assembling;
@@ -81,6 +82,7 @@ module rge_tb_ring (
     @(negedge clk_ring);
     while (cycle < last_sent_cycle + IDLE_CYCLES || cycle + 1 < send_not_before)
       @(negedge clk_ring);
+    request_cycle = cycle + 1;
     for (int i = 0; i < data.size(); i++) begin
       if (i > 0)
         @(negedge clk_ring);

@@ -1134,6 +1134,8 @@ module tsavorite_rge_tb;
 
   realtime record_end_at;
   bit engine_seen = 1;
+  // the interface's 320 ns, in ring cycles
+  localparam int ENGINE_HOLD_READ_CYCLES = 8;
   int unsigned engine_closes;
   int unsigned engine_opens;
   int unsigned engine_reads;
@@ -1192,14 +1194,36 @@ module tsavorite_rge_tb;
       fail($sformatf("LINK_STATUS[5] reads 0 200 ns after %s", what));
   endtask
 
-  // disable every channel and return the time of the write response
+  // Disable every channel and return the time of the write response. When
+  // this clears the last bit, the engine clock runs on for the channel hold
+  // and then its own, so LINK_STATUS[5] must still read 1 in a request that
+  // starts 6 ring cycles (240 ns) after the response. That read samples the
+  // bit about 8 core cycles before the earliest close and 7 after the close
+  // that the channel hold alone would give.
   task automatic disable_all(output realtime disabled_at);
+    bit clears_last = 0;
+    bit open;
+    longint unsigned response_at;
     for (int k = 0; k < int'(channels); k++)
-      if (enable_shadow[k])
+      if (enable_shadow[k]) begin
         gated_off[k]++;
+        clears_last = 1;
+      end
     enable_shadow = 0;
     u_ring.write_ok(REG_CH_ENABLE, 32'h0);
     disabled_at = $realtime;
+    if (!clears_last)
+      return;
+    response_at = u_ring.response_cycle;
+    u_ring.send_not_before = response_at + 6;
+    read_engine(open);
+    u_ring.send_not_before = 0;
+    if (u_ring.request_cycle > response_at + ENGINE_HOLD_READ_CYCLES)
+      fail($sformatf("LINK_STATUS read %0d ring cycles after the disable, too late for the hold",
+                     u_ring.request_cycle - response_at));
+    else if (!open)
+      fail($sformatf("LINK_STATUS[5] reads 0 %.0f ns after the write that cleared the last CH_ENABLE bit",
+                     real'(u_ring.request_cycle - response_at) * u_clk_ring.period_ns));
   endtask
 
   // stop every stream at its next packet boundary and wait for the source
@@ -2021,6 +2045,7 @@ module tsavorite_rge_tb;
     load_cases();
     bring_up();
     configure();
+    enable_shadow = all_channels();
     enable_and_start(all_channels(), all_channels());
     traffic_gap();
     reset_packet_domain(0, 0);
