@@ -408,21 +408,22 @@ stop-restart-report:
 	python3 scripts/stop_restart_report.py --out $(STOP_RESTART) $(STOP_RESTART_ARGS)
 
 # Feed the report logs of one good RTL run with a record lost, with clk_ring
-# stopped 9 times and with a STAT line reworded. It must fail each for its
-# own reason, and not merely fail to run. The good run reuses the report's
-# RTL bench when one is built.
+# stopped 9 times, with a STAT line reworded and with the accesses after each
+# reset left out. It must fail each for its own reason, and not merely fail to
+# run. The good run reuses the report's RTL bench when one is built.
 stop-restart-report-fault:
 	rm -rf $(STOP_RESTART_FAULT)
 	RGE_BENCH_BUILD=0 python3 scripts/stop_restart_report.py $(STOP_RESTART_SHORT) --bench-out $(STOP_RESTART)/rtl/bench \
 	  --out $(STOP_RESTART_FAULT)/good
 	@status=0; \
-	for fault in lost:'s/lost 0, duplicated 0$$/lost 1, duplicated 0/':'records lost 1, duplicated 0' \
-	    stops:'s/clk_ring [0-9]* lost [0-9]* paused$$/clk_ring 5 lost 4 paused/':'clk_ring stopped 9 times during the workload' \
-	    stat:'s/^STAT records matched/STAT records compared/':'STAT line(s) not understood'; do \
-	  name=$${fault%%:*}; rest=$${fault#*:}; edit=$${rest%%:*}; reason=$${rest#*:}; \
+	for fault in lost:stop_restart:'s/lost 0, duplicated 0$$/lost 1, duplicated 0/':'records lost 1, duplicated 0' \
+	    stops:stop_restart:'s/clk_ring [0-9]* lost [0-9]* paused$$/clk_ring 5 lost 4 paused/':'clk_ring stopped 9 times during the workload' \
+	    stat:stop_restart:'s/^STAT records matched/STAT records compared/':'STAT line(s) not understood' \
+	    first:resets:'s/\(first cycle.\) .*$$/\1 none/':'without an access in the first cycle after it'; do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; run=$${rest%%:*}; rest=$${rest#*:}; edit=$${rest%%:*}; reason=$${rest#*:}; \
 	  mkdir -p $(STOP_RESTART_FAULT)/$$name/logs; \
 	  cp $(STOP_RESTART)/rtl/bench/logs/test_*.log $(STOP_RESTART_FAULT)/$$name/logs/; \
-	  sed -i -e "$$edit" $(STOP_RESTART_FAULT)/$$name/logs/test_stop_restart_seed_1.log; \
+	  sed -i -e "$$edit" $(STOP_RESTART_FAULT)/$$name/logs/test_$${run}_seed_1.log; \
 	  if python3 scripts/stop_restart_report.py $(STOP_RESTART_SHORT) --logs $(STOP_RESTART_FAULT)/$$name/logs \
 	      --out $(STOP_RESTART_FAULT)/$$name > $(STOP_RESTART_FAULT)/$$name/report.log 2>&1; then \
 	    echo "stop-restart-report-fault: $$name: the report passed"; status=1; \

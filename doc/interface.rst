@@ -688,6 +688,10 @@ Requests that meet
    * - a reset command while BUSY is 1
      - accepted, counted, and the pulse is restarted (core) or the hold
        extended (pkt, ts)
+   * - a core reset while a pkt or ts command is BUSY
+     - the command stays counted, the core reset resets that domain and ends
+       the command, and the domain restarts after the core as it does after
+       any core reset, so BUSY may read 0 before that restart
    * - dumps of several channels at the tracking engine
      - each channel's dump has its own slot, so none waits
    * - code epochs of several channels at the time domain
@@ -795,7 +799,36 @@ A commanded core reset drives its pulse from the cycle after the last word of
 the write response leaves ``ring_out``, for ``RST_LENGTH`` clk_ring cycles.
 BUSY stays 1 until the pulse ends. A commanded pkt or ts reset holds its domain
 for at least ``RST_LENGTH`` clk_ring cycles, and BUSY stays 1 until the domain
-has restarted.
+has restarted, unless a core reset ends the command first (see Requests that
+meet).
+
+A transfer that a port is offered in the first cycle after a reset is
+answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Transfer in the first cycle after a reset
+   * - ``ring_in`` after ``rst_n``
+     - The ring node leaves reset through its own two-flop synchronizer, at
+       the second clk_ring edge after ``rst_n`` rises at the earliest. A
+       request whose first word arrives at the first edge gets no response
+       and writes nothing. Those of its words that arrive after the node's
+       release pass as words outside frames.
+   * - ``ring_in`` after a core pulse
+     - A core-side access is answered with status 1 while the ring side
+       still sees the core in reset, and as usual after that. Ring-side
+       registers are answered as usual.
+   * - ``pkt_in`` after a reset of the packet domain
+     - ``pkt_in_tready`` stays low until the restart of the domain has
+       completed, so a beat offered from the first cycle after the release
+       waits, is taken when ``pkt_in_tready`` rises, and its packet is
+       processed as any other.
+   * - ``ts_tx_epoch`` after a reset of the time domain
+     - A strobe at an edge while the domain is in reset is not taken. The
+       domain takes strobes from the first clk_ts edge after its
+       synchronizer releases it, which is not visible at the ports.
 
 A commanded pkt reset with the clock running first lets the packet and the
 record frame in progress finish, for at most 256 clk_pkt cycles; then it cuts

@@ -48,11 +48,14 @@ passes only when its last line is ``BENCH PASS`` and it printed no error.
      - Commanded pkt, ts and core resets at their minimum length of 8
        clk_ring cycles (320 ns), alone and the core reset together with pkt
        and ts, mid-traffic with random backpressure, with stalled record
-       frames and stalled ingress packets. A core-side read is sent in the
-       first clk_ring cycle after each core pulse. Then every channel is
-       disabled, and a pkt, a ts and a core reset and a 160 ns ``rst_n``
-       pulse are applied with the root gates closed. A packet is offered in
-       the first clk_pkt cycle after the pkt reset.
+       frames and stalled ingress packets. Then every channel is disabled,
+       and a pkt, a ts and a core reset and a 160 ns ``rst_n`` pulse are
+       applied with the root gates closed. Every reset, the first ``rst_n``
+       of the run included, is followed by an access in the first cycle of
+       the clock that it released: a ring request after ``rst_n``, a
+       core-side read after a core pulse, a waiting packet after a pkt reset
+       and strobes through the release of a ts reset (Tsavorite-RGE
+       testbench, section Accesses after a reset).
    * - ``+test=resets`` with ``+seed=11`` and ``12``, each with
        ``+verilator+rand+reset+2 +verilator+seed+N`` of the same number
        (RTL only)
@@ -380,6 +383,34 @@ The final netlist has not been run, so its column is missing. See Reproducing th
 
 .. results end
 
+Until the next whole run of the report, the tables above come from the
+bench as it was before every reset was followed by an access in the first
+cycle after it. The report was then run
+again on the RTL alone (``make stop-restart-report
+STOP_RESTART_ARGS="--designs rtl"``), and it passed with every ``STAT
+reset`` line carrying its access. The four resets runs counted these
+accesses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access in the first cycle after a reset
+     - RTL
+   * - ring request not taken, 3 of its words passed
+     - 8
+   * - packet held off and taken
+     - 28
+   * - ts strobe at every edge through the release
+     - 12
+   * - ring read answered with status 0
+     - 16
+
+A simulation passes three words of the request after ``rst_n`` where
+silicon would pass two, because a zero-delay flop takes the word at the
+edge that releases the ring node's synchronizer. The netlist runs of the
+current bench have not been made. The whole run rewrites the tables above
+with a table of first-cycle accesses for each design.
+
 The netlist is not cycle for cycle the same as the RTL in these runs. The
 same seeds found the history write window at other leads, after more tries,
 so channel 2 was gated more often and more records were sent, and the
@@ -412,7 +443,12 @@ The runs leave the following open:
   are aimed at each beat and word.
 * ``rst_n`` is pulsed at its minimum length (160 ns) only with every gate
   closed. In the runs from a random start state, the first ``rst_n`` lasts
-  200 to 300 ns.
+  200 to 340 ns.
+* The first clk_pkt and clk_ts edges after the release of the packet and
+  time domains cannot be seen at the ports. The runs cover them with a beat
+  that waits through the whole closed spell of ``pkt_in_tready`` and with a
+  strobe at every clk_ts edge from the command until the release is seen,
+  so a domain that took its first transfer one edge late would pass.
 * Netlists are simulated without delays, so recovery, removal and
   synchronizer timing are left to static timing, and metastability is not
   modelled.
@@ -438,8 +474,9 @@ Reproducing the report
      - the same on another netlist, such as the synthesized one
    * - ``make stop-restart-report-fault``
      - feeds the report the logs of one good RTL run with a record lost,
-       with clk_ring stopped 9 times, and with a ``STAT`` line reworded. It
-       passes only when the report fails each for that reason.
+       with clk_ring stopped 9 times, with a ``STAT`` line reworded, and with
+       the accesses after each reset left out. It passes only when the report
+       fails each for that reason.
 
 ``--update-doc`` rewrites the tables of this document from the summary, and
 ``--merge FILE`` keeps the designs of an earlier ``summary.json``. To add

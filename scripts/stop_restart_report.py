@@ -72,6 +72,10 @@ STAT_PATTERNS = [
     ("reset", re.compile(r"^reset (.+)$")),
 ]
 
+# An access in the first cycle after a reset, as the resets runs print it
+FIRST_CYCLE = "; first cycle: "
+FIRST_ACCESS = re.compile(r"^(ring request|ring read|packet|ts strobe) .+$")
+
 # What a stop_restart run must print once per clock, or once
 PER_CLOCK = ("stops", "pauses", "losses", "quarters")
 ONCE = ("pkt_beats", "pkt_words", "pkt_idle", "ring_request", "ring_response", "ring_idle", "pkt_restarts",
@@ -242,22 +246,38 @@ def stop_figures(runs):
 
 
 def reset_figures(runs):
-    """The reset lines of the resets runs, counted by text."""
+    """The reset lines of the resets runs counted by text, and the accesses in
+    the first cycle after each reset counted by what they were and how they
+    were answered."""
     resets = {}
+    first = {}
     for run in runs:
         found = 0
         for key, values, text in run["stat"]:
-            if key == "reset":
-                found += 1
-                line = resets.setdefault(values[0], {"count": 0, "runs": []})
-                line["count"] += 1
-                if run["plusargs"] not in line["runs"]:
-                    line["runs"].append(run["plusargs"])
-            else:
+            if key != "reset":
                 run["problems"].append(f"STAT line that a resets run does not print: '{text}'")
+                continue
+            found += 1
+            reset, marker, accesses = values[0].partition(FIRST_CYCLE)
+            line = resets.setdefault(reset, {"count": 0, "runs": []})
+            line["count"] += 1
+            if run["plusargs"] not in line["runs"]:
+                line["runs"].append(run["plusargs"])
+
+            # every reset must be followed by an access in its first cycle
+            if not marker:
+                run["problems"].append(f"reset '{reset}' printed without its first cycle")
+                continue
+            for access in accesses.split("; "):
+                if access == "none":
+                    run["problems"].append(f"reset '{reset}' without an access in the first cycle after it")
+                elif not FIRST_ACCESS.match(access):
+                    run["problems"].append(f"first-cycle access not understood: '{access}'")
+                else:
+                    first[access] = first.get(access, 0) + 1
         if found == 0:
             run["problems"].append("no STAT reset line")
-    return resets
+    return resets, first
 
 
 def judge(entry):
@@ -409,6 +429,8 @@ def summary_lines(entry):
         lines.append(f"  {text}")
     for text, reset in entry["resets"].items():
         lines.append(f"  reset {text}: {reset['count']} in {len(reset['runs'])} runs")
+    for text, count in entry.get("first_cycle", {}).items():
+        lines.append(f"  first cycle after a reset, {text}: {count}")
     for reason in entry["reasons"]:
         lines.append(f"  FAIL {reason}")
     return lines
@@ -421,7 +443,7 @@ def measure(label, title, source, folder, logs, stop_runs, reset_runs):
              "stop_runs": [parse_log(logs[plusargs], plusargs) for plusargs in stop_runs],
              "reset_runs": [parse_log(logs[plusargs], plusargs) for plusargs in reset_runs]}
     entry["stops"] = stop_figures(entry["stop_runs"])
-    entry["resets"] = reset_figures(entry["reset_runs"])
+    entry["resets"], entry["first_cycle"] = reset_figures(entry["reset_runs"])
     entry["reasons"] = judge(entry)
     for run in entry["stop_runs"] + entry["reset_runs"]:
         run["stat"] = [text for key, values, text in run["stat"]]
@@ -520,6 +542,16 @@ def doc_tables(entries):
                 texts.append(text)
     rows = [[text] + [str(entry["resets"].get(text, {}).get("count", 0)) for entry in designs] for text in texts]
     lines += table(["Reset, as printed"] + [entry["title"] for entry in designs], rows)
+
+    lines += ["First-cycle accesses", "~~~~~~~~~~~~~~~~~~~~", ""]
+    texts = []
+    for entry in designs:
+        for text in entry.get("first_cycle", {}):
+            if text not in texts:
+                texts.append(text)
+    rows = [[text] + [str(entry.get("first_cycle", {}).get(text, 0)) for entry in designs] for text in texts]
+    lines += table(["Access in the first cycle after a reset"] + [entry["title"] for entry in designs],
+                   rows or [["none"] + ["0" for entry in designs]])
 
     lines += ["Runs", "~~~~", ""]
     rows = []

@@ -125,6 +125,11 @@ package rge_tb_pkg;
   realtime clear_end_at [$];
   bit strobe_blocked = 1;
 
+  // strobe trains across a time-domain release, and the records paired with them
+  longint unsigned train_from_ts [$];
+  longint unsigned train_to_ts [$];
+  int unsigned records_train_paired = 0;
+
   // windows after commanded resets in which a padded record frame is allowed
   realtime pad_allowed_until;
   int unsigned padded_frames;
@@ -379,10 +384,14 @@ package rge_tb_pkg;
         note($sformatf("  time domain reset from %h to %h", clear_start_ts[i],
                        i < clear_end_ts.size() ? clear_end_ts[i] : 64'h0));
     end
-    if (no_pair)
+    if (no_pair) begin
       records_no_pair++;
-    else
+    end else begin
       records_paired++;
+      for (int i = 0; i < train_from_ts.size(); i++)
+        if (receive - word[3] >= train_from_ts[i] && receive - word[3] <= train_to_ts[i])
+          records_train_paired++;
+    end
   endfunction
 
   // check one record frame against the expected records of its channel

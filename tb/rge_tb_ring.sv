@@ -77,11 +77,15 @@ module rge_tb_ring (
     end
   end
 
-  // send words on ring_in, one per cycle; sof marks the first word of a frame
-  task automatic send_words(logic [15:0] data [$], bit first_is_sof);
-    @(negedge clk_ring);
-    while (cycle < last_sent_cycle + IDLE_CYCLES || cycle + 1 < send_not_before)
+  // Send words on ring_in, one per cycle; sof marks the first word of a frame.
+  // at_once drives the first word now, at a falling edge that the caller has
+  // waited for, without the idle gap.
+  task automatic send_words(logic [15:0] data [$], bit first_is_sof, bit at_once = 0);
+    if (!at_once) begin
       @(negedge clk_ring);
+      while (cycle < last_sent_cycle + IDLE_CYCLES || cycle + 1 < send_not_before)
+        @(negedge clk_ring);
+    end
     request_cycle = cycle + 1;
     for (int i = 0; i < data.size(); i++) begin
       if (i > 0)
@@ -98,10 +102,11 @@ module rge_tb_ring (
     last_sent_cycle = cycle;
   endtask
 
-  task automatic send_frame(logic [15:0] w0, logic [15:0] w1, logic [15:0] w2, logic [15:0] w3);
+  task automatic send_frame(logic [15:0] w0, logic [15:0] w1, logic [15:0] w2, logic [15:0] w3,
+                            bit at_once = 0);
     logic [15:0] data [$];
     data = '{w0, w1, w2, w3};
-    send_words(data, 1);
+    send_words(data, 1, at_once);
   endtask
 
   // one request with hop count 0 and its response

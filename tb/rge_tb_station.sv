@@ -17,6 +17,12 @@ module rge_tb_station (
   real strobe_max_ns = 3000.0;
   int unsigned strobes = 0;
 
+  // a strobe at every edge while train is set
+  bit train = 0;
+  longint unsigned train_first = 0;
+  longint unsigned train_last = 0;
+  int unsigned train_edges = 0;
+
   initial begin
     ts_time = 0;
     ts_tx_epoch = 0;
@@ -31,7 +37,15 @@ module rge_tb_station (
     ts_time = origin_value + ticks;
     ts_now = origin_value + ticks;
     ts_tx_epoch = 0;
-    if (!strobe_blocked && edge_at >= next_strobe_at) begin
+    if (train) begin
+      ts_tx_epoch = 1;
+      strobe_value.push_back(ts_now);
+      strobes++;
+      if (train_edges == 0)
+        train_first = ts_now;
+      train_last = ts_now;
+      train_edges++;
+    end else if (!strobe_blocked && edge_at >= next_strobe_at) begin
       ts_tx_epoch = 1;
       strobe_value.push_back(ts_now);
       strobes++;

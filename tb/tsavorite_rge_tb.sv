@@ -113,6 +113,11 @@ module tsavorite_rge_tb;
 
   string test_name;
   string case_dir;
+  // +first_access=0 leaves out the accesses in the first cycle after each
+  // reset, so that the stop and restart report can be seen to miss them
+  bit first_access = 1;
+  string start_access = "none";
+  localparam logic [31:0] FIRST_WRITE = 32'hA5C3_3C5A;
   int unsigned seed;
   realtime watchdog_ns;
 
@@ -187,9 +192,7 @@ module tsavorite_rge_tb;
     u_clk_scan.enable = 1;
     rst_n = 0;
     #(random_real(200.0, 300.0));
-    rst_n = 1;
-    outputs_live = 1;
-    note("rst_n released");
+    release_with_request(start_access);
   endtask
 
   // wait for the ring, read the build and the link state
@@ -203,6 +206,8 @@ module tsavorite_rge_tb;
     u_ring.read(REG_ID, data, status);
     if (status != ST_OK || data != BLOCK_ID_VALUE)
       fail($sformatf("ID: status %0d, %h", status, data));
+    if (first_access)
+      u_ring.read_expect(REG_SCRATCH, 0, 32'hFFFF_FFFF, "SCRATCH after the write at the release of rst_n");
     u_ring.read_ok(REG_BUILD, data);
     if (data[3:0] < 3 || data[3:0] > 5) begin
       fail($sformatf("BUILD reads %h", data));
@@ -1800,8 +1805,186 @@ module tsavorite_rge_tb;
                      commands, previous));
   endtask
 
+  // first-cycle accesses after a reset
+
+  // Release rst_n at a falling edge of clk_ring with a write of SCRATCH on
+  // ring_in, so that the first rising edge after the release takes its first
+  // word. The ring node is still in reset at that edge, so the write must get
+  // no response and change nothing. Its later words that arrive once the node
+  // is out of reset pass as words outside frames. With zero-delay flops the
+  // node already takes the word at the edge that releases its synchronizer,
+  // so a simulation passes three words where silicon passes two.
+  task automatic release_with_request(output string outcome);
+    logic [15:0] words [4];
+    int passed;
+    @(negedge clk_ring);
+    rst_n = 1;
+    outputs_live = 1;
+    note("rst_n released");
+    outcome = "none";
+    if (!first_access)
+      return;
+    words = '{{4'h1, 4'hF, 8'h00}, REG_SCRATCH, FIRST_WRITE[31:16], FIRST_WRITE[15:0]};
+    u_ring.lock = 1;
+    u_ring.frame_word.delete();
+    u_ring.frame_cycle.delete();
+    u_ring.loose_word.delete();
+    u_ring.send_frame(words[0], words[1], words[2], words[3], 1);
+    repeat (16)
+      @(posedge clk_ring);
+    #0.01;
+
+    // check what came back
+    passed = u_ring.loose_word.size();
+    if (u_ring.frame_word.size() != 0)
+      fail($sformatf("ring request in the first cycle after rst_n answered with %h",
+                     u_ring.frame_word[0][0]));
+    if (passed > 3)
+      fail($sformatf("%0d loose words after the request at the release of rst_n", passed));
+    for (int i = 0; i < passed && i < 3; i++)
+      if (u_ring.loose_word[i] != words[4 - passed + i])
+        fail($sformatf("loose word %h after the request at the release of rst_n, expected %h",
+                       u_ring.loose_word[i], words[4 - passed + i]));
+    if (u_ring.frame_word.size() != 0)
+      outcome = "ring request answered";
+    else
+      outcome = $sformatf("ring request not taken, %0d of its words passed", passed);
+    u_ring.frame_word.delete();
+    u_ring.frame_cycle.delete();
+    u_ring.loose_word.delete();
+    u_ring.lock = 0;
+  endtask
+
+  // A core-side read whose first word meets the first clk_ring edge after a
+  // core pulse. It is answered with status 0, or with 1 while the ring side
+  // still sees the core in reset, and PERF_CYCLES reads 0 either way.
+  task automatic read_after_pulse(longint unsigned response_at, int unsigned length,
+                                  output string outcome);
+    logic [31:0] data;
+    int status;
+    outcome = "none";
+    if (!first_access)
+      return;
+    u_ring.send_not_before = response_at + length + 1;
+    u_ring.read(REG_PERF_CYCLES, data, status);
+    u_ring.send_not_before = 0;
+    if (u_ring.request_cycle != response_at + length + 1)
+      fail($sformatf("core-side read started %0d ring cycles after the core pulse, not in the first",
+                     u_ring.request_cycle - response_at - length));
+    if (!((status == ST_OK || status == ST_CORE_RESET) && data == 0))
+      fail($sformatf("core-side read right after the core pulse: status %0d data %h", status, data));
+    outcome = $sformatf("ring read answered with status %0d", status);
+  endtask
+
+  // pkt_in_tready through a pkt reset. The port closes before the domain is
+  // held and stays closed for at least RST_LENGTH (20 clk_pkt cycles), so a
+  // beat that waits from the fourth edge of the closed spell on, or from a
+  // time at which the domain is known to be in reset, is offered in the
+  // first clk_pkt cycle after the release. While watched, every spell of 8
+  // edges or more must have such a beat, taken at the edge that opens it.
+  localparam int SPELL_LEAST = 8;
+  localparam int OFFER_LAG = 4;
+  bit pkt_watch = 0;
+  bit pkt_watch_cut = 0;
+  realtime watch_from = 0.0;
+  realtime offer_deadline = 0.0;
+  realtime spell_since = 0.0;
+  realtime valid_since = 0.0;
+  int unsigned spell_edges = 0;
+  int unsigned spell_longest = 0;
+  int unsigned saved_gap = 0;
+
+  always @(posedge early_pkt) begin
+    realtime limit;
+    if (!pkt_in_tready) begin
+      if (spell_edges == 0)
+        spell_since = $realtime;
+      spell_edges++;
+      if (!pkt_in_tvalid)
+        valid_since = 0.0;
+      else if (valid_since == 0.0)
+        valid_since = $realtime;
+
+      // offer the tail of a stalled packet once two closed edges show the cut
+      if (pkt_watch_cut && spell_edges == 2 && spell_since >= watch_from) begin
+        u_source.release_hold = 1;
+        pkt_watch_cut = 0;
+      end
+    end else begin
+      if (pkt_watch && spell_edges >= SPELL_LEAST) begin
+        limit = (spell_since > watch_from ? spell_since : watch_from) +
+                OFFER_LAG * u_clk_pkt.period_ns;
+        if (offer_deadline > limit)
+          limit = offer_deadline;
+        if (spell_edges > spell_longest)
+          spell_longest = spell_edges;
+        if (!pkt_in_tvalid || valid_since == 0.0 || valid_since > limit)
+          fail($sformatf("pkt_in_tready closed for %0d edges without a beat waiting from %.1f ns",
+                         spell_edges, limit));
+      end
+      spell_edges = 0;
+      valid_since = 0.0;
+    end
+  end
+
+  task automatic pkt_watch_start(bit cut);
+    spell_longest = 0;
+    offer_deadline = 0.0;
+    if (!first_access)
+      return;
+    saved_gap = u_source.gap_percent;
+    u_source.gap_percent = 0;
+    watch_from = $realtime;
+    pkt_watch_cut = cut;
+    pkt_watch = 1;
+  endtask
+
+  // end the watch at the first edge with the port open after the restart
+  task automatic pkt_watch_end(output string outcome);
+    realtime deadline = $realtime + 20000.0;
+    outcome = "none";
+    if (!pkt_watch)
+      return;
+    while (!pkt_in_tready && $realtime < deadline)
+      @(posedge early_pkt);
+    @(posedge early_pkt);
+    pkt_watch = 0;
+    pkt_watch_cut = 0;
+    u_source.gap_percent = saved_gap;
+    if (real'(spell_longest) < RESET_MIN_CYCLES * u_clk_ring.period_ns / u_clk_pkt.period_ns)
+      fail($sformatf("pkt_in_tready closed for %0d edges at most through a pkt reset", spell_longest));
+    outcome = "packet held off and taken";
+  endtask
+
+  // Strobe ts_tx_epoch at every clk_ts edge from a reset command until the
+  // time domain is seen released, and 8 edges more, so that the first edge
+  // after its release carries one. That edge cannot be seen at the ports.
+  task automatic train_start();
+    if (!first_access)
+      return;
+    u_station.train_edges = 0;
+    u_station.train = 1;
+  endtask
+
+  task automatic train_stop(output string outcome);
+    outcome = "none";
+    if (!u_station.train)
+      return;
+    wait_links(40000.0);
+    repeat (8)
+      @(posedge clk_ts);
+    u_station.train = 0;
+    train_from_ts.push_back(u_station.train_first);
+    train_to_ts.push_back(u_station.train_last);
+    note($sformatf("ts strobes at %0d edges through the release", u_station.train_edges));
+    outcome = "ts strobe at every edge through the release";
+  endtask
+
   task automatic reset_packet_domain(bit cut_frame, bit cut_packet);
     logic [31:0] previous;
+    string access;
+    int unsigned open_edges = 0;
+    realtime deadline;
     int unsigned pads = padded_frames;
     int k = random_range(0, channels - 1);
     note($sformatf("pkt reset%s%s", when_text(cut_frame, ", record frame stalled"),
@@ -1817,6 +2000,15 @@ module tsavorite_rge_tb;
       wait_trap_held(30000.0);
     end
     #(random_real(0.0, cut_frame ? 500.0 : 2000.0));
+
+    // Let the storage drain behind the stalled packet, so that the port stays
+    // open until the quiesce and its first closed spell is the cut.
+    deadline = $realtime + 20000.0;
+    while (cut_packet && open_edges < 32 && $realtime < deadline) begin
+      @(posedge early_pkt);
+      open_edges = pkt_in_tready ? open_edges + 1 : 0;
+    end
+    pkt_watch_start(cut_packet);
     u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
     // hold the stall past the 256-cycle quiesce limit, so the frame is cut
     if (cut_frame) begin
@@ -1824,12 +2016,13 @@ module tsavorite_rge_tb;
       u_sink.release_stall = 1;
     end
     wait_not_busy(DOM_PKT, 40000.0);
-    if (cut_packet)
+    pkt_watch_end(access);
+    if (cut_packet && !first_access)
       u_source.release_hold = 1;
     check_count(DOM_PKT, previous, 1);
-    note($sformatf("STAT reset pkt alone, %0d ring cycles, mid-traffic%s%s", RESET_MIN_CYCLES,
-                   when_text(cut_frame, ", record frame cut"),
-                   when_text(cut_packet, ", ingress packet cut")));
+    note($sformatf("STAT reset pkt alone, %0d ring cycles, mid-traffic%s%s; first cycle: %s",
+                   RESET_MIN_CYCLES, when_text(cut_frame, ", record frame cut"),
+                   when_text(cut_packet, ", ingress packet cut"), access));
     #3000.0;
     pad_allowed_until = $realtime + 2000.0;
     if (cut_frame && padded_frames != pads + 1)
@@ -1838,18 +2031,34 @@ module tsavorite_rge_tb;
       fail("padded frame after a pkt reset at a record boundary");
   endtask
 
+  // The strobes stay blocked for 16 us after the train, so that records whose
+  // receive times follow the release pair with its last strobes.
   task automatic reset_time_domain();
     logic [31:0] previous;
+    string access;
+    int unsigned paired = records_train_paired;
     note("ts reset");
     reset_status(DOM_TS, previous);
     time_window_open();
     #(random_real(0.0, 2000.0));
     u_ring.write_ok(reg_reset(DOM_TS, 1), RESET_KEY);
+    train_start();
     wait_not_busy(DOM_TS, 40000.0);
+    train_stop(access);
     check_count(DOM_TS, previous, 1);
-    note($sformatf("STAT reset ts alone, %0d ring cycles, mid-traffic", RESET_MIN_CYCLES));
+    note($sformatf("STAT reset ts alone, %0d ring cycles, mid-traffic; first cycle: %s",
+                   RESET_MIN_CYCLES, access));
     #1000.0;
     time_window_close();
+    if (first_access) begin
+      strobe_blocked = 1;
+      #16000.0;
+      strobe_blocked = 0;
+      note($sformatf("records paired with the strobes through the release: %0d",
+                     records_train_paired - paired));
+      if (records_train_paired == paired)
+        fail("no record paired with the strobes through the ts release");
+    end
   endtask
 
   // core reset, alone or with pkt and ts; the streams start again after it
@@ -1862,6 +2071,10 @@ module tsavorite_rge_tb;
     int unsigned length = long_pulse ? 100 : RESET_MIN_CYCLES;
     longint unsigned response_at;
     realtime released_at;
+    string access;
+    string pkt_access;
+    string ts_access;
+    logic [31:0] words [$];
     int k = random_range(0, channels - 1);
     note($sformatf("core reset%s, %0d ring cycles%s%s", when_text(together, " with pkt and ts"),
                    length, when_text(cut_frame, ", record frame stalled"),
@@ -1888,6 +2101,13 @@ module tsavorite_rge_tb;
     time_window_open();
     #(random_real(0.0, cut_frame ? 500.0 : 2000.0));
 
+    // The pkt and ts commands go first, so that all three domains are in
+    // reset when the core pulse ends and a read can follow it at once.
+    if (together) begin
+      u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
+      u_ring.write_ok(reg_reset(DOM_TS, 1), RESET_KEY);
+      train_start();
+    end
     u_ring.write_ok(reg_reset(DOM_CORE, 1), RESET_KEY);
     response_at = u_ring.response_cycle;
     for (int c = 0; c < int'(channels); c++) begin
@@ -1895,9 +2115,14 @@ module tsavorite_rge_tb;
       stream_void[c] = 1;
       session_truncated[c] = 1;
     end
-    if (together) begin
-      u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
-      u_ring.write_ok(reg_reset(DOM_TS, 1), RESET_KEY);
+
+    // offer a packet of an unknown stream from the core pulse on
+    if (together && first_access) begin
+      pkt_watch_start(0);
+      offer_deadline = $realtime + length * u_clk_ring.period_ns;
+      words = '{32'h1030_0005, 32'h0000_0E0F, 32'h0, 32'h0, 32'h0003_0003};
+      u_source.inject(words);
+      u_source.hold_new = 0;
     end
     if (long_pulse) begin
       u_ring.read(REG_PERF_CYCLES, data, status);
@@ -1907,17 +2132,8 @@ module tsavorite_rge_tb;
       reset_status(DOM_CORE, data);
       if (!data[0])
         fail("core reset: BUSY 0 during the pulse");
-    end else begin
-      // a core-side access in the first cycle after the pulse
-      u_ring.send_not_before = response_at + length + 1;
-      u_ring.read(REG_PERF_CYCLES, data, status);
-      u_ring.send_not_before = 0;
-      if (!((status == ST_OK && data == 0) || (status == ST_CORE_RESET && data == 0)))
-        fail($sformatf("core-side read right after the pulse: status %0d data %h", status,
-                       data));
-      note($sformatf("STAT reset core%s, %0d ring cycles, read in the first cycle after: status %0d",
-                     when_text(together, " with pkt and ts"), length, status));
     end
+    read_after_pulse(response_at, length, access);
     if (cut_frame) begin
       #(random_real(500.0, 1500.0));
       u_sink.release_stall = 1;
@@ -1933,7 +2149,12 @@ module tsavorite_rge_tb;
     if (together) begin
       check_count(DOM_PKT, previous[1], 1);
       check_count(DOM_TS, previous[2], 1);
+      pkt_watch_end(pkt_access);
+      train_stop(ts_access);
+      access = {access, "; ", pkt_access, "; ", ts_access};
     end
+    note($sformatf("STAT reset core%s, %0d ring cycles; first cycle: %s",
+                   when_text(together, " with pkt and ts"), length, access));
     if (long_pulse)
       u_ring.write_ok(reg_reset(DOM_CORE, 3), RESET_MIN_CYCLES);
 
@@ -1943,6 +2164,8 @@ module tsavorite_rge_tb;
     while (u_source.loaded)
       @(negedge clk_pkt);
     #1000.0;
+    if (together && first_access)
+      u_ring.read_expect(REG_DROP_UNKNOWN, 1, 32'hFFFF, "DROP_UNKNOWN after the resets together");
     for (int c = 0; c < int'(channels); c++)
       close_session(c);
     time_window_close();
@@ -1958,81 +2181,90 @@ module tsavorite_rge_tb;
       start_session(c, 1024 + random_range(0, 15));
   endtask
 
-  // Each reset while every gate is closed. A packet of a disabled stream
-  // waits at the ingress through the pkt reset and must be taken at the first
-  // edge after it. A core-side read follows the core pulse in the first ring
-  // cycle after it.
+  // Each reset while every gate is closed, with an access in the first cycle
+  // after it: a packet of a disabled stream that waits at the ingress through
+  // the pkt reset, strobes through the ts release, a core-side read after the
+  // core pulse, and after rst_n a ring request and a packet.
   task automatic resets_gates_closed();
     realtime quiet_at;
     logic [31:0] previous;
     logic [31:0] dropped;
-    logic [31:0] data;
     logic [31:0] words [$];
     longint unsigned response_at;
-    int status;
+    string access;
+    string ring_access;
     realtime deadline;
     disable_all(quiet_at);
     await_engine_closed(quiet_at, "before the resets with the gates closed");
 
-    // pkt reset, then a packet in the first cycle after it
+    // pkt reset, with a packet offered from the quiesce on
     u_ring.read_ok(REG_DROP_DISABLED, dropped);
     reset_status(DOM_PKT, previous);
+    words = '{32'h1030_0006, {16'h0, stream_id(0)}, 32'h0, 32'h0, 32'h0001_0001, 32'h0002_0002};
+    pkt_watch_start(0);
     u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
     deadline = $realtime + 20000.0;
     while (pkt_in_tready && $realtime < deadline)
       @(posedge early_pkt);
-    words = '{32'h1030_0006, {16'h0, stream_id(0)}, 32'h0, 32'h0, 32'h0001_0001, 32'h0002_0002};
-    u_source.inject(words);
-    while (!pkt_in_tready && $realtime < deadline)
-      @(posedge early_pkt);
-    if (!pkt_in_tvalid)
-      fail("no beat offered in the first cycle after the pkt reset");
+    if (first_access)
+      u_source.inject(words);
     wait_not_busy(DOM_PKT, 40000.0);
+    pkt_watch_end(access);
+    if (!first_access)
+      u_source.inject(words);
     check_count(DOM_PKT, previous, 1);
     #2000.0;
     u_ring.read_expect(REG_DROP_DISABLED, dropped + 1, 32'hFFFF, "DROP_DISABLED after the pkt reset");
-    note("STAT reset pkt with the gates closed, packet taken in the first cycle after");
+    note({"STAT reset pkt with the gates closed; first cycle: ", access});
     await_engine_closed($realtime, "after a pkt reset with the gates closed");
 
-    // ts reset
+    // ts reset, with strobes through the release
     time_window_open();
     reset_status(DOM_TS, previous);
     u_ring.write_ok(reg_reset(DOM_TS, 1), RESET_KEY);
+    train_start();
     wait_not_busy(DOM_TS, 40000.0);
+    train_stop(access);
     check_count(DOM_TS, previous, 1);
     time_window_close();
-    note("STAT reset ts with the gates closed");
+    note({"STAT reset ts with the gates closed; first cycle: ", access});
     await_engine_closed($realtime, "after a ts reset with the gates closed");
 
     // core reset at its minimum length, a core-side read right after it
     reset_status(DOM_CORE, previous);
     u_ring.write_ok(reg_reset(DOM_CORE, 1), RESET_KEY);
     response_at = u_ring.response_cycle;
-    u_ring.send_not_before = response_at + RESET_MIN_CYCLES + 1;
-    u_ring.read(REG_PERF_CYCLES, data, status);
-    u_ring.send_not_before = 0;
-    if (!((status == ST_OK || status == ST_CORE_RESET) && data == 0))
-      fail($sformatf("core-side read right after the core reset: status %0d data %h", status,
-                     data));
+    read_after_pulse(response_at, RESET_MIN_CYCLES, access);
     wait_not_busy(DOM_CORE, 40000.0);
     wait_links(40000.0);
     check_count(DOM_CORE, previous, 1);
-    note($sformatf("STAT reset core with the gates closed, read in the first cycle after: status %0d",
-                   status));
+    note({"STAT reset core with the gates closed; first cycle: ", access});
     await_engine_closed($realtime, "after a core reset with the gates closed");
 
-    // rst_n at its minimum length
+    // rst_n for 4 clk_ring cycles, with a packet of channel 0's reset stream waiting
+    pkt_watch_start(0);
+    @(negedge clk_ring);
     rst_n = 0;
-    #160.0;
-    rst_n = 1;
+    if (first_access) begin
+      words = '{32'h1030_0005, 32'h0000_0000, 32'h0, 32'h0, 32'h0004_0004};
+      u_source.inject(words);
+    end
+    repeat (3)
+      @(negedge clk_ring);
+    release_with_request(ring_access);
     repeat (4)
       @(posedge clk_ring);
     u_ring.read_expect(REG_ID, BLOCK_ID_VALUE, 32'hFFFF_FFFF, "ID after rst_n");
+    if (first_access)
+      u_ring.read_expect(REG_SCRATCH, 0, 32'hFFFF_FFFF, "SCRATCH after the write at the release of rst_n");
     wait_links(40000.0);
+    pkt_watch_end(access);
     enable_shadow = 0;
     await_engine_closed($realtime, "after rst_n with the gates closed");
     u_ring.read_expect(REG_LINK_STATUS, 6, 32'hFFFF_FFFF, "LINK_STATUS after rst_n");
-    note("STAT reset rst_n for 160 ns with the gates closed");
+    if (first_access)
+      u_ring.read_expect(REG_DROP_DISABLED, 1, 32'hFFFF, "DROP_DISABLED after rst_n");
+    note({"STAT reset rst_n for 160 ns with the gates closed; first cycle: ", ring_access, "; ", access});
   endtask
 
   task automatic traffic_gap();
@@ -2044,6 +2276,7 @@ module tsavorite_rge_tb;
   task automatic run_resets();
     load_cases();
     bring_up();
+    note({"STAT reset rst_n at the start of the run; first cycle: ", start_access});
     configure();
     enable_shadow = all_channels();
     enable_and_start(all_channels(), all_channels());
@@ -2819,6 +3052,7 @@ module tsavorite_rge_tb;
       core_period_ns = 13.333;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
+    void'($value$plusargs("first_access=%d", first_access));
     seed_random(seed);
     note($sformatf("test %s, seed %0d, clk_core period %.3f ns", test_name, seed,
                    core_period_ns));
