@@ -30,7 +30,7 @@ sized from `CHANNELS`, because a bench built with five channels lost a
 record. The gating was reviewed before its RTL (doc/design_review.rst,
 section Root clock gates). On this RTL every bench run passes at three,
 four and five channels, coverage is 98.47% of lines and 98.44% of branches,
-and 27 of 30 and 17 of 20 mutants are caught.
+and 28 of 30 and 17 of 20 mutants are caught.
 
 The layout of this RTL did not get through global routing (run
 route-ch3-7). The new clock tree leaves about 95% of the overflow within
@@ -69,7 +69,7 @@ hold slack through an SRAM pin, and the power of the macros) are estimates.
 | Idle power 15% of full load or less | current RTL, tree stage with estimated wires: 17.05% with front-end traffic and 15.96% without, over (36.35% on the old RTL the same way); routed: 44.53% before the engine gate | route-ch3-7, route-ch3-6 |
 | Static IR drop 3% per rail | 0.044% (0.78 mV) at 79.0 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-6 |
 | DRC, LVS, antennas | clean on route-ch3-6; not run on the current RTL | route-ch3-6 |
-| Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 27 of 30 and 17 of 20 caught | current RTL, `signoff run --only ...coverage,mutants` |
+| Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 28 of 30 and 17 of 20 caught | current RTL, `signoff run --only ...coverage,mutants` |
 
 ## Using it
 
