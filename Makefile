@@ -34,7 +34,7 @@ PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/tie_padding.tcl flow
 CTS_INPUTS := $(KEYS)/place flow/cts.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS := $(KEYS)/cts flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/routing_layers.tcl
 ROUTE_INPUTS := $(KEYS)/grt
-ECO_INPUTS := $(KEYS)/route flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/clock_balance_leaf.tcl
+ECO_INPUTS := $(KEYS)/route flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl
 FINAL_INPUTS := $(KEYS)/eco flow/gds_pins.py $(RGE_BUILD)/klayout/sky130hd_fill.lyt
 
 PLACED_DB := $(RESULTS)/3_place.odb

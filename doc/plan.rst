@@ -228,17 +228,6 @@ is wide, and otherwise a smaller size. The clock nets of global routes ran
 17% over their placement estimate per net (median), so the spread grows by
 about 0.15 ns from the tree stage to global route.
 
-The routed spread is balanced again in the repair stage, on the extracted
-wires of the routed layout (``flow/clock_balance_leaf.tcl``). Every clock
-buffer whose output slew exceeds 0.45 ns at ss first gets a ``clkbuf_16``,
-since the tree stage's balance may have cut an early free branch down on
-placement estimates. Then every leaf driver (a leaf buffer or a gate clone
-at its flops) whose sinks all arrive more than 0.3 ns ahead of the domain's
-latest sink gets delay cells at its input, up to 0.08 ns below that sink.
-The delay cells stand beside their leaf drivers, away from the root cluster,
-so the reroute leaves the root's wires alone. The repair's hold pass then
-mends the paths that the later capture clocks shorten.
-
 Root clock gates
 ~~~~~~~~~~~~~~~~
 

@@ -54,11 +54,6 @@ proc stronger_master {master} {
 # falls back to wire-load models) and mended only 30 of 64 violations on
 # route-ch3-4's routed layout, so it only follows for what sizing leaves.
 eco_begin
-
-# Balance the clock trees at their leaves before the repair, which then
-# mends the hold paths that the delay cells shorten
-source $::env(RGE_ROOT)/flow/clock_balance_leaf.tcl
-
 for {set round 1} {$round <= 6} {incr round} {
   set drivers {}
   foreach pin_name [slew_violators] {
