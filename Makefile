@@ -144,7 +144,25 @@ final: eco klayout-tech
 	  $(PYTHON_EXE) flow/gds_pins.py $(FINAL_GDS) && touch $(RESULTS)/6_final_pins.done; \
 	fi
 
-.PHONY: idle-power idle-power-fault
+.PHONY: idle-power idle-power-fault cell-models cell-models-fault
+
+# Lint the zero-delay cell models of the netlist runs (idle power, stop and
+# restart report) and test every sequential cell against its Liberty function
+cell-models:
+	python3 scripts/idle_power.py --model-test
+
+# Give the test the edge-triggered clear and preset of the Yosys models: it
+# must fail on their checks, and not merely fail to run.
+cell-models-fault:
+	@mkdir -p $(RGE_ROOT)/build/checks/cell_models_fault
+	@if python3 scripts/idle_power.py --model-test --edge-reset --out $(RGE_ROOT)/build/checks/cell_models_fault \
+	    | tee $(RGE_ROOT)/build/checks/cell_models_fault/fault.log; then \
+	  echo "cell-models-fault: the test passed the edge-triggered models"; exit 1; \
+	elif grep -q "^MODEL TEST FAIL ([0-9]* checks failed)" $(RGE_ROOT)/build/checks/cell_models_fault/fault.log; then \
+	  echo "cell-models-fault: the test failed the edge-triggered models, as it must"; \
+	else \
+	  echo "cell-models-fault: the test could not run"; exit 1; \
+	fi
 
 # Standard-cell power with every channel idle against the workload.
 # IDLE_POWER_ARGS can name another database and its parasitics (--db, --spef).
@@ -326,6 +344,7 @@ signoff: final
 	signoff run signoff/tsavorite_rge.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff.log 2>&1 & run=$$!; \
 	python3 scripts/fourstate.py || status=1; \
 	python3 scripts/scan_shift.py || status=1; \
+	python3 scripts/idle_power.py --model-test || status=1; \
 	python3 scripts/idle_power.py || status=1; \
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
 	$(MAKE) --no-print-directory reset-report || status=1; \

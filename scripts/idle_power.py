@@ -53,6 +53,15 @@ MUX_CELL = re.compile(r"sky130_fd_sc_hd__mux2i?_\d+$")
 REGISTER_CELL = re.compile(r"sky130_fd_sc_hd__(s?e?df\w*|dlx\w*|dlrtp\w*|dlrbp\w*)_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
 
+# Yosys writes a flop's asynchronous clear and preset as edges in the
+# sensitivity list of its clock process, and Verilator acts on them only
+# when they change. A reset that is low from time zero then never reaches a
+# flop that sees no clock edge, such as one behind a closed clock gate, so
+# the models follow the level instead (level_reset).
+ASYNC_FLOP = re.compile(r"^  always @\(posedge ([^,\s)]+)((?:, posedge [^,\s)]+)+)\)\n"
+                        r"((?:    (?:else )?if \(\S+\) \S+ <= [^;]+;\n)+)    else (\S+) <= ([^;]+);\n", re.M)
+ASYNC_TERM = re.compile(r"    (?:else )?if \((\S+)\) \S+ <= ([^;]+);")
+
 
 class CheckError(Exception):
     pass
@@ -141,14 +150,54 @@ def clock_gate_model(name, scan):
     enable = "GATE | SCE" if scan else "GATE"
     lines = [f"module {name}({ports});", "  input CLK;", "  input GATE;"]
     lines += ["  input SCE;"] if scan else []
-    lines += ["  output GCLK;", "  /*verilator tracing_off*/", "  reg enable;",
+    lines += ["  output GCLK;", "  /*verilator tracing_off*/", "  /*verilator lint_off COMBDLY*/", "  reg enable;",
               "  always_latch", f"    if (!CLK) enable <= {enable};",
-              "  assign GCLK = CLK & enable;", "  /*verilator tracing_on*/", "endmodule"]
+              "  assign GCLK = CLK & enable;", "  /*verilator lint_on COMBDLY*/", "  /*verilator tracing_on*/",
+              "endmodule"]
     return lines
 
 
-def cell_models(liberty):
-    """Write zero-delay models of every kit cell from its Liberty functions."""
+def level_reset(name, body):
+    """Rewrite each flop process with an asynchronous clear or preset so that
+    the clear or preset acts on its level. A latch follows the active term
+    and copies the flop's edge mark, so the output shows the term's value from
+    its assertion until the first clock edge after its release."""
+    rewritten = body
+    for number, block in enumerate(ASYNC_FLOP.finditer(body)):
+        first, more, chain, register, next_state = block.groups()
+        terms = ASYNC_TERM.findall(chain)
+        conditions = [condition for condition, value in terms]
+        clocks = [signal for signal in [first] + re.findall(r"posedge ([^,\s)]+)", more) if signal not in conditions]
+        if len(clocks) != 1:
+            raise CheckError(f"the Yosys model of {name} has a flop process with clocks {clocks}")
+
+        taken, clock_mark, reset_mark, held = (f"{word}{number}" for word in ("taken", "clock_mark", "reset_mark", "held"))
+        active = conditions[0] if len(terms) == 1 else f"({' | '.join(conditions)})"
+        lines = [f"  reg {taken};", f"  reg {clock_mark};", f"  reg {reset_mark};"]
+        lines += [f"  reg {held};"] if len(terms) > 1 else []
+
+        # Take the next state at a clock edge while no term is active, and mark the edge
+        lines += [f"  always @(posedge {clocks[0]})", f"    if (!{active}) begin", f"      {taken} <= {next_state};",
+                  f"      {clock_mark} <= ~{reset_mark};", "    end"]
+
+        # Follow the active term, in Yosys' order of precedence
+        lines.append("  always_latch")
+        for index, (condition, value) in enumerate(terms):
+            lines.append(f"    {'else if' if index else 'if'} ({condition}) begin")
+            lines += [f"      {held} = {value};"] if len(terms) > 1 else []
+            lines += [f"      {reset_mark} = {clock_mark};", "    end"]
+        lines.append(f"  assign {register} = {clock_mark} == {reset_mark} ? {held if len(terms) > 1 else terms[0][1]} "
+                     f": {taken};")
+        rewritten = rewritten.replace(block.group(0), "\n".join(lines) + "\n", 1)
+        rewritten = re.sub(rf"^  reg {re.escape(register)};$", f"  wire {register};", rewritten, flags=re.M)
+    if re.search(r"^  always @\(posedge [^)]*,", rewritten, re.M):
+        raise CheckError(f"the Yosys model of {name} has a flop process that this check cannot rewrite")
+    return rewritten
+
+
+def cell_models(liberty, edge_reset=False):
+    """Write zero-delay models of every kit cell from its Liberty functions.
+    With edge_reset, the flops keep Yosys' edge-triggered clear and preset."""
     raw = os.path.join(BUILD, "cells_liberty.v")
     run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; opt_clean -purge; "
          f"write_verilog -noattr {raw}"], os.path.join(BUILD, "cells.log"), 300)
@@ -163,9 +212,12 @@ def cell_models(liberty):
         if CLOCK_GATE.match(name):
             continue
         ports = [port.strip() for port in port_list.split(",")]
+        if not edge_reset:
+            body = level_reset(name, body)
         declarations = []
         logic = []
         latch = False
+        converted = False
         for line in body.splitlines():
             found = re.match(r"\s*(input|output|wire|reg) (\S+);$", line)
             if found and found.group(2) in ports:
@@ -176,6 +228,7 @@ def cell_models(liberty):
             # that opens the latch still takes the latch's old value.
             if line.strip() == "always @*":
                 latch = True
+                converted = True
                 logic.append("  always_latch")
                 continue
             if latch and re.match(r"\s+(if|else)\b", line):
@@ -184,12 +237,19 @@ def cell_models(liberty):
                 latch = False
             logic.append(line)
 
-        # Trace the pins only, which are what the power analysis annotates
+        # Trace the pins only, which are what the power analysis annotates.
+        # The latches' non-blocking updates are deliberate, and a cell with
+        # no output (a diode) leaves its pin unused.
+        waived = ["COMBDLY"] if converted else []
+        waived += [] if re.search(r"^\s*output ", body, re.M) else ["UNUSEDSIGNAL"]
         lines.append(f"module {name}({', '.join(ports)});")
+        lines += [f"  /*verilator lint_off {warning}*/" for warning in waived]
         lines += declarations
         lines.append("  /*verilator tracing_off*/")
         lines += logic
-        lines += ["  /*verilator tracing_on*/", "endmodule"]
+        lines.append("  /*verilator tracing_on*/")
+        lines += [f"  /*verilator lint_on {warning}*/" for warning in waived]
+        lines.append("endmodule")
 
     # Liberty gives the clock gates a state table only
     for scan in (False, True):
@@ -208,6 +268,197 @@ def check_cells(netlist, models, macros):
     missing = sorted(used - models - set(macros))
     if missing:
         raise CheckError(f"no model for {len(missing)} cells of the netlist: {', '.join(missing[:6])}")
+
+
+# Model test
+
+# Inputs of the test, each pin of a cell tied to one of them
+TEST_INPUTS = ("clk", "d", "scd", "sce", "de", "reset_b", "set_b", "gate")
+TEST_PINS = {"CLK": "clk", "CLK_N": "clk_n", "D": "d", "SCD": "scd", "SCE": "sce", "DE": "de",
+             "RESET_B": "reset_b", "SET_B": "set_b", "GATE": "gate", "GATE_N": "gate_n"}
+LIBERTY_EXPRESSION = re.compile(r"^[A-Za-z_0-9 !&|()]+$")
+
+# Steps of the test, each the inputs that change. The first sets them all at
+# time zero, with clear and preset asserted and no clock edge. No step moves
+# a clock together with a pin that the clock samples.
+TEST_STEPS = (
+    dict(clk=0, d=1, scd=0, sce=0, de=1, reset_b=0, set_b=0, gate=0),
+    dict(set_b=1),
+    dict(reset_b=1),
+    dict(clk=1),
+    dict(clk=0, d=0),
+    dict(clk=1),
+    dict(clk=0, set_b=0),
+    dict(clk=1),
+    dict(clk=0, set_b=1),
+    dict(d=1),
+    dict(clk=1),
+    dict(clk=0, reset_b=0, d=0),
+    dict(clk=1),
+    dict(clk=0, reset_b=1, d=1),
+    dict(clk=1),
+    dict(clk=0, sce=1, scd=0),
+    dict(clk=1),
+    dict(clk=0, sce=0, de=0, d=0),
+    dict(clk=1),
+    dict(clk=0, de=1, gate=1, d=1),
+    dict(clk=1),
+    dict(gate=0),
+    dict(d=0),
+    dict(clk=0),
+    dict(reset_b=0),
+    dict(reset_b=1),
+    dict(gate=1, d=1),
+    dict(reset_b=0),
+    dict(reset_b=1),
+    dict(clk=1),
+    dict(clk=0, gate=0),
+    dict(reset_b=0, set_b=0),
+    dict(reset_b=1),
+    dict(set_b=1, d=0),
+    dict(clk=1),
+)
+TEST_STARTS = ["+verilator+rand+reset+0", "+verilator+rand+reset+1"] + \
+    [f"+verilator+rand+reset+2 +verilator+seed+{seed}" for seed in range(1, 9)]
+
+
+def liberty_registers(liberty):
+    """The ff and latch groups of every sequential kit cell, by cell name."""
+    registers = {}
+    for block in re.split(r"\n\s*cell\s*\(", open(liberty).read())[1:]:
+        name = re.match(r'\s*"?(\w+)"?\s*\)', block).group(1)
+        found = re.search(r"\n\s*(ff|latch)\s*\([^)]*\)\s*\{(.*?)\}", block, re.S)
+        if found:
+            attributes = dict(re.findall(r'(\w+)\s*:\s*"([^"]*)"', found.group(2)))
+            registers[name] = dict(attributes, kind=found.group(1))
+    return registers
+
+
+def liberty_value(expression, values):
+    """Evaluate a Liberty function of pins that are 0 or 1."""
+    if not LIBERTY_EXPRESSION.match(expression):
+        raise CheckError(f"Liberty function '{expression}' is not one that the model test reads")
+    text = re.sub(r"[A-Za-z_]\w*", lambda name: str(values[name.group(0)]), expression)
+    text = text.replace("!", " not ").replace("&", " and ").replace("|", " or ")
+    return int(bool(eval(text)))
+
+
+def expected_outputs(group, ports):
+    """The outputs of one cell after each test step, None where they are unknown."""
+    values = {}
+    state = None
+    outputs = []
+    for step in TEST_STEPS:
+        previous = dict(values)
+        values.update(step)
+        pins = {pin: (1 - values[net[:-2]] if net.endswith("_n") else values[net])
+                for pin, net in TEST_PINS.items() if pin in ports}
+
+        # Clock gates: the enable latch is open while CLK is low
+        if group is None:
+            if not values["clk"]:
+                state = pins["GATE"] | pins.get("SCE", 0)
+            outputs.append({"GCLK": None if state is None else values["clk"] & state})
+            continue
+
+        clear = liberty_value(group["clear"], pins) if "clear" in group else 0
+        preset = liberty_value(group["preset"], pins) if "preset" in group else 0
+        if clear and preset:
+            state = 1 if group.get("clear_preset_var1") == "H" else 0
+        elif clear or preset:
+            state = preset
+        elif group["kind"] == "latch":
+            if liberty_value(group["enable"], pins):
+                state = liberty_value(group["data_in"], pins)
+        else:
+            clocked_on = group["clocked_on"]
+            before = {pin: (1 - previous[net[:-2]] if net.endswith("_n") else previous[net])
+                      for pin, net in TEST_PINS.items() if pin in ports and previous}
+            if before and not liberty_value(clocked_on, before) and liberty_value(clocked_on, pins):
+                # An enable that holds an unknown state leaves it unknown
+                taken = {liberty_value(group["next_state"], dict(pins, IQ=old))
+                         for old in ((0, 1) if state is None else (state,))}
+                state = taken.pop() if len(taken) == 1 else None
+        expected = {"Q": state}
+        if "Q_N" in ports:
+            expected["Q_N"] = None if state is None else 1 - state
+        outputs.append(expected)
+    return outputs
+
+
+def model_test(cells, liberty, folder):
+    """Lint the cell models, then drive every sequential kit cell through the
+    test steps from several start states and compare it with its Liberty
+    function. Returns the number of failed checks."""
+    os.makedirs(folder, exist_ok=True)
+
+    # Lint: every warning fails, except those of linting a library alone
+    lines = run(["verilator", "--lint-only", "-Wall", "-Wno-MULTITOP", "-Wno-DECLFILENAME", cells],
+                os.path.join(folder, "lint.log"), 600)
+    warnings = [line for line in lines if line.startswith("%")]
+    for line in warnings[:10]:
+        log(f"  {line}")
+    log(f"lint of the cell models: {len(warnings)} warnings")
+
+    # One instance of every sequential cell whose pins the test drives
+    models = dict(re.findall(r"^module (\S+)\((.*?)\);", open(cells).read(), re.M))
+    registers = liberty_registers(liberty)
+    tested = []
+    skipped = []
+    for name, port_list in sorted(models.items()):
+        ports = [port.strip() for port in port_list.split(",")]
+        if name not in registers and not CLOCK_GATE.match(name):
+            continue
+        outputs = {"Q", "Q_N", "GCLK"} & set(ports)
+        if set(ports) - outputs - set(TEST_PINS):
+            skipped.append(name)
+            continue
+        tested.append((name, ports, expected_outputs(registers.get(name), ports)))
+    log(f"model test: {len(tested)} sequential cells, {len(skipped)} left out for pins that it does not drive "
+        f"({', '.join(skipped)})")
+    if not tested:
+        raise CheckError("the model test found no sequential cell")
+
+    source = ["`timescale 1ns/1ps", "module cell_model_test;", f"  logic {', '.join(TEST_INPUTS)};",
+              "  wire clk_n = ~clk;", "  wire gate_n = ~gate;", "  int errors = 0;", ""]
+    for number, (name, ports, expected) in enumerate(tested):
+        connections = [f".{pin}({TEST_PINS[pin]})" if pin in TEST_PINS else f".{pin}({pin.lower()}_{number})"
+                       for pin in ports]
+        source += [f"  wire {pin.lower()}_{number};" for pin in ports if pin not in TEST_PINS]
+        source.append(f"  {name} cell_{number} ({', '.join(connections)});")
+    source += ["", "  task automatic check(input int step, input string name, input string pin, input logic value,",
+               "                      input logic wanted);",
+               "    if (value !== wanted) begin",
+               "      errors++;",
+               "      $display(\"ERROR step %0d: %s %s is %b, not %b\", step, name, pin, value, wanted);",
+               "    end",
+               "  endtask", "", "  initial begin"]
+    for index, step in enumerate(TEST_STEPS):
+        source += [f"    {net} = {value};" for net, value in step.items()]
+        source.append("    #5;")
+        for number, (name, ports, expected) in enumerate(tested):
+            for pin, value in expected[index].items():
+                if value is not None:
+                    source.append(f"    check({index}, \"{name}\", \"{pin}\", {pin.lower()}_{number}, {value});")
+    source += ["    $display(\"checks failed: %0d\", errors);", "    $finish;", "  end", "", "endmodule", ""]
+    harness = os.path.join(folder, "cell_model_test.sv")
+    with open(harness, "w") as handle:
+        handle.write("\n".join(source))
+
+    # Build once, then run from each start state
+    run(["verilator", "--binary", "--timing", "-j", str(THREADS), "-Wno-fatal", "--top-module", "cell_model_test",
+         "-Mdir", os.path.join(folder, "sim"), "-o", "test", cells, harness],
+        os.path.join(folder, "verilator.log"), BUILD_SECONDS)
+    failed = len(warnings)
+    for number, start in enumerate(TEST_STARTS):
+        lines = run([os.path.join(folder, "sim", "test")] + start.split(), os.path.join(folder, f"run_{number}.log"), 300)
+        errors = [line for line in lines if line.startswith("ERROR")]
+        counted = [line for line in lines if line.startswith("checks failed: ")]
+        if not counted:
+            raise CheckError(f"the model test run {start} did not finish, see {folder}")
+        failed += len(errors)
+        log(f"  start {start}: {len(errors)} checks failed" + (f", the first: {errors[0]}" if errors else ""))
+    return failed
 
 
 # Simulation
@@ -556,6 +807,29 @@ def power(name, db, spef, saif, liberties):
             "groups": groups, "instances": instance_power}
 
 
+def kit_liberty():
+    pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+    return need_file(os.path.join(pdk, "sky130_fd_sc_hd", "lib", f"sky130_fd_sc_hd__{CORNER}.lib"), "cell Liberty")
+
+
+def main_model_test(edge_reset):
+    """Build the cell models and run the model test on them."""
+    try:
+        for tool in ("yosys", "verilator"):
+            if shutil.which(tool) is None:
+                raise CheckError(f"{tool} is not installed")
+        os.makedirs(BUILD, exist_ok=True)
+        liberty = kit_liberty()
+        cells, models = cell_models(liberty, edge_reset)
+        failed = model_test(cells, liberty, os.path.join(BUILD, "model_test"))
+    except CheckError as error:
+        print(f"idle_power: error: {error}", flush=True)
+        print("MODEL TEST FAIL (the test could not run)", flush=True)
+        return 1
+    print("MODEL TEST PASS" if failed == 0 else f"MODEL TEST FAIL ({failed} checks failed)", flush=True)
+    return 0 if failed == 0 else 1
+
+
 def main():
     global BUILD, MACRO_VIEWS
     parser = argparse.ArgumentParser(description="Standard-cell power with every channel idle against the "
@@ -572,9 +846,17 @@ def main():
                         help="plusargs of an idle run, repeated for several (default: "
                              + " and ".join(IDLE_RUNS.values()) + "); the fault target gives the "
                              "workload's own, which the check must reject")
+    parser.add_argument("--model-test", action="store_true",
+                        help="lint the cell models and test every sequential cell against its Liberty "
+                             "function from several start states, instead of measuring power")
+    parser.add_argument("--edge-reset", action="store_true",
+                        help="keep the edge-triggered clear and preset of the Yosys cell models, which "
+                             "the model test must reject")
     args = parser.parse_args()
     BUILD = os.path.abspath(args.out)
     MACRO_VIEWS = os.path.abspath(args.macro_views)
+    if args.model_test:
+        return main_model_test(args.edge_reset)
     if args.idle_plusargs:
         idle_runs = {("idle" if number == 0 else f"idle_{number + 1}"): plusargs
                      for number, plusargs in enumerate(args.idle_plusargs)}
@@ -595,9 +877,7 @@ def main():
             log("note: parasitics estimated from the placement, so every figure is an estimate")
         else:
             spef = need_file(os.path.abspath(args.spef or os.path.splitext(db)[0] + ".spef"), "parasitics")
-        pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
-        liberty = need_file(os.path.join(pdk, "sky130_fd_sc_hd", "lib", f"sky130_fd_sc_hd__{CORNER}.lib"),
-                            "cell Liberty")
+        liberty = kit_liberty()
         macros = design.get("macros") or []
         liberties = [liberty] + [need_file(os.path.join(MACRO_VIEWS, f"{macro}_TT_1p8V_25C.lib"),
                                            f"Liberty of {macro} (make macro-views)") for macro in macros]
@@ -606,7 +886,7 @@ def main():
 
         # Netlist, cell models and the simulator
         netlist = write_netlist(db)
-        cells, models = cell_models(liberty)
+        cells, models = cell_models(liberty, args.edge_reset)
         check_cells(netlist, models, macros)
         tree, registers, owner, kinds = clock_network(netlist)
         binary = simulator(design, netlist, cells)

@@ -90,6 +90,7 @@ as signed off.
 | `make clock-tree-report` | skew and insertion of each tree at every clock sink of the routed layout, each mode at each corner; ss_100C_1v60 is judged |
 | `make utilization` | standard cells with taps, and macros, over the core of the routed layout |
 | `make idle-power` | standard-cell power with every channel disabled against the workload, from gate-level runs of the final netlist (about 16 minutes) |
+| `make cell-models` | lints the zero-delay cell models of those gate-level runs and tests every sequential cell against its Liberty function from several start states; `make cell-models-fault` must fail |
 | `make layout-images` | the placed and routed pictures |
 | `make reset-report` | recovery and removal at every asynchronous reset pin, per domain, at ss_100C_1v60 and ff_n40C_1v95 of the routed layout; `make reset-report-fault` times the tree stage against a 1.0 ns core clock, which must fail |
 | `make clock-tree-image` | a picture of the routed clock trees, one colour per domain |
@@ -98,19 +99,20 @@ as signed off.
 | `make stop-restart-report` | the stop and restart runs on the RTL and the final netlist, summed for doc/stop_restart.rst; `make stop-restart-report-fault` must fail |
 | `make handoff` | the views for chip integration in build/handoff (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode), each checked against the flat design; `make handoff-fault` shows that each check fails on a bad view, and `make views` copies the LEF and Liberty into views/ |
 
-The project's own checks are the four-state Icarus run (`scripts/fourstate.py`),
-the scan shift simulation through all eight chains (`scripts/scan_shift.py`),
-the floorplan and scan check, the clock tree report, the reset report,
-utilization, idle power, the saturation and ladder runs, the stop and
-restart report and the checks of the hand-off views. `make signoff` builds
-the views and runs every one of them beside the sign-off command. Each has
-been seen to fail on a bad input (`--inject-x`, `--break-chain`, and the
-targets `check-floorplan-fault`, `clock-tree-report-fault`,
-`reset-report-fault`, `utilization-fault`, `idle-power-fault`,
-`saturation-fault`, `ladder-fault`, `stop-restart-report-fault` and
-`handoff-fault`). The constraints set no slew limit on clock paths
-(`set_max_transition -clock_path`), so the clock tree report holds no
-clock-path slew to one; sign-off's own clock-pin slew limit applies.
+The project's own checks are the four-state Icarus run
+(`scripts/fourstate.py`), the scan shift simulation through all eight chains
+(`scripts/scan_shift.py`), the floorplan and scan check, the clock tree
+report, the reset report, utilization, idle power and its cell model test,
+the saturation and ladder runs, the stop and restart report and the checks
+of the hand-off views. `make signoff` builds the views and runs every one of
+them beside the sign-off command. Each has been seen to fail on a bad input
+(`--inject-x`, `--break-chain`, and the targets `check-floorplan-fault`,
+`clock-tree-report-fault`, `reset-report-fault`, `utilization-fault`,
+`idle-power-fault`, `cell-models-fault`, `saturation-fault`, `ladder-fault`,
+`stop-restart-report-fault` and `handoff-fault`). The constraints set no
+slew limit on clock paths (`set_max_transition -clock_path`), so the clock
+tree report holds no clock-path slew to one; sign-off's own clock-pin slew
+limit applies.
 
 `make ci` runs the model's self-tests, the four-state Icarus run and its
 fault, `signoff run signoff/tsavorite_rge.toml --only lock,design,bench,coverage,mutants`,
