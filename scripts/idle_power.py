@@ -53,14 +53,15 @@ MUX_CELL = re.compile(r"sky130_fd_sc_hd__mux2i?_\d+$")
 REGISTER_CELL = re.compile(r"sky130_fd_sc_hd__(s?e?df\w*|dlx\w*|dlrtp\w*|dlrbp\w*)_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
 
-# Yosys writes a flop's asynchronous clear and preset as edges in the
-# sensitivity list of its clock process, and Verilator acts on them only
-# when they change. A reset that is low from time zero then never reaches a
-# flop that sees no clock edge, such as one behind a closed clock gate, so
-# the models follow the level instead (level_reset).
+# Yosys writes a flop's asynchronous clear and preset into the sensitivity
+# list of its clock process and tests their level first. Verilator starts
+# the process only when one of them changes, so a reset that is low from
+# time zero never reached a flop that sees no clock edge, such as one behind
+# a closed clock gate (level_reset).
 ASYNC_FLOP = re.compile(r"^  always @\(posedge ([^,\s)]+)((?:, posedge [^,\s)]+)+)\)\n"
                         r"((?:    (?:else )?if \(\S+\) \S+ <= [^;]+;\n)+)    else (\S+) <= ([^;]+);\n", re.M)
 ASYNC_TERM = re.compile(r"    (?:else )?if \((\S+)\) \S+ <= ([^;]+);")
+START_FLAG = "cell_models::started"
 
 
 class CheckError(Exception):
@@ -158,40 +159,36 @@ def clock_gate_model(name, scan):
 
 
 def level_reset(name, body):
-    """Rewrite each flop process with an asynchronous clear or preset so that
-    the clear or preset acts on its level. A latch follows the active term
-    and copies the flop's edge mark, so the output shows the term's value from
-    its assertion until the first clock edge after its release."""
-    rewritten = body
-    for number, block in enumerate(ASYNC_FLOP.finditer(body)):
-        first, more, chain, register, next_state = block.groups()
-        terms = ASYNC_TERM.findall(chain)
-        conditions = [condition for condition, value in terms]
-        clocks = [signal for signal in [first] + re.findall(r"posedge ([^,\s)]+)", more) if signal not in conditions]
+    """Hold every asynchronous clear and preset of a flop inactive until 1 ps
+    after time zero. A term that is asserted from time zero then rises at
+    1 ps, and the process applies it as at any later assertion, so the flop
+    follows the term's level from then on. Returns the new body."""
+    blocks = list(ASYNC_FLOP.finditer(body))
+    conditions = []
+    for block in blocks:
+        first, more, chain = block.groups()[:3]
+        terms = [condition for condition, value in ASYNC_TERM.findall(chain)]
+        clocks = [signal for signal in [first] + re.findall(r"posedge ([^,\s)]+)", more) if signal not in terms]
         if len(clocks) != 1:
             raise CheckError(f"the Yosys model of {name} has a flop process with clocks {clocks}")
+        conditions += [condition for condition in terms if condition not in conditions]
+    if len(re.findall(r"^  always @\(posedge [^)]*,", body, re.M)) != len(blocks):
+        raise CheckError(f"the Yosys model of {name} has a flop process that this check cannot read")
+    if not blocks:
+        return body
 
-        taken, clock_mark, reset_mark, held = (f"{word}{number}" for word in ("taken", "clock_mark", "reset_mark", "held"))
-        active = conditions[0] if len(terms) == 1 else f"({' | '.join(conditions)})"
-        lines = [f"  reg {taken};", f"  reg {clock_mark};", f"  reg {reset_mark};"]
-        lines += [f"  reg {held};"] if len(terms) > 1 else []
-
-        # Take the next state at a clock edge while no term is active, and mark the edge
-        lines += [f"  always @(posedge {clocks[0]})", f"    if (!{active}) begin", f"      {taken} <= {next_state};",
-                  f"      {clock_mark} <= ~{reset_mark};", "    end"]
-
-        # Follow the active term, in Yosys' order of precedence
-        lines.append("  always_latch")
-        for index, (condition, value) in enumerate(terms):
-            lines.append(f"    {'else if' if index else 'if'} ({condition}) begin")
-            lines += [f"      {held} = {value};"] if len(terms) > 1 else []
-            lines += [f"      {reset_mark} = {clock_mark};", "    end"]
-        lines.append(f"  assign {register} = {clock_mark} == {reset_mark} ? {held if len(terms) > 1 else terms[0][1]} "
-                     f": {taken};")
-        rewritten = rewritten.replace(block.group(0), "\n".join(lines) + "\n", 1)
-        rewritten = re.sub(rf"^  reg {re.escape(register)};$", f"  wire {register};", rewritten, flags=re.M)
-    if re.search(r"^  always @\(posedge [^)]*,", rewritten, re.M):
-        raise CheckError(f"the Yosys model of {name} has a flop process that this check cannot rewrite")
+    # Gate every term with the one start flag that all cells share. A flag
+    # of each cell's own would give the simulator a trigger for every flop
+    # instead of one for every reset net, which ran five times slower.
+    active = {condition: f"active{number}" for number, condition in enumerate(conditions)}
+    lines = [f"  initial #0.001 {START_FLAG} = 1'b1;"]
+    lines += [f"  wire {active[condition]} = {condition} & {START_FLAG};" for condition in conditions]
+    rewritten = body.replace(blocks[0].group(0), "\n".join(lines) + "\n" + blocks[0].group(0), 1)
+    for block in blocks:
+        process = block.group(0)
+        for condition, wire in active.items():
+            process = re.sub(rf"(?<!\w){re.escape(condition)}(?!\w)", wire, process)
+        rewritten = rewritten.replace(block.group(0), process, 1)
     return rewritten
 
 
@@ -207,6 +204,8 @@ def cell_models(liberty, edge_reset=False):
         raise CheckError(f"yosys wrote {len(modules)} cell models from {liberty}")
 
     lines = ["`timescale 1ns/1ps"]
+    if not edge_reset:
+        lines += ["package cell_models;", "  logic started = 1'b0;", "endpackage"]
     gates = set()
     for name, port_list, body in modules:
         if CLOCK_GATE.match(name):
@@ -393,7 +392,7 @@ def model_test(cells, liberty, folder):
     os.makedirs(folder, exist_ok=True)
 
     # Lint: every warning fails, except those of linting a library alone
-    lines = run(["verilator", "--lint-only", "-Wall", "-Wno-MULTITOP", "-Wno-DECLFILENAME", cells],
+    lines = run(["verilator", "--lint-only", "--timing", "-Wall", "-Wno-MULTITOP", "-Wno-DECLFILENAME", cells],
                 os.path.join(folder, "lint.log"), 600)
     warnings = [line for line in lines if line.startswith("%")]
     for line in warnings[:10]:
