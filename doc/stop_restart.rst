@@ -60,17 +60,18 @@ passes only when its last line is ``BENCH PASS`` and it printed no error.
        without an initial value, in the design and in the testbench, to a
        random value at time zero, before ``rst_n`` is first asserted.
 
-On a netlist every run also carries ``+verilator+rand+reset+1``, which
-starts every variable without an initial value at 1, so that ``rst_n``
-falls at time zero. The cell models take an asynchronous set or reset on
-its edge only, and a flop behind a synthesis clock gate sees no clock edge
-during reset. Without the falling edge, such flops with a reset value of 1
-keep 0 (``RST_LENGTH`` reads 0 instead of 8), and every commanded reset then
-runs for 65,536 clk_ring cycles. The resets runs on the synthesized netlist
-failed this way without the option (``BUSY stays 1`` on the first pkt
-reset), and passed with it. The ring run (``+test=ring +seed=1``) on the
-same netlist read 0 for ten reset values with bits at 1 and passed with the
-option.
+On a netlist every run starts from a random state as well, with
+``+verilator+rand+reset+2 +verilator+seed+N`` of the run's own seed. The cell
+models of the netlist runs apply an asynchronous set or reset as a level, as
+the Liberty describes it, so a flop behind a closed synthesis clock gate is
+reset while ``rst_n`` is low, even when ``rst_n`` has been low since time
+zero. The synthesized netlist's column below was taken with the earlier
+models, which acted on the edge of a set or reset only. Its runs therefore
+started every variable at 1 (``+verilator+rand+reset+1``), so that ``rst_n``
+fell at time zero. With the current models and random starts,
+``+test=stop_restart`` with seeds 1 and 2 and ``+test=resets +seed=1`` pass
+on the same netlist and print the same ``STAT`` lines as before (run
+netlist-models). The whole set has not been run again.
 
 The stops counted as "during the workload" are those of the 22-stop
 sequences, which the run prints in its ``stops:`` line before the idle
@@ -416,8 +417,8 @@ The runs leave the following open:
 * Netlists are simulated without delays, so recovery, removal and
   synchronizer timing are left to static timing, and metastability is not
   modelled.
-* The runs from a random start state are run on the RTL only, because a
-  netlist needs ``rst_n`` to fall at time zero (see Runs).
+* The resets runs with seeds 11 and 12 are run on the RTL only, because
+  every netlist run starts from a random state of its own.
 
 Reproducing the report
 ----------------------

@@ -25,11 +25,8 @@ RESET_SEEDS = (1, 2)
 # Verilator starts every variable without an initial value at random in these runs
 RANDOM_START = "+verilator+rand+reset+2 +verilator+seed+{seed}"
 RANDOM_START_SEEDS = (11, 12)
-# Start every variable at 1 on a netlist, so that rst_n falls at time zero.
-# The cell models take an asynchronous set or reset on its edge only, and a
-# flop behind a synthesis clock gate gets no clock edge during reset, so a
-# reset held from time zero would never reach it.
-NETLIST_START = "+verilator+rand+reset+1"
+# Every netlist run starts at random as well, from its own seed
+NETLIST_START = RANDOM_START
 LEAST_STOPS = 20
 CLOCKS = ("clk_pkt", "clk_ts", "clk_ring")
 CORNER = "tt_025C_1v80"
@@ -93,9 +90,10 @@ def run_name(plusargs):
 
 
 def run_lists(stop_seeds, reset_seeds, random_seeds, netlist):
-    suffix = f" {NETLIST_START}" if netlist else ""
-    stops = [f"+test=stop_restart +seed={seed}{suffix}" for seed in stop_seeds]
-    resets = [f"+test=resets +seed={seed}{suffix}" for seed in reset_seeds]
+    def suffix(seed):
+        return f" {NETLIST_START.format(seed=seed)}" if netlist else ""
+    stops = [f"+test=stop_restart +seed={seed}{suffix(seed)}" for seed in stop_seeds]
+    resets = [f"+test=resets +seed={seed}{suffix(seed)}" for seed in reset_seeds]
     if not netlist:
         resets += [f"+test=resets +seed={seed} " + RANDOM_START.format(seed=seed) for seed in random_seeds]
     return stops, resets
