@@ -7,7 +7,8 @@ stage. Each run has its record beside this table. ``signoff.csv`` holds the
 sign-off figures of run route-ch3-6, written by the sign-off command
 (``make signoff SIGNOFF_ARGS=--record``); later runs are compared with it.
 Trials on a copy of a routed database (eco-ch3-4, balance-ch3-3) have their
-records too, and so has the first run of the hand-off views (handoff-base).
+records too, as do the first run of the hand-off views (handoff-base) and
+the gate-level runs that changed the netlist cell models (netlist-models).
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,14 @@ records too, and so has the first run of the hand-off views (handoff-base).
      - not applicable
      - views within 34 ps (inputs) and 6 ps (outputs) of the flat design
      - `handoff-base <handoff-base.rst>`_
+   * - netlist-models
+     - gate-level runs of the synthesized netlist of the current RTL with
+       the cell models' clear and preset acting from time zero
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 2,108 flops with clear or preset at their reset value when rst_n
+       first rises, in 10 random starts (up to 449 not with the old models)
+     - `netlist-models <netlist-models.rst>`_
