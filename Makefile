@@ -345,12 +345,14 @@ signoff: final
 	$(MAKE) --no-print-directory handoff || status=1; \
 	mkdir -p $(LANES); \
 	signoff run signoff/tsavorite_rge.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff.log 2>&1 & run=$$!; \
-	( python3 scripts/idle_power.py ) > $(LANES)/lane_power.log 2>&1 & power=$$!; \
+	( lane=0; \
+	  python3 scripts/idle_power.py --model-test || lane=1; \
+	  python3 scripts/idle_power.py || lane=1; \
+	  exit $$lane ) > $(LANES)/lane_power.log 2>&1 & power=$$!; \
 	( $(MAKE) --no-print-directory stop-restart-report ) > $(LANES)/lane_restart.log 2>&1 & restart=$$!; \
 	( lane=0; \
 	  python3 scripts/fourstate.py || lane=1; \
 	  python3 scripts/scan_shift.py || lane=1; \
-	  python3 scripts/idle_power.py --model-test || lane=1; \
 	  $(MAKE) --no-print-directory clock-tree-report || lane=1; \
 	  $(MAKE) --no-print-directory reset-report || lane=1; \
 	  $(MAKE) --no-print-directory utilization || lane=1; \
