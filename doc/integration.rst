@@ -11,8 +11,9 @@ root. The behaviour at the ports is specified in the interface document
 clock and time the block in the chip.
 
 The block is not signed off yet. The figures below are marked with the layout
-that they come from. Figures that are still to be taken from the final layout
-are marked *final layout*.
+that they come from: route-ch3-8 is the routed layout of the current RTL,
+and route-ch3-6 and the baseline are earlier layouts of the RTL before the
+engine's root gate.
 
 Outline and pins
 ----------------
@@ -65,17 +66,14 @@ grid, measured up to the strap ends.
      - Value
      - Layout
    * - block power, workload, with 5 mW per SRAM
-     - 79.0 mW
-     - route-ch3-6
+     - 80.2 mW
+     - route-ch3-8
    * - block static drop, worst rail
-     - 0.78 mV (0.044%)
-     - route-ch3-6
+     - 0.615 mV (0.034%)
+     - route-ch3-8
    * - drop left to the chip, each rail
-     - 53.2 mV
-     - route-ch3-6
-   * - block static drop on the final layout
-     - *final layout*
-     -
+     - 53.4 mV
+     - route-ch3-8
 
 Clocks
 ------
@@ -92,7 +90,8 @@ clock pin, without derates. It is what the integration constraints give as
 the clock latency (below), and what you balance your tree against. The
 Liberty views also carry the earliest and the latest register of each tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the table gives
-in parentheses. The figures are from the baseline layout.
+in parentheses. The figures are from route-ch3-8, the routed layout of the
+current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -107,34 +106,32 @@ in parentheses. The figures are from the baseline layout.
      - south
      - 13.333 ns
      - func
-     - 2.801 (2.425 to 3.287)
-     - 0.998 (0.838 to 1.163)
+     - 2.831 (2.338 to 3.211)
+     - 0.994 (0.830 to 1.126)
    * - ``clk_pkt``
      - west
      - 16 ns
      - func
-     - 2.382 (1.928 to 2.573)
-     - 0.852 (0.707 to 0.914)
+     - 2.235 (1.983 to 2.369)
+     - 0.803 (0.721 to 0.843)
    * - ``clk_ts``
      - north
      - 25 ns
      - func
-     - 1.957 (1.805 to 2.125)
-     - 0.702 (0.641 to 0.745)
+     - 1.676 (1.466 to 1.768)
+     - 0.605 (0.542 to 0.637)
    * - ``clk_ring``
      - south
      - 40 ns
      - func
-     - 2.089 (1.975 to 2.355)
-     - 0.755 (0.707 to 0.842)
+     - 1.928 (1.583 to 2.092)
+     - 0.692 (0.563 to 0.754)
    * - ``scan_clk``
      - south
      - 50 ns
      - shift
-     - 2.722 (1.932 to 3.286)
-     - 0.968 (0.688 to 1.161)
-
-The final layout's figures will replace these (*final layout*).
+     - 2.700 (1.561 to 3.210)
+     - 0.951 (0.555 to 1.125)
 
 Drive each clock pin with a clean edge. The block's own trees start at the
 pin, and the views and the integration constraints assume no driving cell
@@ -214,18 +211,18 @@ functional mode every ``scan_out`` is held at 0.
      - Layout
    * - chains (``scan_in[k]`` to ``scan_out[k]``)
      - 8
-     - baseline
+     - route-ch3-8
    * - flops per chain
-     - 1573 (chains 0 to 3), 1574 (chains 4 to 7), 12,588 in all
-     - baseline
+     - 1574 (chains 0 to 3), 1575 (chains 4 to 7), 12,596 in all
+     - route-ch3-8
    * - lockup latches (``sky130_fd_sc_hd__dlxtn``)
      - 3, where a chain passes from one clock tree to another
-     - baseline
+     - route-ch3-8
 
 Shift on the rising edge of ``scan_clk`` at 20 MHz or slower. The chains are
 stitched by placement after synthesis, so their order and lengths change with
-each layout. Take them from the final layout's flow log before you write
-patterns.
+each layout. Take them from the flow log of the layout that you receive
+(``FLW-0926`` lines of the placement stage) before you write patterns.
 
 Idle state and power
 --------------------
@@ -242,23 +239,19 @@ document, section Idle, gives the rules and ``LINK_STATUS[5]``).
      - Power
      - Layout
    * - full load, sustained workload
-     - 49.58 mW
-     - route-ch3-6
-   * - idle, every channel disabled
-     - 22.08 mW (44.53% of full load)
-     - route-ch3-6
-   * - full load, RTL with the engine gate, tree stage, estimated wires
-     - 39.10 mW
-     - route-ch3-7
-   * - idle with front-end traffic, same database
-     - 6.67 mW (17.05% of full load)
-     - route-ch3-7
-   * - idle without traffic, same database
-     - 6.24 mW (15.96% of full load)
-     - route-ch3-7
-   * - both, on the final layout
-     - *final layout*
-     -
+     - 50.63 mW
+     - route-ch3-8
+   * - idle with front-end traffic
+     - 13.11 mW (25.89% of full load)
+     - route-ch3-8
+   * - idle without traffic
+     - 12.61 mW (24.91% of full load)
+     - route-ch3-8
+
+The RTL before the engine's root gate idled at 44.53% of full load on
+route-ch3-6. Most of what is left is the free part of the core tree
+(6.46 mW), whose root feeders carry the clock to the root gates' twins
+whether or not the gates are open, and the packet tree (3.30 mW).
 
 The specification's idle limit is 15% of full load, which the block misses
 (below).
@@ -369,16 +362,16 @@ Timing with the views
 
 A view's clock-to-output arc is the latest arrival at the port. The earliest
 arrival can be earlier, so leave that much hold margin at the chip on paths
-from the block's outputs. On the baseline layout the views' clock-to-output
-lies at most 4 ps after the earliest arrival at ss_100C_1v60 and 1 ps at
+from the block's outputs. On route-ch3-8 the views' clock-to-output lies
+at most 3 ps after the earliest arrival at ss_100C_1v60 and 0 ps at
 ff_n40C_1v95.
 
-On the baseline layout the views' clock-to-output arcs lie within 6 ps of
-the flat design and the insertion arcs agree exactly. The ring inputs and
-``pkt_out_tready`` have long wires from their pins to their first buffers
-(up to 71 fF on ``ring_in_data[0]``), so their views ask up to 34 ps more
-setup and up to 34 ps less hold than the flat design. Keep that margin on
-paths into these pins.
+On route-ch3-8 the views' clock-to-output arcs lie within 2.4 ps of the
+flat design and the insertion arcs agree exactly (330 arcs in func mode).
+The ring inputs have long wires from their pins to their first buffers, so
+their views ask up to 22 ps more setup and 22 ps less hold than the flat
+design (``ring_in_data[0]`` at ss_100C_1v60). Keep that margin on paths into
+these pins. On the baseline layout the same margin was 34 ps.
 
 Known misses
 ------------
@@ -391,21 +384,20 @@ These stand in ``signoff/pending`` with their figures and causes.
    * - Miss
      - Figure
      - Layout
-   * - sustained rate, 60 MS/s locked for four channels
-     - 45.0 MS/s at three channels
-     - bench workload
    * - idle power, 15% of full load
-     - 44.53%
-     - route-ch3-6
+     - 25.89% (with front-end traffic)
+     - route-ch3-8
    * - clock skew, 0.6 ns per domain at ss_100C_1v60
-     - ``clk_core`` 0.827 ns, ``clk_pkt`` 0.663 ns
-     - route-ch3-6
+     - ``clk_core`` 0.820 ns
+     - route-ch3-8
    * - insertion from ``scan_clk`` in shift mode, 3.0 ns
-     - core tree 3.502 ns, pkt tree 3.115 ns
-     - route-ch3-6
+     - core tree 3.378 ns
+     - route-ch3-8
+   * - clock-pin slew, 150 ps at tt_025C_1v80 (sign-off)
+     - 185 ps, 213 register clock pins over
+     - route-ch3-8
 
-The skew and shift insertion misses lie inside the block. Its setup and hold
-still pass in both modes at every corner, so they do not reach your timing.
-The verification caveats (ladder tones 3 and 4, the disable during a history
-write, the count saturation and the record store at five channels) do not
-change the ports.
+The skew, shift insertion and clock-pin slew misses lie inside the block.
+Its setup and hold still pass in both modes at every corner, so they do not
+reach your timing. The idle power miss reaches your power budget: take the
+idle figures above.

@@ -74,7 +74,11 @@ started every variable at 1 (``+verilator+rand+reset+1``), so that ``rst_n``
 fell at time zero. With the current models and random starts,
 ``+test=stop_restart`` with seeds 1 and 2 and ``+test=resets +seed=1`` pass
 on the same netlist and print the same ``STAT`` lines as before (run
-netlist-models). The whole set has not been run again.
+netlist-models). The whole set has not been run again, and those runs also
+predate the testbench's accesses in the first cycle after each reset. The
+RTL and final netlist columns come from ``make signoff`` on the routed
+layout of run route-ch3-8 (commit aa3a5b5), with the current models and
+random starts.
 
 The stops counted as "during the workload" are those of the 22-stop
 sequences, which the run prints in its ``stops:`` line before the idle
@@ -139,42 +143,55 @@ Stops
    * - Figure
      - RTL
      - synthesized netlist
+     - final netlist
    * - clk_pkt stops during the workload (pauses, losses)
      - 66 (33, 33)
      - 66 (33, 33)
+     - 66 (33, 33)
    * - clk_pkt pause gaps, below 213 ns
-     - 57.0 to 200.0 ns
+     - 50.4 to 200.0 ns
      - 55.6 to 200.0 ns
+     - 52.1 to 200.0 ns
    * - clk_pkt loss gaps, above 213 ns
-     - 327.3 to 3008.0 ns
+     - 321.7 to 3008.0 ns
      - 323.2 to 3008.0 ns
+     - 317.4 to 3008.0 ns
    * - clk_pkt stops by quarter of the clk_core period (1 to 4)
-     - 13 / 21 / 22 / 16
+     - 18 / 20 / 17 / 17
      - 12 / 23 / 21 / 16
+     - 19 / 16 / 20 / 17
    * - clk_ts stops during the workload (pauses, losses)
      - 66 (33, 33)
      - 66 (33, 33)
+     - 66 (33, 33)
    * - clk_ts pause gaps, below 213 ns
-     - 51.2 to 146.0 ns
+     - 53.8 to 146.2 ns
      - 50.8 to 149.6 ns
+     - 50.7 to 147.1 ns
    * - clk_ts loss gaps, above 213 ns
      - 315.2 to 3012.5 ns
      - 325.0 to 3012.5 ns
+     - 321.4 to 3012.5 ns
    * - clk_ts stops by quarter of the clk_core period (1 to 4)
-     - 14 / 15 / 17 / 26
+     - 15 / 19 / 19 / 19
      - 21 / 19 / 12 / 20
+     - 14 / 19 / 23 / 16
    * - clk_ring stops during the workload (pauses, losses)
      - 66 (33, 33)
      - 66 (33, 33)
+     - 66 (33, 33)
    * - clk_ring pause gaps, below 213 ns
-     - 52.9 to 146.1 ns
+     - 57.6 to 148.5 ns
      - 58.0 to 143.8 ns
+     - 52.0 to 145.7 ns
    * - clk_ring loss gaps, above 213 ns
-     - 335.4 to 2794.5 ns
+     - 335.4 to 2999.0 ns
      - 323.8 to 2986.8 ns
+     - 322.6 to 2999.0 ns
    * - clk_ring stops by quarter of the clk_core period (1 to 4)
-     - 23 / 9 / 12 / 22
+     - 17 / 16 / 14 / 19
      - 20 / 17 / 16 / 13
+     - 17 / 18 / 14 / 17
 
 Transfers cut by a stop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,24 +202,31 @@ Transfers cut by a stop
    * - Figure
      - RTL
      - synthesized netlist
+     - final netlist
    * - clk_pkt inside an ingress packet, by beats taken
-     - 0:0 1:6 2:10 3:5 4:10 5:7 6:9 7:4 8:5 9:4 10:0 11:0
+     - 0:0 1:5 2:8 3:7 4:11 5:9 6:6 7:5 8:3 9:5 10:0 11:0
      - 0:0 1:6 2:14 3:6 4:10 5:4 6:7 7:4 8:4 9:6 10:0 11:0
+     - 0:0 1:3 2:12 3:6 4:10 5:8 6:8 7:4 8:5 9:5 10:0 11:0
    * - clk_pkt inside a record frame, by words taken
+     - 0:0 1:3 2:3 3:3 4:3 5:3 6:3 7:4 8:0 9:0
      - 0:0 1:3 2:3 3:3 4:3 5:3 6:3 7:3 8:0 9:0
-     - 0:0 1:3 2:3 3:3 4:3 5:3 6:3 7:3 8:0 9:0
+     - 0:0 1:3 2:3 3:3 4:4 5:3 6:3 7:3 8:0 9:0
    * - clk_pkt between transfers
      - 10
      - 10
+     - 11
    * - clk_ring inside a request frame, by word sent
-     - 0:2 1:1 2:2 3:4
+     - 0:2 1:2 2:4 3:3
      - 0:0 1:3 2:4 3:2
+     - 0:2 1:0 2:3 3:2
    * - clk_ring inside a response frame, by word received
-     - 0:1 1:2 2:4 3:1
+     - 0:2 1:3 2:3 3:4
      - 0:3 1:2 2:3 3:4
+     - 0:3 1:3 2:4 3:0
    * - clk_ring between frames
-     - 49
+     - 43
      - 45
+     - 49
 
 Restarts
 ~~~~~~~~
@@ -213,18 +237,23 @@ Restarts
    * - Figure
      - RTL
      - synthesized netlist
+     - final netlist
    * - clk_pkt losses, idle ones included, each followed by ``pkt_in_tready``
      - 36
      - 36
+     - 36
    * - clk_pkt return to ``pkt_in_tready``
-     - 400.0 to 464.0 ns
+     - 400.0 to 720.0 ns
      - 416.0 to 1424.0 ns
+     - 416.0 to 864.0 ns
    * - clk_ts losses with the release seen in ``LINK_STATUS``
      - 33
      - 33
+     - 33
    * - clk_ts return to the read that shows the release
-     - 827.4 to 7941.2 ns
+     - 797.8 to 5999.4 ns
      - 861.3 to 7114.4 ns
+     - 797.8 to 7824.2 ns
 
 Records and gates
 ~~~~~~~~~~~~~~~~~
@@ -235,27 +264,35 @@ Records and gates
    * - Figure
      - RTL
      - synthesized netlist
+     - final netlist
    * - records matched bit for bit
-     - 256
+     - 255
      - 273
+     - 259
    * - of them after a clk_pkt loss
-     - 87
+     - 84
      - 85
+     - 89
    * - records lost, duplicated
+     - 0, 0
      - 0, 0
      - 0, 0
    * - channel 0 gated off, on
      - 9, 6
      - 9, 6
+     - 9, 6
    * - channel 1 gated off, on
+     - 9, 6
      - 9, 6
      - 9, 6
    * - channel 2 gated off, on
      - 39, 36
      - 45, 42
+     - 39, 36
    * - engine gate closes, opens (reads of ``LINK_STATUS[5]``)
+     - 3, 0 (18)
      - 3, 0 (15)
-     - 3, 0 (15)
+     - 3, 0 (18)
 
 History write window
 ~~~~~~~~~~~~~~~~~~~~
@@ -266,15 +303,19 @@ History write window
    * - Figure
      - RTL
      - synthesized netlist
+     - final netlist
    * - ``+test=stop_restart +seed=1``
-     - boundary between leads 589.5 and 605.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads 581.5 and 589.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
      - boundary between leads 565.5 and 581.5 ns, disables 3 of 3 after the epoch sample, 11 tries in all
+     - boundary between leads 597.5 and 613.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
    * - ``+test=stop_restart +seed=2``
-     - boundary between leads 581.9 and 589.9 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads 549.9 and 565.9 ns, disables 3 of 3 after the epoch sample, 10 tries in all
      - boundary between leads 565.9 and 573.9 ns, disables 3 of 3 after the epoch sample, 13 tries in all
+     - boundary between leads 549.9 and 565.9 ns, disables 3 of 3 after the epoch sample, 10 tries in all
    * - ``+test=stop_restart +seed=3``
-     - boundary between leads 548.7 and 564.7 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads 532.7 and 548.7 ns, disables 2 of 3 after the epoch sample, 10 tries in all
      - boundary between leads 572.7 and 580.7 ns, disables 3 of 3 after the epoch sample, 12 tries in all
+     - boundary between leads 580.7 and 596.7 ns, disables 3 of 3 after the epoch sample, 10 tries in all
 
 Resets
 ~~~~~~
@@ -285,39 +326,106 @@ Resets
    * - Reset, as printed
      - RTL
      - synthesized netlist
+     - final netlist
+   * - rst_n at the start of the run
+     - 4
+     - 0
+     - 2
    * - pkt alone, 8 ring cycles, mid-traffic
      - 4
+     - 2
      - 2
    * - ts alone, 8 ring cycles, mid-traffic
      - 4
      - 2
+     - 2
    * - pkt alone, 8 ring cycles, mid-traffic, record frame cut
      - 4
+     - 2
      - 2
    * - pkt alone, 8 ring cycles, mid-traffic, ingress packet cut
      - 4
      - 2
-   * - core, 8 ring cycles, read in the first cycle after: status 0
+     - 2
+   * - core, 100 ring cycles
      - 4
+     - 0
+     - 2
+   * - core, 8 ring cycles
+     - 4
+     - 0
      - 2
    * - pkt alone, 8 ring cycles, mid-traffic, record frame cut, ingress packet cut
      - 4
      - 2
-   * - core with pkt and ts, 8 ring cycles, read in the first cycle after: status 0
-     - 4
      - 2
-   * - pkt with the gates closed, packet taken in the first cycle after
+   * - core with pkt and ts, 8 ring cycles
      - 4
+     - 0
+     - 2
+   * - pkt with the gates closed
+     - 4
+     - 0
      - 2
    * - ts with the gates closed
      - 4
      - 2
-   * - core with the gates closed, read in the first cycle after: status 0
+     - 2
+   * - core with the gates closed
      - 4
+     - 0
      - 2
    * - rst_n for 160 ns with the gates closed
      - 4
      - 2
+     - 2
+   * - core, 8 ring cycles, read in the first cycle after: status 0
+     - 0
+     - 2
+     - 0
+   * - core with pkt and ts, 8 ring cycles, read in the first cycle after: status 0
+     - 0
+     - 2
+     - 0
+   * - pkt with the gates closed, packet taken in the first cycle after
+     - 0
+     - 2
+     - 0
+   * - core with the gates closed, read in the first cycle after: status 0
+     - 0
+     - 2
+     - 0
+
+First-cycle accesses
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access in the first cycle after a reset
+     - RTL
+     - synthesized netlist
+     - final netlist
+   * - ring request not taken, 3 of its words passed
+     - 8
+     - 0
+     - 0
+   * - packet held off and taken
+     - 28
+     - 0
+     - 14
+   * - ts strobe at every edge through the release
+     - 12
+     - 0
+     - 6
+   * - ring read answered with status 0
+     - 16
+     - 0
+     - 8
+   * - ring request not taken, 2 of its words passed
+     - 0
+     - 0
+     - 4
 
 Runs
 ~~~~
@@ -377,10 +485,28 @@ Runs
      - ``+test=resets +seed=2 +verilator+rand+reset+1``
      - none
      - BENCH PASS
+   * - final netlist
+     - ``+test=stop_restart +seed=1 +verilator+rand+reset+2 +verilator+seed+1``
+     - 22, 22, 22
+     - BENCH PASS
+   * - final netlist
+     - ``+test=stop_restart +seed=2 +verilator+rand+reset+2 +verilator+seed+2``
+     - 22, 22, 22
+     - BENCH PASS
+   * - final netlist
+     - ``+test=stop_restart +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
+     - 22, 22, 22
+     - BENCH PASS
+   * - final netlist
+     - ``+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1``
+     - none
+     - BENCH PASS
+   * - final netlist
+     - ``+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2``
+     - none
+     - BENCH PASS
 
-Verdict of the report: RTL passes, synthesized netlist passes.
-
-The final netlist has not been run, so its column is missing. See Reproducing the report.
+Verdict of the report: RTL passes, synthesized netlist passes, final netlist passes.
 
 .. results end
 

@@ -192,3 +192,16 @@ the gate-level runs that changed the netlist cell models (netlist-models).
      - 2,108 flops with clear or preset at their reset value when rst_n
        first rises, in 10 random starts (up to 449 not with the old models)
      - `netlist-models <netlist-models.rst>`_
+   * - route-ch3-8
+     - the current RTL to GDS with the tree of tree-ch3-3 (8 threads),
+       make views and a whole sign-off run; a leaf balance in the repair
+       was tried and taken out
+     - +2.271 (func, extracted)
+     - 0
+     - +0.025 (shift, ff)
+     - 0 (15 extra iterations)
+     - 0 router violations, 0 antenna nets; DRC and LVS in the sign-off run
+     - 45.69%; sign-off fails only on clock-pin slew at tt (185 ps);
+       clk_core skew 0.820 ns, scan_clk to the core tree 3.378 ns, idle
+       power 25.89%
+     - `route-ch3-8 <route-ch3-8.rst>`_

@@ -1,5 +1,5 @@
 route-ch3-8: the current RTL routed, with a leaf balance tried in the repair
-==========================================================================
+============================================================================
 
 ``make final`` (8 threads) on the RTL with the engine's root gate and the
 tree of tree-ch3-3 (root-gate twins out among their branches), from the
@@ -119,5 +119,58 @@ gates' twins at the root, read 17.05% the same way. The free part of the
 core tree rose from 1.94 to 2.40 mW, because the 35 root feeders carry the
 clock over long wires to the 67 twins whether or not their gates are open.
 
-Not run in this record: the sign-off and own checks, which the repaired
-layout's record below gives.
+The repaired layout
+-------------------
+
+The repair stage without the balance (``make final`` again from the route
+stage's database, 8 threads) took 1,303 s and changed 324 nets::
+
+   [INFO FLW-0970] Routed layout: 108 slew and 2 capacitance violations, worst setup slack 2.294 ns, hold -0.013 ns.
+   [INFO FLW-0976] After hold repair: 0 slew and 0 capacitance violations, worst setup slack 2.294 ns, hold 0.080 ns.
+   [INFO FLW-0972] Routing 324 changed nets again.
+   [INFO ANT-0002] Found 0 net violations.
+
+``make views`` and ``make signoff SIGNOFF_ARGS=--record`` then ran on it at
+commit aa3a5b5, with the views committed. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, worst (func, ss_100C_1v60)
+     - +2.271 ns
+   * - hold, worst (shift and func, ff_n40C_1v95)
+     - +0.025 and +0.059 ns
+   * - recovery and removal, worst removal (ff_n40C_1v95)
+     - +0.117 ns (clk_core), every domain passes at ss and ff
+   * - clock-pin slew at tt_025C_1v80 (sign-off ``clocks``)
+     - 185 ps against 150 ps, 213 of 12,606 register clock pins over: fails
+   * - clock tree report, ss_100C_1v60
+     - clk_core skew 0.820 ns and 3.378 ns from scan_clk: fails; every other
+       domain passes
+   * - idle power (tt_025C_1v80)
+     - 25.89% with front-end traffic, 24.91% without: fails
+   * - utilization
+     - 45.69%
+   * - hand-off views
+     - HANDOFF PASS; views within 22 ps (inputs) and 4 ps (outputs) of the
+       flat design
+   * - scan shift, four-state, saturation, reset report
+     - pass
+
+The clock-pin slew fails behind leaf buffers of 12 flops that the tree
+stage's balance had cut down to clkbuf_2 and clkbuf_4 (the tree builds
+them as clkbuf_16), and behind branch buffers whose long wires reach their
+flops directly. The balance allows a leaf slew of 0.25 ns at ss_100C_1v60
+(``CLOCK_BALANCE_LEAF_SLEW``) on placement estimates, and the limit of
+150 ps is at tt_025C_1v80 on the routed wires. Neither the balance nor the
+clock tree report holds the tt limit. route-ch3-6 read
+105 ps with the old tree. The fix is a leaf slew bound that holds the tt
+limit, or a stronger size for those leaves in the repair stage, whose nets
+are short.
+
+Idle power rose from the tree stage's estimate (18.57%) to 25.89% once
+routed: the free core tree took 6.46 mW against 2.40 mW estimated, and the
+packet tree 3.30 mW against 1.74 mW. The root feeders' wires to the twins are
+long, and run over their estimates as the other clock nets do.

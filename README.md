@@ -12,10 +12,10 @@ asynchronous clock domains plus scan.
 
 ![Routed layout](runs/tsavorite_rge_routed.png)
 
-The picture is the routed layout of run route-ch3-6 (met2 red, met3 green,
-met4 yellow; the six SRAMs are the empty rectangles along the north and
-south edges). It shows the RTL before the engine's root clock gate, because
-no layout of the current RTL has been routed yet.
+The picture is the routed layout of run route-ch3-8, the current RTL (met2
+red, met3 green, met4 yellow; the six SRAMs are the empty rectangles along
+the north and south edges). Its clock trees, one colour per domain, are in
+runs/tsavorite_rge_clock_trees.png.
 
 ## Status
 
@@ -32,17 +32,19 @@ section Root clock gates). On this RTL every bench run passes at three,
 four and five channels, coverage is 98.47% of lines and 98.44% of branches,
 and 28 of 30 and 17 of 20 mutants are caught.
 
-The layout of this RTL did not get through global routing (run
-route-ch3-7). The new clock tree leaves about 95% of the overflow within
-250 um of the core root, among the root gates' branch wires, so no routed
-layout, sign-off run or hand-off view of the current RTL exists yet, and
-its idle power (17.05% of full load at the tree stage) is an estimate. A
-tree with the root gates' twins placed out among their branches
-(tree-ch3-3) now passes a trial global route with no overflow, and is the
-start of the next layout run. The last whole sign-off run is route-ch3-6, on the RTL before
-the engine gate: `SIGNOFF OPEN tsavorite_rge (not signed off): 29 passed;
-open: goals`, where the only open item was the throughput goal, which the
-corrected limits now set at 45 MS/s and the workload meets (45.001 MS/s).
+Run route-ch3-8 is the first routed layout of this RTL, built with
+`make final` and checked with `make signoff SIGNOFF_ARGS=--record` at
+commit aa3a5b5: `SIGNOFF FAIL tsavorite_rge (not signed off): 29 passed;
+failed: clocks; not applicable: frozen, levels, faults, record`. The one
+failed check, `clocks`, fails on clock-pin slew at tt_025C_1v80 (213 of 12,606 register
+clock pins over 150 ps, worst 185 ps), because the tree stage's balance
+cuts early leaf buffers down to clkbuf_2 and clkbuf_4, which the routed
+wires then slow. Setup, hold, recovery, removal and every other timing
+check pass in both modes at every corner, and DRC, LVS, antennas and the
+hand-off views pass. Of the own checks, the clock tree report fails on
+clk_core skew (0.820 ns) and on the core tree's insertion from scan_clk in
+shift (3.378 ns), and idle power reads 25.89% of full load against 15%.
+The other own checks pass.
 Every open item stands in `signoff/pending` with its figure and cause.
 
 The outline is fixed: core 2718.6 x 1811.52 um, die 2759 x 1854 um
@@ -54,22 +56,22 @@ hold slack through an SRAM pin, and the power of the macros) are estimates.
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +1.906 ns (func, ss, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-6 (RTL before the engine gate) |
-| Hold at ss and ff | +0.066 ns worst (shift, ff) | route-ch3-6 |
-| Recovery and removal, clk_core, at ss and ff | recovery +7.561 and +9.082 ns (rst_n to the synchronizer's release flop, 7 stages); removal +0.416 and +0.195 ns (1 stage from the synchronizer); tree stage of the current RTL +6.435 and +0.704 ns at ss | base-ch3 (routed, RTL before the engine gate); tree-ch3-2 |
-| Recovery and removal, clk_pkt, at ss and ff | recovery +6.773 and +8.780 ns (8 stages from rst_n); removal +0.214 and +0.129 ns (the clock monitor's synchronizer, 3 stages from rst_n) | base-ch3 |
-| Recovery and removal, clk_ts, at ss and ff | recovery +8.018 and +9.252 ns (6 stages from rst_n); removal +0.335 and +0.118 ns (the monitor's toggle, at its synchronizer) | base-ch3 |
-| Recovery and removal, clk_ring, at ss and ff | recovery +8.994 and +9.618 ns (3 stages from rst_n); removal +0.199 and +0.121 ns (the ring synchronizer's first stage, 3 stages from rst_n) | base-ch3 |
-| Utilization 45% | 45.66% on the fixed outline | route-ch3-6 |
+| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.271 ns (func, ss_100C_1v60, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-8 |
+| Hold at ss and ff | +0.025 ns worst (shift, ff_n40C_1v95); +0.059 ns in func | route-ch3-8 |
+| Recovery and removal, clk_core, at ss and ff | recovery +6.311 and +8.639 ns (rst_n to the synchronizer's release flop, 8 stages); tree from the release flop +7.291 and +10.747 ns (7 stages); removal +0.396 and +0.117 ns (1 stage from the synchronizer) | route-ch3-8 |
+| Recovery and removal, clk_pkt, at ss and ff | recovery +6.339 and +8.640 ns (8 stages from rst_n); removal +0.402 and +0.165 ns (1 stage from the synchronizer) | route-ch3-8 |
+| Recovery and removal, clk_ts, at ss and ff | recovery +6.764 and +8.812 ns (7 stages from rst_n); removal +0.424 and +0.192 ns (1 stage from the synchronizer) | route-ch3-8 |
+| Recovery and removal, clk_ring, at ss and ff | recovery +8.002 and +9.271 ns (4 stages from rst_n); removal +0.432 and +0.165 ns (1 stage from the synchronizer) | route-ch3-8 |
+| Utilization 45% | 45.69% on the fixed outline | route-ch3-8 |
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels and 75.0 at five) | bench workload, make bench-channels |
-| Cell count near the planned 76,000 | 70,883 cells after synthesis of the current RTL | route-ch3-7 |
-| Skew 0.6 ns per domain | current RTL, trial global route of the routable tree: clk_core 0.905 ns, over; clk_pkt 0.452, clk_ts 0.319, clk_ring 0.546 ns. Routed (route-ch3-6, old tree): clk_core 0.827 and clk_pkt 0.663 ns, over | tree-ch3-3, route-ch3-6 |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | current RTL, trial global route: func clk_core 3.386 ns; from scan_clk the core tree 3.430 ns, over, and the pkt tree 2.990 ns | tree-ch3-3 |
-| Clock-pin slew 150 ps at tt (sign-off) | 105 ps | route-ch3-6 |
-| Idle power 15% of full load or less | current RTL, tree stage with estimated wires: 17.05% with front-end traffic and 15.96% without, over (36.35% on the old RTL the same way); routed: 44.53% before the engine gate | route-ch3-7, route-ch3-6 |
-| Static IR drop 3% per rail | 0.044% (0.78 mV) at 79.0 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-6 |
-| DRC, LVS, antennas | clean on route-ch3-6; not run on the current RTL | route-ch3-6 |
-| Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 28 of 30 and 17 of 20 caught | current RTL, `signoff run --only ...coverage,mutants` |
+| Cell count near the planned 76,000 | 70,883 cells after synthesis of the current RTL | route-ch3-7, route-ch3-8 |
+| Skew 0.6 ns per domain | clk_core 0.820 ns, over; clk_pkt 0.404, clk_ts 0.307, clk_ring 0.517 ns (ss_100C_1v60, extracted) | route-ch3-8 |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.240, clk_pkt 2.505, clk_ts 1.902, clk_ring 2.221 ns; from scan_clk: core tree 3.378 ns, over, pkt 2.844, ts 2.435, ring 2.316 ns | route-ch3-8 |
+| Clock-pin slew 150 ps at tt (sign-off) | 185 ps worst, 213 of 12,606 register clock pins over, fails | route-ch3-8 |
+| Idle power 15% of full load or less | 25.89% with front-end traffic and 24.91% without (13.106 and 12.611 of 50.632 mW at tt_025C_1v80), over; 44.53% before the engine gate | route-ch3-8, route-ch3-6 |
+| Static IR drop 3% per rail | 0.034% (0.615 mV) at 80.2 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-8 |
+| DRC, LVS, antennas | clean (sign-off's drc, lvs and antenna checks; the SRAMs are black boxes to DRC) | route-ch3-8 |
+| Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 28 of 30 and 17 of 20 caught | route-ch3-8 (sign-off run) |
 
 ## Using it
 
