@@ -64,7 +64,7 @@ hold slack through an SRAM pin, and the power of the macros) are estimates.
 | Recovery and removal, clk_ring, at ss and ff | recovery +8.002 and +9.271 ns (4 stages from rst_n); removal +0.432 and +0.165 ns (1 stage from the synchronizer) | route-ch3-8 |
 | Utilization 45% | 45.69% on the fixed outline | route-ch3-8 |
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels and 75.0 at five) | bench workload, make bench-channels |
-| Cell count near the planned 76,000 | 70,883 cells after synthesis of the current RTL | route-ch3-7, route-ch3-8 |
+| Cell count near the planned 76,000 | 70,877 cells in the synthesized netlist of the current RTL (sign-off's size check) | route-ch3-8 |
 | Skew 0.6 ns per domain | clk_core 0.820 ns, over; clk_pkt 0.404, clk_ts 0.307, clk_ring 0.517 ns (ss_100C_1v60, extracted) | route-ch3-8 |
 | Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.240, clk_pkt 2.505, clk_ts 1.902, clk_ring 2.221 ns; from scan_clk: core tree 3.378 ns, over, pkt 2.844, ts 2.435, ring 2.316 ns | route-ch3-8 |
 | Clock-pin slew 150 ps at tt (sign-off) | 185 ps worst, 213 of 12,606 register clock pins over, fails | route-ch3-8 |
