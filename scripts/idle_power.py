@@ -725,12 +725,13 @@ def power(name, db, spef, saif, liberties):
             handle.write(f"read_liberty {liberty}\n")
         handle.write(f"read_db {db}\n")
         handle.write(f"read_sdc {SDC}\n")
+        # Propagate the clocks first: the estimate leaves out the wires of ideal clock nets
+        handle.write("set_propagated_clock [all_clocks]\n")
         if spef:
             handle.write(f"read_spef {spef}\n")
         else:
             handle.write(f"source {os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'sky130hd', 'setRC.tcl')}\n")
             handle.write("estimate_parasitics -placement\n")
-        handle.write("set_propagated_clock [all_clocks]\n")
         handle.write("report_parasitic_annotation\n")
         handle.write("puts \"idle_power_nets [llength [get_nets *]]\"\n")
         handle.write(f"read_saif -scope {SCOPE} {saif}\n")
