@@ -38,11 +38,17 @@ export CLOCK_TWIN_SPAN = 600
 export CLOCK_TRUNK_FANOUT = 16
 
 # Balance: branches more than the window ahead of the latest flop are slowed.
+# A leaf buffer is made smaller only while its output slew on placement
+# estimates at ss_100C_1v60 stays within CLOCK_BALANCE_LEAF_SLEW. The
+# clock-pin slew limit is 150 ps at tt_025C_1v80 on the routed wires, and
+# on route-ch3-8 the routed tt slew at a leaf's flops was at most 0.76 times
+# this estimate (185 ps behind a leaf estimated at 0.243 ns), so the bound
+# is 0.17 ns (about 130 ps routed at tt).
 export CLOCK_BALANCE_WINDOW = 0.3
 export CLOCK_BALANCE_ROUNDS = 3
 export CLOCK_BALANCE_LEAF_ROUNDS = 3
 export CLOCK_BALANCE_SLEW = 0.6
-export CLOCK_BALANCE_LEAF_SLEW = 0.25
+export CLOCK_BALANCE_LEAF_SLEW = 0.17
 
 # Repair after the tree, at both corners, with the port budgets of the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
