@@ -53,7 +53,12 @@ proc stronger_master {master} {
 # wires. The resizer's repair_design sees no extracted wires (EST-0027: it
 # falls back to wire-load models) and mended only 30 of 64 violations on
 # route-ch3-4's routed layout, so it only follows for what sizing leaves.
+#
+# Sign-off's extraction read up to 1.27 times the slew of this one on
+# route-ch3-9 (1.124 against 0.885 ns on a buf_12 driving 1,930 um), so the
+# sizing works to 0.78 ns to hold the limit of 1.0 ns there.
 eco_begin
+set_max_transition 0.78 [current_design]
 for {set round 1} {$round <= 6} {incr round} {
   set drivers {}
   foreach pin_name [slew_violators] {
@@ -174,12 +179,26 @@ dict for {net_name net} $clock_nets {
 }
 utl::info FLW 980 "Put $clock_buffers clock buffers in front of the flops of clock nets over $clock_pin_slew ns."
 
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 utl::info FLW 974 "After the resizer's repair: [count_violations]."
 
 # Mend hold on the extracted wires. The flow's margin of 0.1 ns at the
 # tree and global routing did not reach the routed layout: route-ch3-4
 # missed hold by up to 0.112 ns in the dispatcher at sign-off.
+#
+# The shift mode times every data port against the mean scan_clk arrival,
+# and the implementation constraints give that budget to the scan ports
+# alone. route-ch3-9 missed output hold in shift at ff_n40C_1v95 by 3 ps on
+# three ring outputs, so the hold repair takes the shift mode's port
+# budgets too.
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_clock -min 0.0 -add_delay [get_ports {pkt_in_tdata[*] pkt_in_tkeep[*] pkt_in_tvalid
+  pkt_in_tlast pkt_out_tready ts_time[*] ts_tx_epoch ring_in_data[*] ring_in_valid ring_in_sof}]
+set_output_delay {*}$scan_clock -min 0.0 -add_delay [get_ports {pkt_in_tready pkt_out_tdata[*] pkt_out_tvalid
+  pkt_out_tlast ring_out_data[*] ring_out_valid ring_out_sof}]
+utl::info FLW 981 "Shift mode port budgets added: [count_violations]."
 repair_timing -hold -hold_margin 0.08
 utl::info FLW 976 "After hold repair: [count_violations]."
 
