@@ -399,6 +399,10 @@ proc build_branch {driver root} {
     build_gate_twins $driver $gates $leaves $srams
     return
   }
+  if {$is_root_gate && $::env(CLOCK_ROOT_GATE_TWINS) eq "feed"} {
+    build_gate_feeders $driver $gates $leaves $srams $root
+    return
+  }
 
   # A root gate drives no long wire, so its branch buffers stay at the root.
   set reach [expr {$is_root_gate ? 1e9 : $::env(CLOCK_BRANCH_LOAD)}]
@@ -481,6 +485,39 @@ proc build_gate_twins {driver gates leaves srams} {
   }
   utl::info FLW 941 "[$driver getName]: [llength $gates] gates, [llength $leaves] leaf and [expr {[llength $groups] / 2}]\
     branch buffers under [llength $clusters] twins out at their branches."
+}
+
+# Root gate twins at the root, each in front of a feeder buffer beside it
+# that carries the gated clock out to a group of branch buffers. The long
+# wires then hang behind the gates, and the branch buffers stand out at
+# their flops as the free branches do.
+proc build_gate_feeders {driver gates leaves srams root} {
+  set net [output_net $driver]
+  set name [short_name $driver]
+  set branches [build_level $net $name 1 $gates $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) \
+    $root $::env(CLOCK_GROUP_SPAN) $::env(CLOCK_BRANCH_LOAD)]
+  lappend branches {*}[build_level $net $name 1b $leaves $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) \
+    $root $::env(CLOCK_GROUP_SPAN) $::env(CLOCK_BRANCH_LOAD)]
+  foreach sram $srams {
+    lappend branches {*}[build_level $net $name 1s_[llength $branches] [list $sram] 1.0 1 $root {} $::env(CLOCK_BRANCH_LOAD)]
+  }
+
+  # One twin and one feeder for each group within the root load
+  lassign [position [$driver findITerm CLK]] x y
+  set groups [bisect $branches $::env(CLOCK_ROOT_LOAD) $::env(CLOCK_ROOT_FANOUT) $root]
+  set index 0
+  foreach group $groups {
+    set loads [lmap item $group {lindex $item 0}]
+    set twin $driver
+    if {$index > 0} {
+      set twin [clone_driver $driver "${name}_twin_$index" $loads]
+      move_to $twin $x [expr {$y + $index * 2.72}]
+    }
+    add_buffer [output_net $twin] "clk_${name}_feed_$index" [expr {$x + 8.0}] [expr {$y + $index * 2.72}] $loads
+    incr index
+  }
+  utl::info FLW 943 "[$driver getName]: [llength $gates] gates, [llength $leaves] leaf and [llength $branches]\
+    branch buffers under [llength $groups] twins and feeders at the root."
 }
 
 set ::gate_clones 0

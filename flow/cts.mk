@@ -31,7 +31,8 @@ export CLOCK_ROOT_LOAD = 0.2
 export CLOCK_ROOT_FANOUT = 16
 export CLOCK_ROOT_GATE_LOAD = 0.045
 export CLOCK_GATE_FANOUT = 4
-# Root gate twins at the core root ("root") or out at the centre of up to
+# Root gate twins at the core root ("root"), at the root each with a feeder
+# buffer in front of its branches ("feed"), or out at the centre of up to
 # CLOCK_GATE_FANOUT branch groups within CLOCK_TWIN_SPAN um ("out")
 export CLOCK_ROOT_GATE_TWINS ?= out
 export CLOCK_TWIN_SPAN = 600
