@@ -11,9 +11,9 @@ root. The behaviour at the ports is specified in the interface document
 clock and time the block in the chip.
 
 The block is not signed off yet. The figures below are marked with the layout
-that they come from: route-ch3-8 is the routed layout of the current RTL,
-and route-ch3-6 and the baseline are earlier layouts of the RTL before the
-engine's root gate.
+that they come from: route-ch3-9 is the routed layout of the current RTL,
+route-ch3-8 an earlier layout of it, and route-ch3-6 and the baseline are
+layouts of the RTL before the engine's root gate.
 
 Outline and pins
 ----------------
@@ -66,14 +66,14 @@ grid, measured up to the strap ends.
      - Value
      - Layout
    * - block power, workload, with 5 mW per SRAM
-     - 80.2 mW
-     - route-ch3-8
+     - 80.5 mW
+     - route-ch3-9
    * - block static drop, worst rail
-     - 0.615 mV (0.034%)
-     - route-ch3-8
+     - 0.63 mV (0.035%)
+     - route-ch3-9
    * - drop left to the chip, each rail
      - 53.4 mV
-     - route-ch3-8
+     - route-ch3-9
 
 Clocks
 ------
@@ -90,7 +90,7 @@ clock pin, without derates. It is what the integration constraints give as
 the clock latency (below), and what you balance your tree against. The
 Liberty views also carry the earliest and the latest register of each tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the table gives
-in parentheses. The figures are from route-ch3-8, the routed layout of the
+in parentheses. The figures are from route-ch3-9, the routed layout of the
 current RTL.
 
 .. list-table::
@@ -106,32 +106,32 @@ current RTL.
      - south
      - 13.333 ns
      - func
-     - 2.831 (2.338 to 3.211)
-     - 0.994 (0.830 to 1.126)
+     - 2.803 (2.347 to 3.268)
+     - 0.984 (0.835 to 1.142)
    * - ``clk_pkt``
      - west
      - 16 ns
      - func
-     - 2.235 (1.983 to 2.369)
-     - 0.803 (0.721 to 0.843)
+     - 2.245 (1.959 to 2.467)
+     - 0.807 (0.714 to 0.883)
    * - ``clk_ts``
      - north
      - 25 ns
      - func
-     - 1.676 (1.466 to 1.768)
-     - 0.605 (0.542 to 0.637)
+     - 1.680 (1.468 to 1.775)
+     - 0.606 (0.542 to 0.639)
    * - ``clk_ring``
      - south
      - 40 ns
      - func
-     - 1.928 (1.583 to 2.092)
-     - 0.692 (0.563 to 0.754)
+     - 1.914 (1.574 to 2.097)
+     - 0.688 (0.562 to 0.757)
    * - ``scan_clk``
      - south
      - 50 ns
      - shift
-     - 2.700 (1.561 to 3.210)
-     - 0.951 (0.555 to 1.125)
+     - 2.678 (1.563 to 3.267)
+     - 0.944 (0.556 to 1.140)
 
 Drive each clock pin with a clean edge. The block's own trees start at the
 pin, and the views and the integration constraints assume no driving cell
@@ -211,13 +211,13 @@ functional mode every ``scan_out`` is held at 0.
      - Layout
    * - chains (``scan_in[k]`` to ``scan_out[k]``)
      - 8
-     - route-ch3-8
+     - route-ch3-9
    * - flops per chain
      - 1574 (chains 0 to 3), 1575 (chains 4 to 7), 12,596 in all
-     - route-ch3-8
+     - route-ch3-9
    * - lockup latches (``sky130_fd_sc_hd__dlxtn``)
      - 3, where a chain passes from one clock tree to another
-     - route-ch3-8
+     - route-ch3-9
 
 Shift on the rising edge of ``scan_clk`` at 20 MHz or slower. The chains are
 stitched by placement after synthesis, so their order and lengths change with
@@ -239,19 +239,21 @@ document, section Idle, gives the rules and ``LINK_STATUS[5]``).
      - Power
      - Layout
    * - full load, sustained workload
-     - 50.63 mW
-     - route-ch3-8
+     - 50.97 mW
+     - route-ch3-9
    * - idle with front-end traffic
-     - 13.11 mW (25.89% of full load)
-     - route-ch3-8
+     - 13.16 mW (25.83% of full load)
+     - route-ch3-9
    * - idle without traffic
-     - 12.61 mW (24.91% of full load)
-     - route-ch3-8
+     - 12.67 mW (24.85% of full load)
+     - route-ch3-9
 
 The RTL before the engine's root gate idled at 44.53% of full load on
 route-ch3-6. Most of what is left is the free part of the core tree
-(6.46 mW), whose root feeders carry the clock to the root gates' twins
-whether or not the gates are open, and the packet tree (3.30 mW).
+(6.52 mW), whose root feeders carry the clock to the root gates' twins
+whether or not the gates are open and whose branches reach the host read
+side of the history buffers beside the SRAMs, and the packet tree
+(3.28 mW).
 
 The specification's idle limit is 15% of full load, which the block misses
 (below).
@@ -362,14 +364,14 @@ Timing with the views
 
 A view's clock-to-output arc is the latest arrival at the port. The earliest
 arrival can be earlier, so leave that much hold margin at the chip on paths
-from the block's outputs. On route-ch3-8 the views' clock-to-output lies
+from the block's outputs. On route-ch3-9 the views' clock-to-output lies
 at most 3 ps after the earliest arrival at ss_100C_1v60 and 0 ps at
 ff_n40C_1v95.
 
-On route-ch3-8 the views' clock-to-output arcs lie within 2.4 ps of the
+On route-ch3-9 the views' clock-to-output arcs lie within 2.5 ps of the
 flat design and the insertion arcs agree exactly (330 arcs in func mode).
 The ring inputs have long wires from their pins to their first buffers, so
-their views ask up to 22 ps more setup and 22 ps less hold than the flat
+their views ask up to 26 ps more setup and 26 ps less hold than the flat
 design (``ring_in_data[0]`` at ss_100C_1v60). Keep that margin on paths into
 these pins. On the baseline layout the same margin was 34 ps.
 
@@ -385,19 +387,16 @@ These stand in ``signoff/pending`` with their figures and causes.
      - Figure
      - Layout
    * - idle power, 15% of full load
-     - 25.89% (with front-end traffic)
-     - route-ch3-8
+     - 25.83% (with front-end traffic)
+     - route-ch3-9
    * - clock skew, 0.6 ns per domain at ss_100C_1v60
-     - ``clk_core`` 0.820 ns
-     - route-ch3-8
+     - ``clk_core`` 0.944 ns
+     - route-ch3-9
    * - insertion from ``scan_clk`` in shift mode, 3.0 ns
-     - core tree 3.378 ns
-     - route-ch3-8
-   * - clock-pin slew, 150 ps at tt_025C_1v80 (sign-off)
-     - 185 ps, 213 register clock pins over
-     - route-ch3-8
+     - core tree 3.506 ns
+     - route-ch3-9
 
-The skew, shift insertion and clock-pin slew misses lie inside the block.
+The skew and shift insertion misses lie inside the block.
 Its setup and hold still pass in both modes at every corner, so they do not
 reach your timing. The idle power miss reaches your power budget: take the
 idle figures above.

@@ -224,9 +224,18 @@ the scan_clk leg plus the mux plus their own tree.
 After the tree is built the balance slows each domain's early parts against
 its latest sink: a branch, and then a leaf buffer or gate, whose sinks all
 arrive more than 0.3 ns early gets a delay cell in front of it when the gap
-is wide, and otherwise a smaller size. The clock nets of global routes ran
+is wide, and otherwise a smaller size. A leaf buffer is made smaller only
+while its estimated output slew stays within 0.17 ns at ss_100C_1v60,
+because sign-off holds every register clock pin to 150 ps at tt_025C_1v80
+on the routed wires, and the routed tt slew came to at most 0.76 times that
+estimate. The clock nets of global routes ran
 17% over their placement estimate per net (median), so the spread grows by
 about 0.15 ns from the tree stage to global route.
+
+The repair on the routed layout puts a clkbuf_8 at the flops of any clock
+net whose extracted wire holds a register clock pin over 0.22 ns at ss
+(about 146 ps at tt), since a detour of the router can triple a short gate
+net. Only the gate's output net is then routed again.
 
 Root clock gates
 ~~~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Slack figures are at ss_100C_1v60
 unless the record says otherwise; a dash means the run did not reach that
 stage. Each run has its record beside this table. ``signoff.csv`` holds the
-sign-off figures of run route-ch3-6, written by the sign-off command
+sign-off figures of run route-ch3-9, written by the sign-off command
 (``make signoff SIGNOFF_ARGS=--record``); later runs are compared with it.
 Trials on a copy of a routed database (eco-ch3-4, balance-ch3-3) have their
 records too, as do the first run of the hand-off views (handoff-base) and
@@ -205,3 +205,26 @@ the gate-level runs that changed the netlist cell models (netlist-models).
        clk_core skew 0.820 ns, scan_clk to the core tree 3.378 ns, idle
        power 25.89%
      - `route-ch3-8 <route-ch3-8.rst>`_
+   * - tree-ch3-4
+     - tree stage and the flow's global route (not finished), root gate
+       twins at the root behind feeders
+     - not measured
+     - not measured
+     - not measured
+     - 0 (25 extra iterations)
+     - not run
+     - not measured; on placement estimates clk_core skew 0.628 ns, scan_clk
+       to the core tree 3.293 ns, idle power 19.77%
+     - `tree-ch3-4 <tree-ch3-4.rst>`_
+   * - route-ch3-9
+     - the current RTL to GDS with the leaf slew bound at 0.17 ns (8
+       threads), three repairs, make views and two whole sign-off runs
+     - +2.163 (func, extracted)
+     - 0
+     - +0.066 (shift, ff)
+     - 0 (16 extra iterations)
+     - 0 router violations, 0 antenna nets; DRC and LVS in the sign-off run
+     - 45.69%; sign-off fails only on the stale pending row of the clock-pin
+       slew, which --only clocks then passes; clk_core skew 0.944 ns, scan_clk to the core
+       tree 3.506 ns, idle power 25.83%
+     - `route-ch3-9 <route-ch3-9.rst>`_

@@ -12,7 +12,7 @@ asynchronous clock domains plus scan.
 
 ![Routed layout](runs/tsavorite_rge_routed.png)
 
-The picture is the routed layout of run route-ch3-8, the current RTL (met2
+The picture is the routed layout of run route-ch3-9, the current RTL (met2
 red, met3 green, met4 yellow; the six SRAMs are the empty rectangles along
 the north and south edges). Its clock trees, one colour per domain, are in
 runs/tsavorite_rge_clock_trees.png.
@@ -32,19 +32,28 @@ section Root clock gates). On this RTL every bench run passes at three,
 four and five channels, coverage is 98.47% of lines and 98.44% of branches,
 and 28 of 30 and 17 of 20 mutants are caught.
 
-Run route-ch3-8 is the first routed layout of this RTL, built with
-`make final` and checked with `make signoff SIGNOFF_ARGS=--record` at
-commit aa3a5b5: `SIGNOFF FAIL tsavorite_rge (not signed off): 29 passed;
-failed: clocks; not applicable: frozen, levels, faults, record`. The one
-failed check, `clocks`, fails on clock-pin slew at tt_025C_1v80 (213 of 12,606 register
-clock pins over 150 ps, worst 185 ps), because the tree stage's balance
-cuts early leaf buffers down to clkbuf_2 and clkbuf_4, which the routed
-wires then slow. Setup, hold, recovery, removal and every other timing
-check pass in both modes at every corner, and DRC, LVS, antennas and the
-hand-off views pass. Of the own checks, the clock tree report fails on
-clk_core skew (0.820 ns) and on the core tree's insertion from scan_clk in
-shift (3.378 ns), and idle power reads 25.89% of full load against 15%.
-The other own checks pass.
+Run route-ch3-9 is the routed layout of this RTL that the figures below come
+from, built with `make final` and checked with `make signoff
+SIGNOFF_ARGS=--record` at commit 29320d3: `SIGNOFF FAIL tsavorite_rge (not
+signed off): 29 passed; failed: clocks; not applicable: frozen, levels,
+faults, record`. The one failed item is the pending row of the clock-pin
+slew that route-ch3-8 missed: with this layout's register clock pins at 135
+ps worst at tt_025C_1v80 nothing failed under it any more, and the sign-off
+command fails a row with nothing under it. The row was removed at commit
+e117eba, and `signoff run signoff/tsavorite_rge.toml --only clocks` at that
+commit passes the check (SIGNOFF PARTIAL, by design of `--only`). A whole
+run without the row has not been made yet, so the block is not signed off.
+Setup, hold, recovery, removal and every other timing check pass in both
+modes at every corner, as do electrical rules, DRC, LVS, antennas, IR drop
+and the hand-off views. The first whole run on this layout, before the
+repair stage was corrected (commit 6be5aa8), had failed on one routed net's
+slew under sign-off's extraction and on output hold in shift by 3 ps
+(runs/route-ch3-9.rst). Of the own checks, the clock tree report fails on
+clk_core skew (0.944 ns) and on the core tree's insertion from scan_clk in
+shift (3.506 ns), and idle power reads 25.83% of full load against 15%. The
+other own checks pass. The stop and restart runs passed again on this
+layout's final netlist (259 records matched, none lost or duplicated), and
+doc/stop_restart.rst still gives the figures of route-ch3-8's netlist.
 Every open item stands in `signoff/pending` with its figure and cause.
 
 The outline is fixed: core 2718.6 x 1811.52 um, die 2759 x 1854 um
@@ -56,22 +65,22 @@ hold slack through an SRAM pin, and the power of the macros) are estimates.
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.271 ns (func, ss_100C_1v60, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-8 |
-| Hold at ss and ff | +0.025 ns worst (shift, ff_n40C_1v95); +0.059 ns in func | route-ch3-8 |
-| Recovery and removal, clk_core, at ss and ff | recovery +6.311 and +8.639 ns (rst_n to the synchronizer's release flop, 8 stages); tree from the release flop +7.291 and +10.747 ns (7 stages); removal +0.396 and +0.117 ns (1 stage from the synchronizer) | route-ch3-8 |
-| Recovery and removal, clk_pkt, at ss and ff | recovery +6.339 and +8.640 ns (8 stages from rst_n); removal +0.402 and +0.165 ns (1 stage from the synchronizer) | route-ch3-8 |
-| Recovery and removal, clk_ts, at ss and ff | recovery +6.764 and +8.812 ns (7 stages from rst_n); removal +0.424 and +0.192 ns (1 stage from the synchronizer) | route-ch3-8 |
-| Recovery and removal, clk_ring, at ss and ff | recovery +8.002 and +9.271 ns (4 stages from rst_n); removal +0.432 and +0.165 ns (1 stage from the synchronizer) | route-ch3-8 |
-| Utilization 45% | 45.69% on the fixed outline | route-ch3-8 |
+| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.163 ns (func, ss_100C_1v60, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-9 |
+| Hold at ss and ff | +0.066 ns worst (shift, ff_n40C_1v95); +0.071 ns in func; output hold in shift +0.119 ns | route-ch3-9 |
+| Recovery and removal, clk_core, at ss and ff | recovery +6.281 and +8.624 ns (rst_n to the synchronizer's release flop, 8 stages); tree from the release flop +7.362 and +10.860 ns (7 stages); removal +1.177 and +0.416 ns (2 stages from the synchronizer) | route-ch3-9 |
+| Recovery and removal, clk_pkt, at ss and ff | recovery +6.283 and +8.618 ns (8 stages from rst_n); removal +0.433 and +0.176 ns (1 stage from the synchronizer) | route-ch3-9 |
+| Recovery and removal, clk_ts, at ss and ff | recovery +6.726 and +8.796 ns (7 stages from rst_n); removal +0.434 and +0.193 ns (1 stage from the synchronizer) | route-ch3-9 |
+| Recovery and removal, clk_ring, at ss and ff | recovery +7.999 and +9.271 ns (4 stages from rst_n); removal +0.536 and +0.205 ns (1 stage from the synchronizer) | route-ch3-9 |
+| Utilization 45% | 45.69% on the fixed outline | route-ch3-9 |
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels and 75.0 at five) | bench workload, make bench-channels |
-| Cell count near the planned 76,000 | 70,877 cells in the synthesized netlist of the current RTL (sign-off's size check) | route-ch3-8 |
-| Skew 0.6 ns per domain | clk_core 0.820 ns, over; clk_pkt 0.404, clk_ts 0.307, clk_ring 0.517 ns (ss_100C_1v60, extracted) | route-ch3-8 |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.240, clk_pkt 2.505, clk_ts 1.902, clk_ring 2.221 ns; from scan_clk: core tree 3.378 ns, over, pkt 2.844, ts 2.435, ring 2.316 ns | route-ch3-8 |
-| Clock-pin slew 150 ps at tt (sign-off) | 185 ps worst, 213 of 12,606 register clock pins over, fails | route-ch3-8 |
-| Idle power 15% of full load or less | 25.89% with front-end traffic and 24.91% without (13.106 and 12.611 of 50.632 mW at tt_025C_1v80), over; 44.53% before the engine gate | route-ch3-8, route-ch3-6 |
-| Static IR drop 3% per rail | 0.034% (0.615 mV) at 80.2 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-8 |
-| DRC, LVS, antennas | clean (sign-off's drc, lvs and antenna checks; the SRAMs are black boxes to DRC) | route-ch3-8 |
-| Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 28 of 30 and 17 of 20 caught | route-ch3-8 (sign-off run) |
+| Cell count near the planned 76,000 | 70,877 cells in the synthesized netlist of the current RTL (sign-off's size check) | route-ch3-9 |
+| Skew 0.6 ns per domain | clk_core 0.944 ns, over (0.820 ns on route-ch3-8); clk_pkt 0.465, clk_ts 0.316, clk_ring 0.537 ns (ss_100C_1v60, extracted) | route-ch3-9 |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.369, clk_pkt 2.544, clk_ts 1.911, clk_ring 2.231 ns; from scan_clk: core tree 3.506 ns, over (3.378 ns on route-ch3-8), pkt 2.872, ts 2.432, ring 2.332 ns | route-ch3-9 |
+| Clock-pin slew 150 ps at tt (sign-off) | 135 ps worst register clock pin (own reading of the final extraction); sign-off's clocks check passes with the stale pending row removed (`--only clocks`) | route-ch3-9 |
+| Idle power 15% of full load or less | 25.83% with front-end traffic and 24.85% without (13.164 and 12.668 of 50.971 mW at tt_025C_1v80), over; 44.53% before the engine gate | route-ch3-9, route-ch3-6 |
+| Static IR drop 3% per rail | 0.035% (0.63 mV) at 80.5 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-9 |
+| DRC, LVS, antennas | clean (sign-off's drc, lvs and antenna checks; the SRAMs are black boxes to DRC) | route-ch3-9 |
+| Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 28 of 30 and 17 of 20 caught | route-ch3-9 (sign-off run) |
 
 ## Using it
 
