@@ -228,3 +228,15 @@ the gate-level runs that changed the netlist cell models (netlist-models).
        slew, which --only clocks then passes; clk_core skew 0.944 ns, scan_clk to the core
        tree 3.506 ns, idle power 25.83%
      - `route-ch3-9 <route-ch3-9.rst>`_
+   * - route-ch3-10
+     - route-ch3-9's layout rebuilt from the tree stage at commit 82b7889
+       (8 threads, repair on 6), make views and a whole sign-off run
+     - +2.163 (func, extracted)
+     - 0
+     - +0.066 (shift, ff)
+     - 0 (16 extra iterations)
+     - 0 router violations, 0 antenna nets; DRC and LVS in the sign-off run
+     - 45.69%; SIGNOFF PASS (30 passed); the same database as
+       route-ch3-9; clk_core skew 0.944 ns, scan_clk to the core tree
+       3.506 ns, idle power 25.83%
+     - `route-ch3-10 <route-ch3-10.rst>`_
