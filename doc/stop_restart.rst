@@ -77,7 +77,7 @@ on the same netlist and print the same ``STAT`` lines as before (run
 netlist-models). The whole set has not been run again, and those runs also
 predate the testbench's accesses in the first cycle after each reset. The
 RTL and final netlist columns come from ``make signoff`` on the routed
-layout of run route-ch3-8 (commit aa3a5b5), with the current models and
+layout of run route-ch3-10 (commit 82b7889), with the current models and
 random starts.
 
 The stops counted as "during the workload" are those of the 22-stop
