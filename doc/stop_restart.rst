@@ -510,39 +510,20 @@ Verdict of the report: RTL passes, synthesized netlist passes, final netlist pas
 
 .. results end
 
-Until the next whole run of the report, the tables above come from the
-bench as it was before every reset was followed by an access in the first
-cycle after it. The report was then run
-again on the RTL alone (``make stop-restart-report
-STOP_RESTART_ARGS="--designs rtl"``), and it passed with every ``STAT
-reset`` line carrying its access. The four resets runs counted these
-accesses:
+The synthesized netlist's runs predate the accesses in the first cycle
+after each reset, so its column counts none. In the RTL and final netlist
+runs, every ``STAT reset`` line carries its access.
 
-.. list-table::
-   :header-rows: 1
+On the RTL, three words of the request after ``rst_n`` pass where silicon
+would pass two, because a zero-delay flop takes the word at the edge that
+releases the ring node's synchronizer. The final netlist passes two.
 
-   * - Access in the first cycle after a reset
-     - RTL
-   * - ring request not taken, 3 of its words passed
-     - 8
-   * - packet held off and taken
-     - 28
-   * - ts strobe at every edge through the release
-     - 12
-   * - ring read answered with status 0
-     - 16
-
-A simulation passes three words of the request after ``rst_n`` where
-silicon would pass two, because a zero-delay flop takes the word at the
-edge that releases the ring node's synchronizer. The netlist runs of the
-current bench have not been made. The whole run rewrites the tables above
-with a table of first-cycle accesses for each design.
-
-The netlist is not cycle for cycle the same as the RTL in these runs. The
-same seeds found the history write window at other leads, after more tries,
-so channel 2 was gated more often and more records were sent, and the
-longest return of ``pkt_in_tready`` after a clk_pkt loss grew. The cause
-has not been examined. Channel 2 counts the disables of the history write
+The netlists are not cycle for cycle the same as the RTL in these runs.
+The same seeds found the history write window at other leads (on the final
+netlist, with seeds 1 and 3), more records were sent, and the longest
+return of ``pkt_in_tready`` after a clk_pkt loss grew. On the synthesized
+netlist the window took more tries, so channel 2 was gated more often. The
+cause has not been examined. Channel 2 counts the disables of the history write
 window as well as its two gate cycles in the workload.
 
 Not covered
