@@ -183,8 +183,10 @@ last may have ``tkeep`` other than ``0xFF``, and the last beat must have
 dropped whole and counted in ``DROP_MALFORMED``. A packet whose stream ID
 matches no channel's ``STREAM_ID`` (zero-extended to 32 bits) is dropped
 whole and counted in ``DROP_UNKNOWN``. A packet whose stream matches a disabled channel
-is dropped whole and counted in ``DROP_DISABLED``. A packet is committed at the
-beat with ``pkt_in_tlast``, and every committed packet is processed. If two
+is dropped whole and counted in ``DROP_DISABLED``. A packet that starts while
+every channel is disabled is dropped by these rules even if its channel is
+enabled before its last beat (see Idle). A packet is committed at the beat
+with ``pkt_in_tlast``, and every committed packet is processed. If two
 channels have the same ``STREAM_ID``, the lowest-numbered enabled one takes
 the packet.
 
@@ -346,6 +348,7 @@ Write-only registers (``RST_CTRL``, ``PERF_SNAP``) read as 0 with status 0.
      - 0
      - [0] core in reset, [1] clk_pkt running, [2] clk_ts running,
        [3] packet domain held, [4] time domain held, [5] engine clock
+       enabled, [6] history clock enabled, [7] ingress storage clock
        enabled (see Idle)
    * - 0x008
      - DROP_MALFORMED
@@ -711,12 +714,28 @@ ingress drops them whole and counts them in ``DROP_DISABLED``, as for any
 disabled stream. The time domain keeps taking transmit epochs, and the ring
 stays fully usable, history readback included.
 
-While idle, the block stops the clock of the shared engines (the dispatcher,
-tracking loop, range resolver and record builder) at its root, as it stops
-each disabled channel. Standard-cell power while idle must be 15% of the
-power under the sustained workload or less. It is measured twice, with the
-front end sending packets of disabled streams and with no packets, and the
-larger figure is held to the limit.
+While idle, the block stops three clocks at their roots, as it stops each
+disabled channel: the clock of the shared engines (the dispatcher, tracking
+loop, range resolver and record builder), the clock of the history memories'
+registers, and the clock of the ingress storage. Standard-cell power while
+idle must be 15% of the power under the sustained workload or less. It is
+measured twice, with all four clocks running in both, once with the front
+end sending packets of disabled streams at the rate of the workload and once
+with no packets, and the larger figure is held to the limit.
+
+The history clock runs whenever the engine clock runs, and starts for a
+``HIST_DATA`` read in the cycle in which the read reaches the memory. A
+``HIST_DATA`` read is therefore answered with the same word and the same
+timing whether or not the history clock was running.
+
+The packet domain decides at the first beat of each packet whether it can
+store the packet. It can while it sees a channel enabled, and while a packet
+whose first beat it could store is still open. A packet whose first beat is
+taken while the packet domain sees every channel disabled is dropped whole
+and counted by the usual rules, even if a channel is enabled before its
+``tlast``. A packet whose first beat is taken after the last word of the
+write response that enabled its channel is taken as usual, so a front end
+that keeps the 2 us rule (see Front-end obligations) never sees this.
 
 ``LINK_STATUS[5]`` shows whether the engine clock is enabled. It reads 1
 while the core is in reset and while a restart of the packet or time domain
@@ -749,10 +768,42 @@ Otherwise it follows these rules, which a test can check:
      - may read 1 for a while, because the packet wakes the engine, which
        drops it
 
-The gate never changes what is seen at the ports otherwise. A channel that is
-enabled while the engine clock is stopped starts with its first packet as
-usual, and no sample, dump, record or history write is lost or delayed by the
-gate.
+``LINK_STATUS[6]`` shows whether the history clock is enabled. It reads 1 in
+every read for which a rule above gives 1 for ``[5]``. It reads 0 in every
+read for which a rule above gives 0 for ``[5]``, also when ``HIST_DATA``
+reads come in that time, because the history clock stops again 9 core cycles
+(120 ns) after a readback starts, before its response leaves.
+
+``LINK_STATUS[7]`` shows whether the ingress storage clock is enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``LINK_STATUS[7]``
+   * - a ``CH_ENABLE`` write that sets a bit, with ``clk_pkt`` running
+     - reads 1 in every read whose request frame starts 200 ns or more after
+       the write response
+   * - a ``CH_ENABLE`` write that clears the last bit that was set, with
+       ``clk_pkt`` running
+     - reads 0 in every read whose request frame starts 1 us or more after
+       both the write response and the acceptance of the ``tlast`` of the
+       ingress packet that was in progress at the response, as long as no
+       reset of the packet domain comes in that time
+   * - the packet domain held (``LINK_STATUS[3]`` is 1)
+     - reads 1 in every read whose request frame starts 1 us or more after
+       the hold began, because the reset of the packet domain enables the
+       clock
+   * - the packet domain restarted with every channel disabled
+     - reads 0 in every read whose request frame starts 1 us or more after
+       ``LINK_STATUS[3]`` reads 0 again, unless the reset cut an ingress
+       packet, in which case it reads 0 from 1 us after that packet's
+       ``tlast`` is taken
+
+The gates never change what is seen at the ports otherwise. A channel that
+is enabled while they are closed starts with its first packet as usual, and
+no sample, dump, record, history write or readback is lost or delayed by
+them.
 
 Resets and clock stop
 ---------------------

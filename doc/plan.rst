@@ -241,11 +241,12 @@ Root clock gates
 ~~~~~~~~~~~~~~~~
 
 The core root (the output of the core test mux) feeds the free core clock and
-``CHANNELS + 1`` root gates. Each root gate is an ``rge_clock_gate``
+``CHANNELS + 2`` root gates, and the pkt root feeds the free pkt clock and one
+root gate. Each root gate is an ``rge_clock_gate``
 (``sky130_fd_sc_hd__sdlclkp_4``) in ``rge_clock_reset``, driven straight from
-the core root and placed beside the root buffer. Everything that has no work
-while every channel is disabled sits behind a root gate, so that the trunk,
-root and level-two buffers of those sinks stop as well as the sinks.
+its domain's root and placed beside the root buffer. Everything that has no
+work while every channel is disabled sits behind a root gate, so that the
+trunk, root and level-two buffers of those sinks stop as well as the sinks.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +260,12 @@ root and level-two buffers of those sinks stop as well as the sinks.
      - always running
      - ``rge_core_regs`` with the performance counters, the clock monitors,
        the restart sequencers, the reset synchronizers, the gate enables, the
-       core side of the ingress FIFO, and the history memory wrappers with
-       their SRAM gates
+       core side of the ingress FIFO, and the six SRAM gates
+   * - ``clk_hist``
+     - ``u_clock_reset.u_hist_gate.u_gate``
+     - ``hist_clock_en_c``
+     - the history memory wrappers (``rge_sram_hist512``,
+       ``rge_sram_hist256``) of every channel, all their registers
    * - ``clk_engine``
      - ``u_clock_reset.u_engine_gate.u_gate``
      - ``engine_clock_en_c``
@@ -271,18 +276,33 @@ root and level-two buffers of those sinks stop as well as the sinks.
      - ``chan_clock_en_c[k]``
      - ``rge_channel`` k, and channel k's queue, timestamp ring and issue
        logic inside the dispatcher
+   * - ``clk_pkt_root``
+     - none
+     - always running
+     - ``rge_pkt_ingress``, the packet side of the ingress FIFO apart from
+       its storage (commit count, read-pointer synchronizer), the
+       ``CH_ENABLE`` synchronizer, ``rge_pkt_egress``, the pkt reset
+       synchronizers, the monitor toggle and the storage gate enable
+   * - ``clk_pkt_store``
+     - ``u_clock_reset.u_store_gate.u_gate``
+     - ``store_clock_en_p``
+     - the 16 storage words of the ingress FIFO (1,024 flops)
 
 The free root keeps what must run while the engines sleep. The register side
-answers the ring, the monitors and sequencers handle a link loss, the FIFO's
-core side sees a committed packet (which wakes the engine), and the memory
-wrappers serve history readback of disabled channels. ``PERF_CYCLES`` counts
-every core cycle, so its counters move from the dispatcher to
-``rge_core_regs``. In the synthesis at three channels the engine units hold
-5,818 of the 12,679 flops: the dispatcher 3,919 (most of them in the queues,
-which follow their channels), the tracking loop 634, the record builder 1,074
-and the range resolver 191. The channels hold 3,276 more. The free core root
-keeps about 950 flops (the memory wrappers 573, ``rge_core_regs`` 190 and
-``rge_clock_reset`` 164), most of them behind enables.
+answers the ring, the monitors and sequencers handle a link loss, and the
+FIFO's core side sees a committed packet (which wakes the engine).
+``PERF_CYCLES`` counts every core cycle, so its counters move from the
+dispatcher to ``rge_core_regs``. In the synthesis at three channels the
+engine units hold 5,818 of the 12,679 flops: the dispatcher 3,919 (most of
+them in the queues, which follow their channels), the tracking loop 634, the
+record builder 1,074 and the range resolver 191. The channels hold 3,276
+more, and the history wrappers 573. On the free core root the routed
+layout of run route-ch3-9 has 928 sinks, of which 579 belong to the history
+wrappers (573 flops and the six SRAM gates). With the wrappers behind their
+own gate the free core root keeps about 360 sinks: ``rge_core_regs`` 190,
+``rge_clock_reset`` 134 and the five flops of the history enable, the FIFO's
+core side 25, and the six SRAM gates. The history and storage gates are described in
+section History and ingress storage gates.
 
 Gate enables
 ~~~~~~~~~~~~
@@ -381,6 +401,336 @@ response tells the two apart with about 100 ns to spare on either side.
 The synthesis clock gates (sdlclkp cells, whose SCE pins a script joins to
 ``scan_en``) stay inside each gated tree for registers with load enables. Each
 SRAM has its own gate on the free root, open only for access cycles.
+
+History and ingress storage gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the engine gate in place, run route-ch3-9 still reads 25.83% of full
+load while idle with front-end traffic (13.164 of 50.971 mW at
+tt_025C_1v80) and 24.85% without. Most of what is left runs whatever the
+channel enables are: the free part of the core tree (6.52 mW), the pkt tree
+(3.28 mW) and the free core and pkt flops (0.87 and 0.60 mW). Two more root
+gates stop the largest groups of those sinks, the history wrappers on the
+core root and the ingress storage on the pkt root, and the tree puts the
+twins of every root gate at its root. The RTL, the testbench and the flow do
+not carry these changes yet, and every idle figure in this section is an
+estimate.
+
+History gate
+^^^^^^^^^^^^
+
+One gate (``clk_hist``) serves all six wrappers. Gates per channel pair
+would save nothing more. Every history write comes from a unit whose gate
+lies inside the engine enable (prompt words from the channel, tone words
+from the range resolver on ``clk_engine``), so each pair's gate would need
+the engine enable as a wake term and would open and close with the others.
+They would differ only during a readback, which is short and rare. One gate
+needs one enable and one set of twins at the root, and the tree still splits
+its branch into a group per SRAM row.
+
+Every register of the wrappers moves behind ``clk_hist``: the access, address
+and data registers, the read-data capture at ``dout0``, the write pointers
+and the registered copy of the writer's gate enable (``chan_clock_en_q``).
+The six SRAM gates stay on the free root, because each SRAM clock comes from
+its own gate on the ungated core root, enabled for the cycles of an access.
+Each wrapper therefore takes ``clk_hist`` for its registers and keeps
+``clk_core_root`` for its SRAM gate. ``HIST_WPTR`` and the last readback
+word are held registers, so they read the same with the gate closed.
+
+``hist_clock_en_c`` is a register with asynchronous set on the free root in
+``rge_clock_reset``, with a four-bit idle count, like the engine enable.
+Its wake terms are:
+
+* every term that enables the engine in the next cycle (``engine_wake``, or
+  an engine idle count other than 0), so the history clock runs in every
+  cycle in which the engine clock or any channel clock runs,
+* ``hist_read_start_c``, the start of a ``HIST_DATA`` read in
+  ``rge_core_regs`` (its term ``hist_start``, which also registers
+  ``prompt_rd_req`` and ``tone_rd_req``).
+
+The enable is set at the edge that registers a wake term and held for
+``HIST_HOLD`` = 8 edges after the last one, so the gate passes every edge up
+to the ninth after the edge that registers the last wake term.
+
+A readback opens the gate at the edge at which ``rge_core_regs`` registers
+the request, so the gate passes the next edge, at which the wrapper takes
+the request as it does now. The wrapper then runs its pipeline unchanged
+(port access, SRAM edge, capture after the falling edge), and ``rd_valid``
+comes at the fourth edge after the request. The readback latency that the
+register side sees does not change. ``rge_core_regs`` only brings out
+``hist_start`` as ``hist_read_start_c``. It gets no new register and still
+waits for ``rd_valid``. A wake from the registered ``rd_req`` instead would
+open the gate one edge late and need a request flop per wrapper on the free
+root, or a request held until ``rd_valid``.
+
+For a write, the writer's gate and the history gate open from the same
+registered terms, so the history gate passes every edge that a writer's gate
+passes and ``chan_clock_en_q`` stays an exact copy. The last register change
+of a readback (``rd_valid`` back to 0) comes at the fifth edge after the
+request, and that of a write (``access`` back to 0) at the edge after the
+one that takes the write. Eight idle cycles cover both, and leave at least
+one history edge after the last edge of every writer's gate, at which
+``chan_clock_en_q`` takes 0. When the gate closes, ``access``,
+``rd_pending``, ``read_issued`` and ``rd_valid`` are therefore 0, no SRAM
+gate is enabled, and a request held in a closed writer's register cannot be
+taken when the gate opens again for a readback (finding L8).
+
+Ingress storage gate
+^^^^^^^^^^^^^^^^^^^^
+
+While every channel is disabled every packet is dropped, so the 16 storage
+words of the ingress FIFO (1,024 of the 1,324 pkt sinks) need no clock.
+Everything that the front end sees keeps running on the free pkt root: the
+parser with its frame flag, beat count, header, size and keep checks, write
+pointers, ``pkt_in_tready`` and drop counters, the FIFO's commit count and
+read-pointer synchronizer, which give the full check, the egress, and the
+pkt synchronizers and monitor toggle. The handshake, the classification and
+count of every dropped packet, and the restart behave as they do now.
+
+The all-disabled state reaches the packet domain through the existing
+``CH_ENABLE`` synchronizer (``u_enable_sync_pkt``, two flops per channel,
+reset by the pkt reset), so there is no new crossing. ``store_clock_en_p``
+is a register on the free pkt root in ``rge_clock_reset``, set
+asynchronously by the pkt reset:
+
+.. code-block:: text
+
+   store_clock_en_p <= (any chan_enable_p) or (store_clock_en_p and ingress_open_p)
+
+``ingress_open_p`` is the next value of the ingress frame flag, 1 from the
+first beat of a packet to the beat before its ``tlast``. The gate therefore
+opens one clk_pkt edge after the packet domain sees a channel enabled, closes
+at the first packet boundary after it sees every channel disabled, and never
+closes inside a packet whose first beat it passed.
+
+The ingress notes at the first beat of each packet whether the gate passed
+that edge (``store_clock_en_p`` before the edge) and takes the packet only
+if it did and the channel is enabled at the header, as now. A packet taken
+in this way has every beat and its descriptor written, because the enable
+holds to its ``tlast``. A packet that starts while the gate is closed is
+dropped whole and counted by the usual rules, even if a channel is enabled
+before its ``tlast``. Its beats move the write pointer and are rewound as
+now, so ``pkt_in_tready`` does not depend on the gate. This moves the
+decision by at most two clk_pkt cycles against the enable, far inside the
+2 us that the front end leaves before the first packet of a newly enabled
+stream. A write that clears one ``CH_ENABLE`` bit and sets another can show
+every bit 0 for one clk_pkt cycle. The gate may then close for a cycle at a
+packet boundary, which only touches streams that the front end keeps idle
+around the write. Committed packets stay readable by the core while the
+gate is closed, because the storage keeps its words without a clock.
+
+Resets, scan and clock stops
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Case
+     - History gate
+     - Storage gate
+   * - reset release
+     - A core reset sets the enable and loads the idle count, so the gate is
+       open while the reset is asserted, at the release edge and for at
+       least eight edges after it. It also stays open with the engine,
+       which runs through the restart after every core reset. The wrapper
+       flops with asynchronous reset (``chan_clock_en_q``, ``rd_pending``,
+       ``access``, ``access_write``, ``wptr``, ``read_issued``,
+       ``rd_valid``) see edges during the reset, as the channel flops do.
+     - Every pkt reset (``rst_n``, core reset, hold, command) sets the
+       enable, so the gate is open in reset. The storage has no reset, and
+       its write enables are 0 while the domain is in reset, so it keeps
+       its words, as the drain under the hold needs. After the release the
+       enable follows ``chan_enable_p`` from the second edge and may close
+       for two cycles. ``pkt_in_tready`` stays low far longer (until the
+       core is ready), so no packet starts meanwhile.
+   * - scan shift
+     - Test enable on ``scan_en``, so the gate is open in shift. The enable
+       and its count shift with their set held inactive. In capture the
+       gate follows its enable.
+     - Test enable on ``scan_en``. The storage flops shift through the gate
+       in the pkt chains. The enable shifts with its set held inactive.
+   * - recovery and removal
+     - The wrapper reset pins are timed against their own arrival through
+       the gate, balanced against the free root as the channel branches
+       are. The core synchronizer stays a free-root sink, so the release
+       still reaches every pin in one core cycle, and the reset report
+       lists these pins with the core domain.
+     - No flop behind the gate has an asynchronous reset, so the gated
+       branch has no such check. The enable is an ordinary pkt reset pin
+       on the free root.
+   * - clk_pkt or clk_ts stops while idle
+     - The drain and the release of a restart wake the engine, so the
+       history clock runs with it and closes eight cycles after it, 24
+       cycles into the held state. Nothing in the wrappers depends on
+       clk_pkt or clk_ts.
+     - The gate is closed when clk_pkt stops. The hold sets the enable
+       while the clock is stopped. The latch of the ``sdlclkp`` takes a new
+       level only while CLK is low, so the first edge that passes is whole,
+       whichever level the clock stopped at. After the release the gate
+       closes again with no channel enabled. A clk_ts stop does not touch
+       it.
+   * - a packet cut by a commanded pkt reset
+     - no effect
+     - The frame flag survives the reset, so the enable, set by the reset,
+       stays 1 until the ``tlast`` of the discarded tail and then closes.
+
+Tree and status
+^^^^^^^^^^^^^^^
+
+The new gates pay off only with their twins at the root
+(``CLOCK_ROOT_GATE_TWINS = feed``, run tree-ch3-4). With twins out among
+their branches, the history gate's twins would stand at the SRAM rows and
+the free root would again drive long wires out to them, which is most of
+what the gate is meant to stop. The build therefore changes to ``feed``:
+every root gate, the two new ones included, gets its twins at its root with
+a feeder behind each. The root gate query already finds both new gates (a
+gate of ``rge_clock_reset`` on a test mux output whose loads are no SRAM),
+and the pkt root gets the same treatment. The six SRAM gates move from
+beside their macros to the core root, each with a feeder behind it, so the
+wire out to each ``clk0`` toggles only in access cycles. Their enable
+(``access``) then travels from the wrapper to the root as data within one
+core cycle, and ``clk0`` is at most five cells from ``scan_clk`` (mux,
+trunk, SRAM gate, feeder, branch buffer).
+
+The feed tree of tree-ch3-4 was never routed, because the repair after
+global routing ran on one thread for more than four and a half hours and was
+stopped. That cause must be found before this tree is routed.
+
+``LINK_STATUS[6]`` and ``[7]`` show ``hist_clock_en_c`` and
+``store_clock_en_p`` through two-flop synchronizers in clk_ring, as ``[5]``
+shows the engine enable, so that the testbench sees each gate at the ports.
+The interface document (section Idle) gives their rules.
+
+Idle power estimate
+^^^^^^^^^^^^^^^^^^^
+
+The estimate starts from the per-instance power of route-ch3-9's idle power
+check (tt_025C_1v80, extracted parasitics, the activity of its idle runs).
+The clock network of the final netlist is walked from each clock port as the
+check does, and every tree cell is given the sinks below it. A cell whose
+sinks all move behind a new gate is counted in full at the low end, and a
+cell shared with sinks that stay free is counted by its share of sinks as
+well at the high end. Flops behind a new gate lose their clock power, and
+each closed gate with its twins costs 0.035 mW, as the closed channel gates
+do (0.031 to 0.039 mW). The feed figure is tree-ch3-4's drop in free core
+clock power on placement estimates (1.695 mW), and at the high end the same
+figure scaled by route-ch3-9's extracted free tree over its estimate
+(6.517 / 5.720). Full load is taken as unchanged.
+
+.. list-table:: Idle power removed, mW at tt_025C_1v80
+   :header-rows: 1
+   :widths: 22 42 18 18
+
+   * - Measure
+     - What stops while idle (route-ch3-9)
+     - With traffic
+     - Without traffic
+   * - history gate
+     - tree cells that serve only wrapper flops 1.691, share of shared
+       cells 0.270, wrapper flops 0.128
+     - 1.78 to 2.05
+     - 1.78 to 2.05
+   * - storage gate
+     - tree cells that serve only storage 1.593 (1.525 without traffic),
+       share of shared cells 0.479, storage flops 0.141 (0 without)
+     - 1.70 to 2.18
+     - 1.49 to 1.97
+   * - twins at the root
+     - root feeders with their long wires to the twins (2.183 today)
+     - 1.70 to 1.93
+     - 1.70 to 1.93
+   * - SRAM gates at the root
+     - buffers that lead only to the six SRAM gates (0.286)
+     - 0.25 to 0.29
+     - 0.25 to 0.29
+   * - all four
+     -
+     - 5.43 to 6.45
+     - 5.22 to 6.24
+
+.. list-table:: Idle against full load (50.971 mW)
+   :header-rows: 1
+
+   * - Figure
+     - route-ch3-9
+     - Estimate after the change
+   * - idle with front-end traffic
+     - 13.164 mW (25.83%)
+     - 6.72 to 7.74 mW (13.2% to 15.2%)
+   * - idle without traffic
+     - 12.668 mW (24.85%)
+     - 6.43 to 7.45 mW (12.6% to 14.6%)
+
+The larger figure comes to about 14.2% in the middle of its range. That
+meets the limit of 15%, but without margin, and the low end of the savings
+misses it by 0.2 points. The next measure is a gate for the egress (67
+pkt sinks, beside the west edge), which would remove another 0.41 to
+0.53 mW and bring the range to 12.1% to 14.4%. It needs the record count
+synchronizer left free and four wake terms: a record not yet acknowledged,
+a frame open or ``pkt_out_tvalid`` high, ``quiesce_p``, and the time from a
+pkt reset to ``pkt_alive_p``. It moves the quiesce handshake by a clk_pkt
+cycle, which the stop and restart models check, so it is not part of this
+change and is taken up if the routed figure misses. The full load may also
+move. The feed tree of tree-ch3-4 read 51.541 mW at full load against
+47.356 mW for the tree that was routed, on the same estimates, which would
+lower the ratio, but that figure was never routed.
+
+Model and runs
+^^^^^^^^^^^^^^
+
+The reference model gains the two enables. ``EngineGate`` in
+``model/rge_model.py`` also gives ``hist_clock_en_c`` per core cycle from a
+read-start term and ``HIST_HOLD``. A new ``StoreGate`` gives
+``store_clock_en_p`` per clk_pkt cycle from the synchronized enables and
+the frame flag, and ``Ingress.packet`` takes whether the gate passed the
+first beat, judging a packet that it did not pass as if every channel were
+disabled. The model's self-tests check that the history enable covers the
+engine enable in every cycle of random wake sequences and falls at the ninth
+edge after the last wake, and that the storage enable never falls inside a
+packet that it passed. A careless gate that breaks either rule must fail
+them.
+
+The bench holds twelve runs, the most that the sign-off command takes, so
+the new cases join existing runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Run
+     - Case
+     - Checks
+   * - ``disable_midtraffic``
+     - every channel disabled and enabled again in mid-traffic, twice, once
+       with a packet of an unknown stream open across the storage gate's
+       close and once with the enable written while a packet of a disabled
+       stream is open
+     - records bit for bit, ``DROP_DISABLED`` and ``DROP_UNKNOWN``,
+       ``LINK_STATUS[5]`` to ``[7]`` by the interface rules, closes and
+       opens of each gate in ``STAT`` lines
+   * - ``resets`` (both seeds)
+     - ``rst_n`` and commanded core, pkt and ts resets while all three gates
+       are closed (bits read 0 first), each followed by an access in the
+       first cycle and then by a ``HIST_DATA`` read
+     - the answers of the interface document, the history word against
+       the model after the pkt and ts resets, the records of a packet
+       offered in the first clk_pkt cycle after the pkt reset
+   * - ``stop_restart`` (three seeds)
+     - a pause and a 3 us loss of ``clk_pkt`` and of ``clk_ts`` while idle,
+       with every gate closed and packets of disabled streams arriving, and
+       ``HIST_DATA`` reads of every memory of every channel while idle
+     - ``[7]`` reads 1 1.6 us into the clk_pkt loss and 0 after the
+       restart, ``[6]`` reads 0 before and after the readbacks, the drop
+       counts, the newest history words and ``HIST_WPTR``
+   * - idle power check (``+idle=1``, ``+idle=2``)
+     - ends with a ``LINK_STATUS`` read
+     - ``[5]`` to ``[7]`` read 0
+
+The four-state run must show the new enables known after reset, the scan
+shift simulation must pass through the wrapper and storage flops behind the
+new gates, the reset report must list the wrapper reset pins, and the idle
+power check must label the two new branches.
 
 Crossings
 ---------
@@ -551,8 +901,9 @@ between 0 and 10 ns with no clock latency, so the synchronizers' own reset
 pins show recovery against that bound rather than against a clock edge.
 
 Release through the root gates is timed like any other. Every root gate's
-enable register resets to 1, so the channel and engine gates are open while
-the reset is asserted and at the edge that follows its release. The timer
+enable register resets to 1 (the storage gate's with the pkt reset, the
+others with the core reset), so every root gate is open while its domain's
+reset is asserted and at the edge that follows its release. The timer
 follows the clock through each gate (``sdlclkp_4``, CLK to GCLK), so the
 recovery and removal checks at a gated flop are taken against that flop's
 own gated arrival, which the tree balances against the free root. A
@@ -595,14 +946,15 @@ Memories
      - tone phases (pm, pl), circular
 
 Port 0 serves the channel's writes and the ring's readback, writes first.
-Port 1 is tied off. The wrappers run on the free root, so a disabled
-channel's history stays readable. A write request comes from a gated
-register (the channel for the prompt memory, the range resolver on
-``clk_engine`` for the tone memory) and holds its value while that gate is
-closed, so the wrapper accepts it only in a cycle whose edge the writer's
+Port 1 is tied off. The wrappers run on ``clk_hist``, which opens for every
+write and readback, and each SRAM clock comes from its own gate on the free
+root, so a disabled channel's history stays readable. A write request comes
+from a gated register (the channel for the prompt memory, the range resolver
+on ``clk_engine`` for the tone memory) and holds its value while that gate
+is closed, so the wrapper accepts it only in a cycle whose edge the writer's
 gate passed. It keeps a registered copy of the writer's gate enable for
-this. Read data appears after the falling edge of ``clk0``, so
-the capture flop sits at the ``dout0`` pins and has half a cycle (6.67 ns).
+this. Read data appears after the falling edge of ``clk0``, so the capture
+flop sits at the ``dout0`` pins and has half a cycle (6.67 ns).
 The macros have a typical timing view only, so their arcs carry a 10% derate
 and every figure that rests on them is an estimate.
 
