@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 reading alone, in three directions: ordinary operation; limits, errors and
 mode changes; and budgets. A second reading of the plan added the cases R1 to
 R6. Each finding below was shown with a failing case, and the plan carries
-each fix. The last column names the testbench run (``+test=NAME``), model or
-flow check that covers it. Runs that do not pass yet are listed in
-``tb/pending`` and ``signoff/pending``.
+each fix, apart from those of section History and ingress storage gates,
+which are still to be made. The last column names the testbench run
+(``+test=NAME``), model or flow check that covers it. Runs that do not pass
+yet are listed in ``tb/pending`` and ``signoff/pending``.
 
 Ordinary operation
 ------------------
@@ -387,3 +388,236 @@ No other fault was found. These cases were worked without one:
   ``PERF_SAMPLES``, history writes). Each pulse is 0 for at least 16 cycles
   before its gate closes, and the history wrappers qualify the write request
   with the writer's registered gate enable.
+
+History and ingress storage gates
+---------------------------------
+
+The plan's section History and ingress storage gates changes the clock
+architecture again. It adds a root gate for the registers of every history
+memory wrapper (``clk_hist``) and one for the 16 storage words of the
+ingress FIFO (``clk_pkt_store``), puts the twins of every root gate at its
+root behind feeders, and moves the six SRAM gates to the core root. It was
+reviewed before its RTL in the same way. The cases below were worked through
+the proposed enables and the RTL of the units that they change (the clock
+and reset unit, the history wrappers, the core-side registers, the ingress
+and its FIFO, the register block), and through the tree and power records of
+runs route-ch3-8, route-ch3-9 and tree-ch3-4. The plan does not carry these
+fixes yet. H1, H2, H4 and H5 change the proposal and must be made before its
+RTL is written. None of the checks named below has been run on these gates,
+and every bench case named below is still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With a twin and a feeder at the pkt root, the storage gate adds the
+       feeder (about 0.35 to 0.45 ns at ss) to the clock of the 1,024
+       storage flops. They are 1,024 of the 1,154 pkt port registers and
+       among the latest pkt sinks (2.543 ns against a maximum of 2.544 ns,
+       func, ss_100C_1v60, route-ch3-9). The pkt tree from ``scan_clk``
+       reads 2.872 ns in route-ch3-9 and read 3.080 ns on the global routes
+       of route-ch3-8, against 3.0 ns, so it goes to about 3.2 to 3.3 ns.
+       The mean of the port registers moves with the storage by about 0.3
+       to 0.4 ns, and the free ones (ingress, ``pkt_in_tready`` and egress
+       flops) fall that much further behind it, where sign-off allows
+       0.5 ns and the widest today is 0.222 ns. Slowing the free branches to
+       match only moves the miss to the insertion.
+     - high
+     - In the pkt domain the storage gate's twins take the place of the
+       root buffer and drive branch buffers at the root directly, each twin
+       within 0.045 pF, with no feeder. By the plan's stage figures such a
+       twin takes about 0.53 ns at ss against 0.5 to 0.65 ns for the root
+       buffer, so the storage clock keeps its five cells from ``scan_clk``.
+       The tree option is set per domain, and the plan gives the pkt tree's
+       stage budget from ``scan_clk`` with the gate.
+     - clock tree report and sign-off's clocks check (pkt port skew at ss
+       and ff) on the tree stage of the new RTL, before it is routed
+   * - H2
+     - The move of the SRAM gates to the core root sends each gate's
+       enable (``access``) 0.6 to 1.2 mm across the die as data and gives
+       each ``clk0`` its own feeder and long wire from the root. Twelve long
+       nets (twenty at five channels) then end at the root, where the global
+       route of tree-ch3-4 already took the double-width rule off the core
+       trunk to relieve congestion. ``clk0`` also leaves the branch of its
+       capture flop, on which the half-cycle read and the SRAM input hold
+       depend. The timing itself holds (by the plan's stage figures about
+       9 ns of slack on the enable path at ss, and more than 2 ns on the
+       half-cycle read). The move is not
+       needed, because every edge that clocks an SRAM is one that
+       ``clk_hist`` passes, the edge at which the wrapper clears or renews
+       ``access``.
+     - medium
+     - Each SRAM gate takes ``clk_hist`` and stays beside its macro as now,
+       so the wrapper has one clock. Its branch buffer then stops with the
+       history gate, which saves the same 0.25 to 0.29 mW as the move, and
+       the tree script needs no new step. A wrapper stopped with ``access``
+       at 1 then stops its SRAM as well, instead of clocking it every cycle.
+     - ``workload`` and ``stop_restart`` (history words and readbacks
+       against the model), scan shift simulation, sign-off timing of the
+       half-cycle read at ss and of the SRAM input hold at ff
+   * - H3
+     - The 573 wrapper flops stand beside the SRAM rows at the north and
+       south edges of the band, at the ends of the longest core branches.
+       Behind ``clk_hist`` they pass six cells from ``scan_clk`` instead of
+       five. The core tree already misses both limits (skew 0.944 ns,
+       3.506 ns from ``scan_clk`` in shift), and the proposal gives no figure
+       for the new branch.
+     - low
+     - The plan adds the ``clk_hist`` branch and the SRAM clock pins to the
+       core stage budget, and the pending rows for skew and shift insertion
+       are restated from the tree stage of the new RTL before it is routed.
+     - clock tree report on the tree stage and on the routed layout of the
+       new RTL
+   * - H4
+     - The estimate does not show the limit met. Its low end (15.2% of full
+       load) misses it, and its middle (14.2%) leaves 0.8 points. The line
+       for twins at the root (1.70 to 1.93 mW) comes from placement
+       estimates of tree-ch3-4, which was never routed, because the repair
+       after global routing ran on one thread for more than four and a half
+       hours and was stopped with its cause unknown. The same method read
+       25.22% for route-ch3-9's tree, which routed at 25.83%. The other
+       figures (1.691, 0.270, 1.593, 0.479, 0.141 and 0.286 mW) were
+       recomputed from route-ch3-9's per-instance idle power and agree, and
+       so do the sums.
+     - medium
+     - Before the RTL, the feed tree is routed on the current RTL as a run
+       of its own (the option needs no RTL change), once the cause of the
+       single-thread repair is found. Its routed idle and full-load figures
+       replace the estimated line. If the low end then still misses 15%,
+       the egress gate is specified and reviewed with this change rather
+       than after it.
+     - idle power check on the routed feed run, then on the routed layout
+       of the new RTL
+   * - H5
+     - The interface says that a packet whose first beat comes after the
+       write response that enabled its channel is taken. The storage gate
+       passes, at the latest, the fifth ``clk_pkt`` edge after
+       ``CH_ENABLE`` changes, and the change comes 240 ns before that
+       response. Two pauses of 120 ns among those edges, which the interface
+       allows, put the third edge after the response, and a packet that
+       starts there is dropped. The rule that ``LINK_STATUS[7]`` reads 1
+       from 200 ns after the response fails in the same way with three
+       pauses of 130 ns. The interface also leaves open what happens to a
+       packet whose first beat comes between the change and that fifth
+       edge, and which counter takes it when it is dropped.
+     - medium
+     - The interface counts both bounds in ``clk_pkt`` edges from the
+       ``clk_ring`` edge at which ``CH_ENABLE`` changes (the edge after the
+       request's last word). A first beat at the fifth edge or later is
+       taken. A packet whose first beat comes between the change and the
+       fifth edge is taken whole or dropped whole and counted in
+       ``DROP_DISABLED``. The ``LINK_STATUS[7]`` rule is stated for
+       ``clk_pkt`` running without a pause.
+     - ``disable_midtraffic``, the case of H6
+   * - H6
+     - The rule that the ingress takes a packet only if the gate passed its
+       first beat decides only when that beat comes at the second or third
+       ``clk_pkt`` edge after ``CH_ENABLE`` changes. The gate is then still
+       closed, but the header, decoded one edge later, finds the channel
+       enabled. At any other time the header check alone gives the same
+       answer. The planned case writes the enable while a packet of a
+       disabled stream is open, which the header check drops anyway. An
+       ingress without the rule would therefore pass every run, although a
+       packet that starts at the second edge is committed with its first two
+       beats never stored.
+     - medium
+     - The case joins the plan's run table. The design needs no change.
+     - ``disable_midtraffic``, to be written. With every channel disabled
+       and ``LINK_STATUS[7]`` read 0, the bench enables one channel and
+       offers the first beat of a packet of its stream at the first to the
+       sixth ``clk_pkt`` edge after the ``clk_ring`` edge at which
+       ``CH_ENABLE`` changes, one try for each. A dropped packet must be
+       counted in ``DROP_DISABLED`` and is sent again before the rest of the
+       stream, so the records must match bit for bit in every try. The
+       packet at the sixth edge must be taken.
+   * - H7
+     - A ``HIST_DATA`` read whose start reaches the core in the cycle in
+       which the history enable's idle count runs out must reload it.
+       Otherwise the one-cycle read request meets a closed gate, the wrapper
+       never answers, and every later core-side access stays unanswered
+       until a core reset. The planned reads come long after the gate
+       closed or while the engine holds it open, so none meets that cycle.
+     - low
+     - The case joins the plan's run table.
+     - ``stop_restart``, idle part, to be written. After the write that
+       clears the last ``CH_ENABLE`` bit, with no record in flight,
+       ``HIST_DATA`` reads are stepped over 24 core cycles around the close
+       (about 560 ns after the write response) by whole ``clk_ring`` cycles
+       and by ``clk_ring`` pauses of a third of a core period, one read per
+       try. Each must return the model's word.
+   * - H8
+     - The proposal counts six wrappers and six SRAM gates and gives the
+       free root's sinks and the estimate at three channels. At five
+       channels there are ten wrappers behind ``clk_hist``, and the new
+       cases are not named for the bench built with four and five channels.
+     - low
+     - The plan states the counts in terms of ``CHANNELS`` (two wrappers
+       and two SRAM gates per channel, ``CHANNELS + 2`` root gates on the
+       core root), and ``make bench-channels`` runs the new cases.
+     - ``make bench-channels`` with the new cases
+
+No other fault was found. These cases were worked without one:
+
+* A ``HIST_DATA`` read with the history gate closed. ``rge_core_regs``
+  registers the one-cycle read request at the same edge as the enable, the
+  gate passes the next edge, at which the wrapper takes the request, and
+  ``rd_valid`` comes at the fourth edge after the request, as now. The last
+  register change (``rd_valid`` back to 0) comes at the fifth edge, and the
+  gate passes every edge up to the ninth. The latency and the word do not
+  change, and no flag is left set when the gate stops.
+* History writes and the stuck write request of finding L8. The history
+  enable covers the engine enable in the same cycle, and the engine enable
+  covers every channel enable, so ``clk_hist`` passes every edge of a writer
+  and at least eight after its last. The copy of the writer's gate enable is
+  therefore 0 whenever ``clk_hist`` stops. Both write requests are 0 by then
+  in any case, because the channel hold (31 cycles) and the range
+  resolver's busy flag outlast them.
+* ``clk_pkt``, ``clk_ts`` and ``clk_ring`` stopped and restarted, idle and
+  in traffic. The hold sets the storage enable with the clock stopped, and
+  the first edge that passes is whole, because the gate's latch opens only
+  while the clock is low. The storage keeps its words through the hold,
+  since its write enables are 0 in reset. After the release the enable
+  falls for two edges while the ``CH_ENABLE`` synchronizer is in reset, and
+  the gate passes again from the fourth edge, some edges before
+  ``pkt_in_tready`` rises. The existing ``resets`` cases with a beat waiting
+  through the closed spell of ``pkt_in_tready`` meet this with a channel
+  enabled. ``pkt_in_tready``, the commit, the quiesce report and the
+  pointers do not depend on the storage gate, so the stop and restart
+  protocol and its Murphi models are unchanged. The history gate follows
+  the engine through the drain and release, so G1 still holds, and a
+  ``clk_ring`` stop only delays status reads.
+* ``rst_n``, the commanded core reset and commanded pkt and ts resets,
+  alone and together at their minimum length, from a state with every gate
+  closed. Each enable is set asynchronously without a glitch, the wrapper
+  flops with asynchronous reset clear without a clock, and the storage has
+  no reset. A packet cut by a commanded pkt reset keeps the storage enable
+  at 1 through its frame flag until the ``tlast`` of the discarded tail.
+* Scan shift with every gate open through ``scan_en``, the two enables and
+  the history idle count shifting with their sets held inactive, and the
+  storage flops shifting in the pkt chains within the pkt tree. In capture
+  the gates follow their scanned enables.
+* Recovery and removal through the gated branches. The wrapper reset pins
+  are timed through ``clk_hist``, which is open at the release, and the core
+  synchronizer stays on the free root. The storage has no reset pin, and the
+  storage enable's set pin is on the free pkt root.
+* Crossings. The all-disabled state reaches the packet domain through the
+  existing ``CH_ENABLE`` synchronizer. A write that moves the only set bit
+  to another channel can show every bit 0 for one ``clk_pkt`` cycle and
+  close the gate for one edge at a packet boundary, which touches only
+  streams that the front end keeps idle around the write. ``LINK_STATUS[6]``
+  and ``[7]`` pass two-flop synchronizers in ``clk_ring`` and are bounded by
+  the constraints' existing clock pairs (13.333 ns from ``clk_core`` and
+  16 ns from ``clk_pkt``). At the end of a hold, ``[7]`` falls at least
+  three ``clk_pkt`` edges after ``[3]``, so no read shows ``[3]`` at 1 with
+  ``[7]`` at 0. The plan's table of crossings should gain a row for these
+  status bits.
+* Glitch-free enables. ``hist_clock_en_c`` and ``store_clock_en_p`` are
+  registers on the free roots, and the storage enable's input includes the
+  port handshake only before its register. Each gate is an ``sdlclkp``,
+  whose latch is closed while the clock is high.
