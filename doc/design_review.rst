@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 reading alone, in three directions: ordinary operation; limits, errors and
 mode changes; and budgets. A second reading of the plan added the cases R1 to
 R6. Each finding below was shown with a failing case, and the plan carries
-each fix, apart from those of section History and ingress storage gates,
-which are still to be made. The last column names the testbench run
+each fix. The fixes of section History and ingress storage gates stand in
+the plan and the interface document, and their RTL, model and bench cases
+are still to be written. The last column names the testbench run
 (``+test=NAME``), model or flow check that covers it. Runs that do not pass
 yet are listed in ``tb/pending`` and ``signoff/pending``.
 
@@ -393,18 +394,20 @@ History and ingress storage gates
 ---------------------------------
 
 The plan's section History and ingress storage gates changes the clock
-architecture again. It adds a root gate for the registers of every history
-memory wrapper (``clk_hist``) and one for the 16 storage words of the
-ingress FIFO (``clk_pkt_store``), puts the twins of every root gate at its
-root behind feeders, and moves the six SRAM gates to the core root. It was
-reviewed before its RTL in the same way. The cases below were worked through
-the proposed enables and the RTL of the units that they change (the clock
-and reset unit, the history wrappers, the core-side registers, the ingress
-and its FIFO, the register block), and through the tree and power records of
-runs route-ch3-8, route-ch3-9 and tree-ch3-4. The plan does not carry these
-fixes yet. H1, H2, H4 and H5 change the proposal and must be made before its
-RTL is written. None of the checks named below has been run on these gates,
-and every bench case named below is still to be written.
+architecture again. In the form that was reviewed, it added a root gate for
+the registers of every history memory wrapper (``clk_hist``) and one for the
+16 storage words of the ingress FIFO (``clk_pkt_store``), put the twins of
+every root gate at its root behind feeders, and moved the six SRAM gates to
+the core root. It was reviewed before its RTL in the same way. The cases
+below were worked through the proposed enables and the RTL of the units that
+they change (the clock and reset unit, the history wrappers, the core-side
+registers, the ingress and its FIFO, the register block), and through the
+tree and power records of runs route-ch3-8, route-ch3-9 and tree-ch3-4. H1,
+H2, H4 and H5 changed the proposal before its RTL. The plan and the interface
+document now carry every fix, and the Fix column ends with the section that
+answers each finding. Nothing has been simulated for these gates. None of the
+checks named below has been run on them, because their RTL is still to be
+written, and every bench case named below is still to be written as well.
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +434,16 @@ and every bench case named below is still to be written.
      - high
      - In the pkt domain the storage gate's twins take the place of the
        root buffer and drive branch buffers at the root directly, each twin
-       within 0.045 pF, with no feeder. By the plan's stage figures such a
-       twin takes about 0.53 ns at ss against 0.5 to 0.65 ns for the root
-       buffer, so the storage clock keeps its five cells from ``scan_clk``.
-       The tree option is set per domain, and the plan gives the pkt tree's
-       stage budget from ``scan_clk`` with the gate.
+       within 0.045 pF, with no feeder, so the storage clock keeps its five
+       cells from ``scan_clk``. The tree option is set per domain (``feed``
+       for the core, ``root`` for pkt). The plan budgets the storage path
+       from ``scan_clk`` at 2.85 ns at ss against 3.0 ns, from route-ch3-9's
+       stages with a twin of about 0.53 ns in place of the 0.45 ns root
+       buffer, and asks for 2.70 ns or less at the tree stage. Plan, History
+       and ingress storage gates, Clock trees.
      - clock tree report and sign-off's clocks check (pkt port skew at ss
-       and ff) on the tree stage of the new RTL, before it is routed
+       and ff) on the tree stage of the new RTL, before it is routed. Not
+       run, because the RTL is still to be written.
    * - H2
      - The move of the SRAM gates to the core root sends each gate's
        enable (``access``) 0.6 to 1.2 mm across the die as data and gives
@@ -454,13 +460,17 @@ and every bench case named below is still to be written.
        ``access``.
      - medium
      - Each SRAM gate takes ``clk_hist`` and stays beside its macro as now,
-       so the wrapper has one clock. Its branch buffer then stops with the
-       history gate, which saves the same 0.25 to 0.29 mW as the move, and
-       the tree script needs no new step. A wrapper stopped with ``access``
-       at 1 then stops its SRAM as well, instead of clocking it every cycle.
+       so the wrapper has one clock, and the move to the core root is
+       dropped. Its branch buffer then stops with the history gate, which
+       keeps the same 0.25 to 0.29 mW in the estimate, and the tree script
+       needs no new step. A wrapper stopped with ``access`` at 1 then stops
+       its SRAM as well, instead of clocking it every cycle. Plan, History
+       and ingress storage gates (History gate, Clock trees, Idle power
+       estimate) and Memories.
      - ``workload`` and ``stop_restart`` (history words and readbacks
        against the model), scan shift simulation, sign-off timing of the
-       half-cycle read at ss and of the SRAM input hold at ff
+       half-cycle read at ss and of the SRAM input hold at ff. Not run,
+       because the RTL is still to be written.
    * - H3
      - The 573 wrapper flops stand beside the SRAM rows at the north and
        south edges of the band, at the ends of the longest core branches.
@@ -469,11 +479,16 @@ and every bench case named below is still to be written.
        3.506 ns from ``scan_clk`` in shift), and the proposal gives no figure
        for the new branch.
      - low
-     - The plan adds the ``clk_hist`` branch and the SRAM clock pins to the
-       core stage budget, and the pending rows for skew and shift insertion
-       are restated from the tree stage of the new RTL before it is routed.
+     - The plan gives the wrapper flops and SRAM clock pins six cells from
+       ``scan_clk`` (mux, trunk, history gate twin, feeder, branch buffer,
+       and a leaf buffer, gate clone or SRAM gate) and a budget of 3.15 ns
+       at ss. That lies within the channel flops' 2.68 to 3.37 ns on
+       route-ch3-9 and over 3.0 ns, like every six-cell core path. The
+       pending rows for skew and shift insertion are restated from the tree
+       stage of the new RTL before it is routed. Plan, History and ingress
+       storage gates, Clock trees.
      - clock tree report on the tree stage and on the routed layout of the
-       new RTL
+       new RTL. Not run, because the RTL is still to be written.
    * - H4
      - The estimate does not show the limit met. Its low end (15.2% of full
        load) misses it, and its middle (14.2%) leaves 0.8 points. The line
@@ -486,14 +501,18 @@ and every bench case named below is still to be written.
        recomputed from route-ch3-9's per-instance idle power and agree, and
        so do the sums.
      - medium
-     - Before the RTL, the feed tree is routed on the current RTL as a run
-       of its own (the option needs no RTL change), once the cause of the
-       single-thread repair is found. Its routed idle and full-load figures
-       replace the estimated line. If the low end then still misses 15%,
-       the egress gate is specified and reviewed with this change rather
-       than after it.
-     - idle power check on the routed feed run, then on the routed layout
-       of the new RTL
+     - The plan states the figure as an estimate with its range (13.2% to
+       15.2% with traffic, the upper end 0.2 points over 15%) and names the
+       line for twins at the root as its least certain. The egress gate
+       stays the next measure and is not specified yet. The routed idle and
+       full-load figures of the feed tree on the current RTL, built as a
+       run of its own once the cause of the single-thread repair is found,
+       replace that line and decide it. If the upper end then still lies
+       over 15%, the egress gate is specified and reviewed with this change
+       rather than after it. Plan, History and ingress storage gates, Idle
+       power estimate.
+     - idle power check on the routed feed run, which is being built, then
+       on the routed layout of the new RTL
    * - H5
      - The interface says that a packet whose first beat comes after the
        write response that enabled its channel is taken. The storage gate
@@ -509,12 +528,14 @@ and every bench case named below is still to be written.
      - medium
      - The interface counts both bounds in ``clk_pkt`` edges from the
        ``clk_ring`` edge at which ``CH_ENABLE`` changes (the edge after the
-       request's last word). A first beat at the fifth edge or later is
-       taken. A packet whose first beat comes between the change and the
-       fifth edge is taken whole or dropped whole and counted in
-       ``DROP_DISABLED``. The ``LINK_STATUS[7]`` rule is stated for
-       ``clk_pkt`` running without a pause.
-     - ``disable_midtraffic``, the case of H6
+       request's last word) and gives the outcome at every edge. From every
+       bit 0, a first beat at edges 1 to 3 is dropped, one at edge 4 is
+       taken or dropped, and one at edge 5 or later is taken. A dropped
+       packet is dropped whole and counted in ``DROP_DISABLED``. The rules
+       of ``LINK_STATUS[7]`` count ``clk_pkt`` edges too, so legal pauses
+       cannot break them. Plan, History and ingress storage gates, Ingress
+       storage gate (the register ``store_passed``), and interface, Idle.
+     - ``disable_midtraffic``, the case of H6, to be written
    * - H6
      - The rule that the ingress takes a packet only if the gate passed its
        first beat decides only when that beat comes at the second or third
@@ -528,14 +549,15 @@ and every bench case named below is still to be written.
        beats never stored.
      - medium
      - The case joins the plan's run table. The design needs no change.
+       Plan, History and ingress storage gates, Model and runs.
      - ``disable_midtraffic``, to be written. With every channel disabled
        and ``LINK_STATUS[7]`` read 0, the bench enables one channel and
        offers the first beat of a packet of its stream at the first to the
        sixth ``clk_pkt`` edge after the ``clk_ring`` edge at which
-       ``CH_ENABLE`` changes, one try for each. A dropped packet must be
-       counted in ``DROP_DISABLED`` and is sent again before the rest of the
-       stream, so the records must match bit for bit in every try. The
-       packet at the sixth edge must be taken.
+       ``CH_ENABLE`` changes, one try for each. The packets at edges 1 to 3
+       must be dropped and counted in ``DROP_DISABLED``, and those at edges
+       5 and 6 taken. A dropped packet is sent again before the rest of the
+       stream, so the records must match bit for bit in every try.
    * - H7
      - A ``HIST_DATA`` read whose start reaches the core in the cycle in
        which the history enable's idle count runs out must reload it.
@@ -544,11 +566,13 @@ and every bench case named below is still to be written.
        until a core reset. The planned reads come long after the gate
        closed or while the engine holds it open, so none meets that cycle.
      - low
-     - The case joins the plan's run table.
+     - The enable's definition reloads the count at every wake term,
+       whatever its value, and the case joins the plan's run table. Plan,
+       History and ingress storage gates, History gate and Model and runs.
      - ``stop_restart``, idle part, to be written. After the write that
        clears the last ``CH_ENABLE`` bit, with no record in flight,
        ``HIST_DATA`` reads are stepped over 24 core cycles around the close
-       (about 560 ns after the write response) by whole ``clk_ring`` cycles
+       (about 550 ns after the write response) by whole ``clk_ring`` cycles
        and by ``clk_ring`` pauses of a third of a core period, one read per
        try. Each must return the model's word.
    * - H8
@@ -558,9 +582,13 @@ and every bench case named below is still to be written.
        cases are not named for the bench built with four and five channels.
      - low
      - The plan states the counts in terms of ``CHANNELS`` (two wrappers
-       and two SRAM gates per channel, ``CHANNELS + 2`` root gates on the
-       core root), and ``make bench-channels`` runs the new cases.
-     - ``make bench-channels`` with the new cases
+       with 191 flops and two SRAM gates per channel behind ``clk_hist``,
+       ``CHANNELS + 2`` root gates on the core root) and gives the estimate
+       for three channels. The new cases join listed runs, which read
+       ``BUILD``, so ``make bench-channels`` runs them at four and five
+       channels. Plan, Root clock gates and History and ingress storage
+       gates (History gate, Model and runs).
+     - ``make bench-channels`` with the new cases, to be written
 
 No other fault was found. These cases were worked without one:
 
@@ -615,7 +643,7 @@ No other fault was found. These cases were worked without one:
   the constraints' existing clock pairs (13.333 ns from ``clk_core`` and
   16 ns from ``clk_pkt``). At the end of a hold, ``[7]`` falls at least
   three ``clk_pkt`` edges after ``[3]``, so no read shows ``[3]`` at 1 with
-  ``[7]`` at 0. The plan's table of crossings should gain a row for these
+  ``[7]`` at 0. The plan's table of crossings now has a row for these
   status bits.
 * Glitch-free enables. ``hist_clock_en_c`` and ``store_clock_en_p`` are
   registers on the free roots, and the storage enable's input includes the

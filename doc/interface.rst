@@ -183,12 +183,12 @@ last may have ``tkeep`` other than ``0xFF``, and the last beat must have
 dropped whole and counted in ``DROP_MALFORMED``. A packet whose stream ID
 matches no channel's ``STREAM_ID`` (zero-extended to 32 bits) is dropped
 whole and counted in ``DROP_UNKNOWN``. A packet whose stream matches a disabled channel
-is dropped whole and counted in ``DROP_DISABLED``. A packet that starts while
-every channel is disabled is dropped by these rules even if its channel is
-enabled before its last beat (see Idle). A packet is committed at the beat
-with ``pkt_in_tlast``, and every committed packet is processed. If two
-channels have the same ``STREAM_ID``, the lowest-numbered enabled one takes
-the packet.
+is dropped whole and counted in ``DROP_DISABLED``. A packet whose first beat
+comes within four ``clk_pkt`` edges after a ``CH_ENABLE`` write that enables
+its channel may be dropped in the same way (see Idle). A packet is committed
+at the beat with ``pkt_in_tlast``, and every committed packet is processed.
+If two channels have the same ``STREAM_ID``, the lowest-numbered enabled one
+takes the packet.
 
 A packet longer than 20 words is dropped as malformed when its ``tlast``
 arrives. ``pkt_in_tready`` is low while the ingress storage has no room for a
@@ -726,16 +726,52 @@ with no packets, and the larger figure is held to the limit.
 The history clock runs whenever the engine clock runs, and starts for a
 ``HIST_DATA`` read in the cycle in which the read reaches the memory. A
 ``HIST_DATA`` read is therefore answered with the same word and the same
-timing whether or not the history clock was running.
+timing whether or not the history clock was running, also when it arrives
+just as the history clock stops.
 
-The packet domain decides at the first beat of each packet whether it can
-store the packet. It can while it sees a channel enabled, and while a packet
-whose first beat it could store is still open. A packet whose first beat is
-taken while the packet domain sees every channel disabled is dropped whole
-and counted by the usual rules, even if a channel is enabled before its
-``tlast``. A packet whose first beat is taken after the last word of the
-write response that enabled its channel is taken as usual, so a front end
-that keeps the 2 us rule (see Front-end obligations) never sees this.
+The packet domain stores a packet only if its storage clock is enabled at
+the packet's first beat. The storage clock is enabled while the packet
+domain sees a channel enabled, and stays enabled up to the ``tlast`` of a
+packet whose first beat it stored. The edges in this section are rising
+edges of ``clk_pkt``, counted from the ``clk_ring`` edge at which
+``CH_ENABLE`` takes a new value, which is the edge after the one that takes
+the last word of the write request. Edge 1 is the first ``clk_pkt`` edge
+after it. A packet of the stream of a channel whose bit the write sets is
+treated as follows, by the edge that takes its first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First beat taken at
+     - Every bit 0 before the write
+     - Some bit set before the write
+   * - an edge before the change, or edge 1
+     - dropped
+     - dropped
+   * - edge 2
+     - dropped
+     - taken or dropped
+   * - edge 3
+     - dropped
+     - taken
+   * - edge 4
+     - taken or dropped
+     - taken if some bit is set both before and after the write, otherwise
+       taken or dropped
+   * - edge 5 or later
+     - taken
+     - taken
+
+A dropped packet is dropped whole and counted in ``DROP_DISABLED`` if it is
+well formed, and by the usual rules otherwise. A taken packet is processed
+as any other, and its channel starts with it. Where the table allows both,
+the outcome depends on how the block's synchronizers resolve, and either is
+correct. A packet of the stream of a channel whose bit the write clears is
+taken if its first beat comes before the change or at edge 1, taken or
+dropped at edge 2, and dropped from edge 3 on. Pauses of ``clk_pkt`` do not
+change these rules, because they count edges. A front end that keeps the
+2 us rule (see Front-end obligations) sends the first packet after edge 5 in
+every case, since five gaps of 150 ns take 750 ns.
 
 ``LINK_STATUS[5]`` shows whether the engine clock is enabled. It reads 1
 while the core is in reset and while a restart of the packet or time domain
@@ -774,36 +810,40 @@ read for which a rule above gives 0 for ``[5]``, also when ``HIST_DATA``
 reads come in that time, because the history clock stops again 9 core cycles
 (120 ns) after a readback starts, before its response leaves.
 
-``LINK_STATUS[7]`` shows whether the ingress storage clock is enabled.
+``LINK_STATUS[7]`` shows whether the ingress storage clock is enabled. Its
+rules count ``clk_pkt`` edges as above, so they hold through any pauses of
+``clk_pkt``. A read starts at the ``clk_ring`` edge that takes the first
+word of its request frame.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - ``LINK_STATUS[7]``
-   * - a ``CH_ENABLE`` write that sets a bit, with ``clk_pkt`` running
-     - reads 1 in every read whose request frame starts 200 ns or more after
-       the write response
-   * - a ``CH_ENABLE`` write that clears the last bit that was set, with
-       ``clk_pkt`` running
-     - reads 0 in every read whose request frame starts 1 us or more after
-       both the write response and the acceptance of the ``tlast`` of the
-       ingress packet that was in progress at the response, as long as no
-       reset of the packet domain comes in that time
-   * - the packet domain held (``LINK_STATUS[3]`` is 1)
-     - reads 1 in every read whose request frame starts 1 us or more after
-       the hold began, because the reset of the packet domain enables the
-       clock
-   * - the packet domain restarted with every channel disabled
-     - reads 0 in every read whose request frame starts 1 us or more after
-       ``LINK_STATUS[3]`` reads 0 again, unless the reset cut an ingress
-       packet, in which case it reads 0 from 1 us after that packet's
-       ``tlast`` is taken
+   * - a ``CH_ENABLE`` write after which some bit is set
+     - reads 1 in every read that starts after the fifth edge after the
+       change, as long as some bit stays set. After a later reset of the
+       packet domain, it reads 1 again in every read that starts after
+       ``pkt_in_tready`` first rises at the end of the restart.
+   * - a ``CH_ENABLE`` write that clears the last bit that was set
+     - reads 0 in every read that starts after the fifth edge after the
+       change, if no ingress packet is open after the fourth edge. If one is
+       open (its first beat taken at or before that edge and its ``tlast``
+       after it), it reads 0 in every read that starts after the edge that
+       follows the one that takes that ``tlast``. Either holds until the
+       next write that sets a bit or the next reset of the packet domain.
+   * - the packet domain held
+     - reads 1 in every read that shows ``LINK_STATUS[3]`` at 1, except that
+       the first read of each hold that shows ``[3]`` at 1 may show 0
+   * - the end of a restart of the packet domain with every bit 0
+     - reads 0 in every read that starts after ``pkt_in_tready`` first rises
+       at the end of the restart. If the reset cut an ingress packet, it
+       reads 0 in every read that starts after the edge that follows the one
+       that takes the ``tlast`` of that packet's discarded tail.
 
-The gates never change what is seen at the ports otherwise. A channel that
-is enabled while they are closed starts with its first packet as usual, and
-no sample, dump, record, history write or readback is lost or delayed by
-them.
+Apart from the first-beat rule above and the three ``LINK_STATUS`` bits, the
+gates change nothing that is seen at the ports. No sample, dump, record,
+history write or readback is lost or delayed by them.
 
 Resets and clock stop
 ---------------------

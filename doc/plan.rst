@@ -259,13 +259,13 @@ trunk, root and level-two buffers of those sinks stop as well as the sinks.
      - none
      - always running
      - ``rge_core_regs`` with the performance counters, the clock monitors,
-       the restart sequencers, the reset synchronizers, the gate enables, the
-       core side of the ingress FIFO, and the six SRAM gates
+       the restart sequencers, the reset synchronizers, the gate enables and
+       the core side of the ingress FIFO
    * - ``clk_hist``
      - ``u_clock_reset.u_hist_gate.u_gate``
      - ``hist_clock_en_c``
-     - the history memory wrappers (``rge_sram_hist512``,
-       ``rge_sram_hist256``) of every channel, all their registers
+     - the ``2 × CHANNELS`` history memory wrappers (``rge_sram_hist512``,
+       ``rge_sram_hist256``), all their registers and their SRAM gates
    * - ``clk_engine``
      - ``u_clock_reset.u_engine_gate.u_gate``
      - ``engine_clock_en_c``
@@ -296,13 +296,14 @@ dispatcher to ``rge_core_regs``. In the synthesis at three channels the
 engine units hold 5,818 of the 12,679 flops: the dispatcher 3,919 (most of
 them in the queues, which follow their channels), the tracking loop 634, the
 record builder 1,074 and the range resolver 191. The channels hold 3,276
-more, and the history wrappers 573. On the free core root the routed
-layout of run route-ch3-9 has 928 sinks, of which 579 belong to the history
-wrappers (573 flops and the six SRAM gates). With the wrappers behind their
-own gate the free core root keeps about 360 sinks: ``rge_core_regs`` 190,
-``rge_clock_reset`` 134 and the five flops of the history enable, the FIFO's
-core side 25, and the six SRAM gates. The history and storage gates are described in
-section History and ingress storage gates.
+more, and the history wrappers 573 (191 per channel). On the free core root
+the routed layout of run route-ch3-9 has 928 sinks, of which 579 belong to
+the history wrappers (573 flops and the six SRAM gates). With the wrappers
+and their SRAM gates behind their own gate the free core root keeps about
+354 sinks at three channels: ``rge_core_regs`` 190, ``rge_clock_reset`` 134
+and the five flops of the history enable, and the FIFO's core side 25.
+Section History and ingress storage gates describes the history and storage
+gates.
 
 Gate enables
 ~~~~~~~~~~~~
@@ -400,76 +401,125 @@ response tells the two apart with about 100 ns to spare on either side.
 
 The synthesis clock gates (sdlclkp cells, whose SCE pins a script joins to
 ``scan_en``) stay inside each gated tree for registers with load enables. Each
-SRAM has its own gate on the free root, open only for access cycles.
+SRAM has its own gate beside its macro, on ``clk_hist``, open only for access
+cycles.
 
 History and ingress storage gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the engine gate in place, run route-ch3-9 still reads 25.83% of full
-load while idle with front-end traffic (13.164 of 50.971 mW at
-tt_025C_1v80) and 24.85% without. Most of what is left runs whatever the
-channel enables are: the free part of the core tree (6.52 mW), the pkt tree
-(3.28 mW) and the free core and pkt flops (0.87 and 0.60 mW). Two more root
-gates stop the largest groups of those sinks, the history wrappers on the
-core root and the ingress storage on the pkt root, and the tree puts the
-twins of every root gate at its root. The RTL, the testbench and the flow do
-not carry these changes yet, and every idle figure in this section is an
-estimate.
+load while idle with front-end traffic (13.164 of 50.971 mW at tt_025C_1v80)
+and 24.85% without. Most of what is left runs whatever the channel enables
+are: the free part of the core tree (6.52 mW), the pkt tree (3.28 mW) and
+the free core and pkt flops (0.87 and 0.60 mW). Two more root gates stop the
+largest groups of those sinks. ``clk_hist`` on the core root stops the
+history memory wrappers, and ``clk_pkt_store`` on the pkt root stops the
+ingress storage. The core tree also puts the twins of every root gate at its
+root. The design review worked through this section before its RTL (section
+History and ingress storage gates), and the section carries the fixes of
+that review. The RTL, the reference model, the testbench and the flow do not
+carry it yet, nothing of it has been simulated, and every idle figure in it
+is an estimate.
 
 History gate
 ^^^^^^^^^^^^
 
-One gate (``clk_hist``) serves all six wrappers. Gates per channel pair
-would save nothing more. Every history write comes from a unit whose gate
-lies inside the engine enable (prompt words from the channel, tone words
-from the range resolver on ``clk_engine``), so each pair's gate would need
-the engine enable as a wake term and would open and close with the others.
-They would differ only during a readback, which is short and rare. One gate
-needs one enable and one set of twins at the root, and the tree still splits
-its branch into a group per SRAM row.
+One gate (``clk_hist``) serves all ``2 × CHANNELS`` wrappers, six at three
+channels and ten at five. Gates per channel would save nothing more. Every
+history write comes from a unit whose gate lies inside the engine enable
+(prompt words from the channel, tone words from the range resolver on
+``clk_engine``), so each channel's gate would need the engine enable as a
+wake term and would open and close with the others. They would differ only
+during a readback, which is short and rare. One gate needs one enable and
+one set of twins at the root, and the tree still splits its branch into a
+group per SRAM row.
 
-Every register of the wrappers moves behind ``clk_hist``: the access, address
-and data registers, the read-data capture at ``dout0``, the write pointers
-and the registered copy of the writer's gate enable (``chan_clock_en_q``).
-The six SRAM gates stay on the free root, because each SRAM clock comes from
-its own gate on the ungated core root, enabled for the cycles of an access.
-Each wrapper therefore takes ``clk_hist`` for its registers and keeps
-``clk_core_root`` for its SRAM gate. ``HIST_WPTR`` and the last readback
-word are held registers, so they read the same with the gate closed.
+Every register of the wrappers moves behind ``clk_hist``: the access,
+address and data registers, the read-data capture at ``dout0``, the write
+pointers and the registered copy of the writer's gate enable
+(``chan_clock_en_q``). So does each wrapper's SRAM gate (``u_clk_gate``),
+which stays beside its macro and takes ``clk_hist`` in place of the free
+core root, so that each wrapper has one clock. An SRAM is clocked only at an
+edge before which ``access`` is 1, and ``access`` changes only at edges that
+``clk_hist`` passes, so the SRAM sees the same edges as on the free root.
+``HIST_WPTR`` and the last readback word are held registers, so they read
+the same with the gate closed. The wrappers hold 191 flops per channel (97
+in ``rge_sram_hist512`` and 94 in ``rge_sram_hist256``), 573 at three
+channels and 955 at five, and the gate also carries the two SRAM gates of
+each channel.
 
-``hist_clock_en_c`` is a register with asynchronous set on the free root in
-``rge_clock_reset``, with a four-bit idle count, like the engine enable.
-Its wake terms are:
+``hist_clock_en_c`` is a register in ``rge_clock_reset`` on the free core
+root, with a four-bit idle count ``hist_idle`` beside it. The core reset
+sets the enable to 1 and loads the count with ``HIST_HOLD`` = 8, both
+asynchronously. At every ``clk_core_root`` edge, with the values before the
+edge on the right:
 
-* every term that enables the engine in the next cycle (``engine_wake``, or
-  an engine idle count other than 0), so the history clock runs in every
-  cycle in which the engine clock or any channel clock runs,
-* ``hist_read_start_c``, the start of a ``HIST_DATA`` read in
-  ``rge_core_regs`` (its term ``hist_start``, which also registers
-  ``prompt_rd_req`` and ``tone_rd_req``).
+.. code-block:: text
 
-The enable is set at the edge that registers a wake term and held for
-``HIST_HOLD`` = 8 edges after the last one, so the gate passes every edge up
-to the ninth after the edge that registers the last wake term.
+   hist_wake        = engine_wake or (engine_idle != 0) or hist_read_start_c
+   hist_idle       <= hist_wake ? HIST_HOLD : (hist_idle != 0 ? hist_idle - 1 : 0)
+   hist_clock_en_c <= hist_wake or (hist_idle != 0)
 
-A readback opens the gate at the edge at which ``rge_core_regs`` registers
-the request, so the gate passes the next edge, at which the wrapper takes
-the request as it does now. The wrapper then runs its pipeline unchanged
-(port access, SRAM edge, capture after the falling edge), and ``rd_valid``
-comes at the fourth edge after the request. The readback latency that the
-register side sees does not change. ``rge_core_regs`` only brings out
-``hist_start`` as ``hist_read_start_c``. It gets no new register and still
-waits for ``rd_valid``. A wake from the registered ``rd_req`` instead would
-open the gate one edge late and need a request flop per wrapper on the free
-root, or a request held until ``rd_valid``.
+``engine_wake`` and ``engine_idle`` are the engine enable's own terms
+(section Gate enables), so ``hist_clock_en_c`` is 1 after every edge after
+which ``engine_clock_en_c`` is 1, and therefore after every edge after which
+a channel gate's enable is 1. ``hist_read_start_c`` is the term
+``hist_start`` of ``rge_core_regs``, which is 1 in the cycle before the edge
+that registers ``prompt_rd_req`` or ``tone_rd_req``. A wake term always
+reloads the count, whatever its value. This also holds at the edge at which
+the count reaches 0 and at the edge at which the enable would fall, so a
+read whose start comes in either cycle keeps the gate open for its whole
+pipeline.
+
+The gate passes an edge exactly when the enable is 1 before it. With W the
+first edge at which a wake term is 1 after the gate closed, the gate passes
+edge W + 1 first. With E the last edge at which a wake term is 1, it passes
+every edge up to E + 9 and stops from E + 10.
+
+.. list-table:: A readback with the gate closed (edges of ``clk_core_root``)
+   :header-rows: 1
+
+   * - Edge
+     - ``rge_core_regs`` and ``rge_clock_reset``
+     - Wrapper
+   * - E0
+     - registers ``prompt_rd_req`` or ``tone_rd_req`` (one cycle) and the
+       enable, from ``hist_read_start_c``
+     -
+   * - E1
+     - request back to 0
+     - first edge passed, which takes the request (``rd_pending``,
+       ``rd_addr_q``)
+   * - E2
+     -
+     - ``access`` to 1, address to the port, ``rd_pending`` back to 0
+   * - E3
+     -
+     - the SRAM gate passes E3 to ``clk0``, ``read_issued`` to 1, ``access``
+       back to 0, and the data leave the SRAM after the falling edge
+   * - E4
+     - sees ``rd_valid``
+     - ``rd_valid`` to 1, ``rd_data`` takes ``dout0``
+   * - E5
+     - acknowledges with the word
+     - ``rd_valid`` back to 0, the last register change
+   * - E9
+     -
+     - last edge passed, unless another wake term came
+
+The readback latency that the register side sees does not change.
+``rge_core_regs`` only brings out ``hist_start`` as ``hist_read_start_c``.
+It gets no new register and still waits for ``rd_valid``. A wake from the
+registered ``rd_req`` instead would open the gate one edge late and need a
+request flop per wrapper on the free root, or a request held until
+``rd_valid``.
 
 For a write, the writer's gate and the history gate open from the same
 registered terms, so the history gate passes every edge that a writer's gate
 passes and ``chan_clock_en_q`` stays an exact copy. The last register change
-of a readback (``rd_valid`` back to 0) comes at the fifth edge after the
-request, and that of a write (``access`` back to 0) at the edge after the
-one that takes the write. Eight idle cycles cover both, and leave at least
-one history edge after the last edge of every writer's gate, at which
+of a write (``access`` back to 0) comes at the edge after the one that takes
+the write. Eight idle cycles cover it and the readback's E5, and leave at
+least one history edge after the last edge of every writer's gate, at which
 ``chan_clock_en_q`` takes 0. When the gate closes, ``access``,
 ``rd_pending``, ``read_issued`` and ``rd_valid`` are therefore 0, no SRAM
 gate is enabled, and a request held in a closed writer's register cannot be
@@ -479,45 +529,144 @@ Ingress storage gate
 ^^^^^^^^^^^^^^^^^^^^
 
 While every channel is disabled every packet is dropped, so the 16 storage
-words of the ingress FIFO (1,024 of the 1,324 pkt sinks) need no clock.
-Everything that the front end sees keeps running on the free pkt root: the
-parser with its frame flag, beat count, header, size and keep checks, write
-pointers, ``pkt_in_tready`` and drop counters, the FIFO's commit count and
-read-pointer synchronizer, which give the full check, the egress, and the
-pkt synchronizers and monitor toggle. The handshake, the classification and
-count of every dropped packet, and the restart behave as they do now.
+words of the ingress FIFO (1,024 flops, of the 1,324 pkt sinks at three
+channels) need no clock. Everything that the front end sees keeps running on
+the free pkt root: the parser with its frame flag, beat count, header, size
+and keep checks, write pointers, ``pkt_in_tready`` and drop counters, the
+FIFO's commit count and read-pointer synchronizer, which give the full
+check, the egress, and the pkt synchronizers and monitor toggle. The
+handshake, the classification and count of every dropped packet, and the
+restart behave as they do now.
 
-The all-disabled state reaches the packet domain through the existing
-``CH_ENABLE`` synchronizer (``u_enable_sync_pkt``, two flops per channel,
-reset by the pkt reset), so there is no new crossing. ``store_clock_en_p``
-is a register on the free pkt root in ``rge_clock_reset``, set
-asynchronously by the pkt reset:
+``store_clock_en_p`` is a register in ``rge_clock_reset`` on the free pkt
+root. Every pkt reset (``rst_n``, the core reset, the hold, the command)
+sets it to 1 asynchronously. It has no count. At every ``clk_pkt_root``
+edge:
 
 .. code-block:: text
 
    store_clock_en_p <= (any chan_enable_p) or (store_clock_en_p and ingress_open_p)
 
-``ingress_open_p`` is the next value of the ingress frame flag, 1 from the
-first beat of a packet to the beat before its ``tlast``. The gate therefore
-opens one clk_pkt edge after the packet domain sees a channel enabled, closes
-at the first packet boundary after it sees every channel disabled, and never
-closes inside a packet whose first beat it passed.
+``chan_enable_p`` is the output of the existing ``CH_ENABLE`` synchronizer
+(``u_enable_sync_pkt``, two flops per channel, reset by the pkt reset), so
+the all-disabled state needs no new crossing. ``ingress_open_p`` is the
+value that the ingress frame flag ``in_packet`` takes at the edge: 1 if the
+edge takes a beat without ``tlast``, 0 if it takes a beat with ``tlast``,
+and otherwise the flag's present value. The gate passes an edge exactly when
+the enable is 1 before it. Once it has passed the first beat of a packet it
+passes every edge up to and including the one that takes that packet's
+``tlast``, so every beat and the descriptor (written two edges after the
+first beat) reach the storage.
 
-The ingress notes at the first beat of each packet whether the gate passed
-that edge (``store_clock_en_p`` before the edge) and takes the packet only
-if it did and the channel is enabled at the header, as now. A packet taken
-in this way has every beat and its descriptor written, because the enable
-holds to its ``tlast``. A packet that starts while the gate is closed is
-dropped whole and counted by the usual rules, even if a channel is enabled
-before its ``tlast``. Its beats move the write pointer and are rewound as
-now, so ``pkt_in_tready`` does not depend on the gate. This moves the
-decision by at most two clk_pkt cycles against the enable, far inside the
-2 us that the front end leaves before the first packet of a newly enabled
-stream. A write that clears one ``CH_ENABLE`` bit and sets another can show
-every bit 0 for one clk_pkt cycle. The gate may then close for a cycle at a
-packet boundary, which only touches streams that the front end keeps idle
-around the write. Committed packets stay readable by the core while the
+The ingress gets one register, ``store_passed``, reset to 0 by the pkt reset.
+At every edge that takes a first beat it loads ``store_clock_en_p``, whose
+value before that edge tells exactly whether the gate passed it. The commit
+condition gains the term ``store_passed``. A packet whose first beat the gate
+did not pass is therefore dropped whole and counted by the usual rules, and
+one that is well formed and matches a channel is counted in
+``DROP_DISABLED``, also when that channel is enabled at its header. Its beats
+move the write pointer and are rewound as now, so ``pkt_in_tready`` does not
+depend on the gate. Committed packets stay readable by the core while the
 gate is closed, because the storage keeps its words without a clock.
+
+The edges after a ``CH_ENABLE`` change are counted from the ``clk_ring``
+edge at which the register takes its new value, and edge 1 is the first
+``clk_pkt`` edge after it. The synchronizer's first flop takes the change at
+edge 1, or at edge 2 when it resolves late, so ``chan_enable_p`` shows it
+after edge 2 or 3 and the header decode of a packet whose first beat is taken
+at edge n uses ``chan_enable_p`` after edge n. From every bit 0, the enable
+takes 1 at edge 3 or 4, and the gate passes edge 4 or 5 first. A first beat at
+edges 1 to 3 is therefore never stored, one at edge 5 or later always is,
+and the interface document (section Idle) gives the outcome at every edge,
+including a write that moves the only set bit to another channel. Such a
+write can show every bit 0 after edge 2 for one cycle, and the gate can
+then stop edge 4, but no other. When the last set bit is cleared, the enable takes 0 at
+edge 3 or 4, or, if a packet is open then, at the edge that takes its
+``tlast``.
+
+Enables and ports
+^^^^^^^^^^^^^^^^^
+
+.. list-table:: New enables (both in ``rge_clock_reset``)
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``hist_clock_en_c``
+     - ``store_clock_en_p``
+   * - Clock of the register
+     - ``clk_core_root``
+     - ``clk_pkt_root``
+   * - Reset value
+     - 1, with ``hist_idle`` = 8, by the core reset
+     - 1, by every pkt reset
+   * - Wake terms
+     - ``engine_wake``, ``engine_idle != 0``, ``hist_read_start_c``
+     - any bit of ``chan_enable_p``
+   * - Hold
+     - ``HIST_HOLD`` = 8 edges after the last wake, reloaded by every wake
+     - while 1, held by ``ingress_open_p``
+   * - First edge passed
+     - the edge after the first edge with a wake term
+     - the edge after the first edge with a bit of ``chan_enable_p`` set
+   * - Last edge passed
+     - the ninth edge after the last edge with a wake term
+     - the edge at which it takes 0 (every bit of ``chan_enable_p`` 0 and no
+       packet open after that edge)
+   * - Gate
+     - ``u_clock_reset.u_hist_gate.u_gate`` on ``clk_core_root``
+     - ``u_clock_reset.u_store_gate.u_gate`` on ``clk_pkt_root``
+   * - Gated clock
+     - ``clk_hist``
+     - ``clk_pkt_store``
+   * - Status
+     - ``LINK_STATUS[6]``
+     - ``LINK_STATUS[7]``
+
+Both gates are ``rge_clock_gate`` cells with ``scan_en`` on their test
+enable. The RTL changes unit by unit as follows.
+
+.. list-table:: Changes between units
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Change
+   * - ``rge_clock_reset``
+     - New inputs ``hist_read_start_c``, ``chan_enable_p[CHANNELS-1:0]`` and
+       ``ingress_open_p``. New outputs ``clk_hist``, ``hist_clock_en_c``,
+       ``clk_pkt_store`` and ``store_clock_en_p``. New registers
+       ``hist_clock_en_c``, ``hist_idle[3:0]`` and ``store_clock_en_p``, new
+       gates ``u_hist_gate`` and ``u_store_gate``, and ``HIST_HOLD`` = 8.
+   * - ``rge_core_regs``
+     - New output ``hist_read_start_c``, which is its term ``hist_start``.
+       No new register.
+   * - ``rge_sram_hist512``, ``rge_sram_hist256``
+     - The clock port ``clk_core_root`` becomes ``clk_hist``, which clocks
+       every register and the SRAM gate. No new register.
+   * - ``rge_async_fifo``
+     - New input ``clk_pkt_store``, which clocks the 16 storage words
+       alone. The commit count and the read-pointer synchronizer stay on
+       ``clk_pkt``.
+   * - ``rge_pkt_ingress``
+     - New input ``store_clock_en_p``, new output ``ingress_open_p`` and new
+       register ``store_passed``, which joins the commit condition.
+   * - ``rge_regs``
+     - New inputs ``hist_clock_en_c`` and ``store_clock_en_p``.
+       ``u_sync_link`` grows from five to seven bits, and ``LINK_STATUS[6]``
+       and ``[7]`` read its new bits.
+   * - ``tsavorite_rge``
+     - Joins the above, and feeds ``chan_enable_p`` of ``u_enable_sync_pkt``
+       to ``rge_clock_reset`` as well as to the ingress.
+
+``LINK_STATUS[6]`` and ``[7]`` show the two enables through the two-flop
+synchronizer ``u_sync_link`` in ``clk_ring``, as ``[5]`` shows the engine
+enable. A read shows each enable as the first synchronizer flop took it at
+the ``clk_ring`` edge that takes the third word of the read's request, and a
+change just before that edge may show only in the next read. The constraints
+already bound both crossings (13.333 ns from ``clk_core`` and 16 ns from
+``clk_pkt``). The interface document (section Idle) gives the rules that a
+test can check.
 
 Resets, scan and clock stops
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -530,24 +679,28 @@ Resets, scan and clock stops
      - History gate
      - Storage gate
    * - reset release
-     - A core reset sets the enable and loads the idle count, so the gate is
+     - A core reset sets the enable and loads the count, so the gate is
        open while the reset is asserted, at the release edge and for at
-       least eight edges after it. It also stays open with the engine,
-       which runs through the restart after every core reset. The wrapper
-       flops with asynchronous reset (``chan_clock_en_q``, ``rd_pending``,
-       ``access``, ``access_write``, ``wptr``, ``read_issued``,
-       ``rd_valid``) see edges during the reset, as the channel flops do.
-     - Every pkt reset (``rst_n``, core reset, hold, command) sets the
-       enable, so the gate is open in reset. The storage has no reset, and
-       its write enables are 0 while the domain is in reset, so it keeps
-       its words, as the drain under the hold needs. After the release the
-       enable follows ``chan_enable_p`` from the second edge and may close
-       for two cycles. ``pkt_in_tready`` stays low far longer (until the
-       core is ready), so no packet starts meanwhile.
+       least eight edges after it. The same reset loads the engine's idle
+       count, so the gate stays open at least eight edges longer than the
+       engine, which runs through the restart after every core reset. The
+       wrapper flops with asynchronous reset (``chan_clock_en_q``,
+       ``rd_pending``, ``access``, ``access_write``, ``wptr``,
+       ``read_issued``, ``rd_valid``) see edges during the reset, as the
+       channel flops do.
+     - Every pkt reset sets the enable, so the gate is open in reset. The
+       storage has no reset, and its write enables are 0 while the domain is
+       in reset, so it keeps its words, as the drain under the hold needs.
+       With R the edge that releases the pkt synchronizer, ``chan_enable_p``
+       is 0 before edges R + 1 and R + 2, so unless a packet is open the gate
+       stops edges R + 2 and R + 3 and passes from R + 4 when a channel is
+       enabled. ``pkt_in_tready`` stays low far longer (until the core is
+       ready), so no packet starts meanwhile.
    * - scan shift
-     - Test enable on ``scan_en``, so the gate is open in shift. The enable
-       and its count shift with their set held inactive. In capture the
-       gate follows its enable.
+     - Test enable on ``scan_en``, so the gate is open in shift, and so are
+       the SRAM gates behind it. The enable and its count shift with their
+       asynchronous load held inactive. In capture the gate follows its
+       enable.
      - Test enable on ``scan_en``. The storage flops shift through the gate
        in the pkt chains. The enable shifts with its set held inactive.
    * - recovery and removal
@@ -561,7 +714,7 @@ Resets, scan and clock stops
        on the free root.
    * - clk_pkt or clk_ts stops while idle
      - The drain and the release of a restart wake the engine, so the
-       history clock runs with it and closes eight cycles after it, 24
+       history clock runs with it and stops eight edges after it, 24
        cycles into the held state. Nothing in the wrappers depends on
        clk_pkt or clk_ts.
      - The gate is closed when clk_pkt stops. The hold sets the enable
@@ -573,34 +726,128 @@ Resets, scan and clock stops
    * - a packet cut by a commanded pkt reset
      - no effect
      - The frame flag survives the reset, so the enable, set by the reset,
-       stays 1 until the ``tlast`` of the discarded tail and then closes.
+       stays 1 until the ``tlast`` of the discarded tail and then closes. A
+       link loss clears the frame flag, so no packet holds the gate open
+       after it.
 
-Tree and status
-^^^^^^^^^^^^^^^
+Clock trees
+^^^^^^^^^^^
 
-The new gates pay off only with their twins at the root
-(``CLOCK_ROOT_GATE_TWINS = feed``, run tree-ch3-4). With twins out among
-their branches, the history gate's twins would stand at the SRAM rows and
-the free root would again drive long wires out to them, which is most of
-what the gate is meant to stop. The build therefore changes to ``feed``:
-every root gate, the two new ones included, gets its twins at its root with
-a feeder behind each. The root gate query already finds both new gates (a
-gate of ``rge_clock_reset`` on a test mux output whose loads are no SRAM),
-and the pkt root gets the same treatment. The six SRAM gates move from
-beside their macros to the core root, each with a feeder behind it, so the
-wire out to each ``clk0`` toggles only in access cycles. Their enable
-(``access``) then travels from the wrapper to the root as data within one
-core cycle, and ``clk0`` is at most five cells from ``scan_clk`` (mux,
-trunk, SRAM gate, feeder, branch buffer).
+The core tree puts the twins of every root gate, ``clk_hist`` included, at
+the root with a feeder behind each (``feed``, run tree-ch3-4). With twins out
+among their branches, the history gate's twins would stand at the SRAM rows
+and the free root would again drive long wires out to them, which is most of
+what the gate is meant to stop. The pkt tree has no feeders. The storage
+gate's twins stand at the pkt root in place of the root buffer and drive
+branch buffers at the root directly, each twin within 0.045 pF
+(``CLOCK_ROOT_GATE_LOAD``) and four branch buffers (``CLOCK_GATE_FANOUT``),
+as the value ``root`` of the option builds them. A feeder there would put a
+sixth cell on the storage clock, which holds 1,024 of the 1,154 pkt port
+registers (finding H1). The option is therefore set per domain, by
+``CLOCK_ROOT_GATE_TWINS_CORE = feed`` and
+``CLOCK_ROOT_GATE_TWINS_PKT = root`` in place of the one setting of today. The root gate query finds both
+new gates as it finds the others (a gate of ``rge_clock_reset`` on a test mux
+output whose loads are no SRAM). The SRAM gates behind ``clk_hist`` stay
+where the tree script places them now, beside their macros, each with a
+branch buffer of its own, so the script needs no new step for them.
+
+The pkt tree keeps five cells from ``scan_clk`` to every storage flop. Its
+stages on the latest storage flop of route-ch3-9 and the budget with the gate
+are below. The first two stages do not change. The twin takes about
+0.08 ns more than the root buffer, which the storage branches must give
+back. Today's median storage branch meets its share (0.52 ns with 0.03 ns of
+wire, and a gate clone of 0.50 ns), and the latest does not (0.48 ns with
+0.15 ns of wire, and a gate clone of 0.57 ns).
+
+.. list-table:: pkt tree from ``scan_clk`` to a storage flop, shift, ss_100C_1v60 (ns)
+   :header-rows: 1
+
+   * - Stage
+     - route-ch3-9, ``u_ingress_fifo.storage[3][23]``
+     - Budget with the storage gate
+   * - ``scan_clk`` pin, scan trunk buffer and its wire to the pkt test mux
+     - 0.648
+     - 0.65
+   * - test mux
+     - 0.566
+     - 0.57
+   * - root driver and its wire: the root buffer today, a storage gate twin
+       at 0.045 pF or less with the gate
+     - 0.452
+     - 0.53
+   * - branch buffer at the root and its wire to the gate clones
+     - 0.633
+     - 0.55
+   * - synthesis gate clone and its wire to the flops
+     - 0.573
+     - 0.55
+   * - total, against the limit of 3.0
+     - 2.872
+     - 2.85
+
+The 0.15 ns left under the limit is about what the pkt tree's latest sink
+grew from the tree stage to global route in run tree-ch3-1 (3.037 to 3.160
+ns), so the clock tree report on the tree stage must show the storage flops
+at 2.70 ns or less. If they come out later, three branch buffers per twin
+(about 0.03 pF) take the twin to about 0.49 ns. The storage then moves by
+the twin's 0.08 ns instead of a feeder's 0.35 to 0.45 ns, so the free pkt
+flops (2.41 to 2.74 ns today) stay within 0.6 ns of it, and the port
+registers keep the spread that sign-off's port skew check takes at ss and
+ff.
+
+Behind ``clk_hist`` the wrapper flops and the SRAM clock pins pass six cells
+from ``scan_clk`` (mux, trunk, history gate twin, feeder, branch buffer, and
+a leaf buffer, a gate clone or the SRAM gate), as the flops behind the
+channel and engine gates do. Today they pass five and arrive at 2.56 to
+3.06 ns (the SRAM pins at 2.70 to 2.94 ns), and the earliest core sink is a
+wrapper flop. The budget below uses the stage figures of route-ch3-9 for the
+cells that the feed tree keeps, and the Liberty figure of a twin that drives
+only its feeder beside it.
+
+.. list-table:: Core tree from ``scan_clk`` to a wrapper flop or SRAM clock pin, shift, ss_100C_1v60 (ns)
+   :header-rows: 1
+
+   * - Stage
+     - route-ch3-9, ``u_chan[0].u_hist_prompt.access`` on the free root
+     - Budget behind ``clk_hist``
+   * - ``scan_clk`` pin and the core test mux
+     - 0.554
+     - 0.55
+   * - trunk and its wire to the root
+     - 0.623
+     - 0.62
+   * - root driver: a root buffer twin today, the history gate twin with
+       its feeder beside it
+     - 0.516
+     - 0.43
+   * - feeder and its wire out to the branch buffers (0.2 pF at most)
+     -
+     - 0.65
+   * - branch buffer and its wire
+     - 0.632
+     - 0.45
+   * - leaf buffer, gate clone or SRAM gate
+     - 0.415
+     - 0.45
+   * - total
+     - 2.740
+     - 3.15
+
+The branch lands at about 3.15 ns, within the spread of the channel flops
+(2.68 to 3.37 ns on route-ch3-9), so it adds no later core sink and takes the
+earliest one away. It is over the limit of 3.0 ns from ``scan_clk``, as
+every six-cell core path is on today's stage figures. That miss stands
+already, and the pending rows of core skew and shift insertion are restated
+from the clock tree report on the tree stage of the new RTL before it is
+routed. In func mode the same path comes to about 3.0 ns against 3.5 ns.
+The SRAM clock pins and their capture flops sit behind the same gate with
+the same number of cells, so the half-cycle read and the SRAM input hold
+should keep their margins, which sign-off's timing must show at ss and ff on
+the new layout.
 
 The feed tree of tree-ch3-4 was never routed, because the repair after
 global routing ran on one thread for more than four and a half hours and was
 stopped. That cause must be found before this tree is routed.
-
-``LINK_STATUS[6]`` and ``[7]`` show ``hist_clock_en_c`` and
-``store_clock_en_p`` through two-flop synchronizers in clk_ring, as ``[5]``
-shows the engine enable, so that the testbench sees each gate at the ports.
-The interface document (section Idle) gives their rules.
 
 Idle power estimate
 ^^^^^^^^^^^^^^^^^^^
@@ -616,9 +863,13 @@ each closed gate with its twins costs 0.035 mW, as the closed channel gates
 do (0.031 to 0.039 mW). The feed figure is tree-ch3-4's drop in free core
 clock power on placement estimates (1.695 mW), and at the high end the same
 figure scaled by route-ch3-9's extracted free tree over its estimate
-(6.517 / 5.720). Full load is taken as unchanged.
+(6.517 / 5.720). Full load is taken as unchanged. The figures are for three
+channels.
 
-.. list-table:: Idle power removed, mW at tt_025C_1v80
+Behind ``clk_hist`` the branch buffers that lead only to the SRAM gates
+(0.286 mW) stop with the history gate, which gives the fourth line.
+
+.. list-table:: Idle power removed, mW at tt_025C_1v80 (estimate)
    :header-rows: 1
    :widths: 22 42 18 18
 
@@ -636,12 +887,12 @@ figure scaled by route-ch3-9's extracted free tree over its estimate
        share of shared cells 0.479, storage flops 0.141 (0 without)
      - 1.70 to 2.18
      - 1.49 to 1.97
-   * - twins at the root
+   * - twins at the core root
      - root feeders with their long wires to the twins (2.183 today)
      - 1.70 to 1.93
      - 1.70 to 1.93
-   * - SRAM gates at the root
-     - buffers that lead only to the six SRAM gates (0.286)
+   * - SRAM gates behind the history gate
+     - buffers that lead only to the SRAM gates (0.286)
      - 0.25 to 0.29
      - 0.25 to 0.29
    * - all four
@@ -649,7 +900,7 @@ figure scaled by route-ch3-9's extracted free tree over its estimate
      - 5.43 to 6.45
      - 5.22 to 6.24
 
-.. list-table:: Idle against full load (50.971 mW)
+.. list-table:: Idle against full load (50.971 mW), estimate
    :header-rows: 1
 
    * - Figure
@@ -662,37 +913,58 @@ figure scaled by route-ch3-9's extracted free tree over its estimate
      - 12.668 mW (24.85%)
      - 6.43 to 7.45 mW (12.6% to 14.6%)
 
-The larger figure comes to about 14.2% in the middle of its range. That
-meets the limit of 15%, but without margin, and the low end of the savings
-misses it by 0.2 points. The next measure is a gate for the egress (67
-pkt sinks, beside the west edge), which would remove another 0.41 to
-0.53 mW and bring the range to 12.1% to 14.4%. It needs the record count
-synchronizer left free and four wake terms: a record not yet acknowledged,
-a frame open or ``pkt_out_tvalid`` high, ``quiesce_p``, and the time from a
-pkt reset to ``pkt_alive_p``. It moves the quiesce handshake by a clk_pkt
-cycle, which the stop and restart models check, so it is not part of this
-change and is taken up if the routed figure misses. The full load may also
-move. The feed tree of tree-ch3-4 read 51.541 mW at full load against
-47.356 mW for the tree that was routed, on the same estimates, which would
-lower the ratio, but that figure was never routed.
+The estimate does not show the limit met. The larger figure, with traffic,
+comes to 13.2% to 15.2% of full load, and the upper end is 0.2 points over
+15%. Its least certain line is the one for twins at the root, which rests on
+placement estimates of a tree that was never routed. The same method read
+25.22% for route-ch3-9's tree, which routed at 25.83%. The full load may
+also move, since the feed tree read 51.541 mW at full load against
+47.356 mW for the routed tree on the same estimates, but that too was never
+routed.
+
+The next measure is a root gate for the egress (67 pkt sinks beside the west
+edge), estimated at another 0.41 to 0.53 mW, which would bring the figure
+with traffic to 12.1% to 14.4%. It touches the quiesce handshake of the
+restart, so it is not specified here. What decides it is the routed idle and
+full-load figures of the feed tree on the current RTL, which is being built
+as a run of its own. Those figures replace the line for twins at the root.
+If the upper end of the range then still lies over 15%, the egress gate is
+specified and reviewed with this change, before its RTL is written.
 
 Model and runs
 ^^^^^^^^^^^^^^
 
-The reference model gains the two enables. ``EngineGate`` in
-``model/rge_model.py`` also gives ``hist_clock_en_c`` per core cycle from a
-read-start term and ``HIST_HOLD``. A new ``StoreGate`` gives
-``store_clock_en_p`` per clk_pkt cycle from the synchronized enables and
-the frame flag, and ``Ingress.packet`` takes whether the gate passed the
-first beat, judging a packet that it did not pass as if every channel were
-disabled. The model's self-tests check that the history enable covers the
-engine enable in every cycle of random wake sequences and falls at the ninth
-edge after the last wake, and that the storage enable never falls inside a
-packet that it passed. A careless gate that breaks either rule must fail
-them.
+The reference model (``model/rge_model.py``) computes each new enable cycle by
+cycle, as it computes the engine enable, and the ingress verdict that
+depends on the storage gate:
+
+* ``EngineGate`` also gives ``hist_clock_en_c`` for each core edge, from its
+  own engine terms and a read-start term, with ``HIST_HOLD`` = 8, a reload at
+  every wake term and the reset values above.
+* A new ``StoreGate`` gives ``store_clock_en_p`` for each clk_pkt edge, from
+  ``chan_enable_p`` and ``ingress_open_p``, with the reset value 1. It also
+  models the ``CH_ENABLE`` synchronizer, with its first flop taking a change
+  at edge 1 or at edge 2, and returns for a first beat at edge n whether the
+  packet is stored under each of the two.
+* ``Ingress.packet`` takes whether the gate passed the first beat, and
+  judges a packet that it did not pass as if its channel were disabled
+  (``DROP_DISABLED`` when it is well formed and matches a channel).
+
+The model's self-tests check that the history enable covers the engine
+enable in every cycle of random wake sequences, that it falls at the ninth
+edge after the last wake term, that a read start at the edge at which the
+count reaches 0, or at which the enable would fall, keeps the enable for
+nine edges more, that the storage enable never falls inside a packet whose
+first beat it passed, and that the outcome of a first beat at every edge
+after a ``CH_ENABLE`` change agrees with the interface document. A careless
+gate that breaks any of these (a count that decrements before it reloads, an
+enable that ignores the frame flag, an ingress without ``store_passed``) must
+fail them.
 
 The bench holds twelve runs, the most that the sign-off command takes, so
-the new cases join existing runs:
+the new cases join existing runs. Every run reads ``BUILD`` and scales with
+``CHANNELS``, and ``make bench-channels`` runs these cases with the rest of
+the twelve runs at four and five channels.
 
 .. list-table::
    :header-rows: 1
@@ -705,10 +977,16 @@ the new cases join existing runs:
      - every channel disabled and enabled again in mid-traffic, twice, once
        with a packet of an unknown stream open across the storage gate's
        close and once with the enable written while a packet of a disabled
-       stream is open
-     - records bit for bit, ``DROP_DISABLED`` and ``DROP_UNKNOWN``,
-       ``LINK_STATUS[5]`` to ``[7]`` by the interface rules, closes and
-       opens of each gate in ``STAT`` lines
+       stream is open. Then, from every channel disabled with
+       ``LINK_STATUS[7]`` read 0, one channel is enabled and the first beat
+       of a packet of its stream is offered at ``clk_pkt`` edge 1, 2, 3, 4,
+       5 and 6 after the ``CH_ENABLE`` change, one try for each edge, with
+       the channel disabled again between tries. A dropped packet is sent
+       again before the rest of its stream.
+     - records bit for bit in every try, ``DROP_DISABLED`` one higher after
+       each try at edges 1 to 3 and unchanged at edges 5 and 6 (at edge 4
+       either), ``DROP_UNKNOWN``, ``LINK_STATUS[5]`` to ``[7]`` by the
+       interface rules, closes and opens of each gate in ``STAT`` lines
    * - ``resets`` (both seeds)
      - ``rst_n`` and commanded core, pkt and ts resets while all three gates
        are closed (bits read 0 first), each followed by an access in the
@@ -719,10 +997,18 @@ the new cases join existing runs:
    * - ``stop_restart`` (three seeds)
      - a pause and a 3 us loss of ``clk_pkt`` and of ``clk_ts`` while idle,
        with every gate closed and packets of disabled streams arriving, and
-       ``HIST_DATA`` reads of every memory of every channel while idle
-     - ``[7]`` reads 1 1.6 us into the clk_pkt loss and 0 after the
-       restart, ``[6]`` reads 0 before and after the readbacks, the drop
-       counts, the newest history words and ``HIST_WPTR``
+       ``HIST_DATA`` reads of both memories of every channel while idle.
+       Then, after writes that clear the last ``CH_ENABLE`` bit with no
+       packet or record in flight, ``HIST_DATA`` reads whose start reaches
+       the core in each of 24 core cycles around the close of the history
+       gate (the 59th or 60th core edge after the change, about 550 ns after
+       the write response), stepped by whole ``clk_ring`` cycles and by
+       ``clk_ring`` pauses of a third of a core period, one read per try
+     - ``[7]`` reads 1 in the reads of the clk_pkt loss that show ``[3]``
+       at 1, the first of each hold aside, and 0 after the restart.
+       ``[6]`` reads 0 before and after the readbacks, and every readback
+       returns the model's word. The drop counts, the newest history words
+       and ``HIST_WPTR``.
    * - idle power check (``+idle=1``, ``+idle=2``)
      - ends with a ``LINK_STATUS`` read
      - ``[5]`` to ``[7]`` read 0
@@ -757,6 +1043,10 @@ Crossings
      - Gray counts through two-flop synchronizers
    * - clock monitors, pkt and ts to core
      - divide-by-two toggles through two-flop synchronizers
+   * - gate enables, core and pkt to ring
+     - ``LINK_STATUS[5]`` to ``[7]`` through the two-flop synchronizer
+       ``u_sync_link`` (the engine and history enables from the core, the
+       storage enable from the pkt domain)
    * - resets
      - asynchronous assertion, two-flop release in each domain
 
@@ -906,9 +1196,12 @@ others with the core reset), so every root gate is open while its domain's
 reset is asserted and at the edge that follows its release. The timer
 follows the clock through each gate (``sdlclkp_4``, CLK to GCLK), so the
 recovery and removal checks at a gated flop are taken against that flop's
-own gated arrival, which the tree balances against the free root. A
-synthesis gate that is closed at the release passes no edge until it opens,
-and by then the reset has been released for at least one cycle.
+own gated arrival, which the tree balances against the free root. The
+wrapper flops with an asynchronous reset sit behind ``clk_hist`` and are
+timed in the same way, and the storage flops behind ``clk_pkt_store`` have
+no reset pin. A synthesis gate that is closed at the release passes no edge
+until it opens, and by then the reset has been released for at least one
+cycle.
 
 ``make reset-report`` gives the recovery and removal of every domain at
 ss_100C_1v60 and ff_n40C_1v95 on the routed layout with extracted
@@ -947,16 +1240,16 @@ Memories
 
 Port 0 serves the channel's writes and the ring's readback, writes first.
 Port 1 is tied off. The wrappers run on ``clk_hist``, which opens for every
-write and readback, and each SRAM clock comes from its own gate on the free
-root, so a disabled channel's history stays readable. A write request comes
-from a gated register (the channel for the prompt memory, the range resolver
-on ``clk_engine`` for the tone memory) and holds its value while that gate
-is closed, so the wrapper accepts it only in a cycle whose edge the writer's
-gate passed. It keeps a registered copy of the writer's gate enable for
-this. Read data appears after the falling edge of ``clk0``, so the capture
-flop sits at the ``dout0`` pins and has half a cycle (6.67 ns).
-The macros have a typical timing view only, so their arcs carry a 10% derate
-and every figure that rests on them is an estimate.
+write and readback, and each SRAM clock comes from its own gate beside the
+macro on ``clk_hist``, so a disabled channel's history stays readable. A
+write request comes from a gated register (the channel for the prompt memory,
+the range resolver on ``clk_engine`` for the tone memory) and holds its value
+while that gate is closed, so the wrapper accepts it only in a cycle whose
+edge the writer's gate passed. It keeps a registered copy of the writer's
+gate enable for this. Read data appears after the falling edge of ``clk0``,
+so the capture flop sits at the ``dout0`` pins and has half a cycle
+(6.67 ns). The macros have a typical timing view only, so their arcs carry a
+10% derate and every figure that rests on them is an estimate.
 
 Floorplan
 ---------
