@@ -2,6 +2,7 @@
 module rge_async_fifo (
   // packet side
   input  logic        clk_pkt,
+  input  logic        clk_pkt_store,
   input  logic        rst_pkt_n,
   input  logic        wr_en_p,
   input  logic [3:0]  wr_addr_p,
@@ -23,10 +24,11 @@ module rge_async_fifo (
   input  logic        fifo_pkt_done_c
 );
 
-  // Storage words are written in clk_pkt and read by the core as held data.
-  // The core reads a word only inside a packet that the committed count
-  // covers, and the packet side never writes such a word again before the
-  // read pointer has passed it.
+  // Storage words are written in clk_pkt_store and read by the core as held
+  // data. The core reads a word only inside a packet that the committed
+  // count covers, and the packet side never writes such a word again before
+  // the read pointer has passed it. The storage clock stops while every
+  // channel is disabled, and the words keep their values meanwhile.
   logic [63:0] storage [16];
 
   // packet side
@@ -73,7 +75,7 @@ module rge_async_fifo (
     end
   end
 
-  always_ff @(posedge clk_pkt) begin
+  always_ff @(posedge clk_pkt_store) begin
     for (int w = 0; w < 16; w++) begin
       if (desc_select[w] | beat_select[w]) begin
         storage[w][8:0] <= desc_select[w] ? desc_p : wr_data_p[8:0];

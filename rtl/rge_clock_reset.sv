@@ -14,13 +14,20 @@ module rge_clock_reset #(
   input  logic [CHANNELS-1:0] chan_enable_r,
   input  logic                fifo_pkt_avail_c,
   input  logic                engine_busy_c,
+  input  logic                hist_read_start_c,
+  input  logic [CHANNELS-1:0] chan_enable_p,
+  input  logic                ingress_open_p,
   output logic [CHANNELS-1:0] chan_enable_c,
   output logic [CHANNELS-1:0] chan_clock_en_c,
   output logic                engine_clock_en_c,
+  output logic                hist_clock_en_c,
+  output logic                store_clock_en_p,
   output logic                clk_core_root,
   output logic [CHANNELS-1:0] clk_chan,
   output logic                clk_engine,
+  output logic                clk_hist,
   output logic                clk_pkt_root,
+  output logic                clk_pkt_store,
   output logic                clk_ts_root,
   output logic                clk_ring_root,
 
@@ -79,6 +86,8 @@ module rge_clock_reset #(
   logic ts_busy_c;
   logic engine_wake;
   logic [4:0] engine_idle;
+  logic hist_wake;
+  logic [3:0] hist_idle;
 
   // Cycles a channel clock keeps running after its disable, so that the last
   // dump and history write leave the channel and its queue is flushed
@@ -86,6 +95,10 @@ module rge_clock_reset #(
 
   // Cycles without a wake term before the engine clock stops
   localparam logic [4:0] ENGINE_HOLD = 5'd16;
+
+  // Cycles the history clock runs on after its last wake term, enough for
+  // the last register change of a write or a readback in the wrappers
+  localparam logic [3:0] HIST_HOLD = 4'd8;
 
   // test muxes at the domain roots
   rge_clock_mux u_core_mux (
@@ -184,6 +197,52 @@ module rge_clock_reset #(
     .en(engine_clock_en_c),
     .test_en(scan_en),
     .gclk(clk_engine)
+  );
+
+  // Wake the history wrappers whenever the engine enable is set, and for a
+  // readback in the cycle before its request is registered
+  assign hist_wake = engine_wake
+                   || (engine_idle != 5'd0)
+                   || hist_read_start_c;
+
+  // A wake term reloads the count whatever its value, so a readback that
+  // starts as the count runs out still gets its whole pipeline.
+  always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hist_idle <= HIST_HOLD;
+      hist_clock_en_c <= 1'b1;
+    end else begin
+      if (hist_wake) begin
+        hist_idle <= HIST_HOLD;
+      end else if (hist_idle != 4'd0) begin
+        hist_idle <= hist_idle - 4'd1;
+      end
+      hist_clock_en_c <= hist_wake || (hist_idle != 4'd0);
+    end
+  end
+
+  rge_clock_gate u_hist_gate (
+    .clk(clk_core_root),
+    .en(hist_clock_en_c),
+    .test_en(scan_en),
+    .gclk(clk_hist)
+  );
+
+  // Keep the ingress storage clock while a channel is enabled, and up to
+  // the tlast of a packet whose first beat it passed
+  always_ff @(posedge clk_pkt_root or negedge rst_pkt_n) begin
+    if (!rst_pkt_n) begin
+      store_clock_en_p <= 1'b1;
+    end else begin
+      store_clock_en_p <= (|chan_enable_p) || (store_clock_en_p && ingress_open_p);
+    end
+  end
+
+  rge_clock_gate u_store_gate (
+    .clk(clk_pkt_root),
+    .en(store_clock_en_p),
+    .test_en(scan_en),
+    .gclk(clk_pkt_store)
   );
 
   // reset sources

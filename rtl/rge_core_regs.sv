@@ -22,6 +22,7 @@ module rge_core_regs #(
   output logic [CHANNELS-1:0]       prompt_rd_req,
   output logic [CHANNELS-1:0]       tone_rd_req,
   output logic [8:0]                hist_rd_addr,
+  output logic                      hist_read_start_c,
   input  logic [CHANNELS-1:0]       prompt_rd_valid,
   input  logic [CHANNELS-1:0][31:0] prompt_rd_data,
   input  logic [CHANNELS-1:0]       tone_rd_valid,
@@ -140,6 +141,9 @@ module rge_core_regs #(
   // Request a history word from the addressed memory
   assign hist_rd_addr = hist_word;
   assign hist_start = access && !core_we && (core_addr == ADDR_HIST_DATA) && hist_chan_ok;
+
+  // Open the history clock at the edge that registers the request
+  assign hist_read_start_c = hist_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

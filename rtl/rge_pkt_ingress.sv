@@ -17,6 +17,10 @@ module rge_pkt_ingress #(
   input  logic [15:0]         stream_id [CHANNELS],
   input  logic [CHANNELS-1:0] chan_enable_p,
 
+  // storage clock gate
+  input  logic                store_clock_en_p,
+  output logic                ingress_open_p,
+
   // restart handshake
   input  logic                quiesce_p,
   input  logic                quiesce_cut_p,
@@ -76,6 +80,9 @@ module rge_pkt_ingress #(
   logic [CHANNELS-1:0] stream_hit;
   logic                keep_bad;
 
+  // storage gate seen at the first beat
+  logic        store_passed;
+
   // end of the last packet
   logic        end_q;
   logic        size_good_q;
@@ -126,6 +133,9 @@ module rge_pkt_ingress #(
     end
   end
 
+  // Give the storage gate the frame flag as this edge will leave it
+  assign ingress_open_p = handshake ? ~pkt_in_tlast : in_packet;
+
   // Track the packet that this run has seen from its first beat. A packet
   // that was open across a reset is discarded up to its tlast.
   always_ff @(posedge clk_pkt or negedge rst_pkt_n) begin
@@ -165,6 +175,17 @@ module rge_pkt_ingress #(
       type_q <= pkt_in_tdata[31:28];
       tsf_q <= pkt_in_tdata[21:20];
       size_q <= pkt_in_tdata[15:0];
+    end
+  end
+
+  // Note whether the storage gate passed the first beat. The gate enable
+  // before this edge tells exactly, and a packet that the gate missed has
+  // lost its first beats, so it is dropped like one of a disabled channel.
+  always_ff @(posedge clk_pkt or negedge rst_pkt_n) begin
+    if (!rst_pkt_n) begin
+      store_passed <= 1'b0;
+    end else if (packet_start) begin
+      store_passed <= store_clock_en_p;
     end
   end
 
@@ -238,7 +259,7 @@ module rge_pkt_ingress #(
                    & (keep_half == size_odd)
                    & (keep_full | keep_half)
                    & ~keep_bad_next;
-  assign commit = size_good & pkt_in_tlast & (|stream_hit);
+  assign commit = size_good & pkt_in_tlast & (|stream_hit) & store_passed;
   assign drop = packet_end & ~commit;
 
   // Rewind over a dropped packet

@@ -36,6 +36,8 @@ module rge_regs
   input  logic                      pkt_held_c,
   input  logic                      ts_held_c,
   input  logic                      engine_clock_en_c,
+  input  logic                      hist_clock_en_c,
+  input  logic                      store_clock_en_p,
 
   output logic                      cmd_core_rst_r,
   output logic                      cmd_pkt_req_r,
@@ -95,7 +97,7 @@ module rge_regs
   logic [15:0] drop_malformed;
   logic [15:0] drop_unknown;
   logic [15:0] drop_disabled;
-  logic [4:0]  link_sync;
+  logic [6:0]  link_sync;
 
   logic [31:0] read_data;
   logic        read_mapped;
@@ -233,10 +235,11 @@ module rge_regs
   assign drop_unknown = gray_to_binary(drop_unknown_sync);
   assign drop_disabled = gray_to_binary(drop_disabled_sync);
 
-  rge_sync #(.WIDTH(5)) u_sync_link (
+  // Status levels from the core and the pkt domain, the gate enables among them
+  rge_sync #(.WIDTH(7)) u_sync_link (
     .clk(clk),
     .rst_n(rst_n),
-    .d({engine_clock_en_c, ts_held_c, pkt_held_c, ts_running_c, pkt_running_c}),
+    .d({store_clock_en_p, hist_clock_en_c, engine_clock_en_c, ts_held_c, pkt_held_c, ts_running_c, pkt_running_c}),
     .q(link_sync)
   );
 
@@ -272,7 +275,7 @@ module rge_regs
         ADDR_SAMPLE_PERIOD: read_data = 32'(sample_period);
         ADDR_LOOP_CFG: read_data = 32'(loop_cfg);
         ADDR_DUMP_CFG: read_data = 32'(dump_shift);
-        ADDR_LINK_STATUS: read_data = {26'd0, link_sync, core_in_reset_r};
+        ADDR_LINK_STATUS: read_data = {24'd0, link_sync, core_in_reset_r};
         ADDR_DROP_MALFORMED: read_data = 32'(drop_malformed);
         ADDR_DROP_UNKNOWN: read_data = 32'(drop_unknown);
         ADDR_DROP_DISABLED: read_data = 32'(drop_disabled);

@@ -1,6 +1,6 @@
 // Prompt history memory
 module rge_sram_hist512 (
-  input  logic        clk_core_root,
+  input  logic        clk_hist,
   input  logic        rst_core_n,
   input  logic        scan_en,
   input  logic        chan_clock_en,
@@ -27,7 +27,7 @@ module rge_sram_hist512 (
 
   // The channel's request flop holds its value while the channel gate is
   // closed, so take it only after an edge that the gate passed.
-  always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+  always_ff @(posedge clk_hist or negedge rst_core_n) begin
     if (!rst_core_n) begin
       chan_clock_en_q <= 1'b0;
     end else begin
@@ -38,7 +38,7 @@ module rge_sram_hist512 (
   assign wr_accept = wr_req & chan_clock_en_q;
 
   // hold a readback until the port is free
-  always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+  always_ff @(posedge clk_hist or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rd_pending <= 1'b0;
     end else if (rd_req) begin
@@ -48,14 +48,14 @@ module rge_sram_hist512 (
     end
   end
 
-  always_ff @(posedge clk_core_root) begin
+  always_ff @(posedge clk_hist) begin
     if (rd_req) begin
       rd_addr_q <= rd_addr;
     end
   end
 
   // port 0: writes first, readback second
-  always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+  always_ff @(posedge clk_hist or negedge rst_core_n) begin
     if (!rst_core_n) begin
       access <= 1'b0;
       access_write <= 1'b0;
@@ -69,7 +69,7 @@ module rge_sram_hist512 (
     end
   end
 
-  always_ff @(posedge clk_core_root) begin
+  always_ff @(posedge clk_hist) begin
     if (wr_accept) begin
       access_addr <= wptr;
       access_data <= wr_data;
@@ -80,7 +80,7 @@ module rge_sram_hist512 (
 
   // clock the macro only in access cycles
   rge_clock_gate u_clk_gate (
-    .clk(clk_core_root),
+    .clk(clk_hist),
     .en(access),
     .test_en(scan_en),
     .gclk(clk_sram)
@@ -102,7 +102,7 @@ module rge_sram_hist512 (
 
   // Read data leaves the macro after the falling edge, so capture it at the
   // next rising edge.
-  always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+  always_ff @(posedge clk_hist or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_issued <= 1'b0;
       rd_valid <= 1'b0;
@@ -112,7 +112,7 @@ module rge_sram_hist512 (
     end
   end
 
-  always_ff @(posedge clk_core_root) begin
+  always_ff @(posedge clk_hist) begin
     if (read_issued) begin
       rd_data <= dout;
     end

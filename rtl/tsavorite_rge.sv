@@ -50,7 +50,9 @@ module tsavorite_rge
   logic                clk_core_root;
   logic [CHANNELS-1:0] clk_chan;
   logic                clk_engine;
+  logic                clk_hist;
   logic                clk_pkt_root;
+  logic                clk_pkt_store;
   logic                clk_ts_root;
   logic                clk_ring_root;
   logic                rst_core_n;
@@ -141,6 +143,9 @@ module tsavorite_rge
   logic [CHANNELS-1:0]       chan_enable_c;
   logic [CHANNELS-1:0]       chan_clock_en_c;
   logic                      engine_clock_en_c;
+  logic                      hist_clock_en_c;
+  logic                      store_clock_en_p;
+  logic                      ingress_open_p;
   logic                      dispatch_busy;
   logic                      loop_busy;
   logic                      resolve_busy;
@@ -167,6 +172,7 @@ module tsavorite_rge
   logic [CHANNELS-1:0]       prompt_rd_req;
   logic [CHANNELS-1:0]       tone_rd_req;
   logic [8:0]                hist_rd_addr;
+  logic                      hist_read_start_c;
   logic [CHANNELS-1:0]       prompt_rd_valid;
   logic [CHANNELS-1:0][31:0] prompt_rd_data;
   logic [CHANNELS-1:0][8:0]  prompt_wptr;
@@ -206,13 +212,20 @@ module tsavorite_rge
     .chan_enable_r(chan_enable_r),
     .fifo_pkt_avail_c(fifo_pkt_avail_c),
     .engine_busy_c(engine_busy_c),
+    .hist_read_start_c(hist_read_start_c),
+    .chan_enable_p(chan_enable_p),
+    .ingress_open_p(ingress_open_p),
     .chan_enable_c(chan_enable_c),
     .chan_clock_en_c(chan_clock_en_c),
     .engine_clock_en_c(engine_clock_en_c),
+    .hist_clock_en_c(hist_clock_en_c),
+    .store_clock_en_p(store_clock_en_p),
     .clk_core_root(clk_core_root),
     .clk_chan(clk_chan),
     .clk_engine(clk_engine),
+    .clk_hist(clk_hist),
     .clk_pkt_root(clk_pkt_root),
+    .clk_pkt_store(clk_pkt_store),
     .clk_ts_root(clk_ts_root),
     .clk_ring_root(clk_ring_root),
     .rst_core_n(rst_core_n),
@@ -305,6 +318,8 @@ module tsavorite_rge
     .pkt_held_c(pkt_held_c),
     .ts_held_c(ts_held_c),
     .engine_clock_en_c(engine_clock_en_c),
+    .hist_clock_en_c(hist_clock_en_c),
+    .store_clock_en_p(store_clock_en_p),
     .cmd_core_rst_r(cmd_core_rst_r),
     .cmd_pkt_req_r(cmd_pkt_req_r),
     .cmd_ts_req_r(cmd_ts_req_r),
@@ -343,13 +358,15 @@ module tsavorite_rge
     .prompt_rd_req(prompt_rd_req),
     .tone_rd_req(tone_rd_req),
     .hist_rd_addr(hist_rd_addr),
+    .hist_read_start_c(hist_read_start_c),
     .prompt_rd_valid(prompt_rd_valid),
     .prompt_rd_data(prompt_rd_data),
     .tone_rd_valid(tone_rd_valid),
     .tone_rd_data(tone_rd_data)
   );
 
-  // Packet ingress
+  // Packet ingress. The synchronized enables also drive the storage clock
+  // gate in u_clock_reset.
   rge_sync #(
     .WIDTH(CHANNELS)
   ) u_enable_sync_pkt (
@@ -376,6 +393,8 @@ module tsavorite_rge
     .pkt_in_tready(pkt_in_tready),
     .stream_id(stream_id_list),
     .chan_enable_p(chan_enable_p),
+    .store_clock_en_p(store_clock_en_p),
+    .ingress_open_p(ingress_open_p),
     .quiesce_p(quiesce_p),
     .quiesce_cut_p(quiesce_cut_p),
     .core_ready_p(core_ready_p),
@@ -395,6 +414,7 @@ module tsavorite_rge
 
   rge_async_fifo u_ingress_fifo (
     .clk_pkt(clk_pkt_root),
+    .clk_pkt_store(clk_pkt_store),
     .rst_pkt_n(rst_pkt_n),
     .wr_en_p(fifo_wr_en_p),
     .wr_addr_p(fifo_wr_addr_p),
@@ -466,7 +486,7 @@ module tsavorite_rge
     );
 
     rge_sram_hist512 u_hist_prompt (
-      .clk_core_root(clk_core_root),
+      .clk_hist(clk_hist),
       .rst_core_n(rst_core_n),
       .scan_en(scan_en),
       .chan_clock_en(chan_clock_en_c[k]),
@@ -481,7 +501,7 @@ module tsavorite_rge
 
     // Tone writes come from the range resolver behind the engine gate
     rge_sram_hist256 u_hist_tone (
-      .clk_core_root(clk_core_root),
+      .clk_hist(clk_hist),
       .rst_core_n(rst_core_n),
       .scan_en(scan_en),
       .chan_clock_en(engine_clock_en_c),
