@@ -409,8 +409,10 @@ class Ingress:
     def count(value):
         return min(value + 1, MASK16)
 
-    def packet(self, beats):
-        """Judge one packet, given as its beats up to and including tlast."""
+    def packet(self, beats, stored=True):
+        """Judge one packet, given as its beats up to and including tlast.
+        stored tells whether the storage gate passed its first beat. A packet
+        that it did not pass is judged as if its channel were disabled."""
         words = []
         well_formed = True
         for position, (tdata, tkeep, _) in enumerate(beats):
@@ -437,7 +439,7 @@ class Ingress:
         matches = [number for number, value in enumerate(self.stream_ids)
                    if value == stream_id]
         enabled = [number for number in matches if self.enables[number]]
-        if enabled:
+        if enabled and stored:
             timestamp = (words[2] << 32) | words[3]
             return IngressResult("accepted", enabled[0], timestamp, words[4:size])
         if matches:
@@ -565,11 +567,12 @@ def gray(value):
 
 
 class EngineGate:
-    """Enables of the channel gates and the engine gate, one core cycle per
-    step, as registered on the free core root."""
+    """Enables of the channel gates, the engine gate and the history gate, one
+    core cycle per step, as registered on the free core root."""
 
     CHANNEL_HOLD = 31
     ENGINE_HOLD = 16
+    HIST_HOLD = 8
 
     def __init__(self, channels):
         self.channels = channels
@@ -580,16 +583,34 @@ class EngineGate:
         self.chan_clock_en = [True] * self.channels
         self.engine_idle = self.ENGINE_HOLD
         self.engine_clock_en = True
+        self.hist_idle = self.HIST_HOLD
+        self.hist_clock_en = True
 
     def wake(self, chan_enable, fifo_packet=False, busy=False, pkt_freeze=False,
              pkt_held=False, ts_freeze=False, ts_held=False):
         return (any(chan_enable) or any(self.chan_clock_en) or fifo_packet or busy
                 or (pkt_freeze and not pkt_held) or (ts_freeze and not ts_held))
 
-    def step(self, chan_enable, **terms):
-        """Advance one core edge with the synchronized channel enables and the
-        other wake terms of the cycle before it; return the engine enable."""
+    def hist_wake(self, wake, read_start):
+        """The history wake terms: the engine's own terms, its idle count and
+        a readback start."""
+        return wake or self.engine_idle != 0 or read_start
+
+    def hist_step(self, hist_wake):
+        """hist_clock_en_c and hist_idle at one edge. A wake term reloads the
+        count whatever its value."""
+        self.hist_clock_en = hist_wake or self.hist_idle != 0
+        if hist_wake:
+            self.hist_idle = self.HIST_HOLD
+        elif self.hist_idle:
+            self.hist_idle -= 1
+
+    def step(self, chan_enable, read_start=False, **terms):
+        """Advance one core edge with the synchronized channel enables, the
+        other wake terms and the readback start (hist_read_start_c) of the
+        cycle before it; return the engine enable."""
         wake = self.wake(chan_enable, **terms)
+        self.hist_step(self.hist_wake(wake, read_start))
         for k in range(self.channels):
             self.chan_clock_en[k] = bool(chan_enable[k]) or self.hold[k] != 0
             if chan_enable[k]:
@@ -602,6 +623,71 @@ class EngineGate:
         elif self.engine_idle:
             self.engine_idle -= 1
         return self.engine_clock_en
+
+
+class StoreGate:
+    """The CH_ENABLE synchronizer of the packet domain (u_enable_sync_pkt)
+    and the storage gate enable behind it (store_clock_en_p), one clk_pkt
+    edge per step. A pkt reset clears the synchronizer and sets the enable."""
+
+    def __init__(self, channels, enables=None):
+        self.channels = channels
+        self.reset(enables)
+
+    def reset(self, enables=None):
+        self.first = [False] * self.channels
+        self.chan_enable = [False] * self.channels
+        self.store_clock_en = True
+        if enables is not None:
+            # Start settled on enables, with no packet open
+            self.first = [bool(bit) for bit in enables]
+            self.chan_enable = list(self.first)
+            self.store_clock_en = any(self.chan_enable)
+
+    def enable_step(self, ingress_open):
+        """store_clock_en_p at one edge, from chan_enable_p before it."""
+        self.store_clock_en = any(self.chan_enable) or (self.store_clock_en and ingress_open)
+
+    def step(self, chan_enable_r, ingress_open=False, late=()):
+        """Advance one clk_pkt edge; return whether the gate passes it. The
+        first synchronizer flop of each channel in late keeps its old value
+        at this edge, as when it resolves late."""
+        passed = self.store_clock_en
+        self.enable_step(ingress_open)
+        self.chan_enable = list(self.first)
+        for k in range(self.channels):
+            if k not in late:
+                self.first[k] = bool(chan_enable_r[k])
+        return passed
+
+    def first_beat(self, before, after, edge, beats=3, late=(), lead=8, tail=8):
+        """Run a CH_ENABLE write from before to after, with a packet whose
+        first beat is taken at edge and whose tlast comes beats - 1 edges
+        later. Edge 1 is the first clk_pkt edge after the change, and the
+        edges before it count down from 0. The channels in late resolve the
+        change at edge 2 instead of 1. Return whether the gate passed the
+        first beat, and chan_enable_p as the header decode sees it (after
+        that edge)."""
+        self.reset(before)
+        first = min(edge, 1) - lead
+        last_beat = edge + beats - 1
+        stored = None
+        header = None
+        for number in range(first, max(edge, 1) + beats + tail):
+            request = after if number >= 1 else before
+            hold = late if number == 1 else ()
+            passed = self.step(request, edge <= number < last_beat, hold)
+            if number == edge:
+                stored = passed
+                header = list(self.chan_enable)
+        return stored, header
+
+    def stored(self, before, after, edge):
+        """Whether a first beat at edge is stored when the synchronizer takes
+        the change at edge 1 and when it takes it at edge 2."""
+        changed = {k for k in range(self.channels) if bool(before[k]) != bool(after[k])}
+        return tuple(self.first_beat(before, after, edge, late=late)[0]
+                     for late in (set(), changed))
 
 
 def read_hex_words(path):

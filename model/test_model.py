@@ -340,6 +340,315 @@ class ClockGates(unittest.TestCase):
                 self.assertEqual(bin(change).count("1"), 1, f"{channels} channels, {count}")
 
 
+# History gate rules. Each check returns its problems as text, so that the
+# careless gates below can be shown to break it.
+
+def close_all(gate, limit=200):
+    """Step a gate with no wake term until the engine and history enables are 0."""
+    for _ in range(limit):
+        gate.step([0] * gate.channels)
+        if not gate.engine_clock_en and not gate.hist_clock_en:
+            return
+    raise AssertionError("the gates never closed")
+
+
+def history_enables(gate, terms):
+    """hist_clock_en_c after each edge of terms, a list of step arguments."""
+    enables = []
+    for term in terms:
+        gate.step([0] * gate.channels, **term)
+        enables.append(gate.hist_clock_en)
+    return enables
+
+
+def history_cover_problems(gate_class, seed=11, cycles=20000):
+    """The history enable must be 1 after every edge after which the engine
+    enable or a channel gate's enable is 1."""
+    rng = random.Random(seed)
+    gate = gate_class(4)
+    problems = []
+    closed = 0
+    for cycle in range(cycles):
+        quiet = rng.random() < 0.9
+        enables = [0] * 4 if quiet else [int(rng.random() < 0.3) for _ in range(4)]
+        terms = {name: (not quiet) and rng.random() < 0.1
+                 for name in ("busy", "fifo_packet", "pkt_freeze", "ts_freeze")}
+        terms["read_start"] = rng.random() < 0.01
+        gate.step(enables, **terms)
+        if (gate.engine_clock_en or any(gate.chan_clock_en)) and not gate.hist_clock_en:
+            problems.append(f"cycle {cycle}: engine or channel enable set, history enable 0")
+        closed += not gate.hist_clock_en
+    if closed == 0:
+        problems.append("the history gate never closed")
+    return problems
+
+
+def history_fall_problems(gate_class):
+    """With E the last edge with a wake term, the enable is 1 after E to
+    E + 8 and falls at E + 9, the ninth edge after E."""
+    problems = []
+    quiet = [{}] * 12
+    for name, last_wake in (("read start", [{"read_start": True}]),
+                            ("engine busy", [{"busy": True}] + [{}] * 16)):
+        gate = gate_class(3)
+        close_all(gate)
+        enables = history_enables(gate, last_wake + quiet)
+        # The engine's idle count is a wake term until it runs out
+        last = len(last_wake) - 1
+        want = [True] * (last + 9) + [False] * (len(enables) - last - 9)
+        if enables != want:
+            problems.append(f"{name}: enable after each edge {enables}, expected {want}")
+    return problems
+
+
+def history_reload_problems(gate_class):
+    """A read start at any edge after an earlier one, also at the edge at
+    which the count reaches 0 (E + 8) or at which the enable would fall
+    (E + 9), keeps the enable for nine edges more."""
+    problems = []
+    for offset in range(1, 13):
+        gate = gate_class(3)
+        close_all(gate)
+        terms = [{"read_start": True}] + [{}] * (offset - 1) + [{"read_start": True}] + [{}] * 12
+        enables = history_enables(gate, terms)
+        want = [edge <= 8 or offset <= edge <= offset + 8 for edge in range(len(enables))]
+        if enables != want:
+            problems.append(f"second read start {offset} edges after the first: enable {enables}")
+    return problems
+
+
+HISTORY_CHECKS = (history_cover_problems, history_fall_problems, history_reload_problems)
+
+
+class HoldOfSeven(model.EngineGate):
+    HIST_HOLD = 7
+
+
+class DecrementBeforeReload(model.EngineGate):
+    def hist_step(self, hist_wake):
+        self.hist_clock_en = hist_wake or self.hist_idle != 0
+        if self.hist_idle:
+            self.hist_idle -= 1
+        elif hist_wake:
+            self.hist_idle = self.HIST_HOLD
+
+
+class EngineWakeOnly(model.EngineGate):
+    def hist_wake(self, wake, read_start):
+        return wake or read_start
+
+
+class HistoryGate(unittest.TestCase):
+    def test_reset_values(self):
+        gate = model.EngineGate(3)
+        self.assertTrue(gate.hist_clock_en)
+        self.assertEqual(gate.hist_idle, model.EngineGate.HIST_HOLD)
+        self.assertEqual(model.EngineGate.HIST_HOLD, 8)
+        # After a core reset with nothing to do, the history gate closes eight
+        # edges after the engine gate
+        engine = history = None
+        for cycle in range(1, 60):
+            gate.step([0, 0, 0])
+            if engine is None and not gate.engine_clock_en:
+                engine = cycle
+            if history is None and not gate.hist_clock_en:
+                history = cycle
+        self.assertEqual((engine, history), (18, 26))
+
+    def test_covers_engine_and_channel_enables(self):
+        self.assertEqual(history_cover_problems(model.EngineGate), [])
+
+    def test_falls_at_ninth_edge_after_last_wake(self):
+        self.assertEqual(history_fall_problems(model.EngineGate), [])
+
+    def test_read_start_reloads_whatever_the_count(self):
+        self.assertEqual(history_reload_problems(model.EngineGate), [])
+
+    def test_first_edge_after_a_closed_spell(self):
+        gate = model.EngineGate(3)
+        close_all(gate)
+        self.assertEqual(history_enables(gate, [{}, {"read_start": True}]), [False, True])
+
+    def test_careless_gates_are_caught(self):
+        for careless, check in ((HoldOfSeven, history_fall_problems),
+                                (HoldOfSeven, history_reload_problems),
+                                (DecrementBeforeReload, history_reload_problems),
+                                (EngineWakeOnly, history_cover_problems)):
+            with self.subTest(gate=careless.__name__, check=check.__name__):
+                problems = check(careless)
+                print(f"history: {careless.__name__} fails {check.__name__}: {problems[0]}")
+                self.assertNotEqual(problems, [])
+
+
+# Storage gate rules
+
+def first_beat_verdicts(gate_class, ingress_class, before, after, channel, edge):
+    """Verdicts of a well-formed packet of channel's stream whose first beat
+    is taken at edge, over every way in which the changed bits of the
+    synchronizer resolve (each at edge 1 or at edge 2)."""
+    channels = len(before)
+    gate = gate_class(channels)
+    stream_ids = list(range(channels))
+    beats = model.beats_from_words(model.build_packet(channel, 0x1000, [0x00010001]))
+    changed = [k for k in range(channels) if before[k] != after[k]]
+    verdicts = set()
+    for mask in range(1 << len(changed)):
+        late = {k for bit, k in enumerate(changed) if (mask >> bit) & 1}
+        stored, header = gate.first_beat(before, after, edge, len(beats), late)
+        ingress = ingress_class(stream_ids, header)
+        verdicts.add({"accepted": "taken", "disabled": "dropped"}[ingress.packet(beats, stored).verdict])
+    return verdicts
+
+
+# The interface document's outcomes by the edge of the first beat, for a
+# channel whose bit a write sets (section Idle)
+BOTH = {"taken", "dropped"}
+SET_FROM_ZERO = {0: {"dropped"}, 1: {"dropped"}, 2: {"dropped"}, 3: {"dropped"}, 4: BOTH}
+SET_BESIDE_ANOTHER = {0: {"dropped"}, 1: {"dropped"}, 2: BOTH, 3: {"taken"}, 4: {"taken"}}
+SET_IN_PLACE_OF_ANOTHER = {0: {"dropped"}, 1: {"dropped"}, 2: BOTH, 3: {"taken"}, 4: BOTH}
+CLEARED = {0: {"taken"}, 1: {"taken"}, 2: BOTH}
+
+
+def interface_outcome(table, edge, later):
+    if edge <= 0:
+        return table[0]
+    return table.get(edge, {later})
+
+
+def first_beat_problems(gate_class, ingress_class, channels=3):
+    problems = []
+    cases = []
+    for k in range(channels):
+        other = (k + 1) % channels
+        zero = [False] * channels
+        alone = [number == k for number in range(channels)]
+        beside = [number in (k, other) for number in range(channels)]
+        only_other = [number == other for number in range(channels)]
+        cases += [("set from zero", k, zero, alone, SET_FROM_ZERO, "taken"),
+                  ("set beside another", k, only_other, beside, SET_BESIDE_ANOTHER, "taken"),
+                  ("set in place of another", k, only_other, alone, SET_IN_PLACE_OF_ANOTHER,
+                   "taken"),
+                  ("cleared beside another", k, beside, only_other, CLEARED, "dropped"),
+                  ("last bit cleared", k, alone, zero, CLEARED, "dropped")]
+    for name, channel, before, after, table, later in cases:
+        for edge in range(-3, 10):
+            got = first_beat_verdicts(gate_class, ingress_class, before, after, channel, edge)
+            want = interface_outcome(table, edge, later)
+            if got != want:
+                problems.append(f"{name}, channel {channel}, first beat at edge {edge}: "
+                                f"{sorted(got)}, the interface gives {sorted(want)}")
+    return problems
+
+
+def open_packet_problems(gate_class, seed=5, edges=40000, channels=3):
+    """Random traffic, CH_ENABLE writes and pkt resets: once the gate has
+    passed a first beat, it passes every edge up to that packet's tlast."""
+    rng = random.Random(seed)
+    gate = gate_class(channels)
+    request = [False] * channels
+    in_packet = False
+    beats_left = 0
+    guarded = False
+    problems = []
+    closed = 0
+    for edge in range(edges):
+        if rng.random() < 0.02:
+            # Clear the last bit, set one, or write any value
+            choice = rng.random()
+            if choice < 0.4:
+                request = [False] * channels
+            elif choice < 0.7:
+                request = [number == rng.randrange(channels) for number in range(channels)]
+            else:
+                request = [rng.random() < 0.5 for _ in range(channels)]
+        if rng.random() < 0.002:
+            # A pkt reset sets the enable and clears the synchronizer; the
+            # frame flag survives it
+            gate.reset()
+        beat = rng.random() < 0.7
+        first = beat and not in_packet
+        if first:
+            beats_left = rng.randint(1, 10)
+            guarded = gate.store_clock_en
+        last = beat and beats_left == 1
+        if in_packet and guarded and not gate.store_clock_en:
+            problems.append(f"edge {edge}: the gate stops inside a packet whose first beat it passed")
+        if beat:
+            beats_left -= 1
+        ingress_open = (not last) if beat else in_packet
+        late = {k for k in range(channels) if rng.random() < 0.3}
+        passed = gate.step(request, ingress_open, late)
+        if first and guarded != passed:
+            problems.append(f"edge {edge}: store_passed does not tell whether the gate passed the beat")
+        closed += not passed
+        in_packet = ingress_open
+    if closed == 0:
+        problems.append("the storage gate never closed")
+    return problems
+
+
+class FrameBlind(model.StoreGate):
+    def enable_step(self, ingress_open):
+        self.store_clock_en = any(self.chan_enable)
+
+
+class NoStorePassed(model.Ingress):
+    def packet(self, beats, stored=True):
+        return super().packet(beats)
+
+
+class StorageGate(unittest.TestCase):
+    def test_reset_value(self):
+        gate = model.StoreGate(3)
+        self.assertTrue(gate.store_clock_en)
+        self.assertEqual(gate.chan_enable, [False, False, False])
+        # The first edge after the release passes. With every bit 0 the gate
+        # then stops, and with a bit set it stops two edges and passes from
+        # the fourth, while the synchronizer fills.
+        self.assertEqual([gate.step([0, 0, 0]) for _ in range(4)], [True, False, False, False])
+        gate.reset()
+        self.assertEqual([gate.step([0, 1, 0]) for _ in range(5)], [True, False, False, True, True])
+
+    def test_first_beat_stored(self):
+        # From every bit 0 the gate passes edge 4 or 5 first
+        gate = model.StoreGate(4)
+        stored = [gate.stored([0] * 4, [0, 0, 1, 0], edge) for edge in range(0, 7)]
+        self.assertEqual(stored, [(False, False)] * 4 + [(True, False), (True, True), (True, True)])
+        # With a bit kept set it passes every edge
+        self.assertEqual({gate.stored([1, 0, 0, 0], [1, 0, 1, 0], edge) for edge in range(-2, 7)},
+                         {(True, True)})
+
+    def test_first_beat_outcomes_follow_the_interface(self):
+        for channels in (3, 4, 5):
+            with self.subTest(channels=channels):
+                self.assertEqual(first_beat_problems(model.StoreGate, model.Ingress, channels), [])
+
+    def test_never_closes_inside_a_stored_packet(self):
+        self.assertEqual(open_packet_problems(model.StoreGate), [])
+
+    def test_packet_the_gate_missed(self):
+        ingress = model.Ingress([0x10, 0x11], [True, True])
+        good = model.beats_from_words(model.build_packet(0x10, 5, [1, 2, 3]))
+        self.assertEqual(ingress.packet(good, stored=False).verdict, "disabled")
+        self.assertEqual(ingress.packet(good, stored=True).verdict, "accepted")
+        unknown = model.beats_from_words(model.build_packet(0x12, 5, [1, 2, 3]))
+        self.assertEqual(ingress.packet(unknown, stored=False).verdict, "unknown")
+        malformed = model.beats_from_words([model.packet_header(9)] + [0x10, 0, 5, 1, 2])
+        self.assertEqual(ingress.packet(malformed, stored=False).verdict, "malformed")
+        self.assertEqual((ingress.drop_disabled, ingress.drop_unknown, ingress.drop_malformed),
+                         (1, 1, 1))
+
+    def test_careless_gates_are_caught(self):
+        cases = (("storage gate that ignores the frame flag", open_packet_problems, (FrameBlind,)),
+                 ("ingress without store_passed", first_beat_problems,
+                  (model.StoreGate, NoStorePassed)))
+        for name, check, arguments in cases:
+            with self.subTest(name):
+                problems = check(*arguments)
+                print(f"storage: {name} fails {check.__name__}: {problems[0]}")
+                self.assertNotEqual(problems, [])
+
+
 class Cases(unittest.TestCase):
     def test_generation_is_deterministic(self):
         with scratch_directory() as first, scratch_directory() as second:
