@@ -43,19 +43,58 @@ Clocks and resets (rge_clock_reset)
 
 Outputs: ``clk_core_root`` (after the test mux), ``clk_chan[CH]`` (after each
 channel's root gate), ``clk_engine`` (after the engine's root gate),
-``clk_pkt_root``, ``clk_ts_root``, ``clk_ring_root``;
+``clk_hist`` (after the history root gate), ``clk_pkt_root``,
+``clk_pkt_store`` (after the ingress storage's root gate), ``clk_ts_root``,
+``clk_ring_root``;
 ``rst_core_n``, ``rst_pkt_n``, ``rst_pkt_frame_n``, ``rst_ts_n``,
 ``rst_ring_n``. ``rst_pkt_frame_n`` is asserted by ``rst_n`` and by the
 link-loss hold only, and resets the two frame flags of the packet domain.
 
 Root gates. Inputs: ``chan_enable_r[CH]`` (``CH_ENABLE``), ``fifo_pkt_avail_c``
-from the FIFO and ``engine_busy_c``, the OR of the ``unit_busy`` outputs of
-the dispatcher, tracking loop, range resolver and record builder. Outputs,
-all registers on ``clk_core_root``: ``chan_enable_c[CH]`` (``CH_ENABLE``
-through two flops), ``chan_clock_en_c[CH]`` and ``engine_clock_en_c``, the
-enables of the channel and engine gates, which the history memories and
-``rge_regs`` also read. Each ``unit_busy`` is combinational from its unit's
-own registers.
+from the FIFO, ``engine_busy_c``, the OR of the ``unit_busy`` outputs of
+the dispatcher, tracking loop, range resolver and record builder,
+``hist_read_start_c`` from ``rge_core_regs``, ``chan_enable_p[CH]`` from the
+packet domain's ``CH_ENABLE`` synchronizer (``u_enable_sync_pkt`` in
+``tsavorite_rge``) and ``ingress_open_p`` from the ingress. Outputs:
+``chan_enable_c[CH]`` (``CH_ENABLE`` through two flops) and the gate enables
+below. Each ``unit_busy`` is combinational from its unit's own registers.
+Each gate is an ``rge_clock_gate`` with ``scan_en`` on its test enable.
+
+.. list-table:: Gate enables (registers of ``rge_clock_reset``)
+   :header-rows: 1
+
+   * - Enable
+     - Clock
+     - Set to 1 by
+     - Gate, gated clock
+     - Also read by
+   * - ``chan_clock_en_c[CH]``
+     - ``clk_core_root``
+     - core reset
+     - ``g_chan[k].u_gate``, ``clk_chan[k]``
+     - prompt history wrapper of channel k
+   * - ``engine_clock_en_c``
+     - ``clk_core_root``
+     - core reset
+     - ``u_engine_gate``, ``clk_engine``
+     - tone history wrappers, ``rge_regs`` (``LINK_STATUS[5]``)
+   * - ``hist_clock_en_c``
+     - ``clk_core_root``
+     - core reset, with ``hist_idle`` loaded to 8
+     - ``u_hist_gate``, ``clk_hist``
+     - ``rge_regs`` (``LINK_STATUS[6]``)
+   * - ``store_clock_en_p``
+     - ``clk_pkt_root``
+     - every pkt reset
+     - ``u_store_gate``, ``clk_pkt_store``
+     - ingress, ``rge_regs`` (``LINK_STATUS[7]``)
+
+``hist_clock_en_c`` wakes on the engine's own wake terms, on its idle count
+and on ``hist_read_start_c``, reloads its four-bit idle count ``hist_idle``
+at every wake term, and stays 1 for 8 edges after the last one.
+``store_clock_en_p`` takes ``(any chan_enable_p) or (store_clock_en_p and
+ingress_open_p)`` at every ``clk_pkt_root`` edge. The design plan (section
+History and ingress storage gates) gives their timing.
 
 Commanded resets (from ``rge_reset_cmd`` in the ring domain):
 ``cmd_core_rst_r`` (the pulse), ``cmd_pkt_req_r`` and ``cmd_ts_req_r`` (level,
@@ -93,13 +132,21 @@ Ingress (rge_pkt_ingress, rge_async_fifo)
 
 Packet side: the AXI4-Stream slave, the header parse, the size check, the
 stream map, and the drop counters. Configuration in: ``stream_id[CH]`` (16
-bits each, static) and ``chan_enable_p[CH]`` (synchronized). Counters out
+bits each, static) and ``chan_enable_p[CH]`` (synchronized). Storage gate:
+``store_clock_en_p`` in, and ``ingress_open_p`` out, the value that the frame
+flag ``in_packet`` takes at the edge (1 for a beat without ``tlast``, 0 for a
+beat with it, else the flag as it is). The register ``store_passed`` takes
+``store_clock_en_p`` at every edge that takes a first beat, and a packet
+commits only with it set, so a packet whose first beat the storage gate did
+not pass is dropped. Counters out
 (16-bit, saturating, read by the ring side as static values that change
 slowly): ``drop_malformed``, ``drop_unknown``, ``drop_disabled``; each is
 crossed as a Gray count or through a request handshake, at the author's
 choice, and said so in a comment.
 
-The FIFO holds 16 words of 64 bits in flops. The packet side writes a packet's
+The FIFO holds 16 words of 64 bits in flops on ``clk_pkt_store``, which
+clocks them alone. Its commit count and read-pointer synchronizer run on
+``clk_pkt_root``. The packet side writes a packet's
 beats from its base address. At commit it writes a descriptor over beat 0:
 ``[2:0]`` channel, ``[8:4]`` number of samples. The write pointer stays on the
 packet side; a dropped packet rewinds it. A Gray-coded count of committed
@@ -212,12 +259,19 @@ Ring node, registers and commanded resets
 addresses 0x200 and above (four-phase: ``core_req_r`` level with
 ``core_addr``, ``core_we``, ``core_wdata``; ``core_ack_c`` level with
 ``core_rdata``), abandoned with status 1 when ``core_in_reset_r`` rises.
+``rge_regs`` also takes ``engine_clock_en_c``, ``hist_clock_en_c`` and
+``store_clock_en_p`` and reads them as ``LINK_STATUS[5]`` to ``[7]`` through
+the seven-bit synchronizer ``u_sync_link``. ``rge_core_regs`` answers the
+core side on ``clk_core_root`` and gives ``hist_read_start_c`` to
+``rge_clock_reset``. It is its term ``hist_start``, 1 in the cycle before
+the edge that registers ``prompt_rd_req`` or ``tone_rd_req``.
 
 History memories (rge_sram_hist512, rge_sram_hist256)
 -----------------------------------------------------
 
-Each wrapper holds its macro, its own clock gate on ``clk_core_root``, the
-write pointer, and the port-0 arbiter (writes first, then readback). A write
+Each wrapper runs on ``clk_hist`` alone and holds its macro, its own clock
+gate on ``clk_hist``, the write pointer, and the port-0 arbiter (writes
+first, then readback). A write
 request from a channel is accepted only in a cycle in which that channel's
 root gate passed an edge (``chan_clock_en_q[k]``, a registered copy of the
 gate enable). The tone memories take their writes from the range resolver on

@@ -44,6 +44,8 @@ FAILED_LINE = re.compile(r"BENCH FAIL|%Error|\$error|Assertion failed|\bERROR\b"
 CLOCK_PORTS = ("clk_core", "clk_pkt", "clk_ts", "clk_ring")
 # The clock tree script adds twins of a root gate, named after it with _ for . and []
 ROOT_GATES = ((re.compile(r"^u_clock_reset[._]u_engine_gate[._]u_gate(_twin_\d+)?$"), "engine"),
+              (re.compile(r"^u_clock_reset[._]u_hist_gate[._]u_gate(_twin_\d+)?$"), "history"),
+              (re.compile(r"^u_clock_reset[._]u_store_gate[._]u_gate(_twin_\d+)?$"), "storage"),
               (re.compile(r"^u_clock_reset[._]g_chan(?:\[|_)(\d+)(?:\]\.|_)u_gate[._]u_gate(_twin_\d+)?$"), "channel {}"))
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)?\s*\)")
@@ -652,10 +654,14 @@ def clock_network(netlist):
                 queue.append(source)
 
     branches = sorted({branch for port, branch in tree.values() if port == "clk_core"})
+    pkt_branches = sorted({branch or "free" for port, branch in tree.values() if port == "clk_pkt"})
     log(f"clock network: {len(tree)} tree cells and {len(registers)} registers, core branches "
-        f"{', '.join(branches)}")
-    if "engine" not in branches:
-        log("note: no engine root gate in this netlist, so its core branch is not split")
+        f"{', '.join(branches)}, pkt branches {', '.join(pkt_branches)}")
+    for branch in ("engine", "history"):
+        if branch not in branches:
+            log(f"note: no {branch} root gate in this netlist, so its core branch is not split")
+    if "storage" not in pkt_branches:
+        log("note: no storage root gate in this netlist, so the pkt tree is not split")
     return tree, registers, owner, {name: cell for name, (cell, pins) in cells.items()}
 
 
