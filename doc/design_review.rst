@@ -6,8 +6,8 @@ reading alone, in three directions: ordinary operation; limits, errors and
 mode changes; and budgets. A second reading of the plan added the cases R1 to
 R6. Each finding below was shown with a failing case, and the plan carries
 each fix. The fixes of section History and ingress storage gates stand in
-the plan and the interface document, and their RTL, model and bench cases
-are still to be written. The last column names the testbench run
+the plan, the interface document, the RTL and the reference model, and
+their bench cases are still to be written. The last column names the testbench run
 (``+test=NAME``), model or flow check that covers it. Runs that do not pass
 yet are listed in ``tb/pending`` and ``signoff/pending``.
 
@@ -405,9 +405,11 @@ registers, the ingress and its FIFO, the register block), and through the
 tree and power records of runs route-ch3-8, route-ch3-9 and tree-ch3-4. H1,
 H2, H4 and H5 changed the proposal before its RTL. The plan and the interface
 document now carry every fix, and the Fix column ends with the section that
-answers each finding. Nothing has been simulated for these gates. None of the
-checks named below has been run on them, because their RTL is still to be
-written, and every bench case named below is still to be written as well.
+answers each finding. The RTL and the reference model now carry the gates,
+and the existing bench runs pass on that RTL at three, four and five
+channels. The flow has not been run on it, so none of the flow checks named
+below has been run on these gates, and every new bench case named below is
+still to be written.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +445,7 @@ written, and every bench case named below is still to be written as well.
        and ingress storage gates, Clock trees.
      - clock tree report and sign-off's clocks check (pkt port skew at ss
        and ff) on the tree stage of the new RTL, before it is routed. Not
-       run, because the RTL is still to be written.
+       run, because the flow has not been run on the new RTL.
    * - H2
      - The move of the SRAM gates to the core root sends each gate's
        enable (``access``) 0.6 to 1.2 mm across the die as data and gives
@@ -468,9 +470,10 @@ written, and every bench case named below is still to be written as well.
        and ingress storage gates (History gate, Clock trees, Idle power
        estimate) and Memories.
      - ``workload`` and ``stop_restart`` (history words and readbacks
-       against the model), scan shift simulation, sign-off timing of the
-       half-cycle read at ss and of the SRAM input hold at ff. Not run,
-       because the RTL is still to be written.
+       against the model), which pass on the new RTL, scan shift
+       simulation, sign-off timing of the half-cycle read at ss and of the
+       SRAM input hold at ff. The last two have not been run, because the
+       flow has not been run on the new RTL.
    * - H3
      - The 573 wrapper flops stand beside the SRAM rows at the north and
        south edges of the band, at the ends of the longest core branches.
@@ -488,7 +491,7 @@ written, and every bench case named below is still to be written as well.
        stage of the new RTL before it is routed. Plan, History and ingress
        storage gates, Clock trees.
      - clock tree report on the tree stage and on the routed layout of the
-       new RTL. Not run, because the RTL is still to be written.
+       new RTL. Not run, because the flow has not been run on the new RTL.
    * - H4
      - The estimate does not show the limit met. Its low end (15.2% of full
        load) misses it, and its middle (14.2%) leaves 0.8 points. The line

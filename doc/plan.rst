@@ -417,9 +417,10 @@ history memory wrappers, and ``clk_pkt_store`` on the pkt root stops the
 ingress storage. The core tree also puts the twins of every root gate at its
 root. The design review worked through this section before its RTL (section
 History and ingress storage gates), and the section carries the fixes of
-that review. The RTL, the reference model, the testbench and the flow do not
-carry it yet, nothing of it has been simulated, and every idle figure in it
-is an estimate.
+that review. The RTL and the reference model carry it, and the existing
+bench runs pass on that RTL at three, four and five channels. The new bench
+cases and the flow do not carry it yet, and every idle figure in it is an
+estimate.
 
 History gate
 ^^^^^^^^^^^^
