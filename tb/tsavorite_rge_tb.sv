@@ -456,6 +456,7 @@ module tsavorite_rge_tb;
       if (u_source.beats != 0 || u_sink.frames != 0)
         fail($sformatf("%0d beats and %0d record frames in the quiet idle run", u_source.beats,
                        u_sink.frames));
+      expect_gates(3'b000, 3'b111, "at the end of the quiet idle run");
       if (end_ns > 0.0 && $realtime > end_ns)
         fail($sformatf("idle run already at %.3f ns, past +end_ns=%.3f", $realtime, end_ns));
       else if (end_ns > 0.0)
@@ -490,6 +491,7 @@ module tsavorite_rge_tb;
     if (u_sink.frames != 0)
       fail($sformatf("%0d record frames with every channel disabled", u_sink.frames));
     note($sformatf("idle: %0d packets dropped", packets));
+    expect_gates(3'b000, 3'b111, "at the end of the idle run");
 
     // end with the plain workload when its length is given (+end_ns)
     if (end_ns > 0.0 && $realtime > end_ns)
@@ -1135,44 +1137,64 @@ module tsavorite_rge_tb;
     end while (data[4:0] != 5'b00110);
   endtask
 
-  // engine gate status
+  // root gate status: LINK_STATUS[5] engine, [6] history, [7] ingress storage
 
   realtime record_end_at;
-  bit engine_seen = 1;
   // the interface's 320 ns, in ring cycles
   localparam int ENGINE_HOLD_READ_CYCLES = 8;
-  int unsigned engine_closes;
-  int unsigned engine_opens;
-  int unsigned engine_reads;
+  localparam int GATE_ENGINE = 0;
+  localparam int GATE_HISTORY = 1;
+  localparam int GATE_STORAGE = 2;
+  bit gate_seen [3] = '{1, 1, 1};
+  int unsigned gate_closes [3];
+  int unsigned gate_opens [3];
+  int unsigned gate_reads;
 
   always @(posedge early_pkt)
     if (pkt_out_tvalid && pkt_out_tready && pkt_out_tlast)
       record_end_at = $realtime + 0.1;
 
-  // read LINK_STATUS[5] and count the changes seen
-  task automatic read_engine(output bit open);
-    logic [31:0] data;
+  function automatic string gate_name(int g);
+    return g == GATE_ENGINE ? "engine" : g == GATE_HISTORY ? "history" : "storage";
+  endfunction
+
+  // read LINK_STATUS and count the closes and opens of each gate seen
+  task automatic read_gates(output logic [31:0] data);
     u_ring.read_ok(REG_LINK_STATUS, data);
-    open = data[5];
-    engine_reads++;
-    if (engine_seen && !open)
-      engine_closes++;
-    if (!engine_seen && open)
-      engine_opens++;
-    engine_seen = open;
+    gate_reads++;
+    for (int g = 0; g < 3; g++) begin
+      if (gate_seen[g] && !data[5 + g])
+        gate_closes[g]++;
+      if (!gate_seen[g] && data[5 + g])
+        gate_opens[g]++;
+      gate_seen[g] = data[5 + g];
+    end
   endtask
 
-  task automatic expect_engine(bit want, string what);
-    bit open;
-    read_engine(open);
-    if (open != want)
-      fail($sformatf("LINK_STATUS[5] reads %0d %s", open, what));
+  // compare LINK_STATUS[7:5] with want where mask is set
+  function automatic void check_gates(logic [31:0] data, logic [2:0] want, logic [2:0] mask,
+                                      string what);
+    for (int g = 0; g < 3; g++)
+      if (mask[g] && data[5 + g] != want[g])
+        fail($sformatf("LINK_STATUS[%0d] (%s clock) reads %0d %s", 5 + g, gate_name(g),
+                       data[5 + g], what));
+  endfunction
+
+  task automatic expect_gates(logic [2:0] want, logic [2:0] mask, string what);
+    logic [31:0] data;
+    read_gates(data);
+    check_gates(data, want, mask, what);
   endtask
 
-  // The engine gate must read closed in reads that start 3 us after both the
+  function automatic string gate_stat(int g);
+    return $sformatf("STAT %s gate closes %0d, opens %0d, in %0d reads of LINK_STATUS[%0d]",
+                     gate_name(g), gate_closes[g], gate_opens[g], gate_reads, 5 + g);
+  endfunction
+
+  // Every gate must read closed in reads that start 3 us after both the
   // disable of the last channel and the last record. Records still in
   // flight move the second time, so wait until none has come for 4 us.
-  task automatic await_engine_closed(realtime disabled_at, string what);
+  task automatic await_gates_closed(realtime disabled_at, string what);
     realtime quiet_from;
     realtime deadline = $realtime + 60000.0;
     do begin
@@ -1181,33 +1203,38 @@ module tsavorite_rge_tb;
         #(quiet_from + 4000.0 - $realtime);
     end while ((record_end_at > disabled_at ? record_end_at : disabled_at) != quiet_from &&
                $realtime < deadline);
-    expect_engine(0, what);
+    expect_gates(3'b000, 3'b111, what);
   endtask
 
-  // enable channels and check the gate reads open 200 ns after the response
-  task automatic enable_engine(logic [31:0] mask, string what);
-    bit open;
+  // Enable channels and read the gates in a request that starts 6 ring
+  // cycles after the response. That is past 200 ns for the engine and
+  // history gates and past the fifth clk_pkt edge after the change for the
+  // storage gate, so all three must read 1.
+  task automatic enable_and_read_gates(logic [31:0] mask, string what);
+    logic [31:0] data;
     for (int k = 0; k < int'(channels); k++)
       if (mask[k] && !enable_shadow[k])
         gated_on[k]++;
     enable_shadow = mask;
     u_ring.write_ok(REG_CH_ENABLE, mask);
     u_ring.send_not_before = u_ring.response_cycle + 6;
-    read_engine(open);
+    read_gates(data);
     u_ring.send_not_before = 0;
-    if (!open)
-      fail($sformatf("LINK_STATUS[5] reads 0 200 ns after %s", what));
+    check_gates(data, 3'b111, 3'b111, {"240 ns after ", what});
   endtask
 
   // Disable every channel and return the time of the write response. When
   // this clears the last bit, the engine clock runs on for the channel hold
-  // and then its own, so LINK_STATUS[5] must still read 1 in a request that
-  // starts 6 ring cycles (240 ns) after the response. That read samples the
-  // bit about 8 core cycles before the earliest close and 7 after the close
-  // that the channel hold alone would give.
-  task automatic disable_all(output realtime disabled_at);
+  // and then its own, so LINK_STATUS[5] and [6] must still read 1 in a
+  // request that starts 6 ring cycles (240 ns) after the response. That read
+  // samples the bit about 8 core cycles before the earliest close and 7 after
+  // the close that the channel hold alone would give. It starts well past
+  // the fifth clk_pkt edge after the change, so [7] must read 1 if an ingress
+  // packet is held open across the write (storage_want 1) and 0 if none is
+  // (storage_want 0).
+  task automatic disable_all(output realtime disabled_at, input int storage_want = -1);
     bit clears_last = 0;
-    bit open;
+    logic [31:0] data;
     longint unsigned response_at;
     for (int k = 0; k < int'(channels); k++)
       if (enable_shadow[k]) begin
@@ -1221,14 +1248,19 @@ module tsavorite_rge_tb;
       return;
     response_at = u_ring.response_cycle;
     u_ring.send_not_before = response_at + 6;
-    read_engine(open);
+    read_gates(data);
     u_ring.send_not_before = 0;
     if (u_ring.request_cycle > response_at + ENGINE_HOLD_READ_CYCLES)
       fail($sformatf("LINK_STATUS read %0d ring cycles after the disable, too late for the hold",
                      u_ring.request_cycle - response_at));
-    else if (!open)
-      fail($sformatf("LINK_STATUS[5] reads 0 %.0f ns after the write that cleared the last CH_ENABLE bit",
-                     real'(u_ring.request_cycle - response_at) * u_clk_ring.period_ns));
+    else
+      check_gates(data, 3'b011, 3'b011,
+                  $sformatf("%.0f ns after the write that cleared the last CH_ENABLE bit",
+                            real'(u_ring.request_cycle - response_at) * u_clk_ring.period_ns));
+    if (storage_want >= 0)
+      check_gates(data, {storage_want[0], 2'b00}, 3'b100,
+                  storage_want != 0 ? "after the last disable with an ingress packet open"
+                                    : "after the last disable with no ingress packet open");
   endtask
 
   // stop every stream at its next packet boundary and wait for the source
@@ -1364,8 +1396,7 @@ module tsavorite_rge_tb;
              records_matched, records_after_restart, records_lost, records_duplicated);
     for (int k = 0; k < int'(channels); k++)
       $display("STAT channel %0d gated off %0d times, on %0d times", k, gated_off[k], gated_on[k]);
-    $display("STAT engine gate closes %0d, opens %0d, in %0d reads of LINK_STATUS[5]",
-             engine_closes, engine_opens, engine_reads);
+    $display("%s", gate_stat(GATE_ENGINE));
   endtask
 
   // stop_restart: clocks stop and return while channels are gated
@@ -1681,15 +1712,15 @@ module tsavorite_rge_tb;
     realtime quiet_at;
     logic [31:0] data;
     string name;
-    disable_all(quiet_at);
-    await_engine_closed(quiet_at, "before the idle stops");
+    disable_all(quiet_at, 0);
+    await_gates_closed(quiet_at, "before the idle stops");
     for (int which = 0; which < 2; which++) begin
       name = which == 0 ? "clk_pkt" : "clk_ts";
       if (which == 0)
         u_clk_pkt.stop(100.0 - 8.0);
       else
         u_clk_ts.stop(100.0 - 12.5);
-      expect_engine(0, {"after a 100 ns pause of ", name, " while idle"});
+      expect_gates(3'b000, 3'b111, {"after a 100 ns pause of ", name, " while idle"});
       if (which == 1)
         time_window_open();
       fork
@@ -1709,7 +1740,7 @@ module tsavorite_rge_tb;
         time_window_close();
       note($sformatf("%s stopped for 3 us while idle", name));
       quiet_at = $realtime;
-      await_engine_closed(quiet_at, {"after a restart of ", name, " while idle"});
+      await_gates_closed(quiet_at, {"after a restart of ", name, " while idle"});
     end
   endtask
 
@@ -2128,7 +2159,7 @@ module tsavorite_rge_tb;
       u_ring.read(REG_PERF_CYCLES, data, status);
       if (status != ST_CORE_RESET || data != 0)
         fail($sformatf("core-side read in core reset: status %0d data %h", status, data));
-      u_ring.read_expect(REG_LINK_STATUS, 32'h19, 32'h19, "LINK_STATUS in core reset");
+      u_ring.read_expect(REG_LINK_STATUS, 32'h79, 32'h79, "LINK_STATUS in core reset");
       reset_status(DOM_CORE, data);
       if (!data[0])
         fail("core reset: BUSY 0 during the pulse");
@@ -2194,8 +2225,8 @@ module tsavorite_rge_tb;
     string access;
     string ring_access;
     realtime deadline;
-    disable_all(quiet_at);
-    await_engine_closed(quiet_at, "before the resets with the gates closed");
+    disable_all(quiet_at, 0);
+    await_gates_closed(quiet_at, "before the resets with the gates closed");
 
     // pkt reset, with a packet offered from the quiesce on
     u_ring.read_ok(REG_DROP_DISABLED, dropped);
@@ -2216,7 +2247,7 @@ module tsavorite_rge_tb;
     #2000.0;
     u_ring.read_expect(REG_DROP_DISABLED, dropped + 1, 32'hFFFF, "DROP_DISABLED after the pkt reset");
     note({"STAT reset pkt with the gates closed; first cycle: ", access});
-    await_engine_closed($realtime, "after a pkt reset with the gates closed");
+    await_gates_closed($realtime, "after a pkt reset with the gates closed");
 
     // ts reset, with strobes through the release
     time_window_open();
@@ -2228,7 +2259,7 @@ module tsavorite_rge_tb;
     check_count(DOM_TS, previous, 1);
     time_window_close();
     note({"STAT reset ts with the gates closed; first cycle: ", access});
-    await_engine_closed($realtime, "after a ts reset with the gates closed");
+    await_gates_closed($realtime, "after a ts reset with the gates closed");
 
     // core reset at its minimum length, a core-side read right after it
     reset_status(DOM_CORE, previous);
@@ -2239,7 +2270,7 @@ module tsavorite_rge_tb;
     wait_links(40000.0);
     check_count(DOM_CORE, previous, 1);
     note({"STAT reset core with the gates closed; first cycle: ", access});
-    await_engine_closed($realtime, "after a core reset with the gates closed");
+    await_gates_closed($realtime, "after a core reset with the gates closed");
 
     // rst_n for 4 clk_ring cycles, with a packet of channel 0's reset stream waiting
     pkt_watch_start(0);
@@ -2260,7 +2291,7 @@ module tsavorite_rge_tb;
     wait_links(40000.0);
     pkt_watch_end(access);
     enable_shadow = 0;
-    await_engine_closed($realtime, "after rst_n with the gates closed");
+    await_gates_closed($realtime, "after rst_n with the gates closed");
     u_ring.read_expect(REG_LINK_STATUS, 6, 32'hFFFF_FFFF, "LINK_STATUS after rst_n");
     if (first_access)
       u_ring.read_expect(REG_DROP_DISABLED, 1, 32'hFFFF, "DROP_DISABLED after rst_n");
@@ -2380,21 +2411,48 @@ module tsavorite_rge_tb;
     wait_streams_of(c, 120000.0);
     u_ring.read_expect(REG_DROP_DISABLED, dropped, 32'hFFFF_FFFF, "DROP_DISABLED after enable");
     engine_cycles();
+    first_beats();
+    for (int g = 0; g < 3; g++)
+      note(gate_stat(g));
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
     finish_run();
   endtask
 
-  // Every channel is disabled in mid-traffic and enabled again, so the
-  // engine gate closes and opens. The first disable comes as the last
-  // packets are committed, so samples may still be queued and their records
-  // may be lost. The second comes once every sample has been issued, with
-  // dumps and records still in flight, so no record may be lost.
+  // Every channel is disabled in mid-traffic and enabled again, so the root
+  // gates close and open. The first disable comes as the last packets are
+  // committed, so samples may still be queued and their records may be
+  // lost, and a packet of an unknown stream is held open across it, which
+  // keeps the storage clock enabled up to its tlast. The second comes once
+  // every sample has been issued, with dumps and records still in flight, so
+  // no record may be lost. The second enable is written while a packet of a
+  // disabled stream is held open. Its first beat came before the change, so
+  // it is dropped and counted, and the stream starts again after it.
   task automatic engine_cycles();
     realtime disabled_at;
-    disable_all(disabled_at);
-    await_engine_closed(disabled_at, "with every channel disabled and idle");
+    realtime deadline;
+    logic [31:0] drops_before;
+    logic [31:0] words [$];
+    int j;
+    disable_all(disabled_at, 0);
+    await_gates_closed(disabled_at, "with every channel disabled and idle");
     for (int round = 0; round < 3; round++) begin
-      enable_engine(all_channels(), "an enable of every channel");
+      if (round == 1) begin
+        j = random_range(0, channels - 1);
+        u_ring.read_ok(REG_DROP_DISABLED, drops_before);
+        u_source.stream_hold_beat = 3;
+        start_session(j, PKT_SAMPLES);
+        wait_stream_held(30000.0);
+      end
+      enable_and_read_gates(all_channels(), "an enable of every channel");
+      if (round == 1) begin
+        u_source.release_hold = 1;
+        await_source_idle();
+        u_source.hold_new = 0;
+        #1000.0;
+        u_ring.read_expect(REG_DROP_DISABLED, drops_before + 1, 32'hFFFF,
+                           "DROP_DISABLED after a packet open across the enable");
+        note($sformatf("packet of channel %0d open across the enable of every channel, dropped", j));
+      end
       #2000.0;
       for (int k = 0; k < int'(channels); k++)
         start_session(k, round < 2 ? 4096 : 640 + random_range(0, 15));
@@ -2403,16 +2461,41 @@ module tsavorite_rge_tb;
         break;
       #(random_real(8000.0, 16000.0));
       quiet_streams();
+      if (round == 0) begin
+        u_ring.read_ok(REG_DROP_UNKNOWN, drops_before);
+        words = '{32'h1030_0014, 32'h0000_0EEE};
+        for (int w = 2; w < 20; w++)
+          words.push_back(random32());
+        u_source.inject(words, -1, 8'hFF, 3);
+        wait_trap_held(30000.0);
+      end
       if (round == 1)
         #3000.0;
       for (int k = 0; k < int'(channels); k++) begin
         session_truncated[k] = round == 0;
         stream_on[k] = 0;
       end
-      disable_all(disabled_at);
-      note($sformatf("every channel disabled, %s", round == 0 ? "samples queued" :
-                     "records in flight"));
-      await_engine_closed(disabled_at, "with every channel disabled and every record sent");
+      disable_all(disabled_at, round == 0 ? 1 : 0);
+      if (round == 0)
+        note("every channel disabled, samples queued, a packet of an unknown stream open");
+      else
+        note("every channel disabled, records in flight");
+      if (round == 0) begin
+        // the storage clock closes at the edge after the tlast
+        #1000.0;
+        expect_gates(3'b100, 3'b100, "with a packet of an unknown stream still open");
+        u_source.release_hold = 1;
+        deadline = $realtime + 20000.0;
+        while (u_source.loaded && $realtime < deadline)
+          @(posedge early_pkt);
+        repeat (2)
+          @(posedge early_pkt);
+        expect_gates(3'b000, 3'b100, "after the tlast of the packet open across the disable");
+        #1000.0;
+        u_ring.read_expect(REG_DROP_UNKNOWN, drops_before + 1, 32'hFFFF,
+                           "DROP_UNKNOWN after the packet open across the disable");
+      end
+      await_gates_closed(disabled_at, "with every channel disabled and every record sent");
       for (int k = 0; k < int'(channels); k++) begin
         close_session(k);
         check_history(k, round == 0);
@@ -2422,8 +2505,114 @@ module tsavorite_rge_tb;
     #5000.0;
     for (int k = 0; k < int'(channels); k++)
       close_session(k);
-    note($sformatf("STAT engine gate closes %0d, opens %0d, in %0d reads of LINK_STATUS[5]",
-                   engine_closes, engine_opens, engine_reads));
+  endtask
+
+  // wait until the source holds the next stream packet before its beat 3
+  task automatic wait_stream_held(realtime timeout_ns);
+    realtime deadline = $realtime + timeout_ns;
+    while (!(u_source.loaded && u_source.is_stream && u_source.beat_index == 3 &&
+             !u_source.pending)) begin
+      if ($realtime > deadline) begin
+        fail("source never reached the stalled beat of the stream packet");
+        break;
+      end
+      @(negedge clk_pkt);
+    end
+  endtask
+
+  // First beats after an enable. From every channel disabled and the
+  // storage clock read off, one channel is enabled and the first beat of a
+  // packet of its stream is taken at clk_pkt edge n after the clk_ring edge
+  // at which CH_ENABLE takes the write (edge 1 is the first clk_pkt edge
+  // after it). Edges 1 to 3 must drop the packet and count it in
+  // DROP_DISABLED, edge 4 may do either, and edges 5 and 6 must take it. A
+  // dropped packet is sent again before the rest of the stream, so the
+  // records come bit for bit in every try. Neither clock stops here, so the
+  // edges follow from the clock periods.
+  localparam int FIRST_BEAT_EDGES = 6;
+
+  task automatic first_beat_try(int k, int n);
+    int unsigned limit = ((expected[k][8] / PKT_SAMPLES) + 1) * PKT_SAMPLES;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    realtime change_at;
+    realtime first_edge_at;
+    realtime release_at;
+    realtime disabled_at;
+    realtime deadline;
+    int taken_edge = 0;
+    int unsigned drops;
+    string verdict;
+    expect_gates(3'b000, 3'b100, $sformatf("before the enable for a first beat at edge %0d", n));
+    u_ring.read_ok(REG_DROP_DISABLED, drops_before);
+    u_source.hold_new = 1;
+    start_session(k, limit);
+    gated_on[k]++;
+    enable_shadow = 32'h1 << k;
+    fork
+      u_ring.write_ok(REG_CH_ENABLE, enable_shadow);
+      begin
+        // the fourth ring edge after the first word takes the new value
+        @(posedge ring_in_sof);
+        @(posedge clk_ring);
+        change_at = $realtime + 4.0 * u_clk_ring.period_ns;
+        first_edge_at = u_clk_pkt.last_rise_at;
+        while (first_edge_at <= change_at)
+          first_edge_at += u_clk_pkt.period_ns;
+
+        // load the packet at the falling edge before edge n, and no other
+        release_at = first_edge_at + (real'(n) - 1.75) * u_clk_pkt.period_ns;
+        #(release_at - $realtime);
+        u_source.hold_new = 0;
+        @(negedge clk_pkt);
+        #1.0;
+        u_source.hold_new = 1;
+
+        // the source was idle, so the first beat taken is the packet's first
+        deadline = $realtime + 2000.0;
+        while ($realtime < deadline) begin
+          @(posedge early_pkt);
+          if (pkt_in_tvalid && pkt_in_tready) begin
+            taken_edge = int'(($realtime + 0.1 - first_edge_at) / u_clk_pkt.period_ns) + 1;
+            break;
+          end
+        end
+      end
+    join
+    if (taken_edge != n)
+      fail($sformatf("first beat aimed at clk_pkt edge %0d after the CH_ENABLE change taken at edge %0d",
+                     n, taken_edge));
+
+    // the drop count, then the gates with a channel enabled
+    await_source_idle();
+    #1000.0;
+    u_ring.read_ok(REG_DROP_DISABLED, drops_after);
+    drops = drops_after - drops_before;
+    if (drops > 1 || (n <= 3 && drops != 1) || (n >= 5 && drops != 0))
+      fail($sformatf("DROP_DISABLED %0d higher after a first beat at clk_pkt edge %0d after the enable",
+                     drops, taken_edge));
+    expect_gates(3'b111, 3'b111, $sformatf("after an enable with a first beat at edge %0d", n));
+    verdict = drops == 1 ? "dropped" : "taken";
+    note($sformatf("STAT first beat at clk_pkt edge %0d after the CH_ENABLE change, channel %0d: %s, DROP_DISABLED %0d higher",
+                   taken_edge, k, verdict, drops));
+
+    // the stream, sent again from its first packet if that was dropped
+    if (drops == 1)
+      start_session(k, limit);
+    u_source.hold_new = 0;
+    wait_streams_of(k, 60000.0);
+    stream_on[k] = 0;
+    disable_all(disabled_at, 0);
+    close_session(k);
+    await_gates_closed(disabled_at, $sformatf("after the try with a first beat at edge %0d", n));
+  endtask
+
+  task automatic first_beats();
+    realtime disabled_at;
+    disable_all(disabled_at, 0);
+    await_gates_closed(disabled_at, "before the first-beat tries");
+    for (int n = 1; n <= FIRST_BEAT_EDGES; n++)
+      first_beat_try((n - 1) % int'(channels), n);
   endtask
 
   // malformed: drops of each kind between good packets
