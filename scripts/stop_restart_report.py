@@ -67,6 +67,7 @@ STAT_PATTERNS = [
                                 r"record (\d+)$")),
     ("window_disables", re.compile(r"^window disables (\d+) of 3 after the epoch sample(?:, (\d+) tries in all)?$")),
     ("reset", re.compile(r"^reset (.+)$")),
+    ("history_after_reset", re.compile(r"^history read after (.+) with the gates closed: (\d+) of (\d+) words matched$")),
 ]
 
 # An access in the first cycle after a reset, as the resets runs print it
@@ -244,17 +245,31 @@ def stop_figures(runs):
 
 
 def reset_figures(runs):
-    """The reset lines of the resets runs counted by text, and the accesses in
+    """The reset lines of the resets runs counted by text, the accesses in
     the first cycle after each reset counted by what they were and how they
-    were answered."""
+    were answered, and the history reads after the resets with the gates
+    closed."""
     resets = {}
     first = {}
+    history = {}
     for run in runs:
         found = 0
+        closed = 0
+        read_after = 0
         for key, values, text in run["stat"]:
+            if key == "history_after_reset":
+                read_after += 1
+                entry = history.setdefault(values[0], [0, 0])
+                entry[0] += int(values[2])
+                entry[1] += int(values[1])
+                if int(values[1]) != int(values[2]) or int(values[2]) == 0:
+                    run["problems"].append(f"history read after {values[0]} matched {values[1]} of {values[2]} words")
+                continue
             if key != "reset":
                 run["problems"].append(f"STAT line that a resets run does not print: '{text}'")
                 continue
+            if "with the gates closed" in values[0]:
+                closed += 1
             found += 1
             reset, marker, accesses = values[0].partition(FIRST_CYCLE)
             line = resets.setdefault(reset, {"count": 0, "runs": []})
@@ -275,7 +290,9 @@ def reset_figures(runs):
                     first[access] = first.get(access, 0) + 1
         if found == 0:
             run["problems"].append("no STAT reset line")
-    return resets, first
+        if read_after != closed:
+            run["problems"].append(f"{read_after} history reads after {closed} resets with the gates closed")
+    return resets, first, history
 
 
 def judge(entry):
@@ -423,6 +440,8 @@ def summary_lines(entry):
         lines.append(f"  channel {channel} gated off {gated['off']}, on {gated['on']}")
     lines.append(f"  engine gate closes {figures['engine_closes']}, opens {figures['engine_opens']}, "
                  f"in {figures['engine_reads']} reads")
+    for text, (reads, matched) in entry.get("history_after_reset", {}).items():
+        lines.append(f"  history read after {text} with the gates closed: {matched} of {reads} words matched")
     for text in figures["window"]:
         lines.append(f"  {text}")
     for text, reset in entry["resets"].items():
@@ -441,7 +460,7 @@ def measure(label, title, source, folder, logs, stop_runs, reset_runs):
              "stop_runs": [parse_log(logs[plusargs], plusargs) for plusargs in stop_runs],
              "reset_runs": [parse_log(logs[plusargs], plusargs) for plusargs in reset_runs]}
     entry["stops"] = stop_figures(entry["stop_runs"])
-    entry["resets"], entry["first_cycle"] = reset_figures(entry["reset_runs"])
+    entry["resets"], entry["first_cycle"], entry["history_after_reset"] = reset_figures(entry["reset_runs"])
     entry["reasons"] = judge(entry)
     for run in entry["stop_runs"] + entry["reset_runs"]:
         run["stat"] = [text for key, values, text in run["stat"]]
@@ -540,6 +559,18 @@ def doc_tables(entries):
                 texts.append(text)
     rows = [[text] + [str(entry["resets"].get(text, {}).get("count", 0)) for entry in designs] for text in texts]
     lines += table(["Reset, as printed"] + [entry["title"] for entry in designs], rows)
+
+    texts = []
+    for entry in designs:
+        for text in entry.get("history_after_reset", {}):
+            if text not in texts:
+                texts.append(text)
+    if texts:
+        rows = [[f"after {text}"] + ["{1} of {0}".format(*entry["history_after_reset"][text])
+                                     if text in entry.get("history_after_reset", {}) else "not printed"
+                                     for entry in designs] for text in texts]
+        lines += table(["History words matched after a reset with the gates closed"] +
+                       [entry["title"] for entry in designs], rows)
 
     lines += ["First-cycle accesses", "~~~~~~~~~~~~~~~~~~~~", ""]
     texts = []

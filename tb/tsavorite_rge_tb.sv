@@ -1073,6 +1073,23 @@ module tsavorite_rge_tb;
     u_ring.write_ok(REG_CH_ENABLE, enable_shadow);
   endtask
 
+  // address and expected word of the i-th newest word of one history memory
+  function automatic logic [8:0] history_address(logic [31:0] pointers, bit tone, int unsigned i);
+    if (tone)
+      return 9'((32'(pointers[23:16]) - 1 - i) % 256);
+    return 9'((32'(pointers[8:0]) - 1 - i) % 512);
+  endfunction
+
+  function automatic logic [31:0] history_want(int k, bit tone, int unsigned i);
+    return tone ? newest_tone(k, i) : newest_prompt(k, i);
+  endfunction
+
+  function automatic string memory_name(bit tone);
+    if (tone)
+      return "tone";
+    return "prompt";
+  endfunction
+
   task automatic read_history(int k, bit tone, int unsigned address, output logic [31:0] data);
     u_ring.write_ok(REG_HIST_ADDR, {16'h0, 3'(k), tone, 3'b000, 9'(address)});
     u_ring.read_ok(REG_HIST_DATA, data);
@@ -1184,6 +1201,24 @@ module tsavorite_rge_tb;
     logic [31:0] data;
     read_gates(data);
     check_gates(data, want, mask, what);
+  endtask
+
+  // reads of a held packet domain, and those that showed the storage clock on
+  int unsigned held_reads;
+  int unsigned held_storage_open;
+
+  // A read that shows the packet domain held must show the storage clock
+  // enabled, except the first such read of each hold.
+  task automatic check_held_read(logic [31:0] data, inout int unsigned hold_reads, input string what);
+    if (!data[3])
+      return;
+    hold_reads++;
+    held_reads++;
+    if (data[7])
+      held_storage_open++;
+    else if (hold_reads > 1)
+      fail($sformatf("LINK_STATUS %h: storage clock disabled in read %0d of the packet domain held %s",
+                     data, hold_reads, what));
   endtask
 
   function automatic string gate_stat(int g);
@@ -2212,44 +2247,108 @@ module tsavorite_rge_tb;
       start_session(c, 1024 + random_range(0, 15));
   endtask
 
+  // Read the newest prompt and tone words of channel k at the write
+  // pointers given and compare them with its newest records. No reset
+  // writes a history memory, so the words stay those of the last dumps.
+  task automatic check_newest_history(int k, logic [31:0] pointers, string what);
+    logic [31:0] data;
+    logic [31:0] want;
+    int unsigned matched = 0;
+    for (int t = 0; t < 2; t++) begin
+      read_history(k, t[0], history_address(pointers, t[0], 0), data);
+      want = history_want(k, t[0], 0);
+      if (data == want)
+        matched++;
+      else
+        fail($sformatf("channel %0d newest %s word %s: %h, expected %h", k, memory_name(t[0]),
+                       what, data, want));
+    end
+    note($sformatf("STAT history read %s: %0d of 2 words matched", what, matched));
+  endtask
+
   // Each reset while every gate is closed, with an access in the first cycle
-  // after it: a packet of a disabled stream that waits at the ingress through
-  // the pkt reset, strobes through the ts release, a core-side read after the
-  // core pulse, and after rst_n a ring request and a packet.
+  // after it and a history read once the gates are closed again. The pkt
+  // reset is held long enough to enable a channel in the hold and offer a
+  // packet of its stream 2 us after that, which waits through the closed
+  // spell of pkt_in_tready and must give its records. The ts reset has
+  // strobes through its release, the core pulse a core-side read right
+  // after it, and rst_n a ring request and a packet of a disabled stream.
+  localparam int PKT_HOLD_CYCLES = 200;
+
   task automatic resets_gates_closed();
     realtime quiet_at;
+    realtime enabled_at;
+    realtime deadline;
     logic [31:0] previous;
-    logic [31:0] dropped;
+    logic [31:0] data;
+    logic [31:0] pointers;
     logic [31:0] words [$];
     longint unsigned response_at;
     string access;
     string ring_access;
-    realtime deadline;
+    int unsigned hold_reads = 0;
+    int k = random_range(0, channels - 1);
+    int unsigned limit = ((expected[k][8] / PKT_SAMPLES) + 1) * PKT_SAMPLES;
     disable_all(quiet_at, 0);
     await_gates_closed(quiet_at, "before the resets with the gates closed");
 
-    // pkt reset, with a packet offered from the quiesce on
-    u_ring.read_ok(REG_DROP_DISABLED, dropped);
+    // pkt reset, held for PKT_HOLD_CYCLES ring cycles
+    u_ring.write_ok(reg_reset(DOM_PKT, 3), PKT_HOLD_CYCLES);
+    expect_gates(3'b000, 3'b111, "before the pkt reset with the gates closed");
     reset_status(DOM_PKT, previous);
-    words = '{32'h1030_0006, {16'h0, stream_id(0)}, 32'h0, 32'h0, 32'h0001_0001, 32'h0002_0002};
     pkt_watch_start(0);
     u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
     deadline = $realtime + 20000.0;
-    while (pkt_in_tready && $realtime < deadline)
-      @(posedge early_pkt);
-    if (first_access)
-      u_source.inject(words);
+    do begin
+      read_gates(data);
+      check_held_read(data, hold_reads, "by a pkt reset with the gates closed");
+    end while (!data[3] && $realtime < deadline);
+    if (!data[3])
+      fail("LINK_STATUS[3] never showed the hold of the pkt reset");
+
+    // enable channel k in the hold, then read through the hold for 2 us
+    gated_on[k]++;
+    enable_shadow = 32'h1 << k;
+    u_ring.write_ok(REG_CH_ENABLE, enable_shadow);
+    enabled_at = $realtime;
+    while ($realtime < enabled_at + 2000.0 && data[3]) begin
+      read_gates(data);
+      check_held_read(data, hold_reads, "by a pkt reset with a channel enabled in the hold");
+    end
+    if ($realtime < enabled_at + 2000.0)
+      #(enabled_at + 2000.0 - $realtime);
+    if (first_access) begin
+      start_session(k, limit);
+      offer_deadline = $realtime + 2.0 * u_clk_pkt.period_ns + 1.0;
+    end
+    read_gates(data);
+    check_held_read(data, hold_reads, "with a packet waiting");
+    if (!data[3])
+      fail("the hold of the pkt reset ended before the packet was offered");
+    if (hold_reads < 2)
+      fail($sformatf("%0d reads showed the hold of the pkt reset", hold_reads));
     wait_not_busy(DOM_PKT, 40000.0);
     pkt_watch_end(access);
     if (!first_access)
-      u_source.inject(words);
+      start_session(k, limit);
     check_count(DOM_PKT, previous, 1);
-    #2000.0;
-    u_ring.read_expect(REG_DROP_DISABLED, dropped + 1, 32'hFFFF, "DROP_DISABLED after the pkt reset");
-    note({"STAT reset pkt with the gates closed; first cycle: ", access});
-    await_gates_closed($realtime, "after a pkt reset with the gates closed");
+    expect_gates(3'b111, 3'b111, "after the pkt restart with a channel enabled");
+    u_ring.write_ok(reg_reset(DOM_PKT, 3), RESET_MIN_CYCLES);
+
+    // the records of that packet's stream, then every gate closed again
+    wait_streams_of(k, 60000.0);
+    stream_on[k] = 0;
+    disable_all(quiet_at, 0);
+    close_session(k);
+    await_gates_closed(quiet_at, "after a pkt reset with the gates closed");
+    u_ring.read_ok(reg_hist_wptr(k), pointers);
+    check_newest_history(k, pointers, "after the pkt reset with the gates closed");
+    u_ring.read_expect(REG_DROP_DISABLED, 0, 32'hFFFF, "DROP_DISABLED after the pkt reset");
+    note($sformatf("STAT reset pkt with the gates closed, %0d ring cycles, channel enabled in the hold; first cycle: %s",
+                   PKT_HOLD_CYCLES, access));
 
     // ts reset, with strobes through the release
+    expect_gates(3'b000, 3'b111, "before the ts reset with the gates closed");
     time_window_open();
     reset_status(DOM_TS, previous);
     u_ring.write_ok(reg_reset(DOM_TS, 1), RESET_KEY);
@@ -2260,8 +2359,10 @@ module tsavorite_rge_tb;
     time_window_close();
     note({"STAT reset ts with the gates closed; first cycle: ", access});
     await_gates_closed($realtime, "after a ts reset with the gates closed");
+    check_newest_history(k, pointers, "after the ts reset with the gates closed");
 
     // core reset at its minimum length, a core-side read right after it
+    expect_gates(3'b000, 3'b111, "before the core reset with the gates closed");
     reset_status(DOM_CORE, previous);
     u_ring.write_ok(reg_reset(DOM_CORE, 1), RESET_KEY);
     response_at = u_ring.response_cycle;
@@ -2271,8 +2372,10 @@ module tsavorite_rge_tb;
     check_count(DOM_CORE, previous, 1);
     note({"STAT reset core with the gates closed; first cycle: ", access});
     await_gates_closed($realtime, "after a core reset with the gates closed");
+    check_newest_history(k, pointers, "after the core reset with the gates closed");
 
     // rst_n for 4 clk_ring cycles, with a packet of channel 0's reset stream waiting
+    expect_gates(3'b000, 3'b111, "before rst_n with the gates closed");
     pkt_watch_start(0);
     @(negedge clk_ring);
     rst_n = 0;
@@ -2296,6 +2399,7 @@ module tsavorite_rge_tb;
     if (first_access)
       u_ring.read_expect(REG_DROP_DISABLED, 1, 32'hFFFF, "DROP_DISABLED after rst_n");
     note({"STAT reset rst_n for 160 ns with the gates closed; first cycle: ", ring_access, "; ", access});
+    check_newest_history(k, pointers, "after rst_n with the gates closed");
   endtask
 
   task automatic traffic_gap();
