@@ -439,9 +439,10 @@ stop-restart-report:
 
 # Feed the report logs of one good RTL run with a record lost, with clk_ring
 # stopped 9 times, with a STAT line reworded, with the accesses after each
-# reset left out and with a history word missed after a reset. It must fail
-# each for its own reason, and not merely fail to run. The good run reuses
-# the report's RTL bench when one is built.
+# reset left out, with no history read across the history gate's close
+# matched and with a history word missed after a reset. It must fail each
+# for its own reason, and not merely fail to run. The good run reuses the
+# report's RTL bench when one is built.
 stop-restart-report-fault:
 	rm -rf $(STOP_RESTART_FAULT)
 	RGE_BENCH_BUILD=0 python3 scripts/stop_restart_report.py $(STOP_RESTART_SHORT) --bench-out $(STOP_RESTART)/rtl/bench \
@@ -451,6 +452,7 @@ stop-restart-report-fault:
 	    stops:stop_restart:'s/clk_ring [0-9]* lost [0-9]* paused$$/clk_ring 5 lost 4 paused/':'clk_ring stopped 9 times during the workload' \
 	    stat:stop_restart:'s/^STAT records matched/STAT records compared/':'STAT line(s) not understood' \
 	    first:resets:'s/\(first cycle.\) .*$$/\1 none/':'without an access in the first cycle after it' \
+	    sweep:stop_restart:'s/\(stepped across the gate close [0-9]*\), matched [0-9]*/\1, matched 0/':'history reads stepped across the gate close matched 0' \
 	    history:resets:'s/\(ts reset with the gates closed.\) 2 of 2/\1 1 of 2/':'history read after the ts reset matched 1 of 2'; do \
 	  name=$${fault%%:*}; rest=$${fault#*:}; run=$${rest%%:*}; rest=$${rest#*:}; edit=$${rest%%:*}; reason=$${rest#*:}; \
 	  mkdir -p $(STOP_RESTART_FAULT)/$$name/logs; \

@@ -61,13 +61,19 @@ STAT_PATTERNS = [
     ("records", re.compile(r"^records matched (\d+), after a clk_pkt loss (\d+), lost (\d+), duplicated (\d+)$")),
     ("gated", re.compile(r"^channel (\d+) gated off (\d+) times, on (\d+) times$")),
     ("engine", re.compile(r"^engine gate closes (\d+), opens (\d+), in (\d+) reads of LINK_STATUS\[5\]$")),
+    ("history_gate", re.compile(r"^history gate closes (\d+), opens (\d+), in (\d+) reads of LINK_STATUS\[6\]$")),
+    ("storage_gate", re.compile(r"^storage gate closes (\d+), opens (\d+), in (\d+) reads of LINK_STATUS\[7\]$")),
+    ("storage_held", re.compile(r"^storage gate read 1 in (\d+) of (\d+) reads that show the packet domain held$")),
+    ("history_idle", re.compile(r"^history reads while idle (\d+), matched (\d+)$")),
+    ("history_sweep", re.compile(r"^history reads stepped across the gate close (\d+), matched (\d+), requests (\d+) to "
+                                 r"(\d+) ring cycles after the write response, clk_ring paused 0 to (\d+) core periods$")),
+    ("history_after_reset", re.compile(r"^history read after (.+) with the gates closed: (\d+) of (\d+) words matched$")),
     ("window_try", re.compile(rf"^window try lead {NUMBER} ns record (\d+)$")),
     ("window_boundary", re.compile(rf"^window boundary between leads {NUMBER} and {NUMBER} ns$")),
     ("window_final", re.compile(rf"^window final lead {NUMBER} ns, {NUMBER} core cycles past the boundary, "
                                 r"record (\d+)$")),
     ("window_disables", re.compile(r"^window disables (\d+) of 3 after the epoch sample(?:, (\d+) tries in all)?$")),
     ("reset", re.compile(r"^reset (.+)$")),
-    ("history_after_reset", re.compile(r"^history read after (.+) with the gates closed: (\d+) of (\d+) words matched$")),
 ]
 
 # An access in the first cycle after a reset, as the resets runs print it
@@ -77,7 +83,13 @@ FIRST_ACCESS = re.compile(r"^(ring request|ring read|packet|ts strobe) .+$")
 # What a stop_restart run must print once per clock, or once
 PER_CLOCK = ("stops", "pauses", "losses", "quarters")
 ONCE = ("pkt_beats", "pkt_words", "pkt_idle", "ring_request", "ring_response", "ring_idle", "pkt_restarts",
-        "ts_restarts", "records", "engine")
+        "ts_restarts", "records", "engine", "history_gate", "storage_gate", "storage_held", "history_idle",
+        "history_sweep")
+
+# Least reads that show the idle loss's hold, since the first of a hold may show the storage clock off
+LEAST_HELD_READS = 2
+# Least history reads stepped across the history gate's close, one per core cycle
+LEAST_SWEEP_READS = 24
 
 
 class ReportError(Exception):
@@ -175,7 +187,9 @@ def stop_figures(runs):
                "pkt_beats": {}, "pkt_words": {}, "pkt_idle": 0, "ring_request": {}, "ring_response": {},
                "ring_idle": 0, "pkt_restarts": 0, "pkt_release": None, "ts_restarts": 0, "ts_release": None,
                "matched": 0, "after_loss": 0, "lost": 0, "duplicated": 0, "channels": {},
-               "engine_closes": 0, "engine_opens": 0, "engine_reads": 0, "window": []}
+               "engine_closes": 0, "engine_opens": 0, "engine_reads": 0, "window": [],
+               "gates": {"history": [0, 0, 0], "storage": [0, 0, 0]}, "held_reads": 0, "held_open": 0,
+               "idle_history": [0, 0], "sweep": [0, 0], "sweep_ring": None, "sweep_pauses": 0}
     for run in runs:
         seen = {}
         for key, values, text in run["stat"]:
@@ -220,6 +234,35 @@ def stop_figures(runs):
                 figures["engine_closes"] += int(values[0])
                 figures["engine_opens"] += int(values[1])
                 figures["engine_reads"] += int(values[2])
+            elif key in ("history_gate", "storage_gate"):
+                gate = figures["gates"][key.split("_")[0]]
+                for i in range(3):
+                    gate[i] += int(values[i])
+            elif key == "storage_held":
+                held_open, held = int(values[0]), int(values[1])
+                figures["held_open"] += held_open
+                figures["held_reads"] += held
+                if held < LEAST_HELD_READS:
+                    run["problems"].append(f"{held} reads showed the packet domain held in the idle loss, "
+                                           f"fewer than {LEAST_HELD_READS}")
+                if held_open < held - 1:
+                    run["problems"].append(f"the storage clock read enabled in {held_open} of {held} reads of a "
+                                           f"held packet domain")
+            elif key == "history_idle":
+                reads, matched = int(values[0]), int(values[1])
+                figures["idle_history"][0] += reads
+                figures["idle_history"][1] += matched
+                if reads == 0 or matched != reads:
+                    run["problems"].append(f"history reads while idle matched {matched} of {reads}")
+            elif key == "history_sweep":
+                reads, matched = int(values[0]), int(values[1])
+                figures["sweep"][0] += reads
+                figures["sweep"][1] += matched
+                figures["sweep_ring"] = span(figures["sweep_ring"], int(values[2]), int(values[3]))
+                figures["sweep_pauses"] = max(figures["sweep_pauses"], int(values[4]))
+                if reads < LEAST_SWEEP_READS or matched != reads:
+                    run["problems"].append(f"history reads stepped across the gate close matched {matched} of "
+                                           f"{reads}, at least {LEAST_SWEEP_READS} needed")
             elif key.startswith("window"):
                 figures["window"].append(f"{run['plusargs']}: {text}")
             else:
@@ -440,6 +483,16 @@ def summary_lines(entry):
         lines.append(f"  channel {channel} gated off {gated['off']}, on {gated['on']}")
     lines.append(f"  engine gate closes {figures['engine_closes']}, opens {figures['engine_opens']}, "
                  f"in {figures['engine_reads']} reads")
+    for gate, (closes, opens, reads) in figures.get("gates", {}).items():
+        lines.append(f"  {gate} gate closes {closes}, opens {opens}, in {reads} reads")
+    if "held_reads" in figures:
+        lines.append(f"  storage gate read enabled in {figures['held_open']} of {figures['held_reads']} reads "
+                     f"of a held packet domain")
+        lines.append(f"  history reads while idle {figures['idle_history'][0]}, matched {figures['idle_history'][1]}")
+        lines.append(f"  history reads across the gate close {figures['sweep'][0]}, matched {figures['sweep'][1]}, "
+                     f"requests {figures['sweep_ring'][0] if figures['sweep_ring'] else 'none'} to "
+                     f"{figures['sweep_ring'][1] if figures['sweep_ring'] else 'none'} ring cycles after the write response, "
+                     f"clk_ring paused 0 to {figures['sweep_pauses']} core periods")
     for text, (reads, matched) in entry.get("history_after_reset", {}).items():
         lines.append(f"  history read after {text} with the gates closed: {matched} of {reads} words matched")
     for text in figures["window"]:
@@ -536,6 +589,20 @@ def doc_tables(entries):
     rows.append(["engine gate closes, opens (reads of ``LINK_STATUS[5]``)"] +
                 [f"{entry['stops']['engine_closes']}, {entry['stops']['engine_opens']} "
                  f"({entry['stops']['engine_reads']})" for entry in designs])
+    for gate, bit in (("history", 6), ("storage", 7)):
+        rows.append([f"{gate} gate closes, opens (reads of ``LINK_STATUS[{bit}]``)"] +
+                    [", ".join(str(value) for value in entry["stops"]["gates"][gate][:2]) +
+                     f" ({entry['stops']['gates'][gate][2]})" if "gates" in entry["stops"] else "not printed"
+                     for entry in designs])
+    rows.append(["storage clock enabled in reads of a held packet domain"] +
+                [f"{entry['stops']['held_open']} of {entry['stops']['held_reads']}" if "held_reads" in entry["stops"]
+                 else "not printed" for entry in designs])
+    rows.append(["history words read while idle, matched"] +
+                [f"{entry['stops']['idle_history'][0]}, {entry['stops']['idle_history'][1]}"
+                 if "idle_history" in entry["stops"] else "not printed" for entry in designs])
+    rows.append(["history words read across the history gate's close, matched"] +
+                [f"{entry['stops']['sweep'][0]}, {entry['stops']['sweep'][1]}" if "sweep" in entry["stops"]
+                 else "not printed" for entry in designs])
     lines += table(header, rows)
 
     lines += ["History write window", "~~~~~~~~~~~~~~~~~~~~", ""]

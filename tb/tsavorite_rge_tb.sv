@@ -1431,7 +1431,14 @@ module tsavorite_rge_tb;
              records_matched, records_after_restart, records_lost, records_duplicated);
     for (int k = 0; k < int'(channels); k++)
       $display("STAT channel %0d gated off %0d times, on %0d times", k, gated_off[k], gated_on[k]);
-    $display("%s", gate_stat(GATE_ENGINE));
+    for (int g = 0; g < 3; g++)
+      $display("%s", gate_stat(g));
+    $display("STAT storage gate read 1 in %0d of %0d reads that show the packet domain held",
+             held_storage_open, held_reads);
+    $display("STAT history reads while idle %0d, matched %0d", idle_history_reads,
+             idle_history_matched);
+    $display("STAT history reads stepped across the gate close %0d, matched %0d, requests %0d to %0d ring cycles after the write response, clk_ring paused 0 to %0d core periods",
+             sweep_reads, sweep_matched, sweep_first, sweep_last, SWEEP_PAUSES - 1);
   endtask
 
   // stop_restart: clocks stop and return while channels are gated
@@ -1740,15 +1747,93 @@ module tsavorite_rge_tb;
     end
   endtask
 
-  // clk_pkt and clk_ts stopped while every channel is idle. A pause leaves
-  // the engine gate closed, and a loss opens it for the drain and the
-  // release only, so it reads closed 1 us into the hold.
+  // idle part of the stop_restart runs
+
+  int unsigned idle_history_reads;
+  int unsigned idle_history_matched;
+  bit idle_traffic_on;
+  bit idle_traffic_done;
+
+  function automatic int unsigned packets_sent_total();
+    int unsigned total = 0;
+    foreach (u_source.packets_sent[k])
+      total += u_source.packets_sent[k];
+    return total;
+  endfunction
+
+  // Packets of every stream while its channel is disabled, one per slot of
+  // the workload's rate. The ingress drops them, so their commits are not
+  // counted (stream_void).
+  task automatic idle_traffic();
+    realtime slot_ns = real'(PKT_SAMPLES) * 5.0 * core_period_ns / real'(channels);
+    idle_traffic_done = 0;
+    for (int k = 0; k < int'(channels); k++) begin
+      start_session(k, sample_count);
+      stream_void[k] = 1;
+    end
+    while (idle_traffic_on) begin
+      u_source.hold_new = 0;
+      wait (u_source.loaded || !idle_traffic_on);
+      u_source.hold_new = 1;
+      #(slot_ns);
+    end
+    for (int k = 0; k < int'(channels); k++)
+      stream_on[k] = 0;
+    u_source.hold_new = 0;
+    idle_traffic_done = 1;
+  endtask
+
+  // read the newest prompt and tone words of every channel and compare them
+  // with the newest records
+  task automatic idle_history();
+    logic [31:0] pointers;
+    logic [31:0] data;
+    logic [31:0] want;
+    for (int k = 0; k < int'(channels); k++) begin
+      u_ring.read_ok(reg_hist_wptr(k), pointers);
+      for (int t = 0; t < 2; t++)
+        for (int unsigned i = 0; i < 2 && i < recent_count[k]; i++) begin
+          read_history(k, t[0], history_address(pointers, t[0], i), data);
+          want = history_want(k, t[0], i);
+          idle_history_reads++;
+          if (data == want)
+            idle_history_matched++;
+          else
+            fail($sformatf("channel %0d %s word %0d while idle: %h, expected %h", k,
+                           memory_name(t[0]), i, data, want));
+        end
+    end
+  endtask
+
+  // clk_pkt and clk_ts stopped while every channel is idle and packets of
+  // disabled streams arrive. A pause leaves every gate closed. A loss opens
+  // the engine and history gates for the drain and the release only, so
+  // they read closed 1.6 us into the loss, and the hold enables the storage
+  // clock, which reads 1 in every read that shows the hold but its first.
   task automatic idle_stops();
     realtime quiet_at;
+    realtime stop_at;
+    realtime read_at;
+    realtime deadline;
     logic [31:0] data;
+    logic [31:0] pointers [MAX_CHANNELS];
+    int unsigned sent_at_loss = 0;
+    int unsigned hold_reads;
+    int unsigned releases;
     string name;
     disable_all(quiet_at, 0);
     await_gates_closed(quiet_at, "before the idle stops");
+    for (int k = 0; k < int'(channels); k++)
+      u_ring.read_ok(reg_hist_wptr(k), pointers[k]);
+
+    // packets of disabled streams through the stops
+    idle_traffic_on = 1;
+    fork
+      idle_traffic();
+    join_none
+    #2000.0;
+    expect_gates(3'b000, 3'b111, "with packets of disabled streams arriving");
+
     for (int which = 0; which < 2; which++) begin
       name = which == 0 ? "clk_pkt" : "clk_ts";
       if (which == 0)
@@ -1758,25 +1843,153 @@ module tsavorite_rge_tb;
       expect_gates(3'b000, 3'b111, {"after a 100 ns pause of ", name, " while idle"});
       if (which == 1)
         time_window_open();
+      hold_reads = 0;
+      releases = pkt_releases;
       fork
         if (which == 0)
           u_clk_pkt.stop(3000.0);
         else
           u_clk_ts.stop(3000.0);
         begin
-          #1600.0;
-          u_ring.read_ok(REG_LINK_STATUS, data);
-          if (!data[3 + which] || data[5])
-            fail($sformatf("LINK_STATUS %h 1.6 us into a loss of %s while idle", data, name));
+          if (which == 0) begin
+            wait (u_clk_pkt.stopped);
+            stop_at = u_clk_pkt.stop_from_at;
+            sent_at_loss = packets_sent_total();
+          end else begin
+            wait (u_clk_ts.stopped);
+            stop_at = u_clk_ts.stop_from_at;
+          end
+
+          // reads from 0.4 us into the loss, the last at 2.2 us
+          for (int r = 0; r < 4; r++) begin
+            if (stop_at + 400.0 + 600.0 * r > $realtime)
+              #(stop_at + 400.0 + 600.0 * r - $realtime);
+            read_at = $realtime;
+            read_gates(data);
+            if (which == 0)
+              check_held_read(data, hold_reads, "during an idle loss of clk_pkt");
+            else
+              check_gates(data, 3'b000, 3'b100, "during an idle loss of clk_ts");
+            if (read_at > stop_at + 1599.0) begin
+              if (!data[3 + which])
+                fail($sformatf("LINK_STATUS %h %.1f us into a loss of %s while idle", data,
+                               (read_at - stop_at) / 1000.0, name));
+              check_gates(data, 3'b000, 3'b011, $sformatf("%.1f us into a loss of %s while idle",
+                                                         (read_at - stop_at) / 1000.0, name));
+            end
+          end
         end
       join
+      if (which == 0 && hold_reads < 2)
+        fail($sformatf("%0d reads showed the packet domain held during the idle loss", hold_reads));
       wait_links(20000.0);
+      if (which == 0) begin
+        // the storage clock stays off once pkt_in_tready is back
+        deadline = $realtime + 20000.0;
+        while (pkt_releases == releases && $realtime < deadline)
+          @(posedge early_pkt);
+        expect_gates(3'b000, 3'b100, "after the restart of clk_pkt while idle");
+      end
       if (which == 1)
         time_window_close();
       note($sformatf("%s stopped for 3 us while idle", name));
       quiet_at = $realtime;
       await_gates_closed(quiet_at, {"after a restart of ", name, " while idle"});
     end
+
+    // history readback while idle, with the history clock off before and after
+    idle_history();
+    expect_gates(3'b000, 3'b111, "after the history reads while idle");
+
+    // every packet since the loss restart dropped and counted
+    idle_traffic_on = 0;
+    wait (idle_traffic_done);
+    deadline = $realtime + 20000.0;
+    while (!u_source.idle() && $realtime < deadline)
+      @(negedge clk_pkt);
+    #1000.0;
+    note($sformatf("%0d packets of disabled streams since the idle loss of clk_pkt",
+                   packets_sent_total() - sent_at_loss));
+    expect_counters(0, 0, packets_sent_total() - sent_at_loss);
+    for (int k = 0; k < int'(channels); k++)
+      u_ring.read_expect(reg_hist_wptr(k), pointers[k], 32'hFFFF_FFFF, "HIST_WPTR after the idle stops");
+  endtask
+
+  // History reads stepped across the close of the history gate. Each try
+  // enables one channel with no packet or record in flight, writes
+  // HIST_ADDR and clears the enable again. The HIST_DATA request then starts
+  // 2 to 15 ring cycles after the write response, with clk_ring paused for
+  // 0, 1 or 2 core periods before it. The CH_ENABLE change and the request
+  // cross into the core from edges of the same ring clock, so a pause moves
+  // the request by exactly that many core cycles against the close and a
+  // ring cycle moves it by three. The 42 tries reach the core in 42
+  // consecutive core cycles. The gate closes about 41 core cycles after the
+  // write response. The interface does not fix how long a core-side request
+  // takes from its first word into the core, so the span is placed to keep
+  // at least 12 core cycles on either side of the close for any delay from
+  // 9 to 20 core cycles.
+  localparam int SWEEP_FIRST = 2;
+  localparam int SWEEP_RING_STEPS = 14;
+  localparam int SWEEP_PAUSES = 3;
+  int unsigned sweep_reads;
+  int unsigned sweep_matched;
+  int unsigned sweep_first;
+  int unsigned sweep_last;
+
+  task automatic history_sweep();
+    logic [31:0] pointers [MAX_CHANNELS];
+    logic [31:0] data;
+    logic [31:0] want;
+    logic [8:0] address;
+    longint unsigned response_at;
+    longint unsigned offset;
+    realtime disabled_at;
+    int status = ST_OK;
+    int k;
+    bit tone;
+    int unsigned i;
+    int j;
+    for (int c = 0; c < int'(channels); c++)
+      u_ring.read_ok(reg_hist_wptr(c), pointers[c]);
+    sweep_first = SWEEP_FIRST;
+    sweep_last = SWEEP_FIRST;
+    for (int step = 0; step < SWEEP_RING_STEPS && status != ST_TIMEOUT; step++)
+      for (int pause = 0; pause < SWEEP_PAUSES && status != ST_TIMEOUT; pause++) begin
+        j = step * SWEEP_PAUSES + pause;
+        k = j % int'(channels);
+        tone = 1'((j / int'(channels)) % 2);
+        i = (recent_count[k] > 1) ? (j / (2 * int'(channels))) % 2 : 0;
+        address = history_address(pointers[k], tone, i);
+        want = history_want(k, tone, i);
+
+        // enable, select the word, clear the last enable bit
+        set_enable(k, 1);
+        u_ring.write_ok(REG_HIST_ADDR, {16'h0, 3'(k), tone, 3'b000, address});
+        set_enable(k, 0);
+        response_at = u_ring.response_cycle;
+        disabled_at = $realtime;
+
+        // stretch one low phase of clk_ring, then the timed read
+        if (pause > 0)
+          u_clk_ring.stop(u_clk_ring.period_ns / 2.0 + real'(pause) * core_period_ns);
+        u_ring.send_not_before = response_at + 64'(SWEEP_FIRST + step);
+        u_ring.read(REG_HIST_DATA, data, status);
+        u_ring.send_not_before = 0;
+        offset = u_ring.request_cycle - response_at;
+        sweep_reads++;
+        if (offset != 64'(SWEEP_FIRST + step))
+          fail($sformatf("history read across the gate close started %0d ring cycles after the write response, not %0d",
+                         offset, SWEEP_FIRST + step));
+        sweep_last = SWEEP_FIRST + step;
+        if (status == ST_OK && data == want)
+          sweep_matched++;
+        else
+          fail($sformatf("channel %0d %s word at %h, %0d ring cycles and %0d core periods after the disable: status %0d, %h, expected %h",
+                         k, memory_name(tone), address, offset, pause, status, data,
+                         want));
+      end
+    note($sformatf("%0d history reads across the history gate's close", sweep_reads));
+    await_gates_closed(disabled_at, "after the history reads across the gate close");
   endtask
 
   task automatic run_stop_restart();
@@ -1809,6 +2022,7 @@ module tsavorite_rge_tb;
     for (int k = 0; k < int'(channels); k++)
       close_session(k);
     idle_stops();
+    history_sweep();
     report_stops();
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
     if (u_clk_pkt.losses + u_clk_pkt.pauses < 20 || u_clk_ts.losses + u_clk_ts.pauses < 20 ||
