@@ -6,9 +6,9 @@ reading alone, in three directions: ordinary operation; limits, errors and
 mode changes; and budgets. A second reading of the plan added the cases R1 to
 R6. Each finding below was shown with a failing case, and the plan carries
 each fix. The fixes of section History and ingress storage gates stand in
-the plan and the interface document, and their RTL, model and bench cases
-are still to be written. The last column names the testbench run
-(``+test=NAME``), model or flow check that covers it. Runs that do not pass
+the plan and the interface document, their bench cases are written, and
+their RTL and model are still to be written. The last column names the
+testbench run (``+test=NAME``), model or flow check that covers it. Runs that do not pass
 yet are listed in ``tb/pending`` and ``signoff/pending``.
 
 Ordinary operation
@@ -405,9 +405,11 @@ registers, the ingress and its FIFO, the register block), and through the
 tree and power records of runs route-ch3-8, route-ch3-9 and tree-ch3-4. H1,
 H2, H4 and H5 changed the proposal before its RTL. The plan and the interface
 document now carry every fix, and the Fix column ends with the section that
-answers each finding. Nothing has been simulated for these gates. None of the
-checks named below has been run on them, because their RTL is still to be
-written, and every bench case named below is still to be written as well.
+answers each finding. The bench cases named below are written and run on
+the RTL without these gates, where the checks of the new behaviour fail as
+they must (Tsavorite-RGE testbench, sections Root gates and First beats
+after an enable). None of the checks named below has been run on the gates
+themselves, because their RTL is still to be written.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +470,10 @@ written, and every bench case named below is still to be written as well.
        and ingress storage gates (History gate, Clock trees, Idle power
        estimate) and Memories.
      - ``workload`` and ``stop_restart`` (history words and readbacks
-       against the model), scan shift simulation, sign-off timing of the
-       half-cycle read at ss and of the SRAM input hold at ff. Not run,
+       against the model, also while idle and across the history gate's
+       close), ``resets`` (history words after each reset with the gates
+       closed), scan shift simulation, sign-off timing of the half-cycle
+       read at ss and of the SRAM input hold at ff. Not run on the gates,
        because the RTL is still to be written.
    * - H3
      - The 573 wrapper flops stand beside the SRAM rows at the north and
@@ -535,7 +539,10 @@ written, and every bench case named below is still to be written as well.
        of ``LINK_STATUS[7]`` count ``clk_pkt`` edges too, so legal pauses
        cannot break them. Plan, History and ingress storage gates, Ingress
        storage gate (the register ``store_passed``), and interface, Idle.
-     - ``disable_midtraffic``, the case of H6, to be written
+     - ``disable_midtraffic``: the case of H6, and the storage gate's reads
+       around packets held open across an enable and a disable
+       (Tsavorite-RGE testbench, sections First beats after an enable and
+       Root gates)
    * - H6
      - The rule that the ingress takes a packet only if the gate passed its
        first beat decides only when that beat comes at the second or third
@@ -550,14 +557,16 @@ written, and every bench case named below is still to be written as well.
      - medium
      - The case joins the plan's run table. The design needs no change.
        Plan, History and ingress storage gates, Model and runs.
-     - ``disable_midtraffic``, to be written. With every channel disabled
-       and ``LINK_STATUS[7]`` read 0, the bench enables one channel and
-       offers the first beat of a packet of its stream at the first to the
-       sixth ``clk_pkt`` edge after the ``clk_ring`` edge at which
-       ``CH_ENABLE`` changes, one try for each. The packets at edges 1 to 3
-       must be dropped and counted in ``DROP_DISABLED``, and those at edges
-       5 and 6 taken. A dropped packet is sent again before the rest of the
-       stream, so the records must match bit for bit in every try.
+     - ``disable_midtraffic`` (Tsavorite-RGE testbench, section First beats
+       after an enable). With every channel disabled and ``LINK_STATUS[7]``
+       read 0, the bench enables one channel and offers the first beat of a
+       packet of its stream at the first to the sixth ``clk_pkt`` edge after
+       the ``clk_ring`` edge at which ``CH_ENABLE`` changes, one try for
+       each. The packets at edges 1 to 3 must be dropped and counted in
+       ``DROP_DISABLED``, and those at edges 5 and 6 taken. A dropped packet
+       is sent again before the rest of the stream, so the records must
+       match bit for bit in every try. On the RTL without the storage gate
+       the packets at edges 2 and 3 are taken and the run fails there.
    * - H7
      - A ``HIST_DATA`` read whose start reaches the core in the cycle in
        which the history enable's idle count runs out must reload it.
@@ -569,12 +578,15 @@ written, and every bench case named below is still to be written as well.
      - The enable's definition reloads the count at every wake term,
        whatever its value, and the case joins the plan's run table. Plan,
        History and ingress storage gates, History gate and Model and runs.
-     - ``stop_restart``, idle part, to be written. After the write that
-       clears the last ``CH_ENABLE`` bit, with no record in flight,
-       ``HIST_DATA`` reads are stepped over 24 core cycles around the close
-       (about 550 ns after the write response) by whole ``clk_ring`` cycles
-       and by ``clk_ring`` pauses of a third of a core period, one read per
-       try. Each must return the model's word.
+     - ``stop_restart`` (Tsavorite-RGE testbench, section Root gates). After
+       the write that clears the last ``CH_ENABLE`` bit, with no packet or
+       record in flight, 42 ``HIST_DATA`` reads, one per try, start 2 to 15
+       ``clk_ring`` cycles after the write response, with ``clk_ring``
+       paused for 0, 1 or 2 core periods before each, so they reach the
+       core in 42 consecutive core cycles. These keep at least 12 core
+       cycles on either side of the close (about 41 core cycles after the
+       response) for a ring-to-core delay of 9 to 20 core cycles. Each must
+       return the model's word.
    * - H8
      - The proposal counts six wrappers and six SRAM gates and gives the
        free root's sinks and the estimate at three channels. At five
@@ -588,7 +600,9 @@ written, and every bench case named below is still to be written as well.
        ``BUILD``, so ``make bench-channels`` runs them at four and five
        channels. Plan, Root clock gates and History and ingress storage
        gates (History gate, Model and runs).
-     - ``make bench-channels`` with the new cases, to be written
+     - ``make bench-channels``, which runs the new cases of
+       ``disable_midtraffic``, ``resets`` and ``stop_restart`` at four and
+       five channels
 
 No other fault was found. These cases were worked without one:
 
