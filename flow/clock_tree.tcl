@@ -430,14 +430,9 @@ proc build_branch {driver root} {
     branch buffers under [llength $groups] root drivers."
 }
 
-# Root gate twins out at their branches. Compact branch groups are found
-# first, then clusters of up to CLOCK_GATE_FANOUT groups within
-# CLOCK_TWIN_SPAN. Each twin stands at its cluster's centre and each branch
-# buffer as near its twin as its load allows, so no gate drives a long
-# wire and the branch wires start near their flops.
-proc build_gate_twins {driver gates leaves srams} {
-  set net [output_net $driver]
-  set name [short_name $driver]
+# Compact branch groups of a root gate's gates, leaf buffers and SRAM
+# gates, as a list of tag and group
+proc branch_groups {gates leaves srams} {
   set groups {}
   foreach {tag items load size span} [list 1 $gates $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) $::env(CLOCK_GROUP_SPAN) \
       1b $leaves $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) $::env(CLOCK_GROUP_SPAN)] {
@@ -450,13 +445,41 @@ proc build_gate_twins {driver gates leaves srams} {
   foreach sram $srams {
     lappend groups 1s [list $sram]
   }
+  return $groups
+}
+
+# Clusters of up to CLOCK_GATE_FANOUT branch groups within CLOCK_TWIN_SPAN,
+# each point being the group's number and centre. Count and span only: the
+# load at a cluster is the branch buffers beside its centre.
+proc branch_clusters {groups} {
   set points {}
   foreach {tag group} $groups {
     lappend points [list [llength $points] {*}[centroid $group] 0.0]
   }
-  # Count and span only: the twin's load is the branch buffers beside it.
-  set clusters [bisect $points 1e9 $::env(CLOCK_GATE_FANOUT) {} $::env(CLOCK_TWIN_SPAN)]
-  set counts [dict create 1 0 1b 0 1s 0]
+  return [bisect $points 1e9 $::env(CLOCK_GATE_FANOUT) {} $::env(CLOCK_TWIN_SPAN)]
+}
+
+# A branch buffer for one group, as near a cluster's centre as its load
+# allows
+proc add_branch {net name tag group at} {
+  lassign [centroid $group] x y
+  set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+  set free [expr {max(0.0, ($::env(CLOCK_BRANCH_LOAD) - [group_load $group]) / $::env(CLOCK_WIRE_CAP))}]
+  set count [dict get $::branch_counts $tag]
+  dict incr ::branch_counts $tag
+  return [add_buffer $net "clk_${name}_l${tag}_$count" {*}[towards $at [list $x $y] [expr {max(0.0, $distance - $free)}]] \
+    [lmap item $group {lindex $item 0}]]
+}
+
+# Root gate twins out at their branches. Each twin stands at its cluster's
+# centre and each branch buffer as near its twin as its load allows, so no
+# gate drives a long wire and the branch wires start near their flops.
+proc build_gate_twins {driver gates leaves srams} {
+  set net [output_net $driver]
+  set name [short_name $driver]
+  set groups [branch_groups $gates $leaves $srams]
+  set clusters [branch_clusters $groups]
+  set ::branch_counts [dict create 1 0 1b 0 1s 0]
   set index 0
   foreach cluster $clusters {
     set at [centroid $cluster]
@@ -467,14 +490,8 @@ proc build_gate_twins {driver gates leaves srams} {
     move_to $twin {*}$at
     set twin_net [output_net $twin]
     foreach point $cluster {
-      lassign $point number x y
-      set tag [lindex $groups [expr {2 * $number}]]
-      set group [lindex $groups [expr {2 * $number + 1}]]
-      set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
-      set free [expr {max(0.0, ($::env(CLOCK_BRANCH_LOAD) - [group_load $group]) / $::env(CLOCK_WIRE_CAP))}]
-      set buffer [add_buffer $net "clk_${name}_l${tag}_[dict get $counts $tag]" \
-        {*}[towards $at [list $x $y] [expr {max(0.0, $distance - $free)}]] [lmap item $group {lindex $item 0}]]
-      dict incr counts $tag
+      set number [lindex $point 0]
+      set buffer [add_branch $net $name {*}[lrange $groups [expr {2 * $number}] [expr {2 * $number + 1}]] $at]
       if {$twin ne $driver} {
         set pin [$buffer findITerm A]
         $pin disconnect
@@ -487,40 +504,48 @@ proc build_gate_twins {driver gates leaves srams} {
     branch buffers under [llength $clusters] twins out at their branches."
 }
 
-# Root gate twins at the root, each in front of a feeder buffer beside it
-# that carries the gated clock out to a group of branch buffers. The long
-# wires then hang behind the gates, and the branch buffers stand out at
-# their flops as the free branches do.
+# A twin of the root gate in front of a feeder buffer for each compact
+# group of branch clusters within the root load. The branch buffers stand
+# at their clusters, as under twins out at their branches, so the long
+# wires are the feeders' and all of them hang behind the gates. The pairs
+# are placed along the trunk once every root gate is built.
 proc build_gate_feeders {driver gates leaves srams root} {
   set net [output_net $driver]
   set name [short_name $driver]
-  set branches [build_level $net $name 1 $gates $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) \
-    $root $::env(CLOCK_GROUP_SPAN) $::env(CLOCK_BRANCH_LOAD)]
-  lappend branches {*}[build_level $net $name 1b $leaves $::env(CLOCK_GROUP_LOAD) $::env(CLOCK_BRANCH_SIZE) \
-    $root $::env(CLOCK_GROUP_SPAN) $::env(CLOCK_BRANCH_LOAD)]
-  foreach sram $srams {
-    lappend branches {*}[build_level $net $name 1s_[llength $branches] [list $sram] 1.0 1 $root {} $::env(CLOCK_BRANCH_LOAD)]
+  set groups [branch_groups $gates $leaves $srams]
+  set ::branch_counts [dict create 1 0 1b 0 1s 0]
+  set clusters {}
+  foreach cluster [branch_clusters $groups] {
+    set at [centroid $cluster]
+    set pins {}
+    foreach point $cluster {
+      set number [lindex $point 0]
+      set buffer [add_branch $net $name {*}[lrange $groups [expr {2 * $number}] [expr {2 * $number + 1}]] $at]
+      lappend pins [$buffer findITerm A]
+    }
+    set cap [expr {[llength $pins] * [lindex [item [lindex $pins 0]] 3]}]
+    lappend clusters [list $pins {*}$at $cap]
   }
 
-  # One twin and one feeder for each group within the root load
-  lassign [position [$driver findITerm CLK]] x y
-  set groups [bisect $branches $::env(CLOCK_ROOT_LOAD) $::env(CLOCK_ROOT_FANOUT) $root]
+  # One twin and one feeder for each group of clusters within the root load
+  set feeds [bisect $clusters $::env(CLOCK_ROOT_LOAD) $::env(CLOCK_ROOT_FANOUT) $root]
   set index 0
-  foreach group $groups {
-    set loads [lmap item $group {lindex $item 0}]
+  foreach feed $feeds {
+    set loads [concat {*}[lmap cluster $feed {lindex $cluster 0}]]
     set twin $driver
     if {$index > 0} {
       set twin [clone_driver $driver "${name}_twin_$index" $loads]
-      move_to $twin $x [expr {$y + $index * 2.72}]
     }
-    add_buffer [output_net $twin] "clk_${name}_feed_$index" [expr {$x + 8.0}] [expr {$y + $index * 2.72}] $loads
+    set feeder [add_buffer [output_net $twin] "clk_${name}_feed_$index" {*}$root $loads]
+    lappend ::feed_pairs [list $twin $feeder {*}[centroid $feed]]
     incr index
   }
-  utl::info FLW 943 "[$driver getName]: [llength $gates] gates, [llength $leaves] leaf and [llength $branches]\
-    branch buffers under [llength $groups] twins and feeders at the root."
+  utl::info FLW 943 "[$driver getName]: [llength $gates] gates, [llength $leaves] leaf and [expr {[llength $groups] / 2}]\
+    branch buffers in [llength $clusters] clusters under [llength $feeds] twins and feeders."
 }
 
 set ::gate_clones 0
+set ::feed_pairs {}
 set buffers_before [llength [[ord::get_db_block] getInsts]]
 foreach {domain clock} $domains {
   lassign [dict get $roots $domain] x y
@@ -549,12 +574,31 @@ if {$::env(CLOCK_ROOT_GATE_TWINS) eq "out"} {
   utl::info FLW 942 "clk_core: [llength $twins] root gate twins under $index root feeders."
 }
 
+# Root gate twins and their feeders stand in pairs along the core trunk,
+# from one pitch below the root downwards, the pairs of the northernmost
+# branches at the top and each feeder on the side of its branches. Piled
+# at the root, these cells and their wires left the global router with
+# overflow there, so their wires now leave over a stretch of the trunk.
+if {$::env(CLOCK_ROOT_GATE_TWINS) eq "feed"} {
+  lassign [dict get $roots core] x y
+  set index 1
+  foreach pair [lsort -real -decreasing -index 3 $::feed_pairs] {
+    lassign $pair twin feeder target_x target_y
+    set pair_y [expr {$y - $index * $::env(CLOCK_FEED_PITCH)}]
+    move_to $twin $x $pair_y
+    move_to $feeder [expr {$target_x < $x ? $x - 12.0 : $x + 12.0}] $pair_y
+    incr index
+  }
+  utl::info FLW 944 "clk_core: [llength $::feed_pairs] root gate twins and feeders along the trunk over\
+    [format %.0f [expr {($index - 1) * $::env(CLOCK_FEED_PITCH)}]] um below the root."
+}
+
 # The core trunk gets twins beside it at the pins, each carrying its own
 # wire to a share of the root drivers.
 set loads [loads_of [output_net $trunk]]
 set share [expr {([llength $loads] + $::env(CLOCK_TRUNK_FANOUT) - 1) / $::env(CLOCK_TRUNK_FANOUT)}]
 lassign [position [$trunk findITerm A]] x y
-if {$::env(CLOCK_ROOT_GATE_TWINS) eq "out"} {
+if {$::env(CLOCK_ROOT_GATE_TWINS) in {out feed}} {
   # Twins spread out: each trunk takes a compact group of root drivers.
   set shares [bisect [lmap iterm $loads {item $iterm}] 1e9 $::env(CLOCK_TRUNK_FANOUT)]
   set share [llength $shares]
