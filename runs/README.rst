@@ -228,3 +228,16 @@ the gate-level runs that changed the netlist cell models (netlist-models).
        slew, which --only clocks then passes; clk_core skew 0.944 ns, scan_clk to the core
        tree 3.506 ns, idle power 25.83%
      - `route-ch3-9 <route-ch3-9.rst>`_
+   * - tree-ch3-5
+     - tree stage and the flow's global route (4 threads), root gate
+       twins and feeders along the core trunk, branch buffers at their
+       clusters
+     - +2.228 (func, global-route estimates)
+     - 0
+     - +0.100 (the repair's own reading at global route)
+     - 0 (16 extra iterations, no trunk rule taken off)
+     - not run
+     - not measured; clk_core skew 0.571 ns and scan_clk to the core tree
+       3.138 ns at the tree stage, 0.863 ns and 3.396 ns at global route;
+       idle power 20.81% on tree-stage estimates
+     - `tree-ch3-5 <tree-ch3-5.rst>`_
