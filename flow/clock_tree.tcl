@@ -108,6 +108,17 @@ proc inside {point} {
   return [list [expr {min(max($x, $lx + 6.0), $ux - 6.0)}] [expr {min(max($y, $ly + 6.0), $uy - 6.0)}]]
 }
 
+# Check the root gate twin option of each domain
+set twin_options [dict create core $::env(CLOCK_ROOT_GATE_TWINS_CORE) pkt $::env(CLOCK_ROOT_GATE_TWINS_PKT) \
+  ts root ring root]
+if {[dict get $twin_options core] ni {root out feed}} {
+  utl::error FLW 945 "CLOCK_ROOT_GATE_TWINS_CORE is [dict get $twin_options core], not root, out or feed."
+}
+# Feeder pairs are placed along the core trunk, which no other domain has.
+if {[dict get $twin_options pkt] ni {root out}} {
+  utl::error FLW 946 "CLOCK_ROOT_GATE_TWINS_PKT is [dict get $twin_options pkt], not root or out."
+}
+
 # Find each domain's test mux as the cell that its clock pin drives. The
 # core root is the centre of the band, each other root the centre of the
 # box around its domain's registers.
@@ -163,9 +174,9 @@ foreach {domain clock} $domains {
 }
 
 # Roots. Every root gate (a gate of the clock wrapper inside the clock and
-# reset unit, on the core mux's output, whose own loads are no SRAM) stands
-# at the core root beside a root buffer, which takes the rest of the core.
-# Each other mux drives a root buffer for its domain.
+# reset unit, on a test mux's output or the core trunk, whose own loads are
+# no SRAM) stands at its domain's root beside a root buffer, which takes the
+# rest of the domain.
 set row_height 2.72
 foreach {domain clock} $domains {
   set net [dict get $root_nets $domain]
@@ -184,8 +195,8 @@ foreach {domain clock} $domains {
     }
   }
   dict lappend root_drivers $domain [add_buffer $net clk_root_$domain [expr {$x - 10.0}] $y $rest]
-  if {$domain eq "core"} {
-    utl::info FLW 934 "clk_core: $index root gates found on [$net getName]."
+  if {$index > 0} {
+    utl::info FLW 934 "$clock: $index root gates found on [$net getName]."
   }
 }
 
@@ -376,7 +387,7 @@ proc build_level {net name level items load size {root {}} {span {}} {reach {}}}
 # branch buffer of its own, which the balance later slows to the flops'
 # arrival. The root driver gets twins on the same inputs, one for each
 # compact group of branch buffers within its load and fanout.
-proc build_branch {driver root} {
+proc build_branch {driver root twins} {
   set net [output_net $driver]
   set name [short_name $driver]
   set is_root_gate [string match *sdlclkp* [[$driver getMaster] getName]]
@@ -395,11 +406,11 @@ proc build_branch {driver root} {
     }
   }
   set leaves [build_level $net $name 0 $sinks $::env(CLOCK_LEAF_LOAD) $::env(CLOCK_LEAF_SIZE) {} $::env(CLOCK_LEAF_SPAN)]
-  if {$is_root_gate && $::env(CLOCK_ROOT_GATE_TWINS) eq "out"} {
+  if {$is_root_gate && $twins eq "out"} {
     build_gate_twins $driver $gates $leaves $srams
     return
   }
-  if {$is_root_gate && $::env(CLOCK_ROOT_GATE_TWINS) eq "feed"} {
+  if {$is_root_gate && $twins eq "feed"} {
     build_gate_feeders $driver $gates $leaves $srams $root
     return
   }
@@ -551,13 +562,13 @@ foreach {domain clock} $domains {
   lassign [dict get $roots $domain] x y
   foreach driver [dict get $root_drivers $domain] {
     lassign [position [$driver findITerm [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]]] x y
-    build_branch $driver [list [expr {$x - 12.0}] $y]
+    build_branch $driver [list [expr {$x - 12.0}] $y] [dict get $twin_options $domain]
   }
 }
 # Twins out at their branches get root feeders: buffers at the core root,
 # each in front of a compact group of twins within the root load, so the
 # trunks end at the root and no trunk drives the spread of the twins.
-if {$::env(CLOCK_ROOT_GATE_TWINS) eq "out"} {
+if {[dict get $twin_options core] eq "out"} {
   set root_net [output_net $trunk]
   set twins {}
   foreach iterm [loads_of $root_net] {
@@ -579,7 +590,7 @@ if {$::env(CLOCK_ROOT_GATE_TWINS) eq "out"} {
 # branches at the top and each feeder on the side of its branches. Piled
 # at the root, these cells and their wires left the global router with
 # overflow there, so their wires now leave over a stretch of the trunk.
-if {$::env(CLOCK_ROOT_GATE_TWINS) eq "feed"} {
+if {[dict get $twin_options core] eq "feed"} {
   lassign [dict get $roots core] x y
   set index 1
   foreach pair [lsort -real -decreasing -index 3 $::feed_pairs] {
@@ -598,7 +609,7 @@ if {$::env(CLOCK_ROOT_GATE_TWINS) eq "feed"} {
 set loads [loads_of [output_net $trunk]]
 set share [expr {([llength $loads] + $::env(CLOCK_TRUNK_FANOUT) - 1) / $::env(CLOCK_TRUNK_FANOUT)}]
 lassign [position [$trunk findITerm A]] x y
-if {$::env(CLOCK_ROOT_GATE_TWINS) in {out feed}} {
+if {[dict get $twin_options core] in {out feed}} {
   # Twins spread out: each trunk takes a compact group of root drivers.
   set shares [bisect [lmap iterm $loads {item $iterm}] 1e9 $::env(CLOCK_TRUNK_FANOUT)]
   set share [llength $shares]

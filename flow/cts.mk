@@ -31,11 +31,14 @@ export CLOCK_ROOT_LOAD = 0.2
 export CLOCK_ROOT_FANOUT = 16
 export CLOCK_ROOT_GATE_LOAD = 0.045
 export CLOCK_GATE_FANOUT = 4
-# Root gate twins at the core root ("root"), out at the centre of up to
-# CLOCK_GATE_FANOUT branch groups within CLOCK_TWIN_SPAN um ("out"), or
-# behind the root each with a feeder buffer out to such clusters ("feed"),
-# in pairs every CLOCK_FEED_PITCH um along the core trunk
-export CLOCK_ROOT_GATE_TWINS ?= out
+# Root gate twins per domain: at the root ("root"), out at the centre of
+# up to CLOCK_GATE_FANOUT branch groups within CLOCK_TWIN_SPAN um ("out"),
+# or behind the root each with a feeder buffer out to such clusters
+# ("feed", core only), in pairs every CLOCK_FEED_PITCH um along the core
+# trunk. The pkt storage gate keeps its twins at the root, because a feeder
+# would add a sixth cell to the clock of most pkt port registers.
+export CLOCK_ROOT_GATE_TWINS_CORE ?= feed
+export CLOCK_ROOT_GATE_TWINS_PKT ?= root
 export CLOCK_TWIN_SPAN = 600
 export CLOCK_FEED_PITCH = 5.44
 export CLOCK_TRUNK_FANOUT = 16
