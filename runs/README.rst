@@ -241,3 +241,17 @@ the gate-level runs that changed the netlist cell models (netlist-models).
        3.138 ns at the tree stage, 0.863 ns and 3.396 ns at global route;
        idle power 20.81% on tree-stage estimates
      - `tree-ch3-5 <tree-ch3-5.rst>`_
+   * - tree-ch3-6
+     - tree stage and the flow's global route (4 threads) on the RTL with
+       the history and storage gates, feed on the core root and root on
+       the pkt root
+     - +2.593 (func, global-route estimates)
+     - 0
+     - +0.069 (the repair's own reading at global route)
+     - 0 (17 extra iterations, no trunk rule taken off)
+     - not run
+     - not measured; idle power 13.14% on tree-stage estimates; clk_core
+       skew 0.604 ns, scan_clk to the core tree 3.163 ns and to the pkt
+       tree 3.219 ns at the tree stage (plan 2.70 ns for the storage
+       flops), 0.750, 3.345 and 3.294 ns at global route
+     - `tree-ch3-6 <tree-ch3-6.rst>`_
