@@ -11,9 +11,12 @@ root. The behaviour at the ports is specified in the interface document
 clock and time the block in the chip.
 
 The block is not signed off yet. The figures below are marked with the layout
-that they come from: route-ch3-9 is the routed layout of the current RTL,
-route-ch3-8 an earlier layout of it, and route-ch3-6 and the baseline are
-layouts of the RTL before the engine's root gate.
+that they come from: route-ch3-9 is the routed layout of the RTL before the
+history and storage gates (route-ch3-10 rebuilt the same database and passed
+the sign-off command), route-ch3-8 an earlier layout of it, and route-ch3-6
+and the baseline are layouts of the RTL before the engine's root gate. The
+current RTL adds the history and storage gates (below) and has not been
+routed yet, so the views and figures here are those of route-ch3-9.
 
 Outline and pins
 ----------------
@@ -255,8 +258,15 @@ whether or not the gates are open and whose branches reach the host read
 side of the history buffers beside the SRAMs, and the packet tree
 (3.28 mW).
 
-The specification's idle limit is 15% of full load, which the block misses
-(below).
+The current RTL also stops the history memory wrappers (``clk_hist``) and
+the ingress FIFO's storage (``clk_pkt_store``) at root gates of their own
+while idle (the interface document, section Idle, gives their rules and
+``LINK_STATUS[6]`` and ``[7]``). On placement estimates of its tree stage
+(tree-ch3-6) it idles at 13.14% of full load with front-end traffic and
+12.50% without. It has not been routed yet.
+
+The specification's idle limit is 15% of full load, which route-ch3-9
+misses (below).
 
 Views
 -----

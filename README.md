@@ -12,49 +12,64 @@ asynchronous clock domains plus scan.
 
 ![Routed layout](runs/tsavorite_rge_routed.png)
 
-The picture is the routed layout of run route-ch3-9, the current RTL (met2
+The picture is the routed layout of run route-ch3-10 (the same database as
+route-ch3-9), whose RTL is that before the history and storage gates (met2
 red, met3 green, met4 yellow; the six SRAMs are the empty rectangles along
 the north and south edges). Its clock trees, one colour per domain, are in
 runs/tsavorite_rge_clock_trees.png.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made.
+The sign-off command passes the routed layout of run route-ch3-10, but the
+design misses three of the specification's targets that the project's own
+checks judge (clk_core skew, the core tree's insertion from scan_clk, and
+idle power), so it is not signed off at the specification's targets, and
+release 1.0 has not been made.
 
-RTL freeze was declared at commit 59b3c4c. After it, the RTL changed once
-with reasons from reports and a failing run (commit 713e552): a root clock
-gate stops the dispatcher, tracking loop, range resolver and record builder
-while every channel is disabled, because the idle power check of
-route-ch3-6 read 44.53% of full load against 15%, and the record store is
-sized from `CHANNELS`, because a bench built with five channels lost a
-record. The gating was reviewed before its RTL (doc/design_review.rst,
-section Root clock gates). On this RTL every bench run passes at three,
-four and five channels, coverage is 98.47% of lines and 98.44% of branches,
-and 28 of 30 and 17 of 20 mutants are caught.
+Run route-ch3-10 is the routed layout that the figures below come from. It
+was built with `make final` and checked with `make signoff
+SIGNOFF_ARGS=--record` at commit 82b7889: `SIGNOFF PASS tsavorite_rge: 30
+passed; not applicable: frozen, levels, faults, record`. Its database is the
+same as that of route-ch3-9's third repair (runs/route-ch3-10.rst). Setup,
+hold, recovery, removal and every other timing check pass in both modes at
+every corner, as do electrical rules, DRC, LVS, antennas, IR drop, the
+hand-off views, the bench, coverage and mutants. Of the own checks, the
+clock tree report fails on clk_core skew (0.944 ns against 0.6) and on the
+core tree's insertion from scan_clk in shift (3.506 ns against 3.0), and
+idle power reads 25.83% of full load against 15%. The reset report,
+utilization, four-state, scan shift, saturation, ladder, stop and restart
+(259 records matched on the final netlist, none lost or duplicated) and
+hand-off checks pass. Every open item stands in `signoff/pending` with its
+figure and cause.
 
-Run route-ch3-9 is the routed layout of this RTL that the figures below come
-from, built with `make final` and checked with `make signoff
-SIGNOFF_ARGS=--record` at commit 29320d3: `SIGNOFF FAIL tsavorite_rge (not
-signed off): 29 passed; failed: clocks; not applicable: frozen, levels,
-faults, record`. The one failed item is the pending row of the clock-pin
-slew that route-ch3-8 missed: with this layout's register clock pins at 135
-ps worst at tt_025C_1v80 nothing failed under it any more, and the sign-off
-command fails a row with nothing under it. The row was removed at commit
-e117eba, and `signoff run signoff/tsavorite_rge.toml --only clocks` at that
-commit passes the check (SIGNOFF PARTIAL, by design of `--only`). A whole
-run without the row has not been made yet, so the block is not signed off.
-Setup, hold, recovery, removal and every other timing check pass in both
-modes at every corner, as do electrical rules, DRC, LVS, antennas, IR drop
-and the hand-off views. The first whole run on this layout, before the
-repair stage was corrected (commit 6be5aa8), had failed on one routed net's
-slew under sign-off's extraction and on output hold in shift by 3 ps
-(runs/route-ch3-9.rst). Of the own checks, the clock tree report fails on
-clk_core skew (0.944 ns) and on the core tree's insertion from scan_clk in
-shift (3.506 ns), and idle power reads 25.83% of full load against 15%. The
-other own checks pass. The stop and restart runs passed again on this
-layout's final netlist (259 records matched, none lost or duplicated), and
-doc/stop_restart.rst still gives the figures of route-ch3-8's netlist.
-Every open item stands in `signoff/pending` with its figure and cause.
+RTL freeze was declared at commit 59b3c4c. After it, the RTL changed twice,
+each time with reasons from reports and a failing run:
+
+- Commit 713e552: a root clock gate stops the dispatcher, tracking loop,
+  range resolver and record builder while every channel is disabled,
+  because the idle power check of route-ch3-6 read 44.53% of full load
+  against 15%, and the record store is sized from `CHANNELS`, because a
+  bench built with five channels lost a record. Reviewed before its RTL
+  (doc/design_review.rst, section Root clock gates). route-ch3-10 is this
+  RTL.
+- Commit 4aff87e (merged at 80beafd, after route-ch3-10): two more root
+  gates, clk_hist for the six history memory wrappers with their SRAM gates
+  and clk_pkt_store for the ingress FIFO's storage words, because the idle
+  power check of route-ch3-10 read 25.83%. Specified in the plan (section
+  History and ingress storage gates) and the interface document, reviewed
+  before its RTL (doc/design_review.rst, findings H1 to H8), with its bench
+  cases written from the specification alone. On this RTL every bench run
+  passes at three, four and five channels (make bench-channels), the model's
+  self-tests pass, coverage is 98.49% of lines and 98.46% of branches, and
+  28 of 30 and 17 of 20 mutants are caught (a CI trial on a clean clone of
+  the merged content, commit 54cc62c). The plan's estimate for this RTL is
+  13.2% to 15.2% of full load with front-end traffic. With the per-domain
+  tree (feed on the core root, root on the pkt root) its tree stage reads
+  13.14% with traffic and 12.50% without on placement estimates, clk_core
+  skew 0.604 ns, and from scan_clk 3.163 ns to the core tree and 3.219 ns to
+  the pkt tree's storage flops, over 3.0 ns (runs/tree-ch3-6.rst). This RTL
+  has not been routed yet, so none of the layout figures below is of it, and
+  the idle power, skew and insertion checks have not run on a layout of it.
 
 The outline is fixed: core 2718.6 x 1811.52 um, die 2759 x 1854 um
 (5,115,186 um2), 3:2, sized to 45% utilization. `CHANNELS` is 3, set by
@@ -65,22 +80,22 @@ hold slack through an SRAM pin, and the power of the macros) are estimates.
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.163 ns (func, ss_100C_1v60, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-9 |
-| Hold at ss and ff | +0.066 ns worst (shift, ff_n40C_1v95); +0.071 ns in func; output hold in shift +0.119 ns | route-ch3-9 |
-| Recovery and removal, clk_core, at ss and ff | recovery +6.281 and +8.624 ns (rst_n to the synchronizer's release flop, 8 stages); tree from the release flop +7.362 and +10.860 ns (7 stages); removal +1.177 and +0.416 ns (2 stages from the synchronizer) | route-ch3-9 |
-| Recovery and removal, clk_pkt, at ss and ff | recovery +6.283 and +8.618 ns (8 stages from rst_n); removal +0.433 and +0.176 ns (1 stage from the synchronizer) | route-ch3-9 |
-| Recovery and removal, clk_ts, at ss and ff | recovery +6.726 and +8.796 ns (7 stages from rst_n); removal +0.434 and +0.193 ns (1 stage from the synchronizer) | route-ch3-9 |
-| Recovery and removal, clk_ring, at ss and ff | recovery +7.999 and +9.271 ns (4 stages from rst_n); removal +0.536 and +0.205 ns (1 stage from the synchronizer) | route-ch3-9 |
-| Utilization 45% | 45.69% on the fixed outline | route-ch3-9 |
+| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.163 ns (func, ss_100C_1v60, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner | route-ch3-10 |
+| Hold at ss and ff | +0.066 ns worst (shift, ff_n40C_1v95); +0.071 ns in func; output hold in shift +0.119 ns | route-ch3-10 |
+| Recovery and removal, clk_core, at ss and ff | recovery +6.281 and +8.624 ns (rst_n to the synchronizer's release flop, 8 stages); tree from the release flop +7.362 and +10.860 ns (7 stages); removal +1.177 and +0.416 ns (2 stages from the synchronizer) | route-ch3-10 |
+| Recovery and removal, clk_pkt, at ss and ff | recovery +6.283 and +8.618 ns (8 stages from rst_n); removal +0.433 and +0.176 ns (1 stage from the synchronizer) | route-ch3-10 |
+| Recovery and removal, clk_ts, at ss and ff | recovery +6.726 and +8.796 ns (7 stages from rst_n); removal +0.434 and +0.193 ns (1 stage from the synchronizer) | route-ch3-10 |
+| Recovery and removal, clk_ring, at ss and ff | recovery +7.999 and +9.271 ns (4 stages from rst_n); removal +0.536 and +0.205 ns (1 stage from the synchronizer) | route-ch3-10 |
+| Utilization 45% | 45.69% on the fixed outline | route-ch3-10 |
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels and 75.0 at five) | bench workload, make bench-channels |
-| Cell count near the planned 76,000 | 70,877 cells in the synthesized netlist of the current RTL (sign-off's size check) | route-ch3-9 |
-| Skew 0.6 ns per domain | clk_core 0.944 ns, over (0.820 ns on route-ch3-8); clk_pkt 0.465, clk_ts 0.316, clk_ring 0.537 ns (ss_100C_1v60, extracted) | route-ch3-9 |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.369, clk_pkt 2.544, clk_ts 1.911, clk_ring 2.231 ns; from scan_clk: core tree 3.506 ns, over (3.378 ns on route-ch3-8), pkt 2.872, ts 2.432, ring 2.332 ns | route-ch3-9 |
-| Clock-pin slew 150 ps at tt (sign-off) | 135 ps worst register clock pin (own reading of the final extraction); sign-off's clocks check passes with the stale pending row removed (`--only clocks`) | route-ch3-9 |
-| Idle power 15% of full load or less | 25.83% with front-end traffic and 24.85% without (13.164 and 12.668 of 50.971 mW at tt_025C_1v80), over; 44.53% before the engine gate | route-ch3-9, route-ch3-6 |
-| Static IR drop 3% per rail | 0.035% (0.63 mV) at 80.5 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-9 |
-| DRC, LVS, antennas | clean (sign-off's drc, lvs and antenna checks; the SRAMs are black boxes to DRC) | route-ch3-9 |
-| Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 28 of 30 and 17 of 20 caught | route-ch3-9 (sign-off run) |
+| Cell count near the planned 76,000 | 70,877 cells in the synthesized netlist of the RTL before the history and storage gates (sign-off's size check); 70,899 with them | route-ch3-10, tree-ch3-6 |
+| Skew 0.6 ns per domain | clk_core 0.944 ns, over (0.820 ns on route-ch3-8); clk_pkt 0.465, clk_ts 0.316, clk_ring 0.537 ns (ss_100C_1v60, extracted) | route-ch3-10 |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.369, clk_pkt 2.544, clk_ts 1.911, clk_ring 2.231 ns; from scan_clk: core tree 3.506 ns, over (3.378 ns on route-ch3-8), pkt 2.872, ts 2.432, ring 2.332 ns | route-ch3-10 |
+| Clock-pin slew 150 ps at tt (sign-off) | 135 ps worst register clock pin (own reading of the final extraction); sign-off's clocks check passes | route-ch3-10 |
+| Idle power 15% of full load or less | 25.83% with front-end traffic and 24.85% without (13.164 and 12.668 of 50.971 mW at tt_025C_1v80), over; 44.53% before the engine gate. With the history and storage gates, 13.14% and 12.50% on tree-stage estimates (the same estimate read 25.22% for route-ch3-9's tree), not yet routed | route-ch3-10, route-ch3-6, tree-ch3-6 |
+| Static IR drop 3% per rail | 0.035% (0.63 mV) at 80.5 mW of workload power (estimate: the SRAMs at 5 mW each) | route-ch3-10 |
+| DRC, LVS, antennas | clean (sign-off's drc, lvs and antenna checks; the SRAMs are black boxes to DRC) | route-ch3-10 |
+| Coverage 90% of lines and branches, mutants | lines 98.47%, branches 98.44%; mutants 28 of 30 and 17 of 20 caught; with the history and storage gates 98.49%, 98.46%, 28 of 30 and 17 of 20 | route-ch3-10 (sign-off run); CI trial on 54cc62c |
 
 ## Using it
 
