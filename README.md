@@ -30,7 +30,7 @@ Run route-ch3-10 is the routed layout that the figures below come from. It
 was built with `make final` and checked with `make signoff
 SIGNOFF_ARGS=--record` at commit 82b7889: `SIGNOFF PASS tsavorite_rge: 30
 passed; not applicable: frozen, levels, faults, record`. Its database is the
-same as that of route-ch3-9's third repair (runs/route-ch3-10.rst). Setup,
+same as that of route-ch3-9's third repair (run record route-ch3-10). Setup,
 hold, recovery, removal and every other timing check pass in both modes at
 every corner, as do electrical rules, DRC, LVS, antennas, IR drop, the
 hand-off views, the bench, coverage and mutants. Of the own checks, the
@@ -50,14 +50,14 @@ each time with reasons from reports and a failing run:
   because the idle power check of route-ch3-6 read 44.53% of full load
   against 15%, and the record store is sized from `CHANNELS`, because a
   bench built with five channels lost a record. Reviewed before its RTL
-  (doc/design_review.rst, section Root clock gates). route-ch3-10 is this
+  (Design review, section Root clock gates). route-ch3-10 is this
   RTL.
 - Commit 4aff87e (merged at 80beafd, after route-ch3-10): two more root
   gates, clk_hist for the six history memory wrappers with their SRAM gates
   and clk_pkt_store for the ingress FIFO's storage words, because the idle
-  power check of route-ch3-10 read 25.83%. Specified in the plan (section
+  power check of route-ch3-10 read 25.83%. Specified in the design plan (section
   History and ingress storage gates) and the interface document, reviewed
-  before its RTL (doc/design_review.rst, findings H1 to H8), with its bench
+  before its RTL (Design review, findings H1 to H8), with its bench
   cases written from the specification alone. On this RTL every bench run
   passes at three, four and five channels (make bench-channels), the model's
   self-tests pass, coverage is 98.49% of lines and 98.46% of branches, and
@@ -67,13 +67,13 @@ each time with reasons from reports and a failing run:
   tree (feed on the core root, root on the pkt root) its tree stage reads
   13.14% with traffic and 12.50% without on placement estimates, clk_core
   skew 0.604 ns, and from scan_clk 3.163 ns to the core tree and 3.219 ns to
-  the pkt tree's storage flops, over 3.0 ns (runs/tree-ch3-6.rst). This RTL
+  the pkt tree's storage flops, over 3.0 ns (run record tree-ch3-6). This RTL
   has not been routed yet, so none of the layout figures below is of it, and
   the idle power, skew and insertion checks have not run on a layout of it.
 
 The outline is fixed: core 2718.6 x 1811.52 um, die 2759 x 1854 um
 (5,115,186 um2), 3:2, sized to 45% utilization. `CHANNELS` is 3, set by
-the plan's sizing rule from the first synthesis (runs/synth-ch4.rst).
+the plan's sizing rule from the first synthesis (run record synth-ch4).
 
 Figures that rest on the SRAMs' typical-only timing view (every setup and
 hold slack through an SRAM pin, and the power of the macros) are estimates.
