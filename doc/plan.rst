@@ -1001,10 +1001,10 @@ the twelve runs at four and five channels.
        ``HIST_DATA`` reads of both memories of every channel while idle.
        Then, after writes that clear the last ``CH_ENABLE`` bit with no
        packet or record in flight, ``HIST_DATA`` reads whose start reaches
-       the core in each of 24 core cycles around the close of the history
-       gate (the 59th or 60th core edge after the change, about 550 ns after
-       the write response), stepped by whole ``clk_ring`` cycles and by
-       ``clk_ring`` pauses of a third of a core period, one read per try
+       the core in each of at least 24 core cycles around the close of the
+       history gate, stepped by whole ``clk_ring`` cycles (three core
+       cycles each) and by ``clk_ring`` pauses of one or two whole core
+       periods, one read per try
      - ``[7]`` reads 1 in the reads of the clk_pkt loss that show ``[3]``
        at 1, the first of each hold aside, and 0 after the restart.
        ``[6]`` reads 0 before and after the readbacks, and every readback
