@@ -52,7 +52,39 @@ proc eco_detailed_route {args} {
     }
   }
   utl::info FLW 978 "Routing the $trunks clock trunk nets with the double-width rule from nothing."
-  detailed_route {*}$args
+  # On a routed block the router can stop with DRT-1231 (a pin without an
+  # access point) on a net that the change did not touch: take the wires off
+  # the nets at those pins too and route again. Any other stop, or one that
+  # names no pin that can be found, stays an error.
+  for {set round 1} {1} {incr round} {
+    set ::eco_drt_log ""
+    if {![catch {tee -variable ::eco_drt_log [list detailed_route {*}$args]} message]} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::eco_drt_log]
+    if {$round > 3 || [llength $pins] == 0} {
+      utl::error FLW 984 "Detailed route stopped in round $round: $message"
+    }
+    set freed 0
+    foreach {match pin} $pins {
+      set cut [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 985 "No instance for the pin $pin that has no access point."
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 986 "No net at the pin $pin that has no access point."
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr freed
+      utl::info FLW 987 "Pin $pin has no access point: routing its net [[$iterm getNet] getName] again."
+    }
+    utl::info FLW 988 "Detailed route again (round [expr {$round + 1}]) with $freed more nets freed."
+  }
 }
 
 proc eco_finish {drc_report} {
