@@ -198,6 +198,16 @@ foreach {domain clock} $domains {
   if {$index > 0} {
     utl::info FLW 934 "$clock: $index root gates found on [$net getName]."
   }
+  # A test mux with root gates on its own output drives their twins as well
+  # as the root buffers, so it gets the stronger size.
+  if {$index > 0 && $domain ne "core"} {
+    set mux [dict get $muxes $domain]
+    set master [[ord::get_db] findMaster $::env(CLOCK_ROOT_MUX_CELL)]
+    if {$master eq "NULL" || ![$mux swapMaster $master]} {
+      utl::error FLW 947 "Cannot make [$mux getName] a $::env(CLOCK_ROOT_MUX_CELL)."
+    }
+    utl::info FLW 948 "$clock: test mux [$mux getName] sized to $::env(CLOCK_ROOT_MUX_CELL) for its root gates."
+  }
 }
 
 # SRAM gates just outside the keep-out, level with the macros' clock pins

@@ -39,6 +39,10 @@ export CLOCK_GATE_FANOUT = 4
 # would add a sixth cell to the clock of most pkt port registers.
 export CLOCK_ROOT_GATE_TWINS_CORE ?= feed
 export CLOCK_ROOT_GATE_TWINS_PKT ?= root
+# A test mux whose output carries root gates (the pkt storage gate and its
+# twins at the root) drives them itself: at mux2_4 it took 0.923 ns from
+# scan_clk's trunk at the tree stage of tree-ch3-6, and 0.813 ns at mux2_8
+export CLOCK_ROOT_MUX_CELL = sky130_fd_sc_hd__mux2_8
 export CLOCK_TWIN_SPAN = 600
 export CLOCK_FEED_PITCH = 5.44
 export CLOCK_TRUNK_FANOUT = 16
