@@ -41,8 +41,9 @@ proc eco_begin {} {
 # taken off before each run of the router, and it routes them again with
 # their rule and the guides of the route stage.
 proc eco_detailed_route {args} {
+  set block [ord::get_db_block]
   set trunks 0
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -52,14 +53,52 @@ proc eco_detailed_route {args} {
     }
   }
   utl::info FLW 978 "Routing the $trunks clock trunk nets with the double-width rule from nothing."
+  set drc_report [dict get $args -output_drc]
   # On a routed block the router can stop with DRT-1231 (a pin without an
   # access point) on a net that the change did not touch: take the wires off
   # the nets at those pins too and route again. Any other stop, or one that
   # names no pin that can be found, stays an error.
+  # The router can also end with violations that no iteration clears
+  # (route-ch3-11: 385 shorts and spacings from its 18th to its 64th
+  # iteration, between rerouted nets, the trunks and wires that it kept):
+  # then the wires of every signal net named in a violation come off, and
+  # it routes again. Violations left after three such rounds are an error.
+  set clean_rounds 0
   for {set round 1} {1} {incr round} {
     set ::eco_drt_log ""
     if {![catch {tee -variable ::eco_drt_log [list detailed_route {*}$args]} message]} {
-      return
+      set nets [dict create]
+      set violations 0
+      set report [open $drc_report]
+      foreach line [split [read $report] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+          incr violations
+        }
+        if {[string match "srcs:*" [string trim $line]]} {
+          foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets $name $net
+            }
+          }
+        }
+      }
+      close $report
+      if {$violations == 0} {
+        return
+      }
+      incr clean_rounds
+      if {$clean_rounds > 3 || [dict size $nets] == 0} {
+        utl::error FLW 989 "Detailed route left $violations violations after $clean_rounds rounds ($drc_report)."
+      }
+      dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      utl::info FLW 990 "Detailed route left $violations violations: routing the [dict size $nets] signal nets named in them again."
+      continue
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::eco_drt_log]
     if {$round > 3 || [llength $pins] == 0} {
@@ -68,7 +107,7 @@ proc eco_detailed_route {args} {
     set freed 0
     foreach {match pin} $pins {
       set cut [string last / $pin]
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$cut - 1}]]]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
       if {$inst eq "NULL"} {
         utl::error FLW 985 "No instance for the pin $pin that has no access point."
       }
