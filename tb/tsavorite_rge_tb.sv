@@ -1763,24 +1763,37 @@ module tsavorite_rge_tb;
 
   // Packets of every stream while its channel is disabled, one per slot of
   // the workload's rate. The ingress drops them, so their commits are not
-  // counted (stream_void).
-  task automatic idle_traffic();
-    realtime slot_ns = real'(PKT_SAMPLES) * 5.0 * core_period_ns / real'(channels);
+  // counted (stream_void). The sessions start and end in the calling
+  // process: Verilator 5.046 stops with an internal error (V3Localize,
+  // "AstVarRef not under function") on a loop inside a task started by
+  // fork...join_none when it builds with --trace-saif, as the idle power
+  // check does.
+  function automatic void idle_traffic_begin();
+    idle_traffic_on = 1;
     idle_traffic_done = 0;
     for (int k = 0; k < int'(channels); k++) begin
       start_session(k, sample_count);
       stream_void[k] = 1;
     end
+  endfunction
+
+  task automatic idle_traffic();
+    realtime slot_ns = real'(PKT_SAMPLES) * 5.0 * core_period_ns / real'(channels);
     while (idle_traffic_on) begin
       u_source.hold_new = 0;
       wait (u_source.loaded || !idle_traffic_on);
       u_source.hold_new = 1;
       #(slot_ns);
     end
+    idle_traffic_done = 1;
+  endtask
+
+  task automatic idle_traffic_end();
+    idle_traffic_on = 0;
+    wait (idle_traffic_done);
     for (int k = 0; k < int'(channels); k++)
       stream_on[k] = 0;
     u_source.hold_new = 0;
-    idle_traffic_done = 1;
   endtask
 
   // read the newest prompt and tone words of every channel and compare them
@@ -1827,7 +1840,7 @@ module tsavorite_rge_tb;
       u_ring.read_ok(reg_hist_wptr(k), pointers[k]);
 
     // packets of disabled streams through the stops
-    idle_traffic_on = 1;
+    idle_traffic_begin();
     fork
       idle_traffic();
     join_none
@@ -1902,8 +1915,7 @@ module tsavorite_rge_tb;
     expect_gates(3'b000, 3'b111, "after the history reads while idle");
 
     // every packet since the loss restart dropped and counted
-    idle_traffic_on = 0;
-    wait (idle_traffic_done);
+    idle_traffic_end();
     deadline = $realtime + 20000.0;
     while (!u_source.idle() && $realtime < deadline)
       @(negedge clk_pkt);
