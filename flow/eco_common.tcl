@@ -60,9 +60,13 @@ proc eco_detailed_route {args} {
   # names no pin that can be found, stays an error.
   # The router can also end with violations that no iteration clears
   # (route-ch3-11: 385 shorts and spacings from its 18th to its 64th
-  # iteration, between rerouted nets, the trunks and wires that it kept):
-  # then the wires of every signal net named in a violation come off, and
-  # it routes again. Violations left after three such rounds are an error.
+  # iteration, between rerouted nets, the trunks and wires that it kept).
+  # Then the wires of every signal net named in a violation come off, and it
+  # routes again. On route-ch3-11 that round ended with the same 385, so the
+  # next takes the wires off every signal net and routes the whole block
+  # again on its guides, as the closing notes of the sign-off tool give for
+  # a repair that the router cannot finish. Violations left after that are
+  # an error.
   set clean_rounds 0
   for {set round 1} {1} {incr round} {
     set ::eco_drt_log ""
@@ -88,8 +92,16 @@ proc eco_detailed_route {args} {
         return
       }
       incr clean_rounds
-      if {$clean_rounds > 3 || [dict size $nets] == 0} {
+      if {$clean_rounds > 2 || [dict size $nets] == 0} {
         utl::error FLW 989 "Detailed route left $violations violations after $clean_rounds rounds ($drc_report)."
+      }
+      if {$clean_rounds == 2} {
+        set nets [dict create]
+        foreach net [$block getNets] {
+          if {![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
       }
       dict for {name net} $nets {
         set wire [$net getWire]
@@ -97,7 +109,7 @@ proc eco_detailed_route {args} {
           odb::dbWire_destroy $wire
         }
       }
-      utl::info FLW 990 "Detailed route left $violations violations: routing the [dict size $nets] signal nets named in them again."
+      utl::info FLW 990 "Detailed route left $violations violations: routing [dict size $nets] signal nets again (round $clean_rounds of at most 2)."
       continue
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::eco_drt_log]
