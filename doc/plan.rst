@@ -796,6 +796,16 @@ flops (2.41 to 2.74 ns today) stay within 0.6 ns of it, and the port
 registers keep the spread that sign-off's port skew check takes at ss and
 ff.
 
+The tree stage of the first tree with the gate (tree-ch3-6) read the
+storage flops at 3.219 ns, because the test mux, which drives the six
+storage twins and two root buffers (0.065 pF), took 0.923 ns there, and
+three branch buffers per twin gave 3.226 ns, since every added twin loads
+the mux. The tree script therefore sizes a test mux with root gates on its
+own output, which is the pkt mux alone, to ``CLOCK_ROOT_MUX_CELL``
+(mux2_8). The other muxes keep the mux2_4 of the RTL, whose cell it
+replaces with one of the same function. On tree-ch3-7 this gave 3.074 ns at
+the tree stage and 3.028 ns at global route.
+
 Behind ``clk_hist`` the wrapper flops and the SRAM clock pins pass six cells
 from ``scan_clk`` (mux, trunk, history gate twin, feeder, branch buffer, and
 a leaf buffer, a gate clone or the SRAM gate), as the flops behind the
