@@ -267,3 +267,29 @@ the gate-level runs that changed the netlist cell models (netlist-models).
        tree 3.219 ns at the tree stage (plan 2.70 ns for the storage
        flops), 0.750, 3.345 and 3.294 ns at global route
      - `tree-ch3-6 <tree-ch3-6.rst>`_
+   * - route-ch3-11
+     - tree-ch3-6's global route to detailed route (8 threads) and the
+       repair stage, which did not finish
+     - +2.029 (the repair's own reading before its routing)
+     - 0
+     - +0.080 (the repair's own reading)
+     - 0
+     - 0 router violations after the route stage; the repair's routing
+       left 385 violations through a reroute of every signal net
+     - not measured; on the route stage's extraction clk_core skew
+       0.864 ns, scan_clk to the core tree 3.365 ns and to the pkt tree's
+       storage flops 3.205 ns
+     - `route-ch3-11 <route-ch3-11.rst>`_
+   * - tree-ch3-7
+     - tree stage and the flow's global route (4 threads) with the pkt
+       test mux at mux2_8
+     - not measured
+     - 0
+     - +0.085 (the repair's own reading at global route)
+     - 0 (19 extra iterations, no trunk rule taken off)
+     - not run
+     - not measured; idle power 13.11% on tree-stage estimates; scan_clk
+       to the pkt tree 3.074 ns at the tree stage and 3.028 ns at global
+       route; clk_core skew 0.604 and 0.825 ns, scan_clk to the core tree
+       3.163 and 3.335 ns
+     - `tree-ch3-7 <tree-ch3-7.rst>`_
