@@ -20,27 +20,19 @@ runs/tsavorite_rge_clock_trees.png.
 
 ## Status
 
-The sign-off command passes the routed layout of run route-ch3-10, but the
-design misses three of the specification's targets that the project's own
-checks judge (clk_core skew, the core tree's insertion from scan_clk, and
-idle power), so it is not signed off at the specification's targets, and
-release 1.0 has not been made.
-
-Run route-ch3-10 is the routed layout that the figures below come from. It
-was built with `make final` and checked with `make signoff
-SIGNOFF_ARGS=--record` at commit 82b7889: `SIGNOFF PASS tsavorite_rge: 30
-passed; not applicable: frozen, levels, faults, record`. Its database is the
-same as that of route-ch3-9's third repair (run record route-ch3-10). Setup,
-hold, recovery, removal and every other timing check pass in both modes at
-every corner, as do electrical rules, DRC, LVS, antennas, IR drop, the
-hand-off views, the bench, coverage and mutants. Of the own checks, the
-clock tree report fails on clk_core skew (0.944 ns against 0.6) and on the
-core tree's insertion from scan_clk in shift (3.506 ns against 3.0), and
-idle power reads 25.83% of full load against 15%. The reset report,
-utilization, four-state, scan shift, saturation, ladder, stop and restart
-(259 records matched on the final netlist, none lost or duplicated) and
-hand-off checks pass. Every open item stands in `signoff/pending` with its
-figure and cause.
+Release 1.0 is the routed layout of run route-ch3-12, the first finished
+layout of the current RTL (with the history and storage gates), with its
+hand-off views in views/. It is not signed off at the specification's
+targets: the project's own clock tree report fails on clk_core skew
+(1.022 ns against 0.6) and on the core tree's insertion from scan_clk in
+shift (3.521 ns against 3.0), and make handoff fails one comparison of a
+view with the flat design (scan_out[7] in shift, 10.7 ps against 10).
+Every open item stands in `signoff/pending` with its figure, cause and
+attempts. The pkt tree, which missed on the tree of tree-ch3-6 (3.205 ns
+from scan_clk routed, route-ch3-11), passes at 2.960 ns with its test mux
+at mux2_8 (tree-ch3-7). The figures in the table below are those of
+route-ch3-10 (the RTL before the history and storage gates) until the
+release run of route-ch3-12 is recorded.
 
 RTL freeze was declared at commit 59b3c4c. After it, the RTL changed twice,
 each time with reasons from reports and a failing run:
