@@ -104,6 +104,11 @@ scheme = "synchroniser"
 from = ["u_clock_reset.u_pkt_seq.busy_c", "u_clock_reset.u_ts_seq.busy_c", "u_clock_reset.u_core_rst.u_release", "u_clock_reset.u_pkt_seq.held_c", "u_clock_reset.u_ts_seq.held_c", "u_clock_reset.u_pkt_monitor.running_c", "u_clock_reset.u_ts_monitor.running_c", "u_clock_reset.engine_clock_en_c"]
 reason = "Status levels from clk_core to clk_ring, each through a two-flop synchronizer: the pkt and ts BUSY bits, the core-in-reset flag taken from the core reset synchronizer's output, and the running, held and engine clock bits of LINK_STATUS."
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.hist_clock_en_c", "u_clock_reset.store_clock_en_p"]
+reason = "The history and storage gate enables, registers in clk_core and clk_pkt, shown as LINK_STATUS[6] and [7]: status levels to clk_ring through the same two-flop synchronizer as the other LINK_STATUS bits (u_regs.u_sync_link). The ring side only reads them."
+
 # Ingress FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
