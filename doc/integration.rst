@@ -10,13 +10,15 @@ root. The behaviour at the ports is specified in the interface document
 (Tsavorite-RGE design plan). These notes give what you need to place, power,
 clock and time the block in the chip.
 
-The block is not signed off yet. The figures below are marked with the layout
-that they come from: route-ch3-9 is the routed layout of the RTL before the
-history and storage gates (route-ch3-10 rebuilt the same database and passed
-the sign-off command), route-ch3-8 an earlier layout of it, and route-ch3-6
-and the baseline are layouts of the RTL before the engine's root gate. The
-current RTL adds the history and storage gates (below) and has not been
-routed yet, so the views and figures here are those of route-ch3-9.
+Release 1.0 is the routed layout of run route-ch3-12, the first finished
+layout of the current RTL, which stops the history memory wrappers and the
+ingress FIFO's storage at root gates of their own while idle. It is not
+signed off at the specification's targets (Known misses, below). The
+figures below are marked with the layout that they come from: route-ch3-12
+is the release layout; route-ch3-9 is the routed layout of the RTL before
+the history and storage gates (route-ch3-10 rebuilt the same database), and
+route-ch3-6 and the baseline are layouts of the RTL before the engine's root
+gate.
 
 Outline and pins
 ----------------
@@ -68,15 +70,15 @@ grid, measured up to the strap ends.
    * - Figure
      - Value
      - Layout
-   * - block power, workload, with 5 mW per SRAM
-     - 80.5 mW
-     - route-ch3-9
+   * - block power, workload (SRAM power as the sign-off configuration states it: an estimate)
+     - 81.7 mW
+     - route-ch3-12
    * - block static drop, worst rail
-     - 0.63 mV (0.035%)
-     - route-ch3-9
+     - 0.445 mV (0.025%)
+     - route-ch3-12
    * - drop left to the chip, each rail
-     - 53.4 mV
-     - route-ch3-9
+     - 53.5 mV
+     - route-ch3-12
 
 Clocks
 ------
@@ -93,8 +95,8 @@ clock pin, without derates. It is what the integration constraints give as
 the clock latency (below), and what you balance your tree against. The
 Liberty views also carry the earliest and the latest register of each tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the table gives
-in parentheses. The figures are from route-ch3-9, the routed layout of the
-current RTL.
+in parentheses. The figures are from route-ch3-12, the release layout, as
+the views and the integration constraints of its release run give them.
 
 .. list-table::
    :header-rows: 1
@@ -109,32 +111,32 @@ current RTL.
      - south
      - 13.333 ns
      - func
-     - 2.803 (2.347 to 3.268)
-     - 0.984 (0.835 to 1.142)
+     - 2.675 (2.230 to 3.261)
+     - 0.943 (0.774 to 1.132)
    * - ``clk_pkt``
      - west
      - 16 ns
      - func
-     - 2.245 (1.959 to 2.467)
-     - 0.807 (0.714 to 0.883)
+     - 2.252 (1.838 to 2.409)
+     - 0.801 (0.671 to 0.850)
    * - ``clk_ts``
      - north
      - 25 ns
      - func
-     - 1.680 (1.468 to 1.775)
-     - 0.606 (0.542 to 0.639)
+     - 1.692 (1.498 to 1.870)
+     - 0.612 (0.554 to 0.669)
    * - ``clk_ring``
      - south
      - 40 ns
      - func
-     - 1.914 (1.574 to 2.097)
-     - 0.688 (0.562 to 0.757)
+     - 1.942 (1.694 to 2.148)
+     - 0.696 (0.602 to 0.771)
    * - ``scan_clk``
      - south
      - 50 ns
      - shift
-     - 2.678 (1.563 to 3.267)
-     - 0.944 (0.556 to 1.140)
+     - 2.597 (1.679 to 3.260)
+     - 0.917 (0.595 to 1.130)
 
 Drive each clock pin with a clean edge. The block's own trees start at the
 pin, and the views and the integration constraints assume no driving cell
@@ -214,13 +216,13 @@ functional mode every ``scan_out`` is held at 0.
      - Layout
    * - chains (``scan_in[k]`` to ``scan_out[k]``)
      - 8
-     - route-ch3-9
+     - route-ch3-12
    * - flops per chain
-     - 1574 (chains 0 to 3), 1575 (chains 4 to 7), 12,596 in all
-     - route-ch3-9
+     - 1575 (chain 0), 1576 (chains 1 to 7), 12,607 in all
+     - route-ch3-12
    * - lockup latches (``sky130_fd_sc_hd__dlxtn``)
      - 3, where a chain passes from one clock tree to another
-     - route-ch3-9
+     - route-ch3-12
 
 Shift on the rising edge of ``scan_clk`` at 20 MHz or slower. The chains are
 stitched by placement after synthesis, so their order and lengths change with
@@ -231,9 +233,10 @@ Idle state and power
 --------------------
 
 After ``rst_n`` every channel is disabled. With every channel disabled and every
-record sent, the channel root gates, the engine gate and the SRAM gates are
-closed, and the block waits for packets and ring accesses (the interface
-document, section Idle, gives the rules and ``LINK_STATUS[5]``).
+record sent, the channel root gates, the engine gate, the history gate, the
+storage gate and the SRAM gates are closed, and the block waits for packets
+and ring accesses (the interface document, section Idle, gives the rules and
+``LINK_STATUS[5]`` to ``[7]``).
 
 .. list-table::
    :header-rows: 1
@@ -242,31 +245,22 @@ document, section Idle, gives the rules and ``LINK_STATUS[5]``).
      - Power
      - Layout
    * - full load, sustained workload
-     - 50.97 mW
-     - route-ch3-9
+     - 52.15 mW
+     - route-ch3-12
    * - idle with front-end traffic
-     - 13.16 mW (25.83% of full load)
-     - route-ch3-9
+     - 6.73 mW (12.91% of full load)
+     - route-ch3-12
    * - idle without traffic
-     - 12.67 mW (24.85% of full load)
-     - route-ch3-9
+     - 6.36 mW (12.20% of full load)
+     - route-ch3-12
 
-The RTL before the engine's root gate idled at 44.53% of full load on
-route-ch3-6. Most of what is left is the free part of the core tree
-(6.52 mW), whose root feeders carry the clock to the root gates' twins
-whether or not the gates are open and whose branches reach the host read
-side of the history buffers beside the SRAMs, and the packet tree
-(3.28 mW).
-
-The current RTL also stops the history memory wrappers (``clk_hist``) and
-the ingress FIFO's storage (``clk_pkt_store``) at root gates of their own
-while idle (the interface document, section Idle, gives their rules and
-``LINK_STATUS[6]`` and ``[7]``). On placement estimates of its tree stage
-(tree-ch3-6) it idles at 13.14% of full load with front-end traffic and
-12.50% without. It has not been routed yet.
-
-The specification's idle limit is 15% of full load, which route-ch3-9
-misses (below).
+These are the idle power check's figures from the release run, on gate-level
+runs of the final netlist with its extraction. The specification's idle
+limit is 15% of full load, which the release layout meets. Most of what is
+left is the free part of the core tree (2.25 mW) and the free pkt tree
+(1.26 mW). The RTL before the engine's root gate idled at 44.53% of full
+load (route-ch3-6), and the RTL before the history and storage gates at
+25.83% (route-ch3-9).
 
 Views
 -----
@@ -374,16 +368,21 @@ Timing with the views
 
 A view's clock-to-output arc is the latest arrival at the port. The earliest
 arrival can be earlier, so leave that much hold margin at the chip on paths
-from the block's outputs. On route-ch3-9 the views' clock-to-output lies
-at most 3 ps after the earliest arrival at ss_100C_1v60 and 0 ps at
-ff_n40C_1v95.
+from the block's outputs. On route-ch3-12 the views' clock-to-output lies
+at most 4 ps after the earliest arrival at ss_100C_1v60 and 1 ps at
+ff_n40C_1v95, in both modes.
 
-On route-ch3-9 the views' clock-to-output arcs lie within 2.5 ps of the
-flat design and the insertion arcs agree exactly (330 arcs in func mode).
-The ring inputs have long wires from their pins to their first buffers, so
-their views ask up to 26 ps more setup and 26 ps less hold than the flat
-design (``ring_in_data[0]`` at ss_100C_1v60). Keep that margin on paths into
-these pins. On the baseline layout the same margin was 34 ps.
+On route-ch3-12 the func views' clock-to-output arcs lie within 4.5 ps of
+the flat design and the insertion arcs agree exactly (330 arcs). The ring
+inputs have long wires from their pins to their first buffers, so their
+views ask up to 24 ps more setup and 24 ps less hold than the flat design
+(``ring_in_data[7]`` at ss_100C_1v60); keep that margin on paths into these
+pins. In shift mode (348 arcs) setup and hold at the scan inputs lie within
+29 ps, and one arc misses the check's tolerance: the falling
+clock-to-output of ``scan_out[7]`` at ss_100C_1v60 is 10.7 ps earlier in
+the view than in the flat design (3.9037 against 3.9143 ns). Add 11 ps to
+that arc, or time ``scan_out[7]`` with the netlist and SPEF, if your scan
+capture at 20 MHz needs it.
 
 Known misses
 ------------
@@ -396,17 +395,16 @@ These stand in ``signoff/pending`` with their figures and causes.
    * - Miss
      - Figure
      - Layout
-   * - idle power, 15% of full load
-     - 25.83% (with front-end traffic)
-     - route-ch3-9
    * - clock skew, 0.6 ns per domain at ss_100C_1v60
-     - ``clk_core`` 0.944 ns
-     - route-ch3-9
+     - ``clk_core`` 1.022 ns
+     - route-ch3-12
    * - insertion from ``scan_clk`` in shift mode, 3.0 ns
-     - core tree 3.506 ns
-     - route-ch3-9
+     - core tree 3.521 ns
+     - route-ch3-12
+   * - a view's clock-to-output within 10 ps of the flat design
+     - ``scan_out[7]`` in shift, 10.7 ps
+     - route-ch3-12
 
-The skew and shift insertion misses lie inside the block.
-Its setup and hold still pass in both modes at every corner, so they do not
-reach your timing. The idle power miss reaches your power budget: take the
-idle figures above.
+The skew and shift insertion misses lie inside the block. Its setup and
+hold still pass in both modes at every corner (the release run), so they
+do not reach your timing; the view's miss is the 11 ps given above.

@@ -3,8 +3,8 @@ Runs
 
 One row per run that decided something. Slack figures are at ss_100C_1v60
 unless the record says otherwise; a dash means the run did not reach that
-stage. Each run has its record beside this table. ``signoff.csv`` holds the
-sign-off figures of run route-ch3-9, written by the sign-off command
+stage. Each run has its record beside this table. ``signoff.csv`` holds the sign-off figures of the release run of
+route-ch3-12 (record release-1.0), written by the sign-off command
 (``make signoff SIGNOFF_ARGS=--record``); later runs are compared with it.
 Trials on a copy of a routed database (eco-ch3-4, balance-ch3-3) have their
 records too, as do the first run of the hand-off views (handoff-base) and
@@ -293,3 +293,23 @@ the gate-level runs that changed the netlist cell models (netlist-models).
        route; clk_core skew 0.604 and 0.825 ns, scan_clk to the core tree
        3.163 and 3.335 ns
      - `tree-ch3-7 <tree-ch3-7.rst>`_
+   * - route-ch3-12
+     - tree-ch3-7's global route to GDS (route, repair, final and views at
+       8 threads)
+     - +2.014 (func, extracted)
+     - 0
+     - +0.041
+     - 0 (19 extra iterations)
+     - 0 router violations, 0 antenna nets; the repair's routing clean
+     - 45.71%; clk_core skew 1.022 ns, scan_clk to the core tree 3.521 ns
+       and to the pkt tree 2.960 ns; idle power 12.91%
+     - `route-ch3-12 <route-ch3-12.rst>`_
+   * - release-1.0
+     - make signoff on a clean clone of commit 802cd7e (route-ch3-12)
+     - +2.014 (func, extracted)
+     - 0
+     - +0.041
+     - not applicable
+     - DRC, LVS and antennas pass in the sign-off run
+     - 45.71%; SIGNOFF PASS (30 passed); own checks fail on clk_core skew, scan_clk to the core tree and one view comparison; idle power 12.91% passes
+     - `release-1.0 <release-1.0.rst>`_
