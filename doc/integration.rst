@@ -284,7 +284,8 @@ them with every rebuild.
      - OpenROAD ``write_abstract_lef``, obstructions redrawn
    * - ``tsavorite_rge_MODE_CORNER.lib``
      - timing model of one mode at one corner
-     - OpenROAD ``write_timing_model``, one corner a session
+     - OpenROAD ``write_timing_model``, one corner a session, its
+       clock-to-output tables timed again by ``scripts/handoff.py``
    * - ``tsavorite_rge.v``, ``tsavorite_rge_pwr.v``
      - netlist, without and with supply pins
      - OpenROAD ``write_verilog``
@@ -318,6 +319,21 @@ own drivers and loads, but each input keeps the slew that the constraints'
 driving cell (``sky130_fd_sc_hd__buf_4``) gives it. The views carry no
 derates, so apply the chip's own. The SRAMs have a typical view only, so
 every figure that rests on their arcs is an estimate.
+
+``write_timing_model`` builds an output's clock-to-output table from the
+arrival at the port plus its driver's delay at a lumped load, so the delay
+that your load adds across the resistance of the block's own wire to the
+pin is missing from it. On route-ch3-12 that made the shift view at
+ss_100C_1v60 10.7 ps early on ``scan_out[7]``, whose driver reaches its pin
+through about 2 kohm and 0.156 pF of wire. The hand-off therefore times
+the flat netlist again, in the same session, at each external load of each
+output's table, with the parasitics read again for each load, and writes
+those arrivals and the slews at the pin into the table. Each table is
+indexed by the pin's capacitance plus the external load, since your timer
+looks it up at the total load on the pin, and the pin's own capacitance
+(its wire) stays in the view as before. The slew at a pin with a long
+wire is therefore that at the pin, not at its driver: ``scan_out[7]``
+rises in 0.37 ns at ss_100C_1v60 with no load of yours.
 
 The constraints of each mode give the clocks, the setup and hold uncertainty,
 the case values of ``scan_mode`` and ``scan_en``, the bounds of the crossings
@@ -360,7 +376,8 @@ the outputs (ss_100C_1v60), and by up to 0.15 ns of hold.
 
 ``make handoff-fault`` feeds each check a bad input (the abstract with
 ``clk_ts`` moved to the south edge, the constraints with a misspelled port,
-and the slow view in place of the fast one) and passes only when each check
+the slow view in place of the fast one, and a retimed arrival 50 ps away
+from the writer's own at the smallest load) and passes only when each check
 fails for that reason.
 
 Timing with the views
@@ -372,17 +389,14 @@ from the block's outputs. On route-ch3-12 the views' clock-to-output lies
 at most 4 ps after the earliest arrival at ss_100C_1v60 and 1 ps at
 ff_n40C_1v95, in both modes.
 
-On route-ch3-12 the func views' clock-to-output arcs lie within 4.5 ps of
-the flat design and the insertion arcs agree exactly (330 arcs). The ring
-inputs have long wires from their pins to their first buffers, so their
-views ask up to 24 ps more setup and 24 ps less hold than the flat design
+On route-ch3-12, with the views of run views-ch3-12, the clock-to-output
+arcs lie within 0.7 ps of the flat design in both modes and the insertion
+arcs agree exactly (330 arcs in func, 348 in shift). The ring inputs have
+long wires from their pins to their first buffers, so their views ask up
+to 24 ps more setup and 24 ps less hold than the flat design
 (``ring_in_data[7]`` at ss_100C_1v60); keep that margin on paths into these
-pins. In shift mode (348 arcs) setup and hold at the scan inputs lie within
-29 ps, and one arc misses the check's tolerance: the falling
-clock-to-output of ``scan_out[7]`` at ss_100C_1v60 is 10.7 ps earlier in
-the view than in the flat design (3.9037 against 3.9143 ns). Add 11 ps to
-that arc, or time ``scan_out[7]`` with the netlist and SPEF, if your scan
-capture at 20 MHz needs it.
+pins. In shift mode setup and hold at the scan inputs lie within 29 ps
+(``scan_in[3]``).
 
 Known misses
 ------------
@@ -401,10 +415,7 @@ These stand in ``signoff/pending`` with their figures and causes.
    * - insertion from ``scan_clk`` in shift mode, 3.0 ns
      - core tree 3.521 ns
      - route-ch3-12
-   * - a view's clock-to-output within 10 ps of the flat design
-     - ``scan_out[7]`` in shift, 10.7 ps
-     - route-ch3-12
 
 The skew and shift insertion misses lie inside the block. Its setup and
 hold still pass in both modes at every corner (the release run), so they
-do not reach your timing; the view's miss is the 11 ps given above.
+do not reach your timing.
