@@ -41,16 +41,20 @@ passes only when its last line is ``BENCH PASS`` and it printed no error.
        ingress packet and one after each of words 1 to 7 of a record frame.
        Ring writes and reads of ``SCRATCH`` run
        through the stops, and every channel is gated off and on twice, with
-       a history readback after each. Last, clk_pkt and clk_ts each pause for
-       100 ns and stop for 3 us while every channel is idle, and the engine
-       gate is read.
+       a history readback after each. Then clk_pkt and clk_ts each pause for
+       100 ns and stop for 3 us while every channel is idle and packets of
+       disabled streams arrive, and the engine, history and storage gates
+       (``LINK_STATUS[5]`` to ``[7]``) and the history are read. Last, 42
+       history reads are stepped one core cycle apart across the close of
+       the history gate.
    * - ``+test=resets`` with ``+seed=1`` and ``2``
      - Commanded pkt, ts and core resets at their minimum length of 8
        clk_ring cycles (320 ns), alone and the core reset together with pkt
        and ts, mid-traffic with random backpressure, with stalled record
        frames and stalled ingress packets. Then every channel is disabled,
        and a pkt, a ts and a core reset and a 160 ns ``rst_n`` pulse are
-       applied with the root gates closed. Every reset, the first ``rst_n``
+       applied with the root gates closed, each followed by a read of the
+       gates and of the history. Every reset, the first ``rst_n``
        of the run included, is followed by an access in the first cycle of
        the clock that it released: a ring request after ``rst_n``, a
        core-side read after a core pulse, a waiting packet after a pkt reset
@@ -68,17 +72,13 @@ On a netlist every run starts from a random state as well, with
 models of the netlist runs apply an asynchronous set or reset as a level, as
 the Liberty describes it, so a flop behind a closed synthesis clock gate is
 reset while ``rst_n`` is low, even when ``rst_n`` has been low since time
-zero. The synthesized netlist's column below was taken with the earlier
-models, which acted on the edge of a set or reset only. Its runs therefore
-started every variable at 1 (``+verilator+rand+reset+1``), so that ``rst_n``
-fell at time zero. With the current models and random starts,
-``+test=stop_restart`` with seeds 1 and 2 and ``+test=resets +seed=1`` pass
-on the same netlist and print the same ``STAT`` lines as before (run
-netlist-models). The whole set has not been run again, and those runs also
-predate the testbench's accesses in the first cycle after each reset. The
-RTL and final netlist columns come from ``make signoff`` on the routed
-layout of run route-ch3-10 (commit 82b7889), with the current models and
-random starts.
+zero. The RTL and final netlist columns come from ``make signoff`` of the
+release 1.0 commit (802cd7e, the routed layout of run route-ch3-12, the RTL
+with the history and storage gates), run on a clean checkout (record
+release-1.0). The earlier versions of this report, up to commit a0ac9a1,
+also gave a synthesized netlist's column; that netlist was of the RTL
+before the history and storage gates, and it has not been run on the
+current RTL.
 
 The stops counted as "during the workload" are those of the 22-stop
 sequences, which the run prints in its ``stops:`` line before the idle
@@ -125,10 +125,8 @@ Results
 -------
 
 The tables below are written by ``scripts/stop_restart_report.py`` from the
-runs above. A column heading names the design that ran: the RTL, the
-synthesized netlist of the current RTL (``1_2_yosys.v``, without scan
-chains, clock tree or physical cells), or the final netlist written from
-the routed database (``6_final.odb``). Netlists are simulated with
+runs above. A column heading names the design that ran: the RTL, or the
+final netlist written from the routed database (``6_final.odb``). Netlists are simulated with
 zero-delay cell models, built from the Liberty functions at tt_025C_1v80 as
 for the idle power check.
 
@@ -142,56 +140,43 @@ Stops
 
    * - Figure
      - RTL
-     - synthesized netlist
      - final netlist
    * - clk_pkt stops during the workload (pauses, losses)
      - 66 (33, 33)
      - 66 (33, 33)
-     - 66 (33, 33)
    * - clk_pkt pause gaps, below 213 ns
      - 50.4 to 200.0 ns
-     - 55.6 to 200.0 ns
      - 52.1 to 200.0 ns
    * - clk_pkt loss gaps, above 213 ns
      - 321.7 to 3008.0 ns
-     - 323.2 to 3008.0 ns
      - 317.4 to 3008.0 ns
    * - clk_pkt stops by quarter of the clk_core period (1 to 4)
-     - 18 / 20 / 17 / 17
-     - 12 / 23 / 21 / 16
+     - 17 / 20 / 17 / 18
      - 19 / 16 / 20 / 17
    * - clk_ts stops during the workload (pauses, losses)
      - 66 (33, 33)
      - 66 (33, 33)
-     - 66 (33, 33)
    * - clk_ts pause gaps, below 213 ns
      - 53.8 to 146.2 ns
-     - 50.8 to 149.6 ns
      - 50.7 to 147.1 ns
    * - clk_ts loss gaps, above 213 ns
      - 315.2 to 3012.5 ns
-     - 325.0 to 3012.5 ns
      - 321.4 to 3012.5 ns
    * - clk_ts stops by quarter of the clk_core period (1 to 4)
-     - 15 / 19 / 19 / 19
-     - 21 / 19 / 12 / 20
-     - 14 / 19 / 23 / 16
+     - 16 / 19 / 19 / 18
+     - 14 / 20 / 22 / 16
    * - clk_ring stops during the workload (pauses, losses)
      - 66 (33, 33)
      - 66 (33, 33)
-     - 66 (33, 33)
    * - clk_ring pause gaps, below 213 ns
-     - 57.6 to 148.5 ns
-     - 58.0 to 143.8 ns
+     - 53.3 to 148.5 ns
      - 52.0 to 145.7 ns
    * - clk_ring loss gaps, above 213 ns
      - 335.4 to 2999.0 ns
-     - 323.8 to 2986.8 ns
      - 322.6 to 2999.0 ns
    * - clk_ring stops by quarter of the clk_core period (1 to 4)
-     - 17 / 16 / 14 / 19
-     - 20 / 17 / 16 / 13
-     - 17 / 18 / 14 / 17
+     - 40 / 35 / 35 / 40
+     - 32 / 37 / 38 / 43
 
 Transfers cut by a stop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,32 +186,25 @@ Transfers cut by a stop
 
    * - Figure
      - RTL
-     - synthesized netlist
      - final netlist
    * - clk_pkt inside an ingress packet, by beats taken
-     - 0:0 1:5 2:8 3:7 4:11 5:9 6:6 7:5 8:3 9:5 10:0 11:0
-     - 0:0 1:6 2:14 3:6 4:10 5:4 6:7 7:4 8:4 9:6 10:0 11:0
-     - 0:0 1:3 2:12 3:6 4:10 5:8 6:8 7:4 8:5 9:5 10:0 11:0
+     - 0:0 1:5 2:10 3:7 4:12 5:9 6:6 7:5 8:3 9:5 10:0 11:0
+     - 0:0 1:5 2:13 3:6 4:10 5:8 6:8 7:4 8:5 9:5 10:0 11:0
    * - clk_pkt inside a record frame, by words taken
      - 0:0 1:3 2:3 3:3 4:3 5:3 6:3 7:4 8:0 9:0
-     - 0:0 1:3 2:3 3:3 4:3 5:3 6:3 7:3 8:0 9:0
      - 0:0 1:3 2:3 3:3 4:4 5:3 6:3 7:3 8:0 9:0
    * - clk_pkt between transfers
-     - 10
-     - 10
-     - 11
+     - 7
+     - 8
    * - clk_ring inside a request frame, by word sent
      - 0:2 1:2 2:4 3:3
-     - 0:0 1:3 2:4 3:2
      - 0:2 1:0 2:3 3:2
    * - clk_ring inside a response frame, by word received
      - 0:2 1:3 2:3 3:4
-     - 0:3 1:2 2:3 3:4
      - 0:3 1:3 2:4 3:0
    * - clk_ring between frames
-     - 43
-     - 45
-     - 49
+     - 127
+     - 133
 
 Restarts
 ~~~~~~~~
@@ -236,23 +214,18 @@ Restarts
 
    * - Figure
      - RTL
-     - synthesized netlist
      - final netlist
    * - clk_pkt losses, idle ones included, each followed by ``pkt_in_tready``
      - 36
      - 36
-     - 36
    * - clk_pkt return to ``pkt_in_tready``
      - 400.0 to 720.0 ns
-     - 416.0 to 1424.0 ns
      - 416.0 to 864.0 ns
    * - clk_ts losses with the release seen in ``LINK_STATUS``
      - 33
      - 33
-     - 33
    * - clk_ts return to the read that shows the release
      - 797.8 to 5999.4 ns
-     - 861.3 to 7114.4 ns
      - 797.8 to 7824.2 ns
 
 Records and gates
@@ -263,36 +236,43 @@ Records and gates
 
    * - Figure
      - RTL
-     - synthesized netlist
      - final netlist
    * - records matched bit for bit
      - 255
-     - 273
      - 259
    * - of them after a clk_pkt loss
      - 84
-     - 85
      - 89
    * - records lost, duplicated
      - 0, 0
      - 0, 0
-     - 0, 0
    * - channel 0 gated off, on
-     - 9, 6
-     - 9, 6
-     - 9, 6
+     - 51, 48
+     - 51, 48
    * - channel 1 gated off, on
-     - 9, 6
-     - 9, 6
-     - 9, 6
+     - 51, 48
+     - 51, 48
    * - channel 2 gated off, on
-     - 39, 36
-     - 45, 42
-     - 39, 36
+     - 81, 78
+     - 81, 78
    * - engine gate closes, opens (reads of ``LINK_STATUS[5]``)
-     - 3, 0 (18)
-     - 3, 0 (15)
-     - 3, 0 (18)
+     - 7, 4 (54)
+     - 8, 5 (54)
+   * - history gate closes, opens (reads of ``LINK_STATUS[6]``)
+     - 9, 6 (54)
+     - 9, 6 (54)
+   * - storage gate closes, opens (reads of ``LINK_STATUS[7]``)
+     - 6, 3 (54)
+     - 6, 3 (54)
+   * - storage clock enabled in reads of a held packet domain
+     - 12 of 12
+     - 12 of 12
+   * - history words read while idle, matched
+     - 36, 36
+     - 36, 36
+   * - history words read across the history gate's close, matched
+     - 126, 126
+     - 126, 126
 
 History write window
 ~~~~~~~~~~~~~~~~~~~~
@@ -302,19 +282,15 @@ History write window
 
    * - Figure
      - RTL
-     - synthesized netlist
      - final netlist
    * - ``+test=stop_restart +seed=1``
      - boundary between leads 581.5 and 589.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
-     - boundary between leads 565.5 and 581.5 ns, disables 3 of 3 after the epoch sample, 11 tries in all
      - boundary between leads 597.5 and 613.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
    * - ``+test=stop_restart +seed=2``
      - boundary between leads 549.9 and 565.9 ns, disables 3 of 3 after the epoch sample, 10 tries in all
-     - boundary between leads 565.9 and 573.9 ns, disables 3 of 3 after the epoch sample, 13 tries in all
      - boundary between leads 549.9 and 565.9 ns, disables 3 of 3 after the epoch sample, 10 tries in all
    * - ``+test=stop_restart +seed=3``
      - boundary between leads 532.7 and 548.7 ns, disables 2 of 3 after the epoch sample, 10 tries in all
-     - boundary between leads 572.7 and 580.7 ns, disables 3 of 3 after the epoch sample, 12 tries in all
      - boundary between leads 580.7 and 596.7 ns, disables 3 of 3 after the epoch sample, 10 tries in all
 
 Resets
@@ -325,76 +301,65 @@ Resets
 
    * - Reset, as printed
      - RTL
-     - synthesized netlist
      - final netlist
    * - rst_n at the start of the run
      - 4
-     - 0
      - 2
    * - pkt alone, 8 ring cycles, mid-traffic
      - 4
      - 2
-     - 2
    * - ts alone, 8 ring cycles, mid-traffic
      - 4
-     - 2
      - 2
    * - pkt alone, 8 ring cycles, mid-traffic, record frame cut
      - 4
      - 2
-     - 2
    * - pkt alone, 8 ring cycles, mid-traffic, ingress packet cut
      - 4
      - 2
-     - 2
    * - core, 100 ring cycles
      - 4
-     - 0
      - 2
    * - core, 8 ring cycles
      - 4
-     - 0
      - 2
    * - pkt alone, 8 ring cycles, mid-traffic, record frame cut, ingress packet cut
      - 4
      - 2
-     - 2
    * - core with pkt and ts, 8 ring cycles
      - 4
-     - 0
      - 2
-   * - pkt with the gates closed
+   * - pkt with the gates closed, 200 ring cycles, channel enabled in the hold
      - 4
-     - 0
      - 2
    * - ts with the gates closed
      - 4
      - 2
-     - 2
    * - core with the gates closed
      - 4
-     - 0
      - 2
    * - rst_n for 160 ns with the gates closed
      - 4
      - 2
-     - 2
-   * - core, 8 ring cycles, read in the first cycle after: status 0
-     - 0
-     - 2
-     - 0
-   * - core with pkt and ts, 8 ring cycles, read in the first cycle after: status 0
-     - 0
-     - 2
-     - 0
-   * - pkt with the gates closed, packet taken in the first cycle after
-     - 0
-     - 2
-     - 0
-   * - core with the gates closed, read in the first cycle after: status 0
-     - 0
-     - 2
-     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - History words matched after a reset with the gates closed
+     - RTL
+     - final netlist
+   * - after the pkt reset
+     - 8 of 8
+     - 4 of 4
+   * - after the ts reset
+     - 8 of 8
+     - 4 of 4
+   * - after the core reset
+     - 8 of 8
+     - 4 of 4
+   * - after rst_n
+     - 8 of 8
+     - 4 of 4
 
 First-cycle accesses
 ~~~~~~~~~~~~~~~~~~~~
@@ -404,26 +369,20 @@ First-cycle accesses
 
    * - Access in the first cycle after a reset
      - RTL
-     - synthesized netlist
      - final netlist
    * - ring request not taken, 3 of its words passed
      - 8
      - 0
-     - 0
    * - packet held off and taken
      - 28
-     - 0
      - 14
    * - ts strobe at every edge through the release
      - 12
-     - 0
      - 6
    * - ring read answered with status 0
      - 16
-     - 0
      - 8
    * - ring request not taken, 2 of its words passed
-     - 0
      - 0
      - 4
 
@@ -465,26 +424,6 @@ Runs
      - ``+test=resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12``
      - none
      - BENCH PASS
-   * - synthesized netlist
-     - ``+test=stop_restart +seed=1 +verilator+rand+reset+1``
-     - 22, 22, 22
-     - BENCH PASS
-   * - synthesized netlist
-     - ``+test=stop_restart +seed=2 +verilator+rand+reset+1``
-     - 22, 22, 22
-     - BENCH PASS
-   * - synthesized netlist
-     - ``+test=stop_restart +seed=3 +verilator+rand+reset+1``
-     - 22, 22, 22
-     - BENCH PASS
-   * - synthesized netlist
-     - ``+test=resets +seed=1 +verilator+rand+reset+1``
-     - none
-     - BENCH PASS
-   * - synthesized netlist
-     - ``+test=resets +seed=2 +verilator+rand+reset+1``
-     - none
-     - BENCH PASS
    * - final netlist
      - ``+test=stop_restart +seed=1 +verilator+rand+reset+2 +verilator+seed+1``
      - 22, 22, 22
@@ -506,25 +445,23 @@ Runs
      - none
      - BENCH PASS
 
-Verdict of the report: RTL passes, synthesized netlist passes, final netlist passes.
+Verdict of the report: RTL passes, final netlist passes.
 
 .. results end
 
-The synthesized netlist's runs predate the accesses in the first cycle
-after each reset, so its column counts none. In the RTL and final netlist
-runs, every ``STAT reset`` line carries its access.
+Every ``STAT reset`` line of the RTL and final netlist runs carries its
+access in the first cycle after the reset.
 
 On the RTL, three words of the request after ``rst_n`` pass where silicon
 would pass two, because a zero-delay flop takes the word at the edge that
 releases the ring node's synchronizer. The final netlist passes two.
 
-The netlists are not cycle for cycle the same as the RTL in these runs.
-The same seeds found the history write window at other leads (on the final
-netlist, with seeds 1 and 3), more records were sent, and the longest
-return of ``pkt_in_tready`` after a clk_pkt loss grew. On the synthesized
-netlist the window took more tries, so channel 2 was gated more often. The
-cause has not been examined. Channel 2 counts the disables of the history write
-window as well as its two gate cycles in the workload.
+The final netlist is not cycle for cycle the same as the RTL in these runs.
+The same seeds found the history write window at other leads (with seeds 1
+and 3), more records were sent, and the longest return of ``pkt_in_tready``
+after a clk_pkt loss grew. The cause has not been examined. Channel 2
+counts the disables of the history write window as well as its two gate
+cycles in the workload.
 
 Not covered
 -----------
@@ -541,10 +478,11 @@ The runs leave the following open:
 * clk_ring stops are not followed by a measured restart, because the ring
   has none. Ring accesses during the stops must answer correctly, and every
   run checks them.
-* The engine gate is read in the idle part of each stop_restart run only,
-  where it is seen to close but never to open, because no ``CH_ENABLE``
-  write follows there. Its opens are checked by the ``disable_midtraffic``
-  run, which is not part of this report.
+* The engine, history and storage gates are read in the idle part of each
+  stop_restart run and around the resets with the gates closed, where the
+  opens counted are those of a clock loss's drain and release. Their opens
+  after a ``CH_ENABLE`` write are checked by the ``disable_midtraffic`` run,
+  which is not part of this report.
 * The resets are applied at random times in traffic, with a record frame
   stalled at a random word and an ingress packet stalled at its fourth beat,
   and not in each cycle of a transfer between clocks. Only the clock stops
@@ -588,8 +526,11 @@ Reproducing the report
 
 ``--update-doc`` rewrites the tables of this document from the summary, and
 ``--merge FILE`` keeps the designs of an earlier ``summary.json``. To add
-the final netlist's column while keeping the synthesized netlist's, you run
-``make stop-restart-report STOP_RESTART_ARGS="--merge FILE --update-doc"``
-with the summary of the synthesized netlist as FILE. The target does not
-build the final netlist itself, and it fails when ``6_final.odb`` is
-missing, so run ``make final`` first.
+another netlist's column while keeping the RTL and final netlist columns,
+you run ``make stop-restart-report STOP_RESTART_ARGS="--netlist NETLIST
+--designs netlist --merge FILE --update-doc"`` with the summary of the
+release run as FILE. The tables above were written with ``--designs ""
+--merge FILE --update-doc``, which runs nothing and rewrites the tables from
+FILE alone. ``make stop-restart-report`` does not build the final netlist
+itself, and it fails when ``6_final.odb`` is missing, so run ``make final``
+first.
