@@ -367,7 +367,9 @@ the outputs (ss_100C_1v60), and by up to 0.15 ns of hold.
   the same way without derates. The sample is the lowest, the middle and the
   highest bit of every bus and every single port that has a port delay, at
   every corner: setup and hold at inputs, clock-to-output at outputs, and the
-  earliest and the latest register of each tree. A clock-to-output or
+  earliest and the latest register of each tree. The outputs are compared
+  twice: at the constraints' load of 0.01 pF and with every output at
+  0.03 pF, which lies between the points of every table. A clock-to-output or
   insertion arc may differ from the flat design by less than 10 ps, since it
   holds the flat design's own delays. Setup and hold at an input may differ
   by less than 50 ps, the hold uncertainty, because the chip's driver sees an
@@ -390,7 +392,8 @@ at most 4 ps after the earliest arrival at ss_100C_1v60 and 1 ps at
 ff_n40C_1v95, in both modes.
 
 On route-ch3-12, with the views of run views-ch3-12, the clock-to-output
-arcs lie within 0.7 ps of the flat design in both modes and the insertion
+arcs lie within 0.7 ps of the flat design in both modes (1.8 ps with 0.03
+pF on every output) and the insertion
 arcs agree exactly (330 arcs in func, 348 in shift). The ring inputs have
 long wires from their pins to their first buffers, so their views ask up
 to 24 ps more setup and 24 ps less hold than the flat design

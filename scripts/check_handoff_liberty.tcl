@@ -24,10 +24,17 @@ proc fail {message} {
 set tolerance {setup 0.050 hold 0.050 clock_to_output 0.010 insertion_min 0.010 insertion_max 0.010}
 
 # Load the flat design, or the views under a wrapper that holds the block
+proc output_load {} {
+  if {[info exists ::env(RGE_OUTPUT_LOAD)]} {
+    set_load -pin_load $::env(RGE_OUTPUT_LOAD) [all_outputs]
+    puts "compare: every output loaded with $::env(RGE_OUTPUT_LOAD) pF"
+  }
+}
 if {$role eq "flat"} {
   read_corners $corners
   read_netlist
   read_sdc $::env(RGE_SDC)
+  output_load
   read_parasitics $corners
 } else {
   require {RGE_VIEWS RGE_WRAPPER} [list $::env(RGE_WRAPPER) $::env(RGE_FLAT)]
@@ -47,6 +54,7 @@ if {$role eq "flat"} {
   read_verilog $::env(RGE_WRAPPER)
   link_design tsavorite_rge_top
   read_sdc $::env(RGE_SDC)
+  output_load
 }
 
 # Time as the views were written, with propagated clocks and no derates

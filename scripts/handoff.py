@@ -300,6 +300,11 @@ def finish_liberty(path, mode, corner, arcs_path):
 # timer looks the table up at the total load on the pin, its own capacitance
 # included.
 
+# A second output load for the comparison with the flat design, in pF, off
+# every table's points (0.0005 to 5 pF), so that the tables' interpolation
+# is compared as well
+OUTPUT_LOAD = 0.03
+
 FIRST_POINT_TOLERANCE = 0.010  # ns, the writer's and the remeasured arrival at the smallest load
 
 
@@ -597,25 +602,32 @@ def check_steps(db, threads, views=None, lef=None, sdc=None, fault=False):
                          RGE_MODE=mode, RGE_CORNER=corner, RGE_SDC=path)
             steps.append(Step(f"check sdc {mode} {corner}", check_sdc, [] if fault else [f"sdc {mode}"]))
 
-        flat = os.path.join(OUT, "check", f"flat_{mode}.txt")
+        # Each mode is compared at the constraints' output load, and again
+        # with every output at OUTPUT_LOAD, which lies between the points of
+        # every table
+        for load in ([None] if fault else [None, OUTPUT_LOAD]):
+            tag = "" if load is None else "_load"
+            flat = os.path.join(OUT, "check", f"flat_{mode}{tag}.txt")
+            extra = {} if load is None else {"RGE_OUTPUT_LOAD": str(load)}
+            title = "" if load is None else f" at {load} pF"
 
-        def measure_flat(mode=mode, flat=flat):
-            openroad("scripts/check_handoff_liberty.tcl", f"check_flat_{mode}.log", threads, RGE_MODE=mode,
-                     RGE_ROLE="flat", RGE_SDC=os.path.join(OUT, f"{DESIGN}_{mode}_{SLOW}.sdc"),
-                     RGE_SAMPLE=os.path.join(OUT, "check", f"sample_{mode}.txt"), RGE_FLAT=flat)
-        if not fault:
-            steps.append(Step(f"flat {mode}", measure_flat, [f"sdc {mode}"]))
+            def measure_flat(mode=mode, flat=flat, tag=tag, extra=extra):
+                openroad("scripts/check_handoff_liberty.tcl", f"check_flat_{mode}{tag}.log", threads, RGE_MODE=mode,
+                         RGE_ROLE="flat", RGE_SDC=os.path.join(OUT, f"{DESIGN}_{mode}_{SLOW}.sdc"),
+                         RGE_SAMPLE=os.path.join(OUT, "check", f"sample_{mode}.txt"), RGE_FLAT=flat, **extra)
+            if not fault:
+                steps.append(Step(f"flat {mode}{title}", measure_flat, [f"sdc {mode}"]))
 
-        def compare(mode=mode, flat=flat):
-            libs = (views or {}).get(mode) or {corner: os.path.join(OUT, f"{DESIGN}_{mode}_{corner}.lib")
-                                               for corner in CORNERS}
-            openroad("scripts/check_handoff_liberty.tcl", f"check_liberty_{mode}{suffix}.log", threads,
-                     RGE_MODE=mode, RGE_ROLE="view", RGE_SDC=os.path.join(OUT, f"{DESIGN}_{mode}_{SLOW}.sdc"),
-                     RGE_SAMPLE=os.path.join(OUT, "check", f"sample_{mode}.txt"), RGE_FLAT=flat,
-                     RGE_VIEWS=" ".join(f"{corner}={libs[corner]}" for corner in CORNERS),
-                     RGE_WRAPPER=os.path.join(OUT, "check", f"{DESIGN}_top.v"))
-        needs = [] if fault else [f"flat {mode}"] + [f"liberty {mode} {corner}" for corner in CORNERS]
-        steps.append(Step(f"compare {mode}", compare, needs))
+            def compare(mode=mode, flat=flat, tag=tag, extra=extra):
+                libs = (views or {}).get(mode) or {corner: os.path.join(OUT, f"{DESIGN}_{mode}_{corner}.lib")
+                                                   for corner in CORNERS}
+                openroad("scripts/check_handoff_liberty.tcl", f"check_liberty_{mode}{tag}{suffix}.log", threads,
+                         RGE_MODE=mode, RGE_ROLE="view", RGE_SDC=os.path.join(OUT, f"{DESIGN}_{mode}_{SLOW}.sdc"),
+                         RGE_SAMPLE=os.path.join(OUT, "check", f"sample_{mode}.txt"), RGE_FLAT=flat,
+                         RGE_VIEWS=" ".join(f"{corner}={libs[corner]}" for corner in CORNERS),
+                         RGE_WRAPPER=os.path.join(OUT, "check", f"{DESIGN}_top.v"), **extra)
+            needs = [] if fault else [f"flat {mode}{title}"] + [f"liberty {mode} {corner}" for corner in CORNERS]
+            steps.append(Step(f"compare {mode}{title}", compare, needs))
     return steps
 
 
