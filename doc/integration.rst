@@ -10,10 +10,13 @@ root. The behaviour at the ports is specified in the interface document
 (Tsavorite-RGE design plan). These notes give what you need to place, power,
 clock and time the block in the chip.
 
-Release 1.0 is the routed layout of run route-ch3-12, the first finished
+Release 1.1 is the routed layout of run route-ch3-12, the first finished
 layout of the current RTL, which stops the history memory wrappers and the
-ingress FIFO's storage at root gates of their own while idle. It is not
-signed off at the specification's targets (Known misses, below). The
+ingress FIFO's storage at root gates of their own while idle. It is release
+1.0's layout with Liberty views whose clock-to-output tables carry the
+delay of each output's own wire (run views-ch3-12); take the views of
+release 1.1. It is not signed off at the specification's targets (Known
+misses, below). The
 figures below are marked with the layout that they come from: route-ch3-12
 is the release layout; route-ch3-9 is the routed layout of the RTL before
 the history and storage gates (route-ch3-10 rebuilt the same database), and
@@ -96,7 +99,8 @@ the clock latency (below), and what you balance your tree against. The
 Liberty views also carry the earliest and the latest register of each tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the table gives
 in parentheses. The figures are from route-ch3-12, the release layout, as
-the views and the integration constraints of its release run give them.
+the views and the integration constraints of its release runs give them
+(release-1.0 and release-1.1, which gave the same figures).
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +258,8 @@ and ring accesses (the interface document, section Idle, gives the rules and
      - 6.36 mW (12.20% of full load)
      - route-ch3-12
 
-These are the idle power check's figures from the release run, on gate-level
+These are the idle power check's figures from the release runs (the same
+in release-1.0 and release-1.1), on gate-level
 runs of the final netlist with its extraction. The specification's idle
 limit is 15% of full load, which the release layout meets. Most of what is
 left is the free part of the core tree (2.25 mW) and the free pkt tree
@@ -420,5 +425,5 @@ These stand in ``signoff/pending`` with their figures and causes.
      - route-ch3-12
 
 The skew and shift insertion misses lie inside the block. Its setup and
-hold still pass in both modes at every corner (the release run), so they
+hold still pass in both modes at every corner (the release runs), so they
 do not reach your timing.

@@ -75,7 +75,8 @@ reset while ``rst_n`` is low, even when ``rst_n`` has been low since time
 zero. The RTL and final netlist columns come from ``make signoff`` of the
 release 1.0 commit (802cd7e, the routed layout of run route-ch3-12, the RTL
 with the history and storage gates), run on a clean checkout (record
-release-1.0). The earlier versions of this report, up to commit a0ac9a1,
+release-1.0). The release 1.1 run (record release-1.1) ran every run again
+on the same RTL and final netlist and gave the same tables. The earlier versions of this report, up to commit a0ac9a1,
 also gave a synthesized netlist's column; that netlist was of the RTL
 before the history and storage gates, and it has not been run on the
 current RTL.

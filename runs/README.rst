@@ -3,12 +3,15 @@ Runs
 
 One row per run that decided something. Slack figures are at ss_100C_1v60
 unless the record says otherwise; a dash means the run did not reach that
-stage. Each run has its record beside this table. ``signoff.csv`` holds the sign-off figures of the release run of
-route-ch3-12 (record release-1.0), written by the sign-off command
+stage. Each run has its record beside this table. ``signoff.csv`` holds the sign-off figures of the release runs of
+route-ch3-12 (records release-1.0 and release-1.1, which wrote the same
+figures), written by the sign-off command
 (``make signoff SIGNOFF_ARGS=--record``); later runs are compared with it.
 Trials on a copy of a routed database (eco-ch3-4, balance-ch3-3) have their
 records too, as do the first run of the hand-off views (handoff-base) and
-the gate-level runs that changed the netlist cell models (netlist-models).
+the gate-level runs that changed the netlist cell models (netlist-models),
+and the views of route-ch3-12 made again with retimed clock-to-output
+tables (views-ch3-12).
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +316,26 @@ the gate-level runs that changed the netlist cell models (netlist-models).
      - DRC, LVS and antennas pass in the sign-off run
      - 45.71%; SIGNOFF PASS (30 passed); own checks fail on clk_core skew, scan_clk to the core tree and one view comparison; idle power 12.91% passes
      - `release-1.0 <release-1.0.rst>`_
+   * - views-ch3-12
+     - hand-off views of route-ch3-12 again, clock-to-output tables timed
+       at each load with the port wires
+     - not applicable
+     - -
+     - -
+     - -
+     - -
+     - make handoff passes: clock-to-output within 0.7 ps of the flat
+       design at 0.01 pF and 1.8 ps at 0.03 pF (was 10.7 ps, scan_out[7])
+     - `views-ch3-12 <views-ch3-12.rst>`_
+   * - release-1.1
+     - make signoff on a clean clone of commit 797de11 (route-ch3-12,
+       retimed views)
+     - +2.014 (func, extracted)
+     - 0
+     - +0.041
+     - not applicable
+     - DRC, LVS and antennas pass in the sign-off run
+     - 45.71%; SIGNOFF PASS (30 passed); make handoff passes; own checks
+       fail on clk_core skew and scan_clk to the core tree; idle power
+       12.91% passes
+     - `release-1.1 <release-1.1.rst>`_
