@@ -12,35 +12,42 @@ asynchronous clock domains plus scan.
 
 ![Routed layout](runs/tsavorite_rge_routed.png)
 
-The picture is the routed layout of run route-ch3-12, release 1.0 (met2
+The picture is the routed layout of run route-ch3-12, release 1.1 (met2
 red, met3 green, met4 yellow; the six SRAMs are the empty rectangles along
 the north and south edges). Its clock trees, one colour per domain, are in
 runs/tsavorite_rge_clock_trees.png.
 
 ## Status
 
-Release 1.0 is commit 802cd7e: the routed layout of run route-ch3-12, the
+Release 1.1 is commit 797de11: the routed layout of run route-ch3-12, the
 first finished layout of the current RTL (with the history and storage
 gates), with its hand-off views in views/. Its release run is `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of that commit, with the flow
 stages taken up to date from the build cache by their keys (run record
-release-1.0): `SIGNOFF PASS tsavorite_rge: 30 passed; not applicable: frozen, levels, faults, record`.
+release-1.1): `SIGNOFF PASS tsavorite_rge: 30 passed; not applicable: frozen, levels, faults, record`,
+and make handoff passes. Release 1.0 (commit 802cd7e, run record
+release-1.0) is the same layout; its views' clock-to-output tables left
+out the delay that a load adds across the resistance of an output's own
+wire, and one of them missed the comparison with the flat design
+(scan_out[7] in shift, 10.7 ps against 10). Release 1.1's views are timed
+again on the flat design at each load (run record views-ch3-12): within
+0.7 ps at 0.01 pF and 1.8 ps at 0.03 pF. Take the views of release 1.1.
 
 The block is not signed off at the specification's targets, and `signoff
 run --release` was not run. The project's own clock tree report fails on
 clk_core skew (1.022 ns against 0.6) and on the core tree's insertion from
 scan_clk in shift (3.521 ns against 3.0), each after more than three
-attempts, and make handoff fails one comparison of a view with the flat
-design (scan_out[7] in shift, 10.7 ps against 10). Every open item stands in
-`signoff/pending` with its figure, cause and attempts. Idle power passes at
-12.91% of full load (25.83% before the history and storage gates). The pkt
-tree, which missed on the tree of tree-ch3-6 (3.205 ns from scan_clk
-routed, route-ch3-11), passes at 2.960 ns with its test mux at mux2_8
-(tree-ch3-7). The reset report, utilization, four-state, scan shift and
-saturation checks pass in the release run; so do the ladder run and the stop and restart report (259 records matched on the final netlist, 89 after a clk_pkt loss, none lost or duplicated). A CI trial (`.ci/run` with an empty HOME) on a
-clean clone of commit dad0ec3 passed 8 of 8 in about 56 minutes; the
-commits after it change the views, the sign-off configuration's list of
-crossings, run records and documents.
+attempts. Every open item stands in `signoff/pending` with its figure,
+cause and attempts. Idle power passes at 12.91% of full load (25.83%
+before the history and storage gates). The pkt tree, which missed on the
+tree of tree-ch3-6 (3.205 ns from scan_clk routed, route-ch3-11), passes
+at 2.960 ns with its test mux at mux2_8 (tree-ch3-7). The hand-off views,
+the reset report, utilization, four-state, scan shift and saturation
+checks pass in the release run; so do the ladder run and the stop and
+restart report (259 records matched on the final netlist, 89 after a
+clk_pkt loss, none lost or duplicated). A CI trial (`.ci/run` with an
+empty HOME) on a clean clone of commit 797de11 passed 8 of 8 in 57 minutes; the commits after
+it change run records and documents only.
 
 RTL freeze was declared at commit 59b3c4c. After it, the RTL changed twice,
 each time with reasons from reports and a failing run:
@@ -69,7 +76,7 @@ each time with reasons from reports and a failing run:
   skew 0.604 ns, and from scan_clk 3.163 ns to the core tree and 3.219 ns to
   the pkt tree's storage flops, over 3.0 ns (run record tree-ch3-6). With
   the pkt test mux sized to mux2_8 by the tree script (tree-ch3-7) this RTL
-  was routed as route-ch3-12, release 1.0.
+  was routed as route-ch3-12, releases 1.0 and 1.1.
 
 The outline is fixed: core 2718.6 x 1811.52 um, die 2759 x 1854 um
 (5,115,186 um2), 3:2, sized to 45% utilization. `CHANNELS` is 3, set by
@@ -80,22 +87,22 @@ hold slack through an SRAM pin, and the power of the macros) are estimates.
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.014 ns (func, ss_100C_1v60, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner (sign-off's slack check, 48 of 48) | release-1.0 (route-ch3-12) |
-| Hold at ss and ff | +0.041 ns worst (sign-off's slack check, both modes at every corner) | release-1.0 (route-ch3-12) |
-| Recovery and removal, clk_core, at ss and ff | recovery +7.695 and +9.139 ns (rst_n to the synchronizer's release flop, 6 stages); tree from the release flop +8.286 and +11.082 ns (7 stages); removal +0.228 and +0.113 ns (1 stage from the synchronizer) | release-1.0 (route-ch3-12) |
-| Recovery and removal, clk_pkt, at ss and ff | recovery +7.270 and +8.982 ns (7 stages from rst_n); removal +0.164 and +0.110 ns (the clock monitor's synchronizer, 3 stages from rst_n), +0.739 and +0.265 ns in the domain's tree (1 stage from the synchronizer) | release-1.0 (route-ch3-12) |
-| Recovery and removal, clk_ts, at ss and ff | recovery +6.834 and +8.818 ns (8 stages from rst_n); removal +0.544 and +0.231 ns (1 stage from the synchronizer) | release-1.0 (route-ch3-12) |
-| Recovery and removal, clk_ring, at ss and ff | recovery +9.052 and +9.640 ns (3 stages from rst_n); removal +0.143 and +0.103 ns (the synchronizer's first flop, 3 stages from rst_n), +0.258 and +0.104 ns in the tree (1 stage from the synchronizer) | release-1.0 (route-ch3-12) |
-| Utilization 45% | 45.71% on the fixed outline | release-1.0 (route-ch3-12) |
+| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.014 ns (func, ss_100C_1v60, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner (sign-off's slack check, 48 of 48) | release-1.1 (route-ch3-12) |
+| Hold at ss and ff | +0.041 ns worst (sign-off's slack check, both modes at every corner) | release-1.1 (route-ch3-12) |
+| Recovery and removal, clk_core, at ss and ff | recovery +7.695 and +9.139 ns (rst_n to the synchronizer's release flop, 6 stages); tree from the release flop +8.286 and +11.082 ns (7 stages); removal +0.228 and +0.113 ns (1 stage from the synchronizer) | release-1.1 (route-ch3-12) |
+| Recovery and removal, clk_pkt, at ss and ff | recovery +7.270 and +8.982 ns (7 stages from rst_n); removal +0.164 and +0.110 ns (the clock monitor's synchronizer, 3 stages from rst_n), +0.739 and +0.265 ns in the domain's tree (1 stage from the synchronizer) | release-1.1 (route-ch3-12) |
+| Recovery and removal, clk_ts, at ss and ff | recovery +6.834 and +8.818 ns (8 stages from rst_n); removal +0.544 and +0.231 ns (1 stage from the synchronizer) | release-1.1 (route-ch3-12) |
+| Recovery and removal, clk_ring, at ss and ff | recovery +9.052 and +9.640 ns (3 stages from rst_n); removal +0.143 and +0.103 ns (the synchronizer's first flop, 3 stages from rst_n), +0.258 and +0.104 ns in the tree (1 stage from the synchronizer) | release-1.1 (route-ch3-12) |
+| Utilization 45% | 45.71% on the fixed outline | release-1.1 (route-ch3-12) |
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels and 75.0 at five) | bench workload, make bench-channels |
-| Cell count near the planned 76,000 | 70,899 cells in the synthesized netlist (70,739 by sign-off's size check) | release-1.0 (route-ch3-12) |
-| Skew 0.6 ns per domain | clk_core 1.022 ns, over (0.791 ns before the repair stage's clock buffers; best routed 0.820 ns on route-ch3-8); clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns (ss_100C_1v60, extracted) | release-1.0 (route-ch3-12) |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.378, clk_pkt 2.546, clk_ts 2.011, clk_ring 2.288 ns; from scan_clk: core tree 3.521 ns, over (best routed 3.378 ns on route-ch3-8), pkt 2.960, ts 2.496, ring 2.392 ns | release-1.0 (route-ch3-12) |
-| Clock-pin slew 150 ps at tt (sign-off) | 134 ps worst register clock pin (sign-off's clocks check, 16 of 16) | release-1.0 (route-ch3-12) |
-| Idle power 15% of full load or less | 12.91% with front-end traffic and 12.20% without (6.734 and 6.364 of 52.152 mW at tt_025C_1v80); 25.83% before the history and storage gates (route-ch3-10), 44.53% before the engine gate (route-ch3-6) | release-1.0 (route-ch3-12) |
-| Static IR drop 3% per rail | 0.025% (0.445 mV) at 81.7 mW of workload power (estimate: the SRAMs' power is what their views state) | release-1.0 (route-ch3-12) |
-| DRC, LVS, antennas | clean (sign-off's drc, lvs and antenna checks; the SRAMs are black boxes to DRC) | release-1.0 (route-ch3-12) |
-| Coverage 90% of lines and branches, mutants | lines 98.49%, branches 98.46%; mutants 28 of 30 and 17 of 20 caught | release-1.0 (route-ch3-12) |
+| Cell count near the planned 76,000 | 70,899 cells in the synthesized netlist (70,739 by sign-off's size check) | release-1.1 (route-ch3-12) |
+| Skew 0.6 ns per domain | clk_core 1.022 ns, over (0.791 ns before the repair stage's clock buffers; best routed 0.820 ns on route-ch3-8); clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns (ss_100C_1v60, extracted) | release-1.1 (route-ch3-12) |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.378, clk_pkt 2.546, clk_ts 2.011, clk_ring 2.288 ns; from scan_clk: core tree 3.521 ns, over (best routed 3.378 ns on route-ch3-8), pkt 2.960, ts 2.496, ring 2.392 ns | release-1.1 (route-ch3-12) |
+| Clock-pin slew 150 ps at tt (sign-off) | 134 ps worst register clock pin (sign-off's clocks check, 16 of 16) | release-1.1 (route-ch3-12) |
+| Idle power 15% of full load or less | 12.91% with front-end traffic and 12.20% without (6.734 and 6.364 of 52.152 mW at tt_025C_1v80); 25.83% before the history and storage gates (route-ch3-10), 44.53% before the engine gate (route-ch3-6) | release-1.1 (route-ch3-12) |
+| Static IR drop 3% per rail | 0.025% (0.445 mV) at 81.7 mW of workload power (estimate: the SRAMs' power is what their views state) | release-1.1 (route-ch3-12) |
+| DRC, LVS, antennas | clean (sign-off's drc, lvs and antenna checks; the SRAMs are black boxes to DRC) | release-1.1 (route-ch3-12) |
+| Coverage 90% of lines and branches, mutants | lines 98.49%, branches 98.46%; mutants 28 of 30 and 17 of 20 caught | release-1.1 (route-ch3-12) |
 
 ## Using it
 
