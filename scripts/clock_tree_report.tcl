@@ -140,11 +140,87 @@ proc domain_mux {clock} {
   return ""
 }
 
+# The cells between a clock pin and a sink, from the pin, each as its
+# name, master, the arrival at its clock input and at its output, and the
+# load on its output net (pins and wire, pF) with its fanout
+proc stages {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set hops 0} {$hops < 32} {incr hops} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set name [[lindex $bterms 0] getName]
+      return [linsert $path 0 [list $name port - 0.0 - -]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [linsert $path 0 [list [$net getName] undriven - - - -]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input ""
+    set input_arrival -
+    foreach candidate [$inst getITerms] {
+      set name [[$candidate getMTerm] getName]
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" && $name in {A CLK A0 A1}} {
+        set arrival [get_property [pin_of $candidate] arrival_max_rise]
+        if {[string is double -strict $arrival] && ($input eq "" || $arrival > $input_arrival)} {
+          set input $candidate
+          set input_arrival $arrival
+        }
+      }
+    }
+    set sta_net [sta::find_net [$net getName]]
+    set load [$sta_net capacitance [sta::cmd_scene] max]
+    set fanout [llength [loads_of_net $net]]
+    set path [linsert $path 0 [list [$inst getName] $master $input_arrival \
+      [get_property [pin_of $driver] arrival_max_rise] $load $fanout]]
+    if {$input eq ""} {
+      return $path
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+proc loads_of_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc number {value} {
+  return [expr {[string is double -strict $value] ? [format %.3f $value] : $value}]
+}
+
+# One line for each cell: master, cell delay, wire delay to the next
+# cell's input, output arrival, load and fanout, name
+proc print_stages {file title iterm} {
+  puts $file "$title: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts $file [format "  %-18s %7s %7s %8s %8s %6s  %s" cell cell_ns wire_ns out_ns load_pf fanout name]
+  set path [stages $iterm]
+  lappend path [list - sink [get_property [pin_of $iterm] arrival_max_rise] - - -]
+  for {set index 0} {$index < [llength $path] - 1} {incr index} {
+    lassign [lindex $path $index] name master in out load fanout
+    set next_in [lindex $path [expr {$index + 1}] 2]
+    regsub {^sky130_fd_sc_hd__} $master {} master
+    set cell [expr {[string is double -strict $in] && [string is double -strict $out] ? $out - $in : "-"}]
+    set wire [expr {[string is double -strict $next_in] && [string is double -strict $out] ? $next_in - $out : "-"}]
+    set load [expr {[string is double -strict $load] ? [format %.4f [expr {$load * 1e12}]] : $load}]
+    puts $file [format "  %-18s %7s %7s %8s %8s %6s  %s" $master [number $cell] [number $wire] [number $out] $load $fanout $name]
+  }
+}
+
 set file [open $::env(RGE_REPORT) w]
 puts $file "mode $mode corner $corner database $::env(RGE_DB)"
 puts $file [format "%-9s %6s %9s %9s %9s %9s %7s %7s %s" domain sinks min_ns max_ns skew_ns ocv_ns limit_ns gates gate_ns]
 set all_arrivals {}
 set ::tree_nets {}
+set stage_lists {}
 foreach {clock limit} [dict get $insertion_limits $mode] {
   set mux [domain_mux $clock]
   if {$mux eq ""} {
@@ -165,7 +241,7 @@ foreach {clock limit} [dict get $insertion_limits $mode] {
     if {$kind eq "gate"} {
       lappend gates $arrival
     } else {
-      lappend late [list $arrival [get_full_name $pin]]
+      lappend late [list $arrival [get_full_name $pin] $iterm]
       lappend early [get_property $pin arrival_min_rise]
     }
   }
@@ -185,6 +261,7 @@ foreach {clock limit} [dict get $insertion_limits $mode] {
   puts "clock_tree: $mode $corner $name: [llength $late] sinks, insertion [format %.3f $first] to [format %.3f $last] ns\
     (limit $limit), skew [format %.3f $skew] ns (limit $skew_limit); [llength $gates] gate clock pins at $gate_range ns"
   puts "clock_tree:   earliest $first_pin, latest $last_pin"
+  dict set stage_lists $name [list [lindex $late end 2] [lindex $late 0 2]]
   if {$judged} {
     if {$last > $limit} {
       fail "$mode $name: insertion delay [format %.3f $last] ns at $last_pin, over $limit ns"
@@ -194,6 +271,12 @@ foreach {clock limit} [dict get $insertion_limits $mode] {
     }
   }
 }
+# Stages from the clock pin to the latest and the earliest sink of each tree
+dict for {name sinks} $stage_lists {
+  print_stages $file "$name latest" [lindex $sinks 0]
+  print_stages $file "$name earliest" [lindex $sinks 1]
+}
+
 if {$mode eq "shift" && [llength $all_arrivals]} {
   set spread [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]
   puts "clock_tree: shift $corner: scan_clk spread over all four trees [format %.3f $spread] ns (recorded)"
