@@ -123,11 +123,19 @@ proc slow_down {inst sinks target level} {
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS) + $::env(CLOCK_BALANCE_LEAF_ROUNDS)} {incr round} {
+# The core tree by regions first gets trunk rounds: a region whose sinks
+# all arrive early gets a delay cell in front of its trunk buffer, at the
+# pins, before its branches are balanced.
+set trunk_rounds [expr {$::env(CLOCK_ROOT_GATE_TWINS_CORE) eq "region" ? $::env(CLOCK_BALANCE_TRUNK_ROUNDS) : 0}]
+for {set round 1} {$round <= $trunk_rounds + $::env(CLOCK_BALANCE_ROUNDS) + $::env(CLOCK_BALANCE_LEAF_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   set slowed 0
   foreach clock {clk_core clk_pkt clk_ts clk_ring} {
+    if {$round <= $trunk_rounds && $clock ne "clk_core"} {
+      continue
+    }
     set driver [test_mux $clock]
+    set trunks {}
     set branches {}
     set leaves {}
     set latest 0.0
@@ -138,6 +146,9 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS) + $::env(CLOCK_BALANCE
       if {[llength $drivers] > 1} {
         dict lappend branches [lindex $drivers 1] $iterm
       }
+      if {[llength $drivers] > 3} {
+        dict lappend trunks [lindex $drivers end] $iterm
+      }
     }
     # Keep the first round's mark, so that a delay cell that overshoots
     # cannot raise the mark for the rounds after it.
@@ -145,8 +156,16 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS) + $::env(CLOCK_BALANCE
       dict set ::balance_targets $clock [expr {$latest - $::env(CLOCK_BALANCE_WINDOW)}]
     }
     set target [dict get $::balance_targets $clock]
-    set level [expr {$round > $::env(CLOCK_BALANCE_ROUNDS) ? 0 : 1}]
-    set group [expr {$level ? $branches : $leaves}]
+    if {$round <= $trunk_rounds} {
+      set level 2
+      set group $trunks
+    } elseif {$round <= $trunk_rounds + $::env(CLOCK_BALANCE_ROUNDS)} {
+      set level 1
+      set group $branches
+    } else {
+      set level 0
+      set group $leaves
+    }
     foreach inst [dict keys $group] {
       incr slowed [slow_down $inst [dict get $group $inst] $target $level]
     }
@@ -158,8 +177,13 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS) + $::env(CLOCK_BALANCE
   foreach {inst cell} $::pending_delays {
     set location [list [expr {[[$inst getBBox] xMin] / 1000.0}] [expr {[[$inst getBBox] yMin] / 1000.0}]]
     set name "clk_delay_[incr ::delayed]"
-    insert_buffer -buffer_cell $cell -location $location -buffer_name $name -net_name "${name}_net" \
-      -load_pins [get_pins "[$inst getName]/[expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]"]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -location $location -buffer_name $name \
+      -net_name "${name}_net" \
+      -load_pins [get_pins "[$inst getName]/[expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]"]]]
+    # A clock net, so that the estimates take the clock wire model
+    if {$::env(CLOCK_NET_MARK)} {
+      [output_net_of $buffer] setSigType CLOCK
+    }
   }
   set ::pending_delays {}
   utl::info FLW 952 "Round $round: slowed $slowed early drivers ($::delayed delay cells so far)."

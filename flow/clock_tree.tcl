@@ -111,8 +111,8 @@ proc inside {point} {
 # Check the root gate twin option of each domain
 set twin_options [dict create core $::env(CLOCK_ROOT_GATE_TWINS_CORE) pkt $::env(CLOCK_ROOT_GATE_TWINS_PKT) \
   ts root ring root]
-if {[dict get $twin_options core] ni {root out feed}} {
-  utl::error FLW 945 "CLOCK_ROOT_GATE_TWINS_CORE is [dict get $twin_options core], not root, out or feed."
+if {[dict get $twin_options core] ni {root out feed region}} {
+  utl::error FLW 945 "CLOCK_ROOT_GATE_TWINS_CORE is [dict get $twin_options core], not root, out, feed or region."
 }
 # Feeder pairs are placed along the core trunk, which no other domain has.
 if {[dict get $twin_options pkt] ni {root out}} {
@@ -199,14 +199,17 @@ foreach {domain clock} $domains {
     utl::info FLW 934 "$clock: $index root gates found on [$net getName]."
   }
   # A test mux with root gates on its own output drives their twins as well
-  # as the root buffers, so it gets the stronger size.
-  if {$index > 0 && $domain ne "core"} {
+  # as the root buffers, so it gets the stronger size. The core mux drives
+  # only the trunk twins beside it; it gets CLOCK_CORE_MUX_CELL where that
+  # is set (the trials) and keeps the RTL's mux2_4 otherwise.
+  set cell [expr {$domain eq "core" ? $::env(CLOCK_CORE_MUX_CELL) : ($index > 0 ? $::env(CLOCK_ROOT_MUX_CELL) : "")}]
+  if {$cell ne ""} {
     set mux [dict get $muxes $domain]
-    set master [[ord::get_db] findMaster $::env(CLOCK_ROOT_MUX_CELL)]
+    set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL" || ![$mux swapMaster $master]} {
-      utl::error FLW 947 "Cannot make [$mux getName] a $::env(CLOCK_ROOT_MUX_CELL)."
+      utl::error FLW 947 "Cannot make [$mux getName] a $cell."
     }
-    utl::info FLW 948 "$clock: test mux [$mux getName] sized to $::env(CLOCK_ROOT_MUX_CELL) for its root gates."
+    utl::info FLW 948 "$clock: test mux [$mux getName] sized to $cell."
   }
 }
 
@@ -558,6 +561,10 @@ proc build_gate_feeders {driver gates leaves srams root} {
       set twin [clone_driver $driver "${name}_twin_$index" $loads]
     }
     set feeder [add_buffer [output_net $twin] "clk_${name}_feed_$index" {*}$root $loads]
+    # A feeder carries a long wire, which can take the double-width rule
+    if {$::env(CLOCK_FEED_NDR)} {
+      lappend ::clock_trunk_nets [output_net $feeder]
+    }
     lappend ::feed_pairs [list $twin $feeder {*}[centroid $feed]]
     incr index
   }
@@ -565,11 +572,182 @@ proc build_gate_feeders {driver gates leaves srams root} {
     branch buffers in [llength $clusters] clusters under [llength $feeds] twins and feeders."
 }
 
+# The core tree by regions (a trial, runs tree-ch3-8 and tree-ch3-9).
+# Every core sink passes the same four cells below the test mux: a trunk
+# twin at the pins, a twin of its root driver (a root gate, or the root
+# buffer for the free sinks), a branch buffer, and a leaf buffer or gate at
+# the sinks. The regions are compact parts of all the core's leaves, each
+# within CLOCK_REGION_SPAN (width plus height) and CLOCK_REGION_LEAVES. In
+# each region every root driver that has leaves there gets twins at the
+# centre, each within its load and fanout, and the twins drive branch
+# buffers beside them. Each branch buffer carries the clock out to a
+# compact group of leaves within CLOCK_BRANCH_LOAD, its wire from the
+# centre included. The region's twins get trunk twins of their own at the
+# pins, at most CLOCK_TRUNK_TWINS each, which carry the clock out to them
+# on the double-width rule, or with CLOCK_REGION_BUFFER to region buffers
+# in front of them. So no gate drives a long wire, no feeder is needed,
+# and every gate twin stands among the branches that it stops.
+proc build_core_regions {drivers trunk} {
+  set leaves {}
+  foreach driver $drivers {
+    set net [output_net $driver]
+    set name [short_name $driver]
+    set sinks {}
+    set gates {}
+    foreach iterm [loads_of $net] {
+      if {[is_gate $iterm] && [[[lindex [loads_of [output_net [$iterm getInst]]] 0] getInst] isBlock]} {
+        lappend gates [item $iterm]
+      } elseif {[is_gate $iterm]} {
+        foreach gate [build_gate [$iterm getInst]] {
+          lappend gates [item [$gate findITerm CLK]]
+        }
+      } else {
+        lappend sinks [item $iterm]
+      }
+    }
+    set built [build_level $net $name 0 $sinks $::env(CLOCK_LEAF_LOAD) $::env(CLOCK_LEAF_SIZE) {} $::env(CLOCK_LEAF_SPAN)]
+    foreach item [concat $gates $built] {
+      lappend leaves [list {*}$item $driver]
+    }
+  }
+
+  set regions [bisect $leaves 1e9 $::env(CLOCK_REGION_LEAVES) {} $::env(CLOCK_REGION_SPAN)]
+  set pins [pin_position clk_core]
+  set branch_count 0
+  set used {}
+  set twin_count 0
+  lassign [position [$trunk findITerm A]] trunk_x trunk_y
+  set index 0
+  set region_index 0
+  foreach region $regions {
+    set centre [centroid $region]
+    set by_driver [dict create]
+    foreach leaf $region {
+      dict lappend by_driver [lindex $leaf 4] $leaf
+    }
+    set twins {}
+    dict for {driver group} $by_driver {
+      set is_root_gate [string match *sdlclkp* [[$driver getMaster] getName]]
+      set name [short_name $driver]
+      set branches {}
+      foreach branch [bisect $group $::env(CLOCK_BRANCH_LOAD) $::env(CLOCK_BRANCH_SIZE) $centre $::env(CLOCK_GROUP_SPAN)] {
+        if {[llength $branch]} {
+          set buffer [add_buffer [output_net $driver] "clk_${name}_l1_$branch_count" {*}$centre \
+            [lmap leaf $branch {lindex $leaf 0}]]
+          incr branch_count
+          lappend branches [item [$buffer findITerm A]]
+        }
+      }
+      if {$is_root_gate} {
+        set groups [bisect $branches $::env(CLOCK_ROOT_GATE_LOAD) $::env(CLOCK_REGION_GATE_FANOUT)]
+      } else {
+        set groups [bisect $branches $::env(CLOCK_REGION_ROOT_LOAD) $::env(CLOCK_REGION_ROOT_FANOUT)]
+      }
+      foreach group $groups {
+        if {[dict exists $used $driver]} {
+          set twin [clone_driver $driver "${name}_twin_[dict get $used $driver]" {}]
+        } else {
+          set twin $driver
+        }
+        dict incr used $driver
+        move_to $twin {*}$centre
+        set twin_net [output_net $twin]
+        foreach branch $group {
+          set pin [lindex $branch 0]
+          $pin disconnect
+          $pin connect $twin_net
+        }
+        lappend twins [item [$twin findITerm [expr {$is_root_gate ? "CLK" : "A"}]]]
+        incr twin_count
+      }
+    }
+    # With region buffers, the trunk ends on clock buffers at the centre,
+    # each in front of a group of the region's twins within
+    # CLOCK_REGION_BUFFER_LOAD, so that the long trunk wire carries no
+    # twin pins and the twins see a sharp edge.
+    if {$::env(CLOCK_REGION_BUFFER)} {
+      set region_buffers {}
+      foreach group [bisect $twins $::env(CLOCK_REGION_BUFFER_LOAD) $::env(CLOCK_ROOT_FANOUT)] {
+        set buffer [clone_driver $trunk "clk_region_core_${index}_[llength $region_buffers]" {}]
+        move_to $buffer {*}$centre
+        foreach twin $group {
+          set pin [lindex $twin 0]
+          $pin disconnect
+          $pin connect [output_net $buffer]
+        }
+        lappend region_buffers [item [$buffer findITerm A]]
+      }
+      set twins $region_buffers
+    }
+    # Trunk twins side by side at the pins, each for at most
+    # CLOCK_TRUNK_TWINS of the region's twins, the first being the trunk
+    # itself, whose net all the twins are on until they are moved.
+    foreach group [bisect $twins 1e9 $::env(CLOCK_TRUNK_TWINS)] {
+      if {$index == 0} {
+        set trunk_net [output_net $trunk]
+      } else {
+        set trunk_twin [clone_driver $trunk "clk_trunk_core_$index" {}]
+        move_to $trunk_twin [expr {$trunk_x + 8.0 * ($index % 8)}] [expr {$trunk_y + 2 * 2.72 * ($index / 8)}]
+        set trunk_net [output_net $trunk_twin]
+        lappend ::clock_trunk_nets $trunk_net
+      }
+      foreach twin $group {
+        set pin [lindex $twin 0]
+        $pin disconnect
+        $pin connect $trunk_net
+      }
+      utl::info FLW 953 "clk_core region $region_index trunk $index: [llength $region] leaves around\
+        ([join [lmap v $centre {format %.0f $v}] {, }]), [llength $group] twins, load [format %.3f [group_load $group $pins]] pF\
+        estimated."
+      incr index
+    }
+    incr region_index
+  }
+  utl::info FLW 954 "clk_core: [llength $leaves] leaves in [llength $regions] regions, $branch_count branch\
+    buffers, $twin_count root driver twins under $index trunk buffers."
+}
+
+# Trial, not the project's tree (CLOCK_TREE_BUILDER = flow): the muxes,
+# trunks, root gates and root buffers stand as above, and the flow's tree
+# builder, with its sink clustering and level balancing, builds the tree
+# below each root driver and each synthesis or SRAM gate.
+if {$::env(CLOCK_TREE_BUILDER) eq "flow"} {
+  set nets {}
+  foreach {domain clock} $domains {
+    foreach driver [dict get $root_drivers $domain] {
+      lappend nets [[output_net $driver] getName]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"
+        && [lsearch -exact $nets [[output_net $inst] getName]] < 0} {
+      lappend nets [[output_net $inst] getName]
+    }
+  }
+  utl::info FLW 955 "Trial: the flow's tree builder below [llength $nets] root drivers and gates."
+  create_ndr -name clock_trunk -width {met1 0.28 met2 0.28 met3 0.6 met4 0.6} \
+    -spacing {met1 0.28 met2 0.28 met3 0.6 met4 0.6}
+  foreach net $::clock_trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  # With the builder's own non-default rules, global routing stopped on one
+  # of its nets (GRT-0183, heap underflow in 3D maze routing).
+  set ::env(CTS_ARGS) [list -clk_nets [join $nets " "] -sink_clustering_enable -balance_levels -repair_clock_nets \
+    -apply_ndr none \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}]
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  return
+}
+
 set ::gate_clones 0
 set ::feed_pairs {}
 set buffers_before [llength [[ord::get_db_block] getInsts]]
 foreach {domain clock} $domains {
   lassign [dict get $roots $domain] x y
+  if {$domain eq "core" && [dict get $twin_options core] eq "region"} {
+    build_core_regions [dict get $root_drivers core] $trunk
+    continue
+  }
   foreach driver [dict get $root_drivers $domain] {
     lassign [position [$driver findITerm [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]]] x y
     build_branch $driver [list [expr {$x - 12.0}] $y] [dict get $twin_options $domain]
@@ -615,8 +793,11 @@ if {[dict get $twin_options core] eq "feed"} {
 }
 
 # The core trunk gets twins beside it at the pins, each carrying its own
-# wire to a share of the root drivers.
+# wire to a share of the root drivers (in regions, built above).
 set loads [loads_of [output_net $trunk]]
+if {[dict get $twin_options core] eq "region"} {
+  set loads {}
+}
 set share [expr {([llength $loads] + $::env(CLOCK_TRUNK_FANOUT) - 1) / $::env(CLOCK_TRUNK_FANOUT)}]
 lassign [position [$trunk findITerm A]] x y
 if {[dict get $twin_options core] in {out feed}} {
@@ -636,9 +817,44 @@ for {set index 1} {$index < $share} {incr index} {
   move_to $twin [expr {$x + 8.0 * $index}] $y
   lappend ::clock_trunk_nets [output_net $twin]
 }
-utl::info FLW 940 "clk_core: [llength $loads] root drivers under $share trunk buffers."
+if {[dict get $twin_options core] ne "region"} {
+  utl::info FLW 940 "clk_core: [llength $loads] root drivers under $share trunk buffers."
+}
 
 utl::info FLW 939 "Added [expr {[llength [[ord::get_db_block] getInsts]] - $buffers_before - $::gate_clones}] clock buffers and $::gate_clones gate clones."
+
+# Every net of the clock trees is marked as a clock net. The placement
+# estimates take the clock wire model (met3) only for nets so marked, and
+# the nets that insert_buffer makes are signal nets, whose model is met1
+# with nearly six times the resistance: on a 1.4 mm trunk that put 0.37 ns
+# into the wire where the clock model gives 0.09 ns.
+proc mark_clock_nets {net} {
+  set marked 0
+  if {[$net getSigType] ne "CLOCK"} {
+    $net setSigType CLOCK
+    incr marked
+  }
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} $master] && $pin eq "A")
+        || ([string match *sdlclkp* $master] && $pin eq "CLK") || ([string match *mux2* $master] && $pin in {A0 A1})} {
+      set output [output_net $inst]
+      if {$output ne "NULL"} {
+        incr marked [mark_clock_nets $output]
+      }
+    }
+  }
+  return $marked
+}
+if {$::env(CLOCK_NET_MARK)} {
+  set marked 0
+  foreach clock {clk_core clk_pkt clk_ts clk_ring scan_clk} {
+    incr marked [mark_clock_nets [[$block findBTerm $clock] getNet]]
+  }
+  utl::info FLW 956 "Marked $marked more nets of the clock trees as clock nets."
+}
 
 # Trunks get double width and spacing.
 create_ndr -name clock_trunk -width {met1 0.28 met2 0.28 met3 0.6 met4 0.6} \

@@ -3,6 +3,9 @@
 # Own tree: muxes, trunks, root gates, branch buffers, and leaf buffers or
 # gates at the flops (clock_tree.tcl)
 export PRE_CTS_TCL = $(RGE_ROOT)/flow/clock_tree.tcl
+# "own" builds every level by script; "flow" (a trial) lets the flow's tree
+# builder build below each root driver and gate
+export CLOCK_TREE_BUILDER ?= own
 export CLOCK_CELL = sky130_fd_sc_hd__clkbuf_16
 
 # Loads in pF that each level may drive, wire at 0.215 fF/um (met3)
@@ -12,7 +15,7 @@ export CLOCK_WIRE_CAP = 0.000215
 # 3 ns/pF at ss, three times a clkbuf_16, so it drives only a small group.
 export CLOCK_LEAF_LOAD = 0.08
 export CLOCK_LEAF_SIZE = 24
-export CLOCK_GATE_LOAD = 0.035
+export CLOCK_GATE_LOAD ?= 0.035
 export CLOCK_GATE_SIZE = 16
 # Width plus height of a leaf group in um: the routed leaves ran up to four
 # times their estimate where a group spread wide
@@ -33,10 +36,11 @@ export CLOCK_ROOT_GATE_LOAD = 0.045
 export CLOCK_GATE_FANOUT = 4
 # Root gate twins per domain: at the root ("root"), out at the centre of
 # up to CLOCK_GATE_FANOUT branch groups within CLOCK_TWIN_SPAN um ("out"),
-# or behind the root each with a feeder buffer out to such clusters
-# ("feed", core only), in pairs every CLOCK_FEED_PITCH um along the core
-# trunk. The pkt storage gate keeps its twins at the root, because a feeder
-# would add a sixth cell to the clock of most pkt port registers.
+# behind the root each with a feeder buffer out to such clusters ("feed",
+# core only), in pairs every CLOCK_FEED_PITCH um along the core trunk, or
+# at the centres of regions fed by trunks from the pins ("region", core
+# only, a trial). The pkt storage gate keeps its twins at the root, because
+# a feeder would add a sixth cell to the clock of most pkt port registers.
 export CLOCK_ROOT_GATE_TWINS_CORE ?= feed
 export CLOCK_ROOT_GATE_TWINS_PKT ?= root
 # A test mux whose output carries root gates (the pkt storage gate and its
@@ -46,6 +50,31 @@ export CLOCK_ROOT_MUX_CELL = sky130_fd_sc_hd__mux2_8
 export CLOCK_TWIN_SPAN = 600
 export CLOCK_FEED_PITCH = 5.44
 export CLOCK_TRUNK_FANOUT = 16
+# Core regions (CLOCK_ROOT_GATE_TWINS_CORE = region, trials tree-ch3-8 to
+# tree-ch3-10): the span and the number of leaves of a region, the twins
+# on one trunk, the fanout of a root gate twin and the load and fanout of
+# a root buffer twin in a region, and region buffers between each trunk and
+# its region's twins (1, each within a load) or the trunk driving the twins
+# itself (0)
+export CLOCK_REGION_SPAN ?= 1100
+export CLOCK_REGION_LEAVES ?= 400
+export CLOCK_TRUNK_TWINS ?= 12
+export CLOCK_REGION_GATE_FANOUT ?= 2
+export CLOCK_REGION_ROOT_LOAD ?= 0.1
+export CLOCK_REGION_ROOT_FANOUT ?= 8
+export CLOCK_REGION_BUFFER ?= 0
+export CLOCK_REGION_BUFFER_LOAD ?= 0.05
+
+# Options of the trials (tree-ch3-8 to tree-ch3-10; none met the conditions
+# for detailed routing), each off for the tree of release 1.1: mark every
+# net of the clock trees as a clock net (the placement estimates give the
+# clock wire model only to nets so marked), size the core test mux, put the
+# feeders on the double-width rule, and stop the repair on the routed
+# layout at a clock pin over its slew bound in place of buffering it
+export CLOCK_NET_MARK ?= 0
+export CLOCK_CORE_MUX_CELL ?=
+export CLOCK_FEED_NDR ?= 0
+export CLOCK_PIN_REPAIR ?= buffer
 
 # Balance: branches more than the window ahead of the latest flop are slowed.
 # A leaf buffer is made smaller only while its output slew on placement
@@ -54,9 +83,12 @@ export CLOCK_TRUNK_FANOUT = 16
 # on route-ch3-8 the routed tt slew at a leaf's flops was at most 0.76 times
 # this estimate (185 ps behind a leaf estimated at 0.243 ns), so the bound
 # is 0.17 ns (about 130 ps routed at tt).
+# The region tree first gets trunk rounds, which put a delay cell in front
+# of the trunk of a region whose sinks all arrive early.
 export CLOCK_BALANCE_WINDOW = 0.3
-export CLOCK_BALANCE_ROUNDS = 3
-export CLOCK_BALANCE_LEAF_ROUNDS = 3
+export CLOCK_BALANCE_TRUNK_ROUNDS ?= 2
+export CLOCK_BALANCE_ROUNDS ?= 3
+export CLOCK_BALANCE_LEAF_ROUNDS ?= 3
 export CLOCK_BALANCE_SLEW = 0.6
 export CLOCK_BALANCE_LEAF_SLEW = 0.17
 

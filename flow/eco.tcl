@@ -137,47 +137,76 @@ dict for {net_name net} $split_nets {
 }
 utl::info FLW 979 "Put $split buffers halfway along nets that stayed over the slew limit."
 
-# Buffer the flops of a clock net whose routed wire holds their clock pins
-# over the bound at ss_100C_1v60. The limit is 150 ps at tt_025C_1v80, and
-# on route-ch3-9 the tt slew at a clock pin was at most 0.665 times the ss
-# slew, so 0.22 ns holds about 146 ps. There a gate clone's wire to four
-# flops came out of the router at 437 um (149 um in route-ch3-8), with
-# 256 ps at tt. Only the gate's output net changes, so the long branch
-# wires into the gates keep their routes.
-set clock_pin_slew 0.22
-set clock_nets {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > $clock_pin_slew} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      dict set clock_nets [get_full_name $net] $net
+# A routed clock pin over the slew bound: with CLOCK_PIN_REPAIR = buffer
+# (the tree of release 1.1) its flops get a clock buffer; with stop, the
+# flow stops, so that the cause goes back to the tree stage.
+if {$::env(CLOCK_PIN_REPAIR) eq "buffer"} {
+  # Buffer the flops of a clock net whose routed wire holds their clock pins
+  # over the bound at ss_100C_1v60. The limit is 150 ps at tt_025C_1v80, and
+  # on route-ch3-9 the tt slew at a clock pin was at most 0.665 times the ss
+  # slew, so 0.22 ns holds about 146 ps. There a gate clone's wire to four
+  # flops came out of the router at 437 um (149 um in route-ch3-8), with
+  # 256 ps at tt. Only the gate's output net changes, so the long branch
+  # wires into the gates keep their routes.
+  set clock_pin_slew 0.22
+  set clock_nets {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $clock_pin_slew} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set clock_nets [get_full_name $net] $net
+      }
     }
   }
-}
-set clock_buffers 0
-dict for {net_name net} $clock_nets {
-  set loads {}
-  set xs {}
-  set ys {}
-  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
-    if {[string match *__diode_* [[$inst getMaster] getName]]} {
-      continue
+  set clock_buffers 0
+  dict for {net_name net} $clock_nets {
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+      if {[string match *__diode_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend loads $load
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
-    lappend loads $load
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list $x $y] \
+      -buffer_name "clock_pin_buffer_$clock_buffers" -net_name "clock_pin_buffer_${clock_buffers}_net"
+    incr clock_buffers
   }
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
-  insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list $x $y] \
-    -buffer_name "clock_pin_buffer_$clock_buffers" -net_name "clock_pin_buffer_${clock_buffers}_net"
-  incr clock_buffers
+  utl::info FLW 980 "Put $clock_buffers clock buffers in front of the flops of clock nets over $clock_pin_slew ns."
+} elseif {$::env(CLOCK_PIN_REPAIR) eq "stop"} {
+  # No clock buffer goes in here. The tree stage sizes every leaf net so that
+  # its routed clock-pin slew holds the limit (150 ps at tt_025C_1v80) with
+  # the router's detours, and a routed clock pin over the bound at
+  # ss_100C_1v60 stops the flow, so that the cause goes back to the tree
+  # stage. On route-ch3-9 the tt slew at a clock pin was at most 0.665 times
+  # the ss slew, so 0.22 ns at ss holds about 146 ps at tt.
+  set clock_pin_slew 0.22
+  set over {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $clock_pin_slew} {
+      lappend over "[get_full_name $pin] [format %.3f $slew] ns"
+    }
+  }
+  if {[llength $over]} {
+    foreach line [lrange $over 0 19] {
+      utl::warn FLW 991 "Routed clock pin over $clock_pin_slew ns at ss_100C_1v60: $line."
+    }
+    utl::error FLW 992 "[llength $over] routed clock pins over $clock_pin_slew ns at ss_100C_1v60; the tree stage must size their leaf nets."
+  }
+  utl::info FLW 993 "Every routed register clock pin within $clock_pin_slew ns at ss_100C_1v60."
+} else {
+  utl::error FLW 994 "CLOCK_PIN_REPAIR is $::env(CLOCK_PIN_REPAIR), not buffer or stop."
 }
-utl::info FLW 980 "Put $clock_buffers clock buffers in front of the flops of clock nets over $clock_pin_slew ns."
 
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 10

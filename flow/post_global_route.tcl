@@ -3,6 +3,10 @@
 # The maze router has stopped on a clock trunk with its non-default rule
 # while rerouting for the repair (GRT-0183, heap underflow), so the trunks
 # lose their rule for the repair and get it back for detailed routing.
+foreach pair $::rge_grt_ruled {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
 set ruled {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

@@ -2,6 +2,9 @@
 
 # Global routing with the lower layers derated, then antenna repair
 export PRE_GLOBAL_ROUTE_TCL = $(RGE_ROOT)/flow/global_route.tcl
+# The trunks' non-default rule in global routing: keep (release 1.1) or
+# off, given back for detailed routing
+export CLOCK_GRT_NDR ?= keep
 export POST_GLOBAL_ROUTE_TCL = $(RGE_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
