@@ -237,6 +237,50 @@ net whose extracted wire holds a register clock pin over 0.22 ns at ss
 (about 146 ps at tt), since a detour of the router can triple a short gate
 net. Only the gate's output net is then routed again.
 
+Three more core trees were judged after release 1.1, each at the tree stage
+and at global route, against the conditions for starting detailed routing:
+clk_core skew of 0.5 ns or less and 2.85 ns or less from ``scan_clk`` at
+global route, with the pkt, ts and ring trees within their limits. Each is
+an option of ``flow/cts.mk``, off by default:
+
+* regions (``CLOCK_ROOT_GATE_TWINS_CORE = region``, run tree-ch3-8): the
+  core's leaves are cut into compact regions, and in each region every root
+  driver gets twins at the centre, each in front of one or two branch
+  buffers there, while trunk buffers at the pins carry the clock out to the
+  twins on the double-width rule. Every core sink passes the same four
+  cells below the mux, and no gate drives a long wire;
+* regions with a region buffer between each trunk and its twins
+  (``CLOCK_REGION_BUFFER = 1``, tree-ch3-9), so that the long trunk wire
+  carries no twin pins;
+* release 1.1's tree with every fix found on the way (tree-ch3-10): the
+  clock nets marked as clock nets (``CLOCK_NET_MARK``), the core test mux
+  at ``mux2_8`` (``CLOCK_CORE_MUX_CELL``), the feeders on the double-width
+  rule (``CLOCK_FEED_NDR``), gate clones within 0.028 pF and no leaf
+  round in the balance.
+
+At global route at ss_100C_1v60 they read 0.716, 0.695 and 0.836 ns of skew
+and 3.259, 3.376 and 3.355 ns from ``scan_clk``, and the pkt tree 3.10 to
+3.13 ns, so none was routed and release 1.1's tree stays. The stages of the
+latest sinks give the cause: every core sink passes at least the mux, a
+trunk, a root driver twin, a branch buffer and a leaf buffer or gate, and
+on this floorplan these take 0.44 to 0.82 ns each at ss (a trunk carries
+0.7 to 1.8 mm from the south pins, and a gate twin behind it sees its slow
+edge), with 0.15 ns from the ``scan_clk`` pin to the mux. The stage
+figures on global route of tree-ch3-1 above (0.5 to 0.65 ns a stage) stand
+for these trees as well. The flow's own tree builder below each root driver and
+gate, as a baseline, read 2.225 ns of skew and 5.021 ns (tree-flow-ch3).
+
+The placement estimates give the clock wire model (met3) only to nets whose
+signal type is CLOCK, and the nets that ``insert_buffer`` makes are signal
+nets with the met1 model, nearly six times the resistance; release 1.1's
+tree stage and its balance therefore mixed the two models.
+``CLOCK_NET_MARK = 1`` marks every net of the trees. On route-ch3-12's
+extraction the trunks on the double-width rule came out at 0.135 fF/um
+against 0.215 fF/um in the clock model, and the other clock nets within a
+few percent of it; global route read the trunks about 25% and the leaf nets
+14 to 26% over their extracted wires (tree-ch3-8, Wire model of the tree
+stage).
+
 Root clock gates
 ~~~~~~~~~~~~~~~~
 

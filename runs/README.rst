@@ -11,7 +11,10 @@ Trials on a copy of a routed database (eco-ch3-4, balance-ch3-3) have their
 records too, as do the first run of the hand-off views (handoff-base) and
 the gate-level runs that changed the netlist cell models (netlist-models),
 and the views of route-ch3-12 made again with retimed clock-to-output
-tables (views-ch3-12).
+tables (views-ch3-12). Trees judged at the tree stage and global route
+alone (tree-ch3-1 to tree-ch3-10, and the baseline tree-flow-ch3) have
+records too; from tree-ch3-8 on, each record gives the clock tree report at
+ss, tt and ff with the stages to the latest and earliest core sinks.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +342,55 @@ tables (views-ch3-12).
        fail on clk_core skew and scan_clk to the core tree; idle power
        12.91% passes
      - `release-1.1 <release-1.1.rst>`_
+   * - tree-ch3-8
+     - tree stage and global route (4 threads) of the core tree by regions:
+       trunks from the pins to the root gate twins
+     - no setup violation at global route
+     - 0
+     - +0.011 (the repair's own reading at global route)
+     - 0 (trunk rule off for global routing; kept, the router stopped
+       with GRT-0183)
+     - not run
+     - not measured; at global route clk_core skew 0.716 ns, scan_clk to
+       the core tree 3.259 ns and to the pkt tree 3.125 ns: misses the
+       conditions for detailed routing, not routed
+     - `tree-ch3-8 <tree-ch3-8.rst>`_
+   * - tree-ch3-9
+     - tree stage and global route (4 threads) of the core tree by regions
+       with a region buffer in front of the twins
+     - no setup violation at global route
+     - 0
+     - +0.100 (the repair's own reading at global route)
+     - 0
+     - not run
+     - not measured; at global route clk_core skew 0.695 ns, scan_clk to
+       the core tree 3.376 ns and to the pkt tree 3.132 ns: misses, not
+       routed
+     - `tree-ch3-9 <tree-ch3-9.rst>`_
+   * - tree-ch3-10
+     - tree stage and global route (4 threads) of release 1.1's tree with
+       the clock nets marked, the core mux at mux2_8, feeders on the
+       double-width rule and gate clones within 0.028 pF
+     - no setup violation at global route
+     - 0
+     - +0.064 (the repair's own reading at global route)
+     - 0 (trunk and feeder rule off for global routing; kept, the router
+       stopped with GRT-0183)
+     - not run
+     - not measured; at global route clk_core skew 0.836 ns, scan_clk to
+       the core tree 3.355 ns and to the pkt tree 3.104 ns: misses, not
+       routed; the third tree of different structure to miss, so release
+       1.1 stands
+     - `tree-ch3-10 <tree-ch3-10.rst>`_
+   * - tree-flow-ch3
+     - tree stage and global route (3 threads) of the flow's own tree
+       builder below release 1.1's roots, a baseline
+     - not measured
+     - -
+     - not measured
+     - 0 (with -apply_ndr none; with the builder's rules the router
+       stopped with GRT-0183)
+     - not run
+     - not measured; at global route clk_core skew 2.225 ns, scan_clk to
+       the core tree 5.021 ns
+     - `tree-flow-ch3 <tree-flow-ch3.rst>`_
