@@ -45,6 +45,18 @@ Structure
   before, and no leaf round (``CLOCK_BALANCE_LEAF_ROUNDS = 0``), so no leaf
   driver is made smaller.
 
+The repair on the routed layout gets ``CLOCK_PIN_REPAIR = stop``: with it,
+a routed register clock pin over 0.22 ns at ss_100C_1v60 stops the flow
+(FLW-0992) in place of getting a clock buffer, so that the cause goes back
+to the tree stage. Run alone in a session on route-ch3-12's routed layout
+before its repair (the stop branch of ``flow/eco.tcl``, read from the file),
+it stopped as it must::
+
+   [ERROR FLW-0992] 59 routed clock pins over 0.22 ns at ss_100C_1v60; the tree stage must size their leaf nets.
+
+The 20 that it lists read 0.220 to 0.225 ns at ss; on the same extraction at
+tt_025C_1v80 no register clock pin of that layout was over 146 ps.
+
 Wire model of the tree stage
 ----------------------------
 
