@@ -81,7 +81,10 @@ buffers, gates and muxes as a clock net, and the balance marks the nets of
 its delay cells. It is off for the tree of release 1.1, so that ``make``
 still rebuilds that layout: with every new option at its default, the
 committed scripts rebuilt route-ch3-12's tree stage database bit for bit
-(sha256 efe0609c75f4d8e3, 8 threads). The later stages were not rebuilt.
+(sha256 efe0609c75f4d8e3, 8 threads). Its global route at 8 threads then
+logged every figure of route-ch3-12's global route (run at 4 threads) line
+for line, with a database that differs in its bytes; the stages after it
+were not rebuilt.
 
 Against route-ch3-12's extraction (route stage, before the repair), read in
 sessions of OpenROAD at ss_100C_1v60, the wire capacitance of the clock nets
