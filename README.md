@@ -46,8 +46,7 @@ the reset report, utilization, four-state, scan shift and saturation
 checks pass in the release run; so do the ladder run and the stop and
 restart report (259 records matched on the final netlist, 89 after a
 clk_pkt loss, none lost or duplicated). A CI trial (`.ci/run` with an
-empty HOME) on a clean clone of commit 797de11 passed 8 of 8 in 57 minutes; the commits after
-it change run records and documents only.
+empty HOME) on a clean clone of commit 797de11 passed 8 of 8 in 57 minutes.
 
 After release 1.1 the core tree was redesigned in three structures, each
 judged at global route against the conditions for detailed routing (clk_core
@@ -67,6 +66,9 @@ placement estimates gave the clock wire model only to nets whose signal
 type is CLOCK, and the nets that `insert_buffer` makes are signal nets, so
 release 1.1's tree stage and its balance mixed the met1 and met3 wire models
 (tree-ch3-8, Wire model of the tree stage); `CLOCK_NET_MARK=1` marks them.
+A CI trial (`.ci/run` with an empty HOME) on a clean clone of commit
+04950f2, which carries these options, passed 8 of 8 in 52 minutes; the
+commits after it change run records and documents only.
 
 RTL freeze was declared at commit 59b3c4c. After it, the RTL changed twice,
 each time with reasons from reports and a failing run:
