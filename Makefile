@@ -28,7 +28,8 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 SYNTH_INPUTS := $(VERILOG_FILES) flow/synth.tcl flow/config.mk constraints/tsavorite_rge_flow.sdc \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(sram).lef)
-FLOORPLAN_INPUTS := $(KEYS)/synth flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := $(KEYS)/synth flow/floorplan.tcl flow/floorplan_compact.tcl flow/region.tcl flow/scan_replace.tcl \
+  flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/tie_padding.tcl flow/global_connect.tcl
 
 CTS_INPUTS := $(KEYS)/place flow/cts.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl
@@ -205,7 +206,8 @@ check-floorplan: place
 check-floorplan-fault: place
 	@mkdir -p $(RGE_BUILD)/fault
 	sed -e 's/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met5/' \
-	    -e 's/^export MACRO_HALO = 10/export MACRO_HALO = 4/' flow/config.mk > $(RGE_BUILD)/fault/config.mk
+	    -e 's/^export MACRO_HALO = 10/export MACRO_HALO = 4/' \
+	    -e 's/^export REGION_HEIGHT = .*/export REGION_HEIGHT = 700/' flow/config.mk > $(RGE_BUILD)/fault/config.mk
 	@if openroad -python -no_splash -exit $(RGE_ROOT)/scripts/check_floorplan.py \
 	    --db $(PLACED_DB) --settings $(RGE_BUILD)/fault/config.mk; then \
 	  echo "check-floorplan-fault: the check passed wrong settings"; exit 1; \

@@ -46,7 +46,16 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
 # with 20 um to the die edge, sized from the first routed layout to 45%
 export DIE_AREA = 0 0 2759 1854
 export CORE_AREA = 20 20 2739 1834
+# Compact floorplan (the logic in one region at the south edge, the SRAMs
+# around it, the clock pins at its middle) or rows (release 1.1: SRAM rows
+# along the north and south edges, the logic in the band between them)
+export FLOORPLAN_STYLE ?= compact
+ifeq ($(FLOORPLAN_STYLE),rows)
 export FOOTPRINT_TCL = $(RGE_ROOT)/flow/floorplan.tcl
+else
+export FOOTPRINT_TCL = $(RGE_ROOT)/flow/floorplan_compact.tcl
+export POST_MACRO_PLACE_TCL = $(RGE_ROOT)/flow/region.tcl
+endif
 export POST_FLOORPLAN_TCL = $(RGE_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(RGE_ROOT)/flow/tapcell.tcl
@@ -59,8 +68,24 @@ export MACRO_CHANNEL_MOUTH = 20
 export SRAM_GCELL_PITCH = 6.9
 export SRAM_TOP_EDGE_OFFSET = 1.15
 
+# Logic region of the compact floorplan: half its width either side of the
+# clock pins, its height under the north row's inner pair and under the
+# outer pair, the gaps beside the inner pair and to the flanks, the core
+# tree's reach from the clock pins, and the stretch of the time-base pins
+export REGION_HALF_WIDTH = 735
+export REGION_HEIGHT = 950
+export REGION_SHOULDER = 770
+export REGION_ROW_GAP = 20
+export REGION_MACRO_CLEARANCE = 20
+export REGION_REACH = 1500
+export TS_PIN_SPAN = 300
+
 # Placement
+ifeq ($(FLOORPLAN_STYLE),rows)
 export PLACE_DENSITY = 0.50
+else
+export PLACE_DENSITY = 0.58
+endif
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RGE_ROOT)/flow/scan_stitch.tcl

@@ -248,6 +248,199 @@ def check_pins(block, dbu, macros):
            f"south opening {regions['south'][0]:.1f} to {regions['south'][1]:.1f}")
 
 
+# Compact floorplan: the logic region at the south edge, the clock pins at
+# its middle, the north row over it and channel 2's SRAMs beside it
+
+COMPACT_ORIENTATIONS = {"north_west": "MY", "north_east": "R0", "flank_west": "R180", "flank_east": "MX"}
+COMPACT_ROW = [("0", "prompt"), ("0", "tone"), ("1", "tone"), ("1", "prompt")]
+REGION_EDGE_TOLERANCE_UM = 7.0
+LOGIC_OUTSIDE = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal|tapvpwrvgnd|conb|diode|fill|decap)")
+# Legalization may move a cell this far past the region's edge, and the
+# logic at a port may stand at its pin.
+REGION_SLACK_UM = 10.0
+PORT_REACH_UM = 100.0
+
+
+def region_of(block, dbu, settings):
+    """The clock pins' x and the logic region, from the clk_core pin and the settings."""
+    bterm = block.findBTerm("clk_core")
+    box = bterm.getBPins()[0].getBoxes()[0]
+    pins_x = um((box.xMin() + box.xMax()) / 2, dbu)
+    core = block.getCoreArea()
+    half = float(settings["REGION_HALF_WIDTH"])
+    return pins_x, (pins_x - half, um(core.yMin(), dbu), pins_x + half, um(core.yMin(), dbu) + float(settings["REGION_HEIGHT"]))
+
+
+def check_macros_compact(block, dbu, settings):
+    pins_x, region = region_of(block, dbu, settings)
+    core = block.getCoreArea()
+    core_ly = um(core.yMin(), dbu)
+    clearance = float(settings["REGION_MACRO_CLEARANCE"])
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if len(macros) != 2 * CHANNELS:
+        fail(f"{len(macros)} macros, the plan has {2 * CHANNELS}")
+    found = {}
+    for inst in macros:
+        name, master = inst.getName(), inst.getMaster().getName()
+        kind = SRAM_MASTERS.get(master)
+        match = re.search(r"u_chan\\?\[(\d+)\\?\]\.u_hist_" + (kind or "none"), name)
+        if kind is None or match is None:
+            fail(f"{name} ({master}) is no history SRAM of the plan")
+            continue
+        box = inst.getBBox()
+        found[match.group(1), kind] = (inst, tuple(um(v, dbu) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+        halo = inst.getHalo()
+        sides = [um(v, dbu) for v in (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax())] if halo else []
+        if not sides or any(abs(value - HALO_UM) > 0.001 for value in sides):
+            fail(f"{name} has a halo of {sides} um, the plan has {HALO_UM}")
+
+    # North row: centred on the clock pins, tone SRAMs inside, 60 um apart,
+    # bottom edges one halo over the region
+    row = [found.get(key) for key in COMPACT_ROW]
+    if None not in row:
+        shoulder = region[1] + float(settings["REGION_SHOULDER"])
+        for (inst, box), side, level in zip(row, ("west", "west", "east", "east"), (shoulder, region[3], region[3], shoulder)):
+            if inst.getOrient() != COMPACT_ORIENTATIONS[f"north_{side}"]:
+                fail(f"{inst.getName()} is {inst.getOrient()}, the plan has {COMPACT_ORIENTATIONS['north_' + side]}")
+            bottom = box[1] - level
+            if not HALO_UM - 0.01 <= bottom <= HALO_UM + REGION_EDGE_TOLERANCE_UM:
+                fail(f"{inst.getName()} stands {bottom:.2f} um over its edge of the region, the plan has {HALO_UM} to {HALO_UM + REGION_EDGE_TOLERANCE_UM}")
+            above = math.fmod(box[3], GCELL_UM)
+            if not TOP_EDGE_WINDOW_UM[0] <= above <= TOP_EDGE_WINDOW_UM[1]:
+                fail(f"{inst.getName()}: top edge {box[3]:.2f} um lies {above:.2f} um above a {GCELL_UM} um gcell line")
+        gaps = (float(settings["REGION_ROW_GAP"]), MACRO_GAP_UM, float(settings["REGION_ROW_GAP"]))
+        for (left, left_box), (right, right_box), wanted in zip(row, row[1:], gaps):
+            if abs(right_box[0] - left_box[2] - wanted) > MACRO_X_TOLERANCE_UM:
+                fail(f"north row: {right_box[0] - left_box[2]:.2f} um between {left.getName()} and {right.getName()}, the plan has {wanted:g}")
+        middle = (row[1][1][2] + row[2][1][0]) / 2
+        if abs(middle - pins_x) > MACRO_X_TOLERANCE_UM:
+            fail(f"the north row is centred at x {middle:.2f} um, the clock pins at {pins_x:.2f}")
+    else:
+        fail("the north row misses a channel 0 or channel 1 SRAM")
+
+    # Flanks: channel 2's tone SRAM west and prompt SRAM east of the region,
+    # one clearance away, 20 um over the core bottom
+    for key, side in ((("2", "tone"), "west"), (("2", "prompt"), "east")):
+        if key not in found:
+            fail(f"no channel 2 {key[1]} SRAM")
+            continue
+        inst, box = found[key]
+        if inst.getOrient() != COMPACT_ORIENTATIONS[f"flank_{side}"]:
+            fail(f"{inst.getName()} is {inst.getOrient()}, the plan has {COMPACT_ORIENTATIONS['flank_' + side]}")
+        gap = region[0] - box[2] if side == "west" else box[0] - region[2]
+        if abs(gap - clearance) > MACRO_X_TOLERANCE_UM:
+            fail(f"{inst.getName()} stands {gap:.2f} um beside the region, the plan has {clearance}")
+        edge = box[1] - core_ly
+        if abs(edge - MACRO_EDGE_UM) > MACRO_EDGE_TOLERANCE_UM:
+            fail(f"{inst.getName()} lies {edge:.2f} um from the core bottom, the plan has about {MACRO_EDGE_UM}")
+    for (channel, kind), (inst, box) in sorted(found.items()):
+        report(f"{inst.getName()}: {inst.getMaster().getName()} {inst.getOrient()} at ({box[0]:.2f}, {box[1]:.2f})")
+    report(f"clock pins at x {pins_x:.2f} um; region ({region[0]:.2f}, {region[1]:.2f}) to ({region[2]:.2f}, {region[3]:.2f})")
+    return macros
+
+
+def check_region(block, dbu, settings):
+    """Logic in the region, and every core clock sink within the reach of the clock pins."""
+    pins_x, region = region_of(block, dbu, settings)
+    ports = []
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for shape in bpin.getBoxes():
+                ports.append((um((shape.xMin() + shape.xMax()) / 2, dbu), um((shape.yMin() + shape.yMax()) / 2, dbu)))
+    outside = 0
+    at_ports = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or LOGIC_OUTSIDE.match(master.getName()) or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        x, y = um((box.xMin() + box.xMax()) / 2, dbu), um((box.yMin() + box.yMax()) / 2, dbu)
+        if (region[0] - REGION_SLACK_UM <= x <= region[2] + REGION_SLACK_UM
+                and y <= region[3] + HALO_UM + REGION_EDGE_TOLERANCE_UM):
+            continue
+        if min(abs(x - px) + abs(y - py) for px, py in ports) <= PORT_REACH_UM:
+            at_ports += 1
+            continue
+        if True:
+            outside += 1
+            if outside <= 10:
+                fail(f"{inst.getName()} ({master.getName()}) lies outside the logic region at ({x:.1f}, {y:.1f})")
+    report(f"{outside} logic cells outside the region, {at_ports} more at their ports")
+
+    # Core clock sinks: flops, latches and SRAM clock pins behind clk_core
+    reach = float(settings["REGION_REACH"])
+    sinks = []
+    cache = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            pin = inst.findITerm("clk0")
+        elif master.getName().startswith(("sky130_fd_sc_hd__sdf", "sky130_fd_sc_hd__df", "sky130_fd_sc_hd__dl")):
+            pin = inst.findITerm("CLK") or inst.findITerm("GATE_N") or inst.findITerm("GATE")
+        else:
+            continue
+        if pin is None or pin.getNet() is None or "clk_core" not in clock_ports(pin.getNet()):
+            continue
+        box = inst.getBBox()
+        x, y = um((box.xMin() + box.xMax()) / 2, dbu), um((box.yMin() + box.yMax()) / 2, dbu)
+        if master.isBlock():
+            found, px, py = pin.getAvgXY()
+            x, y = um(px, dbu), um(py, dbu)
+        sinks.append((abs(x - pins_x) + y, inst.getName()))
+    if not sinks:
+        fail("no core clock sink found behind clk_core")
+        return
+    sinks.sort()
+    farthest = sinks[-1]
+    report(f"{len(sinks)} core clock sinks; median {sinks[len(sinks) // 2][0]:.0f} um, farthest {farthest[0]:.0f} um "
+           f"({farthest[1]}) from the clock pins, reach {reach:g} um")
+    for distance, name in sinks[::-1]:
+        if distance <= reach:
+            break
+        fail(f"{name} lies {distance:.0f} um from the clock pins, over the reach of {reach:g} um")
+
+
+def check_pins_compact(block, dbu, settings):
+    pins_x, region = region_of(block, dbu, settings)
+    die = block.getDieArea()
+    die_ux, die_uy = um(die.xMax(), dbu), um(die.yMax(), dbu)
+    span = float(settings["TS_PIN_SPAN"])
+    groups = [
+        (r"pkt_.*|clk_pkt", "west", (region[1], die_uy)),
+        (r"ts_.*|clk_ts", "north", (pins_x - span / 2, pins_x + span / 2)),
+        (r"ring_.*|clk_ring|clk_core|scan_clk|rst_n", "south", (region[0], region[2])),
+        (r"scan_mode|scan_en|scan_in.*|scan_out.*", "east", (region[1], die_uy)),
+    ]
+    placed = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if not bterm.getBPins() or not bterm.getBPins()[0].getBoxes():
+            fail(f"port {name} is not placed")
+            continue
+        shape = bterm.getBPins()[0].getBoxes()[0]
+        if shape.getTechLayer().getName() == "met5":
+            fail(f"port {name} is on met5, which carries the grid alone")
+        x, y = um((shape.xMin() + shape.xMax()) / 2, dbu), um((shape.yMin() + shape.yMax()) / 2, dbu)
+        side = min((("west", x), ("east", die_ux - x), ("south", y), ("north", die_uy - y)), key=lambda s: s[1])[0]
+        placed[name] = (side, x, y)
+        for pattern, wanted, (low, high) in groups:
+            if re.fullmatch(pattern, name):
+                along = y if wanted in ("west", "east") else x
+                if side != wanted:
+                    fail(f"port {name} is on the {side} edge, the plan has {wanted}")
+                elif not low <= along <= high:
+                    fail(f"port {name} at {along:.1f} um lies outside {low:.1f} to {high:.1f} on the {wanted} edge")
+                break
+        else:
+            fail(f"port {name} belongs to no group of the plan")
+    south = sorted((abs(v[1] - pins_x), k) for k, v in placed.items() if v[0] == "south")
+    if {name for _, name in south[:3]} != {"clk_core", "scan_clk", "rst_n"}:
+        fail(f"the pins nearest the region's middle are {sorted(name for _, name in south[:3])}, the plan has clk_core, scan_clk and rst_n")
+    report(f"{len(placed)} ports on their sides and stretches")
+
+
 def check_layers(block):
     """Signals on met1 to met4; met5 for the grid alone."""
     for net in block.getNets():
@@ -506,14 +699,29 @@ def main():
     if not design:
         raise SystemExit("check_floorplan: give --db or --def")
     report(f"reading {design} and {args.settings}")
-    check_settings(read_settings(args.settings))
+    settings = read_settings(args.settings)
+    check_settings(settings)
     block = load_block(design, args.lef)
     dbu = block.getDbUnitsPerMicron()
 
     check_outline(block, dbu)
-    macros = check_macros(block, dbu)
-    check_keepouts(block, dbu, macros)
-    check_pins(block, dbu, macros)
+    style = settings.get("FLOORPLAN_STYLE", "rows")
+    report(f"floorplan style {style}")
+    if style == "compact":
+        for key in ("REGION_HALF_WIDTH", "REGION_HEIGHT", "REGION_SHOULDER", "REGION_ROW_GAP", "REGION_MACRO_CLEARANCE",
+                    "REGION_REACH", "TS_PIN_SPAN"):
+            if key not in settings:
+                raise ValueError(f"the compact floorplan needs the setting {key}")
+        macros = check_macros_compact(block, dbu, settings)
+        check_keepouts(block, dbu, macros)
+        check_pins_compact(block, dbu, settings)
+        check_region(block, dbu, settings)
+    elif style == "rows":
+        macros = check_macros(block, dbu)
+        check_keepouts(block, dbu, macros)
+        check_pins(block, dbu, macros)
+    else:
+        raise ValueError(f"unknown floorplan style {style}")
     check_layers(block)
     figures = utilization(block)
     report(f"utilization {figures['utilization_pct']:.2f}% (standard cells with taps, and macros, over the core)")
