@@ -120,24 +120,28 @@ proc tree_pins {net} {
   return $found
 }
 
-# Each domain's tree starts at its test mux, found from its clock pin
-# through the trunk buffers.
-proc domain_mux {clock} {
+# Each domain's tree starts at its test muxes, found from its clock pin
+# through the trunk buffers: the mux and any twins on the same net.
+proc domain_muxes {clock} {
   set net [[[ord::get_db_block] findBTerm $clock] getNet]
   for {set hops 0} {$hops < 16} {incr hops} {
     lappend ::tree_nets $net
+    set muxes {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         set inst [$iterm getInst]
         if {[string match *mux2* [[$inst getMaster] getName]]} {
-          return $inst
+          lappend muxes $inst
         }
         set next [output_net $inst]
       }
     }
+    if {[llength $muxes]} {
+      return $muxes
+    }
     set net $next
   }
-  return ""
+  return {}
 }
 
 # The cells between a clock pin and a sink, from the pin, each as its
@@ -222,15 +226,19 @@ set all_arrivals {}
 set ::tree_nets {}
 set stage_lists {}
 foreach {clock limit} [dict get $insertion_limits $mode] {
-  set mux [domain_mux $clock]
-  if {$mux eq ""} {
+  set muxes [domain_muxes $clock]
+  if {![llength $muxes]} {
     fail "no test mux found behind $clock"
     continue
+  }
+  set entries {}
+  foreach mux $muxes {
+    lappend entries {*}[tree_pins [output_net $mux]]
   }
   set late {}
   set early {}
   set gates {}
-  foreach entry [tree_pins [output_net $mux]] {
+  foreach entry $entries {
     lassign $entry kind iterm
     set pin [pin_of $iterm]
     set arrival [get_property $pin arrival_max_rise]
@@ -246,8 +254,31 @@ foreach {clock limit} [dict get $insertion_limits $mode] {
     }
   }
   if {![llength $late]} {
-    fail "$clock: no clock sinks behind [$mux getName]"
+    fail "$clock: no clock sinks behind [[lindex $muxes 0] getName]"
     continue
+  }
+  # In func mode every register of the clock must be among the sinks found,
+  # so that no part of the tree is missed.
+  if {$mode eq "func"} {
+    set found [dict create]
+    foreach entry $late {
+      dict set found [lindex $entry 1] 1
+    }
+    set missed {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      # Port 1 of each SRAM is tied off, so its clk1 is no sink.
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] ne "clk0"} {
+        continue
+      }
+      if {![dict exists $found [get_full_name $pin]]} {
+        lappend missed [get_full_name $pin]
+      }
+    }
+    if {[llength $missed]} {
+      fail "$clock: [llength $missed] register clock pins not found behind [llength $muxes] test muxes,\
+        for example [join [lrange $missed 0 4] {, }]"
+    }
   }
   set late [lsort -real -index 0 $late]
   lassign [lindex $late 0] first first_pin
