@@ -32,6 +32,19 @@ proc test_mux {clock} {
   }
 }
 
+# Every test mux of a clock: the mux and, in the core tree matched by
+# kind, its twins on the same clock pin
+proc test_muxes {clock} {
+  set mux [test_mux $clock]
+  set muxes {}
+  foreach iterm [loads_of_net [[$mux findITerm A0] getNet]] {
+    if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
+      lappend muxes [$iterm getInst]
+    }
+  }
+  return $muxes
+}
+
 # Walk from a net through clock buffers and gates to the final sinks, and
 # return each sink with its drivers, the nearest first.
 proc clock_sinks {net drivers} {
@@ -64,6 +77,12 @@ proc sink_arrival {iterm} {
 set ::smaller {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 
+# A tree matched by kind is balanced by the sizes of its cells alone (a
+# trunk buffer one size smaller, a gate one size smaller), so that every
+# sink keeps cells of the same kinds.
+set ::smaller_gates {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set ::matched_core [expr {$::env(CLOCK_ROOT_GATE_TWINS_CORE) eq "matched"}]
+
 # Delay cells, longest first, with their delay in ns at ss_100C_1v60 into
 # one clkbuf_16 input from the Liberty tables
 set ::delay_cells {
@@ -92,21 +111,22 @@ proc delay_cell_for {gap} {
 # its strength within the leaf slew, so the slew at the flops stays low.
 # Delay cells go in after the round's resizing and a fresh estimate,
 # since an insertion right after a resize stops with EST-0104.
-proc slow_down {inst sinks target level} {
+proc slow_down {inst sinks target level {matched 0}} {
   set master [[$inst getMaster] getName]
   set gap [expr {$target - [tcl::mathfunc::max {*}[lmap iterm $sinks {sink_arrival $iterm}]]}]
   if {$gap <= 0} {
     return 0
   }
-  set cell [delay_cell_for $gap]
+  set cell [expr {$matched ? "" : [delay_cell_for $gap]}]
   if {$cell ne ""} {
     lappend ::pending_delays $inst $cell
     return 1
   }
-  if {![dict exists $::smaller $master]} {
+  set sizes [expr {$matched && [string match *sdlclkp* $master] ? $::smaller_gates : $::smaller}]
+  if {![dict exists $sizes $master]} {
     return 0
   }
-  replace_cell [get_cells [$inst getName]] [dict get $::smaller $master]
+  replace_cell [get_cells [$inst getName]] [dict get $sizes $master]
   set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
   set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
   set limit [expr {$level == 0 ? $::env(CLOCK_BALANCE_LEAF_SLEW) : $::env(CLOCK_BALANCE_SLEW)}]
@@ -125,8 +145,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The core tree by regions first gets trunk rounds: a region whose sinks
 # all arrive early gets a delay cell in front of its trunk buffer, at the
-# pins, before its branches are balanced.
-set trunk_rounds [expr {$::env(CLOCK_ROOT_GATE_TWINS_CORE) eq "region" ? $::env(CLOCK_BALANCE_TRUNK_ROUNDS) : 0}]
+# pins, before its branches are balanced. The matched tree takes its root
+# twins in these rounds, and its trunk buffers as branches.
+set trunk_rounds [expr {$::env(CLOCK_ROOT_GATE_TWINS_CORE) in {region matched} ? $::env(CLOCK_BALANCE_TRUNK_ROUNDS) : 0}]
 for {set round 1} {$round <= $trunk_rounds + $::env(CLOCK_BALANCE_ROUNDS) + $::env(CLOCK_BALANCE_LEAF_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   set slowed 0
@@ -134,12 +155,15 @@ for {set round 1} {$round <= $trunk_rounds + $::env(CLOCK_BALANCE_ROUNDS) + $::e
     if {$round <= $trunk_rounds && $clock ne "clk_core"} {
       continue
     }
-    set driver [test_mux $clock]
+    set pairs {}
+    foreach driver [test_muxes $clock] {
+      lappend pairs {*}[clock_sinks [output_net_of $driver] {}]
+    }
     set trunks {}
     set branches {}
     set leaves {}
     set latest 0.0
-    foreach pair [clock_sinks [output_net_of $driver] {}] {
+    foreach pair $pairs {
       lassign $pair iterm drivers
       set latest [expr {max($latest, [sink_arrival $iterm])}]
       dict lappend leaves [lindex $drivers 0] $iterm
@@ -148,6 +172,9 @@ for {set round 1} {$round <= $trunk_rounds + $::env(CLOCK_BALANCE_ROUNDS) + $::e
       }
       if {[llength $drivers] > 3} {
         dict lappend trunks [lindex $drivers end] $iterm
+      } elseif {$::matched_core && $clock eq "clk_core" && [llength $drivers] > 2} {
+        # In the matched tree the first rounds take the root twins.
+        dict lappend trunks [lindex $drivers 2] $iterm
       }
     }
     # Keep the first round's mark, so that a delay cell that overshoots
@@ -167,7 +194,7 @@ for {set round 1} {$round <= $trunk_rounds + $::env(CLOCK_BALANCE_ROUNDS) + $::e
       set group $leaves
     }
     foreach inst [dict keys $group] {
-      incr slowed [slow_down $inst [dict get $group $inst] $target $level]
+      incr slowed [slow_down $inst [dict get $group $inst] $target $level [expr {$::matched_core && $clock eq "clk_core"}]]
     }
     utl::info FLW 951 "Round $round, $clock: latest sink at [format %.3f $latest] ns, [dict size $group] drivers."
   }

@@ -111,12 +111,12 @@ proc inside {point} {
 # Check the root gate twin option of each domain
 set twin_options [dict create core $::env(CLOCK_ROOT_GATE_TWINS_CORE) pkt $::env(CLOCK_ROOT_GATE_TWINS_PKT) \
   ts root ring root]
-if {[dict get $twin_options core] ni {root out feed region}} {
-  utl::error FLW 945 "CLOCK_ROOT_GATE_TWINS_CORE is [dict get $twin_options core], not root, out, feed or region."
+if {[dict get $twin_options core] ni {root out feed region matched}} {
+  utl::error FLW 945 "CLOCK_ROOT_GATE_TWINS_CORE is [dict get $twin_options core], not root, out, feed, region or matched."
 }
 # Feeder pairs are placed along the core trunk, which no other domain has.
-if {[dict get $twin_options pkt] ni {root out}} {
-  utl::error FLW 946 "CLOCK_ROOT_GATE_TWINS_PKT is [dict get $twin_options pkt], not root or out."
+if {[dict get $twin_options pkt] ni {root out matched}} {
+  utl::error FLW 946 "CLOCK_ROOT_GATE_TWINS_PKT is [dict get $twin_options pkt], not root, out or matched."
 }
 
 # Find each domain's test mux as the cell that its clock pin drives. The
@@ -244,7 +244,7 @@ utl::info FLW 935 "Placed $moved SRAM clock gates beside the clock pins."
 # Estimated load in pF of a group of items {iterm x y cap}, driven from its
 # centre or from a given point: pin capacitance and a rectilinear Steiner
 # estimate of the wire.
-proc group_load {items {from {}}} {
+proc group_load {items {from {}} {cap {}}} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -255,7 +255,7 @@ proc group_load {items {from {}}} {
     set length [expr {$length + abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
   }
   set pins [tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 3}]]
-  return [expr {$pins + $length * $::env(CLOCK_WIRE_CAP)}]
+  return [expr {$pins + $length * ($cap eq "" ? $::env(CLOCK_WIRE_CAP) : $cap)}]
 }
 
 proc centroid {items} {
@@ -266,7 +266,7 @@ proc centroid {items} {
 
 # Split items into compact groups, each within a load, a count and a span
 # (width plus height of its box), by halving the longer side of their box.
-proc bisect {items load size {from {}} {span {}}} {
+proc bisect {items load size {from {}} {span {}} {cap {}}} {
   if {[llength $items] <= 1} {
     return [list $items]
   }
@@ -274,7 +274,7 @@ proc bisect {items load size {from {}} {span {}}} {
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $size && [group_load $items $from] <= $load && ($span eq "" || $width + $height <= $span)} {
+  if {[llength $items] <= $size && [group_load $items $from $cap] <= $load && ($span eq "" || $width + $height <= $span)} {
     return [list $items]
   }
   # Cut at a whole number of full groups, so that a split by count alone
@@ -286,8 +286,8 @@ proc bisect {items load size {from {}} {span {}}} {
     set parts [expr {($count + $size - 1) / $size}]
     set cut [expr {min($count - 1, $size * (($parts + 1) / 2))}]
   }
-  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $load $size $from $span] \
-    [bisect [lrange $sorted $cut end] $load $size $from $span]]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $load $size $from $span $cap] \
+    [bisect [lrange $sorted $cut end] $load $size $from $span $cap]]
 }
 
 proc item {iterm} {
@@ -707,6 +707,221 @@ proc build_core_regions {drivers trunk} {
     buffers, $twin_count root driver twins under $index trunk buffers."
 }
 
+# The test-enable net of the synthesis gate nearest a point. A gate held
+# open takes its SCE from there, because scan_en itself reaches the gates
+# only through the buffers that placement put in, and some hundred more
+# loads on the port's own net held its slew far over the limit.
+proc nearest_test_enable {x y} {
+  if {![info exists ::test_enables]} {
+    set ::test_enables {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm SCE] getNet]
+        if {$net ne "NULL"} {
+          lappend ::test_enables [list {*}[position [$inst findITerm SCE]] $net]
+        }
+      }
+    }
+  }
+  set best ""
+  set best_distance 1e12
+  foreach entry $::test_enables {
+    lassign $entry gate_x gate_y net
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A clock gate held open (GATE from a tie cell, SCE on scan_en) in front of
+# the given loads of a clock net. It stands where a free path needs the
+# same cell as a gated one.
+proc add_open_gate {clock_net name x y loads} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)] $name]
+  [$gate findITerm CLK] connect $clock_net
+  [$gate findITerm SCE] connect [nearest_test_enable $x $y]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$gate findITerm GCLK] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  move_to $gate $x $y
+  lappend ::open_gates $gate
+  return $gate
+}
+
+# A point at a distance from a start point towards an end point, in a
+# straight line, kept inside the core
+proc out_towards {from to distance} {
+  set core [[ord::get_db_block] getCoreArea]
+  set lx [microns [$core xMin]]
+  set ly [microns [$core yMin]]
+  set ux [microns [$core xMax]]
+  set uy [microns [$core yMax]]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {max(1.0, hypot($x1 - $x0, $y1 - $y0))}]
+  set step [expr {min($distance, $length) / $length}]
+  set x [expr {$x0 + ($x1 - $x0) * $step}]
+  set y [expr {$y0 + ($y1 - $y0) * $step}]
+  return [list [expr {min(max($x, $lx + 6.0), $ux - 6.0)}] [expr {min(max($y, $ly + 6.0), $uy - 6.0)}]]
+}
+
+# A domain's tree with paths matched by kind (runs tree-ch3-11 on). Every
+# sink passes the same cells below the test mux: a root twin beside the
+# mux (a twin of its root gate, or for the free root a gate held open), a
+# trunk buffer beside its twin, and a leaf gate at its flops (a synthesis
+# gate clone, an SRAM gate, or for flops without a gate a gate held open).
+# Each trunk carries its wire out to a compact group of one root driver's
+# leaf gates within CLOCK_TRUNK_LOAD, its wire from the mux included, so a
+# far group gets fewer leaves. A closed root gate stops its trunks as well
+# as its leaves. Each twin drives at most CLOCK_TWIN_TRUNKS trunks and each
+# mux at most CLOCK_MUX_TWINS twins; the mux gets twins on its own inputs.
+proc build_matched {domain drivers mux clock_net} {
+  set block [ord::get_db_block]
+  set mux_net [output_net $mux]
+  set from [position [$mux findITerm X]]
+
+  # Hang every root driver on the mux itself
+  foreach driver $drivers {
+    set pin [$driver findITerm [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {[$pin getNet] ne $mux_net} {
+      $pin disconnect
+      $pin connect $mux_net
+    }
+  }
+  if {$clock_net ne $mux_net && ![llength [loads_of $clock_net]]} {
+    set trunk [[$clock_net getFirstOutput] getInst]
+    set ::clock_trunk_nets [lsearch -all -inline -not -exact $::clock_trunk_nets $clock_net]
+    odb::dbInst_destroy $trunk
+    odb::dbNet_destroy $clock_net
+  }
+
+  set twins {}
+  set trunk_count 0
+  set leaf_count 0
+  set open_leaves 0
+  foreach driver $drivers {
+    set net [output_net $driver]
+    set name [short_name $driver]
+    set is_root_gate [string match *sdlclkp* [[$driver getMaster] getName]]
+
+    # Collect the leaves: SRAM gates, synthesis gate clones, and open gates
+    # in front of compact groups of the other flops
+    set leaves {}
+    set flops {}
+    foreach iterm [loads_of $net] {
+      if {[is_gate $iterm] && [[[lindex [loads_of [output_net [$iterm getInst]]] 0] getInst] isBlock]} {
+        lappend leaves [item $iterm]
+      } elseif {[is_gate $iterm]} {
+        foreach gate [build_gate [$iterm getInst]] {
+          lappend leaves [item [$gate findITerm CLK]]
+        }
+      } else {
+        lappend flops [item $iterm]
+      }
+    }
+    set index 0
+    foreach group [bisect $flops $::env(CLOCK_GATE_LOAD) $::env(CLOCK_GATE_SIZE) {} $::env(CLOCK_LEAF_SPAN)] {
+      if {[llength $group]} {
+        set gate [add_open_gate $net "clk_${name}_leaf_$index" {*}[centroid $group] [lmap item $group {lindex $item 0}]]
+        lappend leaves [item [$gate findITerm CLK]]
+        incr index
+      }
+    }
+    incr open_leaves $index
+    incr leaf_count [llength $leaves]
+
+    # Trunks out to compact groups of leaves, each buffer just out from the
+    # mux in the direction of its group
+    set trunks {}
+    set index 0
+    foreach group [bisect $leaves $::env(CLOCK_TRUNK_LOAD) $::env(CLOCK_TRUNK_LEAVES) $from {} $::env(CLOCK_TRUNK_WIRE_CAP)] {
+      if {![llength $group]} {
+        continue
+      }
+      set at [out_towards $from [centroid $group] $::env(CLOCK_TRUNK_RADIUS)]
+      set buffer [add_trunk_buffer $net "clk_trunk_${domain}_${name}_$index" {*}$at [lmap item $group {lindex $item 0}]]
+      lappend trunks [item [$buffer findITerm A]]
+      utl::info FLW 961 "$domain trunk [$buffer getName]: [llength $group] leaf gates around\
+        ([join [lmap v [centroid $group] {format %.0f $v}] {, }]), load [format %.3f [group_load $group $from $::env(CLOCK_TRUNK_WIRE_CAP)]] pF estimated."
+      incr index
+    }
+    incr trunk_count $index
+
+    # Root twins between the mux and their trunks
+    set index 0
+    foreach group [bisect $trunks $::env(CLOCK_TWIN_LOAD) $::env(CLOCK_TWIN_TRUNKS)] {
+      if {![llength $group]} {
+        continue
+      }
+      set loads [lmap item $group {lindex $item 0}]
+      lassign [centroid $group] x y
+      set at [list [expr {([lindex $from 0] + $x) / 2.0}] [expr {([lindex $from 1] + $y) / 2.0}]]
+      if {!$is_root_gate} {
+        set twin [add_open_gate $mux_net "clk_root_${domain}_twin_$index" {*}$at $loads]
+      } elseif {$index == 0} {
+        set twin $driver
+      } else {
+        set twin [clone_driver $driver "${name}_twin_$index" $loads]
+      }
+      move_to $twin {*}$at
+      lappend twins [item [$twin findITerm CLK]]
+      incr index
+    }
+    utl::info FLW 960 "[$driver getName]: [llength $leaves] leaf gates under [llength $trunks] trunks and $index root twins."
+
+    # The free root's buffer has handed all its loads to open twins.
+    if {!$is_root_gate} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # Mux twins on the mux's own inputs, each for a compact group of twins
+  set index 0
+  lassign $from mux_x mux_y
+  foreach group [bisect $twins $::env(CLOCK_MUX_LOAD) $::env(CLOCK_MUX_TWINS)] {
+    if {![llength $group]} {
+      continue
+    }
+    if {$index > 0} {
+      set twin [clone_driver $mux "[short_name $mux]_twin_$index" [lmap item $group {lindex $item 0}]]
+      move_to $twin [expr {$mux_x + 8.0 * (($index + 1) / 2) * ($index % 2 ? -1 : 1)}] $mux_y
+    }
+    incr index
+  }
+  utl::info FLW 962 "$domain: $leaf_count leaf gates ($open_leaves held open), $trunk_count trunks,\
+    [llength $twins] root twins under $index test muxes."
+}
+
+# Tie the held-open gates' enables high, one tie cell for each compact group
+proc tie_open_gates {} {
+  set block [ord::get_db_block]
+  set items [lmap gate $::open_gates {item [$gate findITerm GATE]}]
+  set index 0
+  foreach group [bisect $items 1e9 $::env(CLOCK_TIE_FANOUT) {} $::env(CLOCK_TWIN_SPAN)] {
+    if {![llength $group]} {
+      continue
+    }
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] "clk_open_tie_$index"]
+    set net [odb::dbNet_create $block "clk_open_tie_${index}_net"]
+    [$tie findITerm HI] connect $net
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    move_to $tie {*}[centroid $group]
+    incr index
+  }
+  utl::info FLW 963 "Tied [llength $items] held-open gates to $index tie cells."
+}
+
 # Trial, not the project's tree (CLOCK_TREE_BUILDER = flow): the muxes,
 # trunks, root gates and root buffers stand as above, and the flow's tree
 # builder, with its sink clustering and level balancing, builds the tree
@@ -741,6 +956,7 @@ if {$::env(CLOCK_TREE_BUILDER) eq "flow"} {
 
 set ::gate_clones 0
 set ::feed_pairs {}
+set ::open_gates {}
 set buffers_before [llength [[ord::get_db_block] getInsts]]
 foreach {domain clock} $domains {
   lassign [dict get $roots $domain] x y
@@ -748,11 +964,19 @@ foreach {domain clock} $domains {
     build_core_regions [dict get $root_drivers core] $trunk
     continue
   }
+  if {[dict get $twin_options $domain] eq "matched"} {
+    build_matched $domain [dict get $root_drivers $domain] [dict get $muxes $domain] [dict get $root_nets $domain]
+    continue
+  }
   foreach driver [dict get $root_drivers $domain] {
     lassign [position [$driver findITerm [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]]] x y
     build_branch $driver [list [expr {$x - 12.0}] $y] [dict get $twin_options $domain]
   }
 }
+if {[llength $::open_gates]} {
+  tie_open_gates
+}
+
 # Twins out at their branches get root feeders: buffers at the core root,
 # each in front of a compact group of twins within the root load, so the
 # trunks end at the root and no trunk drives the spread of the twins.
@@ -793,13 +1017,17 @@ if {[dict get $twin_options core] eq "feed"} {
 }
 
 # The core trunk gets twins beside it at the pins, each carrying its own
-# wire to a share of the root drivers (in regions, built above).
-set loads [loads_of [output_net $trunk]]
-if {[dict get $twin_options core] eq "region"} {
+# wire to a share of the root drivers (in regions and in the matched tree,
+# built above).
+if {[dict get $twin_options core] in {region matched}} {
   set loads {}
+} else {
+  set loads [loads_of [output_net $trunk]]
 }
 set share [expr {([llength $loads] + $::env(CLOCK_TRUNK_FANOUT) - 1) / $::env(CLOCK_TRUNK_FANOUT)}]
-lassign [position [$trunk findITerm A]] x y
+if {[dict get $twin_options core] ne "matched"} {
+  lassign [position [$trunk findITerm A]] x y
+}
 if {[dict get $twin_options core] in {out feed}} {
   # Twins spread out: each trunk takes a compact group of root drivers.
   set shares [bisect [lmap iterm $loads {item $iterm}] 1e9 $::env(CLOCK_TRUNK_FANOUT)]
@@ -817,7 +1045,7 @@ for {set index 1} {$index < $share} {incr index} {
   move_to $twin [expr {$x + 8.0 * $index}] $y
   lappend ::clock_trunk_nets [output_net $twin]
 }
-if {[dict get $twin_options core] ne "region"} {
+if {[dict get $twin_options core] ni {region matched}} {
   utl::info FLW 940 "clk_core: [llength $loads] root drivers under $share trunk buffers."
 }
 
@@ -863,9 +1091,16 @@ foreach net $::clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Every clock net is built now. The flow's tree builder is pointed at the
-# clk_core pin's net, which has the mux as its only sink, and skips it.
-set ::env(CTS_ARGS) "-clk_nets [[[$block findBTerm clk_core] getNet] getName]"
+# Every clock net is built now. The flow's tree builder is pointed at a
+# clock pin's net with one sink (the core's mux, or with mux twins another
+# domain's trunk buffer), and skips it.
+foreach clock {clk_core clk_pkt clk_ts clk_ring} {
+  set net [[$block findBTerm $clock] getNet]
+  if {[llength [loads_of $net]] == 1} {
+    break
+  }
+}
+set ::env(CTS_ARGS) "-clk_nets [$net getName]"
 
 # Keep one site free on each side of conb_1, which breaks npc.2 beside some cells.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

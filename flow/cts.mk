@@ -65,6 +65,23 @@ export CLOCK_REGION_ROOT_FANOUT ?= 8
 export CLOCK_REGION_BUFFER ?= 0
 export CLOCK_REGION_BUFFER_LOAD ?= 0.05
 
+# Trees matched by kind (CLOCK_ROOT_GATE_TWINS_CORE or _PKT = matched, on
+# the compact floorplan): trunks within a load with their wire from the mux
+# (at the trunks' extracted capacitance) and a number of leaf gates, each
+# buffer this far out from the mux towards its leaves; root twins within a
+# load and a number of trunks; muxes within a load and a number of twins;
+# held-open gates per tie cell
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_TRUNK_LOAD ?= 0.38
+export CLOCK_TRUNK_WIRE_CAP ?= 0.000135
+export CLOCK_TRUNK_LEAVES ?= 48
+export CLOCK_TRUNK_RADIUS ?= 60
+export CLOCK_TWIN_LOAD ?= 0.035
+export CLOCK_TWIN_TRUNKS ?= 3
+export CLOCK_MUX_LOAD ?= 0.07
+export CLOCK_MUX_TWINS ?= 12
+export CLOCK_TIE_FANOUT ?= 16
+
 # Options of the trials (tree-ch3-8 to tree-ch3-10; none met the conditions
 # for detailed routing), each off for the tree of release 1.1: mark every
 # net of the clock trees as a clock net (the placement estimates give the
