@@ -663,3 +663,117 @@ No other fault was found. These cases were worked without one:
   registers on the free roots, and the storage enable's input includes the
   port handshake only before its register. Each gate is an ``sdlclkp``,
   whose latch is closed while the clock is high.
+
+Compact floorplan and matched core tree
+---------------------------------------
+
+After three core trees missed on release 1.1's floorplan, the plan's
+sections Floorplan and Core tree matched by kind proposed a compact
+floorplan (the logic in one region at the south edge, the SRAMs around it)
+and a core tree whose paths pass cells of the same kinds. That proposal,
+with its first trial placements and global routes (runs fp-ch3-1 to
+fp-ch3-6) and a first matched tree on one of them, was reviewed in the same
+way: the cases below were worked through the plan, the floorplan scripts,
+the Liberty tables at ss_100C_1v60 and the trial databases. C1 to C5 and
+C8 changed the plan and the scripts before the runs that followed
+(fp-ch3-7 on, tree-ch3-11). The last column names the run or check that
+covers each finding, and says where that is still to be run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clock tree report walked only the first test mux behind a clock
+       pin. With the core mux's twins of the first matched tree it measured
+       1,925 of 9,955 core sinks (2.790 ns from ``scan_clk``, 0.607 ns of
+       skew), where all of them read 3.125 ns and 1.035 ns.
+     - high
+     - The report walks every mux on the clock pin's net, and in func mode
+       fails where a register clock pin of the clock is not among the sinks
+       it found (the SRAMs' tied-off ``clk1`` left out). The figures of
+       that first tree are withdrawn.
+     - clock tree report (the sink check fails on the first matched
+       tree's database with the one-mux walk, and passes on route-ch3-12's
+       tree stage), tree-ch3-11
+   * - C2
+     - The first matched tree put each root gate's twins at the far end of
+       free-running trunks. On its trial, 29 trunks (8.19 pF) fed gated
+       twins only and would switch about 2.0 mW with every channel
+       disabled, which takes the idle estimate to 16.5 to 19.0% of full
+       load against 15%.
+     - high
+     - The levels are reordered: test mux, root twin beside the mux, trunk,
+       leaf gate. A closed root gate stops its trunks, and only the free
+       root's trunks run while idle.
+     - idle power estimate on the tree stage of tree-ch3-11 (to be run),
+       idle power check on the routed layout
+   * - C3
+     - The pkt tree read 2.947 ns and 2.795 ns from ``scan_clk`` on the
+       first matched trees' tree stage, over the 2.70 ns that the plan
+       holds the storage flops to before global route.
+     - high
+     - Not fixed in the plan: on the chosen floorplan (fp-ch3-7) the pkt
+       tree reads 2.735 to 2.762 ns at the tree stage and is judged at
+       global route against 3.0 ns. Where it misses there, the pkt mux
+       moves towards the ``scan_clk`` pins.
+     - clock tree report, pkt, on the tree stage and global route of
+       tree-ch3-11
+   * - C4
+     - No trial of the proposed region size routed: 553 to 2,525 overflow
+       at 56 to 60% placed density, 221 at 54.0%, all at the region's west
+       end, where the packet corridor and two SRAM buses meet the
+       dispatcher's queues. The 1.45 mm reach capped the region at about
+       1.24 mm2.
+     - high
+     - The reordered tree's budget gives a reach of 1.5 mm, and the region
+       grows to 950 um in the middle and 770 um on the shoulders
+       (1.32 mm2, placement density 0.58). Zero overflow at global route is
+       the acceptance condition.
+     - trial global route of fp-ch3-7 (0 overflow), global route of
+       tree-ch3-11
+   * - C5
+     - The settings under review were not those of the trial they came
+       with (density 0.62 with routability-driven placement against 0.50
+       without), and trials at 0.62 and 0.66 stopped above the placer's
+       overflow target after a divergence.
+     - medium
+     - Each trial's full settings are in its record. The chosen region's
+       density is 0.58. Its global placement also reverts after a
+       divergence (overflow 0.181), which the record states; the placement
+       still routes with zero overflow.
+     - runs/floorplan-ch3
+   * - C6
+     - The legalizer put 30 dispatcher flops in the rows under the west
+       flank SRAM and three gates away from their pins, so the floorplan
+       check failed on that trial.
+     - medium
+     - Not taken: a hard blockage over those rows also blocks their tap
+       cells, which fails the placement check. On the chosen region no
+       logic cell lies outside it, and the check accepts logic within
+       100 um of its port.
+     - CI floorplan check on fp-ch3-7 (passes)
+   * - C7
+     - The flank SRAMs' ``dout0`` pins face the pin corridors, 160 to
+       550 um from the region, and ``dout0`` allows about 150 um of
+       unbuffered wire. Capture flops stand up to 1,350 um from their pin
+       behind repair buffers, and their buses cross the region.
+     - medium
+     - Not fixed in this floorplan. Placed setup meets on these paths
+       (worst clk_core slack +7.134 ns on fp-ch3-7), and the half-cycle
+       read paths are judged by sign-off setup and capacitance on the
+       routed layout, as estimates on the typical SRAM view.
+     - sign-off timing and capacitance checks (not run on this floorplan)
+   * - C8
+     - The budget gave 0.15 ns from the ``scan_clk`` pin to the muxes. With
+       several mux inputs and the other domains' trunks on the pin the
+       trials read 0.201 to 0.304 ns.
+     - low
+     - The budget row is 0.20 ns with three to four muxes, and the mux
+       twins are cut by load so that no more are made than the load needs.
+     - clock tree report of tree-ch3-11

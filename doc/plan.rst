@@ -281,6 +281,112 @@ few percent of it; global route read the trunks about 25% and the leaf nets
 14 to 26% over their extracted wires (tree-ch3-8, Wire model of the tree
 stage).
 
+Core tree matched by kind
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree for the compact floorplan (section Floorplan,
+``CLOCK_ROOT_GATE_TWINS_CORE = matched``) has three levels below the test
+mux, and every core sink passes cells of the same kinds in the same order:
+
+.. list-table:: Levels of the matched core tree
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Load
+     - Placed
+   * - test mux
+     - ``mux2_8``, with twins on the same three inputs
+     - ``CLOCK_MUX_LOAD`` (0.07 pF), at most ``CLOCK_MUX_TWINS`` (12) root
+       twins
+     - at the clock pins
+   * - root twin
+     - ``sdlclkp_4``: a twin of a root gate, or for the free root a gate
+       held open
+     - ``CLOCK_TWIN_LOAD`` (0.035 pF), at most ``CLOCK_TWIN_TRUNKS`` (3)
+       trunk buffers of one root driver
+     - between the mux and its trunks
+   * - trunk
+     - ``clkbuf_16``, double width and spacing
+     - ``CLOCK_TRUNK_LOAD`` (0.38 pF at the trunks' extracted 0.135 fF/um),
+       its wire from the mux included, at most ``CLOCK_TRUNK_LEAVES`` (48)
+       leaf gates of one root driver
+     - ``CLOCK_TRUNK_RADIUS`` (60 um) out from the mux towards its leaves
+   * - leaf gate
+     - ``sdlclkp_4``: a synthesis gate clone, an SRAM gate, or for flops
+       without a gate a gate held open
+     - ``CLOCK_GATE_LOAD`` (0.035 pF), at most 16 flops within 160 um
+     - at the centre of its flops
+
+Each root gate's twins stand beside the mux, so a closed gate stops its
+trunks and their long wires as well as its leaves, and only the free root's
+trunks run while every channel is disabled. A gate held open has its GATE
+pin on a tie cell and its SCE pin on the test enable of the nearest
+synthesis gate, so it passes every edge in both modes, and the equivalence
+check proves it as an enable of 1. A free path therefore passes a gate
+wherever a gated path passes one, and no longer two buffers where a gated
+path has two gates (about 0.43 ns of the spread of tree-ch3-8). Each trunk
+carries its wire out to a compact group of one root driver's leaf gates,
+cut by load with its wire from the mux, so a far group gets fewer leaves
+and the trunk buffers see about the same load.
+
+The budget below sets each level's load from stage delays measured at
+ss_100C_1v60 in shift mode on placement estimates (the clock tree report),
+on this tree's trial on the compact placement (tree-ch3-11) and on the
+earlier trees (tree-ch3-8 to tree-ch3-10):
+
+.. list-table:: Stage budget from ``scan_clk`` at ss_100C_1v60, tree stage
+   :header-rows: 1
+
+   * - Stage
+     - Load
+     - Budget (ns)
+     - Measured
+   * - pin to the test muxes (the constraints' ``buf_4`` driving cell)
+     - three to four mux inputs and the other domains' trunks at the pins
+     - 0.20
+     - 0.201 ns with three muxes (0.15 ns with one, 0.30 ns with eight)
+   * - test mux, ``mux2_8``
+     - 0.07 pF
+     - 0.51
+     - 0.509 ns at 0.071 pF, 0.623 ns at 0.143 pF
+   * - root twin, ``sdlclkp_4``
+     - 0.035 to 0.045 pF
+     - 0.50
+     - 0.472 ns at 0.037 pF and 0.504 ns at 0.042 pF behind the mux
+   * - trunk, ``clkbuf_16``, and its wire
+     - up to 0.46 pF in the tree stage's clock model
+     - 0.82
+     - 0.773 ns at 0.461 pF with 0.044 ns of wire, 0.583 ns at 0.284 pF
+   * - leaf gate, ``sdlclkp_4``
+     - 0.035 pF, behind a trunk's slow edge
+     - 0.66
+     - 0.664 ns at 0.039 pF behind a trunk of 0.46 pF, 0.43 ns at 0.004 pF
+   * - total
+     -
+     - 2.69
+     -
+
+The total leaves 0.06 ns of the 2.75 ns that the tree stage may use, so
+that global route (which read the clock nets 14 to 26% over their extracted
+wire) stays within 2.85 ns and the routed tree within 3.0 ns. The tree
+stage's clock model takes the trunks at 0.215 fF/um, where route-ch3-12's
+trunks on the double-width rule were extracted at 0.135 fF/um, so the
+trunks are cut at 0.38 pF with the measured figure, which reads up to
+0.46 pF in the model. A trunk of 0.38 pF carries 1.5 mm of wire (0.20 pF)
+to a far group of ten leaf gates (0.04 pF of pins and about 0.15 mm of
+spread), and its own wire delay stays under 0.05 ns. The farthest core
+clock sink, SRAM clock pins included, must therefore lie within 1.5 mm
+(Manhattan) of the clock pins, and the floorplan is designed to that reach
+(``REGION_REACH``). The load spread that remains (a trunk at 0.28 to
+0.46 pF, a leaf gate at one flop or sixteen) is balanced by size alone: an
+early trunk buffer is made one size smaller (``clkbuf_8``, then
+``clkbuf_4``) and an early root twin or leaf gate one size smaller
+(``sdlclkp_2``, then ``sdlclkp_1``) while its sinks stay ahead of the mark
+and its slew within the bound, and no delay cell goes into the core tree.
+The repair on the routed layout adds no clock buffer
+(``CLOCK_PIN_REPAIR = stop``).
+
 Root clock gates
 ~~~~~~~~~~~~~~~~
 
@@ -1302,8 +1408,8 @@ the range resolver on ``clk_engine`` for the tone memory) and holds its value
 while that gate is closed, so the wrapper accepts it only in a cycle whose
 edge the writer's gate passed. It keeps a registered copy of the writer's
 gate enable for this. Read data appears after the falling edge of ``clk0``,
-so the capture flop sits at the ``dout0`` pins and has half a cycle
-(6.67 ns). The macros have a typical timing view only, so their arcs carry a
+so the capture flop stands as near the ``dout0`` pins as the logic region
+allows and has half a cycle (6.67 ns). The macros have a typical timing view only, so their arcs carry a
 10% derate and every figure that rests on them is an estimate.
 
 Floorplan
@@ -1319,43 +1425,100 @@ at 3:2, rounded down to whole sites (0.46 um) and rows (2.72 um).
 Utilization is counted as standard cells (taps included, fill and decap left
 out) plus macros over the core area.
 
-.. list-table::
+Inside that outline the floorplan is compact (``FLOORPLAN_STYLE =
+compact``): the standard cells stand in one region at the south edge, the
+clock pins at the middle of its south side, and the six SRAMs around it
+with their port-0 pins towards it. The core tree's reach of 1.5 mm
+(section Core tree matched by kind) bounds the region, and the placement
+density at which global routing leaves no overflow sets its area: regions
+of 1.09 to 1.25 mm2 at placement densities of 0.60 to 0.66 overflowed at
+their west end, where the packet corridor and two SRAM buses meet the
+dispatcher's queues, and 1.32 mm2 at 0.58 routes with none (runs
+fp-ch3-1 to fp-ch3-9).
+
+.. list-table:: Compact floorplan
    :header-rows: 1
 
-   * - Row
-     - Order from west, x in um
+   * - Part
+     - Place
      - Orientation
-   * - north, 20 um below the core top
-     - ch0 512x32 at 20, ch0 256x32 at 763.1, opening 1242.9 to 1475.7, ch1
-       256x32 at 1475.7, ch1 512x32 at 2015.5
-     - west pair MY, east pair R0
-   * - south, 20 um above the core bottom
-     - ch2 512x32 at 20, ch2 256x32 at 763.1, then the south opening to the
-       east edge
-     - R180
+   * - logic region
+     - ``REGION_HALF_WIDTH`` (735 um) either side of the clock pins, from
+       the core bottom up to ``REGION_HEIGHT`` (950 um) in the middle and
+       ``REGION_SHOULDER`` (770 um) under the outer north SRAMs
+     -
+   * - north row, inner pair
+     - ch0 and ch1 256x32, 60 um apart and centred on the clock pins, one
+       halo over the region
+     - ch0 MY, ch1 R0
+   * - north row, outer pair
+     - ch0 and ch1 512x32, ``REGION_ROW_GAP`` (20 um) outside the inner
+       pair, one halo over the shoulders
+     - ch0 MY, ch1 R0
+   * - flanks
+     - ch2 256x32 west and ch2 512x32 east of the region,
+       ``REGION_MACRO_CLEARANCE`` (20 um) from it, 20 um over the core
+       bottom
+     - west R180, east MX
 
-The orientations turn each macro's port-0 pins towards the band between the
-rows and the die's centre line. Macros in a row are 60 um apart, with a 10 um
-halo and a soft placement blockage in each channel between them. The band
-between the rows, about 923 um tall, holds the channel logic under its own
-SRAMs, the dispatcher, tracking loop and record builder in the middle, and
-the packet logic at the west end. The free east half of the south row takes
-the ring logic and the clock roots.
+Each orientation turns the macro's control corner (``clk0``, ``csb0``,
+``web0``) towards the clock pins and its data pins towards the region. The
+clock pins stand where the north row, centred on them, and the flanks
+beside a region of that width both fit in the core (x 1278.1 um with these
+settings). Each north SRAM's top edge stands just above a gcell line, as in
+the rows before. Soft placement blockages cover the core outside the region. The
+global placer takes them as fixed cells, so the logic stays in the region,
+while tap cells and the buffers that repair puts on long wires may stand
+in them.
+
+.. list-table:: Reach and density of the compact floorplan (placement of run fp-ch3-7)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - region area
+     - 1.32 mm2, 0.656 mm2 of standard cells after placement (50%),
+       ``PLACE_DENSITY`` 0.58
+   * - farthest core clock sink from the clock pins
+     - 1,453 um (a queue flop of channel 1 in the dispatcher)
+   * - farthest SRAM clock pin
+     - 1,377 um (ch0's and ch1's 512x32)
+   * - median core clock sink
+     - 872 um
+   * - global route overflow (trial global route of the placement)
+     - 0, 4.67 m of wire
+   * - placed setup at ss_100C_1v60, worst slack
+     - +7.134 ns (clk_core), +10.567 ns (clk_pkt)
 
 .. list-table:: Pins
    :header-rows: 1
 
    * - Edge
      - Pins
-   * - west, within the band
+   * - west, between the west flank and the north row
      - ``pkt_*``, ``clk_pkt``
-   * - north, within the opening
+   * - north, ``TS_PIN_SPAN`` (300 um) centred on the clock pins
      - ``ts_*``, ``clk_ts``
-   * - south, within the opening
-     - ``ring_*``, ``clk_ring``; ``clk_core``, ``scan_clk`` and ``rst_n``
-       nearest the centre
-   * - east, within the band
+   * - south, at the middle of the region
+     - ``clk_core`` at the middle, ``scan_clk`` west of it, ``rst_n`` and
+       the ring (``ring_*``, ``clk_ring``) east of it
+   * - east, between the east flank and the north row
      - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The packet logic stands at the west end of the region and reaches its pins
+over about 0.5 mm of wire, which the port budgets allow (8.0 ns of input
+delay and 7.2 ns of output delay in 16 ns). The time base comes down the
+60 um gap in the middle of the north row to the region's top. The wrappers'
+read-data flops stand at the region's edge nearest their SRAM's ``dout0``
+pins.
+
+Release 1.1 and the earlier layouts used rows (``FLOORPLAN_STYLE =
+rows``): channel 0 and 1 SRAMs along the north edge, channel 2's at the
+west end of the south edge, the logic in the band between the rows and the
+clock pins at the die centre in the south opening. Its core sinks spanned
+the band from edge to edge, 0.9 mm above the clock pins, which put the
+farthest core sink about 2.2 mm from them, and no core tree on it met the
+skew and insertion limits (runs tree-ch3-1 to tree-ch3-10).
 
 Power grid
 ----------
