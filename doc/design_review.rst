@@ -674,10 +674,11 @@ and a core tree whose paths pass cells of the same kinds. That proposal,
 with its first trial placements and global routes (runs fp-ch3-1 to
 fp-ch3-6) and a first matched tree on one of them, was reviewed in the same
 way: the cases below were worked through the plan, the floorplan scripts,
-the Liberty tables at ss_100C_1v60 and the trial databases. C1 to C5 and
-C8 changed the plan and the scripts before the runs that followed
+the Liberty tables at ss_100C_1v60 and the trial databases. C1, C2, C4,
+C5 and C8 changed the plan and the scripts before the runs that followed
 (fp-ch3-7 on, tree-ch3-11). The last column names the run or check that
-covers each finding, and says where that is still to be run.
+covers each finding, and says where that is still to be run or where the
+run missed.
 
 .. list-table::
    :header-rows: 1
@@ -698,9 +699,10 @@ covers each finding, and says where that is still to be run.
        fails where a register clock pin of the clock is not among the sinks
        it found (the SRAMs' tied-off ``clk1`` left out). The figures of
        that first tree are withdrawn.
-     - clock tree report (the sink check fails on the first matched
-       tree's database with the one-mux walk, and passes on route-ch3-12's
-       tree stage), tree-ch3-11
+     - clock tree report: its sink check fails, as it must, on
+       tree-ch3-11's tree stage with the walk cut to one mux (7,913 pins
+       missed) and passes on route-ch3-12's tree stage; tree-ch3-11's
+       figures cover all 9,955 core sinks
    * - C2
      - The first matched tree put each root gate's twins at the far end of
        free-running trunks. On its trial, 29 trunks (8.19 pF) fed gated
@@ -718,12 +720,12 @@ covers each finding, and says where that is still to be run.
        first matched trees' tree stage, over the 2.70 ns that the plan
        holds the storage flops to before global route.
      - high
-     - Not fixed in the plan: on the chosen floorplan (fp-ch3-7) the pkt
-       tree reads 2.735 to 2.762 ns at the tree stage and is judged at
-       global route against 3.0 ns. Where it misses there, the pkt mux
-       moves towards the ``scan_clk`` pins.
-     - clock tree report, pkt, on the tree stage and global route of
-       tree-ch3-11
+     - Not fixed: on the chosen floorplan (fp-ch3-7) the pkt tree read
+       2.735 ns at the tree stage of tree-ch3-11, still over 2.70 ns. The
+       tree stopped at global route before the pkt tree could be judged
+       there, and it is an open item of the next attempt.
+     - clock tree report, pkt, on tree-ch3-11's tree stage (2.735 ns,
+       misses); global route not reached
    * - C4
      - No trial of the proposed region size routed: 553 to 2,525 overflow
        at 56 to 60% placed density, 221 at 54.0%, all at the region's west
@@ -735,8 +737,10 @@ covers each finding, and says where that is still to be run.
        grows to 950 um in the middle and 770 um on the shoulders
        (1.32 mm2, placement density 0.58). Zero overflow at global route is
        the acceptance condition.
-     - trial global route of fp-ch3-7 (0 overflow), global route of
-       tree-ch3-11
+     - trial global route of fp-ch3-7 (0 overflow). The global route of
+       tree-ch3-11 on it stopped with 1,469 overflow at the same west end,
+       so the region had no margin for the tree, and the finding stands
+       open
    * - C5
      - The settings under review were not those of the trial they came
        with (density 0.62 with routability-driven placement against 0.50

@@ -23,6 +23,13 @@ the history and storage gates (route-ch3-10 rebuilt the same database), and
 route-ch3-6 and the baseline are layouts of the RTL before the engine's root
 gate.
 
+The flow after release 1.1 builds a different floorplan by default (the
+compact floorplan of the design plan, section Floorplan): the same pins on
+the same edges, at other positions along them, and the SRAMs elsewhere. No
+layout of it has been routed and no release made from it, so every figure
+and view here is release 1.1's; build release 1.1 from its tag
+(``release-1.1``).
+
 Outline and pins
 ----------------
 

@@ -387,6 +387,17 @@ and its slew within the bound, and no delay cell goes into the core tree.
 The repair on the routed layout adds no clock buffer
 (``CLOCK_PIN_REPAIR = stop``).
 
+On fp-ch3-7 the first tree of this kind (tree-ch3-11) read 2.190 to
+2.698 ns from ``scan_clk`` at the tree stage, over all 9,955 core sinks,
+so its insertion is within the budget, but its skew of 0.508 ns was over
+what global route may show, and its global route stopped on congestion
+(1,469 overflow at the region's west end, where the placement had routed
+with none before the tree). It was not routed, and release 1.1's tree
+stands. The spread left comes from loads, not kinds: trunks at 0.28 to
+0.46 pF in the tree stage's model and leaf gates of one to sixteen flops
+(0.43 to 0.66 ns), and a leaf gate of one flop is not slowed by a smaller
+size.
+
 Root clock gates
 ~~~~~~~~~~~~~~~~
 

@@ -12,9 +12,12 @@ records too, as do the first run of the hand-off views (handoff-base) and
 the gate-level runs that changed the netlist cell models (netlist-models),
 and the views of route-ch3-12 made again with retimed clock-to-output
 tables (views-ch3-12). Trees judged at the tree stage and global route
-alone (tree-ch3-1 to tree-ch3-10, and the baseline tree-flow-ch3) have
+alone (tree-ch3-1 to tree-ch3-11, and the baseline tree-flow-ch3) have
 records too; from tree-ch3-8 on, each record gives the clock tree report at
-ss, tt and ff with the stages to the latest and earliest core sinks.
+ss, tt and ff with the stages to the latest and earliest core sinks, and
+from tree-ch3-11 on the report covers every test mux of a clock. The nine
+trials of the compact floorplan, judged at placement and a trial global
+route, share one record (floorplan-ch3).
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +397,28 @@ ss, tt and ff with the stages to the latest and earliest core sinks.
      - not measured; at global route clk_core skew 2.225 ns, scan_clk to
        the core tree 5.021 ns
      - `tree-flow-ch3 <tree-flow-ch3.rst>`_
+   * - fp-ch3-1 to fp-ch3-9
+     - placement (4 threads) and a trial global route of nine compact
+       floorplans: the logic in one region at the south edge, the SRAMs
+       around it
+     - fp-ch3-7: +7.134 (clk_core, placed, ideal clocks)
+     - 0
+     - not run
+     - 56 to 15,701 on eight trials; 0 on fp-ch3-7 (1.32 mm2 at density
+       0.58), which became the default floorplan
+     - not run
+     - 1.09 to 1.32 mm2 of region; fp-ch3-7 43.40% utilization, farthest
+       core sink 1,453 um from the clock pins
+     - `floorplan-ch3 <floorplan-ch3.rst>`_
+   * - tree-ch3-11
+     - tree stage and global route (4 threads) of the core tree matched
+       by kind on fp-ch3-7; global route stopped on congestion
+     - -1.199 after the tree stage's repair (a pkt gate enable net)
+     - -32.3 (28 endpoints)
+     - +0.100 (the tree stage's repair)
+     - 1,469 (global route stopped, GRT-0116)
+     - not run
+     - not measured; at the tree stage clk_core skew 0.508 ns, scan_clk to
+       the core tree 2.698 ns and to the pkt tree 2.735 ns: misses at
+       global route, not routed; the fourth attempt, so release 1.1 stands
+     - `tree-ch3-11 <tree-ch3-11.rst>`_

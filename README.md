@@ -60,8 +60,8 @@ and release 1.1 stands; the flow's own tree builder, as a baseline, read
 2.225 ns and 5.021 ns (tree-flow-ch3). At ss_100C_1v60 each of the five
 cells that every core sink passes from scan_clk takes 0.44 to 0.82 ns on
 this floorplan, which is the cause recorded in `signoff/pending`. The trees
-are options of `flow/cts.mk`, off by default; with the defaults the scripts
-rebuild release 1.1's tree stage bit for bit. Finding on the way: the
+are options of `flow/cts.mk`, off by default; at the time, the scripts'
+defaults rebuilt release 1.1's tree stage bit for bit. Finding on the way: the
 placement estimates gave the clock wire model only to nets whose signal
 type is CLOCK, and the nets that `insert_buffer` makes are signal nets, so
 release 1.1's tree stage and its balance mixed the met1 and met3 wire models
@@ -69,6 +69,29 @@ release 1.1's tree stage and its balance mixed the met1 and met3 wire models
 A CI trial (`.ci/run` with an empty HOME) on a clean clone of commit
 04950f2, which carries these options, passed 8 of 8 in 52 minutes; the
 commits after it change run records and documents only.
+
+The fourth attempt changed the floorplan, since those records put the
+cause in the floorplan and in the kinds of cells on each path. The compact
+floorplan (design plan, section Floorplan) places the logic in one region
+at the south edge with clk_core and scan_clk at its middle and the six
+SRAMs around it, and it is now the flow's default (`FLOORPLAN_STYLE =
+compact`; `rows` is release 1.1's). Of nine trials, fp-ch3-7 (a region of
+1.32 mm2 at placement density 0.58) routes with no overflow at a trial
+global route of its placement, meets placed setup (worst +7.134 ns) and
+puts the farthest core sink 1,453 um from the clock pins, within the 1.5 mm
+that the tree's stage budget allows; the smaller regions overflowed at
+their west end (runs/floorplan-ch3). On it, a core tree whose every sink
+passes the same cell kinds (mux, root twin, trunk, leaf gate; tree-ch3-11)
+read 2.698 ns from scan_clk and 0.508 ns of skew at the tree stage over all
+9,955 core sinks, and its global route stopped on congestion (1,469
+overflow at the region's west end). It misses the conditions for detailed
+routing, so by the job's stopping rule no further tree was tried, nothing
+was routed, and release 1.1 stands. The review of the floorplan and tree
+before these runs found that the clock tree report had walked only the
+first test mux of a clock; it now walks all of them and fails on a register
+clock pin that it missed (Design review, C1). Release 1.1 builds from its
+tag: `git checkout release-1.1` in a clean clone, then `make signoff`; the
+defaults on main build the compact floorplan, whose tree is not finished.
 
 RTL freeze was declared at commit 59b3c4c. After it, the RTL changed twice,
 each time with reasons from reports and a failing run:
@@ -117,8 +140,8 @@ hold slack through an SRAM pin, and the power of the macros) are estimates.
 | Utilization 45% | 45.71% on the fixed outline | release-1.1 (route-ch3-12) |
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels and 75.0 at five) | bench workload, make bench-channels |
 | Cell count near the planned 76,000 | 70,899 cells in the synthesized netlist (70,739 by sign-off's size check) | release-1.1 (route-ch3-12) |
-| Skew 0.6 ns per domain | clk_core 1.022 ns, over (0.791 ns before the repair stage's clock buffers; best routed 0.820 ns on route-ch3-8; best at global route after release 1.1 0.695 ns, tree-ch3-9, not routed); clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns (ss_100C_1v60, extracted) | release-1.1 (route-ch3-12) |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.378, clk_pkt 2.546, clk_ts 2.011, clk_ring 2.288 ns; from scan_clk: core tree 3.521 ns, over (best routed 3.378 ns on route-ch3-8; best at global route after release 1.1 3.259 ns, tree-ch3-8, not routed), pkt 2.960, ts 2.496, ring 2.392 ns | release-1.1 (route-ch3-12) |
+| Skew 0.6 ns per domain | clk_core 1.022 ns, over (0.791 ns before the repair stage's clock buffers; best routed 0.820 ns on route-ch3-8; best at global route after release 1.1 0.695 ns, tree-ch3-9, not routed; on the compact floorplan 0.508 ns at the tree stage, tree-ch3-11, whose global route stopped on congestion); clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns (ss_100C_1v60, extracted) | release-1.1 (route-ch3-12) |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.378, clk_pkt 2.546, clk_ts 2.011, clk_ring 2.288 ns; from scan_clk: core tree 3.521 ns, over (best routed 3.378 ns on route-ch3-8; best at global route after release 1.1 3.259 ns, tree-ch3-8, not routed; on the compact floorplan 2.698 ns at the tree stage, tree-ch3-11, not routed), pkt 2.960, ts 2.496, ring 2.392 ns | release-1.1 (route-ch3-12) |
 | Clock-pin slew 150 ps at tt (sign-off) | 134 ps worst register clock pin (sign-off's clocks check, 16 of 16) | release-1.1 (route-ch3-12) |
 | Idle power 15% of full load or less | 12.91% with front-end traffic and 12.20% without (6.734 and 6.364 of 52.152 mW at tt_025C_1v80); 25.83% before the history and storage gates (route-ch3-10), 44.53% before the engine gate (route-ch3-6) | release-1.1 (route-ch3-12) |
 | Static IR drop 3% per rail | 0.025% (0.445 mV) at 81.7 mW of workload power (estimate: the SRAMs' power is what their views state) | release-1.1 (route-ch3-12) |
@@ -138,7 +161,8 @@ as signed off.
 | `make model` | the Murphi models of the stop and restart protocol (needs `rumur`, outside CI) |
 | `make bench` | builds the testbench with Verilator and runs every run of `design.json` |
 | `make synth` ... `make route`, `make eco`, `make final` | the flow stages to GDS, each redone only when its inputs' content changes; `eco` repairs slew and hold on the extracted routed layout (flow/eco.tcl), `final` fills and writes the GDS with the metal fill on the kit's fill layers |
-| `make cts`, `make grt` with the `CLOCK_` options of flow/cts.mk and `CLOCK_GRT_NDR` of flow/route.mk | the trial trees of tree-ch3-8 to tree-ch3-10 and the baseline tree-flow-ch3, each built in a build folder of its own; the defaults build release 1.1's tree |
+| `make place` with `FLOORPLAN_STYLE` and the `REGION_` settings of flow/config.mk | the compact floorplan (default, fp-ch3-7's settings) or release 1.1's rows (`FLOORPLAN_STYLE=rows`), each in a build folder of its own |
+| `make cts`, `make grt` with the `CLOCK_` options of flow/cts.mk and `CLOCK_GRT_NDR` of flow/route.mk | the trial trees of tree-ch3-8 to tree-ch3-11 (`CLOCK_ROOT_GATE_TWINS_CORE=matched` for tree-ch3-11) and the baseline tree-flow-ch3, each built in a build folder of its own; the defaults build release 1.1's tree structure |
 | `make balance-trial` | a trial outside the flow: delay cells in front of early clock branches on the extracted routed layout (flow/clock_balance_routed.tcl), written beside the router's database |
 | `make ci-flow` | the flow through placement with the placement, floorplan and scan checks |
 | `make signoff` | every stage to GDS, then `signoff run signoff/tsavorite_rge.toml` (both modes, every corner) beside the project's own checks below; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
