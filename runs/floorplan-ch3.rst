@@ -29,7 +29,10 @@ settings below; ``REGION_MACRO_CLEARANCE`` was 20 um and ``TS_PIN_SPAN``
 ``3_place.odb`` with the flow's layer derating (``flow/routing_layers.tcl``,
 met1 to met4) and ``global_route -congestion_iterations 30``, with 3 or 4
 threads. The settings of fp-ch3-7 are now the defaults of
-``flow/config.mk`` (``FLOORPLAN_STYLE = compact``).
+``flow/config.mk`` (``FLOORPLAN_STYLE = compact``): ``make place
+NUM_CORES=4`` from the committed scripts in an empty build folder, with its
+own synthesis, rebuilt fp-ch3-7's placed database bit for bit (sha256
+4abdc5c5caa49894; the synthesis also matched route-ch3-12's).
 
 Results
 -------

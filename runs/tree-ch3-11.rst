@@ -67,6 +67,15 @@ the tree stage, placement estimates:
      - 0.806 to 1.015 ns (0.209)
      - 1.034, 0.915, 0.905 ns
 
+The report's check that every register clock pin was found was seen to
+fail on this tree stage with a copy of the report whose walk stops at the
+first mux, as the report did before::
+
+   FAIL: clk_core: 7913 register clock pins not found behind 1 test muxes, for example u_chan[0].u_channel.base_i[0]$_DFFE_PP_/CLK, ...
+   clock_tree: func ss_100C_1v60 clk_core: 2042 sinks, insertion 2.042 to 2.445 ns (limit 3.5), skew 0.402 ns (limit 0.6); ...
+
+and it passes on route-ch3-12's tree stage (one mux).
+
 Stages at ss_100C_1v60 in shift, tree stage::
 
    scan_clk:core latest: u_record_build.rec_store_c\[520\]$_DFFE_PP_/CLK
