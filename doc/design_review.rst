@@ -713,8 +713,9 @@ run missed.
      - The levels are reordered: test mux, root twin beside the mux, trunk,
        leaf gate. A closed root gate stops its trunks, and only the free
        root's trunks run while idle.
-     - idle power estimate on the tree stage of tree-ch3-11 (to be run),
-       idle power check on the routed layout
+     - idle power estimate on the tree stage of tree-ch3-11 (11.84% of
+       full load, placement parasitics); the idle power check on a routed
+       layout is not run
    * - C3
      - The pkt tree read 2.947 ns and 2.795 ns from ``scan_clk`` on the
        first matched trees' tree stage, over the 2.70 ns that the plan

@@ -131,10 +131,19 @@ repair: a ``nor2_1`` drives the enable of 14 gate clones of one pkt storage
 gate (0.168 pF, 4.7 ns of slew). The committed tree stage runs
 ``repair_design`` before the timing repair for this.
 
+The idle power estimate (``scripts/idle_power.py --estimate``) on the tree
+stage's database, with placement parasitics, reads 11.84% of full load
+with front-end traffic and 11.19% without (5.206 and 4.919 of 43.973 mW
+at tt_025C_1v80), within 15%; the clock tree takes 3.227 mW of the idle
+figure, since every root gate's trunks stop with it::
+
+   idle_power:   clock tree                                  22.117       3.227       3.201
+   idle_power: idle against full load: 11.84% (idle, the larger; limit 15%)
+   idle_power: note: estimated parasitics, not a sign-off figure
+
 Not run on this tree: the idle power estimate and the reset report on
 global-route estimates (global route did not finish), detailed routing,
-and every sign-off check. The idle power estimate on the tree stage
-database is in the section below where it finished.
+and every sign-off check.
 
 Cause and stop
 --------------
