@@ -116,6 +116,13 @@ iterations, so the tree misses the first entry condition::
    Total          2247126        634683           28.24%             8 /  5 / 1469
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
+A second global route of the tree stage in a session of its own, with
+congestion allowed and the trunks' rule kept, was meant to give the clock
+figures on global routes anyway. It was stopped after 75 minutes: the
+router took the rule off 37 trunks a few at a time (``GRT-0273 Disabled
+NDR (to reduce congestion)``), each time after 30 more iterations, and
+wrote no database. So no global-route clock figure exists for this tree.
+
 The same placement had routed with no overflow at a demand of 495,641
 before the tree (fp-ch3-7). The tree stage added 0.277 m of clock net
 half-perimeter (against 0.162 m for release 1.1's tree on its own
