@@ -1520,8 +1520,9 @@ The packet logic stands at the west end of the region and reaches its pins
 over about 0.5 mm of wire, which the port budgets allow (8.0 ns of input
 delay and 7.2 ns of output delay in 16 ns). The time base comes down the
 60 um gap in the middle of the north row to the region's top. The wrappers'
-read-data flops stand at the region's edge nearest their SRAM's ``dout0``
-pins.
+read-data flops stand in the region, up to several hundred um from their
+SRAM's ``dout0`` pins, with repair buffers on the longer wires (Design
+review, C7).
 
 Release 1.1 and the earlier layouts used rows (``FLOORPLAN_STYLE =
 rows``): channel 0 and 1 SRAMs along the north edge, channel 2's at the
