@@ -92,6 +92,10 @@ first test mux of a clock; it now walks all of them and fails on a register
 clock pin that it missed (Design review, C1). Release 1.1 builds from its
 tag: `git checkout release-1.1` in a clean clone, then `make signoff`; the
 defaults on main build the compact floorplan, whose tree is not finished.
+A CI trial (`.ci/run` with an empty HOME) on a clean clone of commit
+9f3860b, which carries the compact floorplan, its checks and the matched
+tree option, passed 8 of 8 in 47 minutes; the commits after it change run
+records and documents only.
 
 RTL freeze was declared at commit 59b3c4c. After it, the RTL changed twice,
 each time with reasons from reports and a failing run:
