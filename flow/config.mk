@@ -46,10 +46,11 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
 # with 20 um to the die edge, sized from the first routed layout to 45%
 export DIE_AREA = 0 0 2759 1854
 export CORE_AREA = 20 20 2739 1834
-# Compact floorplan (the logic in one region at the south edge, the SRAMs
-# around it, the clock pins at its middle) or rows (release 1.1: SRAM rows
-# along the north and south edges, the logic in the band between them)
-export FLOORPLAN_STYLE ?= compact
+# Rows (release 1.1: SRAM rows along the north and south edges, the logic
+# in the band between them) or compact (a trial, fp-ch3-7: the logic in one
+# region at the south edge, the SRAMs around it, the clock pins at its
+# middle; its tree did not route, tree-ch3-11)
+export FLOORPLAN_STYLE ?= rows
 ifeq ($(FLOORPLAN_STYLE),rows)
 export FOOTPRINT_TCL = $(RGE_ROOT)/flow/floorplan.tcl
 else

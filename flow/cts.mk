@@ -92,6 +92,9 @@ export CLOCK_NET_MARK ?= 0
 export CLOCK_CORE_MUX_CELL ?=
 export CLOCK_FEED_NDR ?= 0
 export CLOCK_PIN_REPAIR ?= buffer
+# Repair slew and capacitance after the tree, before the timing repair
+# (1, a trial of tree-ch3-11), or only the timing repair (0, release 1.1)
+export CTS_REPAIR_DESIGN ?= 0
 
 # Balance: branches more than the window ahead of the latest flop are slowed.
 # A leaf buffer is made smaller only while its output slew on placement

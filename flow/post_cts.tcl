@@ -11,11 +11,14 @@ read_sdc $::env(RGE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair slew and capacitance again: the gate clones share their gate's
-# enable net, which placement had buffered for one load. On the compact
-# floorplan a nor2_1 drove 14 clone enables (0.168 pF, 4.7 ns of slew) and
-# the setup repair could not recover the 1.2 ns.
-repair_design_helper
+# With CTS_REPAIR_DESIGN = 1 (the matched tree's trial), repair slew and
+# capacitance again: the gate clones share their gate's enable net, which
+# placement had buffered for one load. On the compact floorplan a nor2_1
+# drove 14 clone enables (0.168 pF, 4.7 ns of slew) and the setup repair
+# could not recover the 1.2 ns. Release 1.1's tree stage has no such step.
+if {$::env(CTS_REPAIR_DESIGN)} {
+  repair_design_helper
+}
 repair_timing_helper
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
