@@ -97,7 +97,8 @@ launched on its rising edge. ``rst_n`` is asynchronous.
      - in
      - 1
      - clk_ts
-     - uplink transmit-epoch strobe, one cycle high
+     - uplink transmit-epoch strobe, a pulse of one or more cycles per
+       epoch (from release 1.2; see Receive time and pairing)
    * - ``ring_in_data``, ``ring_in_valid``, ``ring_in_sof``
      - in
      - 16, 1, 1
@@ -665,11 +666,36 @@ time ``L``. The age ``L - receive time`` is reported in word 7. The block
 reconstructs the receive time from its low 24 bits and ``L``, so it is exact
 while the age is below 2^24 ticks.
 
-The time domain keeps the four latest transmit epochs, each the ``ts_time``
-of a clk_ts edge at which ``ts_tx_epoch`` is 1, from edges before the latch
-edge. The paired epoch is the latest of these at or before the receive time.
-If none of the four qualifies, the record has NO_PAIR. The history is cleared
-by a reset of the time domain.
+The uplink modulator marks each transmit epoch with a pulse on
+``ts_tx_epoch``: one or more consecutive clk_ts edges at which it is 1. The
+time domain takes each pulse as one transmit epoch, timed at the ``ts_time``
+of its first edge, so a pulse of four cycles gives the same epoch as a pulse
+of one. One edge at which ``ts_tx_epoch`` is 0 is enough to end a pulse, so
+two pulses one low cycle apart are two epochs. Release 1.1 takes every edge
+at which the strobe is 1 as an epoch of its own. Its records pair correctly
+only with pulses of one cycle, and a longer pulse fills one history entry per
+cycle.
+
+The time domain keeps the four latest transmit epochs from edges before the
+latch edge. The paired epoch is the latest of these at or before the receive
+time. If none of the four qualifies, the record has NO_PAIR. The history is
+cleared by a reset of the time domain.
+
+The time domain sees only the edges after its own reset releases, so a pulse
+is judged from those edges alone.
+
+* A pulse that is already 1 at the first clk_ts edge after the release is a
+  new epoch, timed at that edge, whether it began there or during the reset.
+  Its time is then later than the modulator's epoch by the cycles it was high
+  before the release.
+* A pulse cut by a stop of clk_ts is judged by the gap, which is a pause or
+  a loss as for clk_pkt (150 ns or less, 300 ns or more). Across a pause the
+  domain keeps its state, so a pulse that is 1 on both sides of the pause
+  stays one epoch, and a pulse that ends and another that starts within the
+  pause, so that the strobe is 1 on both sides, count as one. A loss of
+  clk_ts resets the time domain, which clears the history with the epoch of
+  the cut pulse, and a pulse still 1 after the restart is taken by the rule
+  above.
 
 Under the sustained workload the age stays below 400 ticks (10 us).
 
@@ -919,7 +945,9 @@ answered as follows.
    * - ``ts_tx_epoch`` after a reset of the time domain
      - A strobe at an edge while the domain is in reset is not taken. The
        domain takes strobes from the first clk_ts edge after its
-       synchronizer releases it, which is not visible at the ports.
+       synchronizer releases it, which is not visible at the ports. A pulse
+       that is 1 at that edge is an epoch timed at that edge (see Receive
+       time and pairing).
 
 A commanded pkt reset with the clock running first lets the packet and the
 record frame in progress finish, for at most 256 clk_pkt cycles; then it cuts
