@@ -96,8 +96,13 @@ place: floorplan
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),do-cts,$(RESULTS)/4_cts.odb)
 
+# Global routing runs at 4 threads, as it did for release 1.1's layout: the
+# repairs in this stage write a database that differs with the thread
+# count, though every figure in its log is the same.
+GRT_CORES := 4
+
 grt: cts
-	$(call run_stage,grt,$(GRT_INPUTS),do-grt,$(RESULTS)/5_1_grt.odb)
+	$(call run_stage,grt,$(GRT_INPUTS),NUM_CORES=$(GRT_CORES) do-grt,$(RESULTS)/5_1_grt.odb)
 
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),do-5_2_route,$(RESULTS)/5_2_route.odb)
