@@ -474,14 +474,26 @@ BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)\w*_\d+$")
 
 
+# Drivers are kept by net, because scan_en reaches every scan flop in one net
+# until repair buffers it, and each flop's SCE is traced back to it.
+drivers = {}
+
+
 def driver(net):
+    if net.getId() in drivers:
+        return drivers[net.getId()]
+    found = None
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
-            return iterm
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "INPUT":
-            return bterm
-    return None
+            found = iterm
+            break
+    else:
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                found = bterm
+                break
+    drivers[net.getId()] = found
+    return found
 
 
 FUNCTIONAL_CLOCKS = {"clk_core", "clk_pkt", "clk_ts", "clk_ring"}
