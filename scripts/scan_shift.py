@@ -449,7 +449,7 @@ def latency(elements):
     return available // 2 + 1
 
 
-def find_netlist(args, design):
+def find_netlist(args, design, folder):
     if args.netlist:
         if not os.path.isfile(args.netlist):
             raise CheckError(f"netlist not found: {args.netlist}")
@@ -469,12 +469,12 @@ def find_netlist(args, design):
     if not os.path.isfile(odb):
         raise CheckError(f"database not found: {odb}")
     log(f"writing the netlist of {os.path.relpath(odb, ROOT)}")
-    netlist = os.path.join(BUILD, "stitched.v")
-    script = os.path.join(BUILD, "write_netlist.tcl")
+    netlist = os.path.join(folder, "stitched.v")
+    script = os.path.join(folder, "write_netlist.tcl")
     with open(script, "w") as handle:
         handle.write(f"read_db {odb}\n")
         handle.write(f"write_verilog {netlist}\n")
-    run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(BUILD, "write_netlist.log"), 300)
+    run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(folder, "write_netlist.log"), 300)
     return netlist
 
 
@@ -498,7 +498,7 @@ def simulation_copy(netlist, cut, path):
         handle.write("".join(pieces))
 
 
-def simulate(path, design, pdk, cycles, rst_low):
+def simulate(path, design, pdk, cycles, rst_low, folder):
     cells = os.path.join(pdk, "sky130_fd_sc_hd", "verilog")
     models = []
     for macro in design.get("macros") or []:
@@ -509,14 +509,14 @@ def simulate(path, design, pdk, cycles, rst_low):
     for required in (BENCH, os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v")):
         if not os.path.isfile(required):
             raise CheckError(f"not found: {required}")
-    binary = os.path.join(BUILD, "scan_shift.vvp")
+    binary = os.path.join(folder, "scan_shift.vvp")
     log("compiling the netlist with iverilog")
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "scan_shift_tb", "-o", binary,
          BENCH, path, os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v")] + models,
-        os.path.join(BUILD, "compile.log"), 300)
+        os.path.join(folder, "compile.log"), 300)
     log("shifting with vvp")
     plusargs = [f"+cycles={cycles}"] + (["+rst_low"] if rst_low else [])
-    lines = run(["vvp", "-n", binary] + plusargs, os.path.join(BUILD, "sim.log"), 600, echo=True)
+    lines = run(["vvp", "-n", binary] + plusargs, os.path.join(folder, "sim.log"), 600, echo=True)
 
     inputs = {}
     outputs = {}
@@ -564,6 +564,7 @@ def main():
                         help="tie SCD of the middle flop of one chain to 0 in the simulated copy and expect "
                              "exactly that chain to fail; the script then exits 0 only if it does")
     parser.add_argument("--rst-low", action="store_true", help="hold rst_n low during the shift")
+    parser.add_argument("--out", default=BUILD, help=f"folder for the netlist, logs and simulation (default {os.path.relpath(BUILD, ROOT)})")
     args = parser.parse_args()
 
     started = time.time()
@@ -572,11 +573,11 @@ def main():
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
         pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
-        os.makedirs(BUILD, exist_ok=True)
+        os.makedirs(args.out, exist_ok=True)
         with open(os.path.join(ROOT, "design.json")) as handle:
             design = json.load(handle)
 
-        path = find_netlist(args, design)
+        path = find_netlist(args, design, args.out)
         log(f"reading {os.path.relpath(path, ROOT)}")
         netlist = Netlist(path)
         if netlist.top != design["top"]:
@@ -625,10 +626,10 @@ def main():
             cut = flops[len(flops) // 2]
             log(f"cutting chain {args.break_chain} at {cut.name} (SCD tied to 0) in the simulated copy")
 
-        copy = os.path.join(BUILD, "simulated.v")
+        copy = os.path.join(args.out, "simulated.v")
         simulation_copy(netlist, cut, copy)
         cycles = max(item[4] for item in traced) + EXTRA_BITS
-        inputs, outputs = simulate(copy, design, pdk, cycles, args.rst_low)
+        inputs, outputs = simulate(copy, design, pdk, cycles, args.rst_low, args.out)
     except CheckError as error:
         print(f"scan_shift: error: {error}", flush=True)
         print("SCAN SHIFT FAIL (the check could not run)", flush=True)
