@@ -61,7 +61,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: ci all synth synth-report floorplan place cts grt route balance-trial eco final ci-flow check-floorplan check-floorplan-fault \
+.PHONY: ci all synth synth-report floorplan place place-gp cts grt route balance-trial eco final ci-flow check-floorplan check-floorplan-fault \
   check-placed utilization macro-views klayout-tech model bench clean-flow layout-images clock-tree-report \
   clock-tree-report-fault utilization-fault signoff reset-report reset-report-fault clock-tree-image
 
@@ -92,6 +92,15 @@ floorplan: synth
 
 place: floorplan
 	$(call run_stage,place,$(PLACE_INPUTS),do-place,$(PLACED_DB))
+
+# Global placement alone, for CI. The scan chains are stitched at its end
+# (flow/scan_stitch.tcl as POST_GLOBAL_PLACE_TCL), so its database holds
+# them; repair and detailed placement come later, in make place.
+PLACE_GP_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl
+GP_DB := $(RESULTS)/3_3_place_gp.odb
+
+place-gp: floorplan
+	$(call run_stage,place_gp,$(PLACE_GP_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(GP_DB))
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),do-cts,$(RESULTS)/4_cts.odb)
@@ -203,17 +212,22 @@ check-floorplan: place
 	  --db $(PLACED_DB) --settings flow/config.mk 2>&1 | tee $(REPORTS)/check_floorplan.log
 
 # Feed the floorplan check wrong settings: it must fail.
-check-floorplan-fault: place
+# $(1) the placed database
+define floorplan_fault
 	@mkdir -p $(RGE_BUILD)/fault
 	sed -e 's/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met5/' \
 	    -e 's/^export MACRO_HALO = 10/export MACRO_HALO = 4/' \
 	    -e 's/^export REGION_HEIGHT = .*/export REGION_HEIGHT = 700/' flow/config.mk > $(RGE_BUILD)/fault/config.mk
 	@if openroad -python -no_splash -exit $(RGE_ROOT)/scripts/check_floorplan.py \
-	    --db $(PLACED_DB) --settings $(RGE_BUILD)/fault/config.mk; then \
+	    --db $(1) --settings $(RGE_BUILD)/fault/config.mk; then \
 	  echo "check-floorplan-fault: the check passed wrong settings"; exit 1; \
 	else \
 	  echo "check-floorplan-fault: the check failed on wrong settings, as it must"; \
 	fi
+endef
+
+check-floorplan-fault: place
+	$(call floorplan_fault,$(PLACED_DB))
 
 # Utilization of the routed database
 utilization: final
@@ -370,6 +384,57 @@ signoff: final
 	exit $$status
 
 ci-flow: synth-report check-placed check-floorplan check-floorplan-fault
+
+# CI takes the flow through global placement alone. Each sign-off mode is
+# checked on its database. check_placement, the supply pins, the grid and
+# the keep-outs need every cell on a row with its supplies connected, so the
+# layout and floorplan checks read a copy legalized by detailed placement
+# alone (scripts/legalize_gp.tcl), without the repair of make place.
+CI_REPORTS := $(RGE_ROOT)/build/ci/reports
+LEGAL_DB := $(RGE_ROOT)/build/ci/3_3_place_gp_legal.odb
+CI_CHECK_ENV := $(CHECK_ENV) RGE_REPORTS=$(CI_REPORTS)
+
+.PHONY: ci-flow-gp ci-check-placed ci-check-placed-func ci-check-placed-shift ci-legalize ci-check-floorplan \
+  ci-check-floorplan-fault
+
+ci-flow-gp: synth-report ci-check-placed ci-check-floorplan ci-check-floorplan-fault
+
+ci-check-placed-func ci-check-placed-shift: ci-check-placed-%: place-gp
+	@mkdir -p $(CI_REPORTS)
+	@echo "check-placed: $* on $(notdir $(GP_DB))"
+	@status=0; \
+	env $(CI_CHECK_ENV) RGE_PLACED_DB=$(GP_DB) RGE_MODE=$* openroad -no_init -no_splash -exit -threads 1 \
+	  $(RGE_ROOT)/flow/check_placed.tcl > $(CI_REPORTS)/check_placed_$*.log 2>&1 || status=1; \
+	grep -E "^(FAIL|check|timing):|Error" $(CI_REPORTS)/check_placed_$*.log || true; \
+	exit $$status
+
+ci-legalize: place-gp
+	@$(MAKE) --no-print-directory $(LEGAL_DB)
+
+$(LEGAL_DB): $(GP_DB) scripts/legalize_gp.tcl flow/tie_padding.tcl flow/global_connect.tcl
+	@mkdir -p $(CI_REPORTS)
+	@echo "legalize: $(notdir $(GP_DB)) to $(LEGAL_DB)"
+	@rm -f $@
+	@if ! RGE_GP_DB=$(GP_DB) RGE_LEGAL_DB=$@ openroad -no_init -no_splash -exit -threads 1 \
+	    $(RGE_ROOT)/scripts/legalize_gp.tcl > $(CI_REPORTS)/legalize.log 2>&1; then \
+	  tail -20 $(CI_REPORTS)/legalize.log; rm -f $@; exit 1; \
+	fi
+	@grep -E "Total Placement Failures|max displacement" $(CI_REPORTS)/legalize.log
+
+ci-check-placed: ci-check-placed-func ci-check-placed-shift ci-legalize
+	@echo "check-placed: layout on $(notdir $(LEGAL_DB))"
+	@status=0; \
+	env $(CI_CHECK_ENV) RGE_PLACED_DB=$(LEGAL_DB) RGE_MODE=layout openroad -no_init -no_splash -exit -threads 1 \
+	  $(RGE_ROOT)/flow/check_placed.tcl > $(CI_REPORTS)/check_placed_layout.log 2>&1 || status=1; \
+	grep -E "^(FAIL|check|timing):|Error" $(CI_REPORTS)/check_placed_layout.log || true; \
+	exit $$status
+
+ci-check-floorplan: ci-legalize
+	openroad -python -no_splash -exit $(RGE_ROOT)/scripts/check_floorplan.py \
+	  --db $(LEGAL_DB) --settings flow/config.mk 2>&1 | tee $(CI_REPORTS)/check_floorplan.log
+
+ci-check-floorplan-fault: ci-legalize
+	$(call floorplan_fault,$(LEGAL_DB))
 
 model:
 	bash model/murphi/run.sh
