@@ -2012,19 +2012,23 @@ module tsavorite_rge_tb;
     window_search(2);
     enable_shadow = all_channels();
     enable_and_start(all_channels(), all_channels());
+    // Start the channels' gate sequences as branches of their own, up to
+    // MAX_CHANNELS. With a fork...join_none that captures a loop variable,
+    // the bench top stays out of Verilator's root class, and its process is
+    // then compiled with optimization for about 25 minutes in every build.
     fork
       stop_sequence(0, 22, 200000.0);
       stop_sequence(1, 22, 200000.0);
       stop_sequence(2, 22, 200000.0);
       ring_traffic(220000.0);
-      begin
-        for (int k = 0; k < int'(channels); k++)
-          fork
-            automatic int channel = k;
-            gate_sequence(channel);
-          join_none
-        wait fork;
-      end
+      gate_sequence(0);
+      gate_sequence(1);
+      if (channels > 2)
+        gate_sequence(2);
+      if (channels > 3)
+        gate_sequence(3);
+      if (channels > 4)
+        gate_sequence(4);
     join
     note($sformatf("stops: clk_pkt %0d lost %0d paused, clk_ts %0d lost %0d paused, clk_ring %0d lost %0d paused",
                    u_clk_pkt.losses, u_clk_pkt.pauses, u_clk_ts.losses, u_clk_ts.pauses,
