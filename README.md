@@ -169,6 +169,7 @@ as signed off.
 | `make cts`, `make grt` with the `CLOCK_` options of flow/cts.mk and `CLOCK_GRT_NDR` of flow/route.mk | the trial trees of tree-ch3-8 to tree-ch3-11 (`CLOCK_ROOT_GATE_TWINS_CORE=matched` for tree-ch3-11) and the baseline tree-flow-ch3, each built in a build folder of its own; the defaults build release 1.1's tree structure |
 | `make balance-trial` | a trial outside the flow: delay cells in front of early clock branches on the extracted routed layout (flow/clock_balance_routed.tcl), written beside the router's database |
 | `make ci-flow` | the flow through placement with the placement, floorplan and scan checks |
+| `make place-gp`, `make ci-flow-gp` | the flow through global placement alone, as CI takes it, and the same checks on its database (the layout and floorplan checks on a legalized copy in `build/ci`) |
 | `make signoff` | every stage to GDS, then `signoff run signoff/tsavorite_rge.toml` (both modes, every corner) beside the project's own checks below; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make clock-tree-report` | skew and insertion of each tree at every clock sink of the routed layout, each mode at each corner, with the cells from the clock pin to each tree's latest and earliest sink and their delays; ss_100C_1v60 is judged |
 | `make utilization` | standard cells with taps, and macros, over the core of the routed layout |
@@ -197,11 +198,20 @@ slew limit on clock paths (`set_max_transition -clock_path`), so the clock
 tree report holds no clock-path slew to one; sign-off's own clock-pin slew
 limit applies.
 
-`make ci` runs the model's self-tests, the four-state Icarus run and its
-fault, `signoff run signoff/tsavorite_rge.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its checks, `signoff run --early` on
-the placed database, and the scan shift simulation with its broken-chain
-fault. It ends with a line `N passed, N failed`.
+`make ci` runs the landing checks in three lanes side by side, each on its
+own share of the CI machine's 15 cores. The function lane runs `signoff run
+signoff/tsavorite_rge.toml --only lock,design,bench,coverage,mutants -j 8`.
+The flow lane takes synthesis, floorplan and global placement (`make
+place-gp`, 4 cores) and then checks that database: the placed checks of each
+mode, `signoff run --early`, and the scan shift simulation with its
+broken-chain fault. The layout and floorplan checks need every cell on a
+row, so they read a copy that detailed placement alone has legalized (`make
+ci-flow-gp`). The RTL lane runs the model's self-tests and the four-state
+Icarus run with its fault, and keeps 3 cores for the ECO bench. Each step
+prints its verdict and time as it ends, and each lane's log is kept in
+`build/ci`. The run ends with a table of the steps and a line `N passed, N
+failed`, and it fails when any step fails or leaves no verdict. Run record
+ci-time gives the time of each step.
 
 ## Documents
 
