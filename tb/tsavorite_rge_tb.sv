@@ -2015,7 +2015,7 @@ module tsavorite_rge_tb;
     // Start the channels' gate sequences as branches of their own, up to
     // MAX_CHANNELS. With a fork...join_none that captures a loop variable,
     // the bench top stays out of Verilator's root class, and its process is
-    // then compiled with optimization for about 25 minutes in every build.
+    // then compiled with optimization for half an hour in every build.
     fork
       stop_sequence(0, 22, 200000.0);
       stop_sequence(1, 22, 200000.0);
