@@ -17,7 +17,8 @@ records too; from tree-ch3-8 on, each record gives the clock tree report at
 ss, tt and ff with the stages to the latest and earliest core sinks, and
 from tree-ch3-11 on the report covers every test mux of a clock. The nine
 trials of the compact floorplan, judged at placement and a trial global
-route, share one record (floorplan-ch3).
+route, share one record (floorplan-ch3). The time of the landing checks,
+before and after they were put in lanes, is in ci-time.
 
 .. list-table::
    :header-rows: 1
