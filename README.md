@@ -95,7 +95,10 @@ defaults on main build the compact floorplan, whose tree is not finished.
 A CI trial (`.ci/run` with an empty HOME) on a clean clone of commit
 9f3860b, which carries the compact floorplan, its checks and the matched
 tree option, passed 8 of 8 in 47 minutes; the commits after it change run
-records and documents only.
+records and documents only. With the checks in three lanes on the flow
+through global placement, a CI trial on a clean clone of commit b49bd9e
+passed 11 of 11 in 643 s while other layout runs loaded the machine (run
+record ci-time).
 
 RTL freeze was declared at commit 59b3c4c. After it, the RTL changed twice,
 each time with reasons from reports and a failing run:
