@@ -133,7 +133,8 @@ compact floorplan. Other layout runs at 8 threads shared the machine, and
 the load average lay between 15.3 and 26.7 during the run, so every time
 below is longer than on a free machine (global placement alone took 205 s
 at 3 threads, here 281 s). The trial passed 11 of 11 steps. The commits
-after it change a comment and documents only.
+after it change a comment, the documents and the list of tools that
+``.ci/run`` looks for (``flock``).
 
 .. list-table::
    :header-rows: 1
