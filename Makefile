@@ -42,6 +42,12 @@ PLACED_DB := $(RESULTS)/3_place.odb
 FINAL_DB := $(RESULTS)/6_final.odb
 FINAL_GDS := $(RESULTS)/6_final.gds
 
+# The routed layout that the utilization, clock tree and reset reports
+# read: release 1.1's by default, the ECO's with LAYOUT = eco
+LAYOUT ?= base
+LAYOUT_RESULTS = $(RGE_BUILD)/results/sky130hd/tsavorite_rge/$(LAYOUT)
+LAYOUT_REPORTS = $(RGE_BUILD)/reports/sky130hd/tsavorite_rge/$(LAYOUT)
+
 # Run a stage when the key of its inputs differs from the stored one.
 # $(1) stage, $(2) inputs, $(3) ORFS targets, $(4) result, $(5) a command
 # to run first (optional)
@@ -145,6 +151,77 @@ final: eco klayout-tech
 	  $(PYTHON_EXE) flow/gds_pins.py $(FINAL_GDS) && touch $(RESULTS)/6_final_pins.done; \
 	fi
 
+# Transmit-epoch ECO (release 1.2) on release 1.1's routed layout. The
+# patch in eco/ is applied to a copy of the sources in build/eco/src,
+# described by build/eco/design.json; the patched RTL is synthesized for
+# the sign-off's equivalence check, and eco/transmit_epoch.tcl changes the
+# final database, which must be release 1.1's (eco/start.sha256).
+ECO_ROOT := $(RGE_ROOT)/build/eco
+ECO_SOURCE := $(ECO_ROOT)/src
+ECO_DESIGN := $(ECO_ROOT)/design.json
+ECO_PATCH := eco/transmit_epoch.patch
+ECO_RESULTS := $(RGE_BUILD)/results/sky130hd/tsavorite_rge/eco
+ECO_REPORTS := $(RGE_BUILD)/reports/sky130hd/tsavorite_rge/eco
+ECO_DB := $(ECO_RESULTS)/6_final.odb
+ECO_GDS := $(ECO_RESULTS)/6_final.gds
+ECO_RTL = $(ECO_SOURCE)/rtl/rge_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rge_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+
+ECO_SYNTH_INPUTS = $(ECO_RTL) flow/synth.tcl flow/config.mk constraints/tsavorite_rge_flow.sdc
+ECO_LAYOUT_INPUTS := $(KEYS)/final eco/transmit_epoch.tcl eco/start.sha256 flow/eco_common.tcl flow/routing_layers.tcl
+ECO_FINAL_INPUTS := $(KEYS)/eco-layout flow/gds_pins.py $(RGE_BUILD)/klayout/sky130hd_fill.lyt
+
+.PHONY: eco-source eco-synth eco-layout eco-final eco-bench eco-start-fault
+
+# Apply the patch to a fresh copy and point a design description at it
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + '/'; \
+	  d['files'] = [prefix + f for f in d['files']]; d['bench']['files'] = [prefix + f for f in d['bench']['files']]; \
+	  d['model'] = prefix + d['model']; json.dump(d, open(sys.argv[3], 'w'), indent=2)" \
+	  $(ECO_SOURCE)/design.json build/eco/src $(ECO_DESIGN)
+	@echo "eco-source: $(ECO_PATCH) applied to build/eco/src, described by build/eco/design.json"
+
+# The bench of the patched sources, as sign-off runs it
+eco-bench: eco-source
+	RGE_BENCH_OUT=$(ECO_ROOT)/bench bash scripts/run_bench.sh $(ECO_DESIGN)
+
+eco-synth: eco-source macro-views
+	$(call run_stage,eco-synth,$(ECO_SYNTH_INPUTS),FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)" do-yosys do-1_synth,$(ECO_RESULTS)/1_2_yosys.v)
+
+# Compare a database with release 1.1's final database
+check_start = expected=$$(cut -d' ' -f1 eco/start.sha256); actual=$$(sha256sum $(1) | cut -d' ' -f1); \
+  if [ "$$actual" != "$$expected" ]; then \
+    echo "eco-start: $(1) is not release 1.1's final database (sha256 $$actual, expected $$expected)"; exit 1; \
+  fi; \
+  echo "eco-start: $(1) is release 1.1's final database (sha256 $$actual)"
+
+# Check the start database, copy it, and run the ECO script on it
+eco-layout: final
+	@$(call check_start,$(FINAL_DB))
+	$(call run_stage,eco-layout,$(ECO_LAYOUT_INPUTS),FLOW_VARIANT=eco run RUN_SCRIPT=$(RGE_ROOT)/eco/transmit_epoch.tcl RUN_LOG_NAME_STEM=5_eco,$(ECO_RESULTS)/5_route.odb,\
+	  mkdir -p $(ECO_RESULTS); cp $(FINAL_DB) $(ECO_RESULTS)/5_eco_start.odb; cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc;)
+
+# Give the start check the placed database: it must fail.
+eco-start-fault: place
+	@mkdir -p $(ECO_ROOT)
+	@if ( $(call check_start,$(PLACED_DB)) ) > $(ECO_ROOT)/start_fault.log 2>&1; then \
+	  echo "eco-start-fault: the check took the placed database for the released one"; exit 1; \
+	elif grep -q "is not release 1.1's final database" $(ECO_ROOT)/start_fault.log; then \
+	  echo "eco-start-fault: the check refused the placed database, as it must"; \
+	else \
+	  echo "eco-start-fault: the check could not run"; cat $(ECO_ROOT)/start_fault.log; exit 1; \
+	fi
+
+# Metal fill, final report, GDS and the ports' pin shapes, as the flow's final stage
+eco-final: eco-layout klayout-tech
+	$(call run_stage,eco-final,$(ECO_FINAL_INPUTS),FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(RGE_BUILD)/klayout/sky130hd_fill.lyt do-finish do-gds,$(ECO_GDS))
+	@if [ $(ECO_GDS) -nt $(ECO_RESULTS)/6_final_pins.done ]; then \
+	  $(PYTHON_EXE) flow/gds_pins.py $(ECO_GDS) && touch $(ECO_RESULTS)/6_final_pins.done; \
+	fi
+
 .PHONY: idle-power idle-power-fault cell-models cell-models-fault
 
 # Lint the zero-delay cell models of the netlist runs (idle power, stop and
@@ -217,8 +294,8 @@ check-floorplan-fault: place
 
 # Utilization of the routed database
 utilization: final
-	openroad -python -no_splash -exit $(RGE_ROOT)/scripts/utilization.py $(FINAL_DB) 2>&1 \
-	  | tee $(REPORTS)/utilization.log
+	openroad -python -no_splash -exit $(RGE_ROOT)/scripts/utilization.py $(LAYOUT_RESULTS)/6_final.odb 2>&1 \
+	  | tee $(LAYOUT_REPORTS)/utilization.log
 
 # Feed the utilization script a DEF without its LEFs: it must fail.
 utilization-fault: final
@@ -238,11 +315,11 @@ clock-tree-report: final
 	@status=0; \
 	for corner in $(CORNER_NAMES); do \
 	  for mode in func shift; do \
-	    env $(CLOCK_ENV) RGE_DB=$(FINAL_DB) RGE_SPEF=$(RESULTS)/6_final.spef RGE_MODE=$$mode RGE_CORNER=$$corner \
-	      RGE_REPORT=$(REPORTS)/clock_tree_$${mode}_$$corner.txt \
+	    env $(CLOCK_ENV) RGE_DB=$(LAYOUT_RESULTS)/6_final.odb RGE_SPEF=$(LAYOUT_RESULTS)/6_final.spef RGE_MODE=$$mode \
+	      RGE_CORNER=$$corner RGE_REPORT=$(LAYOUT_REPORTS)/clock_tree_$${mode}_$$corner.txt \
 	      openroad -no_init -no_splash -exit -threads 2 $(RGE_ROOT)/scripts/clock_tree_report.tcl \
-	      > $(REPORTS)/clock_tree_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -E "^(FAIL|clock_tree):|Error" $(REPORTS)/clock_tree_$${mode}_$$corner.log || true; \
+	      > $(LAYOUT_REPORTS)/clock_tree_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(FAIL|clock_tree):|Error" $(LAYOUT_REPORTS)/clock_tree_$${mode}_$$corner.log || true; \
 	  done; \
 	done; \
 	exit $$status
@@ -264,11 +341,11 @@ RESET_CORNERS := ss_100C_1v60 ff_n40C_1v95
 reset-report: final
 	@status=0; \
 	for corner in $(RESET_CORNERS); do \
-	  env $(CLOCK_ENV) RGE_DB=$(FINAL_DB) RGE_SPEF=$(RESULTS)/6_final.spef RGE_CORNER=$$corner \
-	    RGE_REPORT=$(REPORTS)/reset_$$corner.txt \
+	  env $(CLOCK_ENV) RGE_DB=$(LAYOUT_RESULTS)/6_final.odb RGE_SPEF=$(LAYOUT_RESULTS)/6_final.spef RGE_CORNER=$$corner \
+	    RGE_REPORT=$(LAYOUT_REPORTS)/reset_$$corner.txt \
 	    openroad -no_init -no_splash -exit -threads 2 $(RGE_ROOT)/scripts/reset_report.tcl \
-	    > $(REPORTS)/reset_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(FAIL|reset):|Error" $(REPORTS)/reset_$$corner.log || true; \
+	    > $(LAYOUT_REPORTS)/reset_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|reset):|Error" $(LAYOUT_REPORTS)/reset_$$corner.log || true; \
 	done; \
 	exit $$status
 
@@ -332,17 +409,31 @@ clock-tree-image: final
 	@mkdir -p $(RGE_BUILD)/images
 	python3 scripts/clock_tree_png.py $(FINAL_DB) $(RGE_BUILD)/images/tsavorite_rge_clock_trees.png
 
-# Every stage to GDS and the hand-off views, then sign-off and the project's
-# own checks. The views come first, since sign-off compares them with the
-# committed ones. The sign-off run goes in the background, its log in
-# build/signoff.log, and the own checks run beside it in three lanes, each
-# lane's log in build/checks/lane_*.log. Each step runs, and any failure
+# Hand-off views of the ECO's layout, into build/handoff-eco, and their
+# committed copies in views/release-1.2
+.PHONY: handoff-eco views-eco
+handoff-eco: eco-final
+	$(PYTHON_EXE) scripts/handoff.py --db $(ECO_DB) --gds $(ECO_GDS) --out build/handoff-eco \
+	  --jobs $(HANDOFF_JOBS) --threads $(HANDOFF_THREADS)
+
+views-eco: handoff-eco
+	mkdir -p views/release-1.2
+	cp build/handoff-eco/tsavorite_rge.lef build/handoff-eco/tsavorite_rge_*.lib views/release-1.2/
+
+# Every stage to GDS, the ECO on the final layout, and the hand-off views,
+# then sign-off and the project's own checks, first for release 1.1's
+# layout and then for the ECO's. The views come first, since sign-off
+# compares them with the committed ones. Each sign-off run goes in the
+# background, its log in build/signoff.log (build/signoff-eco.log), and the
+# own checks run beside it in three lanes, each lane's log in
+# build/checks/lane_*.log (lane_eco_*.log). Each step runs, and any failure
 # fails the target.
 # SIGNOFF_ARGS may add --record, to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
 LANES := $(RGE_ROOT)/build/checks
+ECO_CHECKS := $(RGE_ROOT)/build/checks/eco
 
-signoff: final
+signoff: final eco-final eco-synth
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	mkdir -p $(LANES); \
@@ -367,6 +458,28 @@ signoff: final
 	done; \
 	wait $$run || status=1; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff.log || status=1; \
+	echo "signoff: the ECO's layout"; \
+	$(MAKE) --no-print-directory handoff-eco || status=1; \
+	mkdir -p $(ECO_CHECKS); \
+	signoff run signoff/tsavorite_rge_eco.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff-eco.log 2>&1 & run=$$!; \
+	( lane=0; \
+	  python3 scripts/idle_power.py --design $(ECO_DESIGN) --db $(ECO_DB) --out $(ECO_CHECKS)/idle_power || lane=1; \
+	  exit $$lane ) > $(LANES)/lane_eco_power.log 2>&1 & power=$$!; \
+	( python3 scripts/stop_restart_report.py --design $(ECO_DESIGN) --db $(ECO_DB) --out $(ECO_CHECKS)/stop_restart \
+	  ) > $(LANES)/lane_eco_restart.log 2>&1 & restart=$$!; \
+	( lane=0; \
+	  python3 scripts/fourstate.py --design $(ECO_DESIGN) --out $(ECO_CHECKS)/fourstate || lane=1; \
+	  python3 scripts/scan_shift.py --design $(ECO_DESIGN) --odb $(ECO_DB) --out $(ECO_CHECKS)/scan || lane=1; \
+	  $(MAKE) --no-print-directory clock-tree-report LAYOUT=eco || lane=1; \
+	  $(MAKE) --no-print-directory reset-report LAYOUT=eco || lane=1; \
+	  $(MAKE) --no-print-directory utilization LAYOUT=eco || lane=1; \
+	  exit $$lane ) > $(LANES)/lane_eco_checks.log 2>&1 & checks=$$!; \
+	for job in power restart checks; do \
+	  pid=$${!job}; \
+	  if wait $$pid; then echo "signoff: eco $$job lane passed"; else echo "signoff: eco $$job lane FAILED (build/checks/lane_eco_$$job.log)"; status=1; fi; \
+	done; \
+	wait $$run || status=1; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff-eco.log || status=1; \
 	exit $$status
 
 ci-flow: synth-report check-placed check-floorplan check-floorplan-fault

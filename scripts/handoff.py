@@ -738,13 +738,16 @@ def report(steps, title):
 
 
 def main():
+    global OUT
     parser = argparse.ArgumentParser(description="Write and check the views that chip integration takes over.")
     parser.add_argument("--db", default=os.path.join(RESULTS, "6_final.odb"), help="routed database")
     parser.add_argument("--gds", default=os.path.join(RESULTS, "6_final.gds"), help="its GDS with the metal fill")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
     parser.add_argument("--threads", type=int, default=1, help="threads of each session")
     parser.add_argument("--fault", action="store_true", help="feed each comparison a bad input instead")
+    parser.add_argument("--out", default=OUT, help=f"views and checks folder (default: {OUT})")
     arguments = parser.parse_args()
+    OUT = os.path.abspath(arguments.out)
 
     # Start a full run from an empty folder, so that no view of an earlier
     # layout survives a failed step
