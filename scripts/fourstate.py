@@ -2,7 +2,6 @@
 # Tsavorite-RGE four-state run
 
 import argparse
-import json
 import os
 import re
 import shutil
@@ -11,10 +10,11 @@ import sys
 import threading
 import time
 
+import design_file
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "checks", "fourstate")
 BENCH = os.path.join(ROOT, "tests", "fourstate", "fourstate_tb.v")
-MODELS = os.path.join(ROOT, "tb", "models")
 
 # A self-holding flop that feeds ring_out_valid: without its reset it stays
 # unknown until a register access completes.
@@ -88,8 +88,8 @@ def convert(design, pdk):
     for macro in design.get("macros") or []:
         libs.append(need_file(os.path.join(pdk, "sky130_sram_macros", "lib", f"{macro}_TT_1p8V_25C.lib"),
                               f"Liberty of {macro}"))
-    sources = [need_file(os.path.join(ROOT, path), "RTL source") for path in design["files"]]
-    includes = " ".join(f"-I {os.path.join(ROOT, path)}" for path in design.get("inc") or [])
+    sources = [need_file(design_file.resolve(path), "RTL source") for path in design["files"]]
+    includes = " ".join(f"-I {design_file.resolve(path)}" for path in design.get("inc") or [])
 
     # Read cells and macros as black boxes; no pass may turn X into a constant.
     script = os.path.join(BUILD, "convert.ys")
@@ -139,10 +139,11 @@ def simulate(netlist, design, pdk, tag):
     """Compile the bench with the cell and macro models, then run it."""
     cells = os.path.join(pdk, "sky130_fd_sc_hd", "verilog")
     models = []
+    folder = design_file.models_folder(design)
     for macro in design.get("macros") or []:
-        path = os.path.join(MODELS, f"{macro}.v")
+        path = os.path.join(folder, f"{macro}.v")
         if not os.path.isfile(path):
-            raise CheckError(f"no behavioural model of {macro} in tb/models")
+            raise CheckError(f"no behavioural model of {macro} in {design_file.shown(folder)}")
         models.append(path)
     binary = os.path.join(BUILD, f"{tag}.vvp")
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "fourstate_tb",
@@ -162,11 +163,16 @@ def simulate(netlist, design, pdk, tag):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Four-state simulation after reset (Icarus).")
+    parser.add_argument("--design", default=design_file.DEFAULT,
+                        help="design file whose RTL is simulated, from the project root (default: %(default)s)")
+    parser.add_argument("--out", default=BUILD, help="work folder (default: %(default)s)")
     parser.add_argument("--inject-x", nargs="?", const=DEFAULT_TARGET, metavar="REGISTER",
                         help="remove the reset of one register (default %(const)s) and expect the "
                              "run to fail; the script then exits 0 only if the failure is seen")
     args = parser.parse_args()
+    BUILD = os.path.abspath(args.out)
 
     started = time.time()
     try:
@@ -175,9 +181,10 @@ def main():
                 raise CheckError(f"{tool} is not installed")
         pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
         pdk = os.path.join(pdk_root, "sky130A", "libs.ref")
-        os.makedirs(BUILD, exist_ok=True)
-        with open(os.path.join(ROOT, "design.json")) as handle:
-            design = json.load(handle)
+        design, path = design_file.load(args.design)
+        design_file.claim(BUILD)
+        log(f"design file {design_file.shown(path)} (sha256 {design_file.file_hash([path])}), "
+            f"{len(design['files'])} RTL files, work folder {BUILD}")
 
         netlist = convert(design, pdk)
         tag = "clean"
@@ -185,12 +192,12 @@ def main():
             netlist = inject_lost_reset(args.inject_x)
             tag = "inject"
         passed = simulate(netlist, design, pdk, tag)
-    except CheckError as error:
+    except (CheckError, design_file.InputError) as error:
         print(f"fourstate: error: {error}", flush=True)
         print("FOURSTATE FAIL (the check could not run)", flush=True)
         return 2
 
-    log(f"finished in {time.time() - started:.0f} s")
+    log(f"finished in {time.time() - started:.0f} s on {design_file.shown(path)}")
     if args.inject_x:
         if passed:
             log(f"the run passed with {args.inject_x} left without reset, so that fault was not seen")
