@@ -2,7 +2,6 @@
 # Tsavorite-RGE scan shift simulation
 
 import argparse
-import json
 import os
 import re
 import shutil
@@ -11,10 +10,11 @@ import sys
 import threading
 import time
 
+import design_file
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "checks", "scan")
 BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.v")
-MODELS = os.path.join(ROOT, "tb", "models")
 
 # Stages that hold the stitched design, most advanced first
 STAGES = ["6_final", "5_route", "4_cts", "3_place", "3_5_place_dp", "3_4_place_resized", "3_3_place_gp"]
@@ -450,10 +450,11 @@ def latency(elements):
 
 
 def find_netlist(args, design):
+    """The netlist to trace, and the netlist or database that it comes from."""
     if args.netlist:
         if not os.path.isfile(args.netlist):
             raise CheckError(f"netlist not found: {args.netlist}")
-        return os.path.abspath(args.netlist)
+        return os.path.abspath(args.netlist), os.path.abspath(args.netlist)
 
     odb = args.odb
     if not odb:
@@ -475,7 +476,7 @@ def find_netlist(args, design):
         handle.write(f"read_db {odb}\n")
         handle.write(f"write_verilog {netlist}\n")
     run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(BUILD, "write_netlist.log"), 300)
-    return netlist
+    return netlist, os.path.abspath(odb)
 
 
 def simulation_copy(netlist, cut, path):
@@ -501,10 +502,11 @@ def simulation_copy(netlist, cut, path):
 def simulate(path, design, pdk, cycles, rst_low):
     cells = os.path.join(pdk, "sky130_fd_sc_hd", "verilog")
     models = []
+    folder = design_file.models_folder(design)
     for macro in design.get("macros") or []:
-        model = os.path.join(MODELS, f"{macro}.v")
+        model = os.path.join(folder, f"{macro}.v")
         if not os.path.isfile(model):
-            raise CheckError(f"no behavioural model of {macro} in tb/models")
+            raise CheckError(f"no behavioural model of {macro} in {design_file.shown(folder)}")
         models.append(model)
     for required in (BENCH, os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v")):
         if not os.path.isfile(required):
@@ -556,7 +558,12 @@ def judge(chain, port, expected, inverted, inputs, outputs, cycles):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Scan shift simulation of the stitched netlist (Icarus).")
+    parser.add_argument("--design", default=design_file.DEFAULT,
+                        help="design file that gives the top, platform and SRAM models, from the project root "
+                             "(default: %(default)s)")
+    parser.add_argument("--out", default=BUILD, help="work folder (default: %(default)s)")
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--netlist", help="stitched Verilog netlist")
     source.add_argument("--odb", help="stitched OpenROAD database (default: the flow's newest placed one)")
@@ -565,6 +572,7 @@ def main():
                              "exactly that chain to fail; the script then exits 0 only if it does")
     parser.add_argument("--rst-low", action="store_true", help="hold rst_n low during the shift")
     args = parser.parse_args()
+    BUILD = os.path.abspath(args.out)
 
     started = time.time()
     try:
@@ -572,11 +580,13 @@ def main():
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
         pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
-        os.makedirs(BUILD, exist_ok=True)
-        with open(os.path.join(ROOT, "design.json")) as handle:
-            design = json.load(handle)
+        design, design_path = design_file.load(args.design)
+        design_file.claim(BUILD)
+        log(f"design file {design_file.shown(design_path)} (sha256 {design_file.file_hash([design_path])}), "
+            f"work folder {BUILD}")
 
-        path = find_netlist(args, design)
+        path, source = find_netlist(args, design)
+        source = design_file.shown(source)
         log(f"reading {os.path.relpath(path, ROOT)}")
         netlist = Netlist(path)
         if netlist.top != design["top"]:
@@ -629,7 +639,7 @@ def main():
         simulation_copy(netlist, cut, copy)
         cycles = max(item[4] for item in traced) + EXTRA_BITS
         inputs, outputs = simulate(copy, design, pdk, cycles, args.rst_low)
-    except CheckError as error:
+    except (CheckError, design_file.InputError) as error:
         print(f"scan_shift: error: {error}", flush=True)
         print("SCAN SHIFT FAIL (the check could not run)", flush=True)
         return 2
@@ -657,7 +667,7 @@ def main():
             f"in shift mode, for example {held[0]}")
     if loose:
         log(f"{len(loose)} scan flops are on no chain, for example {loose[0]}")
-    log(f"finished in {time.time() - started:.0f} s")
+    log(f"finished in {time.time() - started:.0f} s on {source} with {design_file.shown(design_path)}")
 
     failed.sort()
     good = not failed and not loose
