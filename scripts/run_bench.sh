@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Build the top-level testbench with Verilator and run every bench run of design.json
-# Usage: scripts/run_bench.sh [design.json]
+# Usage: scripts/run_bench.sh [DESIGN_FILE], default design.json, from the project root
 # RGE_BENCH_OUT names the build folder, RGE_BENCH_RUNS replaces the runs
 # (plusargs, one run per ';'), RGE_BENCH_CHANNELS builds the top with another
 # CHANNELS, and RGE_BENCH_BUILD=0 runs the bench already built there.
@@ -10,6 +10,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=${RGE_BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
+
+# Hold the build folder, because two runs there would overwrite each other's bench
+exec 9> "$out/.lock"
+if ! flock -n 9; then
+  echo "run_bench: $out is in use by another run"
+  exit 2
+fi
 
 design=${1:-design.json}
 if [ ! -f "$design" ]; then
@@ -21,10 +28,16 @@ if [ -z "${PDK_ROOT:-}" ]; then
   exit 2
 fi
 
-# Read sources, bench files and runs from design.json
-eval "$(python3 - "$design" <<'EOF'
-import json, shlex, sys
-d = json.load(open(sys.argv[1]))
+# Read sources, bench files and runs from the design file, which must name no missing file
+settings=$(python3 - "$design" <<'EOF'
+import shlex, sys
+sys.path.insert(0, "scripts")
+import design_file
+try:
+    d, path = design_file.load(sys.argv[1])
+except design_file.InputError as error:
+    print(f"run_bench: {error}", file=sys.stderr)
+    sys.exit(2)
 b = d["bench"]
 def arr(name, items):
     print(name + "=(" + " ".join(shlex.quote(x) for x in items) + ")")
@@ -36,8 +49,10 @@ arr("runs", b.get("plusargs") or [])
 print("bench_top=" + shlex.quote(b["top"]))
 print("period=" + shlex.quote(str(d["clocks"][0]["period_ns"])))
 print("timescale=" + shlex.quote(b.get("timescale") or "1ns/1ps"))
+print("models_folder=" + shlex.quote(design_file.shown(design_file.models_folder(d))))
 EOF
-)"
+) || exit 2
+eval "$settings"
 
 if [ -n "${RGE_BENCH_RUNS:-}" ]; then
   IFS=';' read -r -a runs <<< "$RGE_BENCH_RUNS"
@@ -69,7 +84,8 @@ fi
 
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 models=()
-for model in tb/models/*.v; do
+for model in "$models_folder"/*.v; do
+  [ -f "$model" ] || continue
   case " ${bench_files[*]} " in
     *" $model "*) ;;
     *) models+=("$model") ;;
@@ -83,11 +99,17 @@ for define in "${defines[@]}"; do
   options+=("-D$define")
 done
 
-# Build
+# Build, or reuse a bench built from the same design file
+design_path=$(realpath "$design")
 if [ "${RGE_BENCH_BUILD:-1}" = 0 ] && [ -x "$out/obj/bench" ]; then
-  echo "run_bench: using the bench built in $out"
+  built_from=$(cat "$out/obj/design_file" 2>/dev/null || echo "an unrecorded design file")
+  if [ -f "$out/obj/design_file" ] && [ "$built_from" != "$design_path" ]; then
+    echo "run_bench: the bench in $out was built from $built_from, not from $design_path"
+    exit 2
+  fi
+  echo "run_bench: using the bench built in $out from $built_from"
 else
-  echo "run_bench: building $bench_top"
+  echo "run_bench: building $bench_top from $design into $out"
   rm -rf "$out/obj"
   if ! verilator --binary --timing -j 3 -Wno-fatal --timescale "$timescale" \
       -DFUNCTIONAL -DUNIT_DELAY=#0 "${options[@]}" \
@@ -98,6 +120,7 @@ else
     echo "run_bench: build failed"
     exit 1
   fi
+  echo "$design_path" > "$out/obj/design_file"
 fi
 
 # Run each entry from the project root
