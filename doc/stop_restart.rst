@@ -519,6 +519,11 @@ Reproducing the report
        and on, or a record was lost or duplicated.
    * - ``make stop-restart-report STOP_RESTART_ARGS="--netlist FILE --designs netlist"``
      - the same on another netlist, such as the synthesized one
+   * - ``python3 scripts/stop_restart_report.py --design FILE --db DB --label NAME --out DIR``
+     - the same runs on the RTL and bench of another design file, such as
+       an ECO's patched copy, and on its database, in a work folder of its
+       own. The summary names the design file and the database or netlist
+       of every design.
    * - ``make stop-restart-report-fault``
      - feeds the report the logs of one good RTL run with a record lost,
        with clk_ring stopped 9 times, with a ``STAT`` line reworded, and with

@@ -4,7 +4,6 @@
 import argparse
 import concurrent.futures
 import datetime
-import hashlib
 import json
 import os
 import re
@@ -13,6 +12,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import design_file  # noqa: E402
 import idle_power as netlist_bench  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -114,13 +114,6 @@ def run_lists(stop_seeds, reset_seeds, random_seeds, netlist):
     if not netlist:
         resets += [f"+test=resets +seed={seed} " + RANDOM_START.format(seed=seed) for seed in random_seeds]
     return stops, resets
-
-
-def file_hash(paths):
-    digest = hashlib.sha256()
-    for path in paths:
-        digest.update(open(path, "rb").read())
-    return digest.hexdigest()[:16]
 
 
 # Logs
@@ -374,7 +367,7 @@ def logs_in(folder, runs):
     return {plusargs: os.path.join(folder, run_name(plusargs) + ".log") for plusargs in runs}
 
 
-def run_rtl(bench_out, runs):
+def run_rtl(design_path, bench_out, runs):
     """Build the bench on the RTL with scripts/run_bench.sh and run every entry."""
     env = dict(os.environ, RGE_BENCH_OUT=bench_out, RGE_BENCH_RUNS=";".join(runs))
     env.setdefault("PDK_ROOT", "/opt/pdk")
@@ -382,9 +375,10 @@ def run_rtl(bench_out, runs):
     for path in logs.values():
         if os.path.exists(path):
             os.remove(path)
-    log(f"RTL: scripts/run_bench.sh with {len(runs)} runs into {bench_out}")
+    log(f"RTL: scripts/run_bench.sh {design_file.shown(design_path)} with {len(runs)} runs into {bench_out}")
     try:
-        process = subprocess.Popen(["bash", os.path.join(ROOT, "scripts", "run_bench.sh")], cwd=ROOT, env=env,
+        process = subprocess.Popen(["bash", os.path.join(ROOT, "scripts", "run_bench.sh"), design_path],
+                                   cwd=ROOT, env=env,
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                    start_new_session=True)
     except OSError as error:
@@ -405,11 +399,10 @@ def run_rtl(bench_out, runs):
     return logs
 
 
-def netlist_simulator(folder, netlist, db):
+def netlist_simulator(design, folder, netlist, db):
     """Build the bench around a netlist, with the cell models of the idle power check."""
     netlist_bench.BUILD = os.path.join(folder, "sim")
     os.makedirs(netlist_bench.BUILD, exist_ok=True)
-    design = json.load(open(os.path.join(ROOT, "design.json")))
     if db:
         netlist = netlist_bench.write_netlist(db)
     pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
@@ -459,7 +452,9 @@ def counts_text(table):
 
 def summary_lines(entry):
     figures = entry["stops"]
-    lines = [f"design {entry['label']}: {entry['title']}", f"  source {entry['source']} (sha256 {entry['sha256']})",
+    lines = [f"design {entry['label']}: {entry['title']}",
+             f"  design file {entry.get('design', 'not recorded')} (sha256 {entry.get('design_sha256', 'none')})",
+             f"  source {entry['source']} (sha256 {entry['sha256']})",
              f"  verdict {'PASS' if not entry['reasons'] else 'FAIL'}"]
     for run in entry["stop_runs"] + entry["reset_runs"]:
         lines.append(f"  run {run['plusargs']}: {run['verdict']} ({run.get('last', 'no log')})")
@@ -506,9 +501,10 @@ def summary_lines(entry):
     return lines
 
 
-def measure(label, title, source, folder, logs, stop_runs, reset_runs):
-    entry = {"label": label, "title": title, "source": source,
-             "sha256": file_hash([source]) if os.path.isfile(source) else "none",
+def measure(label, title, design_path, source, logs, stop_runs, reset_runs):
+    entry = {"label": label, "title": title, "design": design_file.shown(design_path),
+             "design_sha256": design_file.file_hash([design_path]), "source": design_file.shown(source),
+             "sha256": design_file.file_hash([source]) if os.path.isfile(source) else "none",
              "date": datetime.datetime.now().isoformat(timespec="seconds"),
              "stop_runs": [parse_log(logs[plusargs], plusargs) for plusargs in stop_runs],
              "reset_runs": [parse_log(logs[plusargs], plusargs) for plusargs in reset_runs]}
@@ -649,6 +645,11 @@ def doc_tables(entries):
     lines += table(["Access in the first cycle after a reset"] + [entry["title"] for entry in designs],
                    rows or [["none"] + ["0" for entry in designs]])
 
+    lines += ["Inputs", "~~~~~~", ""]
+    rows = [[entry["title"], f"``{entry.get('design', 'not recorded')}``", f"``{entry['source']}``"]
+            for entry in designs]
+    lines += table(["Design", "Design file", "Source (design file, database or netlist)"], rows)
+
     lines += ["Runs", "~~~~", ""]
     rows = []
     for entry in designs:
@@ -691,6 +692,8 @@ def update_doc(entries):
 
 def main():
     parser = argparse.ArgumentParser(description="Stop and restart runs on the RTL and a netlist, and their summary.")
+    parser.add_argument("--design", default=design_file.DEFAULT,
+                        help="design file whose RTL and bench are run, from the project root (default: %(default)s)")
     parser.add_argument("--db", help=f"database to write the netlist from (default: {DEFAULT_DB})")
     parser.add_argument("--netlist", help="a Verilog netlist to simulate instead, such as the synthesized one")
     parser.add_argument("--label", help="name of the netlist in the summary (default: final for the default "
@@ -714,7 +717,6 @@ def main():
         return [int(seed) for seed in text.split(",") if seed.strip()]
 
     out = os.path.abspath(args.out)
-    os.makedirs(out, exist_ok=True)
     designs = [name.strip() for name in args.designs.split(",") if name.strip()]
     if args.logs and len(designs) != 1:
         parser.error("--logs needs exactly one design in --designs")
@@ -731,6 +733,10 @@ def main():
         entries.update(load_summary(path))
     started = time.time()
     try:
+        design, design_path = design_file.load(args.design)
+        design_file.claim(out)
+        log(f"design file {design_file.shown(design_path)} (sha256 {design_file.file_hash([design_path])}), "
+            f"work folder {out}")
         if not stop_seeds:
             raise ReportError("no stop_restart run")
         if "rtl" in designs:
@@ -739,11 +745,11 @@ def main():
             if args.logs:
                 logs = logs_in(args.logs, stop_runs + reset_runs)
             else:
-                logs = run_rtl(os.path.abspath(args.bench_out or os.path.join(out, "rtl", "bench")),
+                logs = run_rtl(design_path, os.path.abspath(args.bench_out or os.path.join(out, "rtl", "bench")),
                                stop_runs + reset_runs)
-            sources = json.load(open(os.path.join(ROOT, "design.json")))["files"]
-            entries["rtl"] = measure("rtl", "RTL", "design.json", out, logs, stop_runs, reset_runs)
-            entries["rtl"]["sha256"] = file_hash([os.path.join(ROOT, path) for path in sources])
+            entries["rtl"] = measure("rtl", "RTL", design_path, design_path, logs, stop_runs, reset_runs)
+            entries["rtl"]["source"] = f"RTL files of {design_file.shown(design_path)}"
+            entries["rtl"]["sha256"] = design_file.file_hash([design_file.resolve(path) for path in design["files"]])
         if "netlist" in designs:
             stop_runs, reset_runs = run_lists(stop_seeds, reset_seeds, random_seeds, True)
             log(f"netlist runs: {', '.join(stop_runs + reset_runs)}")
@@ -760,11 +766,11 @@ def main():
             if args.logs:
                 logs = logs_in(args.logs, stop_runs + reset_runs)
             else:
-                binary, period_ns = netlist_simulator(folder, source, db)
+                binary, period_ns = netlist_simulator(design, folder, source, db)
                 logs = run_netlist(folder, binary, period_ns, stop_runs + reset_runs)
             title = {"synthesized": "synthesized netlist", "final": "final netlist"}.get(label, label)
-            entries[label] = measure(label, title, source, folder, logs, stop_runs, reset_runs)
-    except (ReportError, netlist_bench.CheckError) as error:
+            entries[label] = measure(label, title, design_path, source, logs, stop_runs, reset_runs)
+    except (ReportError, netlist_bench.CheckError, design_file.InputError) as error:
         log(f"error: {error}")
         print("STOP RESTART REPORT FAIL (the report could not run)", flush=True)
         return 1
@@ -773,6 +779,10 @@ def main():
     summary = os.path.join(out, "summary.json")
     if os.path.isfile(summary):
         kept = load_summary(summary)
+        for label, entry in kept.items():
+            if label not in entries and entry.get("design") != design_file.shown(design_path):
+                log(f"note: the summary keeps {label} of an earlier run on "
+                    f"{entry.get('design', 'an unrecorded design file')}")
         entries = {**kept, **entries}
     with open(summary, "w") as handle:
         json.dump({"designs": entries}, handle, indent=1)
