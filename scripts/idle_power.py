@@ -3,7 +3,6 @@
 
 import argparse
 import hashlib
-import json
 import os
 import re
 import shutil
@@ -13,9 +12,10 @@ import sys
 import threading
 import time
 
+import design_file
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "checks", "idle_power")
-MODELS = os.path.join(ROOT, "tb", "models")
 MACRO_VIEWS = os.path.join(ROOT, "build", "flow", "macros")
 SDC = os.path.join(ROOT, "constraints", "tsavorite_rge_func.sdc")
 DEFAULT_DB = os.path.join(ROOT, "build", "flow", "results", "sky130hd", "tsavorite_rge", "base", "6_final.odb")
@@ -489,9 +489,10 @@ def simulator(design, netlist, cells):
             "endmodule",
             ""]))
 
-    models = [need_file(os.path.join(MODELS, f"{macro}.v"), f"model of {macro}") for macro in design.get("macros") or []]
+    folder = design_file.models_folder(design)
+    models = [need_file(os.path.join(folder, f"{macro}.v"), f"model of {macro}") for macro in design.get("macros") or []]
     sources = [cells] + models + [netlist]
-    sources += [need_file(os.path.join(ROOT, path), "bench file") for path in bench["files"]]
+    sources += [need_file(design_file.resolve(path), "bench file") for path in bench["files"]]
     sources.append(wrapper)
     defines = (design.get("defines") or []) + (bench.get("defines") or [])
     includes = (design.get("inc") or []) + (bench.get("inc") or [])
@@ -500,7 +501,7 @@ def simulator(design, netlist, cells):
     options = ["--binary", "--timing", "-j", str(THREADS), "-Wno-fatal",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                "--timescale", bench.get("timescale") or "1ns/1ps", "--trace-saif", "--trace-underscore"]
-    options += [f"-D{define}" for define in defines] + [f"-I{os.path.join(ROOT, inc)}" for inc in includes]
+    options += [f"-D{define}" for define in defines] + [f"-I{design_file.resolve(inc)}" for inc in includes]
     options += ["--top-module", WRAPPER]
 
     key = hashlib.sha256()
@@ -824,11 +825,11 @@ def main_model_test(edge_reset):
         for tool in ("yosys", "verilator"):
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
-        os.makedirs(BUILD, exist_ok=True)
+        design_file.claim(BUILD)
         liberty = kit_liberty()
         cells, models = cell_models(liberty, edge_reset)
         failed = model_test(cells, liberty, os.path.join(BUILD, "model_test"))
-    except CheckError as error:
+    except (CheckError, design_file.InputError) as error:
         print(f"idle_power: error: {error}", flush=True)
         print("MODEL TEST FAIL (the test could not run)", flush=True)
         return 1
@@ -840,6 +841,9 @@ def main():
     global BUILD, MACRO_VIEWS
     parser = argparse.ArgumentParser(description="Standard-cell power with every channel idle against the "
                                      "workload, on the routed netlist (Verilator, OpenROAD).")
+    parser.add_argument("--design", default=design_file.DEFAULT,
+                        help="design file that gives the bench, its clocks and the SRAMs, from the project root "
+                             "(default: %(default)s)")
     parser.add_argument("--db", default=DEFAULT_DB, help="routed database (default: the flow's 6_final.odb)")
     parser.add_argument("--spef", help="parasitics of the database (default: the .spef beside it)")
     parser.add_argument("--out", default=BUILD, help=f"work folder (default: {BUILD})")
@@ -874,15 +878,18 @@ def main():
         for tool in ("openroad", "yosys", "verilator"):
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
-        os.makedirs(BUILD, exist_ok=True)
-        with open(os.path.join(ROOT, "design.json")) as handle:
-            design = json.load(handle)
+        design, design_path = design_file.load(args.design)
+        design_file.claim(BUILD)
         db = need_file(os.path.abspath(args.db), "routed database")
         if args.estimate:
             spef = None
             log("note: parasitics estimated from the placement, so every figure is an estimate")
         else:
             spef = need_file(os.path.abspath(args.spef or os.path.splitext(db)[0] + ".spef"), "parasitics")
+        inputs = (f"design file {design_file.shown(design_path)} (sha256 {design_file.file_hash([design_path])}), "
+                  f"database {design_file.shown(db)}, parasitics "
+                  + (design_file.shown(spef) if spef else "estimated from the placement"))
+        log(f"{inputs}, work folder {BUILD}")
         liberty = kit_liberty()
         macros = design.get("macros") or []
         liberties = [liberty] + [need_file(os.path.join(MACRO_VIEWS, f"{macro}_TT_1p8V_25C.lib"),
@@ -924,7 +931,7 @@ def main():
             if figure["annotated"] < ANNOTATED_MIN:
                 raise CheckError(f"activity of the {name} run annotates {100 * figure['annotated']:.1f}% "
                                  f"of {figure['pins']} pins, below {100 * ANNOTATED_MIN:.0f}%")
-    except CheckError as error:
+    except (CheckError, design_file.InputError) as error:
         print(f"idle_power: error: {error}", flush=True)
         print("IDLE POWER FAIL (the check could not run)", flush=True)
         return 1
@@ -949,6 +956,7 @@ def main():
     log(f"idle against full load: {ratio:.2f}% ({worst}, the larger; limit {LIMIT_PERCENT:.0f}%)")
     if spef is None:
         log("note: estimated parasitics, not a sign-off figure")
+    log(f"measured on {inputs}")
     log(f"finished in {time.time() - started:.0f} s")
     good = ratio <= LIMIT_PERCENT
     print("IDLE POWER PASS" if good else "IDLE POWER FAIL", flush=True)
