@@ -197,6 +197,24 @@ slew limit on clock paths (`set_max_transition -clock_path`), so the clock
 tree report holds no clock-path slew to one; sign-off's own clock-pin slew
 limit applies.
 
+The own checks that read `design.json` also run on a second design, such as
+an ECO's patched copy of the sources and its layout, beside the main run.
+Each takes the design file and a work folder of its own. The defaults, in
+parentheses below, are those of the main design. A design file and the paths in it are
+taken from the project root, and the SRAM models from the `models/` folder
+beside the bench files. Each script names the design file and the database
+that it used in its output. It fails when the design file, or a file that
+the design file names, is missing, and when another run holds its work
+folder.
+
+| Script | Design file | Work folder | Layout |
+| --- | --- | --- | --- |
+| `scripts/fourstate.py` | `--design` (design.json) | `--out` (build/checks/fourstate) | none, it simulates the RTL |
+| `scripts/scan_shift.py` | `--design` (design.json) | `--out` (build/checks/scan) | `--odb` or `--netlist` (the flow's newest placed database) |
+| `scripts/idle_power.py` | `--design` (design.json) | `--out` (build/checks/idle_power) | `--db` and `--spef` (the flow's 6_final.odb and the SPEF beside it) |
+| `scripts/stop_restart_report.py` | `--design` (design.json) | `--out` (build/stop_restart) and `--bench-out` (rtl/bench in it) | `--db` or `--netlist` (the flow's 6_final.odb), with `--label` |
+| `scripts/run_bench.sh` | its argument (design.json) | `RGE_BENCH_OUT` (build/bench) | none, it simulates the RTL |
+
 `make ci` runs the model's self-tests, the four-state Icarus run and its
 fault, `signoff run signoff/tsavorite_rge.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks, `signoff run --early` on
