@@ -646,9 +646,9 @@ def doc_tables(entries):
                    rows or [["none"] + ["0" for entry in designs]])
 
     lines += ["Inputs", "~~~~~~", ""]
-    rows = [[entry["title"], f"``{entry.get('design', 'not recorded')}``", f"``{entry['source']}``"]
-            for entry in designs]
-    lines += table(["Design", "Design file", "Source (design file, database or netlist)"], rows)
+    rows = [[entry["title"], f"``{entry['design']}``" if "design" in entry else "not recorded",
+             entry["source"] if " " in entry["source"] else f"``{entry['source']}``"] for entry in designs]
+    lines += table(["Design", "Design file", "Simulated"], rows)
 
     lines += ["Runs", "~~~~", ""]
     rows = []
