@@ -153,10 +153,10 @@ index cb3f84a..a1f203f 100644
      end
    end
 diff --git a/tb/README.rst b/tb/README.rst
-index c959e5a..78d3fd1 100644
+index 0fff927..d2182b4 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -44,7 +44,9 @@ Structure
+@@ -51,7 +51,9 @@ Structure
     * - ``rge_tb_clock.sv``
       - clock source with a random start phase and stops on request
     * - ``rge_tb_station.sv``
@@ -167,7 +167,7 @@ index c959e5a..78d3fd1 100644
     * - ``rge_tb_ring.sv``
       - ring controller and ring monitor
     * - ``rge_tb_source.sv``
-@@ -81,13 +83,132 @@ follows.
+@@ -88,13 +90,132 @@ follows.
  * The latch time (receive time plus age) must lie between the station time at
    which the epoch sample's packet was accepted and the station time at which
    the record arrived. In the workload the age must be 400 ticks or less.
@@ -302,7 +302,7 @@ index c959e5a..78d3fd1 100644
  Runs
  ----
  
-@@ -131,7 +252,8 @@ Runs
+@@ -138,7 +259,8 @@ Runs
         then every channel disabled, and a pkt, a ts and a core reset and
         ``rst_n``, each while all three root gates read closed and each
         followed by a history read once they read closed again; an access in
@@ -312,7 +312,7 @@ index c959e5a..78d3fd1 100644
     * - ``+test=disable_midtraffic +seed=1``
       - one channel disabled while its stream keeps coming; the others keep
         their rate and records; ``DROP_DISABLED``; the channel is then enabled
-@@ -148,7 +270,8 @@ Runs
+@@ -155,7 +277,8 @@ Runs
     * - ``+test=link_cases +seed=1``
       - directed cases for the findings of the stop and restart models, with
         ``clk_pkt`` stopped at chosen edges for exact gaps and two packets per
@@ -322,7 +322,7 @@ index c959e5a..78d3fd1 100644
  
  The idle power check runs the workload twice more, with ``+idle=1`` and
  ``+idle=2``. The block is configured as in the workload, but ``CH_ENABLE``
-@@ -345,11 +468,12 @@ stop) gives the answer that each one must get.
+@@ -352,11 +475,12 @@ stop) gives the answer that each one must get.
         the case together offers a packet of an unknown stream from the core
         pulse on, which must be counted in ``DROP_UNKNOWN``.
     * - ts, and core together with pkt and ts
@@ -340,7 +340,7 @@ index c959e5a..78d3fd1 100644
  
  The pkt reset with the gates closed is held for 200 ring cycles
  (``RST_LENGTH``). Once ``LINK_STATUS`` shows the hold, one channel is
-@@ -463,7 +587,7 @@ Coverage of the review findings
+@@ -470,7 +594,7 @@ Coverage of the review findings
         and restarts
     * - O5
       - every run
