@@ -198,9 +198,13 @@ eco-source:
 	  $(ECO_SOURCE)/design.json build/eco/src $(ECO_DESIGN)
 	@echo "eco-source: $(ECO_PATCH) applied to build/eco/src, described by build/eco/design.json"
 
-# The bench of the patched sources, as sign-off runs it
+# The bench of the patched sources, by sign-off's bench check
+ECO_BENCH_JOBS ?= 3
+
 eco-bench: eco-source
-	RGE_BENCH_OUT=$(ECO_ROOT)/bench bash scripts/run_bench.sh $(ECO_DESIGN)
+	signoff run signoff/tsavorite_rge_eco.toml --only lock,design,bench -j $(ECO_BENCH_JOBS) \
+	  --out $(ECO_ROOT)/signoff_bench 2>&1 | tee $(ECO_ROOT)/bench.log
+	grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" $(ECO_ROOT)/bench.log
 
 eco-synth: eco-source macro-views
 	$(call run_stage,eco-synth,$(ECO_SYNTH_INPUTS),FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)" do-yosys do-1_synth,$(ECO_RESULTS)/1_2_yosys.v)
@@ -218,13 +222,16 @@ eco-layout: final
 	$(call run_stage,eco-layout,$(ECO_LAYOUT_INPUTS),FLOW_VARIANT=eco run RUN_SCRIPT=$(RGE_ROOT)/eco/transmit_epoch.tcl RUN_LOG_NAME_STEM=5_eco,$(ECO_RESULTS)/5_route.odb,\
 	  mkdir -p $(ECO_RESULTS); cp $(FINAL_DB) $(ECO_RESULTS)/5_eco_start.odb; cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc;)
 
-# Give the start check the placed database: it must fail.
-eco-start-fault: place
+# Give the start check another database of the flow, the synthesized one
+# by default: it must fail.
+ECO_FAULT_DB ?= $(RESULTS)/1_synth.odb
+
+eco-start-fault:
 	@mkdir -p $(ECO_ROOT)
-	@if ( $(call check_start,$(PLACED_DB)) ) > $(ECO_ROOT)/start_fault.log 2>&1; then \
-	  echo "eco-start-fault: the check took the placed database for the released one"; exit 1; \
+	@if ( $(call check_start,$(ECO_FAULT_DB)) ) > $(ECO_ROOT)/start_fault.log 2>&1; then \
+	  echo "eco-start-fault: the check took $(ECO_FAULT_DB) for the released database"; exit 1; \
 	elif grep -q "is not release 1.1's final database" $(ECO_ROOT)/start_fault.log; then \
-	  echo "eco-start-fault: the check refused the placed database, as it must"; \
+	  echo "eco-start-fault: the check refused $(ECO_FAULT_DB), as it must"; \
 	else \
 	  echo "eco-start-fault: the check could not run"; cat $(ECO_ROOT)/start_fault.log; exit 1; \
 	fi
