@@ -14,21 +14,30 @@ Release 1.1 is the routed layout of run route-ch3-12, the first finished
 layout of the current RTL, which stops the history memory wrappers and the
 ingress FIFO's storage at root gates of their own while idle. It is release
 1.0's layout with Liberty views whose clock-to-output tables carry the
-delay of each output's own wire (run views-ch3-12); take the views of
-release 1.1. It is not signed off at the specification's targets (Known
-misses, below). The
-figures below are marked with the layout that they come from: route-ch3-12
-is the release layout; route-ch3-9 is the routed layout of the RTL before
-the history and storage gates (route-ch3-10 rebuilt the same database), and
-route-ch3-6 and the baseline are layouts of the RTL before the engine's root
-gate.
+delay of each output's own wire (run views-ch3-12). It is not signed off at
+the specification's targets (Known misses, below). The figures below are
+marked with the layout that they come from: route-ch3-12 is the release
+layout; route-ch3-9 is the routed layout of the RTL before the history and
+storage gates (route-ch3-10 rebuilt the same database), and route-ch3-6 and
+the baseline are layouts of the RTL before the engine's root gate.
 
-The flow after release 1.1 builds a different floorplan by default (the
-compact floorplan of the design plan, section Floorplan): the same pins on
-the same edges, at other positions along them, and the SRAMs elsewhere. No
-layout of it has been routed and no release made from it, so every figure
-and view here is release 1.1's; build release 1.1 from its tag
-(``release-1.1``).
+Release 1.2 changes how the block reads ``ts_tx_epoch``, as a functional ECO
+on release 1.1's layout (run eco-ch3-12). The uplink modulator may hold the
+strobe high for one to four clk_ts cycles, and from release 1.2 each pulse
+is one transmit epoch, timed at its first high edge. Release 1.1 takes every
+high edge as an epoch, so with a pulse of two cycles or more its records
+pair with a later edge and its history holds fewer real epochs. The
+interface document (Tsavorite-RGE interface, section Receive time and
+pairing) gives the rule, including a pulse that is high when the time
+domain leaves reset and one cut by a stop of clk_ts. Nothing else at the
+ports changes: the outline, pins, pin order, supplies and constraints are
+release 1.1's. Inside, the ECO adds two cells beside the epoch register in
+the time domain: a scan flip-flop on the ts reset (``epoch_last``, one more
+sink on clk_ts and one more flop in the scan chain that holds
+``epoch_q``) and an ``and2b_4`` gate (``epoch_q`` and not ``epoch_last``),
+which now enables the history clock gates. Its views are in
+``views/release-1.2``; take them with release 1.2 and the views in
+``views/`` with release 1.1.
 
 Outline and pins
 ----------------

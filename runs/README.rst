@@ -423,3 +423,100 @@ before and after they were put in lanes, is in ci-time.
        the core tree 2.698 ns and to the pkt tree 2.735 ns: misses at
        global route, not routed; the fourth attempt, so release 1.1 stands
      - `tree-ch3-11 <tree-ch3-11.rst>`_
+
+Clock tree attempts and RTL changes
+-----------------------------------
+
+This is the history behind the two open rows of ``signoff/pending``
+(clock_skew and shift_insertion) and behind the RTL of releases 1.0 to 1.2.
+Release 1.1 (commit 797de11) is the routed layout of route-ch3-12; its
+clk_core skew (1.022 ns against 0.6) and the core tree's insertion from
+scan_clk in shift (3.521 ns against 3.0) missed after more than three
+attempts.
+
+After release 1.1 the core tree was redesigned in three structures, each
+judged at global route against the conditions for detailed routing (clk_core
+skew of 0.5 ns or less, 2.85 ns or less from scan_clk, the other trees
+within their limits): trunks from the pins out to root gate twins in
+regions (tree-ch3-8: 0.716 ns, 3.259 ns), the same with a region buffer in
+front of the twins (tree-ch3-9: 0.695 ns, 3.376 ns), and release 1.1's tree
+with every fix found on the way (tree-ch3-10: 0.836 ns, 3.355 ns). All three
+miss, and the pkt tree came to 3.10 to 3.13 ns on each, so none was routed
+and release 1.1 stands; the flow's own tree builder, as a baseline, read
+2.225 ns and 5.021 ns (tree-flow-ch3). At ss_100C_1v60 each of the five
+cells that every core sink passes from scan_clk takes 0.44 to 0.82 ns on
+this floorplan, which is the cause recorded in ``signoff/pending``. The trees
+are options of ``flow/cts.mk``, off by default; at the time, the scripts'
+defaults rebuilt release 1.1's tree stage bit for bit. Finding on the way: the
+placement estimates gave the clock wire model only to nets whose signal
+type is CLOCK, and the nets that ``insert_buffer`` makes are signal nets, so
+release 1.1's tree stage and its balance mixed the met1 and met3 wire models
+(tree-ch3-8, Wire model of the tree stage); ``CLOCK_NET_MARK=1`` marks them.
+A CI trial (``.ci/run`` with an empty HOME) on a clean clone of commit
+04950f2, which carries these options, passed 8 of 8 in 52 minutes; the
+commits after it change run records and documents only.
+
+The fourth attempt changed the floorplan, since those records put the
+cause in the floorplan and in the kinds of cells on each path. The compact
+floorplan (design plan, section Floorplan) places the logic in one region
+at the south edge with clk_core and scan_clk at its middle and the six
+SRAMs around it (``FLOORPLAN_STYLE = compact``, an option; ``rows``, release
+1.1's, is the default again). Of nine trials, fp-ch3-7 (a region of
+1.32 mm2 at placement density 0.58) routes with no overflow at a trial
+global route of its placement, meets placed setup (worst +7.134 ns) and
+puts the farthest core sink 1,453 um from the clock pins, within the 1.5 mm
+that the tree's stage budget allows; the smaller regions overflowed at
+their west end (runs/floorplan-ch3). On it, a core tree whose every sink
+passes the same cell kinds (mux, root twin, trunk, leaf gate; tree-ch3-11)
+read 2.698 ns from scan_clk and 0.508 ns of skew at the tree stage over all
+9,955 core sinks, and its global route stopped on congestion (1,469
+overflow at the region's west end). It misses the conditions for detailed
+routing, so by the job's stopping rule no further tree was tried, nothing
+was routed, and release 1.1 stands. The review of the floorplan and tree
+before these runs found that the clock tree report had walked only the
+first test mux of a clock; it now walks all of them and fails on a register
+clock pin that it missed (Design review, C1). For release 1.2 the flow's
+defaults were set back to release 1.1's floorplan and tree stage. A CI trial (``.ci/run`` with an empty HOME) on a clean clone of commit
+9f3860b, which carries the compact floorplan, its checks and the matched
+tree option, passed 8 of 8 in 47 minutes; the commits after it change run
+records and documents only. With the checks in three lanes on the flow
+through global placement, a CI trial on a clean clone of commit b49bd9e
+passed 11 of 11 in 643 s while other layout runs loaded the machine (run
+record ci-time).
+
+RTL freeze was declared at commit 59b3c4c. After it, the RTL changed twice,
+each time with reasons from reports and a failing run, and release 1.2
+changes it once more by an ECO (run eco-ch3-12):
+
+- Commit 713e552: a root clock gate stops the dispatcher, tracking loop,
+  range resolver and record builder while every channel is disabled,
+  because the idle power check of route-ch3-6 read 44.53% of full load
+  against 15%, and the record store is sized from ``CHANNELS``, because a
+  bench built with five channels lost a record. Reviewed before its RTL
+  (Design review, section Root clock gates). route-ch3-10 is this
+  RTL.
+- Commit 4aff87e (merged at 80beafd, after route-ch3-10): two more root
+  gates, clk_hist for the six history memory wrappers with their SRAM gates
+  and clk_pkt_store for the ingress FIFO's storage words, because the idle
+  power check of route-ch3-10 read 25.83%. Specified in the design plan (section
+  History and ingress storage gates) and the interface document, reviewed
+  before its RTL (Design review, findings H1 to H8), with its bench
+  cases written from the specification alone. On this RTL every bench run
+  passes at three, four and five channels (make bench-channels), the model's
+  self-tests pass, coverage is 98.49% of lines and 98.46% of branches, and
+  28 of 30 and 17 of 20 mutants are caught (a CI trial on a clean clone of
+  the merged content, commit 54cc62c). The plan's estimate for this RTL is
+  13.2% to 15.2% of full load with front-end traffic. With the per-domain
+  tree (feed on the core root, root on the pkt root) its tree stage reads
+  13.14% with traffic and 12.50% without on placement estimates, clk_core
+  skew 0.604 ns, and from scan_clk 3.163 ns to the core tree and 3.219 ns to
+  the pkt tree's storage flops, over 3.0 ns (run record tree-ch3-6). With
+  the pkt test mux sized to mux2_8 by the tree script (tree-ch3-7) this RTL
+  was routed as route-ch3-12, releases 1.0 and 1.1.
+- Release 1.2 (eco/transmit_epoch.patch, applied by make to a copy): each
+  pulse of ``ts_tx_epoch`` is one transmit epoch, because the uplink
+  modulator holds the strobe for one to four clk_ts cycles and release 1.1
+  took each high edge as an epoch. Specified in the interface document
+  (section Receive time and pairing) before the bench cases, which were
+  written before the RTL and each fail on release 1.1's RTL. The change is
+  made as an ECO on route-ch3-12's final database (run eco-ch3-12).

@@ -217,5 +217,38 @@ of 9 would start all three at once, at a core taken from the flow or RTL
 lane.
 
 The figures of this trial were taken on a loaded machine. The measurement
-on a free machine is still to be made, with the same command. The ECO
-bench is not in the run yet, and its place is at the end of the RTL lane.
+on a free machine is still to be made, with the same command.
+
+Second trial, with the ECO
+--------------------------
+
+The ECO's patch and its bench joined the RTL lane (``make eco-bench``:
+the patch applied to a copy, and sign-off's lock, design and bench checks
+of ``signoff/tsavorite_rge_eco.toml`` on 3 cores), and the flow lane
+gained the ECO's start check fed the synthesized database
+(``eco-start-fault``). A clean clone of commit 60fbf6d, with an empty
+HOME and a fresh build folder, passed 13 of 13 in 672 s, again beside two
+8-thread layout runs (load average 10.7 to 15.8 at its end)::
+
+   function signoff-function       passed    545 s
+   function lane ended at 545 s (log build/ci/lane_function.log)
+   flow     flow-gp                passed    464 s
+   flow     check-placed           passed     70 s
+   flow     check-floorplan        passed      6 s
+   flow     check-floorplan-fault  passed      7 s
+   flow     eco-start-fault        passed      0 s
+   flow     scan-shift             passed    135 s
+   flow     signoff-early          passed    182 s
+   flow     scan-shift-fault       passed    124 s
+   flow lane ended at 671 s (log build/ci/lane_flow.log)
+   rtl      model-selftest         passed      3 s
+   rtl      fourstate              passed      6 s
+   rtl      fourstate-fault        passed      8 s
+   rtl      eco-bench              passed    176 s
+   rtl lane ended at 193 s (log build/ci/lane_rtl.log)
+   whole run: 672 s
+   13 passed, 0 failed
+
+The ECO bench takes 176 s, well inside the function lane's time, and the
+flow lane still bounds the run. A measurement on a free machine was not
+made in this session.
