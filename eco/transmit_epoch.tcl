@@ -185,50 +185,24 @@ foreach net [$block getNets] {
 utl::info FLW 1011 "Routing [llength $rerouted] changed nets again: [join $rerouted {, }]."
 global_route -end_incremental
 
-# Route with the clock trunks' wires kept. The router, run again on a
-# routed layout, cuts the nets that carry the double-width rule off a pin
-# (runs/eco-ch3-4), and the flow's repair stage therefore lays them again
-# from their guides, which moves every trunk's capacitance by a few tenths
-# of a femtofarad. Here each trunk's wire is copied into a wire of no net,
-# which the router does not see, and put back after it.
-proc route_keeping_trunks {drc_report} {
-  set block [ord::get_db_block]
-  set kept {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      set copy [odb::dbWire_create $block 0]
-      $copy append [$net getWire]
-      lappend kept $net $copy
-    }
-  }
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  foreach {net copy} $kept {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net]
-    $wire append $copy
-    odb::dbWire_destroy $copy
-  }
-  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [set report [open $drc_report]]]]]
-  close $report
-  if {$violations} {
-    utl::error FLW 1012 "Detailed route left $violations violations ($drc_report)."
-  }
-  utl::info FLW 1013 "Routed the changed nets and put back the wires of [expr {[llength $kept] / 2}] clock trunks."
-}
-
+# Route as the flow's repair stage does. The router, run again on a routed
+# layout, cuts the clock trunks that carry the double-width rule off a pin
+# (runs/eco-ch3-4), so every trunk is laid again from its guides, and the
+# changed nets are routed beside them. Keeping the trunks' wires failed:
+# the router alone cut a core trunk, wires copied back gave shorts, and
+# trunks taken off their rule were left open (runs/eco-ch3-12).
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-route_keeping_trunks $drc_report
+set drt_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+eco_detailed_route {*}$drt_args
 
 # Repair antennas on the rerouted nets, as the flow's router stage does
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
-  route_keeping_trunks $drc_report
+  eco_detailed_route {*}$drt_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 1014 "The changed layout has unrouted nets."
+  utl::error FLW 1012 "The changed layout has unrouted nets."
 }
 
 # Fill any sites left open and connect the new cells' supplies
@@ -249,7 +223,7 @@ foreach name $rerouted {
   puts $report "rerouted $name"
 }
 close $report
-utl::info FLW 1015 "Removed [llength $::removed_fillers] filler cells, added 2 cells and\
+utl::info FLW 1013 "Removed [llength $::removed_fillers] filler cells, added 2 cells and\
   [expr {[llength [$block getInsts]] - $before}] filler cells, rerouted [llength $rerouted] nets."
 
 write_db $::env(RESULTS_DIR)/5_route.odb
