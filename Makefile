@@ -111,9 +111,10 @@ place-gp: floorplan
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),do-cts,$(RESULTS)/4_cts.odb)
 
-# Global routing runs at 4 threads, as it did for release 1.1's layout: the
-# repairs in this stage write a database that differs with the thread
-# count, though every figure in its log is the same.
+# Global routing runs at 4 threads, as it did for release 1.1's layout.
+# Its database differs in bytes from run to run, at 4 threads and at 8,
+# while its DEF, guides and log figures do not; from the 4-thread one the
+# router gives release 1.1's routed database bit for bit.
 GRT_CORES := 4
 
 grt: cts
