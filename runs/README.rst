@@ -423,6 +423,26 @@ before and after they were put in lanes, is in ci-time.
        the core tree 2.698 ns and to the pkt tree 2.735 ns: misses at
        global route, not routed; the fourth attempt, so release 1.1 stands
      - `tree-ch3-11 <tree-ch3-11.rst>`_
+   * - rebuild-ch3-12
+     - release 1.1's final database rebuilt from the committed defaults
+     - as route-ch3-12
+     - as route-ch3-12
+     - as route-ch3-12
+     - as route-ch3-12
+     - as route-ch3-12
+     - 6_final.odb bit for bit (sha256 8e1dc8ad790414e4)
+     - `rebuild-ch3-12 <rebuild-ch3-12.rst>`_
+   * - eco-ch3-12
+     - the transmit-epoch ECO on route-ch3-12's final database, five
+       routing trials and a sign-off run of the chosen one (8 threads)
+     - +2.013829 (func, ss)
+     - 0
+     - +0.040210 (ff), 0.44 ps below release 1.1
+     - -
+     - 0 (sign-off's drc, routing and antenna checks)
+     - 2 cells added (sdfrtp_1, and2b_4) in the places of 5 fillers; 20
+       nets rerouted
+     - `eco-ch3-12 <eco-ch3-12.rst>`_
 
 Clock tree attempts and RTL changes
 -----------------------------------

@@ -35,19 +35,23 @@ its routed layout: each pulse of `ts_tx_epoch`, of one or more clk_ts
 cycles, is one transmit epoch (interface document, section Receive time and
 pairing). The patch (`eco/transmit_epoch.patch`: RTL, model and bench) is
 applied by make to a copy of the sources, and `eco/transmit_epoch.tcl` adds
-a scan flip-flop and a gate to release 1.1's final database. On a copy of
-route-ch3-12's database (run eco-ch3-12) the ECO passes sign-off's frozen,
-routing, antenna, slack and clocks checks, and its slack figures lie within
-0.74 ps of release 1.1's but not all at or above them, because the router
-lays the clock trunks again. ECO_STATUS Release 1.2 has not been released:
-its release run (`make signoff` from an empty build folder) has not been
-made, and no tag exists.
+a scan flip-flop and a gate to release 1.1's final database. In a trial on a copy
+of route-ch3-12's database (run eco-ch3-12), the ECO's configuration
+(`signoff/tsavorite_rge_eco.toml`) passed 28 checks, DRC, LVS, equivalence
+with the patched RTL and the gate-level bench among them, and failed two:
+its goals and its record. Seven of its eight slack goals, which are release
+1.1's figures, miss by 0.07 to 0.74 ps, because the router cuts the clock
+trunks when it runs again, so the ECO lays them again and their wires
+differ slightly; they stand in `signoff/pending`. The record check needs the
+release run's `--record`. Release 1.2 has not been released: its release run
+(`make signoff` from an empty build folder) has not been made, and no tag
+exists.
 
 The flow's defaults build release 1.1's database again (commit fab479c set
-them back from the trials' compact floorplan). Rebuilt from an empty build
-folder, the synthesized, placed and tree-stage databases match route-ch3-12's
-bit for bit, and the global-route database matches its DEF and guides but
-not its bytes. REBUILD_STATUS
+them back from the trials' compact floorplan). Rebuilt by make from an
+empty build folder, the final database is release 1.1's bit for bit (sha256
+8e1dc8ad790414e4, run record rebuild-ch3-12), and `make eco-layout` checks
+that before the ECO runs.
 
 CI (`.ci/run`, which calls `make ci`) runs the landing checks in three lanes
 and passed 13 of 13 in 672 s on a clean clone of commit 60fbf6d, on a
@@ -76,24 +80,29 @@ lists every target.
 
 ## Targets
 
-| Target (the specification's) | Measured | Run |
+Release 1.1's figures come from its release run (record release-1.1,
+route-ch3-12). Release 1.2's come from the ECO's trial on a copy of
+route-ch3-12's database at 8 threads, with sign-off's checks of
+`signoff/tsavorite_rge_eco.toml` and the own checks on its sources and
+layout (record eco-ch3-12); they are not from a release run. Figures that
+rest on the SRAMs' typical-only views are estimates.
+
+| Target (the specification's) | Release 1.1 | Release 1.2 (ECO trial) |
 | --- | --- | --- |
-| clk_core 75 MHz, clk_pkt 62.5, clk_ts 40, clk_ring 25 MHz; scan_clk 20 MHz in shift | setup slack +2.014 ns (func, ss_100C_1v60, extracted; estimate where an SRAM pin is on the path); every setup, recovery, removal and pulse-width check passes in both modes at every corner (sign-off's slack check, 48 of 48) | release-1.1 (route-ch3-12) |
-| Hold at ss and ff | +0.041 ns worst (sign-off's slack check, both modes at every corner) | release-1.1 (route-ch3-12) |
-| Recovery and removal, clk_core, at ss and ff | recovery +7.695 and +9.139 ns (rst_n to the synchronizer's release flop, 6 stages); tree from the release flop +8.286 and +11.082 ns (7 stages); removal +0.228 and +0.113 ns (1 stage from the synchronizer) | release-1.1 (route-ch3-12) |
-| Recovery and removal, clk_pkt, at ss and ff | recovery +7.270 and +8.982 ns (7 stages from rst_n); removal +0.164 and +0.110 ns (the clock monitor's synchronizer, 3 stages from rst_n), +0.739 and +0.265 ns in the domain's tree (1 stage from the synchronizer) | release-1.1 (route-ch3-12) |
-| Recovery and removal, clk_ts, at ss and ff | recovery +6.834 and +8.818 ns (8 stages from rst_n); removal +0.544 and +0.231 ns (1 stage from the synchronizer) | release-1.1 (route-ch3-12) |
-| Recovery and removal, clk_ring, at ss and ff | recovery +9.052 and +9.640 ns (3 stages from rst_n); removal +0.143 and +0.103 ns (the synchronizer's first flop, 3 stages from rst_n), +0.258 and +0.104 ns in the tree (1 stage from the synchronizer) | release-1.1 (route-ch3-12) |
-| Utilization 45% | 45.71% on the fixed outline | release-1.1 (route-ch3-12) |
-| Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels and 75.0 at five) | bench workload, make bench-channels |
-| Cell count near the planned 76,000 | 70,899 cells in the synthesized netlist (70,739 by sign-off's size check) | release-1.1 (route-ch3-12) |
-| Skew 0.6 ns per domain | clk_core 1.022 ns, over; clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns (ss_100C_1v60, extracted) | release-1.1 (route-ch3-12) |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | func: clk_core 3.378, clk_pkt 2.546, clk_ts 2.011, clk_ring 2.288 ns; from scan_clk: core tree 3.521 ns, over, pkt 2.960, ts 2.496, ring 2.392 ns | release-1.1 (route-ch3-12) |
-| Clock-pin slew 150 ps at tt (sign-off) | 134 ps worst register clock pin (sign-off's clocks check, 16 of 16) | release-1.1 (route-ch3-12) |
-| Idle power 15% of full load or less | 12.91% with front-end traffic and 12.20% without (6.734 and 6.364 of 52.152 mW at tt_025C_1v80); 25.83% before the history and storage gates (route-ch3-10), 44.53% before the engine gate (route-ch3-6) | release-1.1 (route-ch3-12) |
-| Static IR drop 3% per rail | 0.025% (0.445 mV) at 81.7 mW of workload power (estimate: the SRAMs' power is what their views state) | release-1.1 (route-ch3-12) |
-| DRC, LVS, antennas | clean (sign-off's drc, lvs and antenna checks; the SRAMs are black boxes to DRC) | release-1.1 (route-ch3-12) |
-| Coverage 90% of lines and branches, mutants | lines 98.49%, branches 98.46%; mutants 28 of 30 and 17 of 20 caught | release-1.1 (route-ch3-12) |
+| Periods: clk_core 13.333 ns, clk_pkt 16, clk_ts 25, clk_ring 40, scan_clk 50 in shift | setup +2.014 ns (func, ss_100C_1v60); 48 of 48 slack items pass | setup +2.014 ns; 48 of 48 |
+| Hold at ss and ff | +0.0407 ns worst (ff_n40C_1v95) | +0.0402 ns worst (ff_n40C_1v95), 0.44 ps below release 1.1 |
+| Recovery and removal at ss and ff | worst recovery +6.834 ns (clk_ts, ss), worst removal +0.103 ns (clk_ring, ff) | the same figures in every domain; clk_ts has 23 reset pins (22) |
+| Utilization 45% | 45.71% | 45.71% |
+| Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels, 75.0 at five) | 45.001 MS/s |
+| Cell count near the planned 76,000 | 70,739 cells (sign-off's size check) | two cells added to the layout, none moved, resized or removed |
+| Skew 0.6 ns per domain | clk_core 1.022 ns, over; clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns | clk_core 1.022 ns, over; clk_ts 0.376 ns over 364 sinks (363) |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | clk_core 3.378 ns; from scan_clk the core tree 3.521 ns, over; the others pass | clk_core 3.379 ns; core tree from scan_clk 3.521 ns, over; the others pass |
+| Clock-pin slew 150 ps at tt | 134 ps | 16 of 16 clocks items pass |
+| Idle power 15% of full load or less | 12.91% with front-end traffic, 12.20% without | 12.92% and 12.21% |
+| Static IR drop 3% per rail | 0.025% (estimate) | passes (2 of 2) |
+| DRC, LVS, antennas | clean | LVS and antennas clean; DRC in the record |
+| Coverage 90% of lines and branches, mutants | 98.49% and 98.46%; 28 of 30 and 17 of 20 mutants caught | coverage and mutants pass on the patched RTL |
+| Scan shift through every chain | eight chains of 1,575 and 1,576 flops | chain 7 has 1,577 flops (the new flip-flop); every chain passes |
 
 ## Documents
 
