@@ -73,17 +73,19 @@ endef
 
 all: ci-flow
 
-# Run-time copies of the SRAM views
+# Run-time copies of the SRAM views, each written to a file of this
+# process's own and moved in place only when it differs, so that makes
+# running side by side in one build folder do not race
 macro-views:
 	@mkdir -p $(RGE_BUILD)/macros
 	@for sram in $(SRAMS); do \
-	  sed -e '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib > $(RGE_BUILD)/macros/$${sram}.lib.new; \
-	  sed -e '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$${sram}.lef > $(RGE_BUILD)/macros/$${sram}.lef.new; \
-	  cmp -s $(RGE_BUILD)/macros/$${sram}.lib.new $(RGE_BUILD)/macros/$${sram}_TT_1p8V_25C.lib \
-	    || mv $(RGE_BUILD)/macros/$${sram}.lib.new $(RGE_BUILD)/macros/$${sram}_TT_1p8V_25C.lib; \
-	  cmp -s $(RGE_BUILD)/macros/$${sram}.lef.new $(RGE_BUILD)/macros/$${sram}.lef \
-	    || mv $(RGE_BUILD)/macros/$${sram}.lef.new $(RGE_BUILD)/macros/$${sram}.lef; \
-	  rm -f $(RGE_BUILD)/macros/$${sram}.*.new; \
+	  sed -e '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib > $(RGE_BUILD)/macros/$${sram}.lib.new.$$$$; \
+	  sed -e '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$${sram}.lef > $(RGE_BUILD)/macros/$${sram}.lef.new.$$$$; \
+	  cmp -s $(RGE_BUILD)/macros/$${sram}.lib.new.$$$$ $(RGE_BUILD)/macros/$${sram}_TT_1p8V_25C.lib \
+	    || mv $(RGE_BUILD)/macros/$${sram}.lib.new.$$$$ $(RGE_BUILD)/macros/$${sram}_TT_1p8V_25C.lib; \
+	  cmp -s $(RGE_BUILD)/macros/$${sram}.lef.new.$$$$ $(RGE_BUILD)/macros/$${sram}.lef \
+	    || mv $(RGE_BUILD)/macros/$${sram}.lef.new.$$$$ $(RGE_BUILD)/macros/$${sram}.lef; \
+	  rm -f $(RGE_BUILD)/macros/$${sram}.*.new.$$$$; \
 	done
 
 synth: macro-views
@@ -151,13 +153,13 @@ FILL_LAYERS := 1:68:36 2:69:41 3:70:34 4:71:51 5:72:59
 
 klayout-tech:
 	@mkdir -p $(RGE_BUILD)/klayout
+	@new=$(RGE_BUILD)/klayout/sky130hd_fill.lyt.new.$$$$; \
 	sed $(foreach entry,$(FILL_LAYERS),$(eval parts := $(subst :, ,$(entry))) \
 	  -e "s/'met$(word 1,$(parts))\.pin : $(word 2,$(parts))\/16'/'met$(word 1,$(parts)).FILL : $(word 3,$(parts))\/28';&/") \
-	  $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(RGE_BUILD)/klayout/sky130hd_fill.lyt.new
-	@test $$(grep -o "met[1-5]\.FILL : [0-9]*/28" $(RGE_BUILD)/klayout/sky130hd_fill.lyt.new | wc -l) -eq 5
-	cmp -s $(RGE_BUILD)/klayout/sky130hd_fill.lyt.new $(RGE_BUILD)/klayout/sky130hd_fill.lyt \
-	  || mv $(RGE_BUILD)/klayout/sky130hd_fill.lyt.new $(RGE_BUILD)/klayout/sky130hd_fill.lyt
-	rm -f $(RGE_BUILD)/klayout/sky130hd_fill.lyt.new
+	  $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $$new; \
+	test $$(grep -o "met[1-5]\.FILL : [0-9]*/28" $$new | wc -l) -eq 5; \
+	cmp -s $$new $(RGE_BUILD)/klayout/sky130hd_fill.lyt || mv $$new $(RGE_BUILD)/klayout/sky130hd_fill.lyt; \
+	rm -f $$new
 
 # Fill, final report, GDS, and the ports' pin shapes copied to drawing
 final: eco klayout-tech
@@ -447,23 +449,27 @@ views-eco: handoff-eco
 	mkdir -p views/release-1.2
 	cp build/handoff-eco/tsavorite_rge.lef build/handoff-eco/tsavorite_rge_*.lib views/release-1.2/
 
-# Every stage to GDS, the ECO on the final layout, and the hand-off views,
-# then sign-off and the project's own checks, first for release 1.1's
-# layout and then for the ECO's. The views come first, since sign-off
-# compares them with the committed ones. Each sign-off run goes in the
-# background, its log in build/signoff.log (build/signoff-eco.log), and the
-# own checks run beside it in three lanes, each lane's log in
-# build/checks/lane_*.log (lane_eco_*.log). Each step runs, and any failure
-# fails the target.
+# Every stage to GDS, then sign-off and the project's own checks, first for
+# release 1.1's layout and then for the ECO's. The hand-off views and the
+# ECO stage run side by side once the final database stands, since
+# sign-off compares the views with the committed ones and the ECO starts
+# from that database. Release 1.1's sign-off run then goes in the
+# background (its log in build/signoff.log) beside the own checks in three
+# lanes (build/checks/lane_*.log); the ECO's views and own checks
+# (lane_eco_*.log) run beside them too, and the ECO's sign-off run
+# (build/signoff-eco.log) starts when release 1.1's has ended. Each step
+# runs, and any failure fails the target.
 # SIGNOFF_ARGS may add --record, to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
 LANES := $(RGE_ROOT)/build/checks
 ECO_CHECKS := $(RGE_ROOT)/build/checks/eco
 
-signoff: final eco-final eco-synth
+signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	mkdir -p $(LANES); \
+	mkdir -p $(LANES) $(ECO_CHECKS); \
+	$(HANDOFF) > $(LANES)/handoff.log 2>&1 & handoff=$$!; \
+	$(MAKE) --no-print-directory eco-final eco-synth > $(LANES)/eco_stage.log 2>&1 & eco=$$!; \
+	if wait $$handoff; then echo "signoff: hand-off views passed"; else echo "signoff: hand-off views FAILED (build/checks/handoff.log)"; status=1; fi; \
 	signoff run signoff/tsavorite_rge.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff.log 2>&1 & run=$$!; \
 	( lane=0; \
 	  python3 scripts/idle_power.py --model-test || lane=1; \
@@ -472,41 +478,43 @@ signoff: final eco-final eco-synth
 	( $(MAKE) --no-print-directory stop-restart-report ) > $(LANES)/lane_restart.log 2>&1 & restart=$$!; \
 	( lane=0; \
 	  python3 scripts/fourstate.py || lane=1; \
-	  python3 scripts/scan_shift.py || lane=1; \
+	  python3 scripts/scan_shift.py --odb $(FINAL_DB) || lane=1; \
 	  $(MAKE) --no-print-directory clock-tree-report || lane=1; \
 	  $(MAKE) --no-print-directory reset-report || lane=1; \
 	  $(MAKE) --no-print-directory utilization || lane=1; \
 	  $(MAKE) --no-print-directory saturation || lane=1; \
 	  $(MAKE) --no-print-directory ladder || lane=1; \
 	  exit $$lane ) > $(LANES)/lane_checks.log 2>&1 & checks=$$!; \
-	for job in power restart checks; do \
-	  pid=$${!job}; \
-	  if wait $$pid; then echo "signoff: $$job lane passed"; else echo "signoff: $$job lane FAILED (build/checks/lane_$$job.log)"; status=1; fi; \
-	done; \
+	eco_ok=1; \
+	if wait $$eco; then echo "signoff: ECO stage passed"; else echo "signoff: ECO stage FAILED (build/checks/eco_stage.log)"; status=1; eco_ok=0; fi; \
+	if [ $$eco_ok -eq 1 ]; then \
+	  $(PYTHON_EXE) scripts/handoff.py --db $(ECO_DB) --gds $(ECO_GDS) --out build/handoff-eco \
+	    --jobs $(HANDOFF_JOBS) --threads $(HANDOFF_THREADS) > $(LANES)/handoff_eco.log 2>&1 & eco_handoff=$$!; \
+	  ( python3 scripts/idle_power.py --design $(ECO_DESIGN) --db $(ECO_DB) --out $(ECO_CHECKS)/idle_power \
+	    ) > $(LANES)/lane_eco_power.log 2>&1 & eco_power=$$!; \
+	  ( python3 scripts/stop_restart_report.py --design $(ECO_DESIGN) --db $(ECO_DB) --out $(ECO_CHECKS)/stop_restart \
+	    ) > $(LANES)/lane_eco_restart.log 2>&1 & eco_restart=$$!; \
+	  ( lane=0; \
+	    python3 scripts/fourstate.py --design $(ECO_DESIGN) --out $(ECO_CHECKS)/fourstate || lane=1; \
+	    python3 scripts/scan_shift.py --design $(ECO_DESIGN) --odb $(ECO_DB) --out $(ECO_CHECKS)/scan || lane=1; \
+	    $(MAKE) --no-print-directory clock-tree-report LAYOUT=eco || lane=1; \
+	    $(MAKE) --no-print-directory reset-report LAYOUT=eco || lane=1; \
+	    $(MAKE) --no-print-directory utilization LAYOUT=eco || lane=1; \
+	    exit $$lane ) > $(LANES)/lane_eco_checks.log 2>&1 & eco_checks=$$!; \
+	fi; \
 	wait $$run || status=1; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff.log || status=1; \
-	echo "signoff: the ECO's layout"; \
-	$(MAKE) --no-print-directory handoff-eco || status=1; \
-	mkdir -p $(ECO_CHECKS); \
-	signoff run signoff/tsavorite_rge_eco.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff-eco.log 2>&1 & run=$$!; \
-	( lane=0; \
-	  python3 scripts/idle_power.py --design $(ECO_DESIGN) --db $(ECO_DB) --out $(ECO_CHECKS)/idle_power || lane=1; \
-	  exit $$lane ) > $(LANES)/lane_eco_power.log 2>&1 & power=$$!; \
-	( python3 scripts/stop_restart_report.py --design $(ECO_DESIGN) --db $(ECO_DB) --out $(ECO_CHECKS)/stop_restart \
-	  ) > $(LANES)/lane_eco_restart.log 2>&1 & restart=$$!; \
-	( lane=0; \
-	  python3 scripts/fourstate.py --design $(ECO_DESIGN) --out $(ECO_CHECKS)/fourstate || lane=1; \
-	  python3 scripts/scan_shift.py --design $(ECO_DESIGN) --odb $(ECO_DB) --out $(ECO_CHECKS)/scan || lane=1; \
-	  $(MAKE) --no-print-directory clock-tree-report LAYOUT=eco || lane=1; \
-	  $(MAKE) --no-print-directory reset-report LAYOUT=eco || lane=1; \
-	  $(MAKE) --no-print-directory utilization LAYOUT=eco || lane=1; \
-	  exit $$lane ) > $(LANES)/lane_eco_checks.log 2>&1 & checks=$$!; \
-	for job in power restart checks; do \
+	if [ $$eco_ok -eq 1 ]; then \
+	  if wait $$eco_handoff; then echo "signoff: ECO hand-off views passed"; else echo "signoff: ECO hand-off views FAILED (build/checks/handoff_eco.log)"; status=1; fi; \
+	  echo "signoff: the ECO's layout"; \
+	  signoff run signoff/tsavorite_rge_eco.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff-eco.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff-eco.log || status=1; \
+	fi; \
+	for job in power restart checks eco_power eco_restart eco_checks; do \
 	  pid=$${!job}; \
-	  if wait $$pid; then echo "signoff: eco $$job lane passed"; else echo "signoff: eco $$job lane FAILED (build/checks/lane_eco_$$job.log)"; status=1; fi; \
+	  [ -n "$$pid" ] || continue; \
+	  if wait $$pid; then echo "signoff: $$job lane passed"; else echo "signoff: $$job lane FAILED (build/checks/lane_$$job.log)"; status=1; fi; \
 	done; \
-	wait $$run || status=1; \
-	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff-eco.log || status=1; \
 	exit $$status
 
 ci-flow: synth-report check-placed check-floorplan check-floorplan-fault

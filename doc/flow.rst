@@ -38,7 +38,7 @@ as signed off.
    * - ``make handoff-eco``, ``make views-eco``
      - the hand-off views of the ECO's layout in build/handoff-eco, and their copies in views/release-1.2
    * - ``make signoff``
-     - every stage to GDS and the ECO, then ``signoff run signoff/tsavorite_rge.toml`` (release 1.1's layout) beside the project's own checks below, and then ``signoff run signoff/tsavorite_rge_eco.toml`` (the ECO's layout) beside the same checks on the ECO's sources and layout; ``SIGNOFF_ARGS=--record`` writes runs/signoff.csv
+     - every stage to GDS; the hand-off views and the ECO side by side; ``signoff run signoff/tsavorite_rge.toml`` (release 1.1's layout) beside the project's own checks below and, once the ECO stands, the ECO's views and the same checks on its sources and layout; then ``signoff run signoff/tsavorite_rge_eco.toml`` (the ECO's layout) when the first run has ended; ``SIGNOFF_ARGS=--record`` writes runs/signoff.csv
    * - ``make clock-tree-report``
      - skew and insertion of each tree at every clock sink of the routed layout, each mode at each corner, with the cells from the clock pin to each tree's latest and earliest sink and their delays; ss_100C_1v60 is judged; with ``LAYOUT=eco``, the same on the ECO's layout
    * - ``make utilization``

@@ -208,3 +208,21 @@ Own checks on the ECO's sources and layout, as ``make signoff`` runs them:
 Not checked: the start database of these trials was route-ch3-12's own
 ``6_final.odb``, copied, and not one rebuilt by make; the ECO run by ``make
 eco-layout`` on the rebuilt database is compared with it below.
+
+Weaknesses and what was not run
+-------------------------------
+
+* The bench takes a strobe held high through a time domain release as one
+  epoch at one of the edges near the release, and it assumes that the first
+  edge after the release falls within 8 clk_ts edges of the ``LINK_STATUS``
+  read that shows the domain running. The interface document gives no such
+  bound; in a bench copy that could see the release, the margin was 15 to
+  30 edges.
+* A one-cycle strobe that rises at the first clk_ts edge after a loss falls
+  while the domain is still in reset, so the case "a strobe in the first
+  cycle after restart" is a pulse that rises at that edge and stays high
+  through the release.
+* The ladder and saturation runs and the bench builds with four and five
+  channels were not run on the patched sources; ``make signoff`` runs the
+  ladder and saturation on release 1.1's sources only.
+* ``doc/stop_restart.rst`` still holds the tables of route-ch3-10's run.
