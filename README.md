@@ -49,9 +49,10 @@ exists.
 
 The flow's defaults build release 1.1's database again (commit fab479c set
 them back from the trials' compact floorplan). Rebuilt by make from an
-empty build folder, the final database is release 1.1's bit for bit (sha256
-8e1dc8ad790414e4, run record rebuild-ch3-12), and `make eco-layout` checks
-that before the ECO runs.
+empty build folder, in two runs that met at the global routing stage, the
+final database is release 1.1's bit for bit (sha256 8e1dc8ad790414e4, run
+record rebuild-ch3-12), and `make eco-layout` checks that before the ECO
+runs.
 
 CI (`.ci/run`, which calls `make ci`) runs the landing checks in three lanes
 and passed 13 of 13 in 672 s on a clean clone of commit 60fbf6d, on a
