@@ -203,11 +203,34 @@ Own checks on the ECO's sources and layout, as ``make signoff`` runs them:
      - 12.92% of full load with front-end traffic and 12.21% without
        (6.737 and 6.367 of 52.155 mW)
    * - stop and restart report (patched RTL and the ECO's netlist)
-     - not finished when this record was written (see the end of the record)
+     - passes: on the ECO's netlist (sha256 622c33b938750924) 259 records
+       matched, 89 after a clk_pkt loss, none lost or duplicated; on the
+       patched RTL 255, 84 after a loss; clk_pkt, clk_ts and clk_ring each
+       stopped 66 times during the workload
 
-Not checked: the start database of these trials was route-ch3-12's own
-``6_final.odb``, copied, and not one rebuilt by make; the ECO run by ``make
-eco-layout`` on the rebuilt database is compared with it below.
+The ``rebuilt`` check then compared the committed views with these:
+7 of 7 passed.
+
+The start database of these trials was route-ch3-12's own ``6_final.odb``,
+copied. ``make eco-layout eco-final eco-synth`` at 8 threads, on the
+database that make rebuilt from the committed defaults (run
+rebuild-ch3-12, the same bytes), wrote the same databases as trial 3::
+
+   eco-start: .../base/6_final.odb is release 1.1's final database (sha256 8e1dc8ad790414e4...)
+   [INFO FLW-1013] Removed 5 filler cells, added 2 cells and 0 filler cells, rerouted 6 nets.
+   eco-layout: done in 824 s
+   eco-final: done in 348 s
+   eco-synth: done in 87 s
+
+   5_route.odb   6b94a5f4ed781a3f   same as trial 3
+   6_final.odb   622c33b938750924   same
+   6_final.def   18f9cbb15ee53b3e   same
+   6_final.v     193d95e0db7d7fff   same
+   1_2_yosys.v   0f0e997b0382a69a   same (the patched RTL's synthesis)
+
+So the sign-off trial above is a trial of the layout that make builds for
+release 1.2, but it is not its release run: that is ``make signoff`` from an
+empty build folder, with ``--record``, which was not run.
 
 Weaknesses and what was not run
 -------------------------------
