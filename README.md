@@ -43,7 +43,8 @@ its goals and its record. Seven of its eight slack goals, which are release
 1.1's figures, miss by 0.07 to 0.74 ps, because the router cuts the clock
 trunks when it runs again, so the ECO lays them again and their wires
 differ slightly; they stand in `signoff/pending`. The record check needs the
-release run's `--record`. Release 1.2 has not been released: its release run
+release run's `--record`. `make eco-layout` on the database that make
+rebuilt wrote the trial's databases bit for bit. Release 1.2 has not been released: its release run
 (`make signoff` from an empty build folder) has not been made, and no tag
 exists.
 
@@ -104,6 +105,7 @@ rest on the SRAMs' typical-only views are estimates.
 | DRC, LVS, antennas | clean | LVS and antennas clean; DRC in the record |
 | Coverage 90% of lines and branches, mutants | 98.49% and 98.46%; 28 of 30 and 17 of 20 mutants caught | coverage and mutants pass on the patched RTL |
 | Scan shift through every chain | eight chains of 1,575 and 1,576 flops | chain 7 has 1,577 flops (the new flip-flop); every chain passes |
+| Stop and restart: records match the model, none lost or duplicated | 259 records matched on the final netlist, 89 after a clk_pkt loss | 259 and 89 on the ECO's netlist, with the patched bench |
 
 ## Documents
 
