@@ -239,7 +239,10 @@ Epoch time (rge_epoch_time, clk_ts)
 
 Latches ``ts_time`` at the first clk_ts edge that sees the request, keeps the
 four latest transmit epochs, reconstructs the receive time, pairs it, and
-answers.
+answers. In release 1.1 each edge at which ``ts_tx_epoch`` is 1 is an epoch.
+From release 1.2 (the ECO's patch) a register ``epoch_last`` holds
+``epoch_q`` for one more edge, and only the first edge of each pulse
+(``epoch_q`` and not ``epoch_last``) enters the history.
 
 Egress (rge_pkt_egress, clk_pkt)
 --------------------------------
