@@ -252,3 +252,11 @@ HOME and a fresh build folder, passed 13 of 13 in 672 s, again beside two
 The ECO bench takes 176 s, well inside the function lane's time, and the
 flow lane still bounds the run. A measurement on a free machine was not
 made in this session.
+
+A third trial, on a clean clone of commit 38255e6 (the lanes as above, the
+SRAM views and fill layer properties written through files of their own),
+passed 13 of 13 in 675 s: the function lane ended at 532 s, the flow lane at
+675 s and the RTL lane at 178 s, the ECO bench taking 166 s. Sign-off checks of
+another layout ran beside it, and the load average was 6.8 to 8.9 at its
+end. The commits after 38255e6 change run records and
+documents only.

@@ -56,8 +56,9 @@ record rebuild-ch3-12), and `make eco-layout` checks that before the ECO
 runs.
 
 CI (`.ci/run`, which calls `make ci`) runs the landing checks in three lanes
-and passed 13 of 13 in 672 s on a clean clone of commit 60fbf6d, on a
-machine that other runs loaded (run record ci-time).
+within the specification's 20 minutes: 13 of 13 passed in 675 s on a clean
+clone of commit 38255e6, with an empty HOME, on a machine that other runs
+loaded (run record ci-time; before the lanes it took 3,470 s).
 
 ## Building releases
 
