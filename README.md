@@ -97,14 +97,14 @@ rest on the SRAMs' typical-only views are estimates.
 | Recovery and removal at ss and ff | worst recovery +6.834 ns (clk_ts, ss), worst removal +0.103 ns (clk_ring, ff) | the same figures in every domain; clk_ts has 23 reset pins (22) |
 | Utilization 45% | 45.71% | 45.71% |
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels, 75.0 at five) | 45.001 MS/s |
-| Cell count near the planned 76,000 | 70,739 cells (sign-off's size check) | two cells added to the layout, none moved, resized or removed |
+| Cell count near the planned 76,000 | 70,739 cells (sign-off's size check) | 70,723 in the patched RTL's synthesis; two cells added to the layout, none moved, resized or removed |
 | Skew 0.6 ns per domain | clk_core 1.022 ns, over; clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns | clk_core 1.022 ns, over; clk_ts 0.376 ns over 364 sinks (363) |
 | Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | clk_core 3.378 ns; from scan_clk the core tree 3.521 ns, over; the others pass | clk_core 3.379 ns; core tree from scan_clk 3.521 ns, over; the others pass |
-| Clock-pin slew 150 ps at tt | 134 ps | 16 of 16 clocks items pass |
+| Clock-pin slew 150 ps at tt | 134 ps | 134 ps |
 | Idle power 15% of full load or less | 12.91% with front-end traffic, 12.20% without | 12.92% and 12.21% |
-| Static IR drop 3% per rail | 0.025% (estimate) | passes (2 of 2) |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC in the record |
-| Coverage 90% of lines and branches, mutants | 98.49% and 98.46%; 28 of 30 and 17 of 20 mutants caught | coverage and mutants pass on the patched RTL |
+| Static IR drop 3% per rail | 0.025% (estimate) | 0.025% (estimate) |
+| DRC, LVS, antennas | clean | clean |
+| Coverage 90% of lines and branches, mutants | 98.49% and 98.46%; 28 of 30 and 17 of 20 mutants caught | 98.49% and 98.46%; 28 of 30 and 17 of 20 (patched RTL) |
 | Scan shift through every chain | eight chains of 1,575 and 1,576 flops | chain 7 has 1,577 flops (the new flip-flop); every chain passes |
 | Stop and restart: records match the model, none lost or duplicated | 259 records matched on the final netlist, 89 after a clk_pkt loss | 259 and 89 on the ECO's netlist, with the patched bench |
 
