@@ -50,3 +50,10 @@ folder; a single ``make signoff`` from an empty build folder is the release
 run of release 1.2. Global routing stays pinned at 4 threads, as
 route-ch3-12 ran it; whether the router gives the same database from an
 8-thread global route was not tried.
+
+``make signoff`` was started once in this build folder, with every flow
+and ECO stage up to date by its key, to try the order of its steps: the
+hand-off views passed in 1,060 s beside the ECO stages, and then release
+1.1's sign-off run, the three lanes of own checks, the ECO's views and the
+ECO's three lanes started side by side. It was stopped there, about 18
+minutes in, and none of its results is used.
