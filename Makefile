@@ -184,7 +184,7 @@ ECO_GDS := $(ECO_RESULTS)/6_final.gds
 ECO_RTL = $(ECO_SOURCE)/rtl/rge_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rge_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 
 ECO_SYNTH_INPUTS = $(ECO_RTL) flow/synth.tcl flow/config.mk constraints/tsavorite_rge_flow.sdc
-ECO_LAYOUT_INPUTS := $(KEYS)/final eco/transmit_epoch.tcl eco/start.sha256 flow/eco_common.tcl flow/routing_layers.tcl
+ECO_LAYOUT_INPUTS := $(KEYS)/final eco/transmit_epoch.tcl eco/trunk_wires.tcl eco/start.sha256 flow/eco_common.tcl flow/routing_layers.tcl
 ECO_FINAL_INPUTS := $(KEYS)/eco-layout flow/gds_pins.py $(RGE_BUILD)/klayout/sky130hd_fill.lyt
 
 .PHONY: eco-source eco-synth eco-layout eco-final eco-bench eco-start-fault

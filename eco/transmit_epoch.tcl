@@ -185,14 +185,23 @@ foreach net [$block getNets] {
 utl::info FLW 1011 "Routing [llength $rerouted] changed nets again: [join $rerouted {, }]."
 global_route -end_incremental
 
-# Route as the flow's repair stage does. The router, run again on a routed
-# layout, cuts the clock trunks that carry the double-width rule off a pin
-# (runs/eco-ch3-4), so every trunk is laid again from its guides, and the
-# changed nets are routed beside them. Keeping the trunks' wires failed:
-# the router alone cut a core trunk, wires copied back gave shorts, and
-# trunks taken off their rule were left open (runs/eco-ch3-12).
+# Route the changed nets. The router, run again on a routed layout, cuts
+# the clock trunks that carry the double-width rule off a pin (runs/eco-ch3-4),
+# and laying them again from their guides, as the flow's repair stage does,
+# moved setup and hold by up to 0.74 ps (runs/eco-ch3-12). So the trunks'
+# wires are kept: encoded as FIXED, which the router leaves as they are, and
+# taken off their rule while it runs, so that eco_detailed_route does not
+# lay them again. Any trunk whose wire the route changed stops the script.
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 set drt_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+source $::env(RGE_ROOT)/eco/trunk_wires.tcl
+keep_trunk_wires
+set trunk_rules [dict create]
+foreach name [dict keys $::kept_trunks] {
+  set net [$block findNet $name]
+  dict set trunk_rules $name [$net getNonDefaultRule]
+  $net setNonDefaultRule NULL
+}
 eco_detailed_route {*}$drt_args
 
 # Repair antennas on the rerouted nets, as the flow's router stage does
@@ -201,6 +210,11 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   eco_detailed_route {*}$drt_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+# The trunks get their rule and their first encoding back
+dict for {name rule} $trunk_rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+restore_trunk_wires
 if {![design_is_routed]} {
   utl::error FLW 1012 "The changed layout has unrouted nets."
 }

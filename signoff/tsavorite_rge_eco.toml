@@ -35,8 +35,9 @@ built = "build/handoff-eco/tsavorite_rge_*.lib"
 # last-level flop and the edge gate added, nothing removed, resized or
 # moved, the six nets that the change touches rerouted (epoch_q, the two
 # new nets, and the clock leaf, reset and scan enable nets that gain a pin)
-# with the 15 clock trunks that the router lays again from their guides
-# (runs/eco-ch3-12), and setup and hold no worse than release 1.1's at ss
+# and at most the 15 clock trunks besides (the bound was set when the ECO
+# laid them again from their guides; it now keeps their wires,
+# runs/eco-ch3-12), and setup and hold no worse than release 1.1's at ss
 # and ff in both modes (its release run, runs/release-1.1)
 [[goal]]
 figure = "cells_added"
