@@ -433,15 +433,16 @@ before and after they were put in lanes, is in ci-time.
      - 6_final.odb bit for bit (sha256 8e1dc8ad790414e4)
      - `rebuild-ch3-12 <rebuild-ch3-12.rst>`_
    * - eco-ch3-12
-     - the transmit-epoch ECO on route-ch3-12's final database, five
-       routing trials and a sign-off run of the chosen one (8 threads)
-     - +2.013829 (func, ss)
+     - the transmit-epoch ECO on route-ch3-12's final database, six
+       routing trials and sign-off runs of trials 3 and 6; trial 6, which
+       keeps the clock trunks' wires, is the script's routing
+     - +2.013829 (func, ss), as release 1.1
      - 0
-     - +0.040210 (ff), 0.44 ps below release 1.1
+     - +0.040653 (ff), as release 1.1 (trial 3: +0.040210)
      - -
      - 0 (sign-off's drc, routing and antenna checks)
-     - 2 cells added (sdfrtp_1, and2b_4) in the places of 5 fillers; 20
-       nets rerouted
+     - 2 cells added (sdfrtp_1, and2b_4) in the places of 5 fillers; 12
+       nets rerouted (trial 3: 20)
      - `eco-ch3-12 <eco-ch3-12.rst>`_
 
 Clock tree attempts and RTL changes

@@ -260,3 +260,11 @@ passed 13 of 13 in 675 s: the function lane ended at 532 s, the flow lane at
 another layout ran beside it, and the load average was 6.8 to 8.9 at its
 end. The commits after 38255e6 change run records and
 documents only.
+
+The run that counts is the one on the CI machine after a session lands: on
+a clean checkout of commit 35a64fa, with an empty HOME, ``.ci/run`` passed
+in 502 s (8.4 minutes), as the CI system reported it. Its step table is not
+on record, since the CI system keeps a run's output only when it fails.
+That is within the specification's 20 minutes; the flow lane, which ended
+last in every trial above, is the likely bound there too, but the CI
+machine's own figures per step were not seen.

@@ -73,10 +73,42 @@ Three trials then tried to keep the trunks' wires as they are in release
   and two more), as on route-ch3-4.
 
 Trial 3, the first trial's routing at 8 threads, gave the first's figures
-to the digit. The script routes as trials 1 and 3 did, and the ECO's
+to the digit. The script first routed as trials 1 and 3 did, and the ECO's
 targets count the 15 trunks among the rerouted nets. Its slack targets are
 release 1.1's figures, as asked; the trunks laid again leave several of
 them between 0.07 and 0.74 ps short.
+
+Trial 6 kept the trunks' wires another way (``eco/trunk_wires.tcl``). The
+router reads a net whose wire is encoded FIXED as it stands and does not
+route it (read in the router's source, and seen in this trial), so
+before the route the script encodes each trunk's wire again as FIXED,
+operation for operation, and takes the trunks off their rule so that the
+shared routing procedure does not lay them again. After the route it checks
+that each trunk's wire is the FIXED one it wrote, and gives the wire its
+first encoding back, which it checks too. The router ended with 0
+violations after four passes (47, 17, 13, 0), the antenna check found
+none, and only the six changed nets were rerouted::
+
+   [INFO FLW-1011] Routing 6 changed nets again: net9946, u_epoch_time.epoch_q, net10792, clk_clk_root_ts_l0_3_net, u_epoch_time.epoch_start, u_epoch_time.epoch_last.
+   [INFO FLW-1024] Kept the wires of 15 clock trunks, encoded as FIXED.
+   [INFO FLW-0978] Routing the 0 clock trunk nets with the double-width rule from nothing.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-1028] The 15 clock trunks kept their wires through the route.
+   [INFO FLW-1013] Removed 5 filler cells, added 2 cells and 0 filler cells, rerouted 6 nets.
+
+Sign-off counts 12 nets rerouted. A comparison of the nets in sign-off's
+DEF of the start and the ECO's databases finds the two new nets, the four
+other changed nets (``epoch_q`` and the clock leaf, reset and scan enable
+nets) and five nets beside them whose wires the router moved while it
+cleared its violations (``net10793``, ``net12460``, ``net6735``,
+``gate_090980_clone_19_net`` and ``u_epoch_time.history_valid[2]``).
+
+The ECO stage took 641 s at 4 threads. ``make eco-layout eco-final`` at 8
+threads, on the database that make rebuilt (run rebuild-ch3-12), then wrote
+the same ``5_route.odb`` (sha256 8b40a008cb607f49), ``6_final.odb``
+(f49c594a68c2c4bc), ``6_final.def`` (d2b279f3566bf9b2) and ``6_final.v``
+(193d95e0db7d7fff, the netlist of trial 3); the SPEF and GDS differ only in
+their dates. The script now routes this way.
 
 .. list-table::
    :header-rows: 1
@@ -130,12 +162,48 @@ them between 0.07 and 0.74 ps short.
      - +0.041224
      -
      -
+   * - 6 (4 threads; 8 threads the same)
+     - trunks' wires kept, encoded as FIXED
+     - passes
+     - 12
+     - +0.040653
+     - +0.249889
+     - +4.800850
 
 Setup at ss_100C_1v60 in func is +2.013829 ns in release 1.1 and in trials 1
 and 3, since its worst path does not pass a rerouted trunk.
 
-Sign-off trial of the chosen ECO
---------------------------------
+Sign-off trial of trial 6
+-------------------------
+
+Trial 6's layout went through the ECO's whole configuration in the same
+way, at 4 cores (``-j 4``), in a copy of the project at commit 35a64fa,
+whose pending list still held the row of the slack goals::
+
+   PASS  rebuilt, design, size, structure, frozen, crossings, bench, equiv,
+         coverage, placement, lvs, antenna, electrical, parasitics, slack,
+         corners, power, exceptions, clocks, constrained, sdc, grid, drc,
+         routing, macros, ir, rtl, gatesim, mutants
+   FAIL  goals        16 of 17 items passed
+         fail pending/*_slack_*: nothing fails under the pending row
+         tsavorite_rge-eco:goals:*_slack_*: remove the row
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL tsavorite_rge-eco (not signed off): 29 passed; failed: goals, record
+
+Every goal passed: 2 cells added, none removed, resized or moved, 12 nets
+rerouted (at most 21), and each of the eight slack figures equal to
+release 1.1's to the last digit that sign-off writes (setup +2.013829,
++4.800850, +20.276730 and +22.064656 ns; hold +0.189302, +0.040653,
++0.249889 and +0.040654 ns). The goals check failed only on the pending
+row, which commit 31ee2d7 removes. Its ``rebuilt`` check compared the
+views of trial 3 with themselves, since this copy's views had not been
+written again; the views of trial 6 (``scripts/handoff.py``, HANDOFF PASS
+in 1,057 s) differ from trial 3's in the Liberty timing, and are committed
+in ``views/release-1.2``. The own checks on trial 6's layout were left to
+the release run.
+
+Sign-off trial of trial 3
+-------------------------
 
 Trial 3's layout was then taken through the ECO's whole configuration
 (``signoff run signoff/tsavorite_rge_eco.toml``, every check but
@@ -228,9 +296,10 @@ rebuild-ch3-12, the same bytes), wrote the same databases as trial 3::
    6_final.v     193d95e0db7d7fff   same
    1_2_yosys.v   0f0e997b0382a69a   same (the patched RTL's synthesis)
 
-So the sign-off trial above is a trial of the layout that make builds for
-release 1.2, but it is not its release run: that is ``make signoff`` from an
-empty build folder, with ``--record``, which was not run.
+So that sign-off trial was a trial of the layout that make built for
+release 1.2 until commit 31ee2d7, which keeps the trunks' wires (trial 6).
+Neither trial is release 1.2's release run, which is ``make signoff`` from
+an empty build folder with ``--record`` (run record release-1.2).
 
 Weaknesses and what was not run
 -------------------------------

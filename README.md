@@ -35,18 +35,16 @@ its routed layout: each pulse of `ts_tx_epoch`, of one or more clk_ts
 cycles, is one transmit epoch (interface document, section Receive time and
 pairing). The patch (`eco/transmit_epoch.patch`: RTL, model and bench) is
 applied by make to a copy of the sources, and `eco/transmit_epoch.tcl` adds
-a scan flip-flop and a gate to release 1.1's final database. In a trial on a copy
-of route-ch3-12's database (run eco-ch3-12), the ECO's configuration
-(`signoff/tsavorite_rge_eco.toml`) passed 28 checks, DRC, LVS, equivalence
-with the patched RTL and the gate-level bench among them, and failed two:
-its goals and its record. Seven of its eight slack goals, which are release
-1.1's figures, miss by 0.07 to 0.74 ps, because the router cuts the clock
-trunks when it runs again, so the ECO lays them again and their wires
-differ slightly; they stand in `signoff/pending`. The record check needs the
-release run's `--record`. `make eco-layout` on the database that make
-rebuilt wrote the trial's databases bit for bit. Release 1.2 has not been released: its release run
-(`make signoff` from an empty build folder) has not been made, and no tag
-exists.
+a scan flip-flop and a gate to release 1.1's final database and routes the
+changed nets, keeping the clock trunks' wires as they are. In a trial on a
+copy of route-ch3-12's database (run eco-ch3-12, trial 6), every check of
+the ECO's configuration (`signoff/tsavorite_rge_eco.toml`) passed but the
+record check, which needs the release run's `--record`, and a pending row
+that the trial made stale: DRC, LVS, equivalence with the patched RTL, the
+gate-level bench, and goals of 2 cells added, none moved, 12 nets rerouted,
+and setup and hold at ss and ff in both modes equal to release 1.1's.
+Release 1.2 has no release run on record yet (`make signoff` from an empty
+build folder) and no tag.
 
 The flow's defaults build release 1.1's database again (commit fab479c set
 them back from the trials' compact floorplan). Rebuilt by make from an
@@ -56,9 +54,10 @@ record rebuild-ch3-12), and `make eco-layout` checks that before the ECO
 runs.
 
 CI (`.ci/run`, which calls `make ci`) runs the landing checks in three lanes
-within the specification's 20 minutes: 13 of 13 passed in 675 s on a clean
-clone of commit 38255e6, with an empty HOME, on a machine that other runs
-loaded (run record ci-time; before the lanes it took 3,470 s).
+within the specification's 20 minutes: on the CI machine it passed in 502 s
+on commit 35a64fa, and 13 of 13 passed in 675 s in a trial on a clean clone
+of commit 38255e6, with an empty HOME, on a machine that other runs loaded
+(run record ci-time; before the lanes it took 3,470 s).
 
 ## Building releases
 
@@ -84,20 +83,21 @@ lists every target.
 ## Targets
 
 Release 1.1's figures come from its release run (record release-1.1,
-route-ch3-12). Release 1.2's come from the ECO's trial on a copy of
-route-ch3-12's database at 8 threads, with sign-off's checks of
-`signoff/tsavorite_rge_eco.toml` and the own checks on its sources and
-layout (record eco-ch3-12); they are not from a release run. Figures that
+route-ch3-12). Release 1.2's come from the ECO's trials on a copy of
+route-ch3-12's database (record eco-ch3-12): timing, cells and nets from
+sign-off's run on trial 6, the ECO as committed; the own checks (trees,
+resets, power, scan, stop and restart) from trial 3, whose clock trunks were
+laid again. They are not from a release run. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
 | Target (the specification's) | Release 1.1 | Release 1.2 (ECO trial) |
 | --- | --- | --- |
 | Periods: clk_core 13.333 ns, clk_pkt 16, clk_ts 25, clk_ring 40, scan_clk 50 in shift | setup +2.014 ns (func, ss_100C_1v60); 48 of 48 slack items pass | setup +2.014 ns; 48 of 48 |
-| Hold at ss and ff | +0.0407 ns worst (ff_n40C_1v95) | +0.0402 ns worst (ff_n40C_1v95), 0.44 ps below release 1.1 |
+| Hold at ss and ff | +0.0407 ns worst (ff_n40C_1v95) | +0.0407 ns worst (ff_n40C_1v95), every slack figure as release 1.1's |
 | Recovery and removal at ss and ff | worst recovery +6.834 ns (clk_ts, ss), worst removal +0.103 ns (clk_ring, ff) | the same figures in every domain; clk_ts has 23 reset pins (22) |
 | Utilization 45% | 45.71% | 45.71% |
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels, 75.0 at five) | 45.001 MS/s |
-| Cell count near the planned 76,000 | 70,739 cells (sign-off's size check) | 70,723 in the patched RTL's synthesis; two cells added to the layout, none moved, resized or removed |
+| Cell count near the planned 76,000 | 70,739 cells (sign-off's size check) | 70,723 in the patched RTL's synthesis; two cells added to the layout, none moved, resized or removed; 12 nets rerouted |
 | Skew 0.6 ns per domain | clk_core 1.022 ns, over; clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns | clk_core 1.022 ns, over; clk_ts 0.376 ns over 364 sinks (363) |
 | Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | clk_core 3.378 ns; from scan_clk the core tree 3.521 ns, over; the others pass | clk_core 3.379 ns; core tree from scan_clk 3.521 ns, over; the others pass |
 | Clock-pin slew 150 ps at tt | 134 ps | 134 ps |
