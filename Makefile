@@ -187,7 +187,7 @@ ECO_SYNTH_INPUTS = $(ECO_RTL) flow/synth.tcl flow/config.mk constraints/tsavorit
 ECO_LAYOUT_INPUTS := $(KEYS)/final eco/transmit_epoch.tcl eco/trunk_wires.tcl eco/start.sha256 flow/eco_common.tcl flow/routing_layers.tcl
 ECO_FINAL_INPUTS := $(KEYS)/eco-layout flow/gds_pins.py $(RGE_BUILD)/klayout/sky130hd_fill.lyt
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-bench eco-start-fault
+.PHONY: eco-source eco-synth eco-layout eco-final eco-bench eco-start-fault eco-trunk-fault
 
 # Apply the patch to a fresh copy and point a design description at it
 eco-source:
@@ -238,6 +238,16 @@ eco-start-fault:
 	else \
 	  echo "eco-start-fault: the check could not run"; cat $(ECO_ROOT)/start_fault.log; exit 1; \
 	fi
+
+# Feed the ECO's check of the clock trunks' wires two bad inputs on release
+# 1.1's final database: a trunk shortened by a path and one without a wire.
+# Each must be refused for that reason.
+eco-trunk-fault: final
+	@mkdir -p $(ECO_ROOT)
+	@RGE_DB=$(FINAL_DB) openroad -no_init -no_splash -exit $(RGE_ROOT)/eco/trunk_wires_fault.tcl \
+	  > $(ECO_ROOT)/trunk_fault.log 2>&1 || { tail -20 $(ECO_ROOT)/trunk_fault.log; exit 1; }
+	@grep "^trunk-wires-fault:" $(ECO_ROOT)/trunk_fault.log
+	@grep -q "^trunk-wires-fault: both bad inputs refused" $(ECO_ROOT)/trunk_fault.log
 
 # Metal fill, final report, GDS and the ports' pin shapes, as the flow's final stage
 eco-final: eco-layout klayout-tech

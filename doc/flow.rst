@@ -32,7 +32,7 @@ as signed off.
    * - ``make eco-source``, ``make eco-synth``
      - the patch of release 1.2 (eco/transmit_epoch.patch) applied to a copy of the RTL, model and bench in build/eco/src, described by build/eco/design.json, and that RTL synthesized by the flow's own script
    * - ``make eco-layout``, ``make eco-final``
-     - the ECO of release 1.2 on the final database, which must be release 1.1's (eco/start.sha256): eco/transmit_epoch.tcl, then fill, extraction and GDS as in the final stage, in the flow variant ``eco``; ``make eco-start-fault`` feeds the start check another database, which it must refuse
+     - the ECO of release 1.2 on the final database, which must be release 1.1's (eco/start.sha256): eco/transmit_epoch.tcl, then fill, extraction and GDS as in the final stage, in the flow variant ``eco``; the script keeps the clock trunks' wires through its route (eco/trunk_wires.tcl) and stops if the route changed one; ``make eco-start-fault`` feeds the start check another database, which it must refuse, and ``make eco-trunk-fault`` feeds the trunk check a trunk shortened by a path and one without a wire, which it must refuse
    * - ``make eco-bench``
      - sign-off's lock, design and bench checks of the patched copy (signoff/tsavorite_rge_eco.toml)
    * - ``make handoff-eco``, ``make views-eco``
