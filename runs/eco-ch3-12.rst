@@ -103,6 +103,10 @@ nets) and five nets beside them whose wires the router moved while it
 cleared its violations (``net10793``, ``net12460``, ``net6735``,
 ``gate_090980_clone_19_net`` and ``u_epoch_time.history_valid[2]``).
 
+The trunk check is the project's own, so ``make eco-trunk-fault`` feeds it
+two bad inputs on the rebuilt database of release 1.1: it refused a trunk
+shortened by its last path (FLW-1026) and one without a wire (FLW-1025).
+
 The ECO stage took 641 s at 4 threads. ``make eco-layout eco-final`` at 8
 threads, on the database that make rebuilt (run rebuild-ch3-12), then wrote
 the same ``5_route.odb`` (sha256 8b40a008cb607f49), ``6_final.odb``
