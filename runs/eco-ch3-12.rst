@@ -318,7 +318,12 @@ Weaknesses and what was not run
   while the domain is still in reset, so the case "a strobe in the first
   cycle after restart" is a pulse that rises at that edge and stays high
   through the release.
-* The ladder and saturation runs and the bench builds with four and five
-  channels were not run on the patched sources; ``make signoff`` runs the
-  ladder and saturation on release 1.1's sources only.
+* ``make signoff`` runs the ladder and saturation, and ``make
+  bench-channels`` the builds with four and five channels, on release 1.1's
+  sources only. On the patched sources (``make eco-source``, then
+  ``scripts/run_bench.sh build/eco/design.json`` with the same settings as
+  those targets) they were run once by hand, beside the release run of
+  commit 31ee2d7: with four and with five channels 12 of 12 runs passed,
+  and the ladder and saturation runs passed. No make target runs them on
+  the patched sources.
 * ``doc/stop_restart.rst`` still holds the tables of route-ch3-10's run.
