@@ -22,11 +22,10 @@ storage gates (route-ch3-10 rebuilt the same database), and route-ch3-6 and
 the baseline are layouts of the RTL before the engine's root gate.
 
 Release 1.2 changes how the block reads ``ts_tx_epoch``, as a functional ECO
-on release 1.1's layout (run eco-ch3-12). Its release run has not been made
-yet, so its views and figures come from the ECO's trial 6, whose databases
-make rebuilds bit for bit. The ECO keeps release 1.1's clock trunks and
-every start cell where they are, and its setup and hold figures at ss and
-ff are release 1.1's. The uplink modulator may hold the
+on release 1.1's layout (run eco-ch3-12), signed off by its release run
+(run record release-1.2, tag release-1.2). The ECO keeps release 1.1's
+clock trunks and every start cell where they are, and its setup and hold
+figures at ss and ff are release 1.1's. The uplink modulator may hold the
 strobe high for one to four clk_ts cycles, and from release 1.2 each pulse
 is one transmit epoch, timed at its first high edge. Release 1.1 takes every
 high edge as an epoch, so with a pulse of two cycles or more its records

@@ -444,6 +444,18 @@ before and after they were put in lanes, is in ci-time.
      - 2 cells added (sdfrtp_1, and2b_4) in the places of 5 fillers; 12
        nets rerouted (trial 3: 20)
      - `eco-ch3-12 <eco-ch3-12.rst>`_
+   * - release-1.2
+     - ``make signoff`` from an empty build folder on commit 31ee2d7, 8
+       threads, 4 h 36 min: release 1.1's database rebuilt, the ECO, both
+       configurations and every own check
+     - +2.013829 (func, ss), both layouts
+     - 0
+     - +0.040653 (ff), both layouts
+     - -
+     - 0 (sign-off's drc, routing and antenna checks, both layouts)
+     - SIGNOFF PASS for tsavorite_rge (30) and tsavorite_rge-eco (31);
+       6_final.odb 8e1dc8ad790414e4 and f49c594a68c2c4bc
+     - `release-1.2 <release-1.2.rst>`_
 
 Clock tree attempts and RTL changes
 -----------------------------------

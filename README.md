@@ -30,21 +30,24 @@ with their causes, after four attempts whose history is in runs/README.rst
 (section Clock tree attempts and RTL changes). Every other target in the
 table below is met.
 
-Release 1.2 is release 1.1 with one functional change, made as an ECO on
-its routed layout: each pulse of `ts_tx_epoch`, of one or more clk_ts
-cycles, is one transmit epoch (interface document, section Receive time and
-pairing). The patch (`eco/transmit_epoch.patch`: RTL, model and bench) is
-applied by make to a copy of the sources, and `eco/transmit_epoch.tcl` adds
-a scan flip-flop and a gate to release 1.1's final database and routes the
-changed nets, keeping the clock trunks' wires as they are. In a trial on a
-copy of route-ch3-12's database (run eco-ch3-12, trial 6), every check of
-the ECO's configuration (`signoff/tsavorite_rge_eco.toml`) passed but the
-record check, which needs the release run's `--record`, and a pending row
-that the trial made stale: DRC, LVS, equivalence with the patched RTL, the
-gate-level bench, and goals of 2 cells added, none moved, 12 nets rerouted,
-and setup and hold at ss and ff in both modes equal to release 1.1's.
-Release 1.2 has no release run on record yet (`make signoff` from an empty
-build folder) and no tag.
+Release 1.2 (commit 31ee2d7, tag release-1.2) is release 1.1 with one
+functional change, made as an ECO on its routed layout: each pulse of
+`ts_tx_epoch`, of one or more clk_ts cycles, is one transmit epoch
+(interface document, section Receive time and pairing). The patch
+(`eco/transmit_epoch.patch`: RTL, model and bench) is applied by make to a
+copy of the sources, and `eco/transmit_epoch.tcl` adds a scan flip-flop and
+a gate to release 1.1's final database and routes the changed nets, keeping
+the clock trunks' wires as they are (run eco-ch3-12). Its release run,
+`make signoff` from an empty build folder at 8 threads (4 h 36 min, run
+record release-1.2), rebuilt release 1.1's final database bit for bit
+(sha256 8e1dc8ad790414e4) and gave `SIGNOFF PASS tsavorite_rge: 30 passed`
+and `SIGNOFF PASS tsavorite_rge-eco: 31 passed`: the ECO's DRC, LVS,
+equivalence with the patched RTL, gate-level bench, frozen ports, pins and
+placement, and goals of 2 cells added, none moved, 12 nets rerouted, and
+setup and hold equal to release 1.1's. Its final database has sha256
+f49c594a68c2c4bc and its views are in `views/release-1.2`. Like release
+1.1, it is not signed off at the specification's targets: the two clock
+tree rows stand for both.
 
 The flow's defaults build release 1.1's database again (commit fab479c set
 them back from the trials' compact floorplan). Rebuilt by make from an
@@ -67,7 +70,7 @@ folder:
     git checkout release-1.1
     make signoff
 
-Release 1.2 builds from main. `make signoff` rebuilds release 1.1's final
+Release 1.2 builds from its tag (`git checkout release-1.2`) or from main. `make signoff` rebuilds release 1.1's final
 database, checks it against `eco/start.sha256`, runs the ECO, and then runs
 the sign-off command and the project's own checks on both layouts, first
 release 1.1's (`signoff/tsavorite_rge.toml`) and then the ECO's
@@ -83,14 +86,11 @@ lists every target.
 ## Targets
 
 Release 1.1's figures come from its release run (record release-1.1,
-route-ch3-12). Release 1.2's come from the ECO's trials on a copy of
-route-ch3-12's database (record eco-ch3-12): timing, cells and nets from
-sign-off's run on trial 6, the ECO as committed; the own checks (trees,
-resets, power, scan, stop and restart) from trial 3, whose clock trunks were
-laid again. They are not from a release run. Figures that
+route-ch3-12), and release 1.2's from its own (record release-1.2), which
+gave release 1.1's figures again for its layout. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
-| Target (the specification's) | Release 1.1 | Release 1.2 (ECO trial) |
+| Target (the specification's) | Release 1.1 | Release 1.2 |
 | --- | --- | --- |
 | Periods: clk_core 13.333 ns, clk_pkt 16, clk_ts 25, clk_ring 40, scan_clk 50 in shift | setup +2.014 ns (func, ss_100C_1v60); 48 of 48 slack items pass | setup +2.014 ns; 48 of 48 |
 | Hold at ss and ff | +0.0407 ns worst (ff_n40C_1v95) | +0.0407 ns worst (ff_n40C_1v95), every slack figure as release 1.1's |
@@ -99,14 +99,14 @@ rest on the SRAMs' typical-only views are estimates.
 | Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels, 75.0 at five) | 45.001 MS/s |
 | Cell count near the planned 76,000 | 70,739 cells (sign-off's size check) | 70,723 in the patched RTL's synthesis; two cells added to the layout, none moved, resized or removed; 12 nets rerouted |
 | Skew 0.6 ns per domain | clk_core 1.022 ns, over; clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns | clk_core 1.022 ns, over; clk_ts 0.376 ns over 364 sinks (363) |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | clk_core 3.378 ns; from scan_clk the core tree 3.521 ns, over; the others pass | clk_core 3.379 ns; core tree from scan_clk 3.521 ns, over; the others pass |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | clk_core 3.378 ns; from scan_clk the core tree 3.521 ns, over; the others pass | clk_core 3.378 ns; core tree from scan_clk 3.521 ns, over; the others pass |
 | Clock-pin slew 150 ps at tt | 134 ps | 134 ps |
 | Idle power 15% of full load or less | 12.91% with front-end traffic, 12.20% without | 12.92% and 12.21% |
 | Static IR drop 3% per rail | 0.025% (estimate) | 0.025% (estimate) |
 | DRC, LVS, antennas | clean | clean |
 | Coverage 90% of lines and branches, mutants | 98.49% and 98.46%; 28 of 30 and 17 of 20 mutants caught | 98.49% and 98.46%; 28 of 30 and 17 of 20 (patched RTL) |
 | Scan shift through every chain | eight chains of 1,575 and 1,576 flops | chain 7 has 1,577 flops (the new flip-flop); every chain passes |
-| Stop and restart: records match the model, none lost or duplicated | 259 records matched on the final netlist, 89 after a clk_pkt loss | 259 and 89 on the ECO's netlist, with the patched bench |
+| Stop and restart: records match the model, none lost or duplicated | 259 records matched on the final netlist, 89 after a clk_pkt loss | 259 and 89 on the ECO's netlist, 255 on the patched RTL |
 
 ## Documents
 
