@@ -268,3 +268,13 @@ on record, since the CI system keeps a run's output only when it fails.
 That is within the specification's 20 minutes; the flow lane, which ended
 last in every trial above, is the likely bound there too, but the CI
 machine's own figures per step were not seen.
+
+On a free machine, with nothing else running, ``.ci/run`` on a clean clone
+of commit edf48e5 with an empty HOME passed 13 of 13 in 514 s (8.6
+minutes). The flow lane bounded it again: flow through global placement
+330 s, placement checks 56 s, floorplan check and its fault step 6 s each,
+ECO start fault 0 s, scan shift 125 s, early sign-off 153 s and the scan
+shift fault 116 s. Those add up to 792 s because some of them run side by
+side within the lane, which ended at 514 s. The function lane (sign-off's
+function checks) ended at 430 s, and the RTL lane at 158 s (the ECO bench
+147 s).

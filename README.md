@@ -57,10 +57,10 @@ record rebuild-ch3-12), and `make eco-layout` checks that before the ECO
 runs.
 
 CI (`.ci/run`, which calls `make ci`) runs the landing checks in three lanes
-within the specification's 20 minutes: on the CI machine it passed in 502 s
-on commit 35a64fa, and 13 of 13 passed in 675 s in a trial on a clean clone
-of commit 38255e6, with an empty HOME, on a machine that other runs loaded
-(run record ci-time; before the lanes it took 3,470 s).
+within the specification's 20 minutes: 13 of 13 passed in 514 s on a clean
+clone of commit edf48e5 with an empty HOME, with nothing else running, and
+the CI machine passed commit 35a64fa in 502 s (run record ci-time; before
+the lanes it took 3,470 s).
 
 ## Building releases
 
