@@ -261,7 +261,7 @@ another layout ran beside it, and the load average was 6.8 to 8.9 at its
 end. The commits after 38255e6 change run records and
 documents only.
 
-The run that counts is the one on the CI machine after a session lands: on
+The run that counts is the one on the CI machine after work lands: on
 a clean checkout of commit 35a64fa, with an empty HOME, ``.ci/run`` passed
 in 502 s (8.4 minutes), as the CI system reported it. Its step table is not
 on record, since the CI system keeps a run's output only when it fails.

@@ -83,7 +83,7 @@ router reads a net whose wire is encoded FIXED as it stands and does not
 route it (read in the router's source, and seen in this trial), so
 before the route the script encodes each trunk's wire again as FIXED,
 operation for operation, and takes the trunks off their rule so that the
-shared routing procedure does not lay them again. After the route it checks
+common routing procedure does not lay them again. After the route it checks
 that each trunk's wire is the FIXED one it wrote, and gives the wire its
 first encoding back, which it checks too. The router ended with 0
 violations after four passes (47, 17, 13, 0), the antenna check found
