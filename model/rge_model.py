@@ -462,6 +462,26 @@ def split_packets(beats):
 
 # Records
 
+def transmit_epochs(edges):
+    """Transmit epochs that the time domain holds after a run of clk_ts edges,
+    each given as (ts_time, strobe, in_reset). A pulse of one or more edges at
+    1 is one epoch at its first edge, and one edge at 0 ends it. The domain
+    sees no edge while in reset and the reset clears its history, so a pulse
+    still at 1 at the first edge after the release is an epoch at that edge.
+    A pause of clk_ts only leaves a gap in ts_time."""
+    epochs = []
+    high = False
+    for time, strobe, in_reset in edges:
+        if in_reset:
+            epochs = []
+            high = False
+            continue
+        if strobe and not high:
+            epochs.append(time)
+        high = bool(strobe)
+    return epochs
+
+
 def pair_epoch(rx_time, latch_time, tx_epochs):
     """Paired transmit epoch, or None: the latest of the four latest epochs
     before the latch time that lies at or before the receive time."""

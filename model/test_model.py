@@ -266,6 +266,73 @@ class Records(unittest.TestCase):
         self.assertEqual(len(model.compare_records(records, records[:-1])), 1)
 
 
+def strobe_edges(levels, first=100, in_reset=()):
+    """clk_ts edges at consecutive ticks from first, with the strobe levels given"""
+    return [(first + number, level, number in in_reset) for number, level in enumerate(levels)]
+
+
+def per_edge_epochs(edges):
+    """Every edge with the strobe at 1 as an epoch of its own, as release 1.1 takes them"""
+    epochs = []
+    for time, strobe, in_reset in edges:
+        if in_reset:
+            epochs = []
+        elif strobe:
+            epochs.append(time)
+    return epochs
+
+
+class TransmitEpochs(unittest.TestCase):
+    def test_pulse_of_any_length_is_one_epoch(self):
+        for cycles in range(1, 5):
+            edges = strobe_edges([0] + [1] * cycles + [0, 0])
+            self.assertEqual(model.transmit_epochs(edges), [101], f"{cycles} cycles")
+
+    def test_one_low_edge_ends_a_pulse(self):
+        edges = strobe_edges([1, 1, 1, 0, 1, 1, 0, 0, 1])
+        self.assertEqual(model.transmit_epochs(edges), [100, 104, 108])
+
+    def test_pulse_across_a_pause(self):
+        edges = [(100, 1, False), (101, 1, False), (105, 1, False), (106, 0, False),
+                 (110, 0, False), (111, 1, False)]
+        self.assertEqual(model.transmit_epochs(edges), [100, 111])
+
+    def test_pulse_high_at_the_release(self):
+        edges = strobe_edges([1, 0, 0, 1, 1, 1, 1, 1, 0], in_reset=(2, 3, 4))
+        self.assertEqual(model.transmit_epochs(edges), [105])
+        edges = strobe_edges([0, 0, 0, 0, 0, 1, 1, 0], in_reset=(1, 2, 3, 4))
+        self.assertEqual(model.transmit_epochs(edges), [105])
+
+    def test_loss_clears_the_cut_pulse(self):
+        before = strobe_edges([0, 1, 1])
+        lost = [(130, 1, True), (131, 1, True), (132, 1, True)]
+        after = strobe_edges([1, 1, 0, 0, 1], first=133)
+        edges = before + lost + after
+        self.assertEqual(model.transmit_epochs(before), [101])
+        self.assertEqual(model.transmit_epochs(edges), [133, 137])
+        self.assertEqual(model.pair_epoch(140, 200, model.transmit_epochs(edges)), 137)
+
+    def test_pairing_takes_the_first_edge(self):
+        # four-cycle pulse before the receive time
+        edges = strobe_edges([1, 1, 1, 1, 0, 0, 0])
+        epochs = model.transmit_epochs(edges)
+        self.assertEqual(model.time_fields(110, 300, epochs), (110, 10, 190, False))
+        self.assertEqual(model.pair_epoch(110, 300, per_edge_epochs(edges)), 103)
+
+        # one-cycle pulse, then a four-cycle pulse between receive time and latch
+        edges = strobe_edges([1] + [0] * 9 + [1, 1, 1, 1, 0])
+        epochs = model.transmit_epochs(edges)
+        self.assertEqual(epochs, [100, 110])
+        self.assertEqual(model.pair_epoch(102, 300, epochs), 100)
+        self.assertIsNone(model.pair_epoch(102, 300, per_edge_epochs(edges)))
+
+    def test_per_edge_reading_is_caught(self):
+        edges = strobe_edges([0, 1, 1, 1, 0, 1, 1, 0])
+        self.assertNotEqual(per_edge_epochs(edges), model.transmit_epochs(edges))
+        self.assertEqual(per_edge_epochs(strobe_edges([0, 1, 0, 1, 0])),
+                         model.transmit_epochs(strobe_edges([0, 1, 0, 1, 0])))
+
+
 class ClockGates(unittest.TestCase):
     def run_until_closed(self, gate, enables, limit=200, **terms):
         for cycle in range(1, limit + 1):

@@ -25,6 +25,8 @@ module rge_epoch_time (
 
   logic [63:0]      time_q;
   logic             epoch_q;
+  logic             epoch_last;
+  logic             epoch_start;
   logic [3:0][32:0] history;
   logic [3:0]       history_valid;
 
@@ -55,22 +57,27 @@ module rge_epoch_time (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_q <= 1'b0;
+      epoch_last <= 1'b0;
     end else begin
       epoch_q <= ts_tx_epoch;
+      epoch_last <= epoch_q;
     end
   end
+
+  // take each strobe pulse once, at its first edge
+  assign epoch_start = epoch_q && !epoch_last;
 
   // keep the four latest transmit epochs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_valid <= '0;
-    end else if (epoch_q) begin
+    end else if (epoch_start) begin
       history_valid <= {history_valid[2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (epoch_q) begin
+    if (epoch_start) begin
       history <= {history[2:0], time_q[32:0]};
     end
   end

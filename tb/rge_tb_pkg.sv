@@ -80,6 +80,7 @@ package rge_tb_pkg;
     if (rng_state == 0)
       rng_state = 1;
     repeat (8) void'(random32());
+    seed_pulse_random(seed);
   endfunction
 
   function automatic int unsigned random32();
@@ -97,6 +98,25 @@ package rge_tb_pkg;
 
   function automatic real random_real(real low, real high);
     return low + (high - low) * (real'(random32()) / 4294967296.0);
+  endfunction
+
+  // Pulse lengths come from a generator of their own, so that the other
+  // draws of a run stay as they were with one-cycle strobes.
+  longint unsigned pulse_rng_state = 64'h13198A2E03707344;
+
+  function automatic void seed_pulse_random(int unsigned seed);
+    pulse_rng_state = 64'hA4093822299F31D0 ^ ({32'h0, seed} * 64'h94D049BB133111EB);
+    if (pulse_rng_state == 0)
+      pulse_rng_state = 1;
+  endfunction
+
+  function automatic int unsigned pulse_random(int unsigned low, int unsigned high);
+    pulse_rng_state = pulse_rng_state ^ (pulse_rng_state << 13);
+    pulse_rng_state = pulse_rng_state ^ (pulse_rng_state >> 7);
+    pulse_rng_state = pulse_rng_state ^ (pulse_rng_state << 17);
+    if (high <= low)
+      return low;
+    return low + pulse_rng_state[63:32] % (high - low + 1);
   endfunction
 
   // case files
@@ -117,18 +137,36 @@ package rge_tb_pkg;
   // station time as seen at the latest clk_ts edge
   longint unsigned ts_now;
 
-  // transmit epochs driven, and the windows in which the time domain was reset
-  longint unsigned strobe_value [$];
+  // transmit epochs driven, one per pulse at its first high edge, and the
+  // windows in which the time domain was reset
+  longint unsigned epoch_value [$];
   longint unsigned clear_start_ts [$];
   longint unsigned clear_end_ts [$];
   realtime clear_start_at [$];
   realtime clear_end_at [$];
   bit strobe_blocked = 1;
+  bit strobe_high = 0;
+  bit window_open = 0;
 
-  // strobe trains across a time-domain release, and the records paired with them
-  longint unsigned train_from_ts [$];
-  longint unsigned train_to_ts [$];
-  int unsigned records_train_paired = 0;
+  // A pulse that is high through the release of the time domain is one epoch
+  // at the first edge after the release, which the ports do not show. Each
+  // window keeps the high edges that may be that edge, up to a limit a little
+  // after the release is seen, and narrows them as records pair with them.
+  localparam int RELEASE_MARGIN_EDGES = 8;
+  longint unsigned release_edge [$];
+  int release_first [$];
+  int release_last [$];
+  int release_low [$];
+  bit release_fixed [$];
+  bit release_capped [$];
+  longint unsigned release_limit [$];
+  int unsigned release_paired [$];
+
+  // strobe cases: which run (+pulse_case), and the pairing of each record
+  string pulse_case = "all";
+  longint unsigned record_epoch [int];
+  longint unsigned record_latch [int];
+  longint unsigned receive_latest = 0;
 
   // windows after commanded resets in which a padded record frame is allowed
   realtime pad_allowed_until;
@@ -293,31 +331,171 @@ package rge_tb_pkg;
     return 0;
   endfunction
 
-  // expected turnaround delay from the strobes of one history generation
-  // generation -1 means all strobes before the first clear
-  function automatic bit pair_epoch(longint unsigned latch, longint unsigned receive,
-                                    int generation, output longint unsigned delay);
+  localparam int PULSE_CASES = 12;
+  localparam string PULSE_CASE_NAMES [PULSE_CASES] = '{
+    "all", "none", "random", "release", "length1", "length2", "length3", "length4", "apart",
+    "ts_pause", "ts_loss", "ts_restart"};
+
+  function automatic bit pulse_case_on(string name);
+    return pulse_case == "all" || pulse_case == name;
+  endfunction
+
+  function automatic bit pulse_case_known();
+    foreach (PULSE_CASE_NAMES[i])
+      if (pulse_case == PULSE_CASE_NAMES[i])
+        return 1;
+    return 0;
+  endfunction
+
+  // time-domain reset windows, each with the edges that may carry its release epoch
+  function automatic void open_time_window();
+    strobe_blocked = 1;
+    window_open = 1;
+    clear_start_ts.push_back(ts_now);
+    clear_start_at.push_back($realtime);
+    release_first.push_back(release_edge.size());
+    release_last.push_back(release_edge.size() - 1);
+    release_low.push_back(release_edge.size());
+    release_fixed.push_back(0);
+    release_capped.push_back(0);
+    release_limit.push_back(0);
+    release_paired.push_back(0);
+  endfunction
+
+  // the release has been seen, so the first edge after it lies within the margin
+  function automatic void release_seen();
+    int w = clear_start_ts.size() - 1;
+    if (!window_open || release_capped[w])
+      return;
+    release_capped[w] = 1;
+    release_limit[w] = ts_now + longint'(RELEASE_MARGIN_EDGES);
+  endfunction
+
+  function automatic void close_time_window();
+    int w = clear_start_ts.size() - 1;
+    if (!release_capped[w]) begin
+      release_capped[w] = 1;
+      release_limit[w] = ts_now;
+    end
+    clear_end_ts.push_back(ts_now);
+    clear_end_at.push_back($realtime);
+    window_open = 0;
+    strobe_blocked = 0;
+  endfunction
+
+  // Take the strobe level of one clk_ts edge. A pulse is one epoch at its
+  // first high edge, and a single low edge ends it. A clock pause changes
+  // nothing here, so a pulse high on both sides of it stays one epoch.
+  function automatic void strobe_edge(longint unsigned value, bit level);
+    int w = clear_start_ts.size() - 1;
+    bit running = !window_open || (release_capped[w] && value > release_limit[w]);
+    if (level && !strobe_high && running)
+      epoch_value.push_back(value);
+    if (level && !running) begin
+      release_edge.push_back(value);
+      release_last[w] = release_edge.size() - 1;
+    end
+    strobe_high = level;
+  endfunction
+
+  // Whether a record's pairing fits one history generation (-1 for the
+  // epochs before the first reset). The four latest epochs before the latch
+  // are the plain epochs of the generation, then its release epoch, which is
+  // older than all of them. With apply set, a release epoch not yet known is
+  // narrowed to what the record shows.
+  function automatic bit pairing_fits(longint unsigned latch, longint unsigned receive,
+                                      int generation, bit no_pair, logic [31:0] delay,
+                                      bit apply);
     longint unsigned low_bound = 0;
     longint unsigned high_bound = 64'hFFFF_FFFF_FFFF_FFFF;
+    longint unsigned paired;
     int taken = 0;
+    int low;
+    int high;
+    int j;
+    bit growing;
     if (generation >= 0)
       low_bound = clear_start_ts[generation];
     if (generation + 1 < clear_start_ts.size())
       high_bound = clear_start_ts[generation + 1];
-    delay = 0;
-    for (int i = strobe_value.size() - 1; i >= 0 && taken < 4; i--) begin
-      longint unsigned v = strobe_value[i];
-      if (v >= latch || v >= high_bound)
+    for (int i = epoch_value.size() - 1; i >= 0 && taken < 4; i--) begin
+      longint unsigned v = epoch_value[i];
+      if (v >= latch || v > high_bound)
         continue;
       if (generation >= 0 && v <= low_bound)
         break;
       taken++;
-      if (v <= receive) begin
-        delay = receive - v;
+      if (v <= receive)
+        return !no_pair && delay == 32'(receive - v);
+    end
+    if (taken == 4 || generation < 0)
+      return no_pair && delay == 0;
+
+    // the release epoch of this generation, if the strobe was high through it
+    growing = window_open && generation == clear_start_ts.size() - 1 &&
+              !(release_capped[generation] && ts_now >= release_limit[generation]);
+    low = release_low[generation];
+    high = release_fixed[generation] ? low : release_last[generation];
+    if (release_last[generation] < release_first[generation] && !growing)
+      return no_pair && delay == 0;
+    if (no_pair) begin
+      if (delay != 0)
+        return 0;
+      j = low;
+      while (j <= high && release_edge[j] <= receive)
+        j++;
+      if (j > high && (release_fixed[generation] || !growing))
+        return 0;
+      if (apply && !release_fixed[generation])
+        release_low[generation] = j;
+      return 1;
+    end
+    paired = receive - 64'(delay);
+    for (j = low; j <= high; j++)
+      if (release_edge[j] == paired) begin
+        if (apply) begin
+          release_low[generation] = j;
+          release_fixed[generation] = 1;
+          release_paired[generation]++;
+        end
         return 1;
       end
-    end
     return 0;
+  endfunction
+
+  // the pairing that a generation gives, as text for an error line
+  function automatic string pairing_text(longint unsigned latch, longint unsigned receive,
+                                         int generation);
+    longint unsigned low_bound = 0;
+    longint unsigned high_bound = 64'hFFFF_FFFF_FFFF_FFFF;
+    int taken = 0;
+    int low;
+    int high;
+    if (generation >= 0)
+      low_bound = clear_start_ts[generation];
+    if (generation + 1 < clear_start_ts.size())
+      high_bound = clear_start_ts[generation + 1];
+    for (int i = epoch_value.size() - 1; i >= 0 && taken < 4; i--) begin
+      longint unsigned v = epoch_value[i];
+      if (v >= latch || v > high_bound)
+        continue;
+      if (generation >= 0 && v <= low_bound)
+        break;
+      taken++;
+      if (v <= receive)
+        return $sformatf("NO_PAIR=0 delay %h (epoch %h)", 32'(receive - v), v);
+    end
+    if (taken == 4 || generation < 0 || release_last[generation] < release_first[generation])
+      return "NO_PAIR=1 delay 00000000";
+    low = release_low[generation];
+    high = release_fixed[generation] ? low : release_last[generation];
+    if (low > high || release_edge[low] > receive)
+      return "NO_PAIR=1 delay 00000000 (the release epoch follows the receive time)";
+    if (release_edge[high] <= receive)
+      return $sformatf("the release epoch at one of the edges %h to %h", release_edge[low],
+                       release_edge[high]);
+    return $sformatf("the release epoch at one of the edges %h to %h, or NO_PAIR=1 if it follows the receive time",
+                     release_edge[low], release_edge[high]);
   endfunction
 
   // check the time fields of a record
@@ -332,9 +510,9 @@ package rge_tb_pkg;
     longint unsigned latch = receive + age;
     realtime accept_at = packet_accept_at[channel * 65536 + p];
     int generation;
-    bit ok;
-    bit found;
-    longint unsigned delay;
+    bit fits_new;
+    bit fits_old;
+    int key;
     string tag = $sformatf("channel %0d record %0d (sample %0d)", channel, index, n);
 
     if (invalid) begin
@@ -359,39 +537,41 @@ package rge_tb_pkg;
       fail($sformatf("%s: latch time %h outside %h to %h", tag, latch,
                      packet_accept_ts[channel * 65536 + p], ts_now));
 
-    // find the history generations that can hold this latch
+    // find the history generations that can hold this latch; one that
+    // ends after it may still have held the old epochs
     generation = -1;
     for (int i = 0; i < clear_start_ts.size(); i++)
       if (clear_start_ts[i] < latch)
         generation = i;
-    ok = 0;
-    found = pair_epoch(latch, receive, generation, delay);
-    if (found ? (!no_pair && word[3] == delay[31:0]) : (no_pair && word[3] == 0))
-      ok = 1;
-    if (!ok && generation >= 0 &&
-        (generation >= clear_end_ts.size() || latch <= clear_end_ts[generation])) begin
-      found = pair_epoch(latch, receive, generation - 1, delay);
-      if (found ? (!no_pair && word[3] == delay[31:0]) : (no_pair && word[3] == 0))
-        ok = 1;
-    end
-    if (!ok) begin
-      found = pair_epoch(latch, receive, generation, delay);
-      fail($sformatf("%s: pairing NO_PAIR=%0d delay %h, expected NO_PAIR=%0d delay %h (latch %h)",
-                     tag, no_pair, word[3], !found, found ? delay[31:0] : 32'h0, latch));
-      for (int i = strobe_value.size() - 1; i >= 0 && i >= strobe_value.size() - 6; i--)
-        note($sformatf("  strobe at %h", strobe_value[i]));
-      for (int i = 0; i < clear_start_ts.size(); i++)
+    fits_new = pairing_fits(latch, receive, generation, no_pair, word[3], 0);
+    fits_old = generation >= 0 &&
+               (generation >= clear_end_ts.size() || latch <= clear_end_ts[generation]) &&
+               pairing_fits(latch, receive, generation - 1, no_pair, word[3], 0);
+    if (fits_new && !fits_old)
+      void'(pairing_fits(latch, receive, generation, no_pair, word[3], 1));
+    if (fits_old && !fits_new)
+      void'(pairing_fits(latch, receive, generation - 1, no_pair, word[3], 1));
+    if (!fits_new && !fits_old) begin
+      fail($sformatf("%s: pairing NO_PAIR=%0d delay %h, expected %s (receive %h, latch %h)",
+                     tag, no_pair, word[3], pairing_text(latch, receive, generation), receive,
+                     latch));
+      for (int i = epoch_value.size() - 1; i >= 0 && i >= epoch_value.size() - 6; i--)
+        note($sformatf("  transmit epoch at %h", epoch_value[i]));
+      for (int i = clear_start_ts.size() - 1; i >= 0 && i >= clear_start_ts.size() - 3; i--)
         note($sformatf("  time domain reset from %h to %h", clear_start_ts[i],
                        i < clear_end_ts.size() ? clear_end_ts[i] : 64'h0));
     end
-    if (no_pair) begin
+
+    // note what the record paired with, for the strobe cases
+    key = channel * MAX_RECORDS + int'(index);
+    record_epoch[key] = no_pair ? 64'h0 : receive - 64'(word[3]);
+    record_latch[key] = latch;
+    if (receive > receive_latest)
+      receive_latest = receive;
+    if (no_pair)
       records_no_pair++;
-    end else begin
+    else
       records_paired++;
-      for (int i = 0; i < train_from_ts.size(); i++)
-        if (receive - word[3] >= train_from_ts[i] && receive - word[3] <= train_to_ts[i])
-          records_train_paired++;
-    end
   endfunction
 
   // check one record frame against the expected records of its channel

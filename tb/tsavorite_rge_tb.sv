@@ -134,6 +134,8 @@ module tsavorite_rge_tb;
   task automatic finish_run();
     note($sformatf("records: %0d paired, %0d without pair, %0d with TS_INVALID, largest age %0d",
                    records_paired, records_no_pair, records_invalid, age_max));
+    note($sformatf("random strobe pulses: %s; %0d transmit epochs outside resets",
+                   u_station.pulse_counts(), epoch_value.size()));
     note($sformatf("front end: %0d beats, %0d packets resent, %0d injected; %0d record frames, %0d padded, %0d cut by link loss",
                    u_source.beats, u_source.resends, u_source.specials_sent, u_sink.frames,
                    padded_frames, u_sink.cut_by_loss));
@@ -1128,17 +1130,23 @@ module tsavorite_rge_tb;
                      newest_prompt(k, 1), newest_tone(k, 0), newest_tone(k, 1)));
   endtask
 
-  // open a window in which the time domain is reset and strobes are held
+  // open a window in which the time domain is reset and random strobes are held
   function automatic void time_window_open();
-    strobe_blocked = 1;
-    clear_start_ts.push_back(ts_now);
-    clear_start_at.push_back($realtime);
+    open_time_window();
   endfunction
 
   function automatic void time_window_close();
-    clear_end_ts.push_back(ts_now);
-    clear_end_at.push_back($realtime);
-    strobe_blocked = 0;
+    close_time_window();
+  endfunction
+
+  // A pulse through a release must give records that pair with its one epoch
+  function automatic void report_release(int window, string name);
+    if (release_paired[window] == 0) begin
+      fail($sformatf("strobe case %s: no record paired with the epoch at the release", name));
+      return;
+    end
+    note($sformatf("strobe case %s: %0d records paired with the epoch at %h", name,
+                   release_paired[window], release_edge[release_low[window]]));
   endfunction
 
   // wait until the block reports both link domains running and released
@@ -2252,27 +2260,29 @@ module tsavorite_rge_tb;
     outcome = "packet held off and taken";
   endtask
 
-  // Strobe ts_tx_epoch at every clk_ts edge from a reset command until the
-  // time domain is seen released, and 8 edges more, so that the first edge
-  // after its release carries one. That edge cannot be seen at the ports.
+  // Hold ts_tx_epoch high from a reset command until the time domain is seen
+  // released, and 16 edges more. The first edge after the release cannot be
+  // seen at the ports, and is taken to lie within the first 8 of them. The
+  // whole pulse is one epoch, timed at that edge.
   task automatic train_start();
-    if (!first_access)
+    if (!first_access || !pulse_case_on("release"))
       return;
-    u_station.train_edges = 0;
-    u_station.train = 1;
+    note("strobe case release: ts_tx_epoch high through the release of the time domain");
+    u_station.hold_edges = 0;
+    u_station.hold = 1;
   endtask
 
   task automatic train_stop(output string outcome);
     outcome = "none";
-    if (!u_station.train)
+    if (!u_station.hold)
       return;
     wait_links(40000.0);
-    repeat (8)
+    release_seen();
+    repeat (2 * RELEASE_MARGIN_EDGES)
       @(posedge clk_ts);
-    u_station.train = 0;
-    train_from_ts.push_back(u_station.train_first);
-    train_to_ts.push_back(u_station.train_last);
-    note($sformatf("ts strobes at %0d edges through the release", u_station.train_edges));
+    u_station.hold = 0;
+    note($sformatf("ts strobe high at %0d edges through the release, the last at %h",
+                   u_station.hold_edges, u_station.hold_last));
     outcome = "ts strobe at every edge through the release";
   endtask
 
@@ -2327,15 +2337,17 @@ module tsavorite_rge_tb;
       fail("padded frame after a pkt reset at a record boundary");
   endtask
 
-  // The strobes stay blocked for 16 us after the train, so that records whose
-  // receive times follow the release pair with its last strobes.
+  // The random strobes stay blocked for 16 us after the pulse through the
+  // release, so that records whose receive times follow it pair with its
+  // epoch.
   task automatic reset_time_domain();
     logic [31:0] previous;
     string access;
-    int unsigned paired = records_train_paired;
+    int window;
     note("ts reset");
     reset_status(DOM_TS, previous);
     time_window_open();
+    window = clear_start_ts.size() - 1;
     #(random_real(0.0, 2000.0));
     u_ring.write_ok(reg_reset(DOM_TS, 1), RESET_KEY);
     train_start();
@@ -2346,14 +2358,11 @@ module tsavorite_rge_tb;
                    RESET_MIN_CYCLES, access));
     #1000.0;
     time_window_close();
-    if (first_access) begin
+    if (access != "none") begin
       strobe_blocked = 1;
       #16000.0;
       strobe_blocked = 0;
-      note($sformatf("records paired with the strobes through the release: %0d",
-                     records_train_paired - paired));
-      if (records_train_paired == paired)
-        fail("no record paired with the strobes through the ts release");
+      report_release(window, "release");
     end
   endtask
 
@@ -3523,6 +3532,229 @@ module tsavorite_rge_tb;
     case_end(13, 1);
   endtask
 
+  // strobe cases: transmit-epoch pulses placed around the receive time of a
+  // coming record, which must pair with the pulse's one epoch
+
+  localparam real STROBE_PAUSE_NS = 100.0;
+  localparam real STROBE_LOSS_NS = 400.0;
+  int strobe_errors;
+
+  function automatic void strobe_case_start(string name, string text);
+    strobe_errors = errors;
+    note($sformatf("strobe case %s: %s", name, text));
+  endfunction
+
+  function automatic void strobe_case_end(string name);
+    if (errors == strobe_errors)
+      note($sformatf("strobe case %s: pass", name));
+    else
+      note($sformatf("strobe case %s: ERROR, %0d errors", name, errors - strobe_errors));
+  endfunction
+
+  // receive time of sample n of a running session, also before its packet is built
+  function automatic longint unsigned receive_ahead(int k, int unsigned n);
+    int unsigned first = (n / packet_size[k]) * packet_size[k];
+    longint unsigned period = {40'h0, sample_period()};
+    longint unsigned offset = longint'(n) - longint'(first);
+    return session_t0[k] + ((period * longint'(first)) >> 20) + ((period * offset) >> 20);
+  endfunction
+
+  // the coming record with the earliest receive time at least lead ticks ahead
+  function automatic bit strobe_target(longint unsigned lead, output int channel,
+                                       output int unsigned index,
+                                       output longint unsigned receive);
+    channel = -1;
+    index = 0;
+    receive = 0;
+    for (int k = 0; k < int'(channels); k++) begin
+      if (!stream_on[k] || !session_t0_set[k])
+        continue;
+      for (int i = int'(record_next[k]); i < int'(record_count[k]); i++) begin
+        int unsigned n = expected[k][9 * i + 8];
+        longint unsigned r;
+        if (n >= sample_limit[k])
+          break;
+        r = receive_ahead(k, n);
+        if (r < ts_now + lead)
+          continue;
+        if (channel < 0 || r < receive) begin
+          channel = k;
+          index = i;
+          receive = r;
+        end
+        break;
+      end
+    end
+    return channel >= 0;
+  endfunction
+
+  // Play levels from start_before ticks ahead of a coming record's receive
+  // time, with clk_ts paused after the high edge pause_edge of them if it is
+  // 0 or more. The record must pair with the epoch epoch_before ticks ahead
+  // of its receive time, and latch later than latch_after ticks after it.
+  task automatic strobe_pattern(string name, string text, bit levels [$], int start_before,
+                                int epoch_before, int latch_after, int pause_edge);
+    int k;
+    int unsigned index;
+    longint unsigned receive;
+    longint unsigned epoch;
+    int key;
+    realtime deadline;
+    if (!pulse_case_on(name))
+      return;
+    strobe_case_start(name, text);
+    if (!strobe_target(longint'(start_before) + 40, k, index, receive)) begin
+      fail($sformatf("strobe case %s: no coming record to aim at", name));
+      strobe_case_end(name);
+      return;
+    end
+    epoch = receive - longint'(epoch_before);
+    note($sformatf("strobe case %s: channel %0d record %0d, receive time %h, pattern from %h",
+                   name, k, index, receive, receive - longint'(start_before)));
+    u_station.script_from = receive - longint'(start_before);
+    u_station.script_level = levels;
+
+    // pause after one high edge of the pattern
+    if (pause_edge >= 0) begin
+      while (ts_now < u_station.script_from + longint'(pause_edge))
+        @(posedge clk_ts);
+      note($sformatf("strobe case %s: clk_ts paused for %.0f ns after the edge at %h", name,
+                     STROBE_PAUSE_NS, ts_now));
+      u_clk_ts.stop(STROBE_PAUSE_NS - 12.5);
+    end
+
+    // the record must pair with the pulse's first edge
+    deadline = $realtime + real'(receive - ts_now) * 25.0 + 200000.0;
+    while (record_next[k] <= index && $realtime < deadline)
+      #200.0;
+    key = k * MAX_RECORDS + int'(index);
+    if (record_next[k] <= index)
+      fail($sformatf("strobe case %s: channel %0d record %0d not received", name, k, index));
+    else if (!record_epoch.exists(key) || record_epoch[key] != epoch)
+      fail($sformatf("strobe case %s: channel %0d record %0d paired with %h, not the epoch at %h",
+                     name, k, index, record_epoch.exists(key) ? record_epoch[key] : 64'h0,
+                     epoch));
+    else if (record_latch[key] <= receive + longint'(latch_after))
+      fail($sformatf("strobe case %s: latch %h not after the pattern", name, record_latch[key]));
+    strobe_case_end(name);
+  endtask
+
+  // Hold the strobe high through a clk_ts loss (cut set: rising two edges
+  // before the stop) or from the first edge after it, until the time domain
+  // is seen released and 16 edges more. Records whose receive times follow
+  // the pulse must pair with its one epoch at the first edge after the
+  // release.
+  task automatic strobe_release(string name, string text, bit cut);
+    int window;
+    logic [31:0] data;
+    realtime deadline;
+    longint unsigned last;
+    if (!pulse_case_on(name))
+      return;
+    strobe_case_start(name, text);
+    @(negedge clk_ts);
+    if (cut) begin
+      u_station.hold = 1;
+      repeat (2)
+        @(posedge clk_ts);
+      note($sformatf("strobe case %s: strobe high from %h", name, ts_now - 1));
+    end
+    time_window_open();
+    window = clear_start_ts.size() - 1;
+    fork
+      u_clk_ts.stop(STROBE_LOSS_NS - 12.5);
+    join_none
+    wait (u_clk_ts.stopped);
+    u_station.hold_edges = 0;
+    u_station.hold = 1;
+    wait (!u_clk_ts.stopped);
+    note($sformatf("strobe case %s: clk_ts back after %.1f ns, strobe high at %h", name,
+                   u_clk_ts.last_gap_ns, ts_now));
+
+    // release, then 16 more edges
+    deadline = $realtime + 20000.0;
+    do
+      u_ring.read_ok(REG_LINK_STATUS, data);
+    while ((data[4] || !data[2]) && $realtime < deadline);
+    if (data[4] || !data[2])
+      fail($sformatf("strobe case %s: LINK_STATUS stays %h after clk_ts returned", name, data));
+    release_seen();
+    repeat (2 * RELEASE_MARGIN_EDGES)
+      @(posedge clk_ts);
+    u_station.hold = 0;
+    last = u_station.hold_last;
+    note($sformatf("strobe case %s: strobe high at %0d edges after the return, the last at %h",
+                   name, u_station.hold_edges, last));
+    #1000.0;
+    time_window_close();
+    strobe_blocked = 1;
+
+    // wait for a record whose receive time follows the pulse
+    deadline = $realtime + 300000.0;
+    while (receive_latest <= last && $realtime < deadline)
+      #500.0;
+    if (receive_latest <= last)
+      fail($sformatf("strobe case %s: no record with a receive time after %h", name, last));
+    report_release(window, name);
+    strobe_case_end(name);
+  endtask
+
+  // The cases run on fresh sessions, whose receive times trail the station
+  // time by little, so that a coming record is soon found and received.
+  task automatic strobe_cases();
+    bit levels [$];
+    bit any = 0;
+    for (int i = 4; i < PULSE_CASES; i++)
+      any = any | pulse_case_on(PULSE_CASE_NAMES[i]);
+    if (!any)
+      return;
+    u_ring.write_ok(REG_CH_ENABLE, 32'h0);
+    #1000.0;
+    enable_and_start(all_channels(), all_channels());
+    strobe_blocked = 1;
+    for (int k = 0; k < int'(channels); k++)
+      while (record_next[k] < 1)
+        #500.0;
+
+    // one pulse of each length, ending two ticks before the receive time; a
+    // four-cycle pulse after the receive time follows the one-cycle pulse
+    levels = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1};
+    strobe_pattern("length1", "a one-cycle strobe, then a four-cycle strobe between receive time and latch",
+                   levels, 2, 2, 11, -1);
+    for (int cycles = 2; cycles <= 4; cycles++) begin
+      levels.delete();
+      repeat (cycles)
+        levels.push_back(1);
+      strobe_pattern($sformatf("length%0d", cycles),
+                     $sformatf("a strobe of %0d cycles before the receive time", cycles), levels,
+                     cycles + 1, cycles + 1, 0, -1);
+    end
+
+    // two pulses one low cycle apart
+    levels = '{1, 1, 1, 0, 1, 1};
+    strobe_pattern("apart", "strobes of three and two cycles, one low cycle apart", levels, 7, 3,
+                   0, -1);
+
+    // a pulse across a clk_ts pause
+    levels = '{1, 1, 1, 1};
+    strobe_pattern("ts_pause", "a strobe high on both sides of a 100 ns clk_ts pause", levels, 24,
+                   24, 0, 1);
+
+    // pulses through a clk_ts loss
+    strobe_release("ts_loss", "a strobe high through a 400 ns clk_ts loss and the release", 1);
+    strobe_release("ts_restart", "a strobe that rises at the first clk_ts edge after a 400 ns loss",
+                   0);
+    strobe_blocked = 0;
+
+    // end every stream at its next packet, with every record in
+    for (int k = 0; k < int'(channels); k++)
+      sample_limit[k] = next_sample[k];
+    wait_streams(60000.0, "strobe cases");
+    #5000.0;
+    for (int k = 0; k < int'(channels); k++)
+      close_session(k);
+  endtask
+
   // Two packets per stream and turn leave a second packet of one channel
   // waiting in the ingress storage, so a drain can outlast a 300 ns loss.
   task automatic run_link_cases();
@@ -3560,6 +3792,8 @@ module tsavorite_rge_tb;
     expect_counters(0, 0, 0);
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
     check_issued(20000.0);
+    strobe_cases();
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS after the strobe cases");
     finish_run();
   endtask
 
@@ -3576,7 +3810,13 @@ module tsavorite_rge_tb;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     void'($value$plusargs("first_access=%d", first_access));
+    void'($value$plusargs("pulse_case=%s", pulse_case));
     seed_random(seed);
+    if (!pulse_case_known())
+      fail($sformatf("unknown strobe case %s", pulse_case));
+    u_station.pulse_longest = pulse_case_on("random") ? 4 : 1;
+    if (u_station.pulse_longest > 1)
+      note("strobe case random: ts_tx_epoch pulses of 1 to 4 cycles, 1 to 3 us apart");
     note($sformatf("test %s, seed %0d, clk_core period %.3f ns", test_name, seed,
                    core_period_ns));
     case (test_name)
