@@ -42,10 +42,11 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
   sky130_fd_sc_hd__sedfxbp_1 sky130_fd_sc_hd__sedfxbp_2 \
   sky130_fd_sc_hd__dlclkp_1 sky130_fd_sc_hd__dlclkp_2 sky130_fd_sc_hd__dlclkp_4
 
-# Floorplan: core 2719 x 1814 um (whole sites and rows: 2718.6 x 1811.52)
-# with 20 um to the die edge, sized from the first routed layout to 45%
+# Floorplan: core of 5974 sites by 676 rows (2748.04 x 1838.72 um), 5.28
+# um from the west and east die edges and 6.4 um from the south and north
+# ones, on the same site and row grid as the first layouts' core
 export DIE_AREA = 0 0 2759 1854
-export CORE_AREA = 20 20 2739 1834
+export CORE_AREA = 5.28 6.4 2753.72 1847.6
 # Rows (release 1.1: SRAM rows along the north and south edges, the logic
 # in the band between them) or compact (a trial, fp-ch3-7: the logic in one
 # region at the south edge, the SRAMs around it, the clock pins at its
