@@ -171,8 +171,12 @@ Clock stop and restart
 ``clk_pkt`` and ``clk_ts`` may stop and return at any time. A gap in
 ``clk_pkt`` or ``clk_ts`` of 150 ns or less is a pause, during which both
 sides of each crossing simply wait. A gap of 300 ns or more is a loss. Gaps
-between the two must not occur. After 16 edges in a row the clock counts as
-running again.
+between the two must not occur. After a loss, and after any other reset of
+its domain, the block releases the domain only once the clock has given 16
+edges in a row. A gap of over 150 ns starts the row again, a gap of 100 ns or
+less never does, and one in between may. A clock that makes a gap of over
+100 ns within every 16 edges can keep its domain held for as long as it does
+so.
 
 When ``clk_pkt`` is lost, the block freezes the core side of its packet
 crossings, processes the packets whose ``tlast`` was accepted, and resets the

@@ -181,7 +181,8 @@ word when its ``tkeep`` is ``0x0F``) must equal the size field, the size must
 lie in 5 to 20, the type must be 1 and TSF must be 3, no beat before the
 last may have ``tkeep`` other than ``0xFF``, and the last beat must have
 ``0xFF`` or ``0x0F``. A packet that fails the check is
-dropped whole and counted in ``DROP_MALFORMED``. A packet whose stream ID
+dropped whole and counted in ``DROP_MALFORMED`` alone, whatever its stream.
+A packet whose stream ID
 matches no channel's ``STREAM_ID`` (zero-extended to 32 bits) is dropped
 whole and counted in ``DROP_UNKNOWN``. A packet whose stream matches a disabled channel
 is dropped whole and counted in ``DROP_DISABLED``. A packet whose first beat
@@ -210,19 +211,24 @@ Front-end obligations
 * Pauses and link loss. A gap in ``clk_pkt`` (the time from one rising edge
   to the next) of 150 ns or less is a pause. A gap of 300 ns or more is a
   link loss. Gaps between 150 ns and 300 ns must not
-  occur. After a link loss the front end discards a record frame that it has
+  occur. After a link loss or any other reset of the packet domain, the
+  domain is released only once ``clk_pkt`` has given 16 edges in a row. A gap
+  of over 150 ns starts the row again, a gap of 100 ns or less never does,
+  and one in between may. The same limits apply to ``clk_ts`` and the time
+  domain, and records carry ``TS_INVALID`` until the time domain is released.
+  After a link loss the front end discards a record frame that it has
   not received whole, and sends again, from its header, the packet whose
   ``tlast`` was not accepted.
 * Timestamps. A stream's timestamps are its sample times in station ticks, so
-  that each packet's first-sample time is no later than the station time at
-  which the packet is sent.
+  that the time of every sample of a packet, its last included, is no later
+  than the station time at which the packet's first beat is sent.
 
 Register ring
 -------------
 
-The ring carries 16-bit words. A frame is four words, and ``sof`` is high on
-its first word. Frames on ``ring_in`` must be separated by at least four idle
-cycles (``valid`` low).
+The ring carries 16-bit words. A frame is four words in consecutive cycles,
+and ``sof`` is high on its first word. Frames and words outside frames on
+``ring_in`` must be separated by at least four idle cycles (``valid`` low).
 
 .. list-table:: Request frame
    :header-rows: 1
@@ -235,7 +241,7 @@ cycles (``valid`` low).
      - opcode: 1 write, 2 read
    * - 0
      - [11:8]
-     - byte enables of the write, one per byte of the 32-bit data
+     - byte enables of the write (bit 8+i enables data bits [8i+7:8i])
    * - 0
      - [7:0]
      - hop count; 0 addresses this block
@@ -283,12 +289,12 @@ arrive meanwhile are held in a four-word buffer and sent after it. The
 controller waits for the response before it sends the next request with a hop
 count of 0.
 
-A write is done only with all four byte enables set, except that writes to
-registers other than ``CTRL`` also take partial enables byte by byte. Writes to
+A write to ``RST_CTRL`` is done only with all four byte enables set. Writes
+to other registers take partial enables byte by byte. Writes to
 read-only or unmapped addresses are ignored and answered with status 0. Reads
-of unmapped addresses are answered with status 2. Core-side registers
-(addresses ``0x200`` and above) are answered with status 1 while the core is in
-reset.
+of unmapped addresses are answered with status 2. Every access to an address
+of ``0x200`` or above, mapped or not, is answered with status 1 while the core
+is in reset.
 
 Register map
 ------------
@@ -350,7 +356,9 @@ Write-only registers (``RST_CTRL``, ``PERF_SNAP``) read as 0 with status 0.
      - [0] core in reset, [1] clk_pkt running, [2] clk_ts running,
        [3] packet domain held, [4] time domain held, [5] engine clock
        enabled, [6] history clock enabled, [7] ingress storage clock
-       enabled (see Idle)
+       enabled (see Idle). Running means 16 edges in a row seen, and no
+       gap since that started the row again (see Front-end obligations).
+       [1] and [2] read 0 while the core is in reset.
    * - 0x008
      - DROP_MALFORMED
      - RO
@@ -440,7 +448,8 @@ Write-only registers (``RST_CTRL``, ``PERF_SNAP``) read as 0 with status 0.
      - HIST_WPTR
      - RO
      - [8:0] next prompt-history address, [23:16] next tone-history address
-       of channel k
+       of channel k. Each dump writes one entry to each history. Both are
+       cleared by a core reset and go on across a disable and enable.
    * - 0x220
      - HIST_ADDR
      - RW
@@ -448,12 +457,17 @@ Write-only registers (``RST_CTRL``, ``PERF_SNAP``) read as 0 with status 0.
    * - 0x221
      - HIST_DATA
      - RO
-     - the history word at ``HIST_ADDR``, read when this register is read
+     - the history word at ``HIST_ADDR``, read when this register is read.
+       A prompt entry holds PI in [31:16] and PQ in [15:0], a tone entry
+       ``pm`` in [31:16] and ``pl`` in [15:0]. Reads 0 if ``HIST_ADDR``
+       names a channel that the build lacks.
 
 The commanded-reset registers follow the reference document
 "olo_ft_reset_ctrl_axi" (sections Register Map, Command Timing, Power-Up and
 Reset), with the ring in place of AXI4-Lite. ``RST_LENGTH`` is clamped when it
 is written: a value below the minimum of the domain is stored as that minimum.
+A write of ``RST_LENGTH`` sets the length of later commands, and a running
+pulse or hold keeps its own.
 
 Configuration registers of a channel (``CAR_RATE`` to ``STREAM_ID``) are used
 while the channel runs. Write them only while the channel is disabled.
@@ -481,6 +495,9 @@ start the carrier, code and tone phases, the accumulators, ``car_freq``,
 holds its start state (``CODE_CFG[25:16]``, which must not be 0), the ladder
 index is 1, ``car_step = CAR_RATE`` and ``code_step = CODE_RATE``. A channel
 starts issuing samples once the whole first packet of its stream is queued.
+A core reset discards every sample not yet processed when the reset is
+asserted. Each enabled channel then starts with the first packet of its stream
+that is committed after ``pkt_in_tready`` rises at the end of the restart.
 
 Code epochs of one channel must be at least 64 samples apart. This follows
 from ``CODE_CFG`` and ``CODE_RATE`` and is the configuration's duty; closer
@@ -680,6 +697,9 @@ The time domain keeps the four latest transmit epochs from edges before the
 latch edge. The paired epoch is the latest of these at or before the receive
 time. If none of the four qualifies, the record has NO_PAIR. The history is
 cleared by a reset of the time domain.
+After a commanded ts reset, a record latched up to 1.5 us after the last word
+of the write response may still pair with a transmit epoch from before the
+reset.
 
 The time domain sees only the edges after its own reset releases, so a pulse
 is judged from those edges alone.
@@ -806,7 +826,8 @@ drains or releases that domain. While that domain is held
 record sent, it reads 0 in every read whose request frame starts 1 us or
 more after both the hold began and the write response that cleared the last
 ``CH_ENABLE`` bit.
-Otherwise it follows these rules, which a test can check:
+Otherwise it follows these rules, which a test can check. In these rules and
+the one above, times are counted from the last word of the write response.
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +845,10 @@ Otherwise it follows these rules, which a test can check:
      - reads 0 in every read whose request frame starts 3 us or more after
        both the write response that cleared the last ``CH_ENABLE`` bit and
        the acceptance of the last record's ``tlast``, as long as no packet is
-       committed, no restart runs and no core reset comes in that time
+       committed, no restart runs and no core reset comes in that time.
+       A packet that the ingress drops is never committed, so ``[5]`` and
+       ``[6]`` stay 0 while the front end sends packets of unknown or
+       disabled streams.
    * - a packet of a disabled stream committed before the packet domain saw
        the disable
      - may read 1 for a while, because the packet wakes the engine, which
@@ -960,3 +984,5 @@ without counting them as a drop. If it
 cuts a record frame, the egress first completes that frame with zero words to
 a length of nine words, with ``tlast`` on the ninth, so that the receiver
 rejects it, and then resends the record whole.
+A record frame is cut when some of its words but not its ``tlast`` have been
+taken. A reset before its first word is taken adds no padding.

@@ -1255,10 +1255,14 @@ slow and fast corners. No reset net is false-pathed.
 
 A clock monitor in the core watches clk_pkt and clk_ts through a
 divide-by-two toggle in the watched domain. 16 core cycles (213 ns) without a
-toggle change is a link loss; a toggle changes every two edges and the
+toggle change is a link loss; the toggle changes at every edge and the
 synchronizer adds up to three core cycles, so a gap of 150 ns is always seen
 as a pause and a gap of 300 ns always as a loss. A restart needs 16 edges in a
-row.
+row. Nine core cycles without a toggle change (``ROW_BREAK`` of 8 in the gap
+count) start the row again. With the synchronizer that is a gap of about 107
+to 147 ns, inside a pause, so a gap of 100 ns or less never breaks the row and
+one of over 150 ns always does. The same row gates the release after every
+reset of the domain and drives ``LINK_STATUS[1]`` and ``[2]``.
 
 The restart sequencer runs these steps for a link loss and for a commanded
 pkt or ts reset:
