@@ -43,7 +43,7 @@ FINAL_DB := $(RESULTS)/6_final.odb
 FINAL_GDS := $(RESULTS)/6_final.gds
 
 # The routed layout that the utilization, clock tree and reset reports
-# read: release 1.1's by default, the ECO's with LAYOUT = eco
+# read: the flow's own (base) unless LAYOUT names another flow variant
 LAYOUT ?= base
 LAYOUT_RESULTS = $(RGE_BUILD)/results/sky130hd/tsavorite_rge/$(LAYOUT)
 LAYOUT_REPORTS = $(RGE_BUILD)/reports/sky130hd/tsavorite_rge/$(LAYOUT)
@@ -168,94 +168,6 @@ final: eco klayout-tech
 	  $(PYTHON_EXE) flow/gds_pins.py $(FINAL_GDS) && touch $(RESULTS)/6_final_pins.done; \
 	fi
 
-# Transmit-epoch ECO (release 1.2) on release 1.1's routed layout. The
-# patch in eco/ is applied to a copy of the sources in build/eco/src,
-# described by build/eco/design.json; the patched RTL is synthesized for
-# the sign-off's equivalence check, and eco/transmit_epoch.tcl changes the
-# final database, which must be release 1.1's (eco/start.sha256).
-ECO_ROOT := $(RGE_ROOT)/build/eco
-ECO_SOURCE := $(ECO_ROOT)/src
-ECO_DESIGN := $(ECO_ROOT)/design.json
-ECO_PATCH := eco/transmit_epoch.patch
-ECO_RESULTS := $(RGE_BUILD)/results/sky130hd/tsavorite_rge/eco
-ECO_REPORTS := $(RGE_BUILD)/reports/sky130hd/tsavorite_rge/eco
-ECO_DB := $(ECO_RESULTS)/6_final.odb
-ECO_GDS := $(ECO_RESULTS)/6_final.gds
-ECO_RTL = $(ECO_SOURCE)/rtl/rge_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rge_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
-
-ECO_SYNTH_INPUTS = $(ECO_RTL) flow/synth.tcl flow/config.mk constraints/tsavorite_rge_flow.sdc
-ECO_LAYOUT_INPUTS := $(KEYS)/final eco/transmit_epoch.tcl eco/trunk_wires.tcl eco/start.sha256 flow/eco_common.tcl flow/routing_layers.tcl
-ECO_FINAL_INPUTS := $(KEYS)/eco-layout flow/gds_pins.py $(RGE_BUILD)/klayout/sky130hd_fill.lyt
-
-.PHONY: eco-source eco-synth eco-layout eco-final eco-bench eco-start-fault eco-trunk-fault
-
-# Apply the patch to a fresh copy and point a design description at it
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + '/'; \
-	  d['files'] = [prefix + f for f in d['files']]; d['bench']['files'] = [prefix + f for f in d['bench']['files']]; \
-	  d['model'] = prefix + d['model']; json.dump(d, open(sys.argv[3], 'w'), indent=2)" \
-	  $(ECO_SOURCE)/design.json build/eco/src $(ECO_DESIGN)
-	@echo "eco-source: $(ECO_PATCH) applied to build/eco/src, described by build/eco/design.json"
-
-# The bench of the patched sources, by sign-off's bench check
-ECO_BENCH_JOBS ?= 3
-
-eco-bench: eco-source
-	signoff run signoff/tsavorite_rge_eco.toml --only lock,design,bench -j $(ECO_BENCH_JOBS) \
-	  --out $(ECO_ROOT)/signoff_bench 2>&1 | tee $(ECO_ROOT)/bench.log
-	grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" $(ECO_ROOT)/bench.log
-
-eco-synth: eco-source macro-views
-	$(call run_stage,eco-synth,$(ECO_SYNTH_INPUTS),FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)" do-yosys do-1_synth,$(ECO_RESULTS)/1_2_yosys.v)
-
-# Compare a database with release 1.1's final database
-check_start = expected=$$(cut -d' ' -f1 eco/start.sha256); actual=$$(sha256sum $(1) | cut -d' ' -f1); \
-  if [ "$$actual" != "$$expected" ]; then \
-    echo "eco-start: $(1) is not release 1.1's final database (sha256 $$actual, expected $$expected)"; exit 1; \
-  fi; \
-  echo "eco-start: $(1) is release 1.1's final database (sha256 $$actual)"
-
-# Check the start database, copy it, and run the ECO script on it
-eco-layout: final
-	@$(call check_start,$(FINAL_DB))
-	$(call run_stage,eco-layout,$(ECO_LAYOUT_INPUTS),FLOW_VARIANT=eco run RUN_SCRIPT=$(RGE_ROOT)/eco/transmit_epoch.tcl RUN_LOG_NAME_STEM=5_eco,$(ECO_RESULTS)/5_route.odb,\
-	  mkdir -p $(ECO_RESULTS); cp $(FINAL_DB) $(ECO_RESULTS)/5_eco_start.odb; cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc;)
-
-# Give the start check another database of the flow, the synthesized one
-# by default: it must fail.
-ECO_FAULT_DB ?= $(RESULTS)/1_synth.odb
-
-eco-start-fault:
-	@mkdir -p $(ECO_ROOT)
-	@if ( $(call check_start,$(ECO_FAULT_DB)) ) > $(ECO_ROOT)/start_fault.log 2>&1; then \
-	  echo "eco-start-fault: the check took $(ECO_FAULT_DB) for the released database"; exit 1; \
-	elif grep -q "is not release 1.1's final database" $(ECO_ROOT)/start_fault.log; then \
-	  echo "eco-start-fault: the check refused $(ECO_FAULT_DB), as it must"; \
-	else \
-	  echo "eco-start-fault: the check could not run"; cat $(ECO_ROOT)/start_fault.log; exit 1; \
-	fi
-
-# Feed the ECO's check of the clock trunks' wires two bad inputs on release
-# 1.1's final database: a trunk shortened by a path and one without a wire.
-# Each must be refused for that reason.
-eco-trunk-fault: final
-	@mkdir -p $(ECO_ROOT)
-	@RGE_DB=$(FINAL_DB) openroad -no_init -no_splash -exit $(RGE_ROOT)/eco/trunk_wires_fault.tcl \
-	  > $(ECO_ROOT)/trunk_fault.log 2>&1 || { tail -20 $(ECO_ROOT)/trunk_fault.log; exit 1; }
-	@grep "^trunk-wires-fault:" $(ECO_ROOT)/trunk_fault.log
-	@grep -q "^trunk-wires-fault: both bad inputs refused" $(ECO_ROOT)/trunk_fault.log
-
-# Metal fill, final report, GDS and the ports' pin shapes, as the flow's final stage
-eco-final: eco-layout klayout-tech
-	$(call run_stage,eco-final,$(ECO_FINAL_INPUTS),FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(RGE_BUILD)/klayout/sky130hd_fill.lyt do-finish do-gds,$(ECO_GDS))
-	@if [ $(ECO_GDS) -nt $(ECO_RESULTS)/6_final_pins.done ]; then \
-	  $(PYTHON_EXE) flow/gds_pins.py $(ECO_GDS) && touch $(ECO_RESULTS)/6_final_pins.done; \
-	fi
-
 .PHONY: idle-power idle-power-fault cell-models cell-models-fault
 
 # Lint the zero-delay cell models of the netlist runs (idle power, stop and
@@ -336,12 +248,23 @@ utilization: final
 	openroad -python -no_splash -exit $(RGE_ROOT)/scripts/utilization.py $(LAYOUT_RESULTS)/6_final.odb 2>&1 \
 	  | tee $(LAYOUT_REPORTS)/utilization.log
 
-# Feed the utilization script a DEF without its LEFs: it must fail.
+# Feed the utilization check a DEF without its LEFs, which it cannot read,
+# and the routed database with its core read as half its area, which puts
+# it over the target: it must fail on each.
 utilization-fault: final
 	@if openroad -python -no_splash -exit $(RGE_ROOT)/scripts/utilization.py $(RESULTS)/6_final.def; then \
-	  echo "utilization-fault: the script passed a DEF without its LEFs"; exit 1; \
+	  echo "utilization-fault: the check passed a DEF without its LEFs"; exit 1; \
 	else \
-	  echo "utilization-fault: the script failed on a DEF without its LEFs, as it must"; \
+	  echo "utilization-fault: the check failed on a DEF without its LEFs, as it must"; \
+	fi
+	@mkdir -p $(RGE_BUILD)/fault
+	@if openroad -python -no_splash -exit $(RGE_ROOT)/scripts/utilization.py $(FINAL_DB) --core-scale 0.5 \
+	    > $(RGE_BUILD)/fault/utilization.log 2>&1; then \
+	  echo "utilization-fault: the check passed a core of half the area"; exit 1; \
+	elif grep -qx "UTILIZATION FAIL" $(RGE_BUILD)/fault/utilization.log; then \
+	  echo "utilization-fault: the check failed on a core of half the area, as it must"; \
+	else \
+	  echo "utilization-fault: the check could not run"; cat $(RGE_BUILD)/fault/utilization.log; exit 1; \
 	fi
 
 # Skew and insertion delay of every tree, each mode at each corner of the
@@ -448,39 +371,17 @@ clock-tree-image: final
 	@mkdir -p $(RGE_BUILD)/images
 	python3 scripts/clock_tree_png.py $(FINAL_DB) $(RGE_BUILD)/images/tsavorite_rge_clock_trees.png
 
-# Hand-off views of the ECO's layout, into build/handoff-eco, and their
-# committed copies in views/release-1.2
-.PHONY: handoff-eco views-eco
-handoff-eco: eco-final
-	$(PYTHON_EXE) scripts/handoff.py --db $(ECO_DB) --gds $(ECO_GDS) --out build/handoff-eco \
-	  --jobs $(HANDOFF_JOBS) --threads $(HANDOFF_THREADS)
-
-views-eco: handoff-eco
-	mkdir -p views/release-1.2
-	cp build/handoff-eco/tsavorite_rge.lef build/handoff-eco/tsavorite_rge_*.lib views/release-1.2/
-
-# Every stage to GDS, then sign-off and the project's own checks, first for
-# release 1.1's layout and then for the ECO's. The hand-off views and the
-# ECO stage run side by side once the final database stands, since
-# sign-off compares the views with the committed ones and the ECO starts
-# from that database. Release 1.1's sign-off run then goes in the
-# background (its log in build/signoff.log) beside the own checks in three
-# lanes (build/checks/lane_*.log); the ECO's views and own checks
-# (lane_eco_*.log) run beside them too, and the ECO's sign-off run
-# (build/signoff-eco.log) starts when release 1.1's has ended. Each step
-# runs, and any failure fails the target.
-# SIGNOFF_ARGS may add --record, to write runs/signoff.csv.
+# Every stage to GDS, then sign-off and the project's own checks. The own
+# checks run in three lanes in the background (build/checks/lane_*.log)
+# while the hand-off views are built and then the sign-off run (its log in
+# build/signoff.log), which compares the views with the committed ones.
+# Each step runs, and any failure fails the target. SIGNOFF_ARGS may add --record, to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
 LANES := $(RGE_ROOT)/build/checks
-ECO_CHECKS := $(RGE_ROOT)/build/checks/eco
 
 signoff: final
 	@status=0; \
-	mkdir -p $(LANES) $(ECO_CHECKS); \
-	$(HANDOFF) > $(LANES)/handoff.log 2>&1 & handoff=$$!; \
-	$(MAKE) --no-print-directory eco-final eco-synth > $(LANES)/eco_stage.log 2>&1 & eco=$$!; \
-	if wait $$handoff; then echo "signoff: hand-off views passed"; else echo "signoff: hand-off views FAILED (build/checks/handoff.log)"; status=1; fi; \
-	signoff run signoff/tsavorite_rge.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff.log 2>&1 & run=$$!; \
+	mkdir -p $(LANES); \
 	( lane=0; \
 	  python3 scripts/idle_power.py --model-test || lane=1; \
 	  python3 scripts/idle_power.py || lane=1; \
@@ -495,34 +396,11 @@ signoff: final
 	  $(MAKE) --no-print-directory saturation || lane=1; \
 	  $(MAKE) --no-print-directory ladder || lane=1; \
 	  exit $$lane ) > $(LANES)/lane_checks.log 2>&1 & checks=$$!; \
-	eco_ok=1; \
-	if wait $$eco; then echo "signoff: ECO stage passed"; else echo "signoff: ECO stage FAILED (build/checks/eco_stage.log)"; status=1; eco_ok=0; fi; \
-	if [ $$eco_ok -eq 1 ]; then \
-	  $(PYTHON_EXE) scripts/handoff.py --db $(ECO_DB) --gds $(ECO_GDS) --out build/handoff-eco \
-	    --jobs $(HANDOFF_JOBS) --threads $(HANDOFF_THREADS) > $(LANES)/handoff_eco.log 2>&1 & eco_handoff=$$!; \
-	  ( python3 scripts/idle_power.py --design $(ECO_DESIGN) --db $(ECO_DB) --out $(ECO_CHECKS)/idle_power \
-	    ) > $(LANES)/lane_eco_power.log 2>&1 & eco_power=$$!; \
-	  ( python3 scripts/stop_restart_report.py --design $(ECO_DESIGN) --db $(ECO_DB) --out $(ECO_CHECKS)/stop_restart \
-	    ) > $(LANES)/lane_eco_restart.log 2>&1 & eco_restart=$$!; \
-	  ( lane=0; \
-	    python3 scripts/fourstate.py --design $(ECO_DESIGN) --out $(ECO_CHECKS)/fourstate || lane=1; \
-	    python3 scripts/scan_shift.py --design $(ECO_DESIGN) --odb $(ECO_DB) --out $(ECO_CHECKS)/scan || lane=1; \
-	    $(MAKE) --no-print-directory clock-tree-report LAYOUT=eco || lane=1; \
-	    $(MAKE) --no-print-directory reset-report LAYOUT=eco || lane=1; \
-	    $(MAKE) --no-print-directory utilization LAYOUT=eco || lane=1; \
-	    exit $$lane ) > $(LANES)/lane_eco_checks.log 2>&1 & eco_checks=$$!; \
-	fi; \
-	wait $$run || status=1; \
+	if $(HANDOFF) > $(LANES)/handoff.log 2>&1; then echo "signoff: hand-off views passed"; else echo "signoff: hand-off views FAILED (build/checks/handoff.log)"; status=1; fi; \
+	signoff run signoff/tsavorite_rge.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff.log || status=1; \
-	if [ $$eco_ok -eq 1 ]; then \
-	  if wait $$eco_handoff; then echo "signoff: ECO hand-off views passed"; else echo "signoff: ECO hand-off views FAILED (build/checks/handoff_eco.log)"; status=1; fi; \
-	  echo "signoff: the ECO's layout"; \
-	  signoff run signoff/tsavorite_rge_eco.toml $(SIGNOFF_ARGS) > $(RGE_ROOT)/build/signoff-eco.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(RGE_ROOT)/build/signoff-eco.log || status=1; \
-	fi; \
-	for job in power restart checks eco_power eco_restart eco_checks; do \
+	for job in power restart checks; do \
 	  pid=$${!job}; \
-	  [ -n "$$pid" ] || continue; \
 	  if wait $$pid; then echo "signoff: $$job lane passed"; else echo "signoff: $$job lane FAILED (build/checks/lane_$$job.log)"; status=1; fi; \
 	done; \
 	exit $$status

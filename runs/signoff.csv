@@ -13,17 +13,3 @@ tsavorite_rge,setup_slack_ns,2.01383
 tsavorite_rge,synth_cells,70739
 tsavorite_rge,timed_endpoints,59525
 tsavorite_rge,wire_length_um,3.86598e+06
-tsavorite_rge-eco,bench_msps,45.0011
-tsavorite_rge-eco,cell_area_um2,769040
-tsavorite_rge-eco,core_area_um2,4.9248e+06
-tsavorite_rge-eco,die_area_um2,5.11519e+06
-tsavorite_rge-eco,excepted_endpoints,4488
-tsavorite_rge-eco,exceptions,26
-tsavorite_rge-eco,hold_slack_ns,0.040653
-tsavorite_rge-eco,max_delays_ns,84.333
-tsavorite_rge-eco,period_ns,13.333
-tsavorite_rge-eco,power_mw,81.7469
-tsavorite_rge-eco,setup_slack_ns,2.01383
-tsavorite_rge-eco,synth_cells,70723
-tsavorite_rge-eco,timed_endpoints,59531
-tsavorite_rge-eco,wire_length_um,3.86613e+06

@@ -5,14 +5,13 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 placed=build/flow/results/sky130hd/tsavorite_rge/base/3_3_place_gp.odb
-steps="model-selftest fourstate fourstate-fault eco-bench signoff-function flow-gp check-placed check-floorplan
-  check-floorplan-fault eco-start-fault signoff-early scan-shift scan-shift-fault"
+steps="model-selftest fourstate fourstate-fault signoff-function flow-gp check-placed check-floorplan
+  check-floorplan-fault signoff-early scan-shift scan-shift-fault"
 
-# Core shares of the lanes, 15 in all. The RTL lane keeps three for the
-# ECO bench, which will build its own bench.
-function_cores=${CI_FUNCTION_CORES:-8}
+# Core shares of the lanes, 15 in all
+function_cores=${CI_FUNCTION_CORES:-10}
 flow_cores=${CI_FLOW_CORES:-4}
-rtl_cores=${CI_RTL_CORES:-3}
+rtl_cores=1
 
 mkdir -p "${out}/steps"
 rm -f "${out}/verdicts" "${out}"/lane_*.log "${out}"/steps/*.log
@@ -67,7 +66,7 @@ function_lane() {
 # chain on one core, the scan shift on one and the early sign-off on two
 flow_lane() {
   if ! step flow-gp make --no-print-directory synth-report place-gp NUM_CORES="${flow_cores}"; then
-    for name in check-placed check-floorplan check-floorplan-fault eco-start-fault signoff-early scan-shift scan-shift-fault; do
+    for name in check-placed check-floorplan check-floorplan-fault signoff-early scan-shift scan-shift-fault; do
       not_run "${name}" "flow-gp failed"
     done
     return 1
@@ -77,7 +76,6 @@ flow_lane() {
     step check-placed make --no-print-directory ci-check-placed
     step check-floorplan make --no-print-directory ci-check-floorplan
     step check-floorplan-fault make --no-print-directory ci-check-floorplan-fault
-    step eco-start-fault make --no-print-directory eco-start-fault
     step scan-shift-fault python3 scripts/scan_shift.py --odb "${placed}" --break-chain 3 --out build/checks/scan_fault
   ) &
   step scan-shift python3 scripts/scan_shift.py --odb "${placed}" --out build/checks/scan &
@@ -85,13 +83,11 @@ flow_lane() {
   wait
 }
 
-# The model's self-tests, the four-state run, and the ECO patch applied to
-# a copy of the sources with its bench run by sign-off on this lane's cores
+# The model's self-tests and the four-state run with its fault
 rtl_lane() {
   step model-selftest python3 model/test_model.py
   step fourstate python3 scripts/fourstate.py
   step fourstate-fault python3 scripts/fourstate.py --inject-x
-  step eco-bench make --no-print-directory eco-bench ECO_BENCH_JOBS="${rtl_cores}"
 }
 
 # Start the lanes

@@ -22,7 +22,12 @@ DEFAULT_DB = os.path.join(ROOT, "build", "flow", "results", "sky130hd", "tsavori
 
 WORKLOAD = "+test=workload +seed=1"
 IDLE_RUNS = {"idle": "+test=workload +seed=1 +idle=1", "idle_quiet": "+test=workload +seed=1 +idle=2"}
-CORNER = "tt_025C_1v80"
+# The ratio is judged at the specification's corner and also given at the
+# typical one. The cell models are built from the typical view, whose
+# functions are those of every corner.
+JUDGED_CORNER = "ss_100C_1v60"
+CORNERS = (JUDGED_CORNER, "tt_025C_1v80")
+MODEL_CORNER = "tt_025C_1v80"
 WRAPPER = "idle_power_top"
 SCOPE = f"{WRAPPER}/bench/dut"
 
@@ -696,11 +701,11 @@ def breakdown(instance_power, tree, registers, owner, kinds):
     return by_domain, units
 
 
-def print_breakdown(figures):
+def print_breakdown(figures, corner):
     names = list(figures)
     header = "".join(f"{name:>12s}" for name in names)
     rows = sorted({row for figure in figures.values() for row in figure["domains"]})
-    log(f"breakdown by clock domain and kind, mW at {CORNER}")
+    log(f"breakdown by clock domain and kind, mW at {corner}")
     log(f"  {'domain':22s} {'kind':15s}{header}")
     for domain, kind in rows:
         values = "".join(f"{1000 * figures[name]['domains'].get((domain, kind), 0.0):12.3f}" for name in names)
@@ -713,7 +718,7 @@ def print_breakdown(figures):
     log(f"  {'report_power Clock':38s}{values}")
     first = figures[names[0]]["units"]
     largest = sorted(first, key=first.get, reverse=True)[:10]
-    log(f"largest units at full load, mW at {CORNER}")
+    log(f"largest units at full load, mW at {corner}")
     log(f"  {'unit':38s}{header}")
     for unit in largest:
         values = "".join(f"{1000 * figures[name]['units'].get(unit, 0.0):12.3f}" for name in names)
@@ -814,9 +819,9 @@ def power(name, db, spef, saif, liberties):
             "groups": groups, "instances": instance_power}
 
 
-def kit_liberty():
+def kit_liberty(corner=MODEL_CORNER):
     pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
-    return need_file(os.path.join(pdk, "sky130_fd_sc_hd", "lib", f"sky130_fd_sc_hd__{CORNER}.lib"), "cell Liberty")
+    return need_file(os.path.join(pdk, "sky130_fd_sc_hd", "lib", f"sky130_fd_sc_hd__{corner}.lib"), "cell Liberty")
 
 
 def main_model_test(edge_reset):
@@ -892,8 +897,9 @@ def main():
         log(f"{inputs}, work folder {BUILD}")
         liberty = kit_liberty()
         macros = design.get("macros") or []
-        liberties = [liberty] + [need_file(os.path.join(MACRO_VIEWS, f"{macro}_TT_1p8V_25C.lib"),
-                                           f"Liberty of {macro} (make macro-views)") for macro in macros]
+        macro_liberties = [need_file(os.path.join(MACRO_VIEWS, f"{macro}_TT_1p8V_25C.lib"),
+                                     f"Liberty of {macro} (make macro-views)") for macro in macros]
+        corner_liberties = {corner: [kit_liberty(corner)] + macro_liberties for corner in CORNERS}
         need_file(SDC, "functional constraints")
         period_ns = design["clocks"][0]["period_ns"]
 
@@ -917,43 +923,53 @@ def main():
                 raise CheckError(f"the {name} run ends at {idle_length / 1000:.3f} ns, not with the workload "
                                  f"at {length / 1000:.3f} ns")
 
-        # Power of each at tt_025C_1v80
-        figures = {}
-        for name, saif in saifs.items():
-            log(f"power of the {name} run at {CORNER}")
-            figures[name] = power(name, db, spef, saif, liberties)
-            figures[name]["domains"], figures[name]["units"] = breakdown(figures[name]["instances"], tree,
-                                                                         registers, owner, kinds)
-        for name, figure in figures.items():
-            if figure["missing"] > PARASITICS_MISSING_MAX * figure["nets"]:
-                raise CheckError(f"{figure['missing']} of {figure['nets']} nets have no parasitics "
-                                 f"(and {figure['partial']} lack some), over {100 * PARASITICS_MISSING_MAX:.0f}%")
-            if figure["annotated"] < ANNOTATED_MIN:
-                raise CheckError(f"activity of the {name} run annotates {100 * figure['annotated']:.1f}% "
-                                 f"of {figure['pins']} pins, below {100 * ANNOTATED_MIN:.0f}%")
+        # Power of each run at each corner
+        corner_figures = {}
+        for corner in CORNERS:
+            figures = corner_figures[corner] = {}
+            for name, saif in saifs.items():
+                log(f"power of the {name} run at {corner}")
+                figures[name] = power(f"{name}_{corner}", db, spef, saif, corner_liberties[corner])
+                figures[name]["domains"], figures[name]["units"] = breakdown(figures[name]["instances"], tree,
+                                                                             registers, owner, kinds)
+            for name, figure in figures.items():
+                if figure["missing"] > PARASITICS_MISSING_MAX * figure["nets"]:
+                    raise CheckError(f"{figure['missing']} of {figure['nets']} nets have no parasitics (and "
+                                     f"{figure['partial']} lack some), over {100 * PARASITICS_MISSING_MAX:.0f}%")
+                if figure["annotated"] < ANNOTATED_MIN:
+                    raise CheckError(f"activity of the {name} run annotates {100 * figure['annotated']:.1f}% "
+                                     f"of {figure['pins']} pins, below {100 * ANNOTATED_MIN:.0f}%")
     except (CheckError, design_file.InputError) as error:
         print(f"idle_power: error: {error}", flush=True)
         print("IDLE POWER FAIL (the check could not run)", flush=True)
         return 1
 
-    # Judge the larger idle figure
-    full = figures["workload"]
-    if full["missing"] + full["partial"]:
-        log(f"note: {full['missing']} of {full['nets']} nets have no parasitics and {full['partial']} "
-            f"lack some")
-    for name, figure in figures.items():
-        log(f"{name}: activity on {100 * figure['annotated']:.2f}% of {figure['pins']} pins, "
-            f"{figure['srams']} SRAMs left out ({1000 * figure['macro']:.3f} mW)")
-    print_breakdown(figures)
-    log(f"standard-cell power, full load: {1000 * full['cells']:.3f} mW")
-    ratios = {}
-    for name, plusargs in idle_runs.items():
-        ratios[name] = 100.0 * figures[name]["cells"] / full["cells"]
-        log(f"standard-cell power, {name} ({plusargs}): {1000 * figures[name]['cells']:.3f} mW, "
-            f"{ratios[name]:.2f}% of full load")
-    worst = max(ratios, key=ratios.get)
-    ratio = ratios[worst]
-    log(f"idle against full load: {ratio:.2f}% ({worst}, the larger; limit {LIMIT_PERCENT:.0f}%)")
+    # Judge the larger idle figure at the specification's corner
+    corner_ratio = {}
+    for corner in reversed(CORNERS):
+        figures = corner_figures[corner]
+        full = figures["workload"]
+        log(f"at {corner}:")
+        if full["missing"] + full["partial"]:
+            log(f"note: {full['missing']} of {full['nets']} nets have no parasitics and {full['partial']} "
+                f"lack some")
+        for name, figure in figures.items():
+            log(f"{name}: activity on {100 * figure['annotated']:.2f}% of {figure['pins']} pins, "
+                f"{figure['srams']} SRAMs left out ({1000 * figure['macro']:.3f} mW)")
+        print_breakdown(figures, corner)
+        log(f"standard-cell power at {corner}, full load: {1000 * full['cells']:.3f} mW")
+        ratios = {}
+        for name, plusargs in idle_runs.items():
+            ratios[name] = 100.0 * figures[name]["cells"] / full["cells"]
+            log(f"standard-cell power at {corner}, {name} ({plusargs}): {1000 * figures[name]['cells']:.3f} mW, "
+                f"{ratios[name]:.2f}% of full load")
+        worst = max(ratios, key=ratios.get)
+        corner_ratio[corner] = ratios[worst]
+        judged = "judged" if corner == JUDGED_CORNER else "not judged"
+        log(f"idle against full load at {corner}: {ratios[worst]:.2f}% ({worst}, the larger; {judged})")
+    ratio = corner_ratio[JUDGED_CORNER]
+    log(f"idle against full load: {ratio:.2f}% at {JUDGED_CORNER} (limit {LIMIT_PERCENT:.0f}%), "
+        + ", ".join(f"{value:.2f}% at {corner}" for corner, value in corner_ratio.items() if corner != JUDGED_CORNER))
     if spef is None:
         log("note: estimated parasitics, not a sign-off figure")
     log(f"measured on {inputs}")

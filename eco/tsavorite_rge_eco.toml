@@ -1,4 +1,6 @@
-# Tsavorite-RGE sign-off configuration, the transmit-epoch ECO (release 1.2)
+# Tsavorite-RGE sign-off configuration, the transmit-epoch ECO (release 1.2).
+# It runs at commit 31ee2d7 (tag release-1.2), whose Makefile builds its
+# inputs; later layouts hold the change in their RTL.
 include = ["signoff/tsavorite_rge.limits.toml", "signoff/tsavorite_rge_common.toml"]
 name = "tsavorite_rge-eco"
 design = "build/eco/design.json"
