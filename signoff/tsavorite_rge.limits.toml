@@ -98,3 +98,8 @@ min = 45.0
 [[goal]]
 figure = "die_area_um2"
 max = 5115186.0
+
+# Utilization 45% of the core (cells, taps and macros), on the routed layout
+[[goal]]
+figure = "utilisation_pct"
+max = 45.0
