@@ -29,28 +29,20 @@ as signed off.
      - the flow through placement with the placement, floorplan and scan checks
    * - ``make place-gp``, ``make ci-flow-gp``
      - the flow through global placement alone, as CI takes it, and the same checks on its database (the layout and floorplan checks on a legalized copy in ``build/ci``)
-   * - ``make eco-source``, ``make eco-synth``
-     - the patch of release 1.2 (eco/transmit_epoch.patch) applied to a copy of the RTL, model and bench in build/eco/src, described by build/eco/design.json, and that RTL synthesized by the flow's own script
-   * - ``make eco-layout``, ``make eco-final``
-     - the ECO of release 1.2 on the final database, which must be release 1.1's (eco/start.sha256): eco/transmit_epoch.tcl, then fill, extraction and GDS as in the final stage, in the flow variant ``eco``; the script keeps the clock trunks' wires through its route (eco/trunk_wires.tcl) and stops if the route changed one; ``make eco-start-fault`` feeds the start check another database, which it must refuse, and ``make eco-trunk-fault`` feeds the trunk check a trunk shortened by a path and one without a wire, which it must refuse
-   * - ``make eco-bench``
-     - sign-off's lock, design and bench checks of the patched copy (signoff/tsavorite_rge_eco.toml)
-   * - ``make handoff-eco``, ``make views-eco``
-     - the hand-off views of the ECO's layout in build/handoff-eco, and their copies in views/release-1.2
    * - ``make signoff``
-     - every stage to GDS; the hand-off views and the ECO side by side; ``signoff run signoff/tsavorite_rge.toml`` (release 1.1's layout) beside the project's own checks below and, once the ECO stands, the ECO's views and the same checks on its sources and layout; then ``signoff run signoff/tsavorite_rge_eco.toml`` (the ECO's layout) when the first run has ended; ``SIGNOFF_ARGS=--record`` writes runs/signoff.csv
+     - every stage to GDS; the project's own checks below in three lanes, beside the hand-off views and then ``signoff run signoff/tsavorite_rge.toml``; ``SIGNOFF_ARGS=--record`` writes runs/signoff.csv
    * - ``make clock-tree-report``
-     - skew and insertion of each tree at every clock sink of the routed layout, each mode at each corner, with the cells from the clock pin to each tree's latest and earliest sink and their delays; ss_100C_1v60 is judged; with ``LAYOUT=eco``, the same on the ECO's layout
+     - skew and insertion of each tree at every clock sink of the routed layout, each mode at each corner, with the cells from the clock pin to each tree's latest and earliest sink and their delays; ss_100C_1v60 is judged
    * - ``make utilization``
-     - standard cells with taps, and macros, over the core of the routed layout; with ``LAYOUT=eco``, the same on the ECO's layout
+     - standard cells with taps, and macros, over the core of the routed layout, which fails above the specification's 45%; ``make utilization-fault`` feeds it a DEF without its LEFs and the routed database with its core read at half its area, and it must fail on each
    * - ``make idle-power``
-     - standard-cell power with every channel disabled against the workload, from gate-level runs of the final netlist (about 16 minutes)
+     - standard-cell power with every channel disabled against the workload, from gate-level runs of the final netlist, at ss_100C_1v60, where it is judged against 15%, and at tt_025C_1v80
    * - ``make cell-models``
      - lints the zero-delay cell models of those gate-level runs and tests every sequential cell against its Liberty function from several start states; ``make cell-models-fault`` must fail
    * - ``make layout-images``
      - the placed and routed pictures
    * - ``make reset-report``
-     - recovery and removal at every asynchronous reset pin, per domain, at ss_100C_1v60 and ff_n40C_1v95 of the routed layout; ``make reset-report-fault`` times the tree stage against a 1.0 ns core clock, which must fail; with ``LAYOUT=eco``, the same on the ECO's layout
+     - recovery and removal at every asynchronous reset pin, per domain, at ss_100C_1v60 and ff_n40C_1v95 of the routed layout; ``make reset-report-fault`` times the tree stage against a 1.0 ns core clock, which must fail
    * - ``make clock-tree-image``
      - a picture of the routed clock trees, one colour per domain
    * - ``make saturation``, ``make ladder``
@@ -79,7 +71,7 @@ tree report holds no clock-path slew to one; sign-off's own clock-pin slew
 limit applies.
 
 The own checks that read ``design.json`` also run on a second design, such as
-an ECO's patched copy of the sources and its layout, beside the main run.
+a patched copy of the sources and its layout, beside the main run.
 Each takes the design file and a work folder of its own. The defaults, in
 parentheses below, are those of the main design. A design file and the paths in it are
 taken from the project root, and the SRAM models from the ``models/`` folder
@@ -119,14 +111,14 @@ folder.
 
 ``make ci`` runs the landing checks in three lanes side by side, each on its
 own share of the CI machine's 15 cores. The function lane runs `signoff run
-signoff/tsavorite_rge.toml --only lock,design,bench,coverage,mutants -j 8`.
+signoff/tsavorite_rge.toml --only lock,design,bench,coverage,mutants -j 10`.
 The flow lane takes synthesis, floorplan and global placement (`make
 place-gp`, 4 cores) and then checks that database: the placed checks of each
 mode, ``signoff run --early``, and the scan shift simulation with its
 broken-chain fault. The layout and floorplan checks need every cell on a
 row, so they read a copy that detailed placement alone has legalized (`make
 ci-flow-gp`). The RTL lane runs the model's self-tests and the four-state
-Icarus run with its fault, and keeps 3 cores for the ECO bench. Each step
+Icarus run with its fault. Each step
 prints its verdict and time as it ends, and each lane's log is kept in
 ``build/ci``. The run ends with a table of the steps and a line `N passed, N
 failed`, and it fails when any step fails or leaves no verdict. Run record
