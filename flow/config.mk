@@ -84,7 +84,7 @@ export TS_PIN_SPAN = 300
 
 # Placement
 ifeq ($(FLOORPLAN_STYLE),rows)
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.45
 else
 export PLACE_DENSITY = 0.58
 endif
