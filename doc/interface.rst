@@ -733,10 +733,10 @@ Requests that meet
 Idle
 ----
 
-The block is idle when every bit of ``CH_ENABLE`` is 0 and every record has
-been sent. All four clocks (clk_core, clk_pkt, clk_ts and clk_ring) keep
-running. The front end may keep sending packets while the block is idle. The
-ingress drops them whole and counts them in ``DROP_DISABLED``, as for any
+The block is idle when every bit of ``CH_ENABLE`` is 0, every channel has
+drained (see below) and every record has been sent. All four clocks
+(clk_core, clk_pkt, clk_ts and clk_ring) keep running. The front end may
+keep sending packets while the block is idle. The ingress drops them whole and counts them in ``DROP_DISABLED``, as for any
 disabled stream. The time domain keeps taking transmit epochs, and the ring
 stays fully usable, history readback included.
 
@@ -792,12 +792,22 @@ A dropped packet is dropped whole and counted in ``DROP_DISABLED`` if it is
 well formed, and by the usual rules otherwise. A taken packet is processed
 as any other, and its channel starts with it. Where the table allows both,
 the outcome depends on how the block's synchronizers resolve, and either is
-correct. A packet of the stream of a channel whose bit the write clears is
-taken if its first beat comes before the change or at edge 1, taken or
-dropped at edge 2, and dropped from edge 3 on. Pauses of ``clk_pkt`` do not
-change these rules, because they count edges. A front end that keeps the
-2 us rule (see Front-end obligations) sends the first packet after edge 5 in
-every case, since five gaps of 150 ns take 750 ns.
+correct. Pauses of ``clk_pkt`` do not change these rules, because they
+count edges. A front end that keeps the 2 us rule (see Front-end
+obligations) sends the first packet after edge 5 in every case, since five
+gaps of 150 ns take 750 ns.
+
+A channel whose bit the write clears drains before it stops. Every sample
+of a packet whose ``tlast`` was accepted before the change is processed, and
+its records are sent. The channel then stops, and its clock stops 31 core
+cycles later. A packet of its stream whose first beat comes at edge 3 or
+later is dropped and counted in ``DROP_DISABLED``, and one whose first beat
+comes at edge 2 may be dropped in the same way. A packet whose first beat
+comes before edge 3 and whose ``tlast`` comes after the change breaks the
+enable rule of the front end, and it may be processed or dropped without a
+count. If you set the bit again while the channel drains, the drain is
+finished first, and the channel then starts from its configuration with the
+next packet of its stream, as after any enable.
 
 ``LINK_STATUS[5]`` shows whether the engine clock is enabled. It reads 1
 while the core is in reset and while a restart of the packet or time domain
@@ -825,8 +835,8 @@ Otherwise it follows these rules, which a test can check:
        both the write response that cleared the last ``CH_ENABLE`` bit and
        the acceptance of the last record's ``tlast``, as long as no packet is
        committed, no restart runs and no core reset comes in that time
-   * - a packet of a disabled stream committed before the packet domain saw
-       the disable
+   * - a packet of a disabled stream whose ``tlast`` comes after the
+       change
      - may read 1 for a while, because the packet wakes the engine, which
        drops it
 

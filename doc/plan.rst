@@ -474,9 +474,28 @@ Every enable is a register with asynchronous reset on the free root in
 latch sees a clean level. ``CH_ENABLE`` is synchronized into the core there
 by two flops (``chan_enable_c``), which also feed the dispatcher.
 
-A channel gate stays open while its channel is enabled and for 31 cycles
-after the synchronized disable, so that the last sample's dump (11 cycles
-later) and history write leave the channel and its queue is flushed.
+A disabled channel drains before it stops. The dispatcher keeps the channel
+active (``chan_active_c``) until every sample of the packets committed before
+the disable has been issued. For that it copies the FIFO's committed-packet
+count into a per-channel mark while the channel is enabled and for 3 cycles
+after the synchronized disable, which covers a commit that reaches the core
+just after the disable. The drain ends once the FIFO's done count has met the
+mark, no packet of the channel is being routed, and its queue and timestamp
+ring are empty. The queue is then cleared and the channel no longer issues.
+A descriptor of a stopped channel is dropped, and a descriptor of a draining
+channel that lies past the mark waits at the head of the FIFO until the drain
+ends. A drain with nothing queued lasts 5 cycles, and a full queue of 32
+samples adds 160 cycles.
+
+An enable written while the channel drains does not cut the drain. The
+packets of the new run wait behind the mark, the drain ends once no sample
+has been issued for 31 cycles, so that the last dump and its loop step are
+done, and the channel state is then cleared, so the new run starts from the
+configuration with its first whole packet.
+
+A channel gate stays open while its channel is enabled or active and for 31
+cycles after that, so that the last sample's dump (11 cycles later) and
+history write leave the channel.
 
 The engine gate opens in the cycle after any of these wake terms is seen,
 and closes after 16 cycles in a row without one:
@@ -518,9 +537,9 @@ margin, and keeps the gate from switching on short gaps.
 Opening comes early enough for the first sample. The engine enable and the
 channel enable are both registered from ``chan_enable_c`` at the same edge,
 so both gates pass the same first edge, before the dispatcher can take a
-packet of the new channel. A packet of a just-disabled stream that the packet
-domain committed before it saw the disable wakes the engine through
-``fifo_pkt_avail_c``, and the dispatcher drops it as before.
+packet of the new channel. A packet of a disabled stream that reaches the
+core after the drain's mark wakes the engine through ``fifo_pkt_avail_c``,
+and the dispatcher drops it.
 
 During the drain of a pkt or ts restart the engine runs, because the
 dispatcher reports ``pkt_drained_c`` and the record builder reports
@@ -550,15 +569,17 @@ reads 1 after the write that clears the last ``CH_ENABLE`` bit. The ring
 register changes at the clk_ring edge after the request's last word, 6 ring
 cycles before the edge that takes the last word of the write response. The
 enable synchronizer passes the change at the second core edge after it, the
-channel gate's enable falls 32 edges later and the engine's 17 edges after
-that, so the engine enable falls at the 51st core edge after the change,
-more than 50 core cycles (667 ns) after it. A ``LINK_STATUS`` read samples
+shortest drain keeps the channel active for 5 edges, the channel gate's
+enable falls 32 edges after that and the engine's 17 edges later, so the
+engine enable falls at the 56th core edge after the change, more than 55
+core cycles (733 ns) after it. A ``LINK_STATUS`` read samples
 the synchronized enable two ring cycles after its first word. A read whose
 frame starts 8 ring cycles (320 ns) after the response therefore samples it
 16 ring cycles (640 ns) after the change, which is the bound that the
 interface gives. Without the engine's own 16 idle cycles the enable would
-fall at the 35th core edge (467 ns), so a read that starts 240 ns after the
-response tells the two apart with about 100 ns to spare on either side.
+fall at the 40th core edge (533 ns), so a read that starts 240 ns after the
+response, which samples the enable 560 ns after the change, tells the two
+apart.
 
 The synthesis clock gates (sdlclkp cells, whose SCE pins a script joins to
 ``scan_en``) stay inside each gated tree for registers with load enables. Each

@@ -55,7 +55,8 @@ from the FIFO, ``engine_busy_c``, the OR of the ``unit_busy`` outputs of
 the dispatcher, tracking loop, range resolver and record builder,
 ``hist_read_start_c`` from ``rge_core_regs``, ``chan_enable_p[CH]`` from the
 packet domain's ``CH_ENABLE`` synchronizer (``u_enable_sync_pkt`` in
-``tsavorite_rge``) and ``ingress_open_p`` from the ingress. Outputs:
+``tsavorite_rge``), ``ingress_open_p`` from the ingress and
+``chan_active_c[CH]`` from the dispatcher. Outputs:
 ``chan_enable_c[CH]`` (``CH_ENABLE`` through two flops) and the gate enables
 below. Each ``unit_busy`` is combinational from its unit's own registers.
 Each gate is an ``rge_clock_gate`` with ``scan_en`` on its test enable.
@@ -153,7 +154,9 @@ packet side; a dropped packet rewinds it. A Gray-coded count of committed
 packets crosses to the core, and the Gray-coded read pointer crosses back.
 Core-side read interface: ``fifo_pkt_avail_c`` (a committed packet is
 waiting), ``fifo_rdata_c[63:0]``, ``fifo_pop_c`` (one word per pop),
-``fifo_pkt_done_c`` (the last word of a packet has been popped).
+``fifo_pkt_done_c`` (the last word of a packet has been popped), and the
+four-bit counts ``fifo_commit_count_c`` (committed packets seen by the core)
+and ``fifo_done_count_c`` (packets whose last word has been popped).
 
 Dispatcher (rge_sample_dispatch)
 --------------------------------
@@ -166,7 +169,9 @@ cycle, in slot k), ``smp_data[k]`` (32 bits, Q in [31:16], I in [15:0]),
 ``smp_time[k]`` (24 bits, receive time of this sample), ``chan_start[k]``
 (one cycle before the first sample after the channel starts: the channel
 loads its configuration). The enables come in synchronized
-(``chan_enable_c``). The shared part runs on ``clk_engine``, and channel k's
+(``chan_enable_c``). ``chan_active_c[k]`` is 1 from channel k's enable until
+it has drained after its disable (design plan, section Gate enables), and
+keeps the channel's root gate open. The shared part runs on ``clk_engine``, and channel k's
 queue, timestamp ring and issue logic run on ``clk_chan[k]``. The dispatcher
 does not issue sample n+4 of channel k (n its epoch sample) while
 ``step_pending[k]`` from the tracking loop is high; this never happens at the

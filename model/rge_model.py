@@ -625,15 +625,19 @@ class EngineGate:
         elif self.hist_idle:
             self.hist_idle -= 1
 
-    def step(self, chan_enable, read_start=False, **terms):
+    def step(self, chan_enable, read_start=False, chan_active=None, **terms):
         """Advance one core edge with the synchronized channel enables, the
-        other wake terms and the readback start (hist_read_start_c) of the
-        cycle before it; return the engine enable."""
+        channels still active in a drain (chan_active_c), the other wake terms
+        and the readback start (hist_read_start_c) of the cycle before it;
+        return the engine enable."""
+        if chan_active is None:
+            chan_active = [0] * self.channels
         wake = self.wake(chan_enable, **terms)
         self.hist_step(self.hist_wake(wake, read_start))
         for k in range(self.channels):
-            self.chan_clock_en[k] = bool(chan_enable[k]) or self.hold[k] != 0
-            if chan_enable[k]:
+            running = bool(chan_enable[k]) or bool(chan_active[k])
+            self.chan_clock_en[k] = running or self.hold[k] != 0
+            if running:
                 self.hold[k] = self.CHANNEL_HOLD
             elif self.hold[k]:
                 self.hold[k] -= 1

@@ -367,6 +367,35 @@ class ClockGates(unittest.TestCase):
         self.assertTrue(gate.engine_clock_en)
         self.assertEqual(self.run_until_closed(gate, [0, 0, 0]), 17)
 
+    def test_drain_holds_channel_gate(self):
+        # A channel still draining after its disable keeps its gate open, and
+        # the gate closes a channel hold after the drain ends
+        gate = model.EngineGate(3)
+        for _ in range(50):
+            gate.step([1, 0, 0])
+        for _ in range(200):
+            gate.step([0, 0, 0], chan_active=[1, 0, 0])
+            self.assertTrue(gate.chan_clock_en[0])
+            self.assertTrue(gate.engine_clock_en)
+        cycles = 0
+        while gate.chan_clock_en[0]:
+            gate.step([0, 0, 0])
+            cycles += 1
+        self.assertEqual(cycles, 32)
+        self.assertEqual(self.run_until_closed(gate, [0, 0, 0]), 17)
+
+    def test_drain_ignored_is_caught(self):
+        # A gate that takes the enable alone closes in the middle of a drain
+        class EnableOnly(model.EngineGate):
+            def step(self, chan_enable, chan_active=None, **terms):
+                return super().step(chan_enable, **terms)
+        gate = EnableOnly(3)
+        for _ in range(50):
+            gate.step([1, 0, 0])
+        for _ in range(100):
+            gate.step([0, 0, 0], chan_active=[1, 0, 0])
+        self.assertFalse(gate.chan_clock_en[0])
+
     def test_busy_and_packets_hold_it_open(self):
         gate = model.EngineGate(5)
         self.run_until_closed(gate, [0] * 5)

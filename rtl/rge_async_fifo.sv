@@ -19,6 +19,8 @@ module rge_async_fifo (
   input  logic        pkt_freeze_c,
   input  logic        pkt_held_c,
   output logic        fifo_pkt_avail_c,
+  output logic [3:0]  fifo_commit_count_c,
+  output logic [3:0]  fifo_done_count_c,
   output logic [63:0] fifo_rdata_c,
   input  logic        fifo_pop_c,
   input  logic        fifo_pkt_done_c
@@ -139,6 +141,8 @@ module rge_async_fifo (
   end
 
   assign fifo_pkt_avail_c = commit_seen != done_count;
+  assign fifo_commit_count_c = commit_seen;
+  assign fifo_done_count_c = done_count;
 
   // Read words in order
   assign rptr_next = rptr + 5'd1;

@@ -17,6 +17,7 @@ module rge_clock_reset #(
   input  logic                hist_read_start_c,
   input  logic [CHANNELS-1:0] chan_enable_p,
   input  logic                ingress_open_p,
+  input  logic [CHANNELS-1:0] chan_active_c,
   output logic [CHANNELS-1:0] chan_enable_c,
   output logic [CHANNELS-1:0] chan_clock_en_c,
   output logic                engine_clock_en_c,
@@ -89,8 +90,8 @@ module rge_clock_reset #(
   logic hist_wake;
   logic [3:0] hist_idle;
 
-  // Cycles a channel clock keeps running after its disable, so that the last
-  // dump and history write leave the channel and its queue is flushed
+  // Cycles a channel clock keeps running after the channel has drained, so
+  // that the last dump and history write leave the channel
   localparam logic [4:0] CHANNEL_HOLD = 5'd31;
 
   // Cycles without a wake term before the engine clock stops
@@ -144,18 +145,18 @@ module rge_clock_reset #(
   for (genvar k = 0; k < CHANNELS; k++) begin : g_chan
     logic [4:0] hold;
 
-    // keep the channel clock for a while after a disable
+    // keep the channel clock through the drain and a while after it
     always_ff @(posedge clk_core_root or negedge rst_core_n) begin
       if (!rst_core_n) begin
         hold <= '0;
         chan_clock_en_c[k] <= 1'b1;
       end else begin
-        if (chan_enable_c[k]) begin
+        if (chan_enable_c[k] || chan_active_c[k]) begin
           hold <= CHANNEL_HOLD;
         end else if (hold != 5'd0) begin
           hold <= hold - 5'd1;
         end
-        chan_clock_en_c[k] <= chan_enable_c[k] || (hold != 5'd0);
+        chan_clock_en_c[k] <= chan_enable_c[k] || chan_active_c[k] || (hold != 5'd0);
       end
     end
 

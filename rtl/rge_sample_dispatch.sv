@@ -10,12 +10,15 @@ module rge_sample_dispatch
 
   // ingress FIFO, core side
   input  logic                            fifo_pkt_avail_c,
+  input  logic [3:0]                      fifo_commit_count_c,
+  input  logic [3:0]                      fifo_done_count_c,
   input  logic [63:0]                     fifo_rdata_c,
   output logic                            fifo_pop_c,
   output logic                            fifo_pkt_done_c,
 
   // configuration
   input  logic [CHANNELS-1:0]             chan_enable_c,
+  output logic [CHANNELS-1:0]             chan_active_c,
   input  logic [23:0]                     sample_period,
 
   // channels
@@ -43,8 +46,22 @@ module rge_sample_dispatch
     BEAT_SAMPLES
   } beat_kind_t;
 
+  // Cycles after a disable in which committed packets still count into the
+  // drain, so that a commit that reached the core after the disable is in
+  localparam logic [1:0] DRAIN_WINDOW = 2'd3;
+
+  // Cycles without an issue before a drain ends while the channel is enabled
+  // again, so that the last dump and its loop step come before the restart
+  localparam logic [4:0] DRAIN_QUIET = 5'd31;
+
   logic [CHANNELS-1:0] enable_c;
-  logic [7:0]          enable_any;
+  logic [CHANNELS-1:0] live;
+  logic [CHANNELS-1:0] draining;
+  logic [CHANNELS-1:0] backlog;
+  logic [CHANNELS-1:0] routing;
+  logic [7:0]          live_any;
+  logic [7:0]          draining_any;
+  logic [7:0]          backlog_any;
   logic [7:0]          ring_room_any;
   logic [7:0]          queue_room_any;
   logic [CHANNELS-1:0] ring_room;
@@ -66,12 +83,12 @@ module rge_sample_dispatch
   logic                beat_take;
   beat_kind_t          beat_kind;
   logic [2:0]          beat_chan;
-  logic                beat_chan_on;
+  logic                desc_hold;
+  logic                desc_drop;
 
   logic [2:0]          pkt_chan;
   logic [4:0]          pkt_left;
   logic                pkt_drop;
-  logic                pkt_chan_on;
   logic                write_two;
 
   logic [CHANNELS-1:0]       prep;
@@ -102,7 +119,9 @@ module rge_sample_dispatch
   end
 
   // widen per-channel flags for a 3-bit channel index
-  assign enable_any = 8'(enable_c);
+  assign live_any = 8'(live);
+  assign draining_any = 8'(draining);
+  assign backlog_any = 8'(backlog);
   assign ring_room_any = 8'(ring_room);
   assign queue_room_any = 8'(queue_room);
 
@@ -149,23 +168,25 @@ module rge_sample_dispatch
     end
   end
 
-  // route the held beat
+  // Route the held beat. A draining channel takes the packets committed
+  // before its disable, and the next one of its stream waits at the head
+  // until the drain ends. Packets of a stopped channel are dropped.
   assign beat_chan = beat[2:0];
-  assign beat_chan_on = enable_any[beat_chan];
-  assign pkt_chan_on = enable_any[pkt_chan];
+  assign desc_hold = draining_any[beat_chan] && !backlog_any[beat_chan];
+  assign desc_drop = !live_any[beat_chan];
   assign write_two = (pkt_left != 5'd1);
 
   always_comb begin
     beat_take = 1'b0;
     unique case (beat_kind)
       BEAT_DESC: begin
-        beat_take = beat_valid && (!beat_chan_on || ring_room_any[beat_chan]);
+        beat_take = beat_valid && !desc_hold && (desc_drop || ring_room_any[beat_chan]);
       end
       BEAT_TIME: begin
         beat_take = beat_valid;
       end
       BEAT_SAMPLES: begin
-        beat_take = beat_valid && (pkt_drop || !pkt_chan_on || queue_room_any[pkt_chan]);
+        beat_take = beat_valid && (pkt_drop || queue_room_any[pkt_chan]);
       end
       default: begin
         beat_take = 1'b0;
@@ -174,10 +195,11 @@ module rge_sample_dispatch
   end
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_route
-    assign ring_push[k] = beat_valid && (beat_kind == BEAT_TIME) && !pkt_drop && pkt_chan_on
+    assign ring_push[k] = beat_valid && (beat_kind == BEAT_TIME) && !pkt_drop
                           && (pkt_chan == 3'(k));
-    assign queue_write[k] = beat_valid && (beat_kind == BEAT_SAMPLES) && !pkt_drop && pkt_chan_on
+    assign queue_write[k] = beat_valid && (beat_kind == BEAT_SAMPLES) && !pkt_drop
                             && queue_room[k] && (pkt_chan == 3'(k));
+    assign routing[k] = (beat_kind != BEAT_DESC) && !pkt_drop && (pkt_chan == 3'(k));
   end
 
   // track the packet in the held beat
@@ -193,14 +215,12 @@ module rge_sample_dispatch
           beat_kind <= BEAT_TIME;
           pkt_chan <= beat_chan;
           pkt_left <= beat[8:4];
-          pkt_drop <= !beat_chan_on;
+          pkt_drop <= desc_drop;
         end
         BEAT_TIME: begin
           beat_kind <= BEAT_SAMPLES;
-          pkt_drop <= pkt_drop || !pkt_chan_on;
         end
         BEAT_SAMPLES: begin
-          pkt_drop <= pkt_drop || !pkt_chan_on;
           if (write_two) begin
             pkt_left <= pkt_left - 5'd2;
           end else begin
@@ -279,6 +299,16 @@ module rge_sample_dispatch
     logic        issue;
     logic        start;
     logic        block;
+    logic        clear;
+
+    logic [3:0]  mark;
+    logic [1:0]  window;
+    logic        follow;
+    logic        passed;
+    logic        active;
+    logic        stopping;
+    logic [4:0]  quiet;
+    logic        drained;
 
     logic [7:0]  prev_time;
     logic [1:0]  since_epoch;
@@ -305,10 +335,69 @@ module rge_sample_dispatch
       assign ready[i] = ready[i-1] || !entry_valid[i];
     end
 
+    // Count the packets that the FIFO had committed at the disable. The mark
+    // follows the commit count while the channel runs and for a few cycles
+    // after the disable, and the backlog is cleared once the FIFO has
+    // finished the packet at the mark. Packets finish one at a time and each
+    // takes three pops or more, so the done count meets the mark exactly.
+    assign follow = (enable_c[k] && !stopping) || (window != 2'd0);
+
+    always_ff @(posedge clk_chan[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        window <= '0;
+        mark <= '0;
+        passed <= 1'b1;
+      end else begin
+        if (enable_c[k] && !stopping) begin
+          window <= DRAIN_WINDOW;
+        end else if (window != 2'd0) begin
+          window <= window - 2'd1;
+        end
+        if (follow) begin
+          mark <= fifo_commit_count_c;
+          passed <= 1'b0;
+        end else if (fifo_done_count_c == mark) begin
+          passed <= 1'b1;
+        end
+      end
+    end
+
+    // The channel stays active from its enable until every sample that was
+    // committed before the disable has been issued. An enable written during
+    // the drain lets the drain finish, and the channel then restarts.
+    assign drained = !follow
+                  && passed
+                  && !routing[k]
+                  && !(|entry_valid)
+                  && (ring_used == 2'd0)
+                  && (!enable_c[k] || (quiet == 5'd0));
+
+    always_ff @(posedge clk_chan[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        active <= 1'b0;
+        stopping <= 1'b0;
+        quiet <= '0;
+      end else begin
+        active <= enable_c[k] || (active && !drained);
+        stopping <= active && (stopping || !enable_c[k]) && !drained;
+        if (issue) begin
+          quiet <= DRAIN_QUIET;
+        end else if (quiet != 5'd0) begin
+          quiet <= quiet - 5'd1;
+        end
+      end
+    end
+
+    assign live[k] = enable_c[k] || active;
+    assign draining[k] = active && (stopping || !enable_c[k]);
+    assign backlog[k] = !passed;
+    assign chan_active_c[k] = active;
+    assign clear = !live[k] || (stopping && drained);
+
     always_ff @(posedge clk_chan[k] or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid <= '0;
-      end else if (!enable_c[k]) begin
+      end else if (clear) begin
         entry_valid <= '0;
       end else begin
         for (int i = 0; i < 15; i++) begin
@@ -353,9 +442,9 @@ module rge_sample_dispatch
 
     // decide the issue one cycle ahead of the slot
     assign block = armed && (since_epoch == 2'd3) && step_pending[k];
-    assign issue = prep[k] && enable_c[k] && running && entry_valid[0] && !block;
+    assign issue = prep[k] && live[k] && running && entry_valid[0] && !block;
     assign ring_pop = issue && prep_last;
-    assign start = slot[AHEAD_SLOT] && enable_c[k] && !running && (ring_used != 2'd0)
+    assign start = slot[AHEAD_SLOT] && live[k] && !running && (ring_used != 2'd0)
                    && entry_valid[0] && (fill >= {1'b0, head_count});
 
     always_ff @(posedge clk_chan[k] or negedge rst_n) begin
@@ -368,7 +457,7 @@ module rge_sample_dispatch
         running <= 1'b0;
         index <= '0;
         offset <= '0;
-      end else if (!enable_c[k]) begin
+      end else if (clear) begin
         upper <= 1'b0;
         fill <= '0;
         ring_wr <= '0;
@@ -445,7 +534,7 @@ module rge_sample_dispatch
       if (!rst_n) begin
         since_epoch <= 2'd3;
         armed <= 1'b0;
-      end else if (!enable_c[k]) begin
+      end else if (clear) begin
         since_epoch <= 2'd3;
         armed <= 1'b0;
       end else if (dump_valid[k]) begin

@@ -131,6 +131,8 @@ module tsavorite_rge
   logic [8:0]  fifo_desc_p;
   logic [4:0]  fifo_rptr_p;
   logic        fifo_pkt_avail_c;
+  logic [3:0]  fifo_commit_count_c;
+  logic [3:0]  fifo_done_count_c;
   logic [63:0] fifo_rdata_c;
   logic        fifo_pop_c;
   logic        fifo_pkt_done_c;
@@ -141,6 +143,7 @@ module tsavorite_rge
   logic [CHANNELS-1:0][23:0] smp_time;
   logic [CHANNELS-1:0]       chan_start;
   logic [CHANNELS-1:0]       chan_enable_c;
+  logic [CHANNELS-1:0]       chan_active_c;
   logic [CHANNELS-1:0]       chan_clock_en_c;
   logic                      engine_clock_en_c;
   logic                      hist_clock_en_c;
@@ -215,6 +218,7 @@ module tsavorite_rge
     .hist_read_start_c(hist_read_start_c),
     .chan_enable_p(chan_enable_p),
     .ingress_open_p(ingress_open_p),
+    .chan_active_c(chan_active_c),
     .chan_enable_c(chan_enable_c),
     .chan_clock_en_c(chan_clock_en_c),
     .engine_clock_en_c(engine_clock_en_c),
@@ -429,6 +433,8 @@ module tsavorite_rge
     .pkt_freeze_c(pkt_freeze_c),
     .pkt_held_c(pkt_held_c),
     .fifo_pkt_avail_c(fifo_pkt_avail_c),
+    .fifo_commit_count_c(fifo_commit_count_c),
+    .fifo_done_count_c(fifo_done_count_c),
     .fifo_rdata_c(fifo_rdata_c),
     .fifo_pop_c(fifo_pop_c),
     .fifo_pkt_done_c(fifo_pkt_done_c)
@@ -442,10 +448,13 @@ module tsavorite_rge
     .clk_chan(clk_chan),
     .rst_n(rst_core_n),
     .fifo_pkt_avail_c(fifo_pkt_avail_c),
+    .fifo_commit_count_c(fifo_commit_count_c),
+    .fifo_done_count_c(fifo_done_count_c),
     .fifo_rdata_c(fifo_rdata_c),
     .fifo_pop_c(fifo_pop_c),
     .fifo_pkt_done_c(fifo_pkt_done_c),
     .chan_enable_c(chan_enable_c),
+    .chan_active_c(chan_active_c),
     .sample_period(sample_period),
     .smp_valid(smp_valid),
     .smp_data(smp_data),

@@ -1267,14 +1267,14 @@ module tsavorite_rge_tb;
   endtask
 
   // Disable every channel and return the time of the write response. When
-  // this clears the last bit, the engine clock runs on for the channel hold
-  // and then its own, so LINK_STATUS[5] and [6] must still read 1 in a
-  // request that starts 6 ring cycles (240 ns) after the response. That read
-  // samples the bit about 8 core cycles before the earliest close and 7 after
-  // the close that the channel hold alone would give. It starts well past
-  // the fifth clk_pkt edge after the change, so [7] must read 1 if an ingress
-  // packet is held open across the write (storage_want 1) and 0 if none is
-  // (storage_want 0).
+  // this clears the last bit, the engine clock runs on for the drain, the
+  // channel hold and then its own, so LINK_STATUS[5] and [6] must still read
+  // 1 in a request that starts 6 ring cycles (240 ns) after the response.
+  // That read samples the bit about 14 core cycles before the earliest close
+  // and 2 after the close that the drain and channel hold alone would give.
+  // It starts well past the fifth clk_pkt edge after the change, so [7] must
+  // read 1 if an ingress packet is held open across the write (storage_want
+  // 1) and 0 if none is (storage_want 0).
   task automatic disable_all(output realtime disabled_at, input int storage_want = -1);
     bit clears_last = 0;
     logic [31:0] data;
@@ -2758,14 +2758,15 @@ module tsavorite_rge_tb;
     for (int g = 0; g < 3; g++)
       note(gate_stat(g));
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+    disable_tail_cases();
     finish_run();
   endtask
 
   // Every channel is disabled in mid-traffic and enabled again, so the root
   // gates close and open. The first disable comes as the last packets are
-  // committed, so samples may still be queued and their records may be
-  // lost, and a packet of an unknown stream is held open across it, which
-  // keeps the storage clock enabled up to its tlast. The second comes once
+  // committed, so samples are still queued and the channels drain them with
+  // every record, and a packet of an unknown stream is held open across it,
+  // which keeps the storage clock enabled up to its tlast. The second comes once
   // every sample has been issued, with dumps and records still in flight, so
   // no record may be lost. The second enable is written while a packet of a
   // disabled stream is held open. Its first beat came before the change, so
@@ -2814,10 +2815,8 @@ module tsavorite_rge_tb;
       end
       if (round == 1)
         #3000.0;
-      for (int k = 0; k < int'(channels); k++) begin
-        session_truncated[k] = round == 0;
+      for (int k = 0; k < int'(channels); k++)
         stream_on[k] = 0;
-      end
       disable_all(disabled_at, round == 0 ? 1 : 0);
       if (round == 0)
         note("every channel disabled, samples queued, a packet of an unknown stream open");
@@ -2841,7 +2840,7 @@ module tsavorite_rge_tb;
       await_gates_closed(disabled_at, "with every channel disabled and every record sent");
       for (int k = 0; k < int'(channels); k++) begin
         close_session(k);
-        check_history(k, round == 0);
+        check_history(k, 0);
       end
     end
     wait_streams(120000.0, "engine gate");
@@ -3797,6 +3796,100 @@ module tsavorite_rge_tb;
     finish_run();
   endtask
 
+  // disable_tail: each channel is disabled in the first ring cycles after
+  // the tlast of its stream's last packet, whose second half holds a code
+  // epoch, so the samples of that packet are still queued when the core sees
+  // the disable. Every record of the committed samples must come. Odd
+  // channels are enabled again at once, while they still drain, and then
+  // start a fresh stream from sample 0.
+
+  task automatic disable_after_tlast(int k, bit enable_again);
+    int unsigned target = record_count[k];
+    int unsigned n = 0;
+    int unsigned edges;
+    realtime deadline;
+    realtime tlast_at;
+    realtime write_at;
+    for (int i = 0; i < int'(record_count[k]); i++) begin
+      n = expected[k][9 * i + 8];
+      if (n >= next_sample[k] + 2 * PKT_SAMPLES && n % PKT_SAMPLES >= PKT_SAMPLES / 2) begin
+        target = i;
+        break;
+      end
+    end
+    if (target >= record_count[k]) begin
+      fail($sformatf("channel %0d: no epoch late in a packet after sample %0d", k, next_sample[k]));
+      return;
+    end
+
+    // end the stream with the packet of the epoch sample
+    sample_limit[k] = (n / PKT_SAMPLES + 1) * PKT_SAMPLES;
+    deadline = $realtime + 100000.0;
+    while (committed[k] < sample_limit[k] && $realtime < deadline)
+      @(posedge clk_pkt);
+    if (committed[k] < sample_limit[k]) begin
+      fail($sformatf("channel %0d: stream not committed up to sample %0d", k, sample_limit[k]));
+      return;
+    end
+    tlast_at = $realtime;
+    stream_on[k] = 0;
+
+    // write the disable from one of the next three ring cycles
+    edges = random_range(0, 2);
+    repeat (edges)
+      @(posedge clk_ring);
+    write_at = $realtime;
+    set_enable(k, 0);
+    note($sformatf("channel %0d: CH_ENABLE write from %.0f ns after the tlast of sample %0d, epoch sample %0d (record %0d)",
+                   k, write_at - tlast_at, sample_limit[k] - 1, n, target));
+    if (enable_again) begin
+      set_enable(k, 1);
+      note($sformatf("channel %0d enabled again while it drains", k));
+    end
+
+    // every record of the committed samples comes, none is dropped
+    deadline = $realtime + 10000.0;
+    while (!session_complete(k) && $realtime < deadline)
+      #100.0;
+    if (record_next[k] > target)
+      note($sformatf("channel %0d: record %0d of epoch sample %0d in by %.0f ns after the tlast",
+                     k, target, n, $realtime - tlast_at));
+    close_session(k);
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+    if (enable_again) begin
+      #2000.0;
+      start_session(k, 512 + random_range(0, 15));
+      note($sformatf("channel %0d: fresh stream from sample 0 to %0d", k, sample_limit[k]));
+    end
+  endtask
+
+  task automatic disable_tail_cases();
+    note("disable after the tlast of each stream's last packet");
+    enable_shadow = all_channels();
+    enable_and_start(all_channels(), all_channels());
+    for (int k = 0; k < int'(channels); k++)
+      while (record_next[k] < 1)
+        #500.0;
+    for (int k = 0; k < int'(channels); k++)
+      disable_after_tlast(k, k % 2);
+
+    // the fresh streams end with every record in
+    wait_streams(150000.0, "disable_tail");
+    #5000.0;
+    for (int k = 0; k < int'(channels); k++)
+      close_session(k);
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+  endtask
+
+  task automatic run_disable_tail();
+    load_cases();
+    bring_up();
+    configure();
+    disable_tail_cases();
+    expect_counters(0, 0, 0);
+    finish_run();
+  endtask
+
   // run selection
 
   initial begin
@@ -3827,6 +3920,7 @@ module tsavorite_rge_tb;
       "disable_midtraffic": run_disable_midtraffic();
       "malformed": run_malformed();
       "link_cases": run_link_cases();
+      "disable_tail": run_disable_tail();
       "ladder": run_ladder();
       default: begin
         fail($sformatf("unknown test %s", test_name));
