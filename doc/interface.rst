@@ -953,6 +953,20 @@ A commanded pkt reset with the clock running first lets the packet and the
 record frame in progress finish, for at most 256 clk_pkt cycles; then it cuts
 them. A core reset cuts them at once.
 
+With ``clk_pkt`` running, a core reset closes both packet ports from that
+clock. ``pkt_in_tready`` and ``pkt_out_tvalid`` fall at the third or fourth
+``clk_pkt`` edge after the core pulse starts, as at any other edge and within
+the output budget, and the packet domain resets after that edge. A beat or
+word taken at an earlier edge is taken on both sides, so the receiver and
+the front end count exactly what the block counts. A record whose last word
+is taken then is complete and is not sent again. A packet whose ``tlast`` is
+taken then is committed and is discarded with the other queued samples. If
+``clk_pkt`` is stopped when the core reset starts, the ports keep their
+levels, and the domain resets when the core has seen the link loss (16 core
+cycles without an edge) or, if the clock returns first, as above. The time domain stops in the same way from
+``clk_ts``, and from the third or fourth ``clk_ts`` edge after the core pulse
+starts no ``ts_tx_epoch`` strobe is taken until its restart.
+
 The packet domain keeps two frame flags that only ``rst_n`` and a link loss
 clear. If a reset other than a link loss cuts an ingress packet, the ingress
 discards beats up to and including the next ``tlast`` after the restart,

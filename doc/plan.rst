@@ -702,12 +702,14 @@ restart behave as they do now.
 
 ``store_clock_en_p`` is a register in ``rge_clock_reset`` on the free pkt
 root. Every pkt reset (``rst_n``, the core reset, the hold, the command)
-sets it to 1 asynchronously. It has no count. At every ``clk_pkt_root``
-edge:
+sets it to 1 asynchronously, and the stop before a core reset's pkt reset
+(``pkt_stop_p``, the inverted go level) sets it one edge earlier, so that
+the gate never sees that reset change its enable. It has no count. At every
+``clk_pkt_root`` edge:
 
 .. code-block:: text
 
-   store_clock_en_p <= (any chan_enable_p) or (store_clock_en_p and ingress_open_p)
+   store_clock_en_p <= pkt_stop_p or (any chan_enable_p) or (store_clock_en_p and ingress_open_p)
 
 ``chan_enable_p`` is the output of the existing ``CH_ENABLE`` synchronizer
 (``u_enable_sync_pkt``, two flops per channel, reset by the pkt reset), so
@@ -1245,13 +1247,15 @@ slow and fast corners. No reset net is false-pathed.
    * - core
      - ``rst_n``, commanded core reset
    * - pkt
-     - ``rst_n``, core reset, the sequencer's pkt hold
+     - ``rst_n``, the sequencer's pkt hold, its go level in clk_pkt (core reset)
    * - pkt frame flags
      - ``rst_n``, the pkt hold of a link loss
    * - ts
-     - ``rst_n``, core reset, the sequencer's ts hold
+     - ``rst_n``, the sequencer's ts hold, its go level in clk_ts (core reset)
    * - clock monitor toggles
      - ``rst_n`` alone, through their own synchronizers in the watched clocks
+   * - pkt and ts go synchronizers
+     - ``rst_n`` alone, through the clock monitors' synchronizers
 
 A clock monitor in the core watches clk_pkt and clk_ts through a
 divide-by-two toggle in the watched domain. 16 core cycles (213 ns) without a
@@ -1284,6 +1288,22 @@ pkt or ts reset:
    ``pkt_in_tready`` and resumes records, from the first one not
    acknowledged.
 
+A core reset asserts neither hold at once, because clk_pkt and clk_ts may
+run with transfers on their ports, and a port flop cleared between two edges
+would be seen as taken by the front end and not by the frame flags. Each
+sequencer has a go level as well as its hold. Go is 0 from the core reset on
+and whenever the hold is asserted, and it crosses into the watched domain
+through a two-flop synchronizer that only ``rst_n`` resets. At the edge after
+go falls there, the pkt side cuts (``pkt_in_tready`` and ``pkt_out_tvalid``
+fall, the storage gate opens) and a flop in clk_pkt asserts the pkt
+synchronizer at that same edge, so the reset finds the port flops at 0. The time
+domain clears its strobe and answer enables at that edge in the same way.
+After a core reset the hold itself is asserted only once the monitor
+declares the clock lost. The hold of a link loss and of a quiesced command
+acts at once, because the clock is stopped or the ports are already closed.
+Go rises as the hold falls, and the domain's release then waits three edges
+for the go synchronizer before its own two.
+
 The frame reset of the packet domain is asserted by a loss decision and
 released with the hold. The loss decision comes at most 273 ns after the last
 edge, inside the front end's 300 ns.
@@ -1297,7 +1317,8 @@ Reset lengths
 The shortest commanded reset is 8 clk_ring cycles (320 ns) for every domain.
 For the core it covers the synchronized core-in-reset flag on the ring side
 (three ring cycles, 120 ns, so that accesses meanwhile get status 1) and the
-asynchronous holds of the pkt and ts domains, which act at once. For pkt and
+stop of the pkt and ts domains through their go synchronizers, at most four
+edges of their clocks (64 ns and 100 ns). For pkt and
 ts it covers the two-flop release of the domain's synchronizer (two cycles,
 32 ns and 50 ns), the egress's reload of the acknowledge count, and the
 request's crossing into the core (three core cycles), with margin for the

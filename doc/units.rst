@@ -127,6 +127,14 @@ reports that it is out of reset; release ``pkt_freeze_c``; raise
 ``core_ready_p``. An edge seen after the no-edge decision and before
 ``pkt_hold`` sends the sequencer back to waiting for ``quiesced_p``.
 
+A core reset sets no hold at once. Packet-domain output ``pkt_stop_p`` (the
+sequencer's go level through a two-flop synchronizer that only ``rst_n``
+resets) makes the egress cut and close ``tready`` and ``tvalid`` at the next
+edge, and a clk_pkt register asserts ``rst_pkt_n`` at that edge. The time
+side has ``ts_stop_t``, which clears the epoch-time unit's strobe and answer
+enables. ``pkt_hold`` and ``ts_hold`` follow a core reset only once the
+clock monitor declares the clock lost.
+
 Ingress (rge_pkt_ingress, rge_async_fifo)
 -----------------------------------------
 

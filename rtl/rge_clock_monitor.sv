@@ -5,6 +5,7 @@ module rge_clock_monitor (
   input  logic rst_n,
   input  logic rst_core_n,
   input  logic scan_mode,
+  output logic rst_watch_n,
   output logic lost_c,
   output logic running_c
 );
@@ -13,7 +14,6 @@ module rge_clock_monitor (
   localparam int ROW_BREAK = 8;
   localparam int ROW_EDGES = 16;
 
-  logic rst_watch_n;
   logic toggle;
   logic toggle_c;
   logic toggle_seen;

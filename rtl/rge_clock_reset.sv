@@ -48,6 +48,7 @@ module rge_clock_reset #(
   input  logic                quiesced_p,
   input  logic                pkt_alive_p,
   output logic                pkt_freeze_c,
+  output logic                pkt_stop_p,
   output logic                pkt_hold,
   output logic                pkt_held_c,
   output logic                pkt_running_c,
@@ -57,6 +58,7 @@ module rge_clock_reset #(
   input  logic                ts_drained_c,
   input  logic                quiesced_t,
   output logic                ts_freeze_c,
+  output logic                ts_stop_t,
   output logic                ts_hold,
   output logic                ts_held_c,
   output logic                ts_running_c,
@@ -69,6 +71,14 @@ module rge_clock_reset #(
   logic pkt_frame_arst_n;
   logic ts_arst_n;
   logic ts_alive_t;
+  logic pkt_watch_rst_n;
+  logic ts_watch_rst_n;
+  logic pkt_go_c;
+  logic ts_go_c;
+  logic pkt_go_p;
+  logic ts_go_t;
+  logic pkt_run_p;
+  logic ts_run_t;
   logic pkt_frame_hold;
   logic pkt_req_c;
   logic ts_req_c;
@@ -229,12 +239,13 @@ module rge_clock_reset #(
   );
 
   // Keep the ingress storage clock while a channel is enabled, and up to
-  // the tlast of a packet whose first beat it passed
+  // the tlast of a packet whose first beat it passed. A stop opens it ahead
+  // of the reset, which would otherwise set the enable under a running clock.
   always_ff @(posedge clk_pkt_root or negedge rst_pkt_n) begin
     if (!rst_pkt_n) begin
       store_clock_en_p <= 1'b1;
     end else begin
-      store_clock_en_p <= (|chan_enable_p) || (store_clock_en_p && ingress_open_p);
+      store_clock_en_p <= pkt_stop_p || (|chan_enable_p) || (store_clock_en_p && ingress_open_p);
     end
   end
 
@@ -247,9 +258,9 @@ module rge_clock_reset #(
 
   // reset sources
   assign core_arst_n = rst_n & ~cmd_core_rst_r;
-  assign pkt_arst_n = rst_n & ~pkt_hold;
+  assign pkt_arst_n = rst_n & ~pkt_hold & pkt_run_p;
   assign pkt_frame_arst_n = rst_n & ~pkt_frame_hold;
-  assign ts_arst_n = rst_n & ~ts_hold;
+  assign ts_arst_n = rst_n & ~ts_hold & ts_run_t;
 
   rge_reset_sync u_ring_rst (
     .clk(clk_ring_root),
@@ -293,6 +304,7 @@ module rge_clock_reset #(
     .rst_n(rst_n),
     .rst_core_n(rst_core_n),
     .scan_mode(scan_mode),
+    .rst_watch_n(pkt_watch_rst_n),
     .lost_c(pkt_lost_c),
     .running_c(pkt_running_c)
   );
@@ -303,6 +315,7 @@ module rge_clock_reset #(
     .rst_n(rst_n),
     .rst_core_n(rst_core_n),
     .scan_mode(scan_mode),
+    .rst_watch_n(ts_watch_rst_n),
     .lost_c(ts_lost_c),
     .running_c(ts_running_c)
   );
@@ -345,6 +358,7 @@ module rge_clock_reset #(
     .quiesce_c(pkt_quiesce_c),
     .core_ready_c(pkt_core_ready_c),
     .freeze_c(pkt_freeze_c),
+    .go(pkt_go_c),
     .hold(pkt_hold),
     .held_c(pkt_held_c),
     .frame_hold(pkt_frame_hold),
@@ -363,11 +377,50 @@ module rge_clock_reset #(
     .quiesce_c(ts_quiesce_c),
     .core_ready_c(ts_core_ready_c),
     .freeze_c(ts_freeze_c),
+    .go(ts_go_c),
     .hold(ts_hold),
     .held_c(ts_held_c),
     .frame_hold(),
     .busy_c(ts_busy_c)
   );
+
+  // Stop each watched domain from its own clock. The domain closes its
+  // ports at the edge after it sees go fall and asserts its own reset at
+  // that edge, so no flop that runs on through the reset samples a port
+  // flop as it clears. These flops are reset by rst_n alone.
+  rge_sync #(.WIDTH(1)) u_pkt_stop_sync (
+    .clk(clk_pkt_root),
+    .rst_n(pkt_watch_rst_n),
+    .d(pkt_go_c),
+    .q(pkt_go_p)
+  );
+
+  always_ff @(posedge clk_pkt_root or negedge pkt_watch_rst_n) begin
+    if (!pkt_watch_rst_n) begin
+      pkt_run_p <= 1'b0;
+    end else begin
+      pkt_run_p <= pkt_go_p;
+    end
+  end
+
+  assign pkt_stop_p = ~pkt_go_p;
+
+  rge_sync #(.WIDTH(1)) u_ts_stop_sync (
+    .clk(clk_ts_root),
+    .rst_n(ts_watch_rst_n),
+    .d(ts_go_c),
+    .q(ts_go_t)
+  );
+
+  always_ff @(posedge clk_ts_root or negedge ts_watch_rst_n) begin
+    if (!ts_watch_rst_n) begin
+      ts_run_t <= 1'b0;
+    end else begin
+      ts_run_t <= ts_go_t;
+    end
+  end
+
+  assign ts_stop_t = ~ts_go_t;
 
   // sequencer levels into the watched domains
   rge_sync #(.WIDTH(2)) u_pkt_sync (

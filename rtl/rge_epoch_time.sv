@@ -20,6 +20,7 @@ module rge_epoch_time (
 
   // restart sequencer
   input  logic        quiesce_t,
+  input  logic        stop_t,
   output logic        quiesced_t
 );
 
@@ -54,12 +55,14 @@ module rge_epoch_time (
     time_q <= ts_time;
   end
 
+  // A stop clears the enables of the unreset history and answer registers
+  // at the edge after which the domain resets itself.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_q <= 1'b0;
       epoch_last <= 1'b0;
     end else begin
-      epoch_q <= ts_tx_epoch;
+      epoch_q <= ts_tx_epoch && !stop_t;
       epoch_last <= epoch_q;
     end
   end
@@ -92,7 +95,7 @@ module rge_epoch_time (
     .q     (req_sync)
   );
 
-  assign req_new = (req_sync != req_seen) && !quiesce_t;
+  assign req_new = (req_sync != req_seen) && !quiesce_t && !stop_t;
 
   // reconstruct the receive time from its low 24 bits and the latch time
   assign lag = {1'b0, time_q[23:0]} - {1'b0, ts_req_time24};
@@ -140,7 +143,7 @@ module rge_epoch_time (
         req_seen <= req_sync;
       end
 
-      pair <= latch;
+      pair <= latch && !stop_t;
       if (latch) begin
         paired <= |qualify;
       end

@@ -24,6 +24,7 @@ module rge_pkt_egress #(
   input  logic        quiesce_p,
   input  logic        core_ready_p,
   input  logic        ingress_idle_p,
+  input  logic        stop_p,
   output logic        quiesce_cut_p,
   output logic        quiesced_p,
   output logic        pkt_alive_p
@@ -127,7 +128,8 @@ module rge_pkt_egress #(
     end
   end
 
-  assign quiesce_cut_p = quiesce_count[8];
+  // A stop cuts at the edge after which the domain resets itself
+  assign quiesce_cut_p = quiesce_count[8] | stop_p;
 
   // Open a frame. A frame cut by a reset other than a link loss is padded
   // first, before any record, and may finish during a quiesce.

@@ -13,6 +13,7 @@ module rge_restart_seq #(
   output logic quiesce_c,
   output logic core_ready_c,
   output logic freeze_c,
+  output logic go,
   output logic hold,
   output logic held_c,
   output logic frame_hold,
@@ -113,14 +114,18 @@ module rge_restart_seq #(
     endcase
   end
 
-  // A core reset leaves the domain held and frozen.
+  // A core reset leaves the domain held and frozen. Its hold waits, because
+  // the domain's clock may run with transfers on its ports. The domain sees
+  // go fall through a synchronizer, closes its ports and then resets itself.
+  // The hold follows only once the clock is lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= HELD;
       quiesce_c <= 1'b0;
       core_ready_c <= 1'b0;
       freeze_c <= 1'b1;
-      hold <= 1'b1;
+      go <= 1'b0;
+      hold <= 1'b0;
       held_c <= 1'b1;
       busy_c <= 1'b0;
     end else begin
@@ -128,7 +133,8 @@ module rge_restart_seq #(
       quiesce_c <= state_next == QUIESCE || state_next == FREEZE;
       core_ready_c <= state_next == RUN || state_next == QUIESCE || state_next == FREEZE;
       freeze_c <= state_next != RUN && state_next != QUIESCE;
-      hold <= state_next == LOSS_DRAIN || state_next == HELD;
+      go <= state_next != LOSS_DRAIN && state_next != HELD;
+      hold <= (state_next == LOSS_DRAIN || state_next == HELD) && (hold || state != HELD || lost_c);
       held_c <= state_next == HELD;
       if (req_c) begin
         busy_c <= 1'b1;

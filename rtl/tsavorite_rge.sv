@@ -69,6 +69,7 @@ module tsavorite_rge
   logic cmd_ts_busy_r;
   logic core_in_reset_r;
   logic pkt_freeze_c;
+  logic pkt_stop_p;
   logic pkt_held_c;
   logic pkt_running_c;
   logic pkt_drained_c;
@@ -79,6 +80,7 @@ module tsavorite_rge
   logic ingress_idle_p;
   logic pkt_alive_p;
   logic ts_freeze_c;
+  logic ts_stop_t;
   logic ts_held_c;
   logic ts_running_c;
   logic ts_drained_c;
@@ -243,6 +245,7 @@ module tsavorite_rge
     .quiesced_p(quiesced_p),
     .pkt_alive_p(pkt_alive_p),
     .pkt_freeze_c(pkt_freeze_c),
+    .pkt_stop_p(pkt_stop_p),
     // The holds act inside the unit, and the time domain takes its requests
     // only from the frozen core, so it needs no ready level.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -254,6 +257,7 @@ module tsavorite_rge
     .ts_drained_c(ts_drained_c),
     .quiesced_t(quiesced_t),
     .ts_freeze_c(ts_freeze_c),
+    .ts_stop_t(ts_stop_t),
     .ts_hold(),
     .ts_held_c(ts_held_c),
     .ts_running_c(ts_running_c),
@@ -608,6 +612,7 @@ module tsavorite_rge
     .ts_age(ts_age),
     .ts_no_pair(ts_no_pair),
     .quiesce_t(quiesce_t),
+    .stop_t(ts_stop_t),
     .quiesced_t(quiesced_t)
   );
 
@@ -635,6 +640,7 @@ module tsavorite_rge
     .quiesce_p(quiesce_p),
     .core_ready_p(core_ready_p),
     .ingress_idle_p(ingress_idle_p),
+    .stop_p(pkt_stop_p),
     .quiesce_cut_p(quiesce_cut_p),
     .quiesced_p(quiesced_p),
     .pkt_alive_p(pkt_alive_p)

@@ -53,7 +53,13 @@ reason = "The commanded core reset pulse is a clk_ring register that asserts the
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_reset.u_pkt_seq.hold", "u_clock_reset.u_pkt_seq.frame_hold", "u_clock_reset.u_ts_seq.hold"]
-reason = "The restart sequencer's hold registers in clk_core assert the pkt, pkt frame and ts resets asynchronously, so that a domain resets with its clock stopped. Each release is synchronized to the domain's own clock."
+reason = "The restart sequencer's hold registers in clk_core assert the pkt, pkt frame and ts resets asynchronously only when the domain takes no transfer: after a loss decision, with its clock stopped, or while its ports are closed, after a commanded pkt or ts reset has quiesced it or during a release that the core has not yet answered. A core reset sets no hold. The domain then resets itself from its own clock through the go synchronizer, at the edge at which it closes its ports, so the reset finds the port flops at 0; a hold follows only on a loss decision. Each release is synchronized to the domain's own clock."
+
+# Restart sequencer go levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_pkt_seq.go", "u_clock_reset.u_ts_seq.go"]
+reason = "Go levels of the restart sequencers, registers in clk_core, each through a two-flop synchronizer in the watched clock that only rst_n resets (through the clock monitor's reset synchronizer). At the edge after go falls, the watched domain closes its ports and a register in its own clock asserts its reset synchronizer."
 
 # Clock monitors
 [[crossing]]

@@ -12,6 +12,7 @@ module rge_tb_sink (
   import rge_tb_pkg::*;
 
   logic [31:0] frame [$];
+  logic [31:0] last_frame [$];
   int unsigned ready_percent = 100;
   bit hold = 0;
   int stall_at_word = -1;
@@ -45,6 +46,7 @@ module rge_tb_sink (
     end else begin
       fail($sformatf("pkt_out: frame of %0d words", frame.size()));
     end
+    last_frame = frame;
     frame.delete();
   endfunction
 

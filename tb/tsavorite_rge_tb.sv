@@ -36,6 +36,20 @@ module tsavorite_rge_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // Outputs as the front end sees them through the output budget of the
+  // packet ports. A value is taken that long before the next clk_pkt edge,
+  // which is a transport delay for everything sampled at that edge.
+  localparam real PORT_DELAY_NS = 7.2;
+  bit          far_ports = 0;
+  logic        far_in_tready = 0;
+  logic        far_out_tvalid = 0;
+  logic        far_out_tlast = 0;
+  logic [31:0] far_out_tdata = 0;
+  logic [31:0] far_frame [$];
+  int unsigned far_records = 0;
+  int unsigned far_padded = 0;
+  bit          far_judge = 0;
+
   tsavorite_rge dut (
     .clk_core       (clk_core),
     .clk_pkt        (clk_pkt),
@@ -98,7 +112,7 @@ module tsavorite_rge_tb;
     .tkeep   (pkt_in_tkeep),
     .tvalid  (pkt_in_tvalid),
     .tlast   (pkt_in_tlast),
-    .tready  (pkt_in_tready)
+    .tready  (far_ports ? far_in_tready : pkt_in_tready)
   );
 
   rge_tb_sink u_sink (
@@ -110,6 +124,46 @@ module tsavorite_rge_tb;
     .tlast   (pkt_out_tlast),
     .tready  (pkt_out_tready)
   );
+
+  always @(posedge clk_pkt) begin
+    #(u_clk_pkt.period_ns - PORT_DELAY_NS);
+    far_in_tready = pkt_in_tready;
+    far_out_tvalid = pkt_out_tvalid;
+    far_out_tlast = pkt_out_tlast;
+    far_out_tdata = pkt_out_tdata;
+  end
+
+  // take record words as the far receiver does
+  always @(posedge early_pkt) begin
+    if (far_ports && outputs_live && far_out_tvalid && pkt_out_tready) begin
+      far_frame.push_back(far_out_tdata);
+      if (far_out_tlast)
+        far_judge = 1;
+      else if (far_frame.size() >= 9) begin
+        fail($sformatf("far receiver: no tlast by word %0d", far_frame.size()));
+        far_frame.delete();
+      end
+    end
+  end
+
+  // judge a frame once the port's own receiver has taken the same edge
+  always @(posedge clk_pkt) begin
+    if (far_judge) begin
+      far_judge = 0;
+      if (far_frame.size() == 8) begin
+        far_records++;
+        if (far_frame != u_sink.last_frame)
+          fail($sformatf("far receiver: record %h %h ... %h differs from the one taken at the port",
+                         far_frame[0], far_frame[1], far_frame[7]));
+      end else if (far_frame.size() == 9 && $realtime <= pad_allowed_until && far_frame[8] == 0) begin
+        far_padded++;
+      end else begin
+        fail($sformatf("far receiver: frame of %0d words, word 0 %h", far_frame.size(),
+                       far_frame[0]));
+      end
+      far_frame.delete();
+    end
+  end
 
   string test_name;
   string case_dir;
@@ -2670,8 +2724,8 @@ module tsavorite_rge_tb;
     reset_packet_domain(1, 1);
     traffic_gap();
     reset_core_domain(1, 0, 1, 0);
-    u_sink.ready_percent = 100;
-    u_source.gap_percent = 0;
+    traffic_gap();
+    reset_races();
     wait_streams(150000.0, "resets");
     #5000.0;
     for (int c = 0; c < int'(channels); c++)
@@ -3797,6 +3851,162 @@ module tsavorite_rge_tb;
     finish_run();
   endtask
 
+  // Core resets whose pulse starts RACE_LEAD_NS before a clk_pkt edge at
+  // which a record word and an ingress beat are offered. The front end sees
+  // the packet outputs through the output budget meanwhile.
+
+  localparam real RACE_LEAD_NS = 3.0;
+  localparam int unsigned RACE_SAMPLES = 272;
+  realtime race_stall_at;
+  realtime race_offer_at;
+
+  function automatic realtime ring_edge_at(longint unsigned cycle);
+    return u_clk_ring.last_rise_at + real'(cycle - u_ring.cycle) * u_clk_ring.period_ns;
+  endfunction
+
+  function automatic bit race_edge(realtime at);
+    real offset = at + RACE_LEAD_NS - u_clk_pkt.last_rise_at;
+    offset = offset - u_clk_pkt.period_ns * $floor(offset / u_clk_pkt.period_ns);
+    return offset < 0.5 || offset > u_clk_pkt.period_ns - 0.5;
+  endfunction
+
+  // Stretch one low phase of clk_pkt, a pause of 16 to 24 ns, so that a
+  // clk_pkt edge follows every other clk_ring edge by RACE_LEAD_NS
+  task automatic align_pkt_phase();
+    real fall_at;
+    real offset;
+    @(posedge clk_pkt);
+    fall_at = $realtime + u_clk_pkt.period_ns / 2.0;
+    offset = u_clk_ring.last_rise_at + RACE_LEAD_NS - fall_at;
+    offset = offset - 8.0 * $floor(offset / 8.0);
+    u_clk_pkt.stop(8.0 + offset);
+  endtask
+
+  task automatic race_core_reset(int stall_word, int hold_beat, int unsigned latency);
+    logic [31:0] previous;
+    longint unsigned request;
+    realtime pulse_at;
+    realtime deadline;
+    note($sformatf("core reset aimed at a clk_pkt edge: record word %0d, ingress beat %0d",
+                   stall_word + 2, hold_beat));
+    reset_status(DOM_CORE, previous);
+    pad_allowed_until = 1.0e12;
+
+    // stall a record frame after stall_word words
+    u_sink.stall_at_word = stall_word;
+    deadline = $realtime + 60000.0;
+    while (!u_sink.stalling && $realtime < deadline)
+      @(negedge clk_pkt);
+    if (!u_sink.stalling) begin
+      fail("reset race: no record frame to stall");
+      u_sink.stall_at_word = -1;
+      return;
+    end
+
+    // hold the next stream packet before hold_beat
+    u_source.stream_hold_beat = hold_beat;
+    deadline = $realtime + 20000.0;
+    while (!(u_source.loaded && u_source.is_stream && u_source.hold_beat == hold_beat &&
+             u_source.beat_index == hold_beat && !u_source.pending) && $realtime < deadline)
+      @(negedge clk_pkt);
+    u_source.hold_new = 1;
+    if (u_source.hold_beat != hold_beat)
+      fail($sformatf("reset race: no stream packet held before beat %0d", hold_beat));
+
+    // choose the request so that the pulse starts just before a clk_pkt edge
+    @(negedge clk_ring);
+    request = u_ring.cycle + 4;
+    while (!race_edge(ring_edge_at(request + latency)))
+      request++;
+    pulse_at = ring_edge_at(request + latency);
+    race_stall_at = pulse_at - 45.0;
+    race_offer_at = pulse_at - 13.0;
+    note($sformatf("core pulse planned at %.1f ns, clk_pkt edge %.1f ns after it", pulse_at,
+                   RACE_LEAD_NS));
+    u_ring.send_not_before = request;
+    time_window_open();
+    fork
+      begin
+        #(race_stall_at - $realtime);
+        u_sink.release_stall = 1;
+      end
+      begin
+        #(race_offer_at - $realtime);
+        u_source.release_hold = 1;
+      end
+      u_ring.write_ok(reg_reset(DOM_CORE, 1), RESET_KEY);
+    join
+    u_ring.send_not_before = 0;
+    if (u_ring.request_cycle != request)
+      fail($sformatf("reset race: request at ring cycle %0d, planned %0d", u_ring.request_cycle,
+                     request));
+    for (int c = 0; c < int'(channels); c++) begin
+      stream_on[c] = 0;
+      stream_void[c] = 1;
+      session_truncated[c] = 1;
+    end
+
+    wait_not_busy(DOM_CORE, 40000.0);
+    wait_links(40000.0);
+    check_count(DOM_CORE, previous, 1);
+
+    // the cut packet ends, then every stream restarts
+    deadline = $realtime + 20000.0;
+    while (u_source.loaded && $realtime < deadline)
+      @(negedge clk_pkt);
+    #1000.0;
+    for (int c = 0; c < int'(channels); c++)
+      close_session(c);
+    time_window_close();
+    pad_allowed_until = $realtime + 3000.0;
+    u_source.hold_new = 0;
+    for (int c = 0; c < int'(channels); c++)
+      start_session(c, RACE_SAMPLES);
+  endtask
+
+  // Two aimed core resets on running streams: a record word and a packet's
+  // tlast at the aimed edge, then a record word and a packet's header. The
+  // second stalls a record of the streams that the first one restarts.
+  task automatic reset_races();
+    int unsigned latency;
+    int unsigned pads = padded_frames;
+    u_sink.ready_percent = 100;
+    u_source.gap_percent = 0;
+    align_pkt_phase();
+    far_ports = 1;
+    far_padded = 0;
+    note($sformatf("reset race: the front end sees the packet outputs %.1f ns late", PORT_DELAY_NS));
+
+    // measure the write latency, since the pulse starts at the clk_ring edge
+    // that takes the last response word
+    u_ring.write_ok(REG_SCRATCH, 32'h0000_5A5A);
+    latency = u_ring.response_cycle - u_ring.request_cycle;
+    race_core_reset(2, 9, latency);
+    race_core_reset(5, 0, latency);
+    wait_streams(100000.0, "reset race");
+    note($sformatf("reset race: far receiver %0d records, %0d padded frames", far_records,
+                   far_padded));
+    if (far_padded != padded_frames - pads)
+      fail($sformatf("far receiver: %0d padded frames, %0d at the port", far_padded,
+                     padded_frames - pads));
+    expect_counters(0, 0, 0);
+    far_ports = 0;
+  endtask
+
+  task automatic run_reset_race();
+    load_cases();
+    bring_up();
+    configure();
+    enable_shadow = all_channels();
+    enable_and_start(all_channels(), all_channels());
+    reset_races();
+    #5000.0;
+    for (int c = 0; c < int'(channels); c++)
+      close_session(c);
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+    finish_run();
+  endtask
+
   // run selection
 
   initial begin
@@ -3827,6 +4037,7 @@ module tsavorite_rge_tb;
       "disable_midtraffic": run_disable_midtraffic();
       "malformed": run_malformed();
       "link_cases": run_link_cases();
+      "reset_race": run_reset_race();
       "ladder": run_ladder();
       default: begin
         fail($sformatf("unknown test %s", test_name));
