@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 PYTHON_EXE ?= python3
 
 export RGE_ROOT := $(CURDIR)
