@@ -782,3 +782,96 @@ run missed.
      - The budget row is 0.20 ns with three to four muxes, and the mux
        twins are cut by load so that no more are made than the load needs.
      - clock tree report of tree-ch3-11
+
+Drain and core-reset stop
+-------------------------
+
+Two changes to the plan were reviewed in the same way, by reading the
+requirements and the plan alone: a disabled channel drains the samples of
+packets committed before its disable, and a core reset stops the packet and
+time domains from their own clocks before they reset. The RTL of both was
+laid out as it stood at review; the findings marked open are not mended in
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - A pkt reset or a link loss during a drain clears the FIFO's done
+       count while the channel's mark is unmet, so the drain never ends and
+       the gates stay open.
+     - high
+     - No change. The RTL latches the mark as met when the done count
+       reaches it, and a restart first drains every committed packet (the
+       sequencer waits for the core to finish them), so the done count
+       passes the mark before it is cleared. The plan's text now says the
+       flag is latched.
+     - no bench run drains across a restart; open for a test
+   * - D2
+     - A packet whose first beat is taken before the disable and whose
+       ``tlast`` comes after it is processed or dropped without a count.
+     - medium
+     - No change: the front end's enable rule forbids the case, and the
+       interface document (section Idle) states both outcomes.
+     - none
+   * - D3
+     - An enable written during a drain lets the mark follow the new run's
+       commits, so the drain never ends in steady traffic.
+     - medium
+     - No change. The RTL freezes the mark from the end of the disable
+       window until the drain ends (``stopping``), as the plan now says.
+     - ``disable_midtraffic`` (its ``disable_tail`` part enables odd
+       channels again while they drain)
+   * - D4
+     - A packet of a draining channel beyond its mark waits at the FIFO
+       head and can starve the other channels' queues for up to about 190
+       core cycles, so slots are lost.
+     - medium
+     - Open. Only an enable written during the drain, or a front end that
+       breaks the enable rule, puts such a packet at the head.
+     - none
+   * - D5
+     - A disabled channel keeps using its configuration while it drains,
+       and no register shows when the drain has ended, so a configuration
+       write after the disable can reach a running channel.
+     - high
+     - Open. The interface gives no bound on the drain yet.
+     - none
+   * - D6
+     - The clock monitors' core side and the holds are cleared by a core
+       reset, so a clock that stops just before a core reset and returns
+       after it can release the domain for one edge.
+     - medium
+     - Open. The ports stay closed in that edge.
+     - none
+   * - D7
+     - A core reset shorter than a paused clock's four edges can end
+       before the domain has seen ``go`` fall.
+     - medium
+     - No change in this RTL: the clock monitors restart their row of 16
+       edges at a core reset, so ``go`` rises only after the domain has
+       seen it fall. It applies if the monitors are moved to ``rst_n``.
+     - ``resets`` (core resets at the minimum length)
+   * - D8
+     - For three or four ``clk_pkt`` edges after the core pulse starts the
+       egress reads the core's record count, which the core reset clears
+       in one step, so a Gray code of several changed bits can start a
+       frame of stale words, and ``pkt_out_tvalid`` can fall without a
+       handshake.
+     - medium
+     - Open. A frame started so is cut and padded, so the receiver rejects
+       it.
+     - none
+   * - D9
+     - The plan's release and stop times after a hold leave out the
+       ``go`` synchronizer and the stop flop (about 80 to 96 ns for pkt
+       and 125 to 150 ns for ts), though every reset length still covers
+       them.
+     - low
+     - Open in the plan's text.
+     - none

@@ -46,7 +46,8 @@ Outline and pins
 ----------------
 
 The block is a rectangle of 2759 x 1854 um with its origin at its lower left
-corner. Its core lies 20 um inside each edge. Every signal pin is 0.3 um
+corner. Its core lies 5.28 um inside the west and east edges and 6.4 um
+inside the south and north ones. Every signal pin is 0.3 um
 wide and reaches 1.6 um into the block from its edge, on met3 at the west and
 east edges and on met2 at the north and south edges.
 

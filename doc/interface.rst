@@ -985,7 +985,7 @@ answered as follows.
 
 A commanded pkt reset with the clock running first lets the packet and the
 record frame in progress finish, for at most 256 clk_pkt cycles; then it cuts
-them. A core reset cuts them at once.
+them. A core reset cuts them without waiting, as the next paragraph gives.
 
 With ``clk_pkt`` running, a core reset closes both packet ports from that
 clock. ``pkt_in_tready`` and ``pkt_out_tvalid`` fall at the third or fourth

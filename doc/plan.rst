@@ -479,16 +479,20 @@ active (``chan_active_c``) until every sample of the packets committed before
 the disable has been issued. For that it copies the FIFO's committed-packet
 count into a per-channel mark while the channel is enabled and for 3 cycles
 after the synchronized disable, which covers a commit that reaches the core
-just after the disable. The drain ends once the FIFO's done count has met the
-mark, no packet of the channel is being routed, and its queue and timestamp
+just after the disable. A flag is latched when the FIFO's done count meets
+the mark, which it does exactly, because packets finish one at a time; a pkt
+restart drains every committed packet before it clears the count, so the
+flag is set by then. The drain ends once that flag is set, no packet of the
+channel is being routed, and its queue and timestamp
 ring are empty. The queue is then cleared and the channel no longer issues.
 A descriptor of a stopped channel is dropped, and a descriptor of a draining
 channel that lies past the mark waits at the head of the FIFO until the drain
 ends. A drain with nothing queued lasts 5 cycles, and a full queue of 32
 samples adds 160 cycles.
 
-An enable written while the channel drains does not cut the drain. The
-packets of the new run wait behind the mark, the drain ends once no sample
+An enable written while the channel drains does not cut the drain. The mark
+stays frozen until the drain ends, the packets of the new run wait behind
+it, the drain ends once no sample
 has been issued for 31 cycles, so that the last dump and its loop step are
 done, and the channel state is then cleared, so the new run starts from the
 configuration with its first whole packet.
@@ -1472,15 +1476,18 @@ allows and has half a cycle (6.67 ns). The macros have a typical timing view onl
 Floorplan
 ---------
 
-The core is 2718.6 x 1811.52 um (die 2759 x 1854 um, 5.115 mm2, 3:2),
-fixed at RTL freeze from the first routed layout (run route-ch3-2). That
-layout used 2.217 mm2 of the trial core of 2744.36 x 1827.84 um: 1.426 mm2
-of SRAM (three 683.1 x 416.54 um and three 479.78 x 397.5 um macros) and
-0.791 mm2 of standard cells after scan, taps, antenna diodes,
-clock tree and repair. The core was sized so that 2.217 / 0.45 = 4.926 mm2,
-at 3:2, rounded down to whole sites (0.46 um) and rows (2.72 um).
-Utilization is counted as standard cells (taps included, fill and decap left
-out) plus macros over the core area.
+The die is 2759 x 1854 um (5.115 mm2, 3:2), fixed at RTL freeze from the
+first routed layout (run route-ch3-2), which used 2.217 mm2: 1.426 mm2 of
+SRAM (three 683.1 x 416.54 um and three 479.78 x 397.5 um macros) and 0.791
+mm2 of standard cells after scan, taps, antenna diodes, clock tree and
+repair. The core is 2748.04 x 1838.72 um (5974 sites of 0.46 um by 676
+rows of 2.72 um, 5.053 mm2), 5.28 um inside the west and east edges and 6.4
+um inside the south and north ones. The block has no core ring, since the
+met5 straps are its supply pins, so the margin only has to hold the pins
+(1.6 um deep) and let the router reach them. At 2.26 mm2 of routed cells
+and macros the core is 44.7% used, within the 45% target with 0.3 points
+to spare. Utilization is counted as standard cells (taps included, fill and
+decap left out) plus macros over the core area, on the routed layout.
 
 Inside that outline the floorplan is compact (``FLOORPLAN_STYLE =
 compact``): the standard cells stand in one region at the south edge, the
