@@ -840,8 +840,12 @@ it.
        and no register shows when the drain has ended, so a configuration
        write after the disable can reach a running channel.
      - high
-     - Open. The interface gives no bound on the drain yet.
-     - none
+     - The interface document (section Register map) now asks for
+       configuration writes no earlier than 64 x ``SAMPLE_PERIOD`` + 64
+       core cycles after the disable's write response, a bound derived
+       from the sizes of the queue and the ingress FIFO, not measured. The
+       crossing reasons of the configuration registers say the same.
+     - none: no bench run writes configuration at that bound
    * - D6
      - The clock monitors' core side and the holds are cleared by a core
        reset, so a clock that stops just before a core reset and returns

@@ -470,9 +470,14 @@ A write of ``RST_LENGTH`` sets the length of later commands, and a running
 pulse or hold keeps its own.
 
 Configuration registers of a channel (``CAR_RATE`` to ``STREAM_ID``) are used
-while the channel runs. Write them only while the channel is disabled.
-``SAMPLE_PERIOD``, ``LOOP_CFG`` and ``DUMP_CFG`` are shared: write them only
-while every channel is disabled.
+while the channel runs and while it drains after its disable (section Idle).
+Write them only while the channel is disabled and drained, that is no
+earlier than 64 x ``SAMPLE_PERIOD`` + 64 core cycles (5.1 us at the reset
+value) after the write response that cleared its ``CH_ENABLE`` bit. The
+bound holds because the front end stops the stream before that write, so at
+most 64 samples of it are queued or in the ingress FIFO. ``SAMPLE_PERIOD``,
+``LOOP_CFG`` and ``DUMP_CFG`` are shared: write them only while every channel
+is disabled and drained.
 
 The packet domain compares every header with ``STREAM_ID`` of every channel,
 enabled or not, without a handshake. A packet whose header arrives within two

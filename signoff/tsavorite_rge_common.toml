@@ -187,10 +187,10 @@ reason = "Every header is compared with every channel's STREAM_ID, enabled or no
 [[crossing]]
 scheme = "static"
 from = ["u_regs.car_rate", "u_regs.code_rate", "u_regs.tone_rate", "u_regs.code_cfg"]
-reason = "The interface document (Tsavorite-RGE interface, section Register map) allows writes to a channel's CAR_RATE, CODE_RATE, TONE_RATE and CODE_CFG only while the channel is disabled. The channel and its tracking-loop entries take them only on its start, samples and dumps, none of which occur while it is disabled, and its root clock gate closes 32 core cycles after the synchronized disable."
+reason = "The interface document (Tsavorite-RGE interface, section Register map) allows writes to a channel's CAR_RATE, CODE_RATE, TONE_RATE and CODE_CFG only while the channel is disabled and has drained the samples it took before its disable. The channel and its tracking-loop entries take them only on its start, samples and dumps, none of which occur once it has drained, and its root clock gate closes 31 core cycles after the drain."
 
 # Shared configuration
 [[crossing]]
 scheme = "static"
 from = ["u_regs.sample_period", "u_regs.loop_cfg", "u_regs.dump_shift"]
-reason = "The interface document (Tsavorite-RGE interface, section Register map) allows writes to SAMPLE_PERIOD, LOOP_CFG and DUMP_CFG only while every channel is disabled. The dispatcher, the tracking loop and the channels use them only for samples and dumps, and none occur while every channel is disabled."
+reason = "The interface document (Tsavorite-RGE interface, section Register map) allows writes to SAMPLE_PERIOD, LOOP_CFG and DUMP_CFG only while every channel is disabled and drained. The dispatcher, the tracking loop and the channels use them only for samples and dumps, and none occur while every channel is disabled and drained."
