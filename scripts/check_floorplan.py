@@ -19,12 +19,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from utilization import load_block, utilization  # noqa: E402
 
 # Targets of the plan
-CORE_UM = (2718.6, 1811.5)
+CORE_UM = (2748.04, 1838.72)
 DIE_UM = (2759.0, 1854.0)
 OUTLINE_TOLERANCE_UM = 3.0
 UTILIZATION_MAX_PCT = 45.0
 UTILIZATION_LOW_PCT = 38.0
-MACRO_X_UM = {"prompt_west": 20.0, "tone_west": 763.1, "tone_east": 1475.7, "prompt_east": 2015.5}
+MACRO_X_UM = {"prompt_west": 20.0, "tone_west": 763.1, "tone_east": 1505.14, "prompt_east": 2044.94}
 # The core is the plan's width rounded down to whole sites, and the east
 # SRAMs keep their margin to the east edge.
 MACRO_X_TOLERANCE_UM = 1.0
@@ -40,7 +40,7 @@ SCAN_CHAINS = 8
 CHANNELS = 3
 SETTINGS = {
     "DIE_AREA": "0 0 2759 1854",
-    "CORE_AREA": "20 20 2739 1834",
+    "CORE_AREA": "5.28 6.4 2753.72 1847.6",
     "MACRO_EDGE_MARGIN": "20",
     "MACRO_HALO": "10",
     "MIN_ROUTING_LAYER": "met1",
