@@ -10,37 +10,22 @@ root. The behaviour at the ports is specified in the interface document
 (Tsavorite-RGE design plan). These notes give what you need to place, power,
 clock and time the block in the chip.
 
-Release 1.1 is the routed layout of run route-ch3-12, the first finished
-layout of the current RTL, which stops the history memory wrappers and the
-ingress FIFO's storage at root gates of their own while idle. It is release
-1.0's layout with Liberty views whose clock-to-output tables carry the
-delay of each output's own wire (run views-ch3-12). It is not signed off at
-the specification's targets (Known misses, below). The figures below are
-marked with the layout that they come from: route-ch3-12 is the release
-layout; route-ch3-9 is the routed layout of the RTL before the history and
-storage gates (route-ch3-10 rebuilt the same database), and route-ch3-6 and
-the baseline are layouts of the RTL before the engine's root gate.
-
-Release 1.2 changes how the block reads ``ts_tx_epoch``, as a functional ECO
-on release 1.1's layout (run eco-ch3-12), signed off by its release run
-(run record release-1.2, tag release-1.2). The ECO keeps release 1.1's
-clock trunks and every start cell where they are, and its setup and hold
-figures at ss and ff are release 1.1's. The uplink modulator may hold the
-strobe high for one to four clk_ts cycles, and from release 1.2 each pulse
-is one transmit epoch, timed at its first high edge. Release 1.1 takes every
-high edge as an epoch, so with a pulse of two cycles or more its records
-pair with a later edge and its history holds fewer real epochs. The
-interface document (Tsavorite-RGE interface, section Receive time and
-pairing) gives the rule, including a pulse that is high when the time
-domain leaves reset and one cut by a stop of clk_ts. Nothing else at the
-ports changes: the outline, pins, pin order, supplies and constraints are
-release 1.1's. Inside, the ECO adds two cells beside the epoch register in
-the time domain: a scan flip-flop on the ts reset (``epoch_last``, one more
-sink on clk_ts and one more flop in the scan chain that holds
-``epoch_q``) and an ``and2b_4`` gate (``epoch_q`` and not ``epoch_last``),
-which now enables the history clock gates. Its views are in
-``views/release-1.2``; take them with release 1.2 and the views in
-``views/`` with release 1.1.
+Release 1.3 is the routed layout of run route-ch3-13. Beside release 1.1's
+function it holds three changes, each in the interface document: each pulse
+of ``ts_tx_epoch`` is one transmit epoch, timed at its first high edge
+(section Receive time and pairing; release 1.2 made this change as an ECO on
+release 1.1's layout); a disabled channel processes every sample of the
+packets committed before its disable and sends their records before it
+stops (sections Idle and Register map, which also gives when you may write
+its configuration again); and a core reset closes the packet ports from
+``clk_pkt`` before the packet domain resets, so the receiver and the front
+end count exactly the words and beats that the block counts (section Resets
+and clock stop). Its core is larger than that of releases 1.1 and 1.2, and
+its pins lie at other places along the same edges, in the same order; take
+them and the supply straps from its LEF in ``views/``. The constraints are unchanged.
+The figures below come from route-ch3-13 and its release run (run record
+release-1.3) unless a row names another layout. It is not signed off at the
+specification's targets (Known misses, below).
 
 Outline and pins
 ----------------

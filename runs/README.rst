@@ -518,8 +518,9 @@ passed 11 of 11 in 643 s while other layout runs loaded the machine (run
 record ci-time).
 
 RTL freeze was declared at commit 59b3c4c. After it, the RTL changed twice,
-each time with reasons from reports and a failing run, and release 1.2
-changes it once more by an ECO (run eco-ch3-12):
+each time with reasons from reports and a failing run, release 1.2
+changed it once more by an ECO (run eco-ch3-12), and release 1.3 holds that
+change in its RTL with two mends, each with a failing bench case:
 
 - Commit 713e552: a root clock gate stops the dispatcher, tracking loop,
   range resolver and record builder while every channel is disabled,
@@ -553,3 +554,16 @@ changes it once more by an ECO (run eco-ch3-12):
   (section Receive time and pairing) before the bench cases, which were
   written before the RTL and each fail on release 1.1's RTL. The change is
   made as an ECO on route-ch3-12's final database (run eco-ch3-12).
+- Release 1.3 (commits 0d68c08 and 8c32bea, merged at 0a959a4 and
+  8a8e023, on the transmit-epoch change applied as plain RTL at 1d4b851):
+  a disabled channel drains the samples of the packets committed before
+  its disable, because a disable written just after a stream's last
+  ``tlast`` discarded them without a count; and a core reset stops the
+  packet and time domains from their own clocks before they reset,
+  because the core reset cleared ``pkt_out_tvalid`` and ``pkt_in_tready``
+  asynchronously while frame flags that survive it sampled them. Each has
+  a bench case that fails on release 1.2's RTL (``disable_tail``, run at
+  the end of ``disable_midtraffic``, and ``reset_race``, at the end of
+  ``resets``). The changed plan was reviewed by reading (Design review,
+  section Drain and core-reset stop). The RTL was laid out as route-ch3-13
+  on a larger core (grt-ch3-13).
