@@ -19,48 +19,22 @@ runs/tsavorite_rge_clock_trees.png.
 
 ## Status
 
-Release 1.1 (commit 797de11, tag release-1.1) is the released design: the
-routed layout of run route-ch3-12. Its release run gave `SIGNOFF PASS
-tsavorite_rge: 30 passed` (run record release-1.1), and its hand-off views
-are in `views/`. It is not signed off at the specification's targets, and
-`signoff run --release` was not run: the project's clock tree report misses
-clk_core skew (1.022 ns against 0.6) and the core tree's insertion from
-scan_clk in shift (3.521 ns against 3.0). Both stand in `signoff/pending`
-with their causes, after four attempts whose history is in runs/README.rst
-(section Clock tree attempts and RTL changes). Every other target in the
-table below is met.
+Release 1.2 (commit 31ee2d7, tag release-1.2) is the released design:
+release 1.1's routed layout (run route-ch3-12) with the transmit-epoch ECO
+(run eco-ch3-12). Its release run gave `SIGNOFF PASS tsavorite_rge: 30
+passed` and `SIGNOFF PASS tsavorite_rge-eco: 31 passed` (run record
+release-1.2). It is not signed off at the specification's targets: the
+project's clock tree report misses clk_core skew (1.022 ns against 0.6) and
+the core tree's insertion from scan_clk in shift (3.521 ns against 3.0),
+and its routed utilization is 45.71% against 45%.
 
-Release 1.2 (commit 31ee2d7, tag release-1.2) is release 1.1 with one
-functional change, made as an ECO on its routed layout: each pulse of
-`ts_tx_epoch`, of one or more clk_ts cycles, is one transmit epoch
-(interface document, section Receive time and pairing). The patch
-(`eco/transmit_epoch.patch`: RTL, model and bench) is applied by make to a
-copy of the sources, and `eco/transmit_epoch.tcl` adds a scan flip-flop and
-a gate to release 1.1's final database and routes the changed nets, keeping
-the clock trunks' wires as they are (run eco-ch3-12). Its release run,
-`make signoff` from an empty build folder at 8 threads (4 h 36 min, run
-record release-1.2), rebuilt release 1.1's final database bit for bit
-(sha256 8e1dc8ad790414e4) and gave `SIGNOFF PASS tsavorite_rge: 30 passed`
-and `SIGNOFF PASS tsavorite_rge-eco: 31 passed`: the ECO's DRC, LVS,
-equivalence with the patched RTL, gate-level bench, frozen ports, pins and
-placement, and goals of 2 cells added, none moved, 12 nets rerouted, and
-setup and hold equal to release 1.1's. Its final database has sha256
-f49c594a68c2c4bc and its views are in `views/release-1.2`. Like release
-1.1, it is not signed off at the specification's targets: the two clock
-tree rows stand for both.
-
-The flow's defaults build release 1.1's database again (commit fab479c set
-them back from the trials' compact floorplan). Rebuilt by make from an
-empty build folder, in two runs that met at the global routing stage, the
-final database is release 1.1's bit for bit (sha256 8e1dc8ad790414e4, run
-record rebuild-ch3-12), and `make eco-layout` checks that before the ECO
-runs.
-
-CI (`.ci/run`, which calls `make ci`) runs the landing checks in three lanes
-within the specification's 20 minutes: 13 of 13 passed in 514 s on a clean
-clone of commit edf48e5 with an empty HOME, with nothing else running, and
-the CI machine passed commit 35a64fa in 502 s (run record ci-time; before
-the lanes it took 3,470 s).
+Main holds the sources of release 1.3, which is not yet released: the
+transmit-epoch change as plain RTL, a disabled channel that drains the
+samples it had taken, a core reset that closes the packet ports from
+clk_pkt before the packet domain resets, and a core larger by 2.6% in the
+same die (run record grt-ch3-13). `make signoff` builds and checks this
+design; the run records of its layout (route-ch3-13) and release run
+(release-1.3) give its figures.
 
 ## Building releases
 
