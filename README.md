@@ -36,26 +36,27 @@ same die (run record grt-ch3-13). `make signoff` builds and checks this
 design; the run records of its layout (route-ch3-13) and release run
 (release-1.3) give its figures.
 
-## Building releases
+## Building
 
-Release 1.1 builds from its tag, in a clean clone with an empty build
-folder:
-
-    git checkout release-1.1
-    make signoff
-
-Release 1.2 builds from its tag (`git checkout release-1.2`) or from main. `make signoff` rebuilds release 1.1's final
-database, checks it against `eco/start.sha256`, runs the ECO, and then runs
-the sign-off command and the project's own checks on both layouts, first
-release 1.1's (`signoff/tsavorite_rge.toml`) and then the ECO's
-(`signoff/tsavorite_rge_eco.toml`). Its views go to `views/release-1.2`
-(`make views-eco`).
+`make signoff` builds the design from its sources in an empty build folder,
+then runs the sign-off command on it beside the project's own checks;
+`SIGNOFF_ARGS=--record` writes runs/signoff.csv. The flow runs at 12
+threads (`NUM_CORES`), global routing at 4; a layout repeats bit for bit
+only at the thread count that built it. Releases 1.0 to 1.2 build from
+their tags in a clean clone (`git checkout release-1.2`, then `make
+signoff`).
 
 You need the machine's OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys with read_slang, Verilator, Icarus Verilog, Python 3, and the
 `signoff` command, which is the project's sign-off; only `SIGNOFF PASS`
 from it counts as signed off. The test command is `make ci`. doc/flow.rst
 lists every target.
+
+The transmit-epoch ECO of release 1.2 (eco/: its patch, its scripts and
+its sign-off configuration) is no longer part of the build, because
+release 1.3 holds the change in its RTL. It runs at commit 31ee2d7 (tag
+release-1.2), whose Makefile rebuilds release 1.1 and patches it; its
+views are at that tag.
 
 ## Targets
 
