@@ -33,8 +33,14 @@ transmit-epoch change as plain RTL, a disabled channel that drains the
 samples it had taken, a core reset that closes the packet ports from
 clk_pkt before the packet domain resets, and a core larger by 2.6% in the
 same die (run record grt-ch3-13). `make signoff` builds and checks this
-design; the run records of its layout (route-ch3-13) and release run
-(release-1.3) give its figures.
+design. Its layout, run route-ch3-13, gave `SIGNOFF PASS tsavorite_rge: 30
+passed` with utilization 44.76% on the routed layout (the 45% goal
+met), clk_core skew 0.709 ns and the core tree's insertion from scan_clk
+3.253 ns (both still over their limits). Its idle power check, now judged
+at ss_100C_1v60, and its stop and restart report could not run, because
+their bench builds passed their time limit on a loaded machine; both
+stand in `signoff/pending`, no release run was made and no tag set. The
+views in `views/` are route-ch3-13's; release 1.2's are at its tag.
 
 ## Building
 
