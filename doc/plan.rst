@@ -1484,9 +1484,8 @@ repair. The core is 2748.04 x 1838.72 um (5974 sites of 0.46 um by 676
 rows of 2.72 um, 5.053 mm2), 5.28 um inside the west and east edges and 6.4
 um inside the south and north ones. The block has no core ring, since the
 met5 straps are its supply pins, so the margin only has to hold the pins
-(1.6 um deep) and let the router reach them. At 2.26 mm2 of routed cells
-and macros the core is 44.7% used, within the 45% target with 0.3 points
-to spare. Utilization is counted as standard cells (taps included, fill and
+(1.6 um deep) and let the router reach them. The routed layout of run
+route-ch3-13 uses 44.76% of it, within the 45% target. Utilization is counted as standard cells (taps included, fill and
 decap left out) plus macros over the core area, on the routed layout.
 
 Inside that outline the floorplan is compact (``FLOORPLAN_STYLE =
