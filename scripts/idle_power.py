@@ -502,9 +502,11 @@ def simulator(design, netlist, cells):
     defines = (design.get("defines") or []) + (bench.get("defines") or [])
     includes = (design.get("inc") or []) + (bench.get("inc") or [])
     # Compile the netlist model at -O1, because a build at the default -O2 ran
-    # past the time limit on a loaded machine
+    # past the time limit on a loaded machine, and the bench's processes at
+    # -O0 (scripts/bench_cxx.sh)
     options = ["--binary", "--timing", "-j", str(THREADS), "-Wno-fatal",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
+               "-MAKEFLAGS", f"OBJCACHE={os.path.join(ROOT, 'scripts', 'bench_cxx.sh')}",
                "--timescale", bench.get("timescale") or "1ns/1ps", "--trace-saif", "--trace-underscore"]
     options += [f"-D{define}" for define in defines] + [f"-I{design_file.resolve(inc)}" for inc in includes]
     options += ["--top-module", WRAPPER]

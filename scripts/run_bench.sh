@@ -111,7 +111,9 @@ if [ "${RGE_BENCH_BUILD:-1}" = 0 ] && [ -x "$out/obj/bench" ]; then
 else
   echo "run_bench: building $bench_top from $design into $out"
   rm -rf "$out/obj"
+  # scripts/bench_cxx.sh compiles the bench's processes at -O0
   if ! verilator --binary --timing -j 3 -Wno-fatal --timescale "$timescale" \
+      -MAKEFLAGS "OBJCACHE=$root/scripts/bench_cxx.sh" \
       -DFUNCTIONAL -DUNIT_DELAY=#0 "${options[@]}" \
       --top-module "$bench_top" -Mdir "$out/obj" -o bench \
       "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${models[@]}" \
