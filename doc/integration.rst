@@ -79,14 +79,14 @@ grid, measured up to the strap ends.
      - Value
      - Layout
    * - block power, workload (SRAM power as the sign-off configuration states it: an estimate)
-     - 81.7 mW
-     - route-ch3-12
+     - 83.1 mW
+     - route-ch3-13
    * - block static drop, worst rail
-     - 0.445 mV (0.025%)
-     - route-ch3-12
+     - 0.434 mV (0.024%)
+     - route-ch3-13
    * - drop left to the chip, each rail
-     - 53.5 mV
-     - route-ch3-12
+     - 53.6 mV
+     - route-ch3-13
 
 Clocks
 ------
@@ -103,9 +103,8 @@ clock pin, without derates. It is what the integration constraints give as
 the clock latency (below), and what you balance your tree against. The
 Liberty views also carry the earliest and the latest register of each tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the table gives
-in parentheses. The figures are from route-ch3-12, the release layout, as
-the views and the integration constraints of its release runs give them
-(release-1.0 and release-1.1, which gave the same figures).
+in parentheses. The figures are from route-ch3-13, as its views in
+``views/`` and its integration constraints give them.
 
 .. list-table::
    :header-rows: 1
@@ -120,32 +119,32 @@ the views and the integration constraints of its release runs give them
      - south
      - 13.333 ns
      - func
-     - 2.675 (2.230 to 3.261)
-     - 0.943 (0.774 to 1.132)
+     - 2.682 (2.283 to 2.997)
+     - 0.946 (0.785 to 1.155)
    * - ``clk_pkt``
      - west
      - 16 ns
      - func
-     - 2.252 (1.838 to 2.409)
-     - 0.801 (0.671 to 0.850)
+     - 2.245 (1.828 to 2.533)
+     - 0.798 (0.660 to 0.931)
    * - ``clk_ts``
      - north
      - 25 ns
      - func
-     - 1.692 (1.498 to 1.870)
-     - 0.612 (0.554 to 0.669)
+     - 1.645 (1.496 to 1.917)
+     - 0.594 (0.552 to 0.699)
    * - ``clk_ring``
      - south
      - 40 ns
      - func
-     - 1.942 (1.694 to 2.148)
-     - 0.696 (0.602 to 0.771)
+     - 1.888 (1.618 to 2.115)
+     - 0.678 (0.585 to 0.773)
    * - ``scan_clk``
      - south
      - 50 ns
      - shift
-     - 2.597 (1.679 to 3.260)
-     - 0.917 (0.595 to 1.130)
+     - 2.591 (1.605 to 2.981)
+     - 0.915 (0.579 to 1.147)
 
 Drive each clock pin with a clean edge. The block's own trees start at the
 pin, and the views and the integration constraints assume no driving cell
@@ -229,13 +228,13 @@ functional mode every ``scan_out`` is held at 0.
      - Layout
    * - chains (``scan_in[k]`` to ``scan_out[k]``)
      - 8
-     - route-ch3-12
+     - route-ch3-13
    * - flops per chain
-     - 1575 (chain 0), 1576 (chains 1 to 7), 12,607 in all
-     - route-ch3-12
+     - 1582 (chains 0 to 6), 1583 (chain 7), 12,657 in all
+     - route-ch3-13
    * - lockup latches (``sky130_fd_sc_hd__dlxtn``)
      - 3, where a chain passes from one clock tree to another
-     - route-ch3-12
+     - route-ch3-13
 
 Shift on the rising edge of ``scan_clk`` at 20 MHz or slower. The chains are
 stitched by placement after synthesis, so their order and lengths change with
@@ -254,27 +253,32 @@ and ring accesses (the interface document, section Idle, gives the rules and
 .. list-table::
    :header-rows: 1
 
-   * - State (standard cells at tt_025C_1v80)
-     - Power
+   * - State (standard cells)
+     - ss_100C_1v60
+     - tt_025C_1v80
      - Layout
    * - full load, sustained workload
-     - 52.15 mW
-     - route-ch3-12
+     - 42.69 mW
+     - 53.49 mW
+     - route-ch3-13
    * - idle with front-end traffic
-     - 6.73 mW (12.91% of full load)
-     - route-ch3-12
+     - 6.33 mW (14.82% of full load)
+     - 7.38 mW (13.80%)
+     - route-ch3-13
    * - idle without traffic
-     - 6.36 mW (12.20% of full load)
-     - route-ch3-12
+     - 6.05 mW (14.17%)
+     - 7.02 mW (13.12%)
+     - route-ch3-13
 
-These are the idle power check's figures from the release runs (the same
-in release-1.0 and release-1.1), on gate-level
-runs of the final netlist with its extraction. The specification's idle
-limit is 15% of full load, which the release layout meets. Most of what is
-left is the free part of the core tree (2.25 mW) and the free pkt tree
-(1.26 mW). The RTL before the engine's root gate idled at 44.53% of full
-load (route-ch3-6), and the RTL before the history and storage gates at
-25.83% (route-ch3-9).
+These are the idle power check's figures on gate-level runs of route-ch3-13's
+final netlist with its extraction. The specification's idle limit is 15% of
+full load at ss_100C_1v60, which the layout meets with 0.18 points to
+spare; the check judges that corner and prints the typical one beside it.
+At ss_100C_1v60 most of what is left in the idle state is the clock network
+of the free part of the core tree (1.94 mW) and of the free pkt tree (1.24
+mW). The RTL before the engine's root gate idled at 44.53% of full load
+(route-ch3-6), and the RTL before the history and storage gates at 25.83%
+(route-ch3-9), both at tt_025C_1v80.
 
 Views
 -----
@@ -405,15 +409,13 @@ from the block's outputs. On route-ch3-12 the views' clock-to-output lies
 at most 4 ps after the earliest arrival at ss_100C_1v60 and 1 ps at
 ff_n40C_1v95, in both modes.
 
-On route-ch3-12, with the views of run views-ch3-12, the clock-to-output
+On route-ch3-13, with the views in ``views/``, the clock-to-output
 arcs lie within 0.7 ps of the flat design in both modes (1.8 ps with 0.03
 pF on every output) and the insertion
-arcs agree exactly (330 arcs in func, 348 in shift). The ring inputs have
-long wires from their pins to their first buffers, so their views ask up
-to 24 ps more setup and 24 ps less hold than the flat design
-(``ring_in_data[7]`` at ss_100C_1v60); keep that margin on paths into these
-pins. In shift mode setup and hold at the scan inputs lie within 29 ps
-(``scan_in[3]``).
+arcs agree exactly (330 arcs in func, 348 in shift). Setup and hold at the
+functional inputs lie within 5.9 ps of the flat design (``ring_in_data[7]``
+at ss_100C_1v60), and in shift mode at the scan inputs within 23.6 ps
+(``scan_in[3]``); keep that margin on paths into these pins.
 
 Known misses
 ------------
@@ -427,12 +429,13 @@ These stand in ``signoff/pending`` with their figures and causes.
      - Figure
      - Layout
    * - clock skew, 0.6 ns per domain at ss_100C_1v60
-     - ``clk_core`` 1.022 ns
-     - route-ch3-12
+     - ``clk_core`` 0.709 ns
+     - route-ch3-13
    * - insertion from ``scan_clk`` in shift mode, 3.0 ns
-     - core tree 3.521 ns
-     - route-ch3-12
+     - core tree 3.253 ns
+     - route-ch3-13
 
 The skew and shift insertion misses lie inside the block. Its setup and
-hold still pass in both modes at every corner (the release runs), so they
-do not reach your timing.
+hold still pass in both modes at every corner (sign-off of route-ch3-13:
+worst setup +2.027 ns, worst hold +0.075 ns), so they do not reach your
+timing.

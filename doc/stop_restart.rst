@@ -72,11 +72,12 @@ On a netlist every run starts from a random state as well, with
 models of the netlist runs apply an asynchronous set or reset as a level, as
 the Liberty describes it, so a flop behind a closed synthesis clock gate is
 reset while ``rst_n`` is low, even when ``rst_n`` has been low since time
-zero. The RTL and final netlist columns come from ``make signoff`` of the
-release 1.0 commit (802cd7e, the routed layout of run route-ch3-12, the RTL
-with the history and storage gates), run on a clean checkout (record
-release-1.0). The release 1.1 run (record release-1.1) ran every run again
-on the same RTL and final netlist and gave the same tables. The earlier versions of this report, up to commit a0ac9a1,
+zero. The RTL and final netlist columns come from ``make
+stop-restart-report`` on release 1.3's RTL and the final database of run
+route-ch3-13 (record route-ch3-13), with the tables written from that
+report's logs by ``--update-doc``. The release 1.0 and 1.1 runs (records
+release-1.0 and release-1.1) gave the tables of release 1.1's RTL and
+layout (route-ch3-12). The earlier versions of this report, up to commit a0ac9a1,
 also gave a synthesized netlist's column; that netlist was of the RTL
 before the history and storage gates, and it has not been run on the
 current RTL.
@@ -146,38 +147,38 @@ Stops
      - 66 (33, 33)
      - 66 (33, 33)
    * - clk_pkt pause gaps, below 213 ns
-     - 50.4 to 200.0 ns
+     - 53.3 to 200.0 ns
      - 52.1 to 200.0 ns
    * - clk_pkt loss gaps, above 213 ns
-     - 321.7 to 3008.0 ns
-     - 317.4 to 3008.0 ns
+     - 328.3 to 3008.0 ns
+     - 325.1 to 3008.0 ns
    * - clk_pkt stops by quarter of the clk_core period (1 to 4)
-     - 17 / 20 / 17 / 18
-     - 19 / 16 / 20 / 17
+     - 13 / 21 / 24 / 14
+     - 21 / 17 / 17 / 17
    * - clk_ts stops during the workload (pauses, losses)
      - 66 (33, 33)
      - 66 (33, 33)
    * - clk_ts pause gaps, below 213 ns
-     - 53.8 to 146.2 ns
-     - 50.7 to 147.1 ns
+     - 52.5 to 148.1 ns
+     - 52.0 to 149.1 ns
    * - clk_ts loss gaps, above 213 ns
-     - 315.2 to 3012.5 ns
-     - 321.4 to 3012.5 ns
+     - 335.8 to 3012.5 ns
+     - 319.6 to 3012.5 ns
    * - clk_ts stops by quarter of the clk_core period (1 to 4)
-     - 16 / 19 / 19 / 18
-     - 14 / 20 / 22 / 16
+     - 14 / 19 / 16 / 23
+     - 20 / 16 / 19 / 17
    * - clk_ring stops during the workload (pauses, losses)
      - 66 (33, 33)
      - 66 (33, 33)
    * - clk_ring pause gaps, below 213 ns
-     - 53.3 to 148.5 ns
-     - 52.0 to 145.7 ns
+     - 53.3 to 149.6 ns
+     - 52.1 to 149.2 ns
    * - clk_ring loss gaps, above 213 ns
-     - 335.4 to 2999.0 ns
-     - 322.6 to 2999.0 ns
+     - 322.1 to 2900.3 ns
+     - 328.1 to 2990.4 ns
    * - clk_ring stops by quarter of the clk_core period (1 to 4)
-     - 40 / 35 / 35 / 40
-     - 32 / 37 / 38 / 43
+     - 17 / 65 / 51 / 17
+     - 28 / 26 / 31 / 65
 
 Transfers cut by a stop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,23 +190,23 @@ Transfers cut by a stop
      - RTL
      - final netlist
    * - clk_pkt inside an ingress packet, by beats taken
-     - 0:0 1:5 2:10 3:7 4:12 5:9 6:6 7:5 8:3 9:5 10:0 11:0
-     - 0:0 1:5 2:13 3:6 4:10 5:8 6:8 7:4 8:5 9:5 10:0 11:0
+     - 0:0 1:4 2:14 3:9 4:11 5:6 6:8 7:4 8:4 9:5 10:0 11:0
+     - 0:0 1:4 2:9 3:10 4:10 5:11 6:8 7:3 8:3 9:5 10:0 11:0
    * - clk_pkt inside a record frame, by words taken
-     - 0:0 1:3 2:3 3:3 4:3 5:3 6:3 7:4 8:0 9:0
-     - 0:0 1:3 2:3 3:3 4:4 5:3 6:3 7:3 8:0 9:0
+     - 0:0 1:4 2:3 3:4 4:3 5:3 6:3 7:3 8:0 9:0
+     - 0:0 1:3 2:3 3:4 4:3 5:3 6:3 7:3 8:0 9:0
    * - clk_pkt between transfers
      - 7
      - 8
    * - clk_ring inside a request frame, by word sent
-     - 0:2 1:2 2:4 3:3
-     - 0:2 1:0 2:3 3:2
+     - 0:3 1:3 2:0 3:2
+     - 0:3 1:5 2:1 3:3
    * - clk_ring inside a response frame, by word received
-     - 0:2 1:3 2:3 3:4
-     - 0:3 1:3 2:4 3:0
+     - 0:1 1:1 2:3 3:2
+     - 0:5 1:3 2:0 3:1
    * - clk_ring between frames
-     - 127
-     - 133
+     - 135
+     - 129
 
 Restarts
 ~~~~~~~~
@@ -220,14 +221,14 @@ Restarts
      - 36
      - 36
    * - clk_pkt return to ``pkt_in_tready``
-     - 400.0 to 720.0 ns
-     - 416.0 to 864.0 ns
+     - 448.0 to 736.0 ns
+     - 464.0 to 624.0 ns
    * - clk_ts losses with the release seen in ``LINK_STATUS``
      - 33
      - 33
    * - clk_ts return to the read that shows the release
-     - 797.8 to 5999.4 ns
-     - 797.8 to 7824.2 ns
+     - 791.0 to 5764.6 ns
+     - 785.1 to 7866.4 ns
 
 Records and gates
 ~~~~~~~~~~~~~~~~~
@@ -239,11 +240,11 @@ Records and gates
      - RTL
      - final netlist
    * - records matched bit for bit
-     - 255
-     - 259
+     - 263
+     - 261
    * - of them after a clk_pkt loss
-     - 84
-     - 89
+     - 90
+     - 88
    * - records lost, duplicated
      - 0, 0
      - 0, 0
@@ -254,11 +255,11 @@ Records and gates
      - 51, 48
      - 51, 48
    * - channel 2 gated off, on
-     - 81, 78
+     - 82, 79
      - 81, 78
    * - engine gate closes, opens (reads of ``LINK_STATUS[5]``)
+     - 9, 6 (54)
      - 7, 4 (54)
-     - 8, 5 (54)
    * - history gate closes, opens (reads of ``LINK_STATUS[6]``)
      - 9, 6 (54)
      - 9, 6 (54)
@@ -285,14 +286,14 @@ History write window
      - RTL
      - final netlist
    * - ``+test=stop_restart +seed=1``
-     - boundary between leads 581.5 and 589.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
-     - boundary between leads 597.5 and 613.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads -226.5 and -210.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads -218.5 and -202.5 ns, disables 3 of 3 after the epoch sample, 10 tries in all
    * - ``+test=stop_restart +seed=2``
-     - boundary between leads 549.9 and 565.9 ns, disables 3 of 3 after the epoch sample, 10 tries in all
-     - boundary between leads 549.9 and 565.9 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads -226.1 and -210.1 ns, disables 3 of 3 after the epoch sample, 11 tries in all
+     - boundary between leads -218.1 and -202.1 ns, disables 3 of 3 after the epoch sample, 10 tries in all
    * - ``+test=stop_restart +seed=3``
-     - boundary between leads 532.7 and 548.7 ns, disables 2 of 3 after the epoch sample, 10 tries in all
-     - boundary between leads 580.7 and 596.7 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads -219.3 and -203.3 ns, disables 3 of 3 after the epoch sample, 10 tries in all
+     - boundary between leads -219.3 and -211.3 ns, disables 3 of 3 after the epoch sample, 10 tries in all
 
 Resets
 ~~~~~~
@@ -386,6 +387,22 @@ First-cycle accesses
    * - ring request not taken, 2 of its words passed
      - 0
      - 4
+
+Inputs
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Design file
+     - Simulated
+   * - RTL
+     - ``design.json``
+     - RTL files of design.json
+   * - final netlist
+     - ``design.json``
+     - ``build/flow/results/sky130hd/tsavorite_rge/base/6_final.odb``
 
 Runs
 ~~~~

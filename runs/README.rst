@@ -456,6 +456,29 @@ before and after they were put in lanes, is in ci-time.
      - SIGNOFF PASS for tsavorite_rge (30) and tsavorite_rge-eco (31);
        6_final.odb 8e1dc8ad790414e4 and f49c594a68c2c4bc
      - `release-1.2 <release-1.2.rst>`_
+   * - grt-ch3-13
+     - the larger core (5,052,876 um2) through global route at placement
+       densities 0.50, 0.45 and 0.40 (RTL with the transmit-epoch change)
+     - not measured
+     - -
+     - not measured
+     - 443 at 0.50 (stopped after 30 extra iterations); 0 at 0.45 and 0.40
+     - not run
+     - 44.63% after global route at 0.45, 44.77% at 0.40; 0.45 became the
+       default
+     - `grt-ch3-13 <grt-ch3-13.rst>`_
+   * - route-ch3-13
+     - release 1.3's RTL (commit 8a8e023) on the larger core to GDS, views
+       and sign-off (12 threads, global route at 4)
+     - +2.027 (func, extracted)
+     - 0
+     - +0.075 (ff)
+     - 0 (15 extra iterations)
+     - 0 router violations; sign-off's drc, routing and antenna checks pass
+     - 44.76%; SIGNOFF PASS (30 passed, goals 3 of 3); clk_core skew 0.709
+       ns, scan_clk to the core tree 3.253 ns; idle power 14.82% at ss_100C_1v60
+       (13.80% at tt); stop and restart report passes
+     - `route-ch3-13 <route-ch3-13.rst>`_
 
 Clock tree attempts and RTL changes
 -----------------------------------

@@ -37,14 +37,38 @@ Own checks:
      - pass (chains of 1,582 and 1,583 flops)
    * - saturation
      - pass
+   * - reset report, ss_100C_1v60 and ff_n40C_1v95
+     - passes (0 failures at each corner); worst recovery +5.474 ns
+       (clk_pkt, ss), worst removal +0.102 ns (clk_pkt, ff)
+   * - ladder
+     - pass (212.5 s)
    * - idle power
-     - could not run: its netlist bench build passed its 3,600 s limit on
-       the loaded machine, so no figure at ss_100C_1v60 or tt_025C_1v80
+     - passes: 14.82% of full load at ss_100C_1v60 with front-end traffic
+       (6.328 of 42.691 mW) and 14.17% without; 13.80% and 13.12% at
+       tt_025C_1v80 (7.379 of 53.490 mW)
    * - stop and restart report
-     - could not run: a bench build passed its 3,600 s limit
-   * - reset report, ladder
-     - not read before the records were written
+     - passes: RTL 263 records matched, 90 after a clk_pkt loss; final
+       netlist 261 and 88; none lost or duplicated
 
-Not done: the idle power ratio at ss_100C_1v60 (the new judgement), the
-stop and restart report on this layout, a release run from a clean clone,
-and a tag. Release 1.3 is therefore not released.
+The reset report ran in the lanes of the sign-off run and was read only
+afterwards; the ladder in those lanes had not finished when the lanes were
+stopped. The idle power check and the stop and restart
+report could not run in those lanes: their Verilator builds of the
+top-level bench passed the 3,600 s limit. The cause was one C++ file, the
+bench's test-selection process as a single coroutine of about 233,000
+lines, which g++ had not finished at -Os after 25 minutes on an idle
+machine. From commit 690b91d that file is compiled at -O0
+(``scripts/bench_cxx.sh``), and both ran again by hand on this run's
+final database with the lanes' own commands (``python3
+scripts/idle_power.py --model-test``, ``python3 scripts/idle_power.py``,
+``make stop-restart-report``), as did ``make ladder``, ``make
+layout-images`` and ``make clock-tree-image``. The netlist bench then
+built in 481 s and the idle power check took 1,040 s; the stop and
+restart report took 740 s. The stop and restart tables of
+``doc/stop_restart.rst`` were written from that report's logs.
+
+The idle margin at ss_100C_1v60 is 0.18 points. At tt_025C_1v80 the idle
+ratio is 13.80%, against 12.91% on route-ch3-12 with full load 53.49 mW
+against 52.15 mW; the cause of that change was not analysed.
+
+Not done here: a release run from a clean clone, and a tag.

@@ -12,10 +12,11 @@ asynchronous clock domains plus scan.
 
 <img src="runs/tsavorite_rge_routed.png" alt="Routed layout" width="480">
 
-The picture is the routed layout of run route-ch3-12, release 1.1 (met2
-red, met3 green, met4 yellow; the six SRAMs are the empty rectangles along
-the north and south edges). Its clock trees, one colour per domain, are in
-runs/tsavorite_rge_clock_trees.png.
+The picture is the routed layout of run route-ch3-13, release 1.3's layout
+(met2 red, met3 green, met4 yellow; the six SRAMs are the empty rectangles
+along the north and south edges). Its clock trees, one colour per domain,
+are in runs/tsavorite_rge_clock_trees.png, and its placement in
+runs/tsavorite_rge_placed.png.
 
 ## Status
 
@@ -28,19 +29,20 @@ project's clock tree report misses clk_core skew (1.022 ns against 0.6) and
 the core tree's insertion from scan_clk in shift (3.521 ns against 3.0),
 and its routed utilization is 45.71% against 45%.
 
-Main holds the sources of release 1.3, which is not yet released: the
-transmit-epoch change as plain RTL, a disabled channel that drains the
-samples it had taken, a core reset that closes the packet ports from
-clk_pkt before the packet domain resets, and a core larger by 2.6% in the
-same die (run record grt-ch3-13). `make signoff` builds and checks this
+Main holds release 1.3, whose release run from a clean clone has not yet
+passed: the transmit-epoch change as plain RTL, a disabled channel that
+drains the samples it had taken, a core reset that closes the packet ports
+from clk_pkt before the packet domain resets, and a core larger by 2.6% in
+the same die (run record grt-ch3-13). `make signoff` builds and checks this
 design. Its layout, run route-ch3-13, gave `SIGNOFF PASS tsavorite_rge: 30
-passed` with utilization 44.76% on the routed layout (the 45% goal
-met), clk_core skew 0.709 ns and the core tree's insertion from scan_clk
-3.253 ns (both still over their limits). Its idle power check, now judged
-at ss_100C_1v60, and its stop and restart report could not run, because
-their bench builds passed their time limit on a loaded machine; both
-stand in `signoff/pending`, no release run was made and no tag set. The
-views in `views/` are route-ch3-13's; release 1.2's are at its tag.
+passed`, with utilization 44.76% on the routed layout, and its own checks
+pass (idle power 14.82% of full load at ss_100C_1v60, the stop and restart
+report, the reset report, scan shift, the hand-off views) except the clock
+tree report: clk_core skew 0.709 ns against 0.6 and the core tree's
+insertion from scan_clk 3.253 ns against 3.0. Those two rows stand in
+`signoff/pending`, so release 1.3 is not signed off at the specification's
+targets either. The views in `views/` are route-ch3-13's; release 1.2's are
+at its tag.
 
 ## Building
 
@@ -66,28 +68,29 @@ views are at that tag.
 
 ## Targets
 
-Release 1.1's figures come from its release run (record release-1.1,
-route-ch3-12), and release 1.2's from its own (record release-1.2), which
-gave release 1.1's figures again for its layout. Figures that
-rest on the SRAMs' typical-only views are estimates.
+Release 1.2's figures come from its release run (record release-1.2), which
+gave release 1.1's figures for its layout (record release-1.1), and release
+1.3's from run route-ch3-13 (its sign-off run and its own checks, record
+route-ch3-13). Figures that rest on the SRAMs' typical-only views are
+estimates.
 
-| Target (the specification's) | Release 1.1 | Release 1.2 |
+| Target (the specification's) | Release 1.2 | Release 1.3 (route-ch3-13) |
 | --- | --- | --- |
-| Periods: clk_core 13.333 ns, clk_pkt 16, clk_ts 25, clk_ring 40, scan_clk 50 in shift | setup +2.014 ns (func, ss_100C_1v60); 48 of 48 slack items pass | setup +2.014 ns; 48 of 48 |
-| Hold at ss and ff | +0.0407 ns worst (ff_n40C_1v95) | +0.0407 ns worst (ff_n40C_1v95), every slack figure as release 1.1's |
-| Recovery and removal at ss and ff | worst recovery +6.834 ns (clk_ts, ss), worst removal +0.103 ns (clk_ring, ff) | the same figures in every domain; clk_ts has 23 reset pins (22) |
-| Utilization 45% | 45.71% | 45.71% |
-| Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels, 75.0 at five) | 45.001 MS/s |
-| Cell count near the planned 76,000 | 70,739 cells (sign-off's size check) | 70,723 in the patched RTL's synthesis; two cells added to the layout, none moved, resized or removed; 12 nets rerouted |
-| Skew 0.6 ns per domain | clk_core 1.022 ns, over; clk_pkt 0.585, clk_ts 0.384, clk_ring 0.479 ns | clk_core 1.022 ns, over; clk_ts 0.376 ns over 364 sinks (363) |
-| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | clk_core 3.378 ns; from scan_clk the core tree 3.521 ns, over; the others pass | clk_core 3.378 ns; core tree from scan_clk 3.521 ns, over; the others pass |
+| Periods: clk_core 13.333 ns, clk_pkt 16, clk_ts 25, clk_ring 40, scan_clk 50 in shift | setup +2.014 ns (func, ss_100C_1v60); 48 of 48 slack items pass | setup +2.027 ns (func, ss_100C_1v60); 48 of 48 |
+| Hold at ss and ff | +0.0407 ns worst (ff_n40C_1v95) | +0.075 ns worst (shift, ff_n40C_1v95) |
+| Recovery and removal at ss and ff | worst recovery +6.834 ns (clk_ts, ss), worst removal +0.103 ns (clk_ring, ff) | worst recovery +5.474 ns (clk_pkt, ss), worst removal +0.102 ns (clk_pkt, ff) |
+| Utilization 45% (routed) | 45.71%, over | 44.76% |
+| Sustained rate 45 MS/s at three channels | 45.001 MS/s (60.0 at four channels, 75.0 at five) | 45.001 MS/s (60.0 at four, 75.0 at five) |
+| Cell count near the planned 76,000 | 70,723 in the patched RTL's synthesis | 71,308 (sign-off's size check) |
+| Skew 0.6 ns per domain | clk_core 1.022 ns, over; clk_pkt 0.585, clk_ts 0.376, clk_ring 0.479 ns | clk_core 0.709 ns, over; clk_pkt 0.583, clk_ts 0.279, clk_ring 0.422 ns |
+| Insertion 3.5 ns (clk_core), 3.0 ns (others), 3.0 ns from scan_clk in shift | clk_core 3.378 ns; core tree from scan_clk 3.521 ns, over; the others pass | clk_core 3.112 ns; core tree from scan_clk 3.253 ns, over; the others pass (pkt tree 2.890 ns) |
 | Clock-pin slew 150 ps at tt | 134 ps | 134 ps |
-| Idle power 15% of full load or less | 12.91% with front-end traffic, 12.20% without | 12.92% and 12.21% |
-| Static IR drop 3% per rail | 0.025% (estimate) | 0.025% (estimate) |
+| Idle power 15% of full load or less, at ss_100C_1v60 | not measured at ss; 12.92% at tt_025C_1v80 | 14.82% with front-end traffic, 14.17% without (13.80% and 13.12% at tt) |
+| Static IR drop 3% per rail | 0.025% (estimate) | 0.024% (estimate) |
 | DRC, LVS, antennas | clean | clean |
-| Coverage 90% of lines and branches, mutants | 98.49% and 98.46%; 28 of 30 and 17 of 20 mutants caught | 98.49% and 98.46%; 28 of 30 and 17 of 20 (patched RTL) |
-| Scan shift through every chain | eight chains of 1,575 and 1,576 flops | chain 7 has 1,577 flops (the new flip-flop); every chain passes |
-| Stop and restart: records match the model, none lost or duplicated | 259 records matched on the final netlist, 89 after a clk_pkt loss | 259 and 89 on the ECO's netlist, 255 on the patched RTL |
+| Coverage 90% of lines and branches, mutants | 98.49% and 98.46%; 28 of 30 and 17 of 20 mutants caught | 98.52% and 98.49%; 29 of 30 and 17 of 20 |
+| Scan shift through every chain | chain 7 has 1,577 flops; every chain passes | chains of 1,582 (0 to 6) and 1,583 flops (7); every chain passes |
+| Stop and restart: records match the model, none lost or duplicated | 259 and 89 on the ECO's netlist, 255 on the patched RTL | 261 records matched on the final netlist, 88 after a clk_pkt loss; 263 and 90 on the RTL |
 
 ## Documents
 
