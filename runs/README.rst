@@ -3,10 +3,11 @@ Runs
 
 One row per run that decided something. Slack figures are at ss_100C_1v60
 unless the record says otherwise; a dash means the run did not reach that
-stage. Each run has its record beside this table. ``signoff.csv`` holds the sign-off figures of the release runs of
-route-ch3-12 (records release-1.0 and release-1.1, which wrote the same
-figures), written by the sign-off command
-(``make signoff SIGNOFF_ARGS=--record``); later runs are compared with it.
+stage. Each run has its record beside this table. ``signoff.csv`` holds the sign-off figures of route-ch3-13, written by
+the sign-off command (``signoff run ... --record``, as ``make signoff
+SIGNOFF_ARGS=--record`` runs it); the release runs of route-ch3-12 (records
+release-1.0 and release-1.1) wrote the figures before it, and later runs
+are compared with it.
 Trials on a copy of a routed database (eco-ch3-4, balance-ch3-3) have their
 records too, as do the first run of the hand-off views (handoff-base) and
 the gate-level runs that changed the netlist cell models (netlist-models),
