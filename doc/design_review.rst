@@ -877,5 +877,9 @@ it.
        and 125 to 150 ns for ts), though every reset length still covers
        them.
      - low
-     - Open in the plan's text.
+     - The plan's text (section Reset lengths) now counts the go
+       synchronizer and the run flop in the release: the domain's flops
+       first run at the sixth edge of its clock after the hold falls, 80 to
+       96 ns for pkt and 125 to 150 ns for ts, counted from the RTL's flops
+       (``rge_clock_reset``, ``rge_reset_sync``), not measured.
      - none

@@ -1348,8 +1348,14 @@ For the core it covers the synchronized core-in-reset flag on the ring side
 (three ring cycles, 120 ns, so that accesses meanwhile get status 1) and the
 stop of the pkt and ts domains through their go synchronizers, at most four
 edges of their clocks (64 ns and 100 ns). For pkt and
-ts it covers the two-flop release of the domain's synchronizer (two cycles,
-32 ns and 50 ns), the egress's reload of the acknowledge count, and the
+ts it covers the release of the domain once its hold falls: go rises with
+the hold, passes the two-flop go synchronizer and the run flop
+(``pkt_run_p``, ``ts_run_t``) in three edges, and the domain's own
+synchronizer (``meta`` and ``u_release``) releases in two more: its output
+rises at the fifth edge after the hold falls (64 to 80 ns for pkt, 100 to
+125 ns for ts), and the domain's flops first run at the sixth (80 to 96 ns
+and 125 to 150 ns); then the egress's reload of the
+acknowledge count, and the
 request's crossing into the core (three core cycles), with margin for the
 ring cycle in which the request is written. The sequencer's own steps then
 add their handshakes on top.
