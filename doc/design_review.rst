@@ -348,8 +348,9 @@ step by step.
        for the drain and the release. Nothing in the engine changes while
        the domain is held, because the crossing registers stay cleared
        without a clock and the egress loads a static acknowledge count. The
-       interface document now says that ``LINK_STATUS[5]`` reads 0 from
-       1 us after the hold began when the block is idle.
+       interface document (section Idle) says that ``LINK_STATUS[5]`` reads
+       0 from 1 us after the hold began and 16 us after the write response
+       that cleared the last ``CH_ENABLE`` bit, with every record sent.
      - ``stop_restart``: a pause and a 3 us loss of clk_pkt and of clk_ts
        while idle, with ``LINK_STATUS[5]`` read 1.6 us into the loss and
        3 us after the restart
@@ -840,11 +841,15 @@ it.
        and no register shows when the drain has ended, so a configuration
        write after the disable can reach a running channel.
      - high
-     - The interface document (section Register map) now asks for
-       configuration writes no earlier than 64 x ``SAMPLE_PERIOD`` + 64
-       core cycles after the disable's write response, a bound derived
-       from the sizes of the queue and the ingress FIFO, not measured. The
-       crossing reasons of the configuration registers say the same.
+     - The interface document (section Register map) asks for writes to
+       a channel's configuration no earlier than 1,200 core cycles (16.0
+       us) after the write response that cleared its bit, and to the
+       shared registers no earlier than that after the one that cleared
+       the last bit: the longest drain at any ``SAMPLE_PERIOD`` and
+       ``DUMP_CFG`` and any traffic of the other channels, derived in the
+       design plan (section Gate enables) from the RTL, not measured. The
+       crossing reasons of the configuration registers ask for a disabled
+       and drained channel.
      - none: no bench run writes configuration at that bound
    * - D6
      - The clock monitors' core side and the holds are cleared by a core

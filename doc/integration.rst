@@ -23,9 +23,10 @@ end count exactly the words and beats that the block counts (section Resets
 and clock stop). Its core is larger than that of releases 1.1 and 1.2, and
 its pins lie at other places along the same edges, in the same order; take
 them and the supply straps from its LEF in ``views/``. The constraints are unchanged.
-The figures below come from route-ch3-13 and its release run (run record
-release-1.3) unless a row names another layout. It is not signed off at the
-specification's targets (Known misses, below).
+The figures below come from run route-ch3-13 (its sign-off run and the
+project's own checks on its layout, run record route-ch3-13) unless a row
+names another run. It is not signed off at the specification's targets
+(Known misses, below).
 
 Outline and pins
 ----------------

@@ -472,12 +472,14 @@ pulse or hold keeps its own.
 Configuration registers of a channel (``CAR_RATE`` to ``STREAM_ID``) are used
 while the channel runs and while it drains after its disable (section Idle).
 Write them only while the channel is disabled and drained, that is no
-earlier than 64 x ``SAMPLE_PERIOD`` + 64 core cycles (5.1 us at the reset
-value) after the write response that cleared its ``CH_ENABLE`` bit. The
-bound holds because the front end stops the stream before that write, so at
-most 64 samples of it are queued or in the ingress FIFO. ``SAMPLE_PERIOD``,
-``LOOP_CFG`` and ``DUMP_CFG`` are shared: write them only while every channel
-is disabled and drained.
+earlier than 1,200 core cycles (16.0 us) after the write response that
+cleared its ``CH_ENABLE`` bit. This is the longest drain, at any
+``SAMPLE_PERIOD`` and ``DUMP_CFG`` and any traffic of the other channels,
+for a front end that stops the channel's stream before that write (design
+plan, section Gate enables). ``SAMPLE_PERIOD``, ``LOOP_CFG`` and
+``DUMP_CFG`` are shared: write them only while every channel is disabled
+and drained, that is no earlier than 1,200 core cycles (16.0 us) after the
+write response that cleared the last bit of ``CH_ENABLE``.
 
 The packet domain compares every header with ``STREAM_ID`` of every channel,
 enabled or not, without a handshake. A packet whose header arrives within two
@@ -838,9 +840,11 @@ next packet of its stream, as after any enable.
 while the core is in reset and while a restart of the packet or time domain
 drains or releases that domain. While that domain is held
 (``LINK_STATUS[3]`` or ``[4]`` is 1) with every channel disabled and every
-record sent, it reads 0 in every read whose request frame starts 1 us or
-more after both the hold began and the write response that cleared the last
-``CH_ENABLE`` bit.
+record sent, it reads 0 in every read whose request frame starts both 1 us
+or more after the hold began and 16 us or more after the write response
+that cleared the last ``CH_ENABLE`` bit. The 16 us cover the longest drain
+of a disabled channel (section Register map) and the gates' 49 core cycles
+after it.
 Otherwise it follows these rules, which a test can check. In these rules and
 the one above, times are counted from the last word of the write response.
 
@@ -857,9 +861,10 @@ the one above, times are counted from the last word of the write response.
        after the write response, because the engine clock runs on after the
        channel clocks stop
    * - every channel disabled and every record sent
-     - reads 0 in every read whose request frame starts 3 us or more after
-       both the write response that cleared the last ``CH_ENABLE`` bit and
-       the acceptance of the last record's ``tlast``, as long as no packet is
+     - reads 0 in every read whose request frame starts both 16 us or more
+       after the write response that cleared the last ``CH_ENABLE`` bit,
+       which covers the longest drain, and 3 us or more after the
+       acceptance of the last record's ``tlast``, as long as no packet is
        committed, no restart runs and no core reset comes in that time.
        A packet that the ingress drops is never committed, so ``[5]`` and
        ``[6]`` stay 0 while the front end sends packets of unknown or

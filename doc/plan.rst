@@ -487,8 +487,54 @@ channel is being routed, and its queue and timestamp
 ring are empty. The queue is then cleared and the channel no longer issues.
 A descriptor of a stopped channel is dropped, and a descriptor of a draining
 channel that lies past the mark waits at the head of the FIFO until the drain
-ends. A drain with nothing queued lasts 5 cycles, and a full queue of 32
-samples adds 160 cycles.
+ends. A drain with nothing queued lasts 5 cycles. Each sample that the
+channel still has to issue adds one round of 5 cycles, whatever
+``SAMPLE_PERIOD`` and ``DUMP_CFG`` are: the dispatcher issues a channel's
+samples in its own slot, one in 5 cycles, without waiting for their times,
+and the loop interlock never holds an issue at that rate (section Tracking
+loop timing). A full queue of 32 samples therefore adds 160 cycles.
+
+The longest drain bounds two rules of the interface document: when a
+disabled channel's configuration may be written, and when the engine clock
+has stopped after the last disable. It is derived here from the RTL, not
+measured; no bench run drains at this bound. Counted from the core edge at
+which the channel's ``chan_enable_c`` falls, with a front end that stopped
+the channel's stream before the disable, the drain's last sample issues
+within the sum of these terms, at any ``SAMPLE_PERIOD`` and ``DUMP_CFG`` and
+any traffic of the other channels:
+
+* 5 cycles for each sample held in the block at that edge ahead of or in
+  the channel's last committed packet. In every round before the drain
+  ends, one such sample issues: one of the channel's own while its queue
+  holds one, and otherwise one of the channel whose word blocks the FIFO
+  head, because a word waits only for room in that channel's full queue or
+  full timestamp ring, and a full ring means three packets whose samples are
+  all in its queue. The queues hold at most 32 samples each, and the held
+  beat and the FIFO's 16 words at most 30 more (2 in the held beat, 14 in
+  the seven sample words left of its packet and 14 in one more packet of
+  nine words), so at most 190 samples at five channels and 126 at three:
+  950 and 630 cycles.
+* 31 cycles for each other channel whose next packet waits at the FIFO
+  head because that channel was enabled again during its own drain: its
+  drain ends 31 cycles after its last issue. At most 124 and 62.
+* 1 cycle for each word that leaves the FIFO while the channel's queue is
+  empty: at most 17.
+* 5 cycles for the slot, and 3 for the committed count's synchronizer.
+
+At five channels the last sample issues within 1,099 cycles of the edge
+(717 at three). The channel and the tracking loop read the configuration
+for at most 20 cycles after that issue: the sample's dump leaves 11 cycles
+after it, and the loop reads ``CODE_RATE``, ``CAR_RATE`` and ``LOOP_CFG`` up
+to 6 cycles later. ``chan_enable_c`` falls within 3 cycles of the change of
+``CH_ENABLE``, which comes 6 ring cycles before the last word of the write
+response. So no configuration is read later than 1,122 core cycles (15.0
+us) after the last word of the write response that cleared the channel's
+bit, and the interface document gives 1,200 core cycles (16.0 us). The
+drain ends one cycle after the last issue; the channel gate closes 32 edges
+later and the engine gate 17 after that, and ``LINK_STATUS[5]`` shows the
+fall to a read that starts 4 ring cycles (160 ns) after it: 1,152 core
+cycles and 160 ns (15.5 us) after the write response, which the interface
+document rounds up to 16 us.
 
 An enable written while the channel drains does not cut the drain. The mark
 stays frozen until the drain ends, the packets of the new run wait behind
