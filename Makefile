@@ -465,14 +465,16 @@ bench:
 	bash scripts/run_bench.sh
 
 # Bench runs outside design.json, each on its own build of the bench: COUNT
-# up to its saturation, the long ladder case, and builds with four and five
-# channels. Each fault target gives its run a wrong expectation, which must
-# fail it.
+# up to its saturation, the long ladder case, the drain cases alone, and
+# builds with four and five channels. Each fault target gives its run a
+# wrong expectation, or a configuration write before the drain bound, which
+# must fail it.
 CHECKS := $(RGE_ROOT)/build/checks
 SATURATION_RUN := +test=ring +seed=1 +saturate=65535 +watchdog_ns=40000000
 LADDER_RUN := +test=ladder +seed=1 +watchdog_ns=60000000
+DRAIN_BOUND_RUN := +test=drain_bound +seed=1
 
-.PHONY: saturation saturation-fault ladder ladder-fault bench-channels
+.PHONY: saturation saturation-fault ladder ladder-fault drain-bound drain-bound-fault bench-channels
 
 saturation:
 	RGE_BENCH_OUT=$(CHECKS)/saturation RGE_BENCH_RUNS="$(SATURATION_RUN)" bash scripts/run_bench.sh
@@ -503,6 +505,21 @@ ladder-fault: ladder
 	  echo "ladder-fault: the run failed on a wrong range, as it must"; \
 	else \
 	  echo "ladder-fault: the run could not run"; exit 1; \
+	fi
+
+drain-bound:
+	RGE_BENCH_OUT=$(CHECKS)/drain_bound RGE_BENCH_RUNS="$(DRAIN_BOUND_RUN)" bash scripts/run_bench.sh
+
+# Write CODE_CFG at 64 sample periods and 64 core cycles after the disable
+drain-bound-fault: drain-bound
+	@rm -f $(CHECKS)/drain_bound/logs/*early_config*.log
+	@if RGE_BENCH_OUT=$(CHECKS)/drain_bound RGE_BENCH_BUILD=0 \
+	    RGE_BENCH_RUNS="$(DRAIN_BOUND_RUN) +early_config=1" bash scripts/run_bench.sh; then \
+	  echo "drain-bound-fault: the run passed a configuration write before the drain ended"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(CHECKS)/drain_bound/logs/*early_config*.log; then \
+	  echo "drain-bound-fault: the run failed on a configuration write before the drain ended, as it must"; \
+	else \
+	  echo "drain-bound-fault: the run could not run"; exit 1; \
 	fi
 
 bench-channels:

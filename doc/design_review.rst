@@ -812,7 +812,8 @@ it.
        sequencer waits for the core to finish them), so the done count
        passes the mark before it is cleared. The plan's text now says the
        flag is latched.
-     - no bench run drains across a restart; open for a test
+     - ``disable_midtraffic`` (a pkt reset commanded during a drain with
+       committed packets still in the ingress storage)
    * - D2
      - A packet whose first beat is taken before the disable and whose
        ``tlast`` comes after it is processed or dropped without a count.
@@ -850,7 +851,8 @@ it.
        design plan (section Gate enables) from the RTL, not measured. The
        crossing reasons of the configuration registers ask for a disabled
        and drained channel.
-     - none: no bench run writes configuration at that bound
+     - ``disable_midtraffic`` (its drains at the bound) and ``make
+       drain-bound-fault``, with one channel's drain of about 48 samples
    * - D6
      - The clock monitors' core side and the holds are cleared by a core
        reset, so a clock that stops just before a core reset and returns

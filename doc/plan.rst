@@ -497,7 +497,10 @@ loop timing). A full queue of 32 samples therefore adds 160 cycles.
 The longest drain bounds two rules of the interface document: when a
 disabled channel's configuration may be written, and when the engine clock
 has stopped after the last disable. It is derived here from the RTL, not
-measured; no bench run drains at this bound. Counted from the core edge at
+measured. The bench's drains at the bound (disable_midtraffic) check the
+rules with one channel's drain of about 48 samples, which ends within 5 us,
+so they do not show how close the bound lies to the longest drain. Counted
+from the core edge at
 which the channel's ``chan_enable_c`` falls, with a front end that stopped
 the channel's stream before the disable, the drain's last sample issues
 within the sum of these terms, at any ``SAMPLE_PERIOD`` and ``DUMP_CFG`` and

@@ -2813,6 +2813,7 @@ module tsavorite_rge_tb;
       note(gate_stat(g));
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
     disable_tail_cases();
+    drain_bound_cases();
     finish_run();
   endtask
 
@@ -3944,6 +3945,331 @@ module tsavorite_rge_tb;
     finish_run();
   endtask
 
+  // Drains at the bound. Channel 0 takes eight packets back to back and is
+  // disabled just after the eighth tlast, with about three packets still
+  // queued. A configuration write, the engine clock and a pkt restart are
+  // then timed from the last word of the disable's write response.
+
+  localparam int DRAIN_CORE_CYCLES = 1200;
+  localparam int unsigned DRAIN_SAMPLES = 8 * PKT_SAMPLES;
+  localparam real DISABLE_LAG_NS = 64.0;
+  localparam int POLL_MARGIN_CYCLES = 64;
+  localparam int HOLD_SETTLE_CYCLES = 25;
+  localparam int DRAIN_HOLD_CYCLES = 450;
+  localparam logic [31:0] EPOCH_CODE_CFG = 32'h0001_003F;
+  localparam logic [31:0] LONG_CODE_CFG = 32'h0001_03FF;
+
+  // The record of the code epoch at sample 127 under the first
+  // configuration below, from the drain case of the case files
+  logic [31:0] epoch_record [9];
+
+  // the bound in ring cycles, rounded up to a whole cycle
+  function automatic longint unsigned drain_bound_cycles();
+    return longint'($ceil(real'(DRAIN_CORE_CYCLES) * core_period_ns / u_clk_ring.period_ns));
+  endfunction
+
+  // the first clk_ring edge at or after a time, and when it comes
+  function automatic longint unsigned ring_cycle_from(realtime at, output realtime edge_at);
+    longint unsigned c = u_ring.cycle;
+    edge_at = u_clk_ring.last_rise_at;
+    // The ring controller counts an edge 0.1 ns before it comes.
+    if (early_ring && !clk_ring)
+      edge_at += u_clk_ring.period_ns;
+    while (edge_at < at) begin
+      c++;
+      edge_at += u_clk_ring.period_ns;
+    end
+    return c;
+  endfunction
+
+  function automatic void check_request_at(longint unsigned want, string what);
+    if (u_ring.request_cycle != want)
+      fail($sformatf("%s started at ring cycle %0d, not %0d", what, u_ring.request_cycle, want));
+  endfunction
+
+  function automatic string after_response(longint unsigned cycle, longint unsigned response_at);
+    return $sformatf("%0d ring cycles (%.2f us) after the disable's response", cycle - response_at,
+                     real'(cycle - response_at) * u_clk_ring.period_ns / 1000.0);
+  endfunction
+
+  // Enable channel 0, send its eight packets as the ingress takes them and
+  // write the disable from the ring edge nearest DISABLE_LAG_NS after the
+  // eighth tlast
+  task automatic drain_burst(output longint unsigned response_at);
+    realtime deadline;
+    realtime tlast_at;
+    realtime write_at;
+    longint unsigned target;
+    set_enable(0, 1);
+    #2100.0;
+    start_session(0, DRAIN_SAMPLES);
+    deadline = $realtime + 20000.0;
+    while (committed[0] < DRAIN_SAMPLES && $realtime < deadline)
+      @(posedge clk_pkt);
+    tlast_at = $realtime;
+    stream_on[0] = 0;
+    if (committed[0] < DRAIN_SAMPLES)
+      fail($sformatf("channel 0: %0d of %0d samples committed", committed[0], DRAIN_SAMPLES));
+
+    target = ring_cycle_from(tlast_at + DISABLE_LAG_NS - u_clk_ring.period_ns / 2.0, write_at);
+    u_ring.send_not_before = target;
+    set_enable(0, 0);
+    u_ring.send_not_before = 0;
+    response_at = u_ring.response_cycle;
+    check_request_at(target, "CH_ENABLE write after the eighth tlast");
+    note($sformatf("drain bound: channel 0 disabled in a request that starts %.1f ns after the eighth tlast",
+                   write_at - tlast_at));
+  endtask
+
+  // The record of the epoch at the drain's last sample must come from the
+  // old configuration. With +early_config=1 the write comes at 64 sample
+  // periods and 64 core cycles instead, which is too early for this drain.
+  task automatic drain_config_write(bit early_config);
+    longint unsigned response_at;
+    longint unsigned wait_cycles;
+    logic [31:0] cycles;
+    logic [31:0] baseline;
+    logic [31:0] final_count;
+    real early_ns;
+    note("drain bound: configuration write at the bound after a drain with a code epoch");
+
+    // one epoch, at sample 127
+    config_word[0] = 32'h0010_0000;
+    config_word[1] = 32'h0000_4A62;
+    config_word[2] = 32'h0000_0004;
+    config_word[3] = 32'h0;
+    config_word[4] = 32'h8000_0000;
+    config_word[5] = 32'h0001_2345;
+    config_word[6] = EPOCH_CODE_CFG;
+    epoch_record = '{default: 'x};
+    $readmemh({case_dir, "/drain/expect_0.hex"}, epoch_record);
+    if (epoch_record[0][31:24] !== 8'hD1 || epoch_record[8] !== 32'd127)
+      fail($sformatf("cannot read the drain case's record from %s/drain/expect_0.hex", case_dir));
+    record_count[0] = 1;
+    foreach (epoch_record[i])
+      expected[0][i] = epoch_record[i];
+    u_ring.write_ok(REG_SAMPLE_PERIOD, config_word[0]);
+    u_ring.write_ok(REG_LOOP_CFG, config_word[1]);
+    u_ring.write_ok(REG_DUMP_CFG, config_word[2]);
+    for (int r = 0; r < 5; r++)
+      u_ring.write_ok(reg_channel(0, r), config_word[3 + r]);
+    perf_snapshot(cycles, baseline, 1);
+    drain_burst(response_at);
+
+    // write a code length that has no epoch at sample 127
+    wait_cycles = drain_bound_cycles();
+    if (early_config) begin
+      early_ns = 64.0 * real'(config_word[0][23:0]) / 1048576.0 * u_clk_ts.period_ns +
+                 64.0 * core_period_ns;
+      wait_cycles = longint'($ceil(early_ns / u_clk_ring.period_ns));
+    end
+    u_ring.send_not_before = response_at + wait_cycles;
+    u_ring.write_ok(reg_channel(0, 3), LONG_CODE_CFG);
+    u_ring.send_not_before = 0;
+    check_request_at(response_at + wait_cycles, "CODE_CFG write");
+    note($sformatf("drain bound: CODE_CFG %h written in a request that starts %s", LONG_CODE_CFG,
+                   after_response(u_ring.request_cycle, response_at)));
+
+    // the record, every sample, no drop
+    wait_session(0, 10000.0);
+    close_session(0);
+    perf_snapshot(cycles, final_count, 1);
+    if (final_count - baseline != DRAIN_SAMPLES)
+      fail($sformatf("PERF_SAMPLES grew by %0d over a drain of %0d samples", final_count - baseline,
+                     DRAIN_SAMPLES));
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+  endtask
+
+  // LINK_STATUS[5] must read 0 in a read that starts at the bound. The
+  // polls before it show when the drain's last sample issued and when the
+  // engine clock stopped.
+  task automatic drain_status_bound();
+    longint unsigned response_at;
+    longint unsigned bound;
+    longint unsigned poll_end;
+    longint unsigned snap_at = 0;
+    longint unsigned previous_snap = 0;
+    longint unsigned previous_read;
+    longint unsigned check_at;
+    realtime record_edge_at;
+    logic [31:0] data;
+    logic [31:0] cycles;
+    logic [31:0] baseline;
+    logic [31:0] issued;
+    bit first = 1;
+    bit closed = 0;
+    note("drain bound: LINK_STATUS[5] after a drain with no code epoch");
+
+    // about 4M samples per epoch
+    config_word[0] = 32'h002A_AAAB;
+    config_word[4] = 32'h0010_0000;
+    config_word[6] = LONG_CODE_CFG;
+    record_count[0] = 0;
+    timestamp_margin = 400;
+    u_ring.write_ok(REG_SAMPLE_PERIOD, config_word[0]);
+    u_ring.write_ok(reg_channel(0, 1), config_word[4]);
+    u_ring.read_expect(reg_channel(0, 3), LONG_CODE_CFG, 32'hFFFF_FFFF, "CODE_CFG");
+    perf_snapshot(cycles, baseline, 1);
+    drain_burst(response_at);
+    bound = drain_bound_cycles();
+    poll_end = response_at + bound - POLL_MARGIN_CYCLES;
+
+    // poll the issue count
+    do begin
+      previous_snap = snap_at;
+      u_ring.write_ok(REG_PERF_SNAP, 32'h1);
+      snap_at = u_ring.request_cycle;
+      u_ring.read_ok(REG_PERF_SAMPLES, issued);
+      if (first)
+        note($sformatf("drain bound: %0d of %0d samples issued at a snapshot requested %s",
+                       issued - baseline, DRAIN_SAMPLES, after_response(snap_at, response_at)));
+      first = 0;
+    end while (issued - baseline < DRAIN_SAMPLES && u_ring.cycle < poll_end);
+    if (issued - baseline == DRAIN_SAMPLES && previous_snap > 0)
+      note($sformatf("drain bound: last sample issued between snapshots requested %0d and %0d ring cycles (%.2f us) after the disable's response",
+                     previous_snap - response_at, snap_at - response_at,
+                     real'(snap_at - response_at) * u_clk_ring.period_ns / 1000.0));
+
+    // poll the engine clock
+    while (!closed && u_ring.cycle < poll_end) begin
+      previous_read = u_ring.request_cycle;
+      read_gates(data);
+      closed = !data[5];
+    end
+    if (closed)
+      note($sformatf("drain bound: LINK_STATUS[5] first reads 0 in a request that starts %s, 1 in the one at %0d",
+                     after_response(u_ring.request_cycle, response_at),
+                     previous_read - response_at));
+    else
+      note("drain bound: LINK_STATUS[5] reads 1 in every poll before the bound");
+
+    // the read at the bound, and 3 us after the last record
+    check_at = ring_cycle_from(record_end_at + 3000.0, record_edge_at);
+    if (check_at < response_at + bound)
+      check_at = response_at + bound;
+    u_ring.send_not_before = check_at;
+    read_gates(data);
+    u_ring.send_not_before = 0;
+    check_request_at(check_at, "LINK_STATUS read at the bound");
+    check_gates(data, 3'b000, 3'b111,
+                {"in a read that starts ", after_response(u_ring.request_cycle, response_at)});
+    perf_snapshot(cycles, issued, 1);
+    if (issued - baseline != DRAIN_SAMPLES)
+      fail($sformatf("PERF_SAMPLES grew by %0d over a drain of %0d samples", issued - baseline,
+                     DRAIN_SAMPLES));
+    close_session(0);
+  endtask
+
+  // A commanded pkt reset meets the drain. Every sample committed before the
+  // disable must issue, and LINK_STATUS[5] must read 0 while the domain is
+  // held, 1 us after the hold began and 16 us after the disable, and again
+  // after the restart.
+  task automatic drain_pkt_restart();
+    longint unsigned response_at;
+    longint unsigned check_at;
+    longint unsigned previous_read;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [31:0] cycles;
+    logic [31:0] baseline;
+    logic [31:0] issued;
+    int unsigned hold_reads = 0;
+    bit held = 0;
+    bit closed = 0;
+    note("drain bound: commanded pkt reset during a drain");
+    u_ring.write_ok(reg_reset(DOM_PKT, 3), DRAIN_HOLD_CYCLES);
+    reset_status(DOM_PKT, previous);
+    perf_snapshot(cycles, baseline, 1);
+    drain_burst(response_at);
+    u_ring.write_ok(reg_reset(DOM_PKT, 1), RESET_KEY);
+    note($sformatf("drain bound: pkt reset commanded in a request that starts %s",
+                   after_response(u_ring.request_cycle, response_at)));
+    perf_snapshot(cycles, issued, 1);
+    note($sformatf("drain bound: %0d of %0d samples issued at the snapshot after the command",
+                   issued - baseline, DRAIN_SAMPLES));
+
+    // The hold began before the response of the first read that shows it.
+    check_at = response_at + drain_bound_cycles();
+    while (!held && u_ring.cycle < check_at) begin
+      read_gates(data);
+      check_held_read(data, hold_reads, "during a drain");
+      held = data[3];
+    end
+    if (!held)
+      fail("LINK_STATUS[3] never showed the hold of the pkt reset during the drain");
+    else
+      note($sformatf("drain bound: LINK_STATUS[3] shows the hold in a request that starts %s",
+                     after_response(u_ring.request_cycle, response_at)));
+    if (u_ring.response_cycle + HOLD_SETTLE_CYCLES > check_at)
+      check_at = u_ring.response_cycle + HOLD_SETTLE_CYCLES;
+
+    // poll the engine clock through the hold
+    while (!closed && u_ring.cycle + POLL_MARGIN_CYCLES < check_at) begin
+      previous_read = u_ring.request_cycle;
+      read_gates(data);
+      check_held_read(data, hold_reads, "during a drain");
+      closed = !data[5];
+    end
+    if (closed)
+      note($sformatf("drain bound: LINK_STATUS[5] first reads 0 in a request that starts %s, 1 in the one at %0d, held %0d",
+                     after_response(u_ring.request_cycle, response_at),
+                     previous_read - response_at, data[3]));
+
+    // the read under the hold rule
+    u_ring.send_not_before = check_at;
+    read_gates(data);
+    u_ring.send_not_before = 0;
+    check_request_at(check_at, "LINK_STATUS read in the hold");
+    check_held_read(data, hold_reads, "at the bound");
+    if (!data[3])
+      fail($sformatf("LINK_STATUS %h: the hold of %0d ring cycles ended before the read that starts %s",
+                     data, DRAIN_HOLD_CYCLES, after_response(u_ring.request_cycle, response_at)));
+    else
+      check_gates(data, 3'b000, 3'b011,
+                  {"with the packet domain held, in a read that starts ",
+                   after_response(u_ring.request_cycle, response_at)});
+
+    // the restart, then every gate closed
+    wait_not_busy(DOM_PKT, 40000.0);
+    check_count(DOM_PKT, previous, 1);
+    note($sformatf("drain bound: BUSY of the pkt reset reads 0 in a request that starts %s",
+                   after_response(u_ring.request_cycle, response_at)));
+    #4000.0;
+    if (pkt_in_tready !== 1'b1)
+      fail("pkt_in_tready low 4 us after the pkt restart");
+    expect_gates(3'b000, 3'b111, "4 us after the pkt restart that met the drain");
+    perf_snapshot(cycles, issued, 1);
+    if (issued - baseline != DRAIN_SAMPLES)
+      fail($sformatf("PERF_SAMPLES grew by %0d over a drain of %0d samples cut by a pkt restart",
+                     issued - baseline, DRAIN_SAMPLES));
+    close_session(0);
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+    u_ring.write_ok(reg_reset(DOM_PKT, 3), RESET_MIN_CYCLES);
+    timestamp_margin = 200;
+  endtask
+
+  // The shared registers may change only at the bound after the last disable.
+  task automatic drain_bound_cases();
+    int early_config = 0;
+    realtime disabled_at;
+    void'($value$plusargs("early_config=%d", early_config));
+    if (enable_shadow != 0) begin
+      disable_all(disabled_at, 0);
+      #(disabled_at + real'(drain_bound_cycles() + 1) * u_clk_ring.period_ns - $realtime);
+    end
+    drain_config_write(early_config != 0);
+    drain_status_bound();
+    drain_pkt_restart();
+  endtask
+
+  task automatic run_drain_bound();
+    load_cases();
+    bring_up();
+    drain_bound_cases();
+    expect_counters(0, 0, 0);
+    finish_run();
+  endtask
+
   // Core resets whose pulse starts RACE_LEAD_NS before a clk_pkt edge at
   // which a record word and an ingress beat are offered. The front end sees
   // the packet outputs through the output budget meanwhile.
@@ -4132,6 +4458,7 @@ module tsavorite_rge_tb;
       "link_cases": run_link_cases();
       "disable_tail": run_disable_tail();
       "reset_race": run_reset_race();
+      "drain_bound": run_drain_bound();
       "ladder": run_ladder();
       default: begin
         fail($sformatf("unknown test %s", test_name));
