@@ -25,8 +25,10 @@ its pins lie at other places along the same edges, in the same order; take
 them and the supply straps from its LEF in ``views/``. The constraints are unchanged.
 The figures below come from run route-ch3-13 (its sign-off run and the
 project's own checks on its layout, run record route-ch3-13) unless a row
-names another run. It is not signed off at the specification's targets
-(Known misses, below).
+names another run. Release 1.3's release run rebuilt that layout bit for
+bit from a clean clone and gave the same sign-off figures (run record
+release-1.3). It is not signed off at the specification's targets (Known
+misses, below).
 
 Outline and pins
 ----------------

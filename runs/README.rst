@@ -480,6 +480,18 @@ before and after they were put in lanes, is in ci-time.
        ns, scan_clk to the core tree 3.253 ns; idle power 14.82% at ss_100C_1v60
        (13.80% at tt); stop and restart report passes
      - `route-ch3-13 <route-ch3-13.rst>`_
+   * - release-1.3
+     - ``make signoff`` from an empty build folder on commit 3fd9ebc, 12
+       threads (global route at 4), 3 h 13 min
+     - +2.027 (func, extracted), as route-ch3-13
+     - 0
+     - +0.075 (ff), as route-ch3-13
+     - 0 (15 extra iterations)
+     - 0 (sign-off's drc, routing and antenna checks)
+     - SIGNOFF PASS (30 passed); route-ch3-13's 6_final.odb
+       (0d1a3e5036e452e3) bit for bit; own checks as route-ch3-13's, the
+       clock tree report's two core misses included
+     - `release-1.3 <release-1.3.rst>`_
 
 Clock tree attempts and RTL changes
 -----------------------------------

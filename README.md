@@ -20,29 +20,35 @@ runs/tsavorite_rge_placed.png.
 
 ## Status
 
-Release 1.2 (commit 31ee2d7, tag release-1.2) is the released design:
-release 1.1's routed layout (run route-ch3-12) with the transmit-epoch ECO
-(run eco-ch3-12). Its release run gave `SIGNOFF PASS tsavorite_rge: 30
-passed` and `SIGNOFF PASS tsavorite_rge-eco: 31 passed` (run record
-release-1.2). It is not signed off at the specification's targets: the
-project's clock tree report misses clk_core skew (1.022 ns against 0.6) and
-the core tree's insertion from scan_clk in shift (3.521 ns against 3.0),
-and its routed utilization is 45.71% against 45%.
+Release 1.3 (commit 3fd9ebc, tag release-1.3) is the released design: the
+transmit-epoch change as plain RTL, a disabled channel that drains the
+samples it had taken, a core reset that closes the packet ports from
+clk_pkt before the packet domain resets, and a core larger by 2.6% in the
+same die (run record grt-ch3-13). Its layout is run route-ch3-13. Its
+release run, `make signoff` from an empty build folder on a clean clone,
+rebuilt that layout bit for bit and gave `SIGNOFF PASS tsavorite_rge: 30
+passed`, with utilization 44.76% on the routed layout (run record
+release-1.3). Its own checks pass (idle power 14.82% of full load at
+ss_100C_1v60, the stop and restart report, the reset report, scan shift,
+the hand-off views) except the clock tree report: clk_core skew 0.709 ns
+against 0.6 and the core tree's insertion from scan_clk 3.253 ns against
+3.0. Those two rows stand in `signoff/pending`, so release 1.3 is not
+signed off at the specification's targets. The views in `views/` are
+release 1.3's.
 
-Main holds release 1.3, whose release run from a clean clone has not yet
-passed: the transmit-epoch change as plain RTL, a disabled channel that
-drains the samples it had taken, a core reset that closes the packet ports
-from clk_pkt before the packet domain resets, and a core larger by 2.6% in
-the same die (run record grt-ch3-13). `make signoff` builds and checks this
-design. Its layout, run route-ch3-13, gave `SIGNOFF PASS tsavorite_rge: 30
-passed`, with utilization 44.76% on the routed layout, and its own checks
-pass (idle power 14.82% of full load at ss_100C_1v60, the stop and restart
-report, the reset report, scan shift, the hand-off views) except the clock
-tree report: clk_core skew 0.709 ns against 0.6 and the core tree's
-insertion from scan_clk 3.253 ns against 3.0. Those two rows stand in
-`signoff/pending`, so release 1.3 is not signed off at the specification's
-targets either. The views in `views/` are route-ch3-13's; release 1.2's are
-at its tag.
+Main after release 1.3 adds bench cases and document changes only: the
+drains at the interface's drain bound at the end of `disable_midtraffic`,
+and the drain bound of 1,200 core cycles (16.0 us) for configuration
+writes and the idle rules. No flow input changed, so `make signoff`
+builds the same layout.
+
+Release 1.2 (commit 31ee2d7, tag release-1.2) is release 1.1's routed
+layout (run route-ch3-12) with the transmit-epoch ECO (run eco-ch3-12).
+Its release run gave `SIGNOFF PASS tsavorite_rge: 30 passed` and
+`SIGNOFF PASS tsavorite_rge-eco: 31 passed` (run record release-1.2). Its
+clock tree report missed clk_core skew (1.022 ns) and the core tree's
+insertion from scan_clk in shift (3.521 ns), and its routed utilization
+is 45.71% against 45%.
 
 ## Building
 
@@ -50,9 +56,9 @@ at its tag.
 then runs the sign-off command on it beside the project's own checks;
 `SIGNOFF_ARGS=--record` writes runs/signoff.csv. The flow runs at 12
 threads (`NUM_CORES`), global routing at 4; a layout repeats bit for bit
-only at the thread count that built it. Releases 1.0 to 1.2 build from
-their tags in a clean clone (`git checkout release-1.2`, then `make
-signoff`).
+only at the thread count that built it. Releases 1.0 to 1.3 build from
+their commits in a clean clone (`git checkout 3fd9ebc` for release 1.3,
+then `make signoff`); each release's run record gives its commit.
 
 You need the machine's OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys with read_slang, Verilator, Icarus Verilog, Python 3, and the
@@ -70,11 +76,11 @@ views are at that tag.
 
 Release 1.2's figures come from its release run (record release-1.2), which
 gave release 1.1's figures for its layout (record release-1.1), and release
-1.3's from run route-ch3-13 (its sign-off run and its own checks, record
-route-ch3-13). Figures that rest on the SRAMs' typical-only views are
+1.3's from its release run (record release-1.3), which gave route-ch3-13's
+figures for the same layout (record route-ch3-13). Figures that rest on the SRAMs' typical-only views are
 estimates.
 
-| Target (the specification's) | Release 1.2 | Release 1.3 (route-ch3-13) |
+| Target (the specification's) | Release 1.2 | Release 1.3 |
 | --- | --- | --- |
 | Periods: clk_core 13.333 ns, clk_pkt 16, clk_ts 25, clk_ring 40, scan_clk 50 in shift | setup +2.014 ns (func, ss_100C_1v60); 48 of 48 slack items pass | setup +2.027 ns (func, ss_100C_1v60); 48 of 48 |
 | Hold at ss and ff | +0.0407 ns worst (ff_n40C_1v95) | +0.075 ns worst (shift, ff_n40C_1v95) |
