@@ -828,7 +828,8 @@ it.
      - No change. The RTL freezes the mark from the end of the disable
        window until the drain ends (``stopping``), as the plan now says.
      - ``disable_midtraffic`` (its ``disable_tail`` part enables odd
-       channels again while they drain)
+       channels again while they drain, and its drain hold commits the
+       first packet of the new run while the drain still issues)
    * - D4
      - A packet of a draining channel beyond its mark waits at the FIFO
        head and can starve the other channels' queues for up to about 190

@@ -2814,6 +2814,7 @@ module tsavorite_rge_tb;
     u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
     disable_tail_cases();
     drain_bound_cases();
+    drain_hold_cases();
     finish_run();
   endtask
 
@@ -3992,48 +3993,39 @@ module tsavorite_rge_tb;
                      real'(cycle - response_at) * u_clk_ring.period_ns / 1000.0);
   endfunction
 
-  // Enable channel 0, send its eight packets as the ingress takes them and
-  // write the disable from the ring edge nearest DISABLE_LAG_NS after the
-  // eighth tlast
-  task automatic drain_burst(output longint unsigned response_at);
+  // Enable channel 0, send its packets (eight unless told) as the ingress
+  // takes them and write the disable from the ring edge nearest
+  // DISABLE_LAG_NS after the last tlast
+  task automatic drain_burst(output longint unsigned response_at,
+                             input int unsigned samples = DRAIN_SAMPLES);
     realtime deadline;
     realtime tlast_at;
     realtime write_at;
     longint unsigned target;
     set_enable(0, 1);
     #2100.0;
-    start_session(0, DRAIN_SAMPLES);
+    start_session(0, samples);
     deadline = $realtime + 20000.0;
-    while (committed[0] < DRAIN_SAMPLES && $realtime < deadline)
+    while (committed[0] < samples && $realtime < deadline)
       @(posedge clk_pkt);
     tlast_at = $realtime;
     stream_on[0] = 0;
-    if (committed[0] < DRAIN_SAMPLES)
-      fail($sformatf("channel 0: %0d of %0d samples committed", committed[0], DRAIN_SAMPLES));
+    if (committed[0] < samples)
+      fail($sformatf("channel 0: %0d of %0d samples committed", committed[0], samples));
 
     target = ring_cycle_from(tlast_at + DISABLE_LAG_NS - u_clk_ring.period_ns / 2.0, write_at);
     u_ring.send_not_before = target;
     set_enable(0, 0);
     u_ring.send_not_before = 0;
     response_at = u_ring.response_cycle;
-    check_request_at(target, "CH_ENABLE write after the eighth tlast");
-    note($sformatf("drain bound: channel 0 disabled in a request that starts %.1f ns after the eighth tlast",
-                   write_at - tlast_at));
+    check_request_at(target, "CH_ENABLE write after the last tlast");
+    note($sformatf("drain bound: channel 0 disabled in a request that starts %.1f ns after the tlast of packet %0d",
+                   write_at - tlast_at, (samples + PKT_SAMPLES - 1) / PKT_SAMPLES));
   endtask
 
-  // The record of the epoch at the drain's last sample must come from the
-  // old configuration. With +early_config=1 the write comes at 64 sample
-  // periods and 64 core cycles instead, which is too early for this drain.
-  task automatic drain_config_write(bit early_config);
-    longint unsigned response_at;
-    longint unsigned wait_cycles;
-    logic [31:0] cycles;
-    logic [31:0] baseline;
-    logic [31:0] final_count;
-    real early_ns;
-    note("drain bound: configuration write at the bound after a drain with a code epoch");
-
-    // one epoch, at sample 127
+  // Write the configuration of the drain case, whose first code epoch is at
+  // sample 127, and expect its one record
+  task automatic drain_epoch_config();
     config_word[0] = 32'h0010_0000;
     config_word[1] = 32'h0000_4A62;
     config_word[2] = 32'h0000_0004;
@@ -4053,6 +4045,20 @@ module tsavorite_rge_tb;
     u_ring.write_ok(REG_DUMP_CFG, config_word[2]);
     for (int r = 0; r < 5; r++)
       u_ring.write_ok(reg_channel(0, r), config_word[3 + r]);
+  endtask
+
+  // The record of the epoch at the drain's last sample must come from the
+  // old configuration. With +early_config=1 the write comes at 64 sample
+  // periods and 64 core cycles instead, which is too early for this drain.
+  task automatic drain_config_write(bit early_config);
+    longint unsigned response_at;
+    longint unsigned wait_cycles;
+    logic [31:0] cycles;
+    logic [31:0] baseline;
+    logic [31:0] final_count;
+    real early_ns;
+    note("drain bound: configuration write at the bound after a drain with a code epoch");
+    drain_epoch_config();
     perf_snapshot(cycles, baseline, 1);
     drain_burst(response_at);
 
@@ -4266,6 +4272,89 @@ module tsavorite_rge_tb;
     load_cases();
     bring_up();
     drain_bound_cases();
+    drain_hold_cases();
+    expect_counters(0, 0, 0);
+    finish_run();
+  endtask
+
+  // Drain hold. Channel 0 takes seven packets, is disabled just after the
+  // seventh tlast and is enabled again at once, while its queued samples
+  // still issue. Its new run's first packet comes 2 us after the enable's
+  // response, as the front end may send it, and must wait at the head of
+  // the ingress storage until the drain ends. Under the drain case's
+  // configuration the drain's 112 samples hold no code epoch, and a new run
+  // that starts from the configuration has one record, the drain case's, at
+  // its own sample 127. A run continued from the drain would reach that
+  // epoch at its sample 15.
+  task automatic drain_hold_enable();
+    localparam int unsigned SHORT_SAMPLES = DRAIN_SAMPLES - PKT_SAMPLES;
+    longint unsigned response_at;
+    longint unsigned started_at;
+    longint unsigned snap_at;
+    logic [31:0] cycles;
+    logic [31:0] baseline;
+    logic [31:0] issued;
+    realtime edge_at;
+    realtime disabled_at;
+    realtime deadline;
+    note("drain hold: enabled again during the drain, a new run 2 us later");
+    perf_snapshot(cycles, baseline, 1);
+    drain_burst(response_at, SHORT_SAMPLES);
+    set_enable(0, 1);
+    close_session(0);
+    note($sformatf("drain hold: enable written in a request that starts %s",
+                   after_response(u_ring.request_cycle, response_at)));
+    #2000.0;
+    start_session(0, DRAIN_SAMPLES);
+    started_at = ring_cycle_from($realtime, edge_at);
+
+    // The case reaches the hold only if the drain still issues when the new
+    // run's first packet arrives, which a snapshot requested as it is
+    // offered shows.
+    u_ring.write_ok(REG_PERF_SNAP, 32'h1);
+    snap_at = u_ring.request_cycle;
+    u_ring.read_ok(REG_PERF_SAMPLES, issued);
+    note($sformatf("drain hold: new run from %s; %0d of %0d drain samples issued at a snapshot requested %s",
+                   after_response(started_at, response_at), issued - baseline, SHORT_SAMPLES,
+                   after_response(snap_at, response_at)));
+    if (issued - baseline >= SHORT_SAMPLES)
+      fail("the drain had issued every sample when the new run began, so the case does not reach the hold");
+
+    // every record of the new run, and every sample of both
+    deadline = $realtime + 20000.0;
+    while (committed[0] < DRAIN_SAMPLES && $realtime < deadline)
+      @(posedge clk_pkt);
+    if (committed[0] < DRAIN_SAMPLES)
+      fail($sformatf("channel 0: %0d of %0d samples of the new run committed", committed[0],
+                     DRAIN_SAMPLES));
+    wait_session(0, 10000.0);
+    close_session(0);
+    set_enable(0, 0);
+    disabled_at = $realtime;
+    #(real'(drain_bound_cycles()) * u_clk_ring.period_ns);
+    perf_snapshot(cycles, issued, 1);
+    if (issued - baseline != SHORT_SAMPLES + DRAIN_SAMPLES)
+      fail($sformatf("PERF_SAMPLES grew by %0d over a drain of %0d samples and a new run of %0d",
+                     issued - baseline, SHORT_SAMPLES, DRAIN_SAMPLES));
+    u_ring.read_expect(REG_RECORD_DROPS, 0, 32'hFFFF, "RECORD_DROPS");
+    await_gates_closed(disabled_at, "after the drain hold");
+  endtask
+
+  // The configuration is written at the bound after the last disable.
+  task automatic drain_hold_cases();
+    realtime disabled_at;
+    if (enable_shadow != 0) begin
+      disable_all(disabled_at, 0);
+      #(disabled_at + real'(drain_bound_cycles() + 1) * u_clk_ring.period_ns - $realtime);
+    end
+    drain_epoch_config();
+    drain_hold_enable();
+  endtask
+
+  task automatic run_drain_hold();
+    load_cases();
+    bring_up();
+    drain_hold_cases();
     expect_counters(0, 0, 0);
     finish_run();
   endtask
@@ -4459,6 +4548,7 @@ module tsavorite_rge_tb;
       "disable_tail": run_disable_tail();
       "reset_race": run_reset_race();
       "drain_bound": run_drain_bound();
+      "drain_hold": run_drain_hold();
       "ladder": run_ladder();
       default: begin
         fail($sformatf("unknown test %s", test_name));

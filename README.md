@@ -37,8 +37,8 @@ signed off at the specification's targets. The views in `views/` are
 release 1.3's.
 
 Main after release 1.3 adds bench cases and document changes only: the
-drains at the interface's drain bound at the end of `disable_midtraffic`,
-and the drain bound of 1,200 core cycles (16.0 us) for configuration
+drains at the interface's drain bound and a channel enabled again during
+its drain at the end of `disable_midtraffic`, and the drain bound of 1,200 core cycles (16.0 us) for configuration
 writes and the idle rules. No flow input changed, so `make signoff`
 builds the same layout.
 
