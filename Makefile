@@ -467,14 +467,18 @@ bench:
 # Bench runs outside design.json, each on its own build of the bench: COUNT
 # up to its saturation, the long ladder case, the drain cases alone, and
 # builds with four and five channels. Each fault target gives its run a
-# wrong expectation, or a configuration write before the drain bound, which
-# must fail it.
+# wrong expectation, a configuration write before the drain bound, or a
+# dispatcher without its drain hold, which must fail it.
 CHECKS := $(RGE_ROOT)/build/checks
 SATURATION_RUN := +test=ring +seed=1 +saturate=65535 +watchdog_ns=40000000
 LADDER_RUN := +test=ladder +seed=1 +watchdog_ns=60000000
 DRAIN_BOUND_RUN := +test=drain_bound +seed=1
+DRAIN_HOLD_RUN := +test=drain_hold +seed=1
+DRAIN_HOLD_FILE := rtl/rge_sample_dispatch.sv
+DRAIN_HOLD_LINE := assign draining[k] = active && (stopping || !enable_c[k]);
 
-.PHONY: saturation saturation-fault ladder ladder-fault drain-bound drain-bound-fault bench-channels
+.PHONY: saturation saturation-fault ladder ladder-fault drain-bound drain-bound-fault drain-hold \
+  drain-hold-fault bench-channels
 
 saturation:
 	RGE_BENCH_OUT=$(CHECKS)/saturation RGE_BENCH_RUNS="$(SATURATION_RUN)" bash scripts/run_bench.sh
@@ -520,6 +524,25 @@ drain-bound-fault: drain-bound
 	  echo "drain-bound-fault: the run failed on a configuration write before the drain ended, as it must"; \
 	else \
 	  echo "drain-bound-fault: the run could not run"; exit 1; \
+	fi
+
+drain-hold:
+	RGE_BENCH_OUT=$(CHECKS)/drain_hold RGE_BENCH_RUNS="$(DRAIN_HOLD_RUN)" bash scripts/run_bench.sh
+
+# The same run on a copy of the sources whose dispatcher never marks a
+# channel as draining, so it holds no descriptor during a drain
+drain-hold-fault:
+	@rm -rf $(CHECKS)/drain_hold_fault/src
+	python3 scripts/rtl_fault.py --file $(DRAIN_HOLD_FILE) --remove '$(DRAIN_HOLD_LINE)' \
+	  --out $(CHECKS)/drain_hold_fault/src
+	@rm -f $(CHECKS)/drain_hold_fault/logs/*.log
+	@if RGE_BENCH_OUT=$(CHECKS)/drain_hold_fault RGE_BENCH_RUNS="$(DRAIN_HOLD_RUN)" \
+	    bash scripts/run_bench.sh $(CHECKS)/drain_hold_fault/src/design.json; then \
+	  echo "drain-hold-fault: the run passed a dispatcher that holds no descriptor during a drain"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(CHECKS)/drain_hold_fault/logs/*drain_hold*.log; then \
+	  echo "drain-hold-fault: the run failed on a dispatcher that holds no descriptor during a drain, as it must"; \
+	else \
+	  echo "drain-hold-fault: the run could not run"; exit 1; \
 	fi
 
 bench-channels:

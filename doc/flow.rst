@@ -49,6 +49,8 @@ as signed off.
      - the ring run that takes COUNT to 0xFFFF, and the long ladder case against the reference model, each with a ``-fault`` target that must fail
    * - ``make drain-bound``
      - the drains at the drain bound alone (also the end of the listed ``disable_midtraffic`` run); ``make drain-bound-fault`` writes the configuration at 2.48 us instead and must fail
+   * - ``make drain-hold``
+     - the drain hold alone, a channel enabled again during its drain with its new run 2 us later (also the end of ``disable_midtraffic`` and of ``make drain-bound``); ``make drain-hold-fault`` runs it on a copy of the sources whose dispatcher holds no descriptor during a drain, and it must fail
    * - ``make bench-channels``
      - the twelve bench runs built with four and with five channels (outside CI)
    * - ``make stop-restart-report``
@@ -67,7 +69,7 @@ them beside the sign-off command. Each has been seen to fail on a bad input
 (``--inject-x``, ``--break-chain``, and the targets ``check-floorplan-fault``,
 ``clock-tree-report-fault``, ``reset-report-fault``, ``utilization-fault``,
 ``idle-power-fault``, ``cell-models-fault``, ``saturation-fault``, ``ladder-fault``,
-``drain-bound-fault``, ``stop-restart-report-fault`` and ``handoff-fault``). The constraints set no
+``drain-bound-fault``, ``drain-hold-fault``, ``stop-restart-report-fault`` and ``handoff-fault``). The constraints set no
 slew limit on clock paths (``set_max_transition -clock_path``), so the clock
 tree report holds no clock-path slew to one; sign-off's own clock-pin slew
 limit applies.
